@@ -437,7 +437,7 @@ The ACK_SN is good when it lies from TX_Next_Ack to TX_Next, both included. A ST
 NACK command
 ~~~~~~~~~~~~
 
-A NACK of SN S with range R names the SNs S to S + R - 1. It is clipped to the SNs from TX_Next_Ack to ACK_SN - 1. A NACK that keeps no SN is dropped and counted in ``NACK_DROPPED``, and one that loses some SNs is counted in ``NACK_CLIPPED``. A NACK whose SN is below the first SN of the previous NACK of the same STATUS is dropped and counted in ``NACK_DROPPED``.
+A NACK of SN S with range R names the SNs S to S + R - 1. It is clipped to the SNs from TX_Next_Ack to ACK_SN - 1, and the SNs that earlier NACKs of the same STATUS named are removed from it. The one exception is a segment NACK of the last SN that the previous NACK named, which keeps that SN, so several segments of one SN can follow each other. A NACK that keeps no SN is dropped and counted in ``NACK_DROPPED``, and one that loses some SNs is counted in ``NACK_CLIPPED``.
 
 After clipping, each SN is taken in increasing order. Its byte range is:
 
@@ -452,7 +452,7 @@ An SN is pending while a descriptor that carries it has been written to the queu
 
 #. An acknowledged SN is left unchanged, and the NACK is counted in ``NACK_STALE``.
 #. An SN that is not pending is set to NACKed, its retransmission count is raised by one, and a descriptor for its byte range is queued. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
-#. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending segment descriptor of that SN already covers it, and the count is not raised.
+#. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending descriptor of that SN, whole or segment, covers it, and the count is not raised.
 
 A ``retx_done`` pulse that arrives at least four cycles before a NACK command is accepted is seen by every SN of that NACK. Whether a pulse that arrives later is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes.
 
@@ -480,7 +480,7 @@ A NACK accepted at a partition input reaches ``retx_valid`` within seven cycles 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-Each bearer has 18-bit SNs and a window kept near 768 SNs by new PDUs. STATUS number k (from 0) has ACK_SN = 256 (k + 1) and NACKs SN 256 k with a range of 255 and SN 256 k + 255 alone, so each SN is NACKed once and acknowledged by the next STATUS. ``retx_done`` follows each accepted descriptor within four cycles. ``retx_ready`` is held low for the first 64 cycles after the first descriptor, as the MAC does before its first grant, and is high after that. The rates are counted over the 4,096 cycles that follow, and both must be one per cycle. A second phase NACKs single SNs with strides of 8 and then 64 for correctness only.
+Each bearer has 18-bit SNs and a window kept near 768 SNs by new PDUs. STATUS number k (from 0) has ACK_SN = 256 (k + 1) and NACKs SN 256 k with a range of 255 and SN 256 k + 255 alone, so each SN is NACKed once and acknowledged by the next STATUS. ``retx_done`` follows each accepted descriptor within four cycles. ``retx_ready`` is held low for the first 64 cycles after the first descriptor, as the MAC does before its first grant, and is high after that. Both rates are counted over the 4,096 cycles that start with the first release, and both must be one per cycle. A second phase NACKs single SNs with strides of 8 and then 64 for correctness only.
 
 At the top, the same pattern runs on all eight bearers, with the STATUS PDUs of the bearers in turn on the STATUS stream, and the rates are those of the top's retransmission and release ports.
 

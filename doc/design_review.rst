@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made in the specification and the test or run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. Runs marked as later are not part of the benches and are made on the routed design. Bench runs are named as the partition bench (P) or the top bench (T) select them with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With ``retx_ready`` low, a 20-SN NACK run is accepted while the queue has three free words. SNs already in cycles 1 and 2 and the rest of the run are still written, so the tail overtakes the head and descriptors are lost. Stride-8 NACKs overflow the write buffer the same way.
+     - high
+     - Credits for a queue word and a write-buffer entry are taken in cycle 1, and the expander waits there without them. The write buffer has 16 entries.
+     - P ``stall``
+   * - DR-02
+     - Two segment NACKs of SN 300 in one STATUS raise its count twice, and a repeat in the next STATUS, while the first descriptor still waits, raises it again and queues a second full copy.
+     - high
+     - The count rises at most once per SN in one STATUS and not while the SN is pending. A pending range queues no second word.
+     - P ``segments``, P ``stall``, message model (``make model``)
+   * - DR-03
+     - SN 150 is NACKed, then acknowledged. ``retx_done`` carries no SN, so the walker either waits for a pulse that has already come and hangs, or frees a handle whose descriptor is still queued.
+     - high
+     - Queue words are numbered in write order, the entry keeps its latest number and the partition counts ``retx_done``. A pending SN is not released.
+     - P ``release`` with its no-release-while-pending assertion, message model
+   * - DR-04
+     - ACK_SN 120 with NACKs of 101 and 106. The walker has read 100 to 103 ahead as sent and releases 101 before the NACK of 101 is written back, so the queued descriptor of 101 carries a freed handle.
+     - high
+     - Releases are decided from the NACK-range FIFO, and every write-back also updates the walker's read-ahead buffer.
+     - P ``release``, pipeline model (``make model``)
+   * - DR-05
+     - With one free hole entry, two segment NACKs of different SNs in consecutive cycles both see it free. Two segment NACKs of one SN in consecutive cycles take two entries with one key.
+     - medium
+     - A free entry is reserved in cycle 1, and cycle 1 also compares the SNs in cycles 2 and 3.
+     - P ``segments``
+   * - DR-06
+     - After a core reset alone, an old STATUS with ACK_SN 1,700 releases stale handles and moves TX_Next_Ack past TX_Next. A NACK outside the window queues a handle that the bearer does not own.
+     - high
+     - ACK_SN and every NACK are checked against the window before any read. Bad fields are discarded and counted, and a core reset empties the window.
+     - P ``reset``, P ``window``, T ``resets``
+   * - DR-07
+     - Bearer 5's window fills while its lower edge is NACKed again and again. Its next notification holds the shared new-PDU link and the other seven bearers stop.
+     - high
+     - One ``pdu_full`` bit per bearer, set while the window cannot take the notifications in flight. The buffer manager holds back that bearer only.
+     - T ``full``
+   * - DR-08
+     - A ring read of a partition register is cut by a core reset while the ring side still synchronizes the acknowledge. The read data are cleared under it and returned as a good response.
+     - medium
+     - Crossing data sit in registers without reset that load only while the handshake is idle. A reset clears only the handshake, and a cut read answers with the error bit.
+     - T ``ring``, T ``resets``
+   * - DR-09
+     - NACKs of SN 8, 16, 24 and on all map to bank 0 with the bank taken as SN[2:0]. NACK reads win the bank, the write buffer fills and the rate halves.
+     - medium
+     - Bank hash SN[2:0] xor SN[5:3] xor SN[8:6], a merging write buffer, and a stated rate of one every two cycles for NACKs that still share a bank.
+     - P ``workload`` (stride phase), P ``bank``, T ``workload``
+   * - DR-10
+     - The spine registers were clocked with the partition pins, so each spine-to-partition path carried the partition's insertion of about 270 ps as skew and needed hold repair on some 1,600 inputs.
+     - high
+     - The spine registers are balanced against the partitions' registers using the partition's timing view, near 550 ps from the port.
+     - Later run: flat timing and skew checks on the routed hierarchy
+   * - DR-11
+     - The macro clocks were ungated. At 2.15 mW a clock pin plus the added estimates, a partition's macros draw about 27 mW (over 2 W/mm2), and the top's 1.5% drop share reads 2% to 4% at a 50 um bump pitch.
+     - high
+     - Each macro clock goes through ``clock_gate``. The M8 and M9 mesh and a bump pitch of about 40 um are sized for 3 W/mm2.
+     - Later run: sign-off power and IR at both levels on the sustained workload
+   * - DR-12
+     - The planned 106 x 106 um partition held 4,000 um2 of cells at 54.5% with 1 um halos. The flow's 2 um halos give 61%, and the 8% to 24% growth to routing gives 66% to 76%.
+     - medium
+     - The partition is sized for about 4,640 um2 of routed cells with 2 um halos, about 115 x 115 um, in a 516 x 258 um die.
+     - Placed utilization check in CI. Later run: the same check on the routed partition
+   * - DR-13
+     - A legal run NACKed with SOstart above SOend (the offsets apply to different SNs) was dropped, and its SNs were then released as acknowledged. A run starting below TX_Next_Ack was dropped whole.
+     - high
+     - Offsets are applied per SN after expansion, runs are clipped to the window, and an offset that does not fit is taken as the whole PDU and counted.
+     - P ``window``
+   * - DR-14
+     - The 10-bit descriptor number wraps after 1,024 words. An SN finished long ago then reads as pending, so its release waits and a whole-PDU NACK of it queues nothing.
+     - high
+     - 14-bit numbers in the entry's reserved bits, and a background scrub that renumbers entries that are not pending in idle bank slots.
+     - P ``wrap``
+   * - DR-15
+     - A late STATUS NACKs an SN that an earlier STATUS acknowledged and released. Its handle is queued again and later freed a second time.
+     - high
+     - A NACK of an acknowledged SN is ignored and counted, and the walker passes acknowledged entries without a release.
+     - P ``window``, message model
+   * - DR-16
+     - A STATUS cut short after some NACKs cannot be discarded whole, because those NACKs have already queued descriptors and raised counts.
+     - medium
+     - Fields before the cut take effect. END with the error bit stops releases below the last complete NACK, and the PDU is counted.
+     - T ``parser``, P ``window``
+   * - DR-17
+     - The poll counters and timer drove no output. A lost poll was never repeated and the bearer stopped.
+     - high
+     - ``pdu_poll`` per bearer. On expiry TX_Next - 1 is retransmitted with the poll bit.
+     - P ``window``, T ``poll``
+
+The benches are still being written, and the run names above are those of the specification, section Verification.

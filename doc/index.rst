@@ -1,0 +1,9 @@
+Lectoure-RLC
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

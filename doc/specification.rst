@@ -1,0 +1,575 @@
+Specification
+=============
+
+Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in the modem's uplink. It takes STATUS PDUs from the downlink L2, turns each NACK into retransmission descriptors for the MAC multiplexer, and releases the buffers of acknowledged PDUs to the buffer manager. It is built in the ASAP7 PDK for 800 MHz on the new SRAM release, at about 216,000 cells and 72 SRAM macros.
+
+The design has two levels. The top level, ``lectoure_rlc``, parses STATUS PDUs, dispatches their fields by bearer and merges what comes back. The window partition, ``rlc_window``, holds the transmit window of one bearer. It is hardened once and placed eight times (``u_bearer0`` to ``u_bearer7``), which gives 8,192 outstanding PDUs in all. What is seen at the ports and registers of both levels is given in the interface specification and is not repeated here. This document describes how the design meets it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``status_parser``
+     - Takes one STATUS field a cycle (ACK_SN, NACK_SN, SOstart and SOend, NACK range) from the 128-bit stream and sends it on as a command word
+   * - top
+     - ``nack_dispatch``
+     - Carries each command to the partition of its bearer through a register pipeline along the spine
+   * - top
+     - ``pdu_dispatch``
+     - Carries each new-PDU notification to its partition from the west end of the spine
+   * - top
+     - ``retx_merge``
+     - Merges the eight descriptor streams onto the retransmission port at the east edge and returns ``retx_done``
+   * - top
+     - ``release_merge``
+     - Merges the eight release streams onto the release port at the west edge
+   * - top
+     - ``ring_node``, ``reg_bridge``, ``reg_file``
+     - Ring node in the ``ring_clk`` domain, the handshake into ``clk``, and the top registers, which forward partition accesses over ``cfg_*``
+   * - top
+     - ``tick_gen``, ``reset_pipe``
+     - Timer base, and the reset synchronizers and pipeline
+   * - partition
+     - ``update_pipe``
+     - Expands NACK runs, applies segment ranges, counts retransmissions, builds queue words, and walks the window to release acknowledged PDUs
+   * - partition
+     - ``window_store``
+     - Eight single-port banks, their arbiter, the bank select and the write buffer
+   * - partition
+     - ``hole_cam``
+     - Flip-flop CAM of the byte ranges of pending segment descriptors
+   * - partition
+     - ``poll_timer``
+     - Poll counters and the t-PollRetransmit timer
+   * - partition
+     - ``retx_queue``
+     - 128 queue words in the two-clock macro, with head and tail pointers
+   * - partition
+     - ``cfg_regs``
+     - Registers and counters of the bearer
+   * - both
+     - ``sram_sp_128x64``, ``sram_2c_128x64``, ``clock_gate``, ``sync_2ff``
+     - Wrappers around the macros, the clock gate and the synchronizer
+
+The top contains about 16,000 cells outside the partitions, and each partition about 25,000.
+
+Top level
+~~~~~~~~~
+
+The parser holds two beats of the stream, so a field that crosses a beat boundary is assembled without a stall. The length of a field group depends on the bearer's SN length and on its E1, E2 and E3 bits. The parser computes the length of a group that could start at each of the 128 bit positions in parallel, so the recurrence on the field offset is a single 128-way select and one add per cycle. A beat that holds several fields is kept for several cycles with ``status_tready`` low.
+
+``nack_dispatch`` and ``pdu_dispatch`` register their buses at each partition column. ``retx_merge`` and ``release_merge`` are trees of registered round-robin 2:1 nodes (three levels for eight partitions), each node with a skid buffer. The top writes the bearer field of each descriptor and release word as it leaves the partition. When a descriptor is accepted at the top's port, ``retx_merge`` sends a ``retx_done`` pulse back to the partition of its bearer through a register pipeline of at most three stages.
+
+Update pipeline
+---------------
+
+Commands arrive in the partition through a two-entry skid buffer. ACK and END commands are handled in cycle 0 and use no slot in the expander. A NACK moves into cycle 1, where its run is expanded into one SN per cycle. When the expander is busy, the NACK waits in a one-entry hold register, and the commands behind it can still be taken in cycle 0. Each later cycle of the pipeline handles one SN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - 0
+     - The command is taken from the skid buffer and registered. An ACK_SN is checked against the window. A NACK run is clipped to the window and its range is pushed into the NACK-range FIFO.
+   * - 1
+     - Run expansion, hole table compare, credit check and bank arbitration. The bank's address and enable are driven. The SN is compared with the 16 write-buffer entries and with the SNs in cycles 2 and 3, and the match vectors are registered.
+   * - 2
+     - SRAM read, 8:1 bank select and the select of the newest write-buffer copy, registered.
+   * - 3
+     - If the SN in cycle 3 one cycle earlier had the same entry, its result replaces the read word. The count and state are updated, the hole table is written, the write-back is posted to the write buffer and the queue word is written.
+   * - 4
+     - The queue head is read.
+   * - 5
+     - The descriptor is built and registered. ``retx_valid`` is high in cycle 6.
+
+A NACK accepted in cycle 0 therefore reaches ``retx_valid`` six cycles later when the queue is empty, one cycle inside the seven that the interface allows. Because the forward of the newest copy is resolved across cycles 2 and 3, two NACKs of one SN in consecutive cycles see each other's result.
+
+Cycle 2 is the tightest stage because it carries the read of a macro at the far side of the partition. Its budget at the slow corner is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Macro clock to read data, from the Liberty
+     - 218
+   * - 10% derate on the typical-only macro view
+     - 22
+   * - Wire from the farthest bank to the central column
+     - 60
+   * - 8:1 bank select and 16:1 write-buffer select
+     - 180
+   * - Setup of the capture flop
+     - 30
+   * - Setup uncertainty
+     - 40
+   * - Total, of the 1,250 ps period
+     - 550
+
+The compares that drive the selects are made in cycle 1, so cycle 2 holds only multiplexers. The clock gate in front of each macro is balanced by the clock tree and adds no term. The figure rests on the typical-only SRAM view and is an estimate.
+
+Credits and stalls
+~~~~~~~~~~~~~~~~~~
+
+An SN enters cycle 1 only with a credit for a queue word and a credit for a write-buffer entry. Both are taken in cycle 1. The queue credit returns when the word is read at the queue head, or in cycle 3 when no word is written. The write-buffer credit returns when the write drains into its bank, or at once when the write merges into an entry already held. The expander waits in cycle 1 while it has no credit, so nothing after cycle 1 stalls and a full queue or write buffer loses no SN. ``nack_ready`` is registered and follows the state of cycle 0. The skid buffer takes the command that arrives in the cycle after it falls. New-PDU writes, walker writes and scrub writes take write-buffer credits in the same way.
+
+Window store
+------------
+
+The window of 1,024 entries is spread over eight banks of 128 rows. The row of an SN is SN[9:3] and its bank is SN[2:0] xor SN[5:3] xor SN[8:6], so strides of 8 and 64 reach all eight banks. Each bank is a ``sram_sp_128x64``, which contains its clock gate.
+
+.. list-table:: Window entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 19:0
+     - Buffer handle
+   * - 33:20
+     - PDU length in bytes
+   * - 39:34
+     - Retransmission count
+   * - 41:40
+     - State (0 sent, 1 NACKed, 2 acknowledged)
+   * - 49:42
+     - SN[17:10]
+   * - 63:50
+     - Number of the latest descriptor of this SN
+
+The single-port macro reads or writes once a cycle. Each cycle the arbiter grants each bank to one of these, in order of priority:
+
+#. the NACK read from cycle 1,
+#. the walker's reads, at most two a cycle to different banks,
+#. the drain of the oldest write-buffer entry for that bank,
+#. the scrub read.
+
+The write buffer has 16 entries. A write to an entry already held replaces the held word and takes no new entry. Reads are served from the newest held copy when one exists, which includes a write that drains between the read and the select in cycle 2.
+
+NACKs whose SNs all fall in one bank need one read and one write of that bank each, so they run at one every two cycles. The sustained workload's runs and strides spread evenly over the banks and leave about four bank slots a cycle free for the drain and the scrub.
+
+Hole table
+----------
+
+The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (32 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. A free entry is reserved in cycle 1 for a segment range that may need one, so two segment NACKs in consecutive cycles cannot claim the same entry. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
+
+Retransmission queue
+--------------------
+
+Queue words are kept in one ``sram_2c_128x64`` with both clocks on ``clk``. A read of the word written at the same edge returns the old word, and the design relies on nothing else because a word is read at the earliest one cycle after it is written.
+
+.. list-table:: Queue word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Window index
+   * - 29:10
+     - Buffer handle
+   * - 45:30
+     - SOstart
+   * - 61:46
+     - SOend
+   * - 62
+     - Poll
+   * - 63
+     - Segment
+
+The queue word holds only the window index. A pending SN stays in the window, so the full SN is rebuilt at the head as TX_Next_Ack plus the index minus TX_Next_Ack[9:0], modulo 1,024.
+
+Descriptor numbers
+~~~~~~~~~~~~~~~~~~
+
+Queue words are numbered in write order by a 14-bit count W. The partition counts ``retx_done`` pulses in a second 14-bit count D. A word is outstanding from its write until its ``retx_done``, and fewer than 256 words can be outstanding (the 128 in the queue plus those in the output register and the top's merge). When a word is written, its number is stored in the entry of its SN. An SN with number N is pending when (N - D) mod 2\ :sup:`14` is less than (W - D) mod 2\ :sup:`14`. A new PDU is written with N = D - 1, which is not pending.
+
+An entry that is not NACKed again keeps its number while D moves on. After 2\ :sup:`14` - 256 further pulses it would fall inside the outstanding range and read as pending, and a whole-PDU NACK of it would then queue nothing. To avoid this, a scrub walks the window in the background and rewrites the number of each entry that is not pending to D - 1. It reads through the walker's second read port in bank slots that nothing else uses, and posts its write through the write buffer. The write is posted only when no write to that entry is held in the write buffer or is in cycles 2 or 3, because such a write carries a newer number. A skipped entry is visited again on the next pass. A pass covers the entries in the window, at most 1,024, with one read and one write each. When a pass has run for 8,192 cycles, the scrub read moves above the walker and the drain until the pass ends. NACK reads can then hold off a scrub of one bank only until the write buffer fills, so the rest of the pass takes at most about 4,100 cycles (four for each entry). D rises by at most one a cycle, so every entry is rewritten within about 12,300 pulses, inside the 16,128 after which it could alias. A 10-bit number without a scrub would wrap after 1,024 descriptors, four STATUS PDUs of the sustained workload.
+
+Window and ARQ rules
+--------------------
+
+The rules seen at the ports are in the interface specification, section Window and ARQ rules. This section gives the mechanisms behind them.
+
+ACK and NACK checks
+~~~~~~~~~~~~~~~~~~~
+
+An ACK_SN is checked in cycle 0 against TX_Next_Ack and TX_Next with a subtraction modulo the bearer's SN range. A STATUS with a bad ACK_SN sets a discard flag that drops its NACKs and END. NACK runs are clipped in cycle 0 to the SNs from TX_Next_Ack to ACK_SN - 1, and the segment offsets are applied per SN after expansion in cycle 1. SOstart belongs to the first SN of the original run and SOend to its last, so a legal run with SOstart above SOend is not dropped. A range that does not fit the PDU is taken as the whole PDU. Nothing outside the window is read, so the contents of the banks after a reset do not matter.
+
+A NACK of an SN in the acknowledged state leaves the entry unchanged. Such entries exist only above the lowest SN that is not yet acknowledged, and they are what a late STATUS can name. Ignoring the NACK keeps a released handle from being queued again and freed a second time.
+
+Walker
+~~~~~~
+
+The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STATUS does not NACK. It reads ahead up to two entries a cycle into a four-entry buffer, and each write-back posted in cycle 3 also updates a matching entry in that buffer, so a stale copy cannot be released. Release words go through a 16-entry FIFO to the release port, which takes one a cycle.
+
+Each NACK pushes its clipped range (first and last SN) into an eight-entry NACK-range FIFO in cycle 0. The range is used only to skip SNs and to allow releases below it, so it may be pushed before the NACK's own write-backs are posted. The walker handles the SN at its pointer as follows:
+
+* An SN inside the range at the head of the FIFO is skipped, and the walker jumps to the end of that range in one step.
+* An SN above the head range pops that range.
+* Any other SN is released only when the FIFO holds a range that starts above it, or when a good END of the STATUS has been taken. NACKs arrive in increasing SN order, so either condition shows that no NACK of the STATUS can still name it.
+* An SN that is pending stops the walker until its ``retx_done`` arrives.
+* An SN in the acknowledged state is passed without a second release.
+
+A released SN that stays in the window, above an SN that is not acknowledged, is written back in the acknowledged state. SNs that TX_Next_Ack passes need no write. When the NACK-range FIFO is full, the next NACK waits in cycle 0.
+
+After an END with the error bit, no release condition holds beyond the first SN of the last complete NACK, so the walker stops there and the fields before the cut keep their effect. The STATUS then ends at that point.
+
+The ACK of the next STATUS waits in cycle 0 until the walker has finished the current one, because its checks need the final TX_Next_Ack. In the sustained workload the walker starts as soon as the first NACK of a STATUS is in cycle 0 and fills the release FIFO at up to two SNs a cycle. It therefore finishes about 16 cycles before the expander reaches the last NACK of the STATUS, and the next ACK, which waits in cycle 0 while the last NACK is held, is taken in time for the next run to follow without a gap.
+
+Poll timer
+~~~~~~~~~~
+
+``poll_timer`` keeps the PDU and byte counters since the last poll and the t-PollRetransmit timer, which counts ``tick`` pulses from the top's ``tick_gen``. When the timer expires and the interface's conditions for a poll retransmission hold, a one-SN whole-PDU NACK of TX_Next - 1 with the poll flag is injected into cycle 1. It is taken only while the walker is idle and the expander is free, so it never meets a release. It follows the ordinary NACK rules, including the count and the pending check.
+
+Memories
+--------
+
+The new SRAM release withdraws ``fakeram_256x64``, on which the window was first planned as four banks per partition. The window moves to eight ``fakeram7_128x64`` per partition. Each has the same read latency of one cycle, so the pipeline keeps its schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 10 34
+
+   * - Macro
+     - Size (um)
+     - Per partition
+     - Total
+     - Use
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 8
+     - 64
+     - Window banks
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 1
+     - 8
+     - Retransmission queue, ``wclk`` and ``rclk`` on ``clk``
+
+The PDK ships no usable simulation model for either macro. Its single-port model is an empty black box, and its register-file model has single-port pins that differ from the Liberty and ORs a write into the old word. The project therefore keeps its own models with the Liberty's pin names, used only in simulation. The kit setup script builds the list of macro views that the flow reads from the new release and leaves the withdrawn shape out. A check fails on any netlist that names ``fakeram_256x64``, and it is seen to fail on a small netlist that does.
+
+Resets and crossings
+--------------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized by ``sync_2ff`` in its own domain. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. ``reset_pipe`` carries the core reset to the partitions' ``rst_n`` through two register stages, the second at each partition column, and each partition registers it once more before use. The window banks are not cleared. A core reset sets TX_Next_Ack, TX_Next, W and D to 0, and the window checks keep the old contents from being read.
+
+A reset must stay asserted at the pin until each of its effects is in place, including the clearing of its side of the crossing in the other domain. The minimum lengths below sum the steps in series. This is pessimistic, because the synchronizer into the other domain is fed from the pin and runs in parallel with the steps before it.
+
+.. list-table:: Minimum length of ``rst_n``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - ns
+   * - Phase of the asynchronous edge against ``clk``
+     - 1
+     - 1.25
+   * - ``sync_2ff`` in ``clk``
+     - 2
+     - 2.50
+   * - ``reset_pipe`` to the partition pins
+     - 2
+     - 2.50
+   * - Partition input register
+     - 1
+     - 1.25
+   * - Partition ``rst_n`` low, minimum
+     - 2
+     - 2.50
+   * - Phase and ``sync_2ff`` into ``ring_clk`` at 100 MHz
+     - 3
+     - 30.00
+   * - Total
+     -
+     - 40.00
+
+.. list-table:: Minimum length of ``ring_rst_n``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - ns
+   * - Phase and ``sync_2ff`` in ``ring_clk``
+     - 3
+     - 30.00
+   * - Phase and ``sync_2ff`` into ``clk``
+     - 3
+     - 3.75
+   * - Clear of the core side of the handshake
+     - 1
+     - 1.25
+   * - Total
+     -
+     - 35.00
+
+Both resets are specified at 40 ns. Each needs the clock of every domain that it clears to run during that time.
+
+The register ring crosses into ``clk`` by a four-phase request and acknowledge handshake on ``sync_2ff``. The address, write data and read data of the crossing are held in registers without reset. They load only while the handshake is idle and are sampled only after the synchronized request or acknowledge is seen. A reset clears only the request, the acknowledge and their state machines. Each domain's reset is also synchronized into the other domain and clears that side of the handshake. The constraints give every crossing ``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns) and ``set_false_path -hold``. The held registers are stable for at least two cycles of the receiving clock before they are sampled, so one core period bounds the skew between the data and its request. These are the only timing exceptions.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Limit (ps)
+     - Plan (ps)
+   * - Insertion from the top's clock port to any sink
+     - 595
+     - 550
+   * - Insertion from a partition's clock pin to any of its sinks, the 72 macro clock pins included
+     - 350
+     - 300
+   * - Top's tree from the port to the partition clock pins
+     -
+     - 250
+   * - Skew across the block
+     - 100
+     -
+   * - Skew inside a partition
+     - 80
+     -
+
+The clock enters at the centre of the north edge, runs down the centre channel to the spine and spreads along the spine as a balanced tree to the eight partition clock pins, which sit at the middle of each partition's spine edge.
+
+The spine's registers are balanced against the partitions' registers, not against their clock pins. The top's tree takes the partition's insertion from its timing view and clocks the spine registers about 300 ps after the partition pins, near 550 ps from the port. Otherwise each path between the spine and a partition would carry the partition's whole insertion as skew, and the hold repair on the 1,600 or so partition inputs would need more buffers than the top has cells.
+
+Inside a partition the macro clock pins hang on the register tree rather than on a tree of their own. Each macro clock passes through ``clock_gate`` on its enable, which keeps the macros' clock energy to the cycles that access them. The wrapper instantiates the x5 clock gate, which keeps the slew at a macro clock pin under the limit, because the platform marks every clock-gate cell as don't-use and the flow cannot resize it. Clock wires are routed on M5 and M6. Every clock gate has its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The sizes follow from the partition's cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Partition cells, 25,000 at an average of 0.14 um2
+     - 3,500 um2
+   * - With scan flops (0.36 um2 in place of 0.29 um2, about 7,000 flops)
+     - about 4,000 um2
+   * - Growth from the scan netlist to routing, 8% to 24%, taken at 16%
+     - about 4,640 um2
+   * - Free area needed at 54% utilization
+     - about 8,600 um2
+   * - Eight banks with 2 um halos, 8 x 20.72 x 25.60
+     - 4,243 um2
+   * - Queue macro with 2 um halo, 12.36 x 37.60
+     - 465 um2
+   * - Partition, 8,600 + 4,708 = 13,308 um2
+     - about 115 x 115 um
+   * - Die width, 4 x 115 + 3 x 12 + 20
+     - 516 um
+   * - Die height, 2 x 115 + 20 + 8
+     - 258 um
+
+Utilization is the standard-cell area over the core area less the macros and their halos, and the flow uses the same 2 um halos. At the top of the growth range (4,960 um2) the partition would reach 58%, so both sizes are fixed at RTL freeze from the first synthesis. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle.
+
+Two rows of four partitions face a horizontal spine about 20 um high that runs the width of the die. The partition has its pins on its north edge. The south row is placed R0 and the north row MX, so every partition's pins face the spine. Channels between neighbouring partitions are 12 um wide at most. The spine is the top's placement region and is not counted as a channel. It holds the top's logic and carries its horizontal buses on M2, M4 and M6, and the top crosses partitions only on M7.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Place
+   * - STATUS, clocks and resets
+     - North edge, centre. STATUS reaches the parser at the spine's centre on M7.
+   * - Register ring
+     - North edge
+   * - New PDU, ``pdu_full``, ``pdu_poll``, release
+     - West edge, at the spine's west end
+   * - Retransmission
+     - East edge, at the spine's east end
+   * - Scan
+     - South edge, centre
+
+Inside a partition the eight banks stand in two columns of four at the east and west sides. The macro pins are on the macro's west edge, so the west column is placed MY and the east column R0, and both pin edges face the central column. The update pipeline, the bank select, the write buffer and the hole table sit in the central column. The queue macro sits in the central column against the spine edge, east of the clock pin and next to the retransmission pins. Along the spine edge the new-PDU and release pins are at the west, the command pins in the middle with the clock, and the retransmission pins at the east, matching the ends of the spine that they serve. Each macro input has room beside its pin for about five hold buffers.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Grid
+   * - Partition
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6. Signals on M1 to M6.
+   * - Top
+     - M8 and M9 straps over the whole die, joined to the partitions' M6 pins through M7. Signals on M1 to M7.
+
+Sign-off power adds 0.6 mW for each single-port macro and 0.8 mW for each two-clock macro to what their Liberty states. The Liberty gives 1.345 pJ on each clock edge, which is 2.15 mW for each clock pin at 800 MHz. A partition has ten macro clock pins, so with ungated clocks its macros would draw about 27 mW, over 2 W/mm2 in 115 x 115 um. With the clock gates, the sustained workload touches about four banks and both queue ports a cycle, for an estimate of about 18 mW. The top's M8 and M9 mesh and its bump pitch of about 40 um, with the feed points on the straps under each bump, are sized for about 3 W/mm2.
+
+The static IR drop of 2% per rail is shared between the levels because their drops add. A partition is allowed 0.5% and the top 1.5%.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Corner
+     - Conditions
+     - Checks
+   * - SS
+     - 0.63 V, 100 C
+     - Setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - Hold
+   * - TT
+     - 0.70 V, 25 C
+     - Power, and the only view of the macros
+
+OCV is 5% at all corners. The macro views exist only at the typical corner, so they are used at the other corners with a 10% derate, and figures that depend on them are estimates. Setup uncertainty is 40 ps and hold uncertainty 10 ps in both modes. RVT, LVT and SLVT cells are loaded at every corner, and SLVT is at most 25% of the cells at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 1.25 ns
+     - 10 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+
+The top's port budgets are those of the interface specification. Each port is driven from or captured in a flop next to its pin, so each budget covers only the pin's wire and the flop. The minimum delays are 0 ps, the external driver is ``BUFx4_ASAP7_75t_R`` and the load is 5 fF. Every port name keeps its prefix, because the limits match on it. The partition's ports take 40% of the period as their outside budget, which leaves the spine register and its wire 500 ps in ``func``. Partition ports are registered inside the partition.
+
+Verification
+------------
+
+A transaction-level SystemVerilog reference model implements the interface specification and serves as the scoreboard of both benches. The benches are self-checking and are written from the interface specification, not from the RTL. Each run is chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bench
+     - Run
+     - Covers
+   * - partition
+     - ``workload``
+     - The sustained workload of the interface specification, with its rate and latency figures
+   * - partition
+     - ``random``
+     - Random commands, notifications and back-pressure against the reference model
+   * - partition
+     - ``stall``
+     - ``retx_ready`` held low through long runs and at one word from a full queue
+   * - partition
+     - ``segments``
+     - Several segment NACKs of one SN, and a hole table filled to one free entry
+   * - partition
+     - ``release``
+     - ACK before and after ``retx_done``, and NACKs just above the lower edge right after ACK_SN
+   * - partition
+     - ``window``
+     - Bad and clipped NACKs, reversed and oversized ranges, late and truncated STATUS PDUs, poll expiry
+   * - partition
+     - ``bank``
+     - NACKs to one bank, with the rate measured
+   * - partition
+     - ``wrap``
+     - More than 2\ :sup:`14` descriptors with long-lived entries, also with one bank kept busy
+   * - partition
+     - ``reset``
+     - Reset in mid-traffic and a stale STATUS in the first cycle after it
+   * - partition
+     - ``regs``
+     - Register access, counters and the write-against-increment order
+   * - top
+     - ``workload``
+     - The sustained workload on all eight bearers, which also gives the activity for power
+   * - top
+     - ``random``
+     - Random STATUS streams and notifications on all bearers
+   * - top
+     - ``parser``
+     - Field formats, both SN lengths, fields across beats, truncated PDUs
+   * - top
+     - ``full``
+     - One bearer's window filled while the others keep receiving notifications
+   * - top
+     - ``ring``
+     - Ring frames, pass-through, errors and the outstanding-request rule
+   * - top
+     - ``poll``
+     - Poll requests on ``pdu_poll`` and poll retransmissions on all bearers
+   * - top
+     - ``resets``
+     - Each reset alone and both together, in mid-traffic, in each cycle of a ring transfer and from a random start state, at the minimum length, with an access in the first cycle after each
+
+The sustained workload prints ``FIGURE sustained_cycles``, ``FIGURE sustained_retx`` and ``FIGURE sustained_releases``, and the partition bench also prints ``FIGURE nack_latency``.
+
+Two Murphi models are checked with rumur by ``make model``, outside CI. The message model holds one bearer at the smallest size at which STATUS, descriptors, ``retx_done`` and releases can collide, and any message that a state does not expect is an error. The pipeline model follows the update pipeline cycle by cycle with its write buffer, walker read-ahead, hole table and NACK-range FIFO, and only the stalls and bypasses stated here. Both check handle ownership (no release while pending, no second release), descriptor data, release and descriptor order, and freedom from deadlock. Each counterexample becomes a bench run. What the models leave out is stated in their files and added to this section when they have run.
+
+Short scripts of the project cover what the sign-off command does not measure:
+
+* scan shift simulation through every chain,
+* four-state reset simulation in Icarus, in which no control output is unknown after reset,
+* flat timing across the hierarchy from each level's routed netlist and parasitics,
+* insertion and skew across the block and inside a partition,
+* utilization, channel widths, pin sides, macro orientation and routing layers of the placed design,
+* SLVT share per level,
+* the withdrawn-shape check on each netlist.
+
+Sign-off configuration
+----------------------
+
+Each level has a sign-off configuration in ``signoff/`` that includes that level's locked limits and adds the paths that follow the implementation. The partition is signed off first. The top then takes it as a hardened block with its LEF, GDS and Liberty, keeps its RTL in the top's design, and needs the partition's own result on the same GDS and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Limit
+     - ``rlc_window``
+     - ``lectoure_rlc``
+   * - Static IR drop
+     - 0.5%
+     - 1.5%
+   * - Highest signal layer
+     - M6
+     - M7
+   * - Highest supply layer
+     - M6
+     - M9
+   * - Descriptors and releases per cycle, sustained
+     - 1.0 each
+     - 1.0 each
+   * - NACK latency
+     - 7 cycles
+     -
+   * - Macro power added
+     - 0.6 mW and 0.8 mW
+     - from the partition
+
+Both macros are listed as ``[[macro]]`` entries with the project's models. The partition's timing view is written from constraints without a driving cell on ``clk``, one corner in each session, because the view writer otherwise counts that cell into every arc. The sign-off command does not judge flat timing, skew across levels or the match between the levels' budgets, and the project's checks above cover them. Misses stand in ``signoff/pending`` with their figures until the design signs off.
