@@ -691,7 +691,7 @@ The ring is a chain of nodes that passes 16-bit words. A frame is three consecut
      - 15:0
      - Write data, or 0 in a read request. Read data, or the write data, in a response
 
-Each word that is not part of a request to this node leaves on ``ring_out`` one ``ring_clk`` cycle after it arrives, with its valid and start-of-frame bits. A request to this node (header bit 15 is 0 and the node is 0x01) is taken off the ring and answered by a response frame with bit 15 set, the write bit and address copied, and the read data or the write data. The response leaves in the first cycle in which no frame is passing through, and does not break a passing frame. A request to a target above 8, or to a partition address above 0x1B, is answered with the error bit set and data 0.
+Each word that is not part of a request to this node leaves on ``ring_out`` with its valid and start-of-frame bits, one ``ring_clk`` cycle after it arrives, or up to three cycles after it when a response frame was leaving as it arrived. A request to this node (header bit 15 is 0 and the node is 0x01) is taken off the ring and answered by a response frame with bit 15 set, the write bit and address copied, and the read data or the write data. The response leaves in the first cycle in which no frame is passing through, and does not break a passing frame. A request to a target above 8, or to a partition address above 0x1B, is answered with the error bit set and data 0.
 
 The ring master keeps at most one request to this node outstanding. A request that arrives while an earlier one is still being handled is discarded, and nothing answers it.
 
