@@ -548,7 +548,7 @@ These are the registers at ``cfg_addr`` of each partition. A read answers on ``c
      - ``SN_LENGTH``
      - RW
      - 1
-     - Bit 0: 1 for 18-bit SNs, 0 for 12-bit. Written only while the window is empty
+     - Bit 0: 1 for 18-bit SNs, 0 for 12-bit. A write while the window holds an SN is ignored
    * - 0x01
      - ``POLL_PDU``
      - RW

@@ -1,0 +1,172 @@
+module hole_cam #(
+  parameter int HOLE_ENTRIES = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // cycle 1
+  input  logic        lookup,
+  input  logic [9:0]  lookup_index,
+  input  logic [15:0] lookup_start,
+  input  logic [15:0] lookup_end,
+
+  // cycle 3
+  output logic        covered,
+  output logic        reserved,
+  input  logic        commit,
+  input  logic [13:0] number,
+
+  // sent descriptors
+  input  logic        retx_done,
+  input  logic [13:0] done_count
+);
+
+  function automatic int id_width(input int entries);
+    int width;
+    width = 1;
+    while ((1 << width) < entries) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  localparam int ID_BITS = id_width(HOLE_ENTRIES);
+
+  logic [HOLE_ENTRIES-1:0] hole_valid;
+  logic [HOLE_ENTRIES-1:0] hole_reserved;
+  logic [9:0]              hole_index [HOLE_ENTRIES];
+  logic [15:0]             hole_start [HOLE_ENTRIES];
+  logic [15:0]             hole_end [HOLE_ENTRIES];
+  logic [13:0]             hole_number [HOLE_ENTRIES];
+
+  // lookups in cycles 2 and 3
+  logic               s2_lookup;
+  logic [9:0]         s2_index;
+  logic [15:0]        s2_start;
+  logic [15:0]        s2_end;
+  logic               s2_hit;
+  logic               s2_hit_ahead1;
+  logic               s2_hit_ahead2;
+  logic               s2_reserved;
+  logic [ID_BITS-1:0] s2_id;
+  logic               s3_lookup;
+  logic               s3_hit;
+  logic               s3_hit_ahead1;
+  logic               s3_hit_ahead2;
+  logic               s3_reserved;
+  logic [ID_BITS-1:0] s3_id;
+  logic [9:0]         s3_index;
+  logic [15:0]        s3_start;
+  logic [15:0]        s3_end;
+  logic               commit_ago1;
+  logic               commit_ago2;
+
+  // cycle 1: compare every entry and the two lookups ahead, reserve a free entry
+
+  logic [HOLE_ENTRIES-1:0] entry_hit;
+  logic                    ahead1_hit;
+  logic                    ahead2_hit;
+  logic [HOLE_ENTRIES-1:0] open_entry;
+  logic                    open_found;
+  logic [ID_BITS-1:0]      open_id;
+
+  always_comb begin
+    for (int entry = 0; entry < HOLE_ENTRIES; entry++) begin
+      entry_hit[entry] = hole_valid[entry] && hole_index[entry] == lookup_index &&
+                         hole_start[entry] <= lookup_start && lookup_end <= hole_end[entry];
+    end
+  end
+
+  assign ahead1_hit = s2_lookup && s2_index == lookup_index && s2_start <= lookup_start && lookup_end <= s2_end;
+  assign ahead2_hit = s3_lookup && s3_index == lookup_index && s3_start <= lookup_start && lookup_end <= s3_end;
+
+  assign open_entry = ~(hole_valid | hole_reserved);
+  assign open_found = open_entry != '0;
+
+  always_comb begin
+    open_id = '0;
+    for (int entry = HOLE_ENTRIES - 1; entry >= 0; entry--) begin
+      if (open_entry[entry]) begin
+        open_id = ID_BITS'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_lookup <= 1'b0;
+      s3_lookup <= 1'b0;
+      commit_ago1 <= 1'b0;
+      commit_ago2 <= 1'b0;
+    end else begin
+      s2_lookup <= lookup;
+      s3_lookup <= s2_lookup;
+      commit_ago1 <= commit;
+      commit_ago2 <= commit_ago1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_index <= lookup_index;
+    s2_start <= lookup_start;
+    s2_end <= lookup_end;
+    s2_hit <= entry_hit != '0;
+    s2_hit_ahead1 <= ahead1_hit;
+    s2_hit_ahead2 <= ahead2_hit;
+    s2_reserved <= open_found;
+    s2_id <= open_id;
+    s3_index <= s2_index;
+    s3_start <= s2_start;
+    s3_end <= s2_end;
+    s3_hit <= s2_hit;
+    s3_hit_ahead1 <= s2_hit_ahead1;
+    s3_hit_ahead2 <= s2_hit_ahead2;
+    s3_reserved <= s2_reserved;
+    s3_id <= s2_id;
+  end
+
+  // cycle 3: a lookup ahead counts only if it took its entry
+
+  assign covered = s3_hit || (s3_hit_ahead1 && commit_ago1) || (s3_hit_ahead2 && commit_ago2);
+  assign reserved = s3_lookup && s3_reserved;
+
+  // entries
+
+  for (genvar entry = 0; entry < HOLE_ENTRIES; entry++) begin : g_entry
+    logic take;
+    logic settle;
+    logic sent;
+
+    assign take = lookup && open_found && open_id == ID_BITS'(entry);
+    assign settle = s3_lookup && s3_reserved && s3_id == ID_BITS'(entry);
+    assign sent = retx_done && hole_number[entry] == done_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hole_valid[entry] <= 1'b0;
+        hole_reserved[entry] <= 1'b0;
+      end else begin
+        if (settle && commit) begin
+          hole_valid[entry] <= 1'b1;
+        end else if (sent) begin
+          hole_valid[entry] <= 1'b0;
+        end
+        if (take) begin
+          hole_reserved[entry] <= 1'b1;
+        end else if (settle) begin
+          hole_reserved[entry] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (settle && commit) begin
+        hole_index[entry] <= s3_index;
+        hole_start[entry] <= s3_start;
+        hole_end[entry] <= s3_end;
+        hole_number[entry] <= number;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+module release_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // walker
+  input  logic [1:0]  push_count,
+  input  logic [19:0] push_handle0,
+  input  logic [19:0] push_handle1,
+  input  logic        walker_busy,
+  output logic        room1,
+  output logic        room2,
+
+  // release port
+  output logic        rel_valid,
+  output logic [31:0] rel_data,
+  input  logic        rel_ready,
+  output logic        released
+);
+
+  localparam int DEPTH = 16;
+
+  // The port starts only once 12 handles wait or the walker has stopped. The backlog then covers the
+  // few cycles in which one STATUS hands the walker over to the next, so releases leave every cycle.
+  localparam logic [4:0] START_LEVEL = 5'd12;
+
+  logic [19:0] handle [DEPTH];
+  logic [3:0]  head;
+  logic [3:0]  tail;
+  logic [4:0]  count;
+  logic        flowing;
+  logic        load;
+  logic        pop;
+  logic [4:0]  count_next;
+
+  assign pop = rel_valid && rel_ready;
+  assign load = count != 5'd0 && flowing && (!rel_valid || rel_ready);
+  assign count_next = count + {3'd0, push_count} - {4'd0, load};
+  assign released = pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 4'd0;
+      tail <= 4'd0;
+      count <= 5'd0;
+      flowing <= 1'b0;
+      room1 <= 1'b0;
+      room2 <= 1'b0;
+      rel_valid <= 1'b0;
+    end else begin
+      tail <= tail + {2'd0, push_count};
+      head <= head + {3'd0, load};
+      count <= count_next;
+      flowing <= count_next >= START_LEVEL || !walker_busy || (flowing && count_next != 5'd0);
+      // the walker's pushes arrive one cycle after its room check, up to two of them
+      room1 <= count_next <= 5'(DEPTH - 3);
+      room2 <= count_next <= 5'(DEPTH - 4);
+      if (load) begin
+        rel_valid <= 1'b1;
+      end else if (pop) begin
+        rel_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_count != 2'd0) begin
+      handle[tail] <= push_handle0;
+    end
+    if (push_count == 2'd2) begin
+      handle[tail + 4'd1] <= push_handle1;
+    end
+    if (load) begin
+      rel_data <= {12'd0, handle[head]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,884 @@
+module update_pipe (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // commands
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic [60:0] cmd_data,
+
+  // new PDUs
+  input  logic        pdu_valid,
+  output logic        pdu_ready,
+  input  logic [52:0] pdu_data,
+  output logic        pdu_full,
+
+  // registers
+  input  logic        sn_long,
+  input  logic [5:0]  max_retx,
+
+  // poll timer
+  input  logic [17:0] poll_sn,
+  input  logic        poll_running,
+  input  logic        poll_expired,
+  output logic        pdu_taken,
+  output logic [13:0] pdu_length,
+  output logic        pdu_poll_bit,
+  output logic [17:0] pdu_sn,
+  output logic        ack_stop,
+  output logic        poll_restart,
+
+  // descriptor numbers
+  input  logic        retx_done,
+  output logic [13:0] done_count,
+  output logic [13:0] write_count,
+  output logic        count_wrap,
+
+  // window store
+  output logic        nack_read,
+  output logic        nack_claim,
+  output logic [9:0]  nack_index,
+  input  logic [63:0] nack_entry,
+  output logic        post_valid,
+  output logic [9:0]  post_index,
+  output logic [63:0] post_data,
+  output logic        pdu_write,
+  output logic [9:0]  pdu_write_index,
+  output logic [63:0] pdu_write_data,
+  input  logic [2:0]  store_returned,
+
+  // walker
+  output logic        walk_start,
+  output logic [10:0] walk_end,
+  output logic [9:0]  walk_base,
+  output logic        range_push,
+  output logic [10:0] range_first,
+  output logic [10:0] range_last,
+  input  logic        range_full,
+  output logic        status_end,
+  output logic        end_limit_valid,
+  output logic [10:0] end_limit,
+  output logic        nack_posted,
+  output logic [11:0] older_front,
+  output logic        stage2_valid,
+  output logic [9:0]  stage2_index,
+  output logic        stage3_valid,
+  output logic [9:0]  stage3_index,
+  output logic        poll_busy,
+  input  logic        walker_busy,
+  input  logic [1:0]  walker_advance,
+  input  logic        walker_write,
+  output logic        walker_token,
+  input  logic        walker_read_a,
+  input  logic [9:0]  walker_read_a_index,
+  input  logic        walker_read_b,
+  input  logic [9:0]  walker_read_b_index,
+
+  // hole table
+  output logic        hole_lookup,
+  output logic [9:0]  hole_index,
+  output logic [15:0] hole_start,
+  output logic [15:0] hole_end,
+  input  logic        hole_covered,
+  input  logic        hole_reserved,
+  output logic        hole_commit,
+  output logic [13:0] hole_number,
+
+  // retransmission queue
+  output logic        queue_write,
+  output logic [63:0] queue_word,
+  output logic [17:0] queue_sn,
+  input  logic        queue_sent,
+  output logic        direct_valid,
+  output logic [71:0] direct_descriptor,
+  input  logic        direct_ok,
+
+  // state
+  output logic [17:0] tx_next_ack,
+  output logic [17:0] tx_next,
+  output logic [10:0] occupancy,
+
+  // counter events
+  output logic        event_status_discarded,
+  output logic        event_nack_dropped,
+  output logic        event_segment_whole,
+  output logic        event_nack_stale,
+  output logic        event_status_error,
+  output logic        event_hole_full,
+  output logic        event_pdu_dropped,
+  output logic        event_max_retx,
+  output logic        event_nack_clipped
+);
+
+  localparam logic [1:0] CMD_NACK = 2'd0;
+  localparam logic [1:0] CMD_ACK = 2'd1;
+  localparam logic [1:0] CMD_END = 2'd2;
+
+  localparam logic [1:0] STATE_SENT = 2'd0;
+  localparam logic [1:0] STATE_NACKED = 2'd1;
+  localparam logic [1:0] STATE_ACKED = 2'd2;
+
+  localparam logic [1:0] STATUS_IDLE = 2'd0;
+  localparam logic [1:0] STATUS_OPEN = 2'd1;
+  localparam logic [1:0] STATUS_DISCARD = 2'd2;
+
+  localparam logic [1:0] OP_NACK = 2'd0;
+  localparam logic [1:0] OP_POLL = 2'd1;
+  localparam logic [1:0] OP_SCRUB = 2'd2;
+
+  typedef struct packed {
+    logic        poll;
+    logic        epoch;
+    logic [17:0] sn;
+    logic [10:0] pos;
+    logic [10:0] last;
+    logic        head;
+    logic        tail;
+    logic        segment;
+    logic        multi;
+    logic [15:0] so_start;
+    logic [15:0] so_end;
+  } run_t;
+
+  logic [17:0] sn_mask;
+
+  assign sn_mask = sn_long ? 18'h3ffff : 18'h00fff;
+
+  // distance from a base SN as a signed window position; far values saturate
+  function automatic logic [11:0] window_position(input logic [17:0] offset, input logic long_sn);
+    logic [11:0] position;
+    if (!long_sn || offset[17:11] == 7'h00 || offset[17:11] == 7'h7f) begin
+      position = offset[11:0];
+    end else if (offset[17]) begin
+      position = 12'h800;
+    end else begin
+      position = 12'h7ff;
+    end
+    return position;
+  endfunction
+
+  function automatic logic [2:0] bank_of(input logic [8:0] index);
+    return index[2:0] ^ index[5:3] ^ index[8:6];
+  endfunction
+
+  // STATUS context
+  logic [1:0]  status_state;
+  logic [17:0] base;
+  logic [10:0] ack_off;
+  logic        prev_valid;
+  logic signed [11:0] prev_pos;
+  logic        epoch;
+  logic [10:0] frame_delta;
+
+  // credits
+  logic [4:0]  store_credits;
+  logic [7:0]  queue_credits;
+  logic        store_ok;
+  logic        queue_ok;
+
+  // expander and its queue
+  logic        exp_valid;
+  run_t        exp_run;
+  logic [1:0]  run_count;
+  run_t        run0;
+  run_t        run1;
+  logic        queue_full;
+
+  // cycle 0: offsets against the window base
+
+  logic [1:0]  cmd_type;
+  logic [7:0]  cmd_range;
+  logic [7:0]  range_step;
+  logic [17:0] cmd_sn;
+  logic [17:0] base_select;
+  logic        older_in_flight;
+  logic        ack_hold;
+  logic        d1_free;
+  logic        d1_load;
+
+  logic        d1_valid;
+  logic [1:0]  d1_type;
+  logic [17:0] d1_sn;
+  logic [17:0] d1_off;
+  logic [17:0] d1_last_off;
+  logic [17:0] d1_base;
+  logic [17:0] d1_poll_diff;
+  logic        d1_segment;
+  logic        d1_multi;
+  logic [15:0] d1_so_start;
+  logic [15:0] d1_so_end;
+  logic        d1_error;
+  logic        d1_advance;
+
+  assign cmd_type = cmd_data[60:59];
+  assign cmd_range = cmd_data[25:18];
+  assign cmd_sn = cmd_data[17:0];
+  assign range_step = (cmd_range == 8'd0) ? 8'd0 : cmd_range - 8'd1;
+
+  // a NACK right behind its ACK takes the base that the ACK sets
+  always_comb begin
+    if (cmd_type == CMD_ACK) begin
+      base_select = tx_next_ack;
+    end else if (d1_valid && d1_type == CMD_ACK) begin
+      base_select = d1_base;
+    end else begin
+      base_select = base;
+    end
+  end
+
+  // an ACK waits for the walker of the previous STATUS and for runs two STATUS PDUs old
+  assign ack_hold = cmd_type == CMD_ACK && (walker_busy || older_in_flight || (d1_valid && d1_type == CMD_ACK));
+  assign d1_free = !d1_valid || d1_advance;
+  assign cmd_ready = d1_free && !ack_hold;
+  assign d1_load = cmd_valid && cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+    end else if (d1_free) begin
+      d1_valid <= d1_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_load) begin
+      d1_type <= cmd_type;
+      d1_sn <= cmd_sn;
+      d1_off <= (cmd_sn - base_select) & sn_mask;
+      d1_last_off <= (cmd_sn + {10'd0, range_step} - base_select) & sn_mask;
+      d1_base <= base_select;
+      d1_poll_diff <= (cmd_sn - poll_sn) & sn_mask;
+      d1_segment <= cmd_data[26];
+      d1_multi <= cmd_range > 8'd1;
+      d1_so_start <= cmd_data[42:27];
+      d1_so_end <= cmd_data[58:43];
+      d1_error <= cmd_data[0];
+    end
+  end
+
+  // cycle 0b: window check and clipping
+
+  logic signed [11:0] nack_pos;
+  logic signed [11:0] nack_last;
+  logic signed [11:0] ack_bound;
+  logic        d1_nack;
+  logic        d1_ack;
+  logic        d1_end;
+  logic        order_bad;
+  logic        nack_drop;
+  logic        start_cut;
+  logic        end_cut;
+  logic        nack_keep;
+  logic        d1_process;
+  logic        ack_good;
+  logic        poll_passed;
+  logic [10:0] keep_first;
+  logic [10:0] keep_last;
+  logic [10:0] limit_pos;
+  logic [17:0] run_sn;
+  run_t        nack_run;
+  run_t        poll_run;
+  logic        poll_request;
+  logic        poll_inject;
+  logic        dec_push;
+  run_t        dec_run;
+
+  assign nack_pos = window_position(d1_off, sn_long);
+  assign nack_last = window_position(d1_last_off, sn_long);
+  assign ack_bound = {1'b0, ack_off};
+
+  assign d1_nack = d1_valid && d1_type == CMD_NACK && status_state == STATUS_OPEN;
+  assign d1_ack = d1_valid && d1_type == CMD_ACK;
+  assign d1_end = d1_valid && d1_type == CMD_END;
+
+  assign order_bad = prev_valid && nack_pos < prev_pos;
+  assign start_cut = nack_pos[11];
+  assign end_cut = nack_last >= ack_bound;
+  assign nack_drop = order_bad || nack_pos >= ack_bound || nack_last[11];
+  assign nack_keep = d1_nack && !nack_drop;
+  assign keep_first = start_cut ? 11'd0 : nack_pos[10:0];
+  assign keep_last = end_cut ? ack_off - 11'd1 : nack_last[10:0];
+  assign run_sn = start_cut ? base : d1_sn;
+
+  // any NACK waits while a run or range slot is short, to keep the clipping out of the ready path
+  assign d1_advance = !(d1_valid && d1_type == CMD_NACK && (queue_full || range_full));
+  assign d1_process = d1_valid && d1_advance;
+
+  assign ack_good = d1_off[17:11] == 7'd0 && d1_off[10:0] <= occupancy;
+
+  // ACK_SN above POLL_SN: the distance lies in [1, half the SN range]
+  always_comb begin
+    if (sn_long) begin
+      poll_passed = d1_poll_diff != 18'd0 && (!d1_poll_diff[17] || d1_poll_diff[16:0] == 17'd0);
+    end else begin
+      poll_passed = d1_poll_diff[11:0] != 12'd0 && (!d1_poll_diff[11] || d1_poll_diff[10:0] == 11'd0);
+    end
+  end
+
+  always_comb begin
+    if (!prev_valid || prev_pos[11]) begin
+      limit_pos = 11'd0;
+    end else if (prev_pos >= ack_bound) begin
+      limit_pos = ack_off;
+    end else begin
+      limit_pos = prev_pos[10:0];
+    end
+  end
+
+  always_comb begin
+    nack_run.poll = 1'b0;
+    nack_run.epoch = epoch;
+    nack_run.sn = run_sn;
+    nack_run.pos = keep_first;
+    nack_run.last = keep_last;
+    nack_run.head = !start_cut;
+    nack_run.tail = !end_cut;
+    nack_run.segment = d1_segment;
+    nack_run.multi = d1_multi;
+    nack_run.so_start = d1_so_start;
+    nack_run.so_end = d1_so_end;
+  end
+
+  always_comb begin
+    poll_run.poll = 1'b1;
+    poll_run.epoch = epoch;
+    poll_run.sn = (tx_next - 18'd1) & sn_mask;
+    poll_run.pos = 11'd0;
+    poll_run.last = 11'd0;
+    poll_run.head = 1'b0;
+    poll_run.tail = 1'b0;
+    poll_run.segment = 1'b0;
+    poll_run.multi = 1'b0;
+    poll_run.so_start = 16'd0;
+    poll_run.so_end = 16'd0;
+  end
+
+  // the poll retransmission takes a free decode slot ahead of the next command
+  assign poll_inject = poll_request && !poll_busy && occupancy != 11'd0 && !(d1_process && nack_keep) && !queue_full;
+  assign dec_push = (d1_process && nack_keep) || poll_inject;
+  assign dec_run = poll_inject ? poll_run : nack_run;
+
+  assign walk_start = d1_process && d1_ack && ack_good;
+  assign walk_end = d1_off[10:0];
+  assign walk_base = d1_base[9:0];
+  assign range_push = d1_process && nack_keep;
+  assign range_first = keep_first;
+  assign range_last = keep_last;
+  assign status_end = d1_process && d1_end && status_state == STATUS_OPEN;
+  assign end_limit_valid = status_end && d1_error;
+  assign end_limit = limit_pos;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_state <= STATUS_IDLE;
+      prev_valid <= 1'b0;
+      epoch <= 1'b0;
+    end else if (d1_process) begin
+      if (d1_ack) begin
+        status_state <= ack_good ? STATUS_OPEN : STATUS_DISCARD;
+        prev_valid <= 1'b0;
+        epoch <= epoch ^ ack_good;
+      end else if (d1_end) begin
+        status_state <= STATUS_IDLE;
+      end else if (d1_nack && !order_bad) begin
+        prev_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      base <= d1_base;
+      ack_off <= d1_off[10:0];
+      frame_delta <= 11'((d1_base - base) & sn_mask);
+    end
+    if (d1_process && d1_nack && !order_bad) begin
+      prev_pos <= nack_pos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poll_request <= 1'b0;
+    end else if (poll_expired) begin
+      poll_request <= 1'b1;
+    end else if (poll_inject || occupancy == 11'd0) begin
+      poll_request <= 1'b0;
+    end
+  end
+
+  // run queue and expander
+
+  logic        exp_last;
+  logic        exp_enter;
+  logic        exp_take;
+  logic        run_pop;
+  logic        run_shift_in;
+
+  assign queue_full = run_count == 2'd2;
+  assign exp_last = exp_run.pos == exp_run.last;
+  assign exp_enter = exp_valid && store_ok && queue_ok;
+  assign exp_take = !exp_valid || (exp_enter && exp_last);
+  assign run_pop = exp_take && run_count != 2'd0;
+  assign run_shift_in = dec_push && !(exp_take && run_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_valid <= 1'b0;
+      run_count <= 2'd0;
+    end else begin
+      if (exp_take) begin
+        exp_valid <= run_count != 2'd0 || dec_push;
+      end
+      run_count <= run_count - {1'b0, run_pop} + {1'b0, run_shift_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_take) begin
+      exp_run <= (run_count != 2'd0) ? run0 : dec_run;
+    end else if (exp_enter) begin
+      exp_run.sn <= (exp_run.sn + 18'd1) & sn_mask;
+      exp_run.pos <= exp_run.pos + 11'd1;
+      exp_run.head <= 1'b0;
+    end
+    if (run_pop) begin
+      run0 <= (run_count == 2'd2) ? run1 : dec_run;
+    end else if (run_shift_in && run_count == 2'd0) begin
+      run0 <= dec_run;
+    end
+    if (run_shift_in && (run_count == 2'd2 || (run_count == 2'd1 && !run_pop))) begin
+      run1 <= dec_run;
+    end
+  end
+
+  // lowest position still to be handled by runs of the previous STATUS, in the current frame
+  logic        older_exp;
+  logic        older_run0;
+  logic        older_run1;
+  logic [10:0] older_min;
+
+  assign older_exp = exp_valid && exp_run.epoch != epoch && !exp_run.poll;
+  assign older_run0 = run_count != 2'd0 && run0.epoch != epoch && !run0.poll;
+  assign older_run1 = run_count == 2'd2 && run1.epoch != epoch && !run1.poll;
+  assign older_in_flight = older_exp || older_run0 || older_run1;
+
+  always_comb begin
+    older_min = 11'h7ff;
+    if (older_run1) begin
+      older_min = run1.pos;
+    end
+    if (older_run0 && run0.pos < older_min) begin
+      older_min = run0.pos;
+    end
+    if (older_exp && exp_run.pos < older_min) begin
+      older_min = exp_run.pos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_front <= 12'h7ff;
+    end else if (older_in_flight) begin
+      older_front <= {1'b0, older_min} - {1'b0, frame_delta};
+    end else begin
+      older_front <= 12'h7ff;
+    end
+  end
+
+  // cycle 1: byte range, scrub slot, credits, bank request
+
+  logic        seg_single;
+  logic        seg_head;
+  logic        seg_tail;
+  logic [15:0] byte_start;
+  logic [15:0] byte_end;
+  logic        byte_segment;
+  logic        scrub_enter;
+  logic [9:0]  scrub_index;
+  logic [9:0]  scrub_off;
+  logic        scrub_bank_free;
+  logic        s1_valid;
+  logic [1:0]  s1_kind;
+  logic [9:0]  s1_index;
+
+  assign seg_single = exp_run.segment && !exp_run.multi;
+  assign seg_head = exp_run.segment && exp_run.multi && exp_run.head;
+  assign seg_tail = exp_run.segment && exp_run.multi && exp_run.tail && exp_last;
+  assign byte_start = (seg_single || seg_head) ? exp_run.so_start : 16'd0;
+  assign byte_end = (seg_single || seg_tail) ? exp_run.so_end : 16'hffff;
+  assign byte_segment = byte_start != 16'd0 || byte_end != 16'hffff;
+
+  assign scrub_bank_free = !(walker_read_a && bank_of(walker_read_a_index[8:0]) == bank_of(scrub_index[8:0])) &&
+                           !(walker_read_b && bank_of(walker_read_b_index[8:0]) == bank_of(scrub_index[8:0]));
+  assign scrub_enter = !exp_valid && occupancy != 11'd0 && store_credits >= 5'd8 && scrub_bank_free;
+
+  assign s1_valid = exp_enter || scrub_enter;
+  assign s1_kind = !exp_enter ? OP_SCRUB : (exp_run.poll ? OP_POLL : OP_NACK);
+  assign s1_index = exp_enter ? exp_run.sn[9:0] : scrub_index;
+
+  assign nack_read = s1_valid;
+  assign nack_claim = exp_valid || scrub_enter;
+  assign nack_index = s1_index;
+  assign hole_lookup = exp_enter && !exp_run.poll && byte_segment;
+  assign hole_index = exp_run.sn[9:0];
+  assign hole_start = byte_start;
+  assign hole_end = byte_end;
+
+  // cycle 2: entry read and forward inside the store
+
+  logic        s2_valid;
+  logic [1:0]  s2_kind;
+  logic [17:0] s2_sn;
+  logic [9:0]  s2_index;
+  logic [15:0] s2_start;
+  logic [15:0] s2_end;
+  logic        s2_segment;
+  logic        s2_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind <= s1_kind;
+    s2_sn <= exp_run.sn;
+    s2_index <= s1_index;
+    s2_start <= byte_start;
+    s2_end <= byte_end;
+    s2_segment <= byte_segment;
+    s2_last <= exp_last && !exp_run.poll;
+  end
+
+  // cycle 3: state, count and descriptor
+
+  logic        s3_valid;
+  logic [1:0]  s3_kind;
+  logic [17:0] s3_sn;
+  logic [9:0]  s3_index;
+  logic [15:0] s3_start;
+  logic [15:0] s3_end;
+  logic        s3_segment;
+  logic        s3_last;
+  logic [63:0] s3_entry;
+  logic        s3_forward;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  // the write-back of the operation one ahead reaches the store one cycle too late for the read
+  always_ff @(posedge clk) begin
+    s3_kind <= s2_kind;
+    s3_sn <= s2_sn;
+    s3_index <= s2_index;
+    s3_start <= s2_start;
+    s3_end <= s2_end;
+    s3_segment <= s2_segment;
+    s3_last <= s2_last;
+    s3_entry <= nack_entry;
+    s3_forward <= s2_valid && s3_valid && s2_index == s3_index;
+  end
+
+  logic [63:0] entry;
+  logic [19:0] entry_handle;
+  logic [13:0] entry_length;
+  logic [5:0]  entry_count;
+  logic [1:0]  entry_state;
+  logic [13:0] entry_number;
+  logic [7:0]  entry_sn_high;
+  logic        entry_pending;
+  logic        is_nack;
+  logic        is_poll;
+  logic        is_scrub;
+  logic        acked;
+  logic        range_bad;
+  logic        segment_ok;
+  logic        fresh;
+  logic        hole_need;
+  logic        segment_descriptor;
+  logic        word_out;
+  logic        scrub_write;
+  logic [5:0]  next_count;
+  logic [13:0] scrub_number;
+  logic [13:0] new_number;
+  logic [1:0]  new_state;
+  logic [5:0]  new_count;
+
+  assign entry = (s3_forward && post_valid) ? post_data : s3_entry;
+  assign entry_handle = entry[19:0];
+  assign entry_length = entry[33:20];
+  assign entry_count = entry[39:34];
+  assign entry_state = entry[41:40];
+  assign entry_number = entry[55:42];
+  assign entry_sn_high = entry[63:56];
+
+  pending_check u_pending (
+    .number      (entry_number),
+    .done_count  (done_count),
+    .write_count (write_count),
+    .count_wrap  (count_wrap),
+    .pending     (entry_pending)
+  );
+
+  assign is_nack = s3_valid && s3_kind == OP_NACK;
+  assign is_poll = s3_valid && s3_kind == OP_POLL;
+  assign is_scrub = s3_valid && s3_kind == OP_SCRUB;
+  assign acked = entry_state == STATE_ACKED;
+
+  assign range_bad = s3_segment && (s3_start > s3_end ||
+                                    s3_start >= {2'd0, entry_length} ||
+                                    (s3_end != 16'hffff && s3_end >= {2'd0, entry_length}));
+  assign segment_ok = s3_segment && !range_bad;
+
+  // a full hole table turns the range whole, which a pending SN then skips
+  assign fresh = (is_nack || is_poll) && !acked && !entry_pending;
+  assign hole_need = is_nack && !acked && segment_ok && (!entry_pending || !hole_covered);
+  assign segment_descriptor = hole_need && hole_reserved;
+  assign word_out = fresh || segment_descriptor;
+
+  assign next_count = (entry_count == 6'd63) ? 6'd63 : entry_count + 6'd1;
+  assign scrub_number = done_count - 14'd1;
+  assign scrub_write = is_scrub && !entry_pending && entry_number != scrub_number;
+
+  assign new_number = is_scrub ? scrub_number : write_count;
+  assign new_state = fresh ? STATE_NACKED : entry_state;
+  assign new_count = fresh ? next_count : entry_count;
+
+  // with the queue empty the descriptor goes straight to the port register
+  assign direct_valid = word_out;
+  assign direct_descriptor = {segment_descriptor, is_poll,
+                              segment_descriptor ? s3_end : 16'hffff,
+                              segment_descriptor ? s3_start : 16'd0,
+                              entry_handle, s3_sn};
+
+  assign hole_commit = segment_descriptor;
+  assign hole_number = write_count;
+
+  // cycle 4: posted write-back and queue word
+
+  logic        p4_valid;
+  logic [1:0]  p4_kind;
+  logic        p4_last;
+  logic        p4_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_valid <= 1'b0;
+      post_valid <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      p4_valid <= s3_valid;
+      post_valid <= word_out || scrub_write;
+      queue_write <= word_out && !direct_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p4_kind <= s3_kind;
+    p4_last <= s3_last;
+    p4_word <= word_out;
+    post_index <= s3_index;
+    post_data <= {entry_sn_high, new_number, new_state, new_count, entry_length, entry_handle};
+    queue_word[9:0] <= s3_index;
+    queue_word[29:10] <= entry_handle;
+    queue_word[45:30] <= segment_descriptor ? s3_start : 16'd0;
+    queue_word[61:46] <= segment_descriptor ? s3_end : 16'hffff;
+    queue_word[62] <= is_poll;
+    queue_word[63] <= 1'b0;
+    queue_sn <= s3_sn;
+  end
+
+  assign nack_posted = p4_valid && p4_kind == OP_NACK && p4_last;
+  assign stage2_valid = s2_valid;
+  assign stage2_index = s2_index;
+  assign stage3_valid = s3_valid;
+  assign stage3_index = s3_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poll_busy <= 1'b0;
+    end else if (poll_inject) begin
+      poll_busy <= 1'b1;
+    end else if (p4_valid && p4_kind == OP_POLL) begin
+      poll_busy <= 1'b0;
+    end
+  end
+
+  // descriptor numbers
+
+  logic [13:0] done_next;
+  logic [13:0] write_next;
+
+  assign done_next = done_count + {13'd0, retx_done};
+  assign write_next = write_count + {13'd0, word_out};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_count <= 14'd0;
+      write_count <= 14'd0;
+      count_wrap <= 1'b0;
+    end else begin
+      done_count <= done_next;
+      write_count <= write_next;
+      count_wrap <= write_next < done_next;
+    end
+  end
+
+  // new PDUs
+
+  logic        p_valid;
+  logic [52:0] p_data;
+  logic        p_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= pdu_valid && pdu_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pdu_ready) begin
+      p_data <= pdu_data;
+    end
+  end
+
+  assign pdu_sn = p_data[17:0];
+  assign pdu_length = p_data[51:38];
+  assign pdu_poll_bit = p_data[52];
+  assign p_take = p_valid && pdu_sn == tx_next && pdu_length != 14'd0;
+  assign pdu_taken = p_take;
+
+  assign pdu_write = p_take;
+  assign pdu_write_index = tx_next[9:0];
+  assign pdu_write_data = {tx_next[17:10], scrub_number, STATE_SENT, 6'd0, pdu_length, p_data[37:18]};
+
+  // window edges
+
+  logic [10:0] occupancy_next;
+
+  assign occupancy_next = occupancy + {10'd0, p_take} - {9'd0, walker_advance};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_next_ack <= 18'd0;
+      tx_next <= 18'd0;
+      occupancy <= 11'd0;
+      pdu_full <= 1'b0;
+    end else begin
+      tx_next_ack <= (tx_next_ack + {16'd0, walker_advance}) & sn_mask;
+      if (p_take) begin
+        tx_next <= (tx_next + 18'd1) & sn_mask;
+      end
+      occupancy <= occupancy_next;
+      pdu_full <= occupancy_next > 11'd1008;
+    end
+  end
+
+  // scrub of descriptor numbers
+  //
+  // Entries that no NACK touches keep their old number, which would read as pending again once the
+  // counts wrap. The scrub rewrites the number of every entry that is not pending to done count - 1
+  // in otherwise idle update slots. A full pass must finish within 16,384 - 128 descriptors, so an
+  // entry can never alias into the window of pending numbers.
+
+  logic [9:0]  scrub_off_after;
+  logic [10:0] scrub_limit;
+
+  assign scrub_off_after = scrub_off + {9'd0, scrub_enter};
+  assign scrub_limit = occupancy_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_off <= 10'd0;
+      scrub_index <= 10'd0;
+    end else if (scrub_off_after < {8'd0, walker_advance} || {1'b0, scrub_off_after} >= scrub_limit) begin
+      scrub_off <= 10'd0;
+      scrub_index <= tx_next_ack[9:0] + {8'd0, walker_advance};
+    end else begin
+      scrub_off <= scrub_off_after - {8'd0, walker_advance};
+      scrub_index <= scrub_index + {9'd0, scrub_enter};
+    end
+  end
+
+  // credits
+  //
+  // Every SN takes a queue word and a write-buffer entry before cycle 1, so nothing after cycle 1
+  // stalls. The last two write-buffer credits are kept for new PDUs.
+
+  logic        pdu_credit_ok;
+  logic        token_take;
+  logic        token_drop;
+  logic        op_store_return;
+  logic        op_queue_return;
+  logic [4:0]  store_taken;
+  logic [4:0]  store_back;
+
+  assign store_ok = store_credits >= 5'd3;
+  assign queue_ok = queue_credits != 8'd0;
+  assign pdu_credit_ok = store_credits >= 5'd5;
+
+  assign token_take = walker_busy && !walker_token && store_credits >= 5'd4;
+  assign token_drop = walker_token && !walker_busy;
+
+  assign op_store_return = p4_valid && !post_valid;
+  assign op_queue_return = p4_valid && p4_kind != OP_SCRUB && !p4_word;
+
+  assign store_taken = {4'd0, s1_valid} + {4'd0, p_take} + {4'd0, token_take};
+  assign store_back = {2'd0, store_returned} + {4'd0, op_store_return} + {4'd0, token_drop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_credits <= 5'd16;
+      queue_credits <= 8'd128;
+      walker_token <= 1'b0;
+      pdu_ready <= 1'b0;
+    end else begin
+      store_credits <= store_credits - store_taken + store_back;
+      queue_credits <= queue_credits - {7'd0, exp_enter} + {7'd0, op_queue_return} + {7'd0, queue_sent};
+      walker_token <= walker_busy && ((walker_token && !walker_write) || token_take);
+      pdu_ready <= pdu_credit_ok && occupancy <= 11'd1021;
+    end
+  end
+
+  // poll timer and counter events
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_stop <= 1'b0;
+      poll_restart <= 1'b0;
+      event_status_discarded <= 1'b0;
+      event_nack_dropped <= 1'b0;
+      event_segment_whole <= 1'b0;
+      event_nack_stale <= 1'b0;
+      event_status_error <= 1'b0;
+      event_hole_full <= 1'b0;
+      event_pdu_dropped <= 1'b0;
+      event_max_retx <= 1'b0;
+      event_nack_clipped <= 1'b0;
+    end else begin
+      ack_stop <= walk_start && poll_running && poll_passed;
+      poll_restart <= is_poll && fresh;
+      event_status_discarded <= d1_process && d1_ack && !ack_good;
+      event_nack_dropped <= d1_process && d1_nack && nack_drop;
+      event_segment_whole <= is_nack && !acked && range_bad;
+      event_nack_stale <= is_nack && acked;
+      event_status_error <= end_limit_valid;
+      event_hole_full <= hole_need && !hole_reserved;
+      event_pdu_dropped <= p_valid && !p_take;
+      event_max_retx <= fresh && new_count == max_retx && entry_count != 6'd63;
+      event_nack_clipped <= d1_process && nack_keep && (start_cut || end_cut);
+    end
+  end
+
+endmodule

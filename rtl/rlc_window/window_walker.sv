@@ -1,0 +1,461 @@
+module window_walker (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // STATUS
+  input  logic        start,
+  input  logic [10:0] start_end,
+  input  logic [9:0]  start_base,
+  input  logic        range_push,
+  input  logic [10:0] range_first,
+  input  logic [10:0] range_last,
+  output logic        range_full,
+  input  logic        status_end,
+  input  logic        end_limit_valid,
+  input  logic [10:0] end_limit,
+  input  logic        nack_posted,
+
+  // operations still in flight
+  input  logic [11:0] older_front,
+  input  logic        stage2_valid,
+  input  logic [9:0]  stage2_index,
+  input  logic        stage3_valid,
+  input  logic [9:0]  stage3_index,
+  input  logic        post_valid,
+  input  logic [9:0]  post_index,
+  input  logic [35:0] post_fields,
+  input  logic        poll_busy,
+
+  // descriptor numbers
+  input  logic [13:0] done_count,
+  input  logic [13:0] write_count,
+  input  logic        count_wrap,
+  input  logic        retx_done,
+
+  // window reads
+  output logic        read_a,
+  output logic [9:0]  read_a_index,
+  output logic        read_b,
+  output logic [9:0]  read_b_index,
+  input  logic        grant_a,
+  input  logic        grant_b,
+  input  logic [35:0] entry_a,
+  input  logic [35:0] entry_b,
+
+  // window write
+  input  logic        token,
+  output logic        write_now,
+  output logic        write_valid,
+  output logic [9:0]  write_index,
+  output logic [63:0] write_data,
+
+  // progress
+  output logic        busy,
+  output logic [1:0]  advance,
+  input  logic        release_room1,
+  input  logic        release_room2,
+  output logic [1:0]  release_count,
+  output logic [19:0] release_handle0,
+  output logic [19:0] release_handle1
+);
+
+  localparam logic [1:0] STATE_ACKED = 2'd2;
+
+  // walk state
+  logic        blocked;
+  logic        ended;
+  logic [10:0] position;
+  logic [10:0] end_pos;
+  logic [9:0]  base_index;
+  logic        generation;
+  logic [10:0] read_pos;
+  logic [9:0]  read_index;
+  logic [3:0]  ahead;
+
+  // NACK ranges of the STATUS, in arrival order
+  logic [10:0] range_first_mem [8];
+  logic [10:0] range_last_mem [8];
+  logic [4:0]  write_ptr;
+  logic [4:0]  read_ptr;
+  logic [4:0]  posted_ptr;
+  logic [4:0]  start_ptr;
+
+  // read-ahead buffer, one slot per position modulo 8
+  logic        slot_valid [8];
+  logic [1:0]  slot_state [8];
+  logic [19:0] slot_handle [8];
+  logic [13:0] slot_number [8];
+  logic        slot_pending [8];
+  logic [9:0]  slot_index [8];
+
+  // range queue
+
+  logic [4:0] range_depth;
+  logic       range_valid;
+  logic [10:0] head_first;
+  logic [10:0] head_last;
+
+  assign range_depth = write_ptr - read_ptr;
+  assign range_full = range_depth == 5'd8;
+  assign range_valid = range_depth != 5'd0;
+  assign head_first = range_first_mem[read_ptr[2:0]];
+  assign head_last = range_last_mem[read_ptr[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (range_push) begin
+      range_first_mem[write_ptr[2:0]] <= range_first;
+      range_last_mem[write_ptr[2:0]] <= range_last;
+    end
+  end
+
+  // decision on the position at the lower edge and the one above it
+
+  logic [2:0]  head_slot;
+  logic [2:0]  next_slot;
+  logic [10:0] next_pos;
+  logic        at_end;
+  logic        stale_range;
+  logic        covered;
+  logic        head_decided;
+  logic        next_decided;
+  logic        own_posted;
+  logic signed [11:0] front;
+  logic signed [11:0] head_rank;
+  logic signed [11:0] next_rank;
+  logic        head_in_flight;
+  logic        next_in_flight;
+  logic        head_clear;
+  logic        next_clear;
+  logic        head_acked;
+  logic        next_acked;
+  logic        walk_jump;
+  logic        walk_pop;
+  logic        head_cover_pass;
+  logic        head_open;
+  logic        head_release;
+  logic        head_advance;
+  logic        next_open;
+  logic        next_release;
+  logic        next_advance;
+  logic [10:0] jump_pos;
+
+  assign head_slot = position[2:0];
+  assign next_slot = head_slot + 3'd1;
+  assign next_pos = position + 11'd1;
+
+  assign at_end = position >= end_pos;
+  assign stale_range = range_valid && head_last < position;
+  assign covered = range_valid && head_first <= position;
+  assign head_decided = range_valid ? head_first > position : ended;
+  assign next_decided = range_valid ? head_first > next_pos : ended;
+
+  // NACKs of this STATUS below the current range have posted their write-backs
+  assign own_posted = read_ptr == start_ptr || 5'(posted_ptr - read_ptr) < 5'd16;
+
+  // runs of the previous STATUS and operations in cycles 2 to 4 must be past the SN
+  assign front = older_front;
+  assign head_rank = {1'b0, position};
+  assign next_rank = {1'b0, next_pos};
+  assign head_in_flight = (stage2_valid && stage2_index == slot_index[head_slot]) ||
+                          (stage3_valid && stage3_index == slot_index[head_slot]) ||
+                          (post_valid && post_index == slot_index[head_slot]);
+  assign next_in_flight = (stage2_valid && stage2_index == slot_index[next_slot]) ||
+                          (stage3_valid && stage3_index == slot_index[next_slot]) ||
+                          (post_valid && post_index == slot_index[next_slot]);
+  assign head_clear = own_posted && !poll_busy && head_rank < front && !head_in_flight;
+  assign next_clear = own_posted && !poll_busy && next_rank < front && !next_in_flight;
+
+  assign head_acked = slot_state[head_slot] == STATE_ACKED;
+  assign next_acked = slot_state[next_slot] == STATE_ACKED;
+
+  assign walk_pop = busy && !at_end && stale_range;
+  assign walk_jump = busy && !at_end && !stale_range && covered &&
+                     (blocked || (slot_valid[head_slot] && !head_acked));
+  assign head_cover_pass = busy && !at_end && !stale_range && covered && !blocked &&
+                           slot_valid[head_slot] && head_acked && head_clear;
+  assign head_open = busy && !at_end && !stale_range && !covered && head_decided &&
+                     slot_valid[head_slot] && head_clear;
+  assign head_release = head_open && !head_acked && !slot_pending[head_slot] && release_room1 &&
+                        (!blocked || token);
+  assign head_advance = head_cover_pass || (head_open && head_acked) || head_release;
+
+  // a second SN goes in the same cycle only while nothing needs a write
+  assign next_open = head_open && head_advance && !blocked && next_pos < end_pos && next_decided &&
+                     slot_valid[next_slot] && next_clear;
+  assign next_release = next_open && !next_acked && !slot_pending[next_slot] &&
+                        (head_release ? release_room2 : release_room1);
+  assign next_advance = next_open && (next_acked || next_release);
+
+  assign jump_pos = head_last + 11'd1;
+
+  // the lower edge follows one cycle later; an ACK waits for the walker anyway
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 2'd0;
+    end else begin
+      advance <= (blocked || !head_advance) ? 2'd0 : {1'b0, 1'b1} + {1'b0, next_advance};
+    end
+  end
+  assign write_now = head_release && blocked;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_count <= 2'd0;
+    end else begin
+      release_count <= {1'b0, head_release} + {1'b0, next_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_handle0 <= head_release ? slot_handle[head_slot] : slot_handle[next_slot];
+    release_handle1 <= slot_handle[next_slot];
+  end
+
+  // walk state
+
+  logic [1:0] step;
+
+  assign step = {1'b0, head_advance} + {1'b0, next_advance};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      write_ptr <= 5'd0;
+      read_ptr <= 5'd0;
+      posted_ptr <= 5'd0;
+      start_ptr <= 5'd0;
+      generation <= 1'b0;
+    end else begin
+      if (range_push) begin
+        write_ptr <= write_ptr + 5'd1;
+      end
+      if (nack_posted) begin
+        posted_ptr <= posted_ptr + 5'd1;
+      end
+      if (start) begin
+        busy <= 1'b1;
+        read_ptr <= write_ptr;
+        start_ptr <= write_ptr;
+        generation <= !generation;
+      end else begin
+        if (busy && at_end) begin
+          busy <= 1'b0;
+        end
+        if (walk_pop || walk_jump) begin
+          read_ptr <= read_ptr + 5'd1;
+        end
+        if (walk_jump) begin
+          generation <= !generation;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      position <= 11'd0;
+      end_pos <= start_end;
+      blocked <= 1'b0;
+      ended <= 1'b0;
+      base_index <= start_base;
+    end else begin
+      if (walk_jump) begin
+        position <= jump_pos;
+        blocked <= 1'b1;
+      end else begin
+        position <= position + {9'd0, step};
+      end
+      if (status_end) begin
+        ended <= 1'b1;
+      end
+      if (end_limit_valid && end_limit < end_pos) begin
+        end_pos <= end_limit;
+      end
+    end
+  end
+
+  // read-ahead requests
+
+  logic [10:0] read_pos_next;
+  logic [1:0]  granted;
+
+  assign read_pos_next = read_pos + 11'd1;
+  assign read_a = busy && !ahead[3] && read_pos < end_pos;
+  assign read_a_index = read_index;
+  assign read_b = read_a && ahead != 4'd7 && read_pos_next < end_pos;
+  assign read_b_index = read_index + 10'd1;
+  assign granted = {1'b0, grant_a} + {1'b0, grant_b};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_pos <= 11'd0;
+      read_index <= start_base;
+      ahead <= 4'd0;
+    end else if (walk_jump) begin
+      read_pos <= jump_pos;
+      read_index <= base_index + jump_pos[9:0];
+      ahead <= 4'd0;
+    end else begin
+      read_pos <= read_pos + {9'd0, granted};
+      read_index <= read_index + {8'd0, granted};
+      ahead <= ahead + {2'd0, granted} - {2'd0, step};
+    end
+  end
+
+  // reads in flight carry their slot and generation; a jump turns them stale
+  logic        request_a_valid;
+  logic        request_b_valid;
+  logic [2:0]  request_a_slot;
+  logic [2:0]  request_b_slot;
+  logic [9:0]  request_a_index;
+  logic [9:0]  request_b_index;
+  logic        request_a_generation;
+  logic        request_b_generation;
+  logic        return_a_valid;
+  logic        return_b_valid;
+  logic [2:0]  return_a_slot;
+  logic [2:0]  return_b_slot;
+  logic [9:0]  return_a_index;
+  logic [9:0]  return_b_index;
+  logic        return_a_generation;
+  logic        return_b_generation;
+  logic [35:0] return_a_entry;
+  logic [35:0] return_b_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_a_valid <= 1'b0;
+      request_b_valid <= 1'b0;
+      return_a_valid <= 1'b0;
+      return_b_valid <= 1'b0;
+    end else begin
+      request_a_valid <= grant_a;
+      request_b_valid <= grant_b;
+      return_a_valid <= request_a_valid;
+      return_b_valid <= request_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_a_slot <= read_pos[2:0];
+    request_b_slot <= read_pos_next[2:0];
+    request_a_index <= read_a_index;
+    request_b_index <= read_b_index;
+    request_a_generation <= generation;
+    request_b_generation <= generation;
+    return_a_slot <= request_a_slot;
+    return_b_slot <= request_b_slot;
+    return_a_index <= request_a_index;
+    return_b_index <= request_b_index;
+    return_a_generation <= request_a_generation;
+    return_b_generation <= request_b_generation;
+    return_a_entry <= entry_a;
+    return_b_entry <= entry_b;
+  end
+
+  // slot contents, kept current by every write-back
+
+  logic [35:0] load_a_fields;
+  logic [35:0] load_b_fields;
+  logic        post_pending;
+  logic        load_a_pending;
+  logic        load_b_pending;
+  logic        load_a_live;
+  logic        load_b_live;
+
+  assign load_a_fields = (post_valid && post_index == return_a_index) ? post_fields : return_a_entry;
+  assign load_b_fields = (post_valid && post_index == return_b_index) ? post_fields : return_b_entry;
+  assign load_a_live = return_a_valid && return_a_generation == generation && !start && !walk_jump;
+  assign load_b_live = return_b_valid && return_b_generation == generation && !start && !walk_jump;
+
+  pending_check u_post_pending (
+    .number      (post_fields[35:22]),
+    .done_count  (done_count),
+    .write_count (write_count),
+    .count_wrap  (count_wrap),
+    .pending     (post_pending)
+  );
+
+  pending_check u_load_a_pending (
+    .number      (load_a_fields[35:22]),
+    .done_count  (done_count),
+    .write_count (write_count),
+    .count_wrap  (count_wrap),
+    .pending     (load_a_pending)
+  );
+
+  pending_check u_load_b_pending (
+    .number      (load_b_fields[35:22]),
+    .done_count  (done_count),
+    .write_count (write_count),
+    .count_wrap  (count_wrap),
+    .pending     (load_b_pending)
+  );
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic        load_a;
+    logic        load_b;
+    logic        post_hit;
+    logic        used;
+    logic [35:0] fields;
+    logic        pending;
+
+    assign load_a = load_a_live && return_a_slot == 3'(slot);
+    assign load_b = load_b_live && return_b_slot == 3'(slot);
+    assign post_hit = slot_valid[slot] && post_valid && post_index == slot_index[slot];
+    assign used = (head_advance && head_slot == 3'(slot)) || (next_advance && next_slot == 3'(slot));
+
+    always_comb begin
+      if (load_a) begin
+        fields = load_a_fields;
+        pending = load_a_pending;
+      end else if (load_b) begin
+        fields = load_b_fields;
+        pending = load_b_pending;
+      end else if (post_hit) begin
+        fields = post_fields;
+        pending = post_pending;
+      end else begin
+        fields = {slot_number[slot], slot_state[slot], slot_handle[slot]};
+        pending = slot_pending[slot];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (start || walk_jump || used) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (load_a || load_b) begin
+        slot_valid[slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_number[slot] <= fields[35:22];
+      slot_state[slot] <= fields[21:20];
+      slot_handle[slot] <= fields[19:0];
+      slot_pending[slot] <= pending && !(retx_done && fields[35:22] == done_count);
+      if (load_a) begin
+        slot_index[slot] <= return_a_index;
+      end else if (load_b) begin
+        slot_index[slot] <= return_b_index;
+      end
+    end
+  end
+
+  // acknowledged state for SNs that the lower edge cannot pass yet
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index <= slot_index[head_slot];
+    write_data <= {8'd0, slot_number[head_slot], STATE_ACKED, 6'd0, 14'd0, slot_handle[head_slot]};
+  end
+
+endmodule
