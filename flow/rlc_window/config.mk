@@ -1,0 +1,78 @@
+export DESIGN_NAME = rlc_window
+export DESIGN_NICKNAME = rlc_window
+export PLATFORM = asap7
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+KIT_MACROS ?= $(PROJECT_ROOT)/build/kit/macros.mk
+include $(KIT_MACROS)
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/rlc_window/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/rlc_window.flow.sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
+
+# the flow tracks SDC_FILE alone, so the files that it sources are prerequisites of synthesis too
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/clock_period.txt: \
+  $(wildcard $(PROJECT_ROOT)/constraints/rlc_window.*.sdc)
+
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE "s/^create_clock.*-period ([0-9.]+).*/\1/p" $(PROJECT_ROOT)/constraints/rlc_window.func.sdc)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# hold inside the partition reads a few ps worse when it is timed flat with the top
+export HOLD_SLACK_MARGIN = 20
+
+# floorplan
+export PARTITION_WIDTH = 115
+export PARTITION_HEIGHT = 115
+export CORE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+                   $(shell awk 'BEGIN { print $(PARTITION_WIDTH) - $(CORE_MARGIN) }') \
+                   $(shell awk 'BEGIN { print $(PARTITION_HEIGHT) - $(CORE_MARGIN) }')
+# Pins are placed with the floorplan through FOOTPRINT_TCL, which also keeps the flow's own pin
+# placer from moving them after global placement.
+export FOOTPRINT_TCL = $(FLOW_DIR)/rlc_window/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rlc_window/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = $(word 1,$(MACRO_PLACE_HALO))
+export MACRO_ROWS_HALO_Y = $(word 2,$(MACRO_PLACE_HALO))
+export MACRO_HOLD_ROOM = 3
+
+# rows shorter than 14 um get no tap, so the channel between the queue and the east banks is wider
+export MACRO_CHANNEL = 16
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/rlc_window/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAIN_COUNT = 8
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
+
+# layout
+export GDS_ALLOW_EMPTY = fake.*

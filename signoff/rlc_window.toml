@@ -1,0 +1,29 @@
+include = "signoff/rlc_window.limits.toml"
+design = "designs/rlc_window.json"
+
+[files]
+synth = "build/rlc_window/results/asap7/rlc_window/base/1_2_yosys.v"
+odb = "build/rlc_window/results/asap7/rlc_window/base/6_final.odb"
+gds = "build/rlc_window/results/asap7/rlc_window/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rlc_window.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlc_window.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
