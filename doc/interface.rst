@@ -456,7 +456,7 @@ An SN is pending while a descriptor that carries it has been written to the queu
 
 A ``retx_done`` pulse that arrives at least four cycles before a NACK command is accepted is seen by every SN of that NACK. Whether a pulse that arrives later is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes.
 
-The hole table keeps the byte range of each pending segment descriptor. It has 32 entries. When it is full, a new segment range is taken as the whole PDU and counted in ``HOLE_FULL``. Because the NACKs of one SN are adjacent in a STATUS, the count of an SN rises at most once in one STATUS.
+The hole table keeps the byte range of each pending segment descriptor. It has 16 entries. When it is full, a new segment range is taken as the whole PDU and counted in ``HOLE_FULL``. Because the NACKs of one SN are adjacent in a STATUS, the count of an SN rises at most once in one STATUS.
 
 Releases
 ~~~~~~~~

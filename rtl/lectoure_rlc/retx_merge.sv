@@ -27,7 +27,7 @@ module retx_merge (
   logic [WIDTH-1:0]      west_column3_data;
   logic                  west_column3_valid;
   logic                  west_column3_ready;
-  logic [3:0][7:0]       done_column;
+  logic [3:1][7:0]       done_column;
   logic [WIDTH-1:0]      root_data;
 
   // south and north bearer of each column
@@ -130,7 +130,8 @@ module retx_merge (
   // reserved bits 92:72 are not carried and leave as 0
   assign retx_data = {root_data[WIDTH-1:WIDTH-3], 21'h0, root_data[71:0]};
 
-  // done pulses run west along the spine, one stage per column
+  // done pulses run west along the spine, registered at columns 3, 2 and 1
+  // column 0 shares the column 1 stage, which keeps every bearer within three stages
   always_ff @(posedge clk) begin
     if (reset) begin
       done_column <= '0;
@@ -140,11 +141,13 @@ module retx_merge (
       end
       done_column[2] <= done_column[3];
       done_column[1] <= done_column[2];
-      done_column[0] <= done_column[1];
     end
   end
 
-  for (genvar column = 0; column < 4; column++) begin : g_done
+  assign bearer_retx_done[0] = done_column[1][0];
+  assign bearer_retx_done[4] = done_column[1][4];
+
+  for (genvar column = 1; column < 4; column++) begin : g_done
     assign bearer_retx_done[column] = done_column[column][column];
     assign bearer_retx_done[column + 4] = done_column[column][column + 4];
   end

@@ -1,5 +1,5 @@
 module hole_cam #(
-  parameter int HOLE_ENTRIES = 32
+  parameter int HOLE_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
