@@ -451,12 +451,12 @@ A range whose SOstart is above its SOend, whose SOstart is not below the PDU len
 An SN is pending while a descriptor that carries it has been written to the queue and the partition has not yet seen its ``retx_done``. For each SN:
 
 #. An acknowledged SN is left unchanged, and the NACK is counted in ``NACK_STALE``.
-#. An SN that is not pending is set to NACKed, its retransmission count is raised by one, and a descriptor for its byte range is queued. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
+#. An SN that is not pending is set to NACKed, and a descriptor for its byte range is queued. Its retransmission count is raised by one, except for a segment NACK of the SN that the previous NACK of the same STATUS ended on, so the count of an SN rises at most once in one STATUS, as TS 38.322 clause 5.3.2 requires. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
 #. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending descriptor of that SN, whole or segment, covers it, and the count is not raised.
 
 A ``retx_done`` pulse that arrives at least four cycles before a NACK command is accepted is seen by every SN of that NACK. Whether a pulse that arrives later is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes.
 
-The hole table keeps the byte range of each pending segment descriptor. It has 16 entries. When it is full, a new segment range is taken as the whole PDU and counted in ``HOLE_FULL``. Because the NACKs of one SN are adjacent in a STATUS, the count of an SN rises at most once in one STATUS.
+The hole table keeps the byte range of each pending segment descriptor. It has 16 entries. When it is full, a new segment range is taken as the whole PDU and counted in ``HOLE_FULL``.
 
 Releases
 ~~~~~~~~
