@@ -1,5 +1,6 @@
-set utilization_low 50.0
-set utilization_high 62.0
+# placed before the tree, so the window sits 4 to 8 points under the 54% routed target
+set utilization_low 46.0
+set utilization_high 58.0
 set chain_count 8
 set top_routing_layer M6
 set routing_layers {M1 M2 M3 M4 M5 M6}
