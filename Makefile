@@ -46,3 +46,44 @@ check-floorplan-selftest:
 
 rlc_window-clean:
 	rm -rf build/rlc_window
+
+include flow/lectoure_rlc.mk
+
+# sign-off and checks
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT = build/signoff/ci
+
+.PHONY: model bench ci ci-bench ci-partition ci-top ci-checks
+
+model:
+	bash model/run.sh
+
+bench:
+	$(SIGNOFF) run signoff/rlc_window.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.bench
+	$(SIGNOFF) run signoff/lectoure_rlc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.bench
+
+ci-bench:
+	$(SIGNOFF) run signoff/rlc_window.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.function
+	$(SIGNOFF) run signoff/lectoure_rlc.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.function
+
+# the partition goes through global placement only, which is where the flow's constraint and supply checks end
+ci-partition: $(KIT_MACROS)
+	$(RLC_WINDOW_ORFS) $(abspath $(RLC_WINDOW_RESULTS))/3_3_place_gp.odb
+	scripts/check_withdrawn_shape.sh $(KIT_MACROS) $(RLC_WINDOW_RESULTS)/1_2_yosys.v
+	scripts/check_floorplan.sh $(RLC_WINDOW_RESULTS)/3_3_place_gp.odb flow/rlc_window/config.mk
+	$(SIGNOFF) run signoff/rlc_window.toml --early $(RLC_WINDOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.early
+
+ci-top: $(KIT_MACROS)
+	$(MAKE) lectoure_rlc-synth RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_RESULTS)/3_3_place_gp.odb
+	scripts/check_withdrawn_shape.sh $(LECTOURE_RLC_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/lectoure_rlc.toml --early $(LECTOURE_RLC_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.early
+
+ci-checks:
+	! scripts/check_withdrawn_shape.sh tests/cases/withdrawn/bad_netlist.v
+	bash scripts/selftest_ownchecks.sh
+	scripts/reset_xsim.sh
+
+CI_FUNCTION = lock,design,bench,mutants
+
+ci: ci-bench ci-partition ci-top ci-checks

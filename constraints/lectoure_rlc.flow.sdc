@@ -1,0 +1,10 @@
+source [file join $::env(PROJECT_ROOT) constraints lectoure_rlc.func.sdc]
+
+# the flow leaves scan_en free, so that the shift paths get hold repair as well
+unset_case_analysis [get_ports scan_en]
+
+# scan_en moves only in shift mode, whose period is eight core periods, so its spread over the die is
+# timed against that and not against a core period
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+# hold stays on the launching edge
+set_multicycle_path -hold 7 -from [get_ports scan_en]

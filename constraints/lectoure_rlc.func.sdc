@@ -1,0 +1,18 @@
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# scan_en is held low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# port budgets against clk
+set status_budget 650
+set pdu_budget 450
+set release_budget 550
+set retransmission_budget 500
+
+source [file join [file dirname [info script]] lectoure_rlc.common.sdc]

@@ -1,0 +1,60 @@
+# the partition runs take 8 threads, so the top keeps to 4
+LECTOURE_RLC_CORES = 4
+
+LECTOURE_RLC_VIEWS ?= build/lectoure_rlc/partition
+
+LECTOURE_RLC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/lectoure_rlc/config.mk \
+	WORK_HOME=$(CURDIR)/build/lectoure_rlc \
+	RLC_WINDOW_VIEWS=$(abspath $(LECTOURE_RLC_VIEWS)) \
+	NUM_CORES=$(LECTOURE_RLC_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	$(ORFS_ARGS)
+
+LECTOURE_RLC_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/base
+
+# Until the partition is routed, its views come from the furthest stage that it has reached.
+RLC_WINDOW_VIEW_SOURCE ?= $(firstword $(wildcard $(addprefix $(RLC_WINDOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+
+.PHONY: lectoure_rlc-views lectoure_rlc-synth lectoure_rlc-floorplan lectoure_rlc-place
+.PHONY: lectoure_rlc-check-floorplan lectoure_rlc-image lectoure_rlc-clean
+
+# one session a corner, since a view written with both corners loaded takes the slow clock-to-output
+define lectoure_rlc_write_views
+	@test -n "$(RLC_WINDOW_VIEW_SOURCE)" || { echo "no placed rlc_window database in $(RLC_WINDOW_RESULTS)"; exit 1; }
+	mkdir -p $(LECTOURE_RLC_VIEWS)
+	for corner in slow fast; do \
+	  $(RLC_WINDOW_ORFS) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/lectoure_rlc/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    PARTITION_ODB=$(abspath $(RLC_WINDOW_VIEW_SOURCE)) VIEWS_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) \
+	    LOG_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) OBJECTS_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) \
+	    REPORTS_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) NUM_CORES=$(LECTOURE_RLC_CORES) || exit 1; \
+	done
+endef
+
+lectoure_rlc-views:
+	$(lectoure_rlc_write_views)
+
+$(LECTOURE_RLC_VIEWS)/rlc_window.lef:
+	$(lectoure_rlc_write_views)
+
+lectoure_rlc-synth: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) synth
+
+lectoure_rlc-floorplan: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) floorplan
+
+lectoure_rlc-place: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) place
+
+lectoure_rlc-check-floorplan:
+	INPUT=$(LECTOURE_RLC_RESULTS)/3_place.odb CONFIG=flow/lectoure_rlc/config.mk \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_top_floorplan.tcl
+
+# the image needs no display
+lectoure_rlc-image:
+	INPUT=$(LECTOURE_RLC_RESULTS)/3_place.odb OUTPUT=build/lectoure_rlc/lectoure_rlc_placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/lectoure_rlc/image.tcl
+
+lectoure_rlc-clean:
+	rm -rf build/lectoure_rlc

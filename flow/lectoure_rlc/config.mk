@@ -1,0 +1,71 @@
+export DESIGN_NAME = lectoure_rlc
+export DESIGN_NICKNAME = lectoure_rlc
+export PLATFORM = asap7
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# views of the hardened partition
+RLC_WINDOW_VIEWS ?= $(PROJECT_ROOT)/build/lectoure_rlc/partition
+export RLC_WINDOW_LEF = $(RLC_WINDOW_VIEWS)/rlc_window.lef
+export RLC_WINDOW_SLOW_LIB = $(RLC_WINDOW_VIEWS)/rlc_window_slow.lib
+export RLC_WINDOW_FAST_LIB = $(RLC_WINDOW_VIEWS)/rlc_window_fast.lib
+
+# synthesis, with the partition a black box
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lectoure_rlc/*.sv)) \
+                        $(PROJECT_ROOT)/rtl/common/sync_2ff.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rlc_window
+export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/lectoure_rlc.flow.sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE "s/^create_clock -name clk .*-period ([0-9.]+).*/\1/p" $(PROJECT_ROOT)/constraints/lectoure_rlc.func.sdc)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(RLC_WINDOW_LEF)
+export ADDITIONAL_LIBS = $(RLC_WINDOW_SLOW_LIB)
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLC_WINDOW_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLC_WINDOW_FAST_LIB)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+# four columns with three channels and 10 um at each end, two rows about the spine with 4 um at each edge
+export PARTITION_SIZE = 128
+export CHANNEL_WIDTH = 12
+export SPINE_HEIGHT = 20
+export DIE_WIDTH = $(shell awk 'BEGIN { print 4 * $(PARTITION_SIZE) + 3 * $(CHANNEL_WIDTH) + 20 }')
+export DIE_HEIGHT = $(shell awk 'BEGIN { print 2 * $(PARTITION_SIZE) + $(SPINE_HEIGHT) + 8 }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08 }')
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# partitions
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/lectoure_rlc/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/lectoure_rlc/keepouts.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/lectoure_rlc/pdn.tcl
+export BUMP_PITCH = 40
+
+# pins and placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lectoure_rlc/pins.tcl
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lectoure_rlc/scan_stitch.tcl
+export SCAN_CHAIN_COUNT = 8
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
