@@ -731,7 +731,7 @@ Order where requests meet
    * - ACK of a pending SN
      - The release waits until the SN is not pending.
    * - NACK of an acknowledged or released SN
-     - Ignored and counted in ``NACK_STALE``.
+     - Inside the window, ignored and counted in ``NACK_STALE``. Below TX_Next_Ack, clipped or dropped as any NACK outside the window.
    * - New PDU and STATUS in the same cycle
      - Independent. A NACK or ACK_SN sees the notifications accepted before the command.
    * - Ring register access and hardware update of one partition register

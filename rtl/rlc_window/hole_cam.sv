@@ -45,12 +45,18 @@ module hole_cam #(
   logic [15:0]        s2_start;
   logic [15:0]        s2_end;
   logic               s2_hit;
+  logic               s2_seen;
+  logic               s2_seen_ahead1;
+  logic               s2_seen_ahead2;
   logic               s2_hit_ahead1;
   logic               s2_hit_ahead2;
   logic               s2_reserved;
   logic [ID_BITS-1:0] s2_id;
   logic               s3_lookup;
   logic               s3_hit;
+  logic               s3_seen;
+  logic               s3_seen_ahead1;
+  logic               s3_seen_ahead2;
   logic               s3_hit_ahead1;
   logic               s3_hit_ahead2;
   logic               s3_reserved;
@@ -64,6 +70,9 @@ module hole_cam #(
   // cycle 1: compare every entry and the two lookups ahead, reserve a free entry
 
   logic [HOLE_ENTRIES-1:0] entry_hit;
+  logic [HOLE_ENTRIES-1:0] entry_seen;
+  logic                    ahead1_seen;
+  logic                    ahead2_seen;
   logic                    ahead1_hit;
   logic                    ahead2_hit;
   logic [HOLE_ENTRIES-1:0] open_entry;
@@ -72,13 +81,15 @@ module hole_cam #(
 
   always_comb begin
     for (int entry = 0; entry < HOLE_ENTRIES; entry++) begin
-      entry_hit[entry] = hole_valid[entry] && hole_index[entry] == lookup_index &&
-                         hole_start[entry] <= lookup_start && lookup_end <= hole_end[entry];
+      entry_seen[entry] = hole_valid[entry] && hole_index[entry] == lookup_index;
+      entry_hit[entry] = entry_seen[entry] && hole_start[entry] <= lookup_start && lookup_end <= hole_end[entry];
     end
   end
 
-  assign ahead1_hit = s2_lookup && s2_index == lookup_index && s2_start <= lookup_start && lookup_end <= s2_end;
-  assign ahead2_hit = s3_lookup && s3_index == lookup_index && s3_start <= lookup_start && lookup_end <= s3_end;
+  assign ahead1_seen = s2_lookup && s2_index == lookup_index;
+  assign ahead2_seen = s3_lookup && s3_index == lookup_index;
+  assign ahead1_hit = ahead1_seen && s2_start <= lookup_start && lookup_end <= s2_end;
+  assign ahead2_hit = ahead2_seen && s3_start <= lookup_start && lookup_end <= s3_end;
 
   assign open_entry = ~(hole_valid | hole_reserved);
   assign open_found = open_entry != '0;
@@ -111,6 +122,9 @@ module hole_cam #(
     s2_start <= lookup_start;
     s2_end <= lookup_end;
     s2_hit <= entry_hit != '0;
+    s2_seen <= entry_seen != '0;
+    s2_seen_ahead1 <= ahead1_seen;
+    s2_seen_ahead2 <= ahead2_seen;
     s2_hit_ahead1 <= ahead1_hit;
     s2_hit_ahead2 <= ahead2_hit;
     s2_reserved <= open_found;
@@ -119,6 +133,9 @@ module hole_cam #(
     s3_start <= s2_start;
     s3_end <= s2_end;
     s3_hit <= s2_hit;
+    s3_seen <= s2_seen;
+    s3_seen_ahead1 <= s2_seen_ahead1;
+    s3_seen_ahead2 <= s2_seen_ahead2;
     s3_hit_ahead1 <= s2_hit_ahead1;
     s3_hit_ahead2 <= s2_hit_ahead2;
     s3_reserved <= s2_reserved;
@@ -126,8 +143,14 @@ module hole_cam #(
   end
 
   // cycle 3: a lookup ahead counts only if it took its entry
+  //
+  // A pending SN holds either one whole-PDU descriptor or segment descriptors only, each with an
+  // entry here. A pending SN without an entry therefore waits for a whole PDU, which covers any range.
 
-  assign covered = s3_hit || (s3_hit_ahead1 && commit_ago1) || (s3_hit_ahead2 && commit_ago2);
+  logic any_seen;
+
+  assign any_seen = s3_seen || (s3_seen_ahead1 && commit_ago1) || (s3_seen_ahead2 && commit_ago2);
+  assign covered = !any_seen || s3_hit || (s3_hit_ahead1 && commit_ago1) || (s3_hit_ahead2 && commit_ago2);
   assign reserved = s3_lookup && s3_reserved;
 
   // entries

@@ -50,6 +50,7 @@ module rlc_window (
   logic [5:0]  cfg_addr_q;
   logic [15:0] cfg_wdata_q;
   logic        cmd_valid;
+  logic        ack_accept;
   logic        cmd_ready;
   logic [60:0] cmd_data;
 
@@ -89,6 +90,8 @@ module rlc_window (
     .out_data  (cmd_data)
   );
 
+  assign ack_accept = nack_valid && nack_ready && nack_data[63:62] == 2'b01;
+
   // units
 
   logic        sn_long;
@@ -109,7 +112,6 @@ module rlc_window (
   logic [13:0] write_count;
   logic        count_wrap;
   logic        nack_read;
-  logic        nack_claim;
   logic [9:0]  nack_index;
   logic [63:0] nack_entry;
   logic        post_valid;
@@ -119,6 +121,7 @@ module rlc_window (
   logic [9:0]  pdu_write_index;
   logic [63:0] pdu_write_data;
   logic [2:0]  store_returned;
+  logic [4:0]  store_held;
   logic        walk_start;
   logic [10:0] walk_end;
   logic [9:0]  walk_base;
@@ -185,6 +188,7 @@ module rlc_window (
     .cmd_valid              (cmd_valid),
     .cmd_ready              (cmd_ready),
     .cmd_data               (cmd_data),
+    .ack_accept             (ack_accept),
     .pdu_valid              (pdu_valid),
     .pdu_ready              (pdu_ready),
     .pdu_data               (pdu_data[52:0]),
@@ -205,7 +209,6 @@ module rlc_window (
     .write_count            (write_count),
     .count_wrap             (count_wrap),
     .nack_read              (nack_read),
-    .nack_claim             (nack_claim),
     .nack_index             (nack_index),
     .nack_entry             (nack_entry),
     .post_valid             (post_valid),
@@ -215,6 +218,8 @@ module rlc_window (
     .pdu_write_index        (pdu_write_index),
     .pdu_write_data         (pdu_write_data),
     .store_returned         (store_returned),
+    .store_held             (store_held),
+    .walker_write_valid     (walker_write),
     .walk_start             (walk_start),
     .walk_end               (walk_end),
     .walk_base              (walk_base),
@@ -323,7 +328,6 @@ module rlc_window (
     .rst_n        (reset_n),
     .test_enable  (scan_en),
     .nack_read    (nack_read),
-    .nack_claim   (nack_claim),
     .nack_index   (nack_index),
     .nack_entry   (nack_entry),
     .read_a       (walker_read_a),
@@ -343,7 +347,8 @@ module rlc_window (
     .walker_write (walker_write),
     .walker_index (walker_write_index),
     .walker_data  (walker_write_data),
-    .returned     (store_returned)
+    .returned     (store_returned),
+    .held         (store_held)
   );
 
   hole_cam u_holes (

@@ -6,6 +6,7 @@ module update_pipe (
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [60:0] cmd_data,
+  input  logic        ack_accept,
 
   // new PDUs
   input  logic        pdu_valid,
@@ -36,7 +37,6 @@ module update_pipe (
 
   // window store
   output logic        nack_read,
-  output logic        nack_claim,
   output logic [9:0]  nack_index,
   input  logic [63:0] nack_entry,
   output logic        post_valid,
@@ -46,6 +46,8 @@ module update_pipe (
   output logic [9:0]  pdu_write_index,
   output logic [63:0] pdu_write_data,
   input  logic [2:0]  store_returned,
+  input  logic [4:0]  store_held,
+  input  logic        walker_write_valid,
 
   // walker
   output logic        walk_start,
@@ -165,8 +167,15 @@ module update_pipe (
   logic [1:0]  status_state;
   logic [17:0] base;
   logic [10:0] ack_off;
+  logic signed [11:0] ack_last;
   logic        prev_valid;
   logic signed [11:0] prev_pos;
+  logic [17:0] prev_last_sn;
+  logic [10:0] named_end;
+  logic [17:0] named_sn;
+  logic        named_full;
+  logic        ack_waiting;
+  logic [10:0] ack_limit;
   logic        epoch;
   logic [10:0] frame_delta;
 
@@ -191,6 +200,8 @@ module update_pipe (
   logic [7:0]  range_step;
   logic [17:0] cmd_sn;
   logic [17:0] base_select;
+  logic [17:0] cmd_last_sn;
+  logic [17:0] last_source;
   logic        older_in_flight;
   logic        ack_hold;
   logic        d1_free;
@@ -201,6 +212,8 @@ module update_pipe (
   logic [17:0] d1_sn;
   logic [17:0] d1_off;
   logic [17:0] d1_last_off;
+  logic [17:0] d1_last_sn;
+  logic        d1_same_last;
   logic [17:0] d1_base;
   logic [17:0] d1_poll_diff;
   logic        d1_segment;
@@ -214,6 +227,10 @@ module update_pipe (
   assign cmd_range = cmd_data[25:18];
   assign cmd_sn = cmd_data[17:0];
   assign range_step = (cmd_range == 8'd0) ? 8'd0 : cmd_range - 8'd1;
+  assign cmd_last_sn = (cmd_sn + {10'd0, range_step}) & sn_mask;
+
+  // the previous NACK is the one in cycle 0b when there is one
+  assign last_source = (d1_valid && d1_type == CMD_NACK) ? d1_last_sn : prev_last_sn;
 
   // a NACK right behind its ACK takes the base that the ACK sets
   always_comb begin
@@ -246,6 +263,8 @@ module update_pipe (
       d1_sn <= cmd_sn;
       d1_off <= (cmd_sn - base_select) & sn_mask;
       d1_last_off <= (cmd_sn + {10'd0, range_step} - base_select) & sn_mask;
+      d1_last_sn <= cmd_last_sn;
+      d1_same_last <= cmd_sn == last_source;
       d1_base <= base_select;
       d1_poll_diff <= (cmd_sn - poll_sn) & sn_mask;
       d1_segment <= cmd_data[26];
@@ -264,10 +283,13 @@ module update_pipe (
   logic        d1_nack;
   logic        d1_ack;
   logic        d1_end;
-  logic        order_bad;
   logic        nack_drop;
-  logic        start_cut;
   logic        end_cut;
+  logic        named_cut;
+  logic        last_named;
+  logic        segment_repeat;
+  logic        named_clip;
+  logic        pos_back;
   logic        nack_keep;
   logic        d1_process;
   logic        ack_good;
@@ -291,20 +313,27 @@ module update_pipe (
   assign d1_ack = d1_valid && d1_type == CMD_ACK;
   assign d1_end = d1_valid && d1_type == CMD_END;
 
-  assign order_bad = prev_valid && nack_pos < prev_pos;
-  assign start_cut = nack_pos[11];
-  assign end_cut = nack_last >= ack_bound;
-  assign nack_drop = order_bad || nack_pos >= ack_bound || nack_last[11];
+  // SNs below named_end are below the window or named by earlier NACKs of this STATUS
+  assign end_cut = nack_last > ack_last;
+  assign named_cut = nack_pos < $signed({1'b0, named_end});
+  assign last_named = nack_last < $signed({1'b0, named_end});
+
+  // a segment NACK of the SN that ended the previous NACK keeps that SN
+  assign segment_repeat = d1_segment && prev_valid && d1_same_last && !nack_pos[11];
+  assign named_clip = named_cut && !segment_repeat;
+
+  assign nack_drop = nack_last[11] || nack_pos >= ack_bound || (!segment_repeat && (named_full || last_named));
   assign nack_keep = d1_nack && !nack_drop;
-  assign keep_first = start_cut ? 11'd0 : nack_pos[10:0];
-  assign keep_last = end_cut ? ack_off - 11'd1 : nack_last[10:0];
-  assign run_sn = start_cut ? base : d1_sn;
+  assign keep_first = named_clip ? named_end : nack_pos[10:0];
+  assign keep_last = end_cut ? ack_last[10:0] : nack_last[10:0];
+  assign run_sn = named_clip ? named_sn : d1_sn;
+  assign pos_back = prev_valid && nack_pos < prev_pos;
 
   // any NACK waits while a run or range slot is short, to keep the clipping out of the ready path
   assign d1_advance = !(d1_valid && d1_type == CMD_NACK && (queue_full || range_full));
   assign d1_process = d1_valid && d1_advance;
 
-  assign ack_good = d1_off[17:11] == 7'd0 && d1_off[10:0] <= occupancy;
+  assign ack_good = d1_off[17:11] == 7'd0 && d1_off[10:0] <= ack_limit;
 
   // ACK_SN above POLL_SN: the distance lies in [1, half the SN range]
   always_comb begin
@@ -331,7 +360,7 @@ module update_pipe (
     nack_run.sn = run_sn;
     nack_run.pos = keep_first;
     nack_run.last = keep_last;
-    nack_run.head = !start_cut;
+    nack_run.head = !named_clip;
     nack_run.tail = !end_cut;
     nack_run.segment = d1_segment;
     nack_run.multi = d1_multi;
@@ -380,7 +409,7 @@ module update_pipe (
         epoch <= epoch ^ ack_good;
       end else if (d1_end) begin
         status_state <= STATUS_IDLE;
-      end else if (d1_nack && !order_bad) begin
+      end else if (d1_nack) begin
         prev_valid <= 1'b1;
       end
     end
@@ -390,10 +419,26 @@ module update_pipe (
     if (walk_start) begin
       base <= d1_base;
       ack_off <= d1_off[10:0];
+      ack_last <= $signed({1'b0, d1_off[10:0]}) - 12'sd1;
       frame_delta <= 11'((d1_base - base) & sn_mask);
     end
-    if (d1_process && d1_nack && !order_bad) begin
+    if (d1_process && d1_nack) begin
+      prev_last_sn <= d1_last_sn;
+    end
+    if (d1_process && d1_nack && !pos_back) begin
       prev_pos <= nack_pos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      named_end <= 11'd0;
+      named_sn <= d1_base;
+      named_full <= d1_off[10:0] == 11'd0;
+    end else if (d1_process && nack_keep && !last_named) begin
+      named_end <= keep_last + 11'd1;
+      named_sn <= (d1_last_sn + 18'd1) & sn_mask;
+      named_full <= !(nack_last < ack_last);
     end
   end
 
@@ -518,7 +563,6 @@ module update_pipe (
   assign s1_index = exp_enter ? exp_run.sn[9:0] : scrub_index;
 
   assign nack_read = s1_valid;
-  assign nack_claim = exp_valid || scrub_enter;
   assign nack_index = s1_index;
   assign hole_lookup = exp_enter && !exp_run.poll && byte_segment;
   assign hole_index = exp_run.sn[9:0];
@@ -769,6 +813,26 @@ module update_pipe (
 
   assign occupancy_next = occupancy + {10'd0, p_take} - {9'd0, walker_advance};
 
+  // an ACK_SN is checked against the notifications taken before the ACK reached the input, because
+  // it can wait in cycle 0 for the walker while later notifications arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_waiting <= 1'b0;
+      ack_limit <= 11'd0;
+    end else begin
+      if (ack_accept) begin
+        ack_waiting <= 1'b1;
+      end else if (d1_process && d1_ack) begin
+        ack_waiting <= 1'b0;
+      end
+      if (!ack_waiting || (d1_process && d1_ack)) begin
+        ack_limit <= occupancy_next;
+      end else begin
+        ack_limit <= ack_limit - {9'd0, walker_advance};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_next_ack <= 18'd0;
@@ -851,6 +915,32 @@ module update_pipe (
     end
   end
 
+  // credit checks
+  //
+  // With nothing between cycle 1 and the write buffer, every credit is either free or an entry held
+  // in the buffer. A run that waits for credits must see one come back, or the partition stalls.
+
+  logic       store_idle;
+  logic [5:0] credit_wait;
+
+  assign store_idle = !s2_valid && !s3_valid && !p4_valid && store_returned == 3'd0 && !walker_token && !walker_write_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_wait <= 6'd0;
+    end else if (!exp_valid || store_ok || store_back != 5'd0) begin
+      credit_wait <= 6'd0;
+    end else if (credit_wait != 6'd63) begin
+      credit_wait <= credit_wait + 6'd1;
+    end
+  end
+
+  credits_balanced: assert property (@(posedge clk) disable iff (!rst_n)
+    !store_idle || {1'b0, store_credits} + {1'b0, store_held} == 6'd16);
+
+  credits_return: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_wait < 6'd32);
+
   // poll timer and counter events
 
   always_ff @(posedge clk) begin
@@ -877,7 +967,7 @@ module update_pipe (
       event_hole_full <= hole_need && !hole_reserved;
       event_pdu_dropped <= p_valid && !p_take;
       event_max_retx <= fresh && new_count == max_retx && entry_count != 6'd63;
-      event_nack_clipped <= d1_process && nack_keep && (start_cut || end_cut);
+      event_nack_clipped <= d1_process && nack_keep && (end_cut || named_clip);
     end
   end
 

@@ -5,7 +5,6 @@ module window_store (
 
   // update pipeline read, cycle 1
   input  logic        nack_read,
-  input  logic        nack_claim,
   input  logic [9:0]  nack_index,
   output logic [63:0] nack_entry,
 
@@ -29,7 +28,8 @@ module window_store (
   input  logic        walker_write,
   input  logic [9:0]  walker_index,
   input  logic [63:0] walker_data,
-  output logic [2:0]  returned
+  output logic [2:0]  returned,
+  output logic [4:0]  held
 );
 
   localparam int ENTRIES = 16;
@@ -77,7 +77,7 @@ module window_store (
   // arbitration out of the write paths
   always_comb begin
     read_claim = 8'd0;
-    if (nack_claim) begin
+    if (nack_read) begin
       read_claim[nack_bank] = 1'b1;
     end
     if (read_a) begin
@@ -290,7 +290,9 @@ module window_store (
   assign merge_back = {2'd0, post_valid && post_match != '0} +
                       {2'd0, pdu_write && pdu_match != '0} +
                       {2'd0, walker_write && walker_match != '0};
-  assign drain_back = {2'd0, drain && !(post_slot[candidate] || pdu_slot[candidate] || walker_slot[candidate])};
+  assign drain_back = {2'd0, drain && !(post_valid && post_match[candidate]) &&
+                              !(pdu_write && pdu_match[candidate]) &&
+                              !(walker_write && walker_match[candidate])};
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       returned <= 3'd0;
@@ -326,12 +328,23 @@ module window_store (
   end
 
   // next drain candidate: the lowest entry whose bank was free of reads
+  //
+  // The current candidate is passed over whether or not it drains, which keeps the drain decision
+  // out of the next choice. A candidate that lost its bank is picked again a cycle later.
 
   logic [ENTRIES-1:0] eligible;
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      eligible[slot] = buffer_valid[slot] && !drained[slot] && !read_claim[buffer_bank[slot]];
+      eligible[slot] = buffer_valid[slot] && !(candidate_valid && candidate == 4'(slot)) &&
+                       !read_claim[buffer_bank[slot]];
+    end
+  end
+
+  always_comb begin
+    held = 5'd0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      held = held + {4'd0, buffer_valid[slot]};
     end
   end
 
