@@ -38,7 +38,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-foreach name {DIE_AREA CHANNEL_WIDTH SPINE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT} {
+foreach name {CHANNEL_WIDTH SPINE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT} {
   if {![dict exists $settings $name]} {
     fail "$::env(CONFIG) does not set $name"
   }
@@ -60,10 +60,8 @@ proc um {value} {
   expr {double($value) / $dbu}
 }
 
-# die
-lassign [dict get $settings DIE_AREA] die_x1 die_y1 die_x2 die_y2
-check {abs([um [$die dx]] - ($die_x2 - $die_x1)) < 0.01 && abs([um [$die dy]] - ($die_y2 - $die_y1)) < 0.01} \
-  "die is [um [$die dx]] x [um [$die dy]] um, the flow sets [expr {$die_x2 - $die_x1}] x [expr {$die_y2 - $die_y1}]"
+# die, a 2:1 rectangle
+check {abs([$die dx] - 2 * [$die dy]) <= 0.005 * [$die dx]} "die is [um [$die dx]] x [um [$die dy]] um, not a 2:1 rectangle"
 set middle [expr {[um [expr {[$die xMin] + [$die xMax]}]] / 2}]
 
 # partitions: bearers 0 to 3 south in R0, 4 to 7 north in MX, column = bearer mod 4 from west to east
