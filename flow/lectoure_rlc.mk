@@ -23,7 +23,7 @@ RLC_WINDOW_VIEW_SOURCE ?= $(firstword $(wildcard $(addprefix $(RLC_WINDOW_RESULT
 define lectoure_rlc_write_views
 	@test -n "$(RLC_WINDOW_VIEW_SOURCE)" || { echo "no placed rlc_window database in $(RLC_WINDOW_RESULTS)"; exit 1; }
 	mkdir -p $(LECTOURE_RLC_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(RLC_WINDOW_ORFS) run CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/lectoure_rlc/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    PARTITION_ODB=$(abspath $(RLC_WINDOW_VIEW_SOURCE)) VIEWS_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) \

@@ -27,7 +27,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "rlc_window"
 lef = "build/lectoure_rlc/partition/rlc_window.lef"
 gds = "build/rlc_window/results/asap7/rlc_window/base/6_final.gds"
-lib = { slow = "build/lectoure_rlc/partition/rlc_window_slow.lib", fast = "build/lectoure_rlc/partition/rlc_window_fast.lib" }
+lib = { slow = "build/lectoure_rlc/partition/rlc_window_slow.lib", fast = "build/lectoure_rlc/partition/rlc_window_fast.lib", typical = "build/lectoure_rlc/partition/rlc_window_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

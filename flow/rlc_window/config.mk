@@ -31,6 +31,8 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# the typical corner serves only the partition's view for the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # hold inside the partition reads a few ps worse when it is timed flat with the top
 export HOLD_SLACK_MARGIN = 20
 
@@ -66,8 +68,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAIN_COUNT = 8
 
 # clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/rlc_window/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export MACRO_CLOCKS_TCL = $(FLOW_DIR)/rlc_window/macro_clocks.tcl
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER = M2
