@@ -39,7 +39,7 @@ module lectoure_rlc (
 
   logic [15:0]      tick_divider;
   logic [7:0]       sn_length;
-  logic             tick;
+  logic [3:0]       column_tick;
 
   logic             cmd_valid;
   logic             cmd_ready;
@@ -102,10 +102,10 @@ module lectoure_rlc (
   );
 
   tick_gen u_tick_gen (
-    .clk     (clk),
-    .reset   (core_reset),
-    .divider (tick_divider),
-    .tick    (tick)
+    .clk         (clk),
+    .reset       (core_reset),
+    .divider     (tick_divider),
+    .column_tick (column_tick)
   );
 
   // status path
@@ -272,7 +272,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[0]),
     .cfg_rvalid (bearer_cfg_rvalid[0]),
-    .tick       (tick),
+    .tick       (column_tick[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_chain[0])
@@ -302,7 +302,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[1]),
     .cfg_rvalid (bearer_cfg_rvalid[1]),
-    .tick       (tick),
+    .tick       (column_tick[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[0]),
     .scan_out   (scan_chain[1])
@@ -332,7 +332,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[2]),
     .cfg_rvalid (bearer_cfg_rvalid[2]),
-    .tick       (tick),
+    .tick       (column_tick[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[1]),
     .scan_out   (scan_chain[2])
@@ -362,7 +362,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[3]),
     .cfg_rvalid (bearer_cfg_rvalid[3]),
-    .tick       (tick),
+    .tick       (column_tick[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[2]),
     .scan_out   (scan_chain[3])
@@ -392,7 +392,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[4]),
     .cfg_rvalid (bearer_cfg_rvalid[4]),
-    .tick       (tick),
+    .tick       (column_tick[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[3]),
     .scan_out   (scan_chain[4])
@@ -422,7 +422,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[5]),
     .cfg_rvalid (bearer_cfg_rvalid[5]),
-    .tick       (tick),
+    .tick       (column_tick[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[4]),
     .scan_out   (scan_chain[5])
@@ -452,7 +452,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[6]),
     .cfg_rvalid (bearer_cfg_rvalid[6]),
-    .tick       (tick),
+    .tick       (column_tick[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[5]),
     .scan_out   (scan_chain[6])
@@ -482,7 +482,7 @@ module lectoure_rlc (
     .cfg_wdata  (cfg_wdata),
     .cfg_rdata  (bearer_cfg_rdata[7]),
     .cfg_rvalid (bearer_cfg_rvalid[7]),
-    .tick       (tick),
+    .tick       (column_tick[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[6]),
     .scan_out   (scan_chain[7])

@@ -45,6 +45,7 @@ module ring_node (
   logic             sending;
   logic             start_response;
   logic [3:0][16:0] fifo_entry;
+  logic [16:0]      fifo_head;
   logic [1:0]       fifo_read;
   logic [1:0]       fifo_write;
   logic [2:0]       fifo_count;
@@ -138,6 +139,7 @@ module ring_node (
   // output, passing words first
   assign sending = (response_index != 2'd0);
   assign fifo_empty = (fifo_count == 3'd0);
+  assign fifo_head = fifo_entry[fifo_read];
   assign start_response = response_pending & ~sending & fifo_empty & ~pass;
   assign fifo_push = pass & (sending | ~fifo_empty);
   assign fifo_pop = ~sending & ~fifo_empty;
@@ -161,7 +163,7 @@ module ring_node (
         response_index <= (response_index == 2'd2) ? 2'd0 : response_index + 2'd1;
       end else if (!fifo_empty) begin
         ring_out_valid <= 1'b1;
-        ring_out_sof <= fifo_entry[fifo_read][16];
+        ring_out_sof <= fifo_head[16];
       end else if (pass) begin
         ring_out_valid <= 1'b1;
         ring_out_sof <= word_sof;
@@ -180,7 +182,7 @@ module ring_node (
     if (sending) begin
       ring_out <= (response_index == 2'd1) ? response_address : response_data;
     end else if (!fifo_empty) begin
-      ring_out <= fifo_entry[fifo_read][15:0];
+      ring_out <= fifo_head[15:0];
     end else if (pass) begin
       ring_out <= word;
     end else begin

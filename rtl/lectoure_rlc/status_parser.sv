@@ -30,6 +30,13 @@ module status_parser (
   } phase_t;
 
   logic [BEAT_WIDTH-1:0]      beat;
+  logic                       accept;
+  logic                       port_valid;
+  logic [BEAT_WIDTH-1:0]      port_beat;
+  logic                       skid_valid;
+  logic [BEAT_WIDTH-1:0]      skid_beat;
+  logic                       port_advance;
+
   logic                       load;
   logic [1:0][BEAT_WIDTH-1:0] slot_data;
   logic [1:0]                 slot_valid;
@@ -38,11 +45,13 @@ module status_parser (
   logic                       write_slot;
 
   logic                       head_valid;
+  logic [BEAT_WIDTH-1:0]      head_beat;
   logic [127:0]               head_data;
   logic [15:0]                head_keep;
   logic                       head_last;
   logic [2:0]                 head_dest;
   logic                       tail_valid;
+  logic [BEAT_WIDTH-1:0]      tail_beat;
   logic [127:0]               tail_data;
   logic [15:0]                tail_keep;
   logic                       tail_last;
@@ -89,11 +98,42 @@ module status_parser (
   logic [4:0]                 selected_end;
   logic                       selected_more;
 
-  // two-beat byte window, which is also the port's skid buffer
+  // port skid buffer next to the pins
+  // status_tready is set from the buffer's own flops and the slot flags only,
+  // to keep status_tvalid and the consume decision off it. While the buffer is
+  // stalled, ready therefore drops for a cycle after each cycle it was high.
+  assign beat = {status_tdest, status_tlast, status_tkeep, status_tdata};
+  assign accept = status_tvalid & status_tready;
+  assign port_advance = ~port_valid | ~&slot_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      status_tready <= 1'b0;
+    end else if (port_advance) begin
+      port_valid <= skid_valid | accept;
+      skid_valid <= 1'b0;
+      status_tready <= 1'b1;
+    end else begin
+      skid_valid <= skid_valid | accept;
+      status_tready <= ~skid_valid & ~status_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_advance) begin
+      port_beat <= skid_valid ? skid_beat : beat;
+    end
+    if (status_tready) begin
+      skid_beat <= beat;
+    end
+  end
+
+  // two-beat byte window
   // beats stay in their slot and only the read slot flips on consume,
   // which keeps the late consume decision off the beat flops
-  assign beat = {status_tdest, status_tlast, status_tkeep, status_tdata};
-  assign load = status_tvalid & status_tready;
+  assign load = port_valid & ~&slot_valid;
 
   always_comb begin
     slot_valid_next = slot_valid;
@@ -110,27 +150,27 @@ module status_parser (
       slot_valid <= 2'b00;
       read_slot <= 1'b0;
       write_slot <= 1'b0;
-      status_tready <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       read_slot <= read_slot ^ consume;
       write_slot <= write_slot ^ load;
-      status_tready <= ~&slot_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (!slot_valid[slot]) begin
-        slot_data[slot] <= beat;
+        slot_data[slot] <= port_beat;
       end
     end
   end
 
   assign head_valid = slot_valid[read_slot];
   assign tail_valid = slot_valid[~read_slot];
-  assign {head_dest, head_last, head_keep, head_data} = slot_data[read_slot];
-  assign {tail_last, tail_keep, tail_data} = slot_data[~read_slot][BEAT_WIDTH-4:0];
+  assign head_beat = slot_data[read_slot];
+  assign tail_beat = slot_data[~read_slot];
+  assign {head_dest, head_last, head_keep, head_data} = head_beat;
+  assign {tail_last, tail_keep, tail_data} = tail_beat[BEAT_WIDTH-4:0];
 
   // keep is read on the last beat only, earlier beats are full
   assign window = {tail_data, head_data};
@@ -141,6 +181,7 @@ module status_parser (
   // length of the NACK group that would start at each byte
   always_comb begin
     for (int position = 0; position < 16; position++) begin
+      logic [7:0] header;
       logic       more;
       logic       segment;
       logic       range;
@@ -149,14 +190,16 @@ module status_parser (
       logic [4:0] last_byte;
 
       if (sn18) begin
-        more = window[position + 2][5];
-        segment = window[position + 2][4];
-        range = window[position + 2][3];
+        header = window[position + 2];
+        more = header[5];
+        segment = header[4];
+        range = header[3];
         header_ok = avail[position + 2];
       end else begin
-        more = window[position + 1][3];
-        segment = window[position + 1][2];
-        range = window[position + 1][1];
+        header = window[position + 1];
+        more = header[3];
+        segment = header[2];
+        range = header[1];
         header_ok = avail[position + 1];
       end
 
@@ -235,11 +278,11 @@ module status_parser (
           if (format_bad) begin
             format_hit = 1'b1;
             consume = 1'b1;
-            phase_next = head_last ? PHASE_ACK : PHASE_SKIP;
+            phase_next = phase_t'(head_last ? PHASE_ACK : PHASE_SKIP);
           end else if (!ack_sn_ok) begin
             truncated_hit = 1'b1;
             consume = 1'b1;
-            phase_next = head_last ? PHASE_ACK : PHASE_SKIP;
+            phase_next = phase_t'(head_last ? PHASE_ACK : PHASE_SKIP);
           end else if (emit_ready) begin
             emit = 1'b1;
             emit_data = ack_command;
@@ -254,7 +297,7 @@ module status_parser (
               offset_next = 4'd3;
               last_taken_next = 1'b0;
               end_error_next = 1'b0;
-              phase_next = ack_more ? PHASE_NACK : PHASE_END;
+              phase_next = phase_t'(ack_more ? PHASE_NACK : PHASE_END);
             end
           end
         end
@@ -273,7 +316,7 @@ module status_parser (
               phase_next = PHASE_END;
             end else begin
               end_error_next = 1'b0;
-              phase_next = selected_more ? PHASE_NACK : PHASE_END;
+              phase_next = phase_t'(selected_more ? PHASE_NACK : PHASE_END);
             end
           end
         end else if (known_end) begin
@@ -283,7 +326,7 @@ module status_parser (
             truncated_hit = 1'b1;
             consume = 1'b1;
             offset_next = 4'd0;
-            phase_next = head_last ? PHASE_ACK : PHASE_SKIP;
+            phase_next = phase_t'(head_last ? PHASE_ACK : PHASE_SKIP);
           end
         end
       end
@@ -297,7 +340,7 @@ module status_parser (
             phase_next = PHASE_ACK;
           end else if (head_valid) begin
             consume = 1'b1;
-            phase_next = head_last ? PHASE_ACK : PHASE_SKIP;
+            phase_next = phase_t'(head_last ? PHASE_ACK : PHASE_SKIP);
           end else begin
             phase_next = PHASE_SKIP;
           end
