@@ -21,6 +21,8 @@ module release_fifo (
 
   // The port starts only once 12 handles wait or the walker has stopped. The backlog then covers the
   // few cycles in which one STATUS hands the walker over to the next, so releases leave every cycle.
+  // Handles also start after 16 cycles of waiting, because a walker that stops at pending SNs can
+  // hold fewer than 12 for a long time while the top's release merge has nothing else to send.
   localparam logic [4:0] START_LEVEL = 5'd12;
 
   logic [19:0] handle [DEPTH];
@@ -28,6 +30,7 @@ module release_fifo (
   logic [3:0]  tail;
   logic [4:0]  count;
   logic        flowing;
+  logic [3:0]  hold_cycles;
   logic        load;
   logic        pop;
   logic [4:0]  count_next;
@@ -43,6 +46,7 @@ module release_fifo (
       tail <= 4'd0;
       count <= 5'd0;
       flowing <= 1'b0;
+      hold_cycles <= 4'd0;
       room1 <= 1'b0;
       room2 <= 1'b0;
       rel_valid <= 1'b0;
@@ -50,7 +54,12 @@ module release_fifo (
       tail <= tail + {2'd0, push_count};
       head <= head + {3'd0, load};
       count <= count_next;
-      flowing <= count_next >= START_LEVEL || !walker_busy || (flowing && count_next != 5'd0);
+      flowing <= count_next >= START_LEVEL || !walker_busy || hold_cycles == 4'd15 || (flowing && count_next != 5'd0);
+      if (flowing || count == 5'd0) begin
+        hold_cycles <= 4'd0;
+      end else if (hold_cycles != 4'd15) begin
+        hold_cycles <= hold_cycles + 4'd1;
+      end
       // the walker's pushes arrive one cycle after its room check, up to two of them
       room1 <= count_next <= 5'(DEPTH - 3);
       room2 <= count_next <= 5'(DEPTH - 4);

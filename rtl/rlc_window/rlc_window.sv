@@ -125,6 +125,7 @@ module rlc_window (
   logic        walk_start;
   logic [10:0] walk_end;
   logic [9:0]  walk_base;
+  logic [10:0] walk_top;
   logic        range_push;
   logic [10:0] range_first;
   logic [10:0] range_last;
@@ -141,6 +142,7 @@ module rlc_window (
   logic        poll_busy;
   logic        walker_busy;
   logic [1:0]  walker_advance;
+  logic        walker_scrub_hold;
   logic        walker_write_now;
   logic        walker_token;
   logic        walker_read_a;
@@ -223,6 +225,7 @@ module rlc_window (
     .walk_start             (walk_start),
     .walk_end               (walk_end),
     .walk_base              (walk_base),
+    .walk_top               (walk_top),
     .range_push             (range_push),
     .range_first            (range_first),
     .range_last             (range_last),
@@ -239,6 +242,7 @@ module rlc_window (
     .poll_busy              (poll_busy),
     .walker_busy            (walker_busy),
     .walker_advance         (walker_advance),
+    .walker_scrub_hold      (walker_scrub_hold),
     .walker_write           (walker_write_now),
     .walker_token           (walker_token),
     .walker_read_a          (walker_read_a),
@@ -280,6 +284,7 @@ module rlc_window (
     .start           (walk_start),
     .start_end       (walk_end),
     .start_base      (walk_base),
+    .start_top       (walk_top),
     .range_push      (range_push),
     .range_first     (range_first),
     .range_last      (range_last),
@@ -316,6 +321,7 @@ module rlc_window (
     .write_data      (walker_write_data),
     .busy            (walker_busy),
     .advance         (walker_advance),
+    .scrub_hold      (walker_scrub_hold),
     .release_room1   (release_room1),
     .release_room2   (release_room2),
     .release_count   (release_count),

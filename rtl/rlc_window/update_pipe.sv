@@ -53,6 +53,7 @@ module update_pipe (
   output logic        walk_start,
   output logic [10:0] walk_end,
   output logic [9:0]  walk_base,
+  output logic [10:0] walk_top,
   output logic        range_push,
   output logic [10:0] range_first,
   output logic [10:0] range_last,
@@ -69,6 +70,7 @@ module update_pipe (
   output logic        poll_busy,
   input  logic        walker_busy,
   input  logic [1:0]  walker_advance,
+  input  logic        walker_scrub_hold,
   input  logic        walker_write,
   output logic        walker_token,
   input  logic        walker_read_a,
@@ -138,6 +140,7 @@ module update_pipe (
     logic        tail;
     logic        segment;
     logic        multi;
+    logic        repeat_sn;
     logic [15:0] so_start;
     logic [15:0] so_end;
   } run_t;
@@ -364,6 +367,7 @@ module update_pipe (
     nack_run.tail = !end_cut;
     nack_run.segment = d1_segment;
     nack_run.multi = d1_multi;
+    nack_run.repeat_sn = segment_repeat;
     nack_run.so_start = d1_so_start;
     nack_run.so_end = d1_so_end;
   end
@@ -378,6 +382,7 @@ module update_pipe (
     poll_run.tail = 1'b0;
     poll_run.segment = 1'b0;
     poll_run.multi = 1'b0;
+    poll_run.repeat_sn = 1'b0;
     poll_run.so_start = 16'd0;
     poll_run.so_end = 16'd0;
   end
@@ -390,6 +395,7 @@ module update_pipe (
   assign walk_start = d1_process && d1_ack && ack_good;
   assign walk_end = d1_off[10:0];
   assign walk_base = d1_base[9:0];
+  assign walk_top = occupancy;
   assign range_push = d1_process && nack_keep;
   assign range_first = keep_first;
   assign range_last = keep_last;
@@ -556,7 +562,7 @@ module update_pipe (
 
   assign scrub_bank_free = !(walker_read_a && bank_of(walker_read_a_index[8:0]) == bank_of(scrub_index[8:0])) &&
                            !(walker_read_b && bank_of(walker_read_b_index[8:0]) == bank_of(scrub_index[8:0]));
-  assign scrub_enter = !exp_valid && occupancy != 11'd0 && store_credits >= 5'd8 && scrub_bank_free;
+  assign scrub_enter = !exp_valid && occupancy != 11'd0 && store_credits >= 5'd8 && scrub_bank_free && !walker_scrub_hold;
 
   assign s1_valid = exp_enter || scrub_enter;
   assign s1_kind = !exp_enter ? OP_SCRUB : (exp_run.poll ? OP_POLL : OP_NACK);
@@ -579,6 +585,7 @@ module update_pipe (
   logic [15:0] s2_end;
   logic        s2_segment;
   logic        s2_last;
+  logic        s2_repeat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -596,6 +603,7 @@ module update_pipe (
     s2_end <= byte_end;
     s2_segment <= byte_segment;
     s2_last <= exp_last && !exp_run.poll;
+    s2_repeat <= exp_run.repeat_sn && exp_run.head;
   end
 
   // cycle 3: state, count and descriptor
@@ -608,6 +616,7 @@ module update_pipe (
   logic [15:0] s3_end;
   logic        s3_segment;
   logic        s3_last;
+  logic        s3_repeat;
   logic [63:0] s3_entry;
   logic        s3_forward;
 
@@ -628,6 +637,7 @@ module update_pipe (
     s3_end <= s2_end;
     s3_segment <= s2_segment;
     s3_last <= s2_last;
+    s3_repeat <= s2_repeat;
     s3_entry <= nack_entry;
     s3_forward <= s2_valid && s3_valid && s2_index == s3_index;
   end
@@ -647,6 +657,7 @@ module update_pipe (
   logic        range_bad;
   logic        segment_ok;
   logic        fresh;
+  logic        count_raise;
   logic        hole_need;
   logic        segment_descriptor;
   logic        word_out;
@@ -685,6 +696,7 @@ module update_pipe (
 
   // a full hole table turns the range whole, which a pending SN then skips
   assign fresh = (is_nack || is_poll) && !acked && !entry_pending;
+  assign count_raise = fresh && !s3_repeat;
   assign hole_need = is_nack && !acked && segment_ok && (!entry_pending || !hole_covered);
   assign segment_descriptor = hole_need && hole_reserved;
   assign word_out = fresh || segment_descriptor;
@@ -695,7 +707,7 @@ module update_pipe (
 
   assign new_number = is_scrub ? scrub_number : write_count;
   assign new_state = fresh ? STATE_NACKED : entry_state;
-  assign new_count = fresh ? next_count : entry_count;
+  assign new_count = count_raise ? next_count : entry_count;
 
   // with the queue empty the descriptor goes straight to the port register
   assign direct_valid = word_out;
@@ -881,8 +893,9 @@ module update_pipe (
   // stalls. The last two write-buffer credits are kept for new PDUs.
 
   logic        pdu_credit_ok;
+  logic [1:0]  tokens;
   logic        token_take;
-  logic        token_drop;
+  logic [1:0]  token_drop;
   logic        op_store_return;
   logic        op_queue_return;
   logic [4:0]  store_taken;
@@ -892,25 +905,28 @@ module update_pipe (
   assign queue_ok = queue_credits != 8'd0;
   assign pdu_credit_ok = store_credits >= 5'd5;
 
-  assign token_take = walker_busy && !walker_token && store_credits >= 5'd4;
-  assign token_drop = walker_token && !walker_busy;
+  // two tokens let a blocked walker post one acknowledged write every cycle
+  assign token_take = walker_busy && !tokens[1] && store_credits >= 5'd4;
+  assign token_drop = walker_busy ? 2'd0 : tokens;
 
   assign op_store_return = p4_valid && !post_valid;
   assign op_queue_return = p4_valid && p4_kind != OP_SCRUB && !p4_word;
 
   assign store_taken = {4'd0, s1_valid} + {4'd0, p_take} + {4'd0, token_take};
-  assign store_back = {2'd0, store_returned} + {4'd0, op_store_return} + {4'd0, token_drop};
+  assign store_back = {2'd0, store_returned} + {4'd0, op_store_return} + {3'd0, token_drop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_credits <= 5'd16;
       queue_credits <= 8'd128;
+      tokens <= 2'd0;
       walker_token <= 1'b0;
       pdu_ready <= 1'b0;
     end else begin
       store_credits <= store_credits - store_taken + store_back;
       queue_credits <= queue_credits - {7'd0, exp_enter} + {7'd0, op_queue_return} + {7'd0, queue_sent};
-      walker_token <= walker_busy && ((walker_token && !walker_write) || token_take);
+      tokens <= walker_busy ? tokens - {1'b0, walker_write} + {1'b0, token_take} : 2'd0;
+      walker_token <= walker_busy && (tokens[1] || (tokens[0] && !walker_write) || token_take);
       pdu_ready <= pdu_credit_ok && occupancy <= 11'd1021;
     end
   end
@@ -943,9 +959,16 @@ module update_pipe (
 
   // poll timer and counter events
 
+  // POLL_SN was read when the ACK entered cycle 0b, so a poll PDU taken since then keeps its timer
+  logic poll_taken;
+  logic poll_taken_q;
+
+  assign poll_taken = p_take && pdu_poll_bit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_stop <= 1'b0;
+      poll_taken_q <= 1'b0;
       poll_restart <= 1'b0;
       event_status_discarded <= 1'b0;
       event_nack_dropped <= 1'b0;
@@ -957,7 +980,8 @@ module update_pipe (
       event_max_retx <= 1'b0;
       event_nack_clipped <= 1'b0;
     end else begin
-      ack_stop <= walk_start && poll_running && poll_passed;
+      ack_stop <= walk_start && poll_running && poll_passed && !poll_taken && !poll_taken_q;
+      poll_taken_q <= poll_taken;
       poll_restart <= is_poll && fresh;
       event_status_discarded <= d1_process && d1_ack && !ack_good;
       event_nack_dropped <= d1_process && d1_nack && nack_drop;
@@ -966,7 +990,7 @@ module update_pipe (
       event_status_error <= end_limit_valid;
       event_hole_full <= hole_need && !hole_reserved;
       event_pdu_dropped <= p_valid && !p_take;
-      event_max_retx <= fresh && new_count == max_retx && entry_count != 6'd63;
+      event_max_retx <= count_raise && new_count == max_retx && entry_count != 6'd63;
       event_nack_clipped <= d1_process && nack_keep && (end_cut || named_clip);
     end
   end

@@ -6,6 +6,7 @@ module window_walker (
   input  logic        start,
   input  logic [10:0] start_end,
   input  logic [9:0]  start_base,
+  input  logic [10:0] start_top,
   input  logic        range_push,
   input  logic [10:0] range_first,
   input  logic [10:0] range_last,
@@ -52,6 +53,7 @@ module window_walker (
   // progress
   output logic        busy,
   output logic [1:0]  advance,
+  output logic        scrub_hold,
   input  logic        release_room1,
   input  logic        release_room2,
   output logic [1:0]  release_count,
@@ -66,8 +68,9 @@ module window_walker (
   logic        ended;
   logic [10:0] position;
   logic [10:0] end_pos;
+  logic [10:0] top_pos;
   logic [9:0]  base_index;
-  logic        generation;
+  logic [1:0]  generation;
   logic [10:0] read_pos;
   logic [9:0]  read_index;
   logic [3:0]  ahead;
@@ -129,12 +132,17 @@ module window_walker (
   logic        head_acked;
   logic        next_acked;
   logic        walk_jump;
+  logic        tail_stop;
+  logic        tail_pass;
+  logic        finished;
   logic        walk_pop;
   logic        head_cover_pass;
   logic        head_open;
   logic        head_release;
   logic        head_advance;
   logic        next_open;
+  logic        next_tail;
+  logic        next_gate;
   logic        next_release;
   logic        next_advance;
   logic [10:0] jump_pos;
@@ -177,16 +185,23 @@ module window_walker (
                      slot_valid[head_slot] && head_clear;
   assign head_release = head_open && !head_acked && !slot_pending[head_slot] && release_room1 &&
                         (!blocked || token);
-  assign head_advance = head_cover_pass || (head_open && head_acked) || head_release;
+  assign head_advance = head_cover_pass || (head_open && head_acked) || head_release || tail_pass;
 
   // a second SN goes in the same cycle only while nothing needs a write
   assign next_open = head_open && head_advance && !blocked && next_pos < end_pos && next_decided &&
                      slot_valid[next_slot] && next_clear;
   assign next_release = next_open && !next_acked && !slot_pending[next_slot] &&
                         (head_release ? release_room2 : release_room1);
-  assign next_advance = next_open && (next_acked || next_release);
+  assign next_tail = tail_pass && next_pos < top_pos && slot_valid[next_slot] && next_acked && next_clear;
+  assign next_gate = next_open || next_tail;
+  assign next_advance = next_gate && (next_acked || next_release);
 
   assign jump_pos = head_last + 11'd1;
+
+  // above ACK_SN the lower edge still passes SNs that an earlier STATUS acknowledged
+  assign tail_stop = blocked || position >= top_pos || (slot_valid[head_slot] && !head_acked);
+  assign tail_pass = busy && at_end && !tail_stop && slot_valid[head_slot] && head_clear;
+  assign finished = busy && at_end && tail_stop;
 
   // the lower edge follows one cycle later; an ACK waits for the walker anyway
   always_ff @(posedge clk) begin
@@ -223,7 +238,7 @@ module window_walker (
       read_ptr <= 5'd0;
       posted_ptr <= 5'd0;
       start_ptr <= 5'd0;
-      generation <= 1'b0;
+      generation <= 2'd0;
     end else begin
       if (range_push) begin
         write_ptr <= write_ptr + 5'd1;
@@ -235,16 +250,16 @@ module window_walker (
         busy <= 1'b1;
         read_ptr <= write_ptr;
         start_ptr <= write_ptr;
-        generation <= !generation;
+        generation <= generation + 2'd1;
       end else begin
-        if (busy && at_end) begin
+        if (finished) begin
           busy <= 1'b0;
         end
         if (walk_pop || walk_jump) begin
           read_ptr <= read_ptr + 5'd1;
         end
         if (walk_jump) begin
-          generation <= !generation;
+          generation <= generation + 2'd1;
         end
       end
     end
@@ -254,6 +269,7 @@ module window_walker (
     if (start) begin
       position <= 11'd0;
       end_pos <= start_end;
+      top_pos <= start_top;
       blocked <= 1'b0;
       ended <= 1'b0;
       base_index <= start_base;
@@ -279,9 +295,9 @@ module window_walker (
   logic [1:0]  granted;
 
   assign read_pos_next = read_pos + 11'd1;
-  assign read_a = busy && !ahead[3] && read_pos < end_pos;
+  assign read_a = busy && !ahead[3] && read_pos < top_pos;
   assign read_a_index = read_index;
-  assign read_b = read_a && ahead != 4'd7 && read_pos_next < end_pos;
+  assign read_b = read_a && ahead != 4'd7 && read_pos_next < top_pos;
   assign read_b_index = read_index + 10'd1;
   assign granted = {1'b0, grant_a} + {1'b0, grant_b};
 
@@ -301,23 +317,24 @@ module window_walker (
     end
   end
 
-  // reads in flight carry their slot and generation; a jump turns them stale
+  // reads in flight carry their slot and generation; a jump turns them stale, and two bits keep a
+  // read issued before two jumps in consecutive cycles from matching again
   logic        request_a_valid;
   logic        request_b_valid;
   logic [2:0]  request_a_slot;
   logic [2:0]  request_b_slot;
   logic [9:0]  request_a_index;
   logic [9:0]  request_b_index;
-  logic        request_a_generation;
-  logic        request_b_generation;
+  logic [1:0]  request_a_generation;
+  logic [1:0]  request_b_generation;
   logic        return_a_valid;
   logic        return_b_valid;
   logic [2:0]  return_a_slot;
   logic [2:0]  return_b_slot;
   logic [9:0]  return_a_index;
   logic [9:0]  return_b_index;
-  logic        return_a_generation;
-  logic        return_b_generation;
+  logic [1:0]  return_a_generation;
+  logic [1:0]  return_b_generation;
   logic [35:0] return_a_entry;
   logic [35:0] return_b_entry;
 
@@ -440,6 +457,15 @@ module window_walker (
       end else if (load_b) begin
         slot_index[slot] <= return_b_index;
       end
+    end
+  end
+
+  // a scrub of the head entry, every cycle in a small window, would keep it in flight for good
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_hold <= 1'b0;
+    end else begin
+      scrub_hold <= busy && slot_valid[head_slot] && head_in_flight;
     end
   end
 
