@@ -20,6 +20,7 @@ RLC_WINDOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RLC_WINDOW_RESULTS = build/rlc_window/results/asap7/rlc_window/base
 
 .PHONY: rlc_window-synth rlc_window-floorplan rlc_window-place rlc_window-cts
+.PHONY: rlc_window-grt rlc_window-route rlc_window-final
 .PHONY: rlc_window-check-floorplan check-floorplan-selftest rlc_window-clean
 
 build/kit/macros.mk: kit/setup.sh
@@ -36,6 +37,15 @@ rlc_window-place: $(KIT_MACROS)
 
 rlc_window-cts: $(KIT_MACROS)
 	$(RLC_WINDOW_ORFS) cts
+
+rlc_window-grt: $(KIT_MACROS)
+	$(RLC_WINDOW_ORFS) grt
+
+rlc_window-route: $(KIT_MACROS)
+	$(RLC_WINDOW_ORFS) route
+
+rlc_window-final: $(KIT_MACROS)
+	$(RLC_WINDOW_ORFS) finish
 
 rlc_window-check-floorplan:
 	scripts/check_floorplan.sh $(RLC_WINDOW_RESULTS)/3_place.odb flow/rlc_window/config.mk

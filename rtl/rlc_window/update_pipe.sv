@@ -951,11 +951,12 @@ module update_pipe (
     end
   end
 
-  credits_balanced: assert property (@(posedge clk) disable iff (!rst_n)
-    !store_idle || {1'b0, store_credits} + {1'b0, store_held} == 6'd16);
-
-  credits_return: assert property (@(posedge clk) disable iff (!rst_n)
-    credit_wait < 6'd32);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      credits_balanced: assert (!store_idle || {1'b0, store_credits} + {1'b0, store_held} == 6'd16);
+      credits_return: assert (credit_wait < 6'd32);
+    end
+  end
 
   // poll timer and counter events
 

@@ -274,6 +274,7 @@ package rlc_model_pkg;
     int unsigned ack_offset;
     int unsigned release_offset;
     bit          have_nack;
+    bit          count_held;
     int unsigned previous_last_sn;
     bit          nacked[WINDOW_SIZE];
 
@@ -508,10 +509,12 @@ package rlc_model_pkg;
       int first;
       int last;
       int offsets[$];
+      bit continues;
       if (!status_open || !status_good) begin
         return;
       end
       kept_offsets(word, offsets, first, last);
+      continues = word[26] && have_nack && first >= 0 && sn_at(first) == previous_last_sn;
       have_nack = 1;
       previous_last_sn = wrap(longint'(word[17:0]) + longint'(last - first));
       advance_releases(first < 0 ? 0 : (first > int'(ack_offset) ? ack_offset : first));
@@ -526,8 +529,11 @@ package rlc_model_pkg;
         nacked[sn_at(offsets[index]) % WINDOW_SIZE] = 1;
       end
       foreach (offsets[index]) begin
+        // a segment of the SN that the previous NACK ended on was counted with that NACK
+        count_held = continues && offsets[index] == first;
         nack_sn(word, sn_at(offsets[index]), offsets[index] == first, offsets[index] == last, last == first, 0);
       end
+      count_held = 0;
     endfunction
 
     function void end_command(logic [63:0] word);
@@ -605,7 +611,7 @@ package rlc_model_pkg;
 
       if (!pending(sn)) begin
         entry.state = SN_NACKED;
-        if (entry.count < COUNT_LIMIT) begin
+        if (entry.count < COUNT_LIMIT && !count_held) begin
           entry.count = entry.count + 1;
           if (entry.count == max_retx) begin
             count(MAX_RETX_REACHED);
