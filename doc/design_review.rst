@@ -70,7 +70,7 @@ The plan was checked against the requirements by working concrete cases through 
    * - DR-12
      - The planned 106 x 106 um partition held 4,000 um2 of cells at 54.5% with 1 um halos. The flow's 2 um halos give 61%, and the 8% to 24% growth to routing gives 66% to 76%.
      - medium
-     - The partition is sized for about 4,640 um2 of routed cells with 2 um halos, about 115 x 115 um, in a 516 x 258 um die.
+     - The partition is sized from the first synthesis, 5,682 um2 of placed cells plus 8% growth at 54% with 2 um halos, which gives 128 x 128 um in a 568 x 284 um die.
      - Placed utilization check in CI. Later run: the same check on the routed partition
    * - DR-13
      - A legal run NACKed with SOstart above SOend (the offsets apply to different SNs) was dropped, and its SNs were then released as acknowledged. A run starting below TX_Next_Ack was dropped whole.

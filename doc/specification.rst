@@ -58,7 +58,7 @@ Units
      - ``sram_sp_128x64``, ``sram_2c_128x64``, ``clock_gate``, ``sync_2ff``
      - Wrappers around the macros, the clock gate and the synchronizer
 
-The top contains about 16,000 cells outside the partitions, and each partition about 25,000.
+The plan estimated about 16,000 cells at the top outside the partitions and 25,000 in each partition. The first synthesis gave about 18,800 and 44,400.
 
 Top level
 ~~~~~~~~~
@@ -161,7 +161,7 @@ NACKs whose SNs all fall in one bank need one read and one write of that bank ea
 Hole table
 ----------
 
-The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (32 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. A free entry is reserved in cycle 1 for a segment range that may need one, so two segment NACKs in consecutive cycles cannot claim the same entry. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
+The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. A free entry is reserved in cycle 1 for a segment range that may need one, so two segment NACKs in consecutive cycles cannot claim the same entry. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
 
 Retransmission queue
 --------------------
@@ -354,7 +354,7 @@ Inside a partition the macro clock pins hang on the register tree rather than on
 Floorplan
 ---------
 
-The sizes follow from the partition's cell area.
+The plan sized the partition from an estimate of 25,000 cells (about 4,640 um2 after scan and routing growth), which gave 115 x 115 um. The first synthesis of the RTL gave 44,392 cells with a 16-entry hole table, and the placed partition held 5,682 um2 of standard cells, so the sizes were set again from that placement. The write buffer's forwarding ports and the hole table's compares account for most of the excess over the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -362,26 +362,22 @@ The sizes follow from the partition's cell area.
 
    * - Quantity
      - Value
-   * - Partition cells, 25,000 at an average of 0.14 um2
-     - 3,500 um2
-   * - With scan flops (0.36 um2 in place of 0.29 um2, about 7,000 flops)
-     - about 4,000 um2
-   * - Growth from the scan netlist to routing, 8% to 24%, taken at 16%
-     - about 4,640 um2
+   * - Placed standard cells, first synthesis, 16 hole entries
+     - 5,682 um2
+   * - With 8% growth from the tree, hold repair and routing
+     - about 6,140 um2
    * - Free area needed at 54% utilization
-     - about 8,600 um2
-   * - Eight banks with 2 um halos, 8 x 20.72 x 25.60
-     - 4,243 um2
-   * - Queue macro with 2 um halo, 12.36 x 37.60
-     - 465 um2
-   * - Partition, 8,600 + 4,708 = 13,308 um2
-     - about 115 x 115 um
-   * - Die width, 4 x 115 + 3 x 12 + 20
-     - 516 um
-   * - Die height, 2 x 115 + 20 + 8
-     - 258 um
+     - about 11,360 um2
+   * - Eight banks and the queue macro with 2 um halos, as the flow places them
+     - 4,198 um2
+   * - Core, 11,360 + 4,198 = 15,560 um2, plus a 1.08 um core margin
+     - 128 x 128 um partition
+   * - Die width, 4 x 128 + 3 x 12 + 20
+     - 568 um
+   * - Die height, 2 x 128 + 20 + 8
+     - 284 um
 
-Utilization is the standard-cell area over the core area less the macros and their halos, and the flow uses the same 2 um halos. At the top of the growth range (4,960 um2) the partition would reach 58%, so both sizes are fixed at RTL freeze from the first synthesis. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle.
+Utilization is the standard-cell area (fill, tap and decap cells aside) over the core area less the macros and their halos, and the flow uses the same 2 um halos. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle.
 
 Two rows of four partitions face a horizontal spine about 20 um high that runs the width of the die. The partition has its pins on its north edge. The south row is placed R0 and the north row MX, so every partition's pins face the spine. Channels between neighbouring partitions are 12 um wide at most. The spine is the top's placement region and is not counted as a channel. It holds the top's logic and carries its horizontal buses on M2, M4 and M6, and the top crosses partitions only on M7.
 
@@ -418,7 +414,7 @@ Power
    * - Top
      - M8 and M9 straps over the whole die, joined to the partitions' M6 pins through M7. Signals on M1 to M7.
 
-Sign-off power adds 0.6 mW for each single-port macro and 0.8 mW for each two-clock macro to what their Liberty states. The Liberty gives 1.345 pJ on each clock edge, which is 2.15 mW for each clock pin at 800 MHz. A partition has ten macro clock pins, so with ungated clocks its macros would draw about 27 mW, over 2 W/mm2 in 115 x 115 um. With the clock gates, the sustained workload touches about four banks and both queue ports a cycle, for an estimate of about 18 mW. The top's M8 and M9 mesh and its bump pitch of about 40 um, with the feed points on the straps under each bump, are sized for about 3 W/mm2.
+Sign-off power adds 0.6 mW for each single-port macro and 0.8 mW for each two-clock macro to what their Liberty states. The Liberty gives 1.345 pJ on each clock edge, which is 2.15 mW for each clock pin at 800 MHz. A partition has ten macro clock pins, so with ungated clocks its macros would draw about 27 mW, about 1.6 W/mm2 in 128 x 128 um. With the clock gates, the sustained workload touches about four banks and both queue ports a cycle, for an estimate of about 18 mW. The top's M8 and M9 mesh and its bump pitch of about 40 um, with the feed points on the straps under each bump, are sized for about 3 W/mm2.
 
 The static IR drop of 2% per rail is shared between the levels because their drops add. A partition is allowed 0.5% and the top 1.5%.
 
@@ -529,7 +525,33 @@ A transaction-level SystemVerilog reference model implements the interface speci
 
 The sustained workload prints ``FIGURE sustained_cycles``, ``FIGURE sustained_retx`` and ``FIGURE sustained_releases``, and the partition bench also prints ``FIGURE nack_latency``.
 
-Two Murphi models are checked with rumur by ``make model``, outside CI. The message model holds one bearer at the smallest size at which STATUS, descriptors, ``retx_done`` and releases can collide, and any message that a state does not expect is an error. The pipeline model follows the update pipeline cycle by cycle with its write buffer, walker read-ahead, hole table and NACK-range FIFO, and only the stalls and bypasses stated here. Both check handle ownership (no release while pending, no second release), descriptor data, release and descriptor order, and freedom from deadlock. Each counterexample becomes a bench run. What the models leave out is stated in their files and added to this section when they have run.
+Two Murphi models are checked with rumur by ``make model``, outside CI. Both check handle ownership (no release while pending, no second release, no descriptor with a handle the bearer no longer owns), descriptor data, release and descriptor order, and freedom from deadlock once STATUS PDUs stop and the MAC accepts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States, time
+   * - ``arq_messages.m``
+     - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
+     - 7,226,496 states, 111 s
+   * - ``update_pipe.m``
+     - SN space 8, 4 entries in 2 banks, at most 2 SNs in the window, write buffer 2, read-ahead buffer 2, queue 2, hole table 1
+     - 11,584,980 states, 188 s
+   * - ``update_pipe.m``, two hole entries
+     - as above with hole table 2 and no two-SN runs
+     - about 5 M states to depth 50, no liveness
+
+In the message model, any message that a state does not expect is an error. The pipeline model follows the update pipeline cycle by cycle, with the credits taken in cycle 1, the forwards into cycle 2, the hole-table compares against cycles 2 and 3, and the walker gate, and compares each SN's state and count after the pipeline drains with an atomic reference. ``model/run.sh --bug NAME`` plants one of seven faults (release while pending, walker ahead of the NACKs, count guard, no forward from cycle 3, early walker, stale read-ahead, no hole bypass), and each gives a counterexample, which the benches' release, window and segments runs replay.
+
+The models settled these rules, now stated in the interface specification:
+
+* A pending whole-PDU descriptor covers every later segment of its SN.
+* The count of an SN rises at most once in one STATUS because a segment NACK that continues the previous NACK's last SN does not raise it. A rule based on the pending state alone raised it twice when the STATUS stream paused between the two NACKs.
+* With the error bit on END, releases stop at the first kept SN of the last NACK that kept an SN.
+
+They leave out the poll timer and the counters, the END error bit and invalid offsets in the pipeline model, runs longer than two SNs, and wrap of the descriptor numbers, which the pipeline model keeps relative to the done count. The wrap is covered by the partition bench's ``wrap`` run instead.
 
 Short scripts of the project cover what the sign-off command does not measure:
 
