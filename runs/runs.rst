@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS and TNS) and the worst hold slack at FF, from the flow's own reports unless a record says otherwise. Figures before the clock tree use ideal clocks and are estimates, and every figure rests on the typical-only SRAM views with their 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, 32 hole entries, 115 um
+     - rlc_window
+     - detailed placement
+     - +46
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,472 (76.1%)
+     - Partition sizing
+   * - 16 hole entries, 115 um
+     - rlc_window
+     - detailed placement
+     - +45
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,682 (66.8%)
+     - Partition sizing
+   * - 16 hole entries, 128 um
+     - rlc_window
+     - detailed placement
+     - +44
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,759 (49.5%)
+     - Partition sizing
+   * - stock tree
+     - rlc_window
+     - clock tree
+     - -80 (before repair)
+     - -295
+     - not read
+     - not run
+     - not run
+     - not read
+     - Partition clock tree
+   * - macro clock gates balanced
+     - rlc_window
+     - global route, detailed route stopped
+     - +2.6
+     - 0
+     - +20.0
+     - 0
+     - 2,135 (router, iteration 2, falling)
+     - not read
+     - Partition clock tree
+   * - partition views at 115 um
+     - lectoure_rlc
+     - detailed placement
+     - +207
+     - 0
+     - +11.8
+     - not run
+     - not run
+     - 2,970
+     - none
+   * - partition views at 128 um
+     - lectoure_rlc
+     - detailed placement
+     - +237
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - none
