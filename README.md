@@ -4,28 +4,34 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 ![Placed top level: eight partitions about the spine](doc/images/lectoure_rlc_placed.png)
 
-**The design is not signed off.** Both levels are placed at full size; the clock trees, routing and a whole sign-off run are still open, and the open items are listed in `signoff/pending`.
+The partition, placed, with its eight banks in two columns and the queue macro at the spine edge: `doc/images/rlc_window_placed.png`.
+
+**The design is not signed off.** Both levels are placed at full size, and the partition has its clock tree and global route; detailed routing, the top's clock tree and a whole sign-off run at either level are still open. The open items are listed in `signoff/pending`, and RTL freeze has not been declared.
 
 ## Targets and results
 
+The figures come from the commit that carries this table. Flow figures are from the flow's own reports or the project's scripts on the named database, with the SRAMs' typical-only views and their 10% derate, so every timing figure is an estimate until sign-off has read the routed layout.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns, partition | slack >= 0 | +44 ps after placement, ideal clocks (estimate) | `make rlc_window-place`, flow report |
-| Setup at SS, 1.25 ns, top | slack >= 0 | +237 ps after placement, ideal clocks, partition views from its placement (estimate) | `make lectoure_rlc-place`, flow report |
-| Hold at SS and FF, both modes | slack >= 0 | not measured yet (no clock tree) | |
-| Insertion from the top clock port | <= 595 ps | not measured yet | |
-| Insertion from a partition clock pin | <= 350 ps | not measured yet | |
-| Skew across the block / in a partition | <= 100 ps / <= 80 ps | not measured yet | |
-| Partition utilization | 54% | 49.5% placed (routed figure open) | `scripts/utilization.tcl` on the placed partition |
+| Setup at SS, 1.25 ns, partition | slack >= 0 | +29 ps placed (ideal clocks); +0.2 ps after the tree and global route | `make rlc_window-final`, flow reports 3 and 5 |
+| Hold at FF, partition | slack >= 0, 20 ps kept for flat timing | +20 ps after the tree (4,009 hold buffers) | same run, 4_1_cts log |
+| Setup at SS, top | slack >= 0 | +237 ps placed, ideal clocks, partition views from its placement | `make lectoure_rlc-place` |
+| Hold at SS and FF, top, both modes | slack >= 0 | not measured yet (no tree at the top) | |
+| Insertion from a partition clock pin | <= 350 ps | 272 ps at SS | `scripts/clock_insertion.tcl` on the partition's 4_cts.odb |
+| Skew in a partition | <= 80 ps | 45 ps at SS | same |
+| Insertion from the top clock port, skew across the block | <= 595 ps, <= 100 ps | not measured yet | |
+| Partition utilization | 54% | 54.7% after the tree (49.5% placed) | `scripts/utilization.tcl` |
 | Channels between partitions | <= 12 um | 11.97 um | `scripts/channel_widths.tcl` on the placed top |
-| SLVT share per level | <= 25% | partition 10.1% placed | `scripts/slvt_share.tcl` |
+| SLVT share per level | <= 25% | partition 12.0% after the tree | `scripts/slvt_share.tcl` |
 | Static IR drop | <= 2% (0.5% partition, 1.5% top) | not measured yet | |
-| Retransmissions per cycle, partition | 1.0 | 4,096 in 4,096 cycles | partition bench, `+test=workload` |
-| Releases per cycle, partition | 1.0 | 4,096 in 4,096 cycles | partition bench, `+test=workload` |
+| Retransmissions and releases per cycle, partition | 1.0 | 4,096 and 4,096 in 4,096 cycles | partition bench, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles | partition bench, `+test=workload` |
-| Retransmissions and releases per cycle, top | 1.0 | 4,096 and 4,095 in 4,096 cycles | top bench, `+test=workload` |
-
-Figures marked as estimates rest on ideal clocks, placement parasitics or the typical-only SRAM views (with their 10% derate).
+| Retransmissions and releases per cycle, top | 1.0 | 4,096 and 4,096 in 4,096 cycles | top bench, `+test=workload` |
+| One-bank NACK rate | one every two cycles | 1,279 cycles for 125 NACKs with 875 releases between them (missed) | partition bench, `+test=bank` |
+| Benches | every run passes | partition 10 of 11, top 8 of 8 | `signoff run --only bench` |
+| Mutants, top | 85% and 70% | 76.7% (23 of 30), control draw met | `signoff run --only mutants` |
+| Cells | 25,000 a partition, 16,000 top (plan) | 44,392 a partition, about 18,800 top at synthesis | flow synthesis, yosys |
 
 ## Using the repository
 
