@@ -15,7 +15,7 @@ The figures come from the commit that carries this table. Flow figures are from 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 1.25 ns, partition | slack >= 0 | +29 ps placed (ideal clocks); +0.2 ps after the tree and global route | `make rlc_window-final`, flow reports 3 and 5 |
-| Hold at FF, partition | slack >= 0, 20 ps kept for flat timing | +20 ps after the tree (4,009 hold buffers) | same run, 4_1_cts log |
+| Hold at FF, partition | slack >= 0, 20 ps kept for flat timing | +20.1 ps after global route (4,009 hold buffers at the tree) | same run, flow report 5 |
 | Setup at SS, top | slack >= 0 | +237 ps placed, ideal clocks, partition views from its placement | `make lectoure_rlc-place` |
 | Hold at SS and FF, top, both modes | slack >= 0 | not measured yet (no tree at the top) | |
 | Insertion from a partition clock pin | <= 350 ps | 272 ps at SS | `scripts/clock_insertion.tcl` on the partition's 4_cts.odb |
