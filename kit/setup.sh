@@ -21,7 +21,8 @@ withdrawn=fakeram_256x64
 repo=$(cd "$(dirname "$0")/.." && pwd -P)
 out=$(realpath -m "$1")
 case "$out/" in
-  "$repo"/*) die "$1 lies inside the repository; use a folder under build/, which links outside it" ;;
+  "$repo"/build/*) ;;
+  "$repo"/*) die "$1 lies inside the repository's sources; use a folder under build/" ;;
 esac
 mkdir -p "$out"
 
