@@ -77,15 +77,15 @@ ci-bench:
 	$(SIGNOFF) run signoff/rlc_window.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.function
 	$(SIGNOFF) run signoff/lectoure_rlc.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.function
 
-# the partition goes through global placement only, which is where the flow's constraint and supply checks end
+# the partition goes through detailed placement, since halos and taps are judged on legal cells
 ci-partition: $(KIT_MACROS)
-	$(RLC_WINDOW_ORFS) $(abspath $(RLC_WINDOW_RESULTS))/3_3_place_gp.odb
+	$(RLC_WINDOW_ORFS) $(abspath $(RLC_WINDOW_RESULTS))/3_place.odb
 	scripts/check_withdrawn_shape.sh $(KIT_MACROS) $(RLC_WINDOW_RESULTS)/1_2_yosys.v
-	scripts/check_floorplan.sh $(RLC_WINDOW_RESULTS)/3_3_place_gp.odb flow/rlc_window/config.mk
-	$(SIGNOFF) run signoff/rlc_window.toml --early $(RLC_WINDOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.early
+	scripts/check_floorplan.sh $(RLC_WINDOW_RESULTS)/3_place.odb flow/rlc_window/config.mk
+	$(SIGNOFF) run signoff/rlc_window.toml --early $(RLC_WINDOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.early
 
 ci-top: $(KIT_MACROS)
-	$(MAKE) lectoure_rlc-synth RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) lectoure_rlc-synth RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_RESULTS)/3_place.odb
 	scripts/check_withdrawn_shape.sh $(LECTOURE_RLC_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/lectoure_rlc.toml --early $(LECTOURE_RLC_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.early
 

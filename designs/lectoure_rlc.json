@@ -10,11 +10,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lectoure_rlc_tb",
     "files": [
@@ -26,16 +44,48 @@
       "tb/top/ring_master.sv",
       "tb/lectoure_rlc_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=parser", "+test=full", "+test=poll", "+test=resets", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=parser",
+      "+test=full",
+      "+test=poll",
+      "+test=resets",
+      "+test=ring",
+      "+test=ordering",
+      "+test=wrap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/rlc_model_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "rlc_window"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "rlc_window"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lectoure_rlc/config.mk", "sdc": ["constraints/lectoure_rlc.func.sdc", "constraints/lectoure_rlc.shift.sdc"]},
-  "goal": {"figure": "retx_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/lectoure_rlc/config.mk",
+    "sdc": [
+      "constraints/lectoure_rlc.func.sdc",
+      "constraints/lectoure_rlc.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "retx_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

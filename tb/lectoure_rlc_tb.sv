@@ -749,6 +749,7 @@ module lectoure_rlc_tb;
   `include "top/tests_workload.svh"
   `include "top/tests_traffic.svh"
   `include "top/tests_ring.svh"
+  `include "top/tests_corner.svh"
 
   // watchdog
   initial begin
@@ -834,6 +835,8 @@ module lectoure_rlc_tb;
       "ring": test_ring();
       "poll": test_poll();
       "resets": test_resets();
+      "ordering": test_ordering();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -44,6 +44,13 @@ module ring_master
   bit          checking;
   bit          quiet_required;
 
+  // With this set, a passing word may leave up to two cycles late behind a response of this node,
+  // so words are matched in order instead of at a fixed slot. Passing frames must then not carry
+  // this node's response header.
+  bit          delayed_passing;
+  slot_t       passing_words[$];
+  int unsigned passing_arrival[$];
+
   slot_t       history[0:7];
   int unsigned input_index;
   bit          input_forwarded;
@@ -61,6 +68,7 @@ module ring_master
     latency = 0;
     checking = 1;
     quiet_required = 0;
+    delayed_passing = 0;
     input_index = 0;
     input_forwarded = 0;
     partial_count = 0;
@@ -85,8 +93,6 @@ module ring_master
   // input classification and output check
   always @(posedge ring_clk) begin
     slot_t current;
-    slot_t expected;
-    bit    response_slot;
     cycle++;
 
     current.valid = ring_in_valid;
@@ -125,6 +131,63 @@ module ring_master
       end
     end
 
+    if (delayed_passing) begin
+      match_delayed(current);
+    end
+    else begin
+      match_fixed();
+    end
+  end
+
+  function void match_delayed(slot_t current);
+    if (current.passing) begin
+      passing_words.push_back(current);
+      passing_arrival.push_back(cycle);
+    end
+    if (ring_out_valid) begin
+      if (partial_count == 1) begin
+        partial.address = ring_out;
+        partial_count = 2;
+      end
+      else if (partial_count == 2) begin
+        partial.data = ring_out;
+        partial_count = 0;
+        responses.push_back(partial);
+      end
+      else if (ring_out_sof && ring_out[15] && ring_out[7:0] == NODE) begin
+        partial.header = ring_out;
+        partial_count = 1;
+      end
+      else if (passing_words.size() != 0 && passing_words[0].word == ring_out && passing_words[0].sof == ring_out_sof
+               && cycle - passing_arrival[0] >= latency) begin
+        passed_words++;
+        void'(passing_words.pop_front());
+        void'(passing_arrival.pop_front());
+      end
+      else if (checking) begin
+        fail($sformatf("ring_out word %h sof %0d is neither a response word nor the next passing word (%0d waiting)",
+                       ring_out, ring_out_sof, passing_words.size()));
+      end
+    end
+    else if (partial_count != 0) begin
+      if (checking) begin
+        fail("response frame with a gap");
+      end
+      partial_count = 0;
+    end
+    if (passing_words.size() != 0 && cycle - passing_arrival[0] >= latency + 2) begin
+      if (checking) begin
+        fail($sformatf("passing word %h sof %0d not on ring_out %0d cycles after it arrived", passing_words[0].word,
+                       passing_words[0].sof, cycle - passing_arrival[0]));
+      end
+      void'(passing_words.pop_front());
+      void'(passing_arrival.pop_front());
+    end
+  endfunction
+
+  function void match_fixed();
+    slot_t expected;
+    bit    response_slot;
     response_slot = 1;
     if (latency != 0 && history[latency].passing) begin
       expected = history[latency];
@@ -173,7 +236,7 @@ module ring_master
         partial_count = 0;
       end
     end
-  end
+  endfunction
 
   // forgets every word in flight, as a ring reset does
   function void flush();
@@ -183,6 +246,8 @@ module ring_master
     partial_count = 0;
     input_forwarded = 0;
     responses.delete();
+    passing_words.delete();
+    passing_arrival.delete();
   endfunction
 
   // words change on the falling edge, clear of the edge on which the node samples them

@@ -167,7 +167,41 @@
       u_ring.responses.delete();
     end
     u_ring.expect_read(TOP, TOP_SCRATCH, 16'h1357, "SCRATCH after a discarded request");
+
+    // passing frames that arrive while a response leaves
+    u_ring.idle(8);
+    u_ring.delayed_passing = 1;
+    for (int round = 0; round < 16; round++) begin
+      bit [15:0] value;
+      value = 16'h3C00 + round;
+      request = u_ring.request_frame(1, TOP, TOP_SCRATCH, value);
+      u_ring.send_frame(request);
+      for (int i = 0; i < 24; i++) begin
+        ring_frame_t frame;
+        frame.header = {i[0], 1'b0, 6'h00, 8'h10 + round[7:0]};
+        frame.address = random_word();
+        frame.data = random_word();
+        u_ring.send_frame(frame);
+        u_ring.idle((i + round) % 3);
+      end
+      u_ring.wait_response(found, response);
+      if (!found) begin
+        fail($sformatf("no response to a write among passing frames, round %0d", round));
+      end
+      else begin
+        u_ring.check_response(request, response);
+      end
+    end
+    u_ring.idle(8);
+    if (u_ring.passing_words.size() != 0) begin
+      fail($sformatf("%0d passing words never left the node", u_ring.passing_words.size()));
+    end
+    u_ring.delayed_passing = 0;
+    u_ring.idle(8);
+    u_ring.expect_read(TOP, TOP_SCRATCH, 16'h3C0F, "SCRATCH after writes among passing frames");
   endtask
+
+  longint unsigned core_release_cycle;
 
   // resets; the quiet checks start and stop on falling edges, clear of the edges they judge
   task automatic core_reset_pulse(real hold_ns);
@@ -182,6 +216,7 @@
       #(fall + hold_ns - $realtime);
     end
     rst_n = 1;
+    core_release_cycle = cycle;
     if (u_ring.trace) begin
       $display("core reset released at ring cycle %0d, %.3f ns", u_ring.cycle, $realtime);
     end

@@ -613,4 +613,7 @@
     drain();
     check_partition_register(5, REG_POLL_EXPIRED);
     check_partition_register(5, REG_STATUS);
+
+    // expiry timed from a core reset, with the reset divider
+    tick_after_reset();
   endtask
