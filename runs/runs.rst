@@ -86,3 +86,13 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - not run
      - not read
      - none
+   * - walker fixes, gates balanced
+     - rlc_window
+     - GDS
+     - -8.3
+     - -13.6
+     - +17.5
+     - 0
+     - 0
+     - 54.7%
+     - First routed partition

@@ -1,0 +1,39 @@
+First routed partition
+======================
+
+``make rlc_window-final`` on the RTL with the walker fixes (8 threads, about 63 minutes in all) took ``rlc_window`` from synthesis to GDS with the macro clock gates balanced on the register tree. Detailed routing took 2,169 s and ended with no violation, and the antenna check found none:
+
+::
+
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+       Completing 100% with 0 violations.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report reads worst setup slack -8.25 ps and TNS -13.58 ps at SS, from ``u_walker.read_a_index[2]`` through the bank address compare to ``u_store.g_bank[1].u_bank.u_macro``, a 1,366 ps arrival against 1,358 ps required. This is the same path that led after the tree (+0.2 ps at global route), about 21 gate levels. The cause lies in the RTL: the walker's read index is compared with the bank choice in the same cycle that drives the macro's address. The fix is to register the walker's bank choice one cycle earlier, and it waits for the next RTL change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After global route
+     - Routed
+   * - Worst setup slack at SS
+     - +0.2 ps
+     - -8.3 ps
+   * - TNS at SS
+     - 0
+     - -13.6 ps
+   * - Worst hold slack (merged corners)
+     - +20.1 ps
+     - +17.5 ps
+   * - Router violations
+     -
+     - 0
+   * - Utilization
+     - 54.7%
+     - 54.7%
+   * - SLVT share
+     - 12.0%
+     - 12.0%
+
+The figures are the flow's, with its own extraction and the SRAMs' typical views, so they are estimates until the sign-off run has read the layout.

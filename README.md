@@ -4,9 +4,9 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 ![Placed top level: eight partitions about the spine](doc/images/lectoure_rlc_placed.png)
 
-The partition, placed, with its eight banks in two columns and the queue macro at the spine edge: `doc/images/rlc_window_placed.png`.
+The partition, placed and routed, with its eight banks in two columns and the queue macro at the spine edge: `doc/images/rlc_window_placed.png`, `doc/images/rlc_window_routed.png`.
 
-**The design is not signed off.** Both levels are placed at full size, and the partition has its clock tree and global route; detailed routing, the top's clock tree and a whole sign-off run at either level are still open. The open items are listed in `signoff/pending`, and RTL freeze has not been declared.
+**The design is not signed off.** The partition is routed to GDS with no router violation and misses setup by 8 ps; the top is placed. The top's clock tree and routing and a whole sign-off run at either level are still open. The open items are listed in `signoff/pending`, and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -14,16 +14,16 @@ The figures come from the commit that carries this table. Flow figures are from 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns, partition | slack >= 0 | +29 ps placed (ideal clocks); +0.2 ps after the tree and global route | `make rlc_window-final`, flow reports 3 and 5 |
-| Hold at FF, partition | slack >= 0, 20 ps kept for flat timing | +20.1 ps after global route (4,009 hold buffers at the tree) | same run, flow report 5 |
+| Setup at SS, 1.25 ns, partition | slack >= 0 | -8.3 ps routed (TNS -13.6 ps); +29 ps placed, +0.2 ps at global route | `make rlc_window-final`, flow reports 3, 5 and 6 |
+| Hold at FF, partition | slack >= 0, 20 ps kept for flat timing | +17.5 ps routed (4,009 hold buffers at the tree) | same run, flow report 6 |
 | Setup at SS, top | slack >= 0 | +237 ps placed, ideal clocks, partition views from its placement | `make lectoure_rlc-place` |
 | Hold at SS and FF, top, both modes | slack >= 0 | not measured yet (no tree at the top) | |
 | Insertion from a partition clock pin | <= 350 ps | 272 ps at SS | `scripts/clock_insertion.tcl` on the partition's 4_cts.odb |
 | Skew in a partition | <= 80 ps | 45 ps at SS | same |
 | Insertion from the top clock port, skew across the block | <= 595 ps, <= 100 ps | not measured yet | |
-| Partition utilization | 54% | 54.7% after the tree (49.5% placed) | `scripts/utilization.tcl` |
+| Partition utilization | 54% | 54.7% routed (49.5% placed) | `scripts/utilization.tcl` |
 | Channels between partitions | <= 12 um | 11.97 um | `scripts/channel_widths.tcl` on the placed top |
-| SLVT share per level | <= 25% | partition 12.0% after the tree | `scripts/slvt_share.tcl` |
+| SLVT share per level | <= 25% | partition 12.0% routed | `scripts/slvt_share.tcl` |
 | Static IR drop | <= 2% (0.5% partition, 1.5% top) | not measured yet | |
 | Retransmissions and releases per cycle, partition | 1.0 | 4,096 and 4,096 in 4,096 cycles | partition bench, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles | partition bench, `+test=workload` |
