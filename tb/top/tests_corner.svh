@@ -202,7 +202,9 @@
     status_queue.push_back(wrap_status(WRAP_KEPT + 1, 120, 1));
     wait_sources_idle();
     wait_cycles(300);
-    $display("FIGURE wrap_kept_number %0d written %0d done %0d", stale_number, model.written, model.done);
+    $display("FIGURE wrap_kept_number %0d", stale_number);
+    $display("FIGURE wrap_written %0d", model.written);
+    $display("FIGURE wrap_done %0d", model.done);
     if (!(model.written > target_number && target_number >= model.done)) begin
       fail("the descriptor number wrap was not set up");
     end
