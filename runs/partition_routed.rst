@@ -37,3 +37,5 @@ The flow's final report reads worst setup slack -8.25 ps and TNS -13.58 ps at SS
      - 12.0%
 
 The figures are the flow's, with its own extraction and the SRAMs' typical views, so they are estimates until the sign-off run has read the layout.
+
+The first whole sign-off run on this database (``signoff run signoff/rlc_window.toml``, 4 cores, about 18 minutes) ended SIGNOFF FAIL with 20 checks passed. It agrees with the flow on setup (-8.2 ps at SS on 4 of 11,519 endpoints) and gives +16.9 ps of hold over all corners and modes, 203 ps of clock latency and 22 ps of skew at the registers, 25.8 mW on the sustained workload and 0.23% of static IR drop with the supplies fed over the partition's M6 pins. DRC (on 36 of the 169 windows), LVS, routing, grid, placement, macros, equivalence, crossings and the constraint checks passed. Besides setup it missed 75 slew limits (worst 341 ps against 320 ps, no repair after detailed routing), the output buffers of the eight scan outputs, the one-bank rate run in the bench and on both netlists, and 57 hole-table registers in the RTL comparison. Each stands in ``signoff/pending``. The structure check's constant outputs and unread inputs are the reserved and bearer bits of the partition's words, now listed with their reason.

@@ -14,22 +14,24 @@ The figures come from the commit that carries this table. Flow figures are from 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns, partition | slack >= 0 | -8.3 ps routed (TNS -13.6 ps); +29 ps placed, +0.2 ps at global route | `make rlc_window-final`, flow reports 3, 5 and 6 |
-| Hold at FF, partition | slack >= 0, 20 ps kept for flat timing | +17.5 ps routed (4,009 hold buffers at the tree) | same run, flow report 6 |
+| Setup at SS, 1.25 ns, partition | slack >= 0 | -8.2 ps on 4 of 11,519 endpoints (missed) | whole `signoff run signoff/rlc_window.toml` on the routed partition |
+| Hold, partition, every corner and mode | slack >= 0 | +16.9 ps | same sign-off run |
 | Setup at SS, top | slack >= 0 | +237 ps placed, ideal clocks, partition views from its placement | `make lectoure_rlc-place` |
 | Hold at SS and FF, top, both modes | slack >= 0 | not measured yet (no tree at the top) | |
-| Insertion from a partition clock pin | <= 350 ps | 272 ps at SS | `scripts/clock_insertion.tcl` on the partition's 4_cts.odb |
-| Skew in a partition | <= 80 ps | 45 ps at SS | same |
+| Insertion from a partition clock pin | <= 350 ps | 203 ps at SS (sign-off's mean register arrival); 272 ps latest sink at SS after the tree | same sign-off run; `scripts/clock_insertion.tcl` on 4_cts.odb |
+| Skew in a partition | <= 80 ps | 22 ps (sign-off), 45 ps at SS after the tree (own script) | same |
 | Insertion from the top clock port, skew across the block | <= 595 ps, <= 100 ps | not measured yet | |
 | Partition utilization | 54% | 54.7% routed (49.5% placed) | `scripts/utilization.tcl` |
 | Channels between partitions | <= 12 um | 11.97 um | `scripts/channel_widths.tcl` on the placed top |
 | SLVT share per level | <= 25% | partition 12.0% routed | `scripts/slvt_share.tcl` |
-| Static IR drop | <= 2% (0.5% partition, 1.5% top) | not measured yet | |
+| Static IR drop | <= 2% (0.5% partition, 1.5% top) | partition 0.23% (1.6 mV), fed over its M6 pins; top not measured | same sign-off run |
 | Retransmissions and releases per cycle, partition | 1.0 | 4,096 and 4,096 in 4,096 cycles | partition bench, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles | partition bench, `+test=workload` |
 | Retransmissions and releases per cycle, top | 1.0 | 4,096 and 4,096 in 4,096 cycles | top bench, `+test=workload` |
 | One-bank NACK rate | one every two cycles | 1,279 cycles for 125 NACKs with 875 releases between them (missed) | partition bench, `+test=bank` |
-| Benches | every run passes | partition 10 of 11, top 8 of 8 | `signoff run --only bench` |
+| Benches | every run passes | partition 10 of 11 (also on both netlists), top 10 of 10 | `signoff run`, bench and gatesim |
+| DRC, LVS, routing, antennas | clean | partition clean (0 DRC, LVS by metal trace) | same sign-off run |
+| Power, partition, sustained workload | | 25.8 mW (estimate: SRAM power from Liberty and the stated 0.6 and 0.8 mW) | same sign-off run |
 | Mutants, top | 85% and 70% | 76.7% (23 of 30), control draw met | `signoff run --only mutants` |
 | Cells | 25,000 a partition, 16,000 top (plan) | 44,392 a partition, about 18,800 top at synthesis | flow synthesis, yosys |
 
