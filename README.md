@@ -32,7 +32,8 @@ The figures come from the commit that carries this table. Flow figures are from 
 | Benches | every run passes | partition 10 of 11 (also on both netlists), top 10 of 10 | `signoff run`, bench and gatesim |
 | DRC, LVS, routing, antennas | clean | partition clean (0 DRC, LVS by metal trace) | same sign-off run |
 | Power, partition, sustained workload | | 25.8 mW (estimate: SRAM power from Liberty and the stated 0.6 and 0.8 mW) | same sign-off run |
-| Mutants, top | 85% and 70% | 76.7% (23 of 30), control draw met | `signoff run --only mutants` |
+| Mutants, top | 85% and 70% | both draws met; survivors left in the walker's reset value and read generation and the pending check's wrap case | `signoff run --only mutants` |
+| Mutants and coverage, partition | 85% and 70%, 90% | not run: they need every bench run to pass | |
 | Cells | 25,000 a partition, 16,000 top (plan) | 44,392 a partition, about 18,800 top at synthesis | flow synthesis, yosys |
 
 ## Using the repository
