@@ -97,3 +97,28 @@ ci-checks:
 CI_FUNCTION = lock,design,bench,mutants
 
 ci: ci-bench ci-partition ci-top ci-checks
+
+# Whole build and sign-off: both levels to GDS, the partition's views from its routed database,
+# signoff at each level in both modes, and the project's own checks on the routed hierarchy.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff-rlc_window signoff-lectoure_rlc ownchecks
+
+signoff: $(KIT_MACROS)
+	$(MAKE) rlc_window-final
+	$(MAKE) lectoure_rlc-views RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_RESULTS)/6_final.odb
+	$(MAKE) lectoure_rlc-final
+	status=0; \
+	$(SIGNOFF) run signoff/rlc_window.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rlc_window || status=1; \
+	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lectoure_rlc || status=1; \
+	scripts/ownchecks.sh || status=1; \
+	exit $$status
+
+signoff-rlc_window:
+	$(SIGNOFF) run signoff/rlc_window.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rlc_window
+
+signoff-lectoure_rlc:
+	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lectoure_rlc
+
+ownchecks:
+	scripts/ownchecks.sh

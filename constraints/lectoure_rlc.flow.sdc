@@ -8,3 +8,9 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # hold stays on the launching edge
 set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+# The ring registers take scan_en across into ring_clk, whose shift period is also 10 ns. The
+# crossing limit of one core period between the clocks would otherwise bind it, with the spine's
+# mean clock arrival already in its input delay.
+set_max_delay [expr {8 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
+  -from [get_ports scan_en] -to [get_clocks ring_clk]

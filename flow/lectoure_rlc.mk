@@ -17,6 +17,7 @@ LECTOURE_RLC_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/base
 RLC_WINDOW_VIEW_SOURCE ?= $(firstword $(wildcard $(addprefix $(RLC_WINDOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 
 .PHONY: lectoure_rlc-views lectoure_rlc-synth lectoure_rlc-floorplan lectoure_rlc-place
+.PHONY: lectoure_rlc-cts lectoure_rlc-grt lectoure_rlc-route lectoure_rlc-final
 .PHONY: lectoure_rlc-check-floorplan lectoure_rlc-image lectoure_rlc-clean
 
 # one session a corner, since a view written with both corners loaded takes the slow clock-to-output
@@ -46,6 +47,18 @@ lectoure_rlc-floorplan: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
 
 lectoure_rlc-place: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
 	$(LECTOURE_RLC_ORFS) place
+
+lectoure_rlc-cts: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) cts
+
+lectoure_rlc-grt: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) grt
+
+lectoure_rlc-route: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) route
+
+lectoure_rlc-final: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) finish
 
 lectoure_rlc-check-floorplan:
 	INPUT=$(LECTOURE_RLC_RESULTS)/3_place.odb CONFIG=flow/lectoure_rlc/config.mk \

@@ -49,3 +49,586 @@ reason = "the other domain's reset and the four-phase request and acknowledge of
 scheme = "qualified"
 from = ["u_reg_bridge.transfer_*", "u_reg_bridge.rdata_hold*"]
 reason = "address, write data and read data are held while the handshake is busy and are read only after the synchronized request or acknowledge"
+
+# Supply bumps, written by scripts/bump_sources.tcl from the top's power grid. A bump sits at each
+# crossing of an M8 and an M9 strap of its net, 40 um apart, and feeds the M9 strap at three points
+# across its 16 um pad.
+[power]
+sources.VDD = [
+  ["M9", 41.080, 35.080],
+  ["M9", 41.080, 41.080],
+  ["M9", 41.080, 47.080],
+  ["M9", 41.080, 75.080],
+  ["M9", 41.080, 81.080],
+  ["M9", 41.080, 87.080],
+  ["M9", 41.080, 115.080],
+  ["M9", 41.080, 121.080],
+  ["M9", 41.080, 127.080],
+  ["M9", 41.080, 155.080],
+  ["M9", 41.080, 161.080],
+  ["M9", 41.080, 167.080],
+  ["M9", 41.080, 195.080],
+  ["M9", 41.080, 201.080],
+  ["M9", 41.080, 207.080],
+  ["M9", 41.080, 235.080],
+  ["M9", 41.080, 241.080],
+  ["M9", 41.080, 247.080],
+  ["M9", 41.080, 275.080],
+  ["M9", 41.080, 281.080],
+  ["M9", 81.080, 35.080],
+  ["M9", 81.080, 41.080],
+  ["M9", 81.080, 47.080],
+  ["M9", 81.080, 75.080],
+  ["M9", 81.080, 81.080],
+  ["M9", 81.080, 87.080],
+  ["M9", 81.080, 115.080],
+  ["M9", 81.080, 121.080],
+  ["M9", 81.080, 127.080],
+  ["M9", 81.080, 155.080],
+  ["M9", 81.080, 161.080],
+  ["M9", 81.080, 167.080],
+  ["M9", 81.080, 195.080],
+  ["M9", 81.080, 201.080],
+  ["M9", 81.080, 207.080],
+  ["M9", 81.080, 235.080],
+  ["M9", 81.080, 241.080],
+  ["M9", 81.080, 247.080],
+  ["M9", 81.080, 275.080],
+  ["M9", 81.080, 281.080],
+  ["M9", 121.080, 35.080],
+  ["M9", 121.080, 41.080],
+  ["M9", 121.080, 47.080],
+  ["M9", 121.080, 75.080],
+  ["M9", 121.080, 81.080],
+  ["M9", 121.080, 87.080],
+  ["M9", 121.080, 115.080],
+  ["M9", 121.080, 121.080],
+  ["M9", 121.080, 127.080],
+  ["M9", 121.080, 155.080],
+  ["M9", 121.080, 161.080],
+  ["M9", 121.080, 167.080],
+  ["M9", 121.080, 195.080],
+  ["M9", 121.080, 201.080],
+  ["M9", 121.080, 207.080],
+  ["M9", 121.080, 235.080],
+  ["M9", 121.080, 241.080],
+  ["M9", 121.080, 247.080],
+  ["M9", 121.080, 275.080],
+  ["M9", 121.080, 281.080],
+  ["M9", 161.080, 35.080],
+  ["M9", 161.080, 41.080],
+  ["M9", 161.080, 47.080],
+  ["M9", 161.080, 75.080],
+  ["M9", 161.080, 81.080],
+  ["M9", 161.080, 87.080],
+  ["M9", 161.080, 115.080],
+  ["M9", 161.080, 121.080],
+  ["M9", 161.080, 127.080],
+  ["M9", 161.080, 155.080],
+  ["M9", 161.080, 161.080],
+  ["M9", 161.080, 167.080],
+  ["M9", 161.080, 195.080],
+  ["M9", 161.080, 201.080],
+  ["M9", 161.080, 207.080],
+  ["M9", 161.080, 235.080],
+  ["M9", 161.080, 241.080],
+  ["M9", 161.080, 247.080],
+  ["M9", 161.080, 275.080],
+  ["M9", 161.080, 281.080],
+  ["M9", 201.080, 35.080],
+  ["M9", 201.080, 41.080],
+  ["M9", 201.080, 47.080],
+  ["M9", 201.080, 75.080],
+  ["M9", 201.080, 81.080],
+  ["M9", 201.080, 87.080],
+  ["M9", 201.080, 115.080],
+  ["M9", 201.080, 121.080],
+  ["M9", 201.080, 127.080],
+  ["M9", 201.080, 155.080],
+  ["M9", 201.080, 161.080],
+  ["M9", 201.080, 167.080],
+  ["M9", 201.080, 195.080],
+  ["M9", 201.080, 201.080],
+  ["M9", 201.080, 207.080],
+  ["M9", 201.080, 235.080],
+  ["M9", 201.080, 241.080],
+  ["M9", 201.080, 247.080],
+  ["M9", 201.080, 275.080],
+  ["M9", 201.080, 281.080],
+  ["M9", 241.080, 35.080],
+  ["M9", 241.080, 41.080],
+  ["M9", 241.080, 47.080],
+  ["M9", 241.080, 75.080],
+  ["M9", 241.080, 81.080],
+  ["M9", 241.080, 87.080],
+  ["M9", 241.080, 115.080],
+  ["M9", 241.080, 121.080],
+  ["M9", 241.080, 127.080],
+  ["M9", 241.080, 155.080],
+  ["M9", 241.080, 161.080],
+  ["M9", 241.080, 167.080],
+  ["M9", 241.080, 195.080],
+  ["M9", 241.080, 201.080],
+  ["M9", 241.080, 207.080],
+  ["M9", 241.080, 235.080],
+  ["M9", 241.080, 241.080],
+  ["M9", 241.080, 247.080],
+  ["M9", 241.080, 275.080],
+  ["M9", 241.080, 281.080],
+  ["M9", 281.080, 35.080],
+  ["M9", 281.080, 41.080],
+  ["M9", 281.080, 47.080],
+  ["M9", 281.080, 75.080],
+  ["M9", 281.080, 81.080],
+  ["M9", 281.080, 87.080],
+  ["M9", 281.080, 115.080],
+  ["M9", 281.080, 121.080],
+  ["M9", 281.080, 127.080],
+  ["M9", 281.080, 155.080],
+  ["M9", 281.080, 161.080],
+  ["M9", 281.080, 167.080],
+  ["M9", 281.080, 195.080],
+  ["M9", 281.080, 201.080],
+  ["M9", 281.080, 207.080],
+  ["M9", 281.080, 235.080],
+  ["M9", 281.080, 241.080],
+  ["M9", 281.080, 247.080],
+  ["M9", 281.080, 275.080],
+  ["M9", 281.080, 281.080],
+  ["M9", 321.080, 35.080],
+  ["M9", 321.080, 41.080],
+  ["M9", 321.080, 47.080],
+  ["M9", 321.080, 75.080],
+  ["M9", 321.080, 81.080],
+  ["M9", 321.080, 87.080],
+  ["M9", 321.080, 115.080],
+  ["M9", 321.080, 121.080],
+  ["M9", 321.080, 127.080],
+  ["M9", 321.080, 155.080],
+  ["M9", 321.080, 161.080],
+  ["M9", 321.080, 167.080],
+  ["M9", 321.080, 195.080],
+  ["M9", 321.080, 201.080],
+  ["M9", 321.080, 207.080],
+  ["M9", 321.080, 235.080],
+  ["M9", 321.080, 241.080],
+  ["M9", 321.080, 247.080],
+  ["M9", 321.080, 275.080],
+  ["M9", 321.080, 281.080],
+  ["M9", 361.080, 35.080],
+  ["M9", 361.080, 41.080],
+  ["M9", 361.080, 47.080],
+  ["M9", 361.080, 75.080],
+  ["M9", 361.080, 81.080],
+  ["M9", 361.080, 87.080],
+  ["M9", 361.080, 115.080],
+  ["M9", 361.080, 121.080],
+  ["M9", 361.080, 127.080],
+  ["M9", 361.080, 155.080],
+  ["M9", 361.080, 161.080],
+  ["M9", 361.080, 167.080],
+  ["M9", 361.080, 195.080],
+  ["M9", 361.080, 201.080],
+  ["M9", 361.080, 207.080],
+  ["M9", 361.080, 235.080],
+  ["M9", 361.080, 241.080],
+  ["M9", 361.080, 247.080],
+  ["M9", 361.080, 275.080],
+  ["M9", 361.080, 281.080],
+  ["M9", 401.080, 35.080],
+  ["M9", 401.080, 41.080],
+  ["M9", 401.080, 47.080],
+  ["M9", 401.080, 75.080],
+  ["M9", 401.080, 81.080],
+  ["M9", 401.080, 87.080],
+  ["M9", 401.080, 115.080],
+  ["M9", 401.080, 121.080],
+  ["M9", 401.080, 127.080],
+  ["M9", 401.080, 155.080],
+  ["M9", 401.080, 161.080],
+  ["M9", 401.080, 167.080],
+  ["M9", 401.080, 195.080],
+  ["M9", 401.080, 201.080],
+  ["M9", 401.080, 207.080],
+  ["M9", 401.080, 235.080],
+  ["M9", 401.080, 241.080],
+  ["M9", 401.080, 247.080],
+  ["M9", 401.080, 275.080],
+  ["M9", 401.080, 281.080],
+  ["M9", 441.080, 35.080],
+  ["M9", 441.080, 41.080],
+  ["M9", 441.080, 47.080],
+  ["M9", 441.080, 75.080],
+  ["M9", 441.080, 81.080],
+  ["M9", 441.080, 87.080],
+  ["M9", 441.080, 115.080],
+  ["M9", 441.080, 121.080],
+  ["M9", 441.080, 127.080],
+  ["M9", 441.080, 155.080],
+  ["M9", 441.080, 161.080],
+  ["M9", 441.080, 167.080],
+  ["M9", 441.080, 195.080],
+  ["M9", 441.080, 201.080],
+  ["M9", 441.080, 207.080],
+  ["M9", 441.080, 235.080],
+  ["M9", 441.080, 241.080],
+  ["M9", 441.080, 247.080],
+  ["M9", 441.080, 275.080],
+  ["M9", 441.080, 281.080],
+  ["M9", 481.080, 35.080],
+  ["M9", 481.080, 41.080],
+  ["M9", 481.080, 47.080],
+  ["M9", 481.080, 75.080],
+  ["M9", 481.080, 81.080],
+  ["M9", 481.080, 87.080],
+  ["M9", 481.080, 115.080],
+  ["M9", 481.080, 121.080],
+  ["M9", 481.080, 127.080],
+  ["M9", 481.080, 155.080],
+  ["M9", 481.080, 161.080],
+  ["M9", 481.080, 167.080],
+  ["M9", 481.080, 195.080],
+  ["M9", 481.080, 201.080],
+  ["M9", 481.080, 207.080],
+  ["M9", 481.080, 235.080],
+  ["M9", 481.080, 241.080],
+  ["M9", 481.080, 247.080],
+  ["M9", 481.080, 275.080],
+  ["M9", 481.080, 281.080],
+  ["M9", 521.080, 35.080],
+  ["M9", 521.080, 41.080],
+  ["M9", 521.080, 47.080],
+  ["M9", 521.080, 75.080],
+  ["M9", 521.080, 81.080],
+  ["M9", 521.080, 87.080],
+  ["M9", 521.080, 115.080],
+  ["M9", 521.080, 121.080],
+  ["M9", 521.080, 127.080],
+  ["M9", 521.080, 155.080],
+  ["M9", 521.080, 161.080],
+  ["M9", 521.080, 167.080],
+  ["M9", 521.080, 195.080],
+  ["M9", 521.080, 201.080],
+  ["M9", 521.080, 207.080],
+  ["M9", 521.080, 235.080],
+  ["M9", 521.080, 241.080],
+  ["M9", 521.080, 247.080],
+  ["M9", 521.080, 275.080],
+  ["M9", 521.080, 281.080],
+  ["M9", 561.080, 35.080],
+  ["M9", 561.080, 41.080],
+  ["M9", 561.080, 47.080],
+  ["M9", 561.080, 75.080],
+  ["M9", 561.080, 81.080],
+  ["M9", 561.080, 87.080],
+  ["M9", 561.080, 115.080],
+  ["M9", 561.080, 121.080],
+  ["M9", 561.080, 127.080],
+  ["M9", 561.080, 155.080],
+  ["M9", 561.080, 161.080],
+  ["M9", 561.080, 167.080],
+  ["M9", 561.080, 195.080],
+  ["M9", 561.080, 201.080],
+  ["M9", 561.080, 207.080],
+  ["M9", 561.080, 235.080],
+  ["M9", 561.080, 241.080],
+  ["M9", 561.080, 247.080],
+  ["M9", 561.080, 275.080],
+  ["M9", 561.080, 281.080],
+]
+sources.VSS = [
+  ["M9", 21.080, 15.080],
+  ["M9", 21.080, 21.080],
+  ["M9", 21.080, 27.080],
+  ["M9", 21.080, 55.080],
+  ["M9", 21.080, 61.080],
+  ["M9", 21.080, 67.080],
+  ["M9", 21.080, 95.080],
+  ["M9", 21.080, 101.080],
+  ["M9", 21.080, 107.080],
+  ["M9", 21.080, 135.080],
+  ["M9", 21.080, 141.080],
+  ["M9", 21.080, 147.080],
+  ["M9", 21.080, 175.080],
+  ["M9", 21.080, 181.080],
+  ["M9", 21.080, 187.080],
+  ["M9", 21.080, 215.080],
+  ["M9", 21.080, 221.080],
+  ["M9", 21.080, 227.080],
+  ["M9", 21.080, 255.080],
+  ["M9", 21.080, 261.080],
+  ["M9", 21.080, 267.080],
+  ["M9", 61.080, 15.080],
+  ["M9", 61.080, 21.080],
+  ["M9", 61.080, 27.080],
+  ["M9", 61.080, 55.080],
+  ["M9", 61.080, 61.080],
+  ["M9", 61.080, 67.080],
+  ["M9", 61.080, 95.080],
+  ["M9", 61.080, 101.080],
+  ["M9", 61.080, 107.080],
+  ["M9", 61.080, 135.080],
+  ["M9", 61.080, 141.080],
+  ["M9", 61.080, 147.080],
+  ["M9", 61.080, 175.080],
+  ["M9", 61.080, 181.080],
+  ["M9", 61.080, 187.080],
+  ["M9", 61.080, 215.080],
+  ["M9", 61.080, 221.080],
+  ["M9", 61.080, 227.080],
+  ["M9", 61.080, 255.080],
+  ["M9", 61.080, 261.080],
+  ["M9", 61.080, 267.080],
+  ["M9", 101.080, 15.080],
+  ["M9", 101.080, 21.080],
+  ["M9", 101.080, 27.080],
+  ["M9", 101.080, 55.080],
+  ["M9", 101.080, 61.080],
+  ["M9", 101.080, 67.080],
+  ["M9", 101.080, 95.080],
+  ["M9", 101.080, 101.080],
+  ["M9", 101.080, 107.080],
+  ["M9", 101.080, 135.080],
+  ["M9", 101.080, 141.080],
+  ["M9", 101.080, 147.080],
+  ["M9", 101.080, 175.080],
+  ["M9", 101.080, 181.080],
+  ["M9", 101.080, 187.080],
+  ["M9", 101.080, 215.080],
+  ["M9", 101.080, 221.080],
+  ["M9", 101.080, 227.080],
+  ["M9", 101.080, 255.080],
+  ["M9", 101.080, 261.080],
+  ["M9", 101.080, 267.080],
+  ["M9", 141.080, 15.080],
+  ["M9", 141.080, 21.080],
+  ["M9", 141.080, 27.080],
+  ["M9", 141.080, 55.080],
+  ["M9", 141.080, 61.080],
+  ["M9", 141.080, 67.080],
+  ["M9", 141.080, 95.080],
+  ["M9", 141.080, 101.080],
+  ["M9", 141.080, 107.080],
+  ["M9", 141.080, 135.080],
+  ["M9", 141.080, 141.080],
+  ["M9", 141.080, 147.080],
+  ["M9", 141.080, 175.080],
+  ["M9", 141.080, 181.080],
+  ["M9", 141.080, 187.080],
+  ["M9", 141.080, 215.080],
+  ["M9", 141.080, 221.080],
+  ["M9", 141.080, 227.080],
+  ["M9", 141.080, 255.080],
+  ["M9", 141.080, 261.080],
+  ["M9", 141.080, 267.080],
+  ["M9", 181.080, 15.080],
+  ["M9", 181.080, 21.080],
+  ["M9", 181.080, 27.080],
+  ["M9", 181.080, 55.080],
+  ["M9", 181.080, 61.080],
+  ["M9", 181.080, 67.080],
+  ["M9", 181.080, 95.080],
+  ["M9", 181.080, 101.080],
+  ["M9", 181.080, 107.080],
+  ["M9", 181.080, 135.080],
+  ["M9", 181.080, 141.080],
+  ["M9", 181.080, 147.080],
+  ["M9", 181.080, 175.080],
+  ["M9", 181.080, 181.080],
+  ["M9", 181.080, 187.080],
+  ["M9", 181.080, 215.080],
+  ["M9", 181.080, 221.080],
+  ["M9", 181.080, 227.080],
+  ["M9", 181.080, 255.080],
+  ["M9", 181.080, 261.080],
+  ["M9", 181.080, 267.080],
+  ["M9", 221.080, 15.080],
+  ["M9", 221.080, 21.080],
+  ["M9", 221.080, 27.080],
+  ["M9", 221.080, 55.080],
+  ["M9", 221.080, 61.080],
+  ["M9", 221.080, 67.080],
+  ["M9", 221.080, 95.080],
+  ["M9", 221.080, 101.080],
+  ["M9", 221.080, 107.080],
+  ["M9", 221.080, 135.080],
+  ["M9", 221.080, 141.080],
+  ["M9", 221.080, 147.080],
+  ["M9", 221.080, 175.080],
+  ["M9", 221.080, 181.080],
+  ["M9", 221.080, 187.080],
+  ["M9", 221.080, 215.080],
+  ["M9", 221.080, 221.080],
+  ["M9", 221.080, 227.080],
+  ["M9", 221.080, 255.080],
+  ["M9", 221.080, 261.080],
+  ["M9", 221.080, 267.080],
+  ["M9", 261.080, 15.080],
+  ["M9", 261.080, 21.080],
+  ["M9", 261.080, 27.080],
+  ["M9", 261.080, 55.080],
+  ["M9", 261.080, 61.080],
+  ["M9", 261.080, 67.080],
+  ["M9", 261.080, 95.080],
+  ["M9", 261.080, 101.080],
+  ["M9", 261.080, 107.080],
+  ["M9", 261.080, 135.080],
+  ["M9", 261.080, 141.080],
+  ["M9", 261.080, 147.080],
+  ["M9", 261.080, 175.080],
+  ["M9", 261.080, 181.080],
+  ["M9", 261.080, 187.080],
+  ["M9", 261.080, 215.080],
+  ["M9", 261.080, 221.080],
+  ["M9", 261.080, 227.080],
+  ["M9", 261.080, 255.080],
+  ["M9", 261.080, 261.080],
+  ["M9", 261.080, 267.080],
+  ["M9", 301.080, 15.080],
+  ["M9", 301.080, 21.080],
+  ["M9", 301.080, 27.080],
+  ["M9", 301.080, 55.080],
+  ["M9", 301.080, 61.080],
+  ["M9", 301.080, 67.080],
+  ["M9", 301.080, 95.080],
+  ["M9", 301.080, 101.080],
+  ["M9", 301.080, 107.080],
+  ["M9", 301.080, 135.080],
+  ["M9", 301.080, 141.080],
+  ["M9", 301.080, 147.080],
+  ["M9", 301.080, 175.080],
+  ["M9", 301.080, 181.080],
+  ["M9", 301.080, 187.080],
+  ["M9", 301.080, 215.080],
+  ["M9", 301.080, 221.080],
+  ["M9", 301.080, 227.080],
+  ["M9", 301.080, 255.080],
+  ["M9", 301.080, 261.080],
+  ["M9", 301.080, 267.080],
+  ["M9", 341.080, 15.080],
+  ["M9", 341.080, 21.080],
+  ["M9", 341.080, 27.080],
+  ["M9", 341.080, 55.080],
+  ["M9", 341.080, 61.080],
+  ["M9", 341.080, 67.080],
+  ["M9", 341.080, 95.080],
+  ["M9", 341.080, 101.080],
+  ["M9", 341.080, 107.080],
+  ["M9", 341.080, 135.080],
+  ["M9", 341.080, 141.080],
+  ["M9", 341.080, 147.080],
+  ["M9", 341.080, 175.080],
+  ["M9", 341.080, 181.080],
+  ["M9", 341.080, 187.080],
+  ["M9", 341.080, 215.080],
+  ["M9", 341.080, 221.080],
+  ["M9", 341.080, 227.080],
+  ["M9", 341.080, 255.080],
+  ["M9", 341.080, 261.080],
+  ["M9", 341.080, 267.080],
+  ["M9", 381.080, 15.080],
+  ["M9", 381.080, 21.080],
+  ["M9", 381.080, 27.080],
+  ["M9", 381.080, 55.080],
+  ["M9", 381.080, 61.080],
+  ["M9", 381.080, 67.080],
+  ["M9", 381.080, 95.080],
+  ["M9", 381.080, 101.080],
+  ["M9", 381.080, 107.080],
+  ["M9", 381.080, 135.080],
+  ["M9", 381.080, 141.080],
+  ["M9", 381.080, 147.080],
+  ["M9", 381.080, 175.080],
+  ["M9", 381.080, 181.080],
+  ["M9", 381.080, 187.080],
+  ["M9", 381.080, 215.080],
+  ["M9", 381.080, 221.080],
+  ["M9", 381.080, 227.080],
+  ["M9", 381.080, 255.080],
+  ["M9", 381.080, 261.080],
+  ["M9", 381.080, 267.080],
+  ["M9", 421.080, 15.080],
+  ["M9", 421.080, 21.080],
+  ["M9", 421.080, 27.080],
+  ["M9", 421.080, 55.080],
+  ["M9", 421.080, 61.080],
+  ["M9", 421.080, 67.080],
+  ["M9", 421.080, 95.080],
+  ["M9", 421.080, 101.080],
+  ["M9", 421.080, 107.080],
+  ["M9", 421.080, 135.080],
+  ["M9", 421.080, 141.080],
+  ["M9", 421.080, 147.080],
+  ["M9", 421.080, 175.080],
+  ["M9", 421.080, 181.080],
+  ["M9", 421.080, 187.080],
+  ["M9", 421.080, 215.080],
+  ["M9", 421.080, 221.080],
+  ["M9", 421.080, 227.080],
+  ["M9", 421.080, 255.080],
+  ["M9", 421.080, 261.080],
+  ["M9", 421.080, 267.080],
+  ["M9", 461.080, 15.080],
+  ["M9", 461.080, 21.080],
+  ["M9", 461.080, 27.080],
+  ["M9", 461.080, 55.080],
+  ["M9", 461.080, 61.080],
+  ["M9", 461.080, 67.080],
+  ["M9", 461.080, 95.080],
+  ["M9", 461.080, 101.080],
+  ["M9", 461.080, 107.080],
+  ["M9", 461.080, 135.080],
+  ["M9", 461.080, 141.080],
+  ["M9", 461.080, 147.080],
+  ["M9", 461.080, 175.080],
+  ["M9", 461.080, 181.080],
+  ["M9", 461.080, 187.080],
+  ["M9", 461.080, 215.080],
+  ["M9", 461.080, 221.080],
+  ["M9", 461.080, 227.080],
+  ["M9", 461.080, 255.080],
+  ["M9", 461.080, 261.080],
+  ["M9", 461.080, 267.080],
+  ["M9", 501.080, 15.080],
+  ["M9", 501.080, 21.080],
+  ["M9", 501.080, 27.080],
+  ["M9", 501.080, 55.080],
+  ["M9", 501.080, 61.080],
+  ["M9", 501.080, 67.080],
+  ["M9", 501.080, 95.080],
+  ["M9", 501.080, 101.080],
+  ["M9", 501.080, 107.080],
+  ["M9", 501.080, 135.080],
+  ["M9", 501.080, 141.080],
+  ["M9", 501.080, 147.080],
+  ["M9", 501.080, 175.080],
+  ["M9", 501.080, 181.080],
+  ["M9", 501.080, 187.080],
+  ["M9", 501.080, 215.080],
+  ["M9", 501.080, 221.080],
+  ["M9", 501.080, 227.080],
+  ["M9", 501.080, 255.080],
+  ["M9", 501.080, 261.080],
+  ["M9", 501.080, 267.080],
+  ["M9", 541.080, 15.080],
+  ["M9", 541.080, 21.080],
+  ["M9", 541.080, 27.080],
+  ["M9", 541.080, 55.080],
+  ["M9", 541.080, 61.080],
+  ["M9", 541.080, 67.080],
+  ["M9", 541.080, 95.080],
+  ["M9", 541.080, 101.080],
+  ["M9", 541.080, 107.080],
+  ["M9", 541.080, 135.080],
+  ["M9", 541.080, 141.080],
+  ["M9", 541.080, 147.080],
+  ["M9", 541.080, 175.080],
+  ["M9", 541.080, 181.080],
+  ["M9", 541.080, 187.080],
+  ["M9", 541.080, 215.080],
+  ["M9", 541.080, 221.080],
+  ["M9", 541.080, 227.080],
+  ["M9", 541.080, 255.080],
+  ["M9", 541.080, 261.080],
+  ["M9", 541.080, 267.080],
+]

@@ -186,7 +186,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
     incr inverted
   }
 
-  # scan_out was tied low in the RTL, so its tie cell and port buffer go when the chain takes it over
+  # scan_out was tied low in the RTL, so its tie cell and port buffer go when the chain takes it over,
+  # and the chain ends on a port buffer of its own
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set net [scan_new_net $block "scan_out_buffer_${index}_y"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[lindex $previous 3] getLocation]
+  $buffer setPlacementStatus PLACED
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net

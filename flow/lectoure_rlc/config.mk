@@ -6,7 +6,7 @@ export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_DIR = $(PROJECT_ROOT)/flow
 
 # views of the hardened partition
-RLC_WINDOW_VIEWS ?= $(PROJECT_ROOT)/build/lectoure_rlc/partition
+export RLC_WINDOW_VIEWS ?= $(PROJECT_ROOT)/build/lectoure_rlc/partition
 export RLC_WINDOW_LEF = $(RLC_WINDOW_VIEWS)/rlc_window.lef
 export RLC_WINDOW_SLOW_LIB = $(RLC_WINDOW_VIEWS)/rlc_window_slow.lib
 export RLC_WINDOW_FAST_LIB = $(RLC_WINDOW_VIEWS)/rlc_window_fast.lib
@@ -62,10 +62,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lectoure_rlc/scan_stitch.tcl
 export SCAN_CHAIN_COUNT = 8
 
 # clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/lectoure_rlc/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export MACRO_CLOCKS_TCL = $(FLOW_DIR)/lectoure_rlc/partition_clocks.tcl
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
+
+# layout
+# the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/lectoure_rlc/final_rc.tcl
+RLC_WINDOW_GDS ?= $(PROJECT_ROOT)/build/rlc_window/results/asap7/rlc_window/base/6_final.gds
+export ADDITIONAL_GDS = $(RLC_WINDOW_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -31,6 +31,26 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# the top balances its spine registers against this mean register arrival
+if {$stage >= 4} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *_ASAP7_75t_* $cell] || [string match ICG* $cell]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "no clock arrives at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  set latency [open $views/rlc_window_$corner.latency w]
+  puts $latency [format "%.1f" [expr {$sum / $count}]]
+  close $latency
+  puts [format "Partition registers: mean clock arrival %.1f ps over %d registers" [expr {$sum / $count}] $count]
+}
+
 write_timing_model -library_name rlc_window_$corner $views/rlc_window_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rlc_window.lef

@@ -271,6 +271,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
   stitch_partitions {4 5 6 7} $index
   stitch_segment $east $index
 
+  # the chain ends on a port buffer of its own, by the port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set net [new_net $block "scan_out_buffer_${index}_y"]
+  [$buffer findITerm Y] connect $net
+  set port_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$port_box xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net

@@ -1,0 +1,71 @@
+#!/bin/bash
+# usage: scripts/ownchecks.sh, after a whole signoff run of both levels
+# Runs the project's own checks on the routed hierarchy. Netlists and parasitics are the ones that
+# signoff extracted into build/signoff/LEVEL/. Every check runs, and the script fails if any failed.
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd -P)
+out=${OUT:-$root/build/ownchecks}
+signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
+partition_db=${PARTITION_DB:-$root/build/rlc_window/results/asap7/rlc_window/base/6_final.odb}
+top_db=${TOP_DB:-$root/build/lectoure_rlc/results/asap7/lectoure_rlc/base/6_final.odb}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+mkdir -p "$out" || exit 1
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+# run NAME COMMAND...: keeps the log, copies its FIGURE lines and its verdict into the summary
+run() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  grep -hE "^FIGURE |FAIL" "$out/$name.log" | sed "s/^/$name: /" >> "$summary"
+  if [ $status -eq 0 ]; then
+    echo "$name: PASS" >> "$summary"
+  else
+    echo "$name: FAIL (exit $status), see $out/$name.log" >> "$summary"
+    failed=1
+  fi
+}
+
+for file in "$partition_db" "$top_db" \
+            "$signoff_dir/rlc_window/layout/final.v" "$signoff_dir/lectoure_rlc/layout/final.v" \
+            "$signoff_dir/rlc_window/parasitics/slow.spef" "$signoff_dir/lectoure_rlc/parasitics/slow.spef"; do
+  if [ ! -r "$file" ]; then
+    echo "ownchecks: FAIL: $file is missing" | tee -a "$summary"
+    exit 1
+  fi
+done
+
+flat=(TOP_NETLIST=$signoff_dir/lectoure_rlc/layout/final.v
+      PARTITION_NETLIST=$signoff_dir/rlc_window/layout/final.v)
+
+run flat_timing env "${flat[@]}" \
+  TOP_SPEF="$signoff_dir/lectoure_rlc/parasitics/{corner}.spef" \
+  PARTITION_SPEF="$signoff_dir/rlc_window/parasitics/{corner}.spef" \
+  OUT=$out/flat_timing "$root/scripts/flat_timing.sh"
+run clock_insertion_flat env "${flat[@]}" \
+  TOP_SPEF=$signoff_dir/lectoure_rlc/parasitics/slow.spef \
+  PARTITION_SPEF=$signoff_dir/rlc_window/parasitics/slow.spef \
+  SDC=$root/constraints/lectoure_rlc.func.sdc \
+  sta -no_init -no_splash -exit "$root/scripts/clock_insertion.tcl"
+run clock_insertion_partition env ODB="$partition_db" \
+  SPEF=$signoff_dir/rlc_window/parasitics/slow.spef SDC=$root/constraints/rlc_window.func.sdc \
+  openroad -no_init -no_splash -exit "$root/scripts/clock_insertion.tcl"
+run utilization env INPUT="$partition_db" MACRO_PLACE_HALO="2 2" \
+  openroad -no_init -no_splash -exit "$root/scripts/utilization.tcl"
+run channel_widths env INPUT="$top_db" openroad -no_init -no_splash -exit "$root/scripts/channel_widths.tcl"
+run slvt_share_partition env INPUT="$partition_db" LEVEL=rlc_window \
+  openroad -no_init -no_splash -exit "$root/scripts/slvt_share.tcl"
+run slvt_share_top env INPUT="$top_db" LEVEL=lectoure_rlc \
+  openroad -no_init -no_splash -exit "$root/scripts/slvt_share.tcl"
+run reset_xsim "$root/scripts/reset_xsim.sh" "$out/reset_xsim"
+run scan_shift env OUT=$out/scan_shift "$root/scripts/scan_shift.sh" \
+  lectoure_rlc "$signoff_dir/lectoure_rlc/layout/final.v" rlc_window "$signoff_dir/rlc_window/layout/final.v"
+
+cat "$summary"
+[ $failed -eq 0 ] || { echo "ownchecks: FAIL"; exit 1; }
+echo "ownchecks: PASS"
