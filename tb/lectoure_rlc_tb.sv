@@ -264,7 +264,9 @@ module lectoure_rlc_tb;
   bit              beat_open;
 
   // The parser sends commands before the last beat of their STATUS is taken, while the model gets
-  // the whole PDU at the last beat, so the bearer's port words wait here until then.
+  // the whole PDU at the last beat, so the bearer's port words wait here until then. A word that
+  // the model already owes from earlier commands is checked at once instead, because its retx_done
+  // reaches the partition before the later NACKs of the open STATUS and makes their SNs not pending.
   typedef struct {
     bit        is_release;
     bit [95:0] word;
@@ -287,6 +289,22 @@ module lectoure_rlc_tb;
     beat_bytes.delete();
     beat_open = 0;
     deferred_words.delete();
+  endfunction
+
+  // words of one kind keep their order, so once one waits the rest of that kind wait behind it
+  function bit must_defer(int unsigned bearer, bit is_release);
+    if (!(beat_open && beat_bearer == bearer)) begin
+      return 0;
+    end
+    foreach (deferred_words[i]) begin
+      if (deferred_words[i].is_release == is_release) begin
+        return 1;
+      end
+    end
+    if (is_release) begin
+      return scoreboard[bearer].model.expected_release.size() == 0;
+    end
+    return scoreboard[bearer].model.expected_retx.size() == 0;
   endfunction
 
   function void replay_deferred();
@@ -344,7 +362,7 @@ module lectoure_rlc_tb;
     descriptors_seen[bearer]++;
     descriptors_total++;
     last_descriptor_cycle[bearer] = cycle;
-    if (beat_open && beat_bearer == bearer) begin
+    if (must_defer(bearer, 0)) begin
       deferred_words.push_back('{is_release: 0, word: word});
     end
     else begin
@@ -390,7 +408,7 @@ module lectoure_rlc_tb;
     releases_seen[bearer]++;
     releases_total++;
     last_release_cycle[bearer] = cycle;
-    if (beat_open && beat_bearer == bearer) begin
+    if (must_defer(bearer, 1)) begin
       deferred_words.push_back('{is_release: 1, word: {64'h0, word}});
     end
     else begin
