@@ -59,7 +59,9 @@
       "+test=resets",
       "+test=ring",
       "+test=ordering",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=holes",
+      "+test=probes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -768,6 +768,7 @@ module lectoure_rlc_tb;
   `include "top/tests_traffic.svh"
   `include "top/tests_ring.svh"
   `include "top/tests_corner.svh"
+  `include "top/tests_probes.svh"
 
   // watchdog
   initial begin
@@ -855,6 +856,8 @@ module lectoure_rlc_tb;
       "resets": test_resets();
       "ordering": test_ordering();
       "wrap": test_wrap();
+      "holes": test_holes();
+      "probes": test_probes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
