@@ -142,10 +142,10 @@ The window of 1,024 entries is spread over eight banks of 128 rows. The row of a
      - Retransmission count
    * - 41:40
      - State (0 sent, 1 NACKed, 2 acknowledged)
-   * - 49:42
-     - SN[17:10]
-   * - 63:50
+   * - 55:42
      - Number of the latest descriptor of this SN
+   * - 63:56
+     - SN[17:10]
 
 The single-port macro reads or writes once a cycle. Each cycle the arbiter grants each bank to one of these, in order of priority:
 
@@ -161,7 +161,7 @@ NACKs whose SNs all fall in one bank need one read and one write of that bank ea
 Hole table
 ----------
 
-The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. A free entry is reserved in cycle 1 for a segment range that may need one, so two segment NACKs in consecutive cycles cannot claim the same entry. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
+The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. Cycle 2 finds the two lowest free entries. In cycle 3 a range that needs an entry takes the first of them, or the second when the SN one cycle ahead has just taken the first, so an entry is used only by a range that queues a descriptor and a covered range leaves the table unchanged. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
 
 Retransmission queue
 --------------------
@@ -522,6 +522,18 @@ A transaction-level SystemVerilog reference model implements the interface speci
    * - top
      - ``resets``
      - Each reset alone and both together, in mid-traffic, in each cycle of a ring transfer and from a random start state, at the minimum length, with an access in the first cycle after each
+   * - top
+     - ``ordering``
+     - Requests that meet on one SN or resource, in the orders that the interface specification states
+   * - top
+     - ``wrap``
+     - Descriptor numbers across 2\ :sup:`14` at the top's ports
+   * - top
+     - ``holes``
+     - A segment NACK covered by an existing entry ahead of an uncovered one of the same SN, with one free hole-table entry
+   * - top
+     - ``probes``
+     - Repeated NACKs with ``retx_ready`` low, NACKs of pending SNs whose numbers straddle 2\ :sup:`14`, and walker reads in flight across a jump
 
 The sustained workload prints ``FIGURE sustained_cycles``, ``FIGURE sustained_retx`` and ``FIGURE sustained_releases``, and the partition bench also prints ``FIGURE nack_latency``.
 

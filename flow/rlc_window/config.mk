@@ -35,6 +35,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # hold inside the partition reads a few ps worse when it is timed flat with the top
 export HOLD_SLACK_MARGIN = 20
+# Routed setup and slew read worse than the estimates that repair works on: the first routed run
+# missed setup by 8 ps and had 75 pins a few ps over the 320 ps slew limit, so repair aims past both.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # floorplan
 export PARTITION_WIDTH = 128

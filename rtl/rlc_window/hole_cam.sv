@@ -33,7 +33,6 @@ module hole_cam #(
   localparam int ID_BITS = id_width(HOLE_ENTRIES);
 
   logic [HOLE_ENTRIES-1:0] hole_valid;
-  logic [HOLE_ENTRIES-1:0] hole_reserved;
   logic [9:0]              hole_index [HOLE_ENTRIES];
   logic [15:0]             hole_start [HOLE_ENTRIES];
   logic [15:0]             hole_end [HOLE_ENTRIES];
@@ -50,8 +49,6 @@ module hole_cam #(
   logic               s2_seen_ahead2;
   logic               s2_hit_ahead1;
   logic               s2_hit_ahead2;
-  logic               s2_reserved;
-  logic [ID_BITS-1:0] s2_id;
   logic               s3_lookup;
   logic               s3_hit;
   logic               s3_seen;
@@ -59,15 +56,18 @@ module hole_cam #(
   logic               s3_seen_ahead2;
   logic               s3_hit_ahead1;
   logic               s3_hit_ahead2;
-  logic               s3_reserved;
-  logic [ID_BITS-1:0] s3_id;
+  logic               s3_first_found;
+  logic               s3_second_found;
+  logic [ID_BITS-1:0] s3_first_id;
+  logic [ID_BITS-1:0] s3_second_id;
+  logic [ID_BITS-1:0] last_id;
   logic [9:0]         s3_index;
   logic [15:0]        s3_start;
   logic [15:0]        s3_end;
   logic               commit_ago1;
   logic               commit_ago2;
 
-  // cycle 1: compare every entry and the two lookups ahead, reserve a free entry
+  // cycle 1: compare every entry and the two lookups ahead
 
   logic [HOLE_ENTRIES-1:0] entry_hit;
   logic [HOLE_ENTRIES-1:0] entry_seen;
@@ -75,9 +75,6 @@ module hole_cam #(
   logic                    ahead2_seen;
   logic                    ahead1_hit;
   logic                    ahead2_hit;
-  logic [HOLE_ENTRIES-1:0] open_entry;
-  logic                    open_found;
-  logic [ID_BITS-1:0]      open_id;
 
   always_comb begin
     for (int entry = 0; entry < HOLE_ENTRIES; entry++) begin
@@ -91,14 +88,27 @@ module hole_cam #(
   assign ahead1_hit = ahead1_seen && s2_start <= lookup_start && lookup_end <= s2_end;
   assign ahead2_hit = ahead2_seen && s3_start <= lookup_start && lookup_end <= s3_end;
 
-  assign open_entry = ~(hole_valid | hole_reserved);
-  assign open_found = open_entry != '0;
+  // cycle 2: the two lowest free entries; the lookup one ahead may still take the first of them
+
+  logic                    first_found;
+  logic                    second_found;
+  logic [ID_BITS-1:0]      first_id;
+  logic [ID_BITS-1:0]      second_id;
 
   always_comb begin
-    open_id = '0;
-    for (int entry = HOLE_ENTRIES - 1; entry >= 0; entry--) begin
-      if (open_entry[entry]) begin
-        open_id = ID_BITS'(entry);
+    first_found = 1'b0;
+    second_found = 1'b0;
+    first_id = '0;
+    second_id = '0;
+    for (int entry = 0; entry < HOLE_ENTRIES; entry++) begin
+      if (!hole_valid[entry]) begin
+        if (!first_found) begin
+          first_found = 1'b1;
+          first_id = ID_BITS'(entry);
+        end else if (!second_found) begin
+          second_found = 1'b1;
+          second_id = ID_BITS'(entry);
+        end
       end
     end
   end
@@ -127,8 +137,6 @@ module hole_cam #(
     s2_seen_ahead2 <= ahead2_seen;
     s2_hit_ahead1 <= ahead1_hit;
     s2_hit_ahead2 <= ahead2_hit;
-    s2_reserved <= open_found;
-    s2_id <= open_id;
     s3_index <= s2_index;
     s3_start <= s2_start;
     s3_end <= s2_end;
@@ -138,8 +146,10 @@ module hole_cam #(
     s3_seen_ahead2 <= s2_seen_ahead2;
     s3_hit_ahead1 <= s2_hit_ahead1;
     s3_hit_ahead2 <= s2_hit_ahead2;
-    s3_reserved <= s2_reserved;
-    s3_id <= s2_id;
+    s3_first_found <= first_found;
+    s3_second_found <= second_found;
+    s3_first_id <= first_id;
+    s3_second_id <= second_id;
   end
 
   // cycle 3: a lookup ahead counts only if it took its entry
@@ -147,37 +157,41 @@ module hole_cam #(
   // A pending SN holds either one whole-PDU descriptor or segment descriptors only, each with an
   // entry here. A pending SN without an entry therefore waits for a whole PDU, which covers any range.
 
-  logic any_seen;
+  logic               any_seen;
+  logic               first_taken;
+  logic               settle_found;
+  logic [ID_BITS-1:0] settle_id;
+
+  // an entry is taken only by a lookup that commits, so a covered range leaves the table as it was
+  assign first_taken = commit_ago1 && last_id == s3_first_id;
+  assign settle_found = first_taken ? s3_second_found : s3_first_found;
+  assign settle_id = first_taken ? s3_second_id : s3_first_id;
+
+  always_ff @(posedge clk) begin
+    last_id <= settle_id;
+  end
 
   assign any_seen = s3_seen || (s3_seen_ahead1 && commit_ago1) || (s3_seen_ahead2 && commit_ago2);
   assign covered = !any_seen || s3_hit || (s3_hit_ahead1 && commit_ago1) || (s3_hit_ahead2 && commit_ago2);
-  assign reserved = s3_lookup && s3_reserved;
+  assign reserved = s3_lookup && settle_found;
 
   // entries
 
   for (genvar entry = 0; entry < HOLE_ENTRIES; entry++) begin : g_entry
-    logic take;
     logic settle;
     logic sent;
 
-    assign take = lookup && open_found && open_id == ID_BITS'(entry);
-    assign settle = s3_lookup && s3_reserved && s3_id == ID_BITS'(entry);
+    assign settle = s3_lookup && settle_found && settle_id == ID_BITS'(entry);
     assign sent = retx_done && hole_number[entry] == done_count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hole_valid[entry] <= 1'b0;
-        hole_reserved[entry] <= 1'b0;
       end else begin
         if (settle && commit) begin
           hole_valid[entry] <= 1'b1;
         end else if (sent) begin
           hole_valid[entry] <= 1'b0;
-        end
-        if (take) begin
-          hole_reserved[entry] <= 1'b1;
-        end else if (settle) begin
-          hole_reserved[entry] <= 1'b0;
         end
       end
     end
