@@ -79,13 +79,13 @@ Commands arrive in the partition through a two-entry skid buffer. ACK and END co
    * - Cycle
      - Work
    * - 0
-     - The command is taken from the skid buffer and registered. An ACK_SN is checked against the window. A NACK run is clipped to the window and its range is pushed into the NACK-range FIFO.
+     - The command is taken from the skid buffer and registered. An ACK_SN is checked against the window. A NACK run is clipped to the window and its range is offered to the walker's range queue.
    * - 1
-     - Run expansion, hole table compare, credit check and bank arbitration. The bank's address and enable are driven. The SN is compared with the 16 write-buffer entries and with the SNs in cycles 2 and 3, and the match vectors are registered.
+     - Run expansion, hole table compare, credit check, bank spacing and bank arbitration. The bank's address and enable are driven. The SN is compared with the 16 write-buffer entries and with the SNs in cycles 2 and 3, and the match vectors are registered.
    * - 2
      - SRAM read, 8:1 bank select and the select of the newest write-buffer copy, registered.
    * - 3
-     - If the SN in cycle 3 one cycle earlier had the same entry, its result replaces the read word. The count and state are updated, the hole table is written, the write-back is posted to the write buffer and the queue word is written.
+     - If the SN in cycle 3 one cycle earlier had the same entry, its result replaces the read word. The count, state and mark are updated, the hole table is written, the write-back is posted to the write buffer and the queue word is written.
    * - 4
      - The queue head is read.
    * - 5
@@ -121,7 +121,7 @@ The compares that drive the selects are made in cycle 1, so cycle 2 holds only m
 Credits and stalls
 ~~~~~~~~~~~~~~~~~~
 
-An SN enters cycle 1 only with a credit for a queue word and a credit for a write-buffer entry. Both are taken in cycle 1. The queue credit returns when the word is read at the queue head, or in cycle 3 when no word is written. The write-buffer credit returns when the write drains into its bank, or at once when the write merges into an entry already held. The expander waits in cycle 1 while it has no credit, so nothing after cycle 1 stalls and a full queue or write buffer loses no SN. ``nack_ready`` is registered and follows the state of cycle 0. The skid buffer takes the command that arrives in the cycle after it falls. New-PDU writes, walker writes and scrub writes take write-buffer credits in the same way.
+An SN enters cycle 1 only with a credit for a queue word and a credit for a write-buffer entry. Both are taken in cycle 1. The queue credit returns when the word is read at the queue head, or in cycle 3 when no word is written. The write-buffer credit returns when the write drains into its bank, or at once when the write merges into an entry already held. The expander waits in cycle 1 while it has no credit or while bank spacing holds it (see Window store), so nothing after cycle 1 stalls and a full queue or write buffer loses no SN. ``nack_ready`` is registered and follows the state of cycle 0. The skid buffer takes the command that arrives in the cycle after it falls. New-PDU writes, walker writes and scrub writes take write-buffer credits in the same way.
 
 Window store
 ------------
@@ -141,7 +141,7 @@ The window of 1,024 entries is spread over eight banks of 128 rows. The row of a
    * - 39:34
      - Retransmission count
    * - 41:40
-     - State (0 sent, 1 NACKed, 2 acknowledged)
+     - State (0 sent, 1 or 3 NACKed, 2 acknowledged)
    * - 55:42
      - Number of the latest descriptor of this SN
    * - 63:56
@@ -154,9 +154,13 @@ The single-port macro reads or writes once a cycle. Each cycle the arbiter grant
 #. the drain of the oldest write-buffer entry for that bank,
 #. the scrub read.
 
+The walker registers the bank of each read address with the address, so the arbiter's write decisions depend on no bank decode of the walker's index.
+
 The write buffer has 16 entries. A write to an entry already held replaces the held word and takes no new entry. Reads are served from the newest held copy when one exists, which includes a write that drains between the read and the select in cycle 2.
 
-NACKs whose SNs all fall in one bank need one read and one write of that bank each, so they run at one every two cycles. The sustained workload's runs and strides spread evenly over the banks and leave about four bank slots a cycle free for the drain and the scrub.
+NACKs whose SNs all fall in one bank need one read and one write of that bank each, so they run at one every two cycles. The walker's read of such an entry would be a third access and is kept out of the burst, as described below. The write-back of a NACK is posted three cycles after its read. When NACK reads of one bank come back to back, each write-back meets the next read and waits in the write buffer, which then has no free slot of that bank to drain into. To avoid filling the buffer, bank spacing applies while fewer than 8 write-buffer credits are free. A NACK read then waits one cycle after a read of the same bank, and its write-back, posted three cycles after the read, falls into the free cycle between two reads and goes straight to the bank. In the same condition the walker sends no read to the bank of the last NACK read, so the free cycle is left to the write. The writes held from before spacing began stay in the buffer until the burst ends.
+
+A one-bank burst therefore starts at up to one NACK a cycle while the buffer fills, and then runs at one NACK every two cycles. The partition bench's ``bank`` run gives its 125 descriptors in 243 cycles. The sustained workload's runs and strides spread evenly over the banks and leave about four bank slots a cycle free for the drain and the scrub. A run meets two consecutive SNs in one bank once in 64 SNs, and spacing then costs at most one cycle.
 
 Hole table
 ----------
@@ -211,17 +215,24 @@ A NACK of an SN in the acknowledged state leaves the entry unchanged. Such entri
 Walker
 ~~~~~~
 
-The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STATUS does not NACK. It reads ahead up to two entries a cycle into a four-entry buffer, and each write-back posted in cycle 3 also updates a matching entry in that buffer, so a stale copy cannot be released. Release words go through a 16-entry FIFO to the release port, which takes one a cycle.
+The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STATUS does not NACK. It reads ahead up to two entries a cycle into an eight-entry buffer, and each write-back posted in cycle 3 also updates a matching entry in that buffer, so a stale copy cannot be released. Release words go through a 16-entry FIFO to the release port, which takes one a cycle.
 
-Each NACK pushes its clipped range (first and last SN) into an eight-entry NACK-range FIFO in cycle 0. The range is used only to skip SNs and to allow releases below it, so it may be pushed before the NACK's own write-backs are posted. The walker handles the SN at its pointer as follows:
+NACK intake does not wait for the walker. Every SN that a NACK names, unless it is acknowledged, is written back in cycle 3 with the mark of its STATUS, which is state 1 or 3 with the STATUS parity in bit 41. The parity changes with every good ACK_SN. A NACK that queues a descriptor writes the mark with the rest of the entry. A NACK of a pending SN queues nothing and posts the mark alone, unless the entry already carries it. Poll retransmissions and the scrub leave the state unchanged.
 
-* An SN inside the range at the head of the FIFO is skipped, and the walker jumps to the end of that range in one step.
+The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the end of the SNs already named, and after the END it lies above the window. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
+
+Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. The walker handles the SN at its pointer as follows:
+
+* An SN inside the range at the head of the queue is skipped, and the walker jumps to the end of that range in one step.
 * An SN above the head range pops that range.
-* Any other SN is released only when the FIFO holds a range that starts above it, or when a good END of the STATUS has been taken. NACKs arrive in increasing SN order, so either condition shows that no NACK of the STATUS can still name it.
+* An SN with the mark of the current STATUS is skipped in one step, without a new read-ahead, while marks are trusted (see below).
+* Any other SN below the front is released.
 * An SN that is pending stops the walker until its ``retx_done`` arrives.
 * An SN in the acknowledged state is passed without a second release.
 
-A released SN that stays in the window, above an SN that is not acknowledged, is written back in the acknowledged state. SNs that TX_Next_Ack passes need no write. When the NACK-range FIFO is full, the next NACK waits in cycle 0.
+A released SN that stays in the window, above an SN that is not acknowledged, is written back in the acknowledged state. SNs that TX_Next_Ack passes need no write. While marks are trusted, a range that finds the queue full is left out, and the walker meets the marks of its SNs instead. While they are not, the queue must hold every range of the STATUS, and a NACK waits in cycle 0 while it is full.
+
+A mark written two STATUS PDUs earlier carries the current parity. Such a stale mark lies below the ACK_SN of its own STATUS and above the position that every later walk reached, because a walk that reaches an SN releases it, marks it again or lets it leave the window. The walker keeps the highest ACK_SN of the earlier STATUS PDUs as a window position, and marks are trusted in a STATUS only when the walk before it reached that position. A STATUS whose ACK_SN is lower than an earlier one, or whose walk was cut by an END with the error bit, therefore leaves the next STATUS without trust, and that STATUS works from the range queue alone.
 
 After an END with the error bit, no release condition holds beyond the first SN of the last complete NACK, so the walker stops there and the fields before the cut keep their effect. The STATUS then ends at that point.
 

@@ -130,10 +130,8 @@ module rlc_window (
   logic [10:0] range_first;
   logic [10:0] range_last;
   logic        range_full;
-  logic        status_end;
   logic        end_limit_valid;
   logic [10:0] end_limit;
-  logic        nack_posted;
   logic [11:0] older_front;
   logic        stage2_valid;
   logic [9:0]  stage2_index;
@@ -147,8 +145,14 @@ module rlc_window (
   logic        walker_token;
   logic        walker_read_a;
   logic [9:0]  walker_read_a_index;
+  logic [2:0]  walker_read_a_bank;
   logic        walker_read_b;
   logic [9:0]  walker_read_b_index;
+  logic [2:0]  walker_read_b_bank;
+  logic        status_epoch;
+  logic [10:0] posted_front;
+  logic        hot_valid;
+  logic [2:0]  hot_bank;
   logic        walker_grant_a;
   logic        walker_grant_b;
   logic [35:0] walker_entry_a;
@@ -226,14 +230,14 @@ module rlc_window (
     .walk_end               (walk_end),
     .walk_base              (walk_base),
     .walk_top               (walk_top),
+    .status_epoch           (status_epoch),
     .range_push             (range_push),
     .range_first            (range_first),
     .range_last             (range_last),
     .range_full             (range_full),
-    .status_end             (status_end),
+    .posted_front           (posted_front),
     .end_limit_valid        (end_limit_valid),
     .end_limit              (end_limit),
-    .nack_posted            (nack_posted),
     .older_front            (older_front),
     .stage2_valid           (stage2_valid),
     .stage2_index           (stage2_index),
@@ -245,10 +249,12 @@ module rlc_window (
     .walker_scrub_hold      (walker_scrub_hold),
     .walker_write           (walker_write_now),
     .walker_token           (walker_token),
+    .hot_valid              (hot_valid),
+    .hot_bank               (hot_bank),
     .walker_read_a          (walker_read_a),
-    .walker_read_a_index    (walker_read_a_index),
+    .walker_read_a_bank     (walker_read_a_bank),
     .walker_read_b          (walker_read_b),
-    .walker_read_b_index    (walker_read_b_index),
+    .walker_read_b_bank     (walker_read_b_bank),
     .hole_lookup            (hole_lookup),
     .hole_index             (hole_index),
     .hole_start             (hole_start),
@@ -285,14 +291,14 @@ module rlc_window (
     .start_end       (walk_end),
     .start_base      (walk_base),
     .start_top       (walk_top),
+    .status_epoch    (status_epoch),
     .range_push      (range_push),
     .range_first     (range_first),
     .range_last      (range_last),
     .range_full      (range_full),
-    .status_end      (status_end),
+    .posted_front    (posted_front),
     .end_limit_valid (end_limit_valid),
     .end_limit       (end_limit),
-    .nack_posted     (nack_posted),
     .older_front     (older_front),
     .stage2_valid    (stage2_valid),
     .stage2_index    (stage2_index),
@@ -306,10 +312,14 @@ module rlc_window (
     .write_count     (write_count),
     .count_wrap      (count_wrap),
     .retx_done       (retx_done_q),
+    .hot_valid       (hot_valid),
+    .hot_bank        (hot_bank),
     .read_a          (walker_read_a),
     .read_a_index    (walker_read_a_index),
+    .read_a_bank     (walker_read_a_bank),
     .read_b          (walker_read_b),
     .read_b_index    (walker_read_b_index),
+    .read_b_bank     (walker_read_b_bank),
     .grant_a         (walker_grant_a),
     .grant_b         (walker_grant_b),
     .entry_a         (walker_entry_a),
@@ -338,8 +348,10 @@ module rlc_window (
     .nack_entry   (nack_entry),
     .read_a       (walker_read_a),
     .read_a_index (walker_read_a_index),
+    .read_a_bank  (walker_read_a_bank),
     .read_b       (walker_read_b),
     .read_b_index (walker_read_b_index),
+    .read_b_bank  (walker_read_b_bank),
     .grant_a      (walker_grant_a),
     .grant_b      (walker_grant_b),
     .entry_a      (walker_entry_a),

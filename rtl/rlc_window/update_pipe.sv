@@ -54,14 +54,14 @@ module update_pipe (
   output logic [10:0] walk_end,
   output logic [9:0]  walk_base,
   output logic [10:0] walk_top,
+  output logic        status_epoch,
   output logic        range_push,
   output logic [10:0] range_first,
   output logic [10:0] range_last,
   input  logic        range_full,
-  output logic        status_end,
+  output logic [10:0] posted_front,
   output logic        end_limit_valid,
   output logic [10:0] end_limit,
-  output logic        nack_posted,
   output logic [11:0] older_front,
   output logic        stage2_valid,
   output logic [9:0]  stage2_index,
@@ -73,10 +73,12 @@ module update_pipe (
   input  logic        walker_scrub_hold,
   input  logic        walker_write,
   output logic        walker_token,
+  output logic        hot_valid,
+  output logic [2:0]  hot_bank,
   input  logic        walker_read_a,
-  input  logic [9:0]  walker_read_a_index,
+  input  logic [2:0]  walker_read_a_bank,
   input  logic        walker_read_b,
-  input  logic [9:0]  walker_read_b_index,
+  input  logic [2:0]  walker_read_b_bank,
 
   // hole table
   output logic        hole_lookup,
@@ -119,8 +121,10 @@ module update_pipe (
   localparam logic [1:0] CMD_END = 2'd2;
 
   localparam logic [1:0] STATE_SENT = 2'd0;
-  localparam logic [1:0] STATE_NACKED = 2'd1;
   localparam logic [1:0] STATE_ACKED = 2'd2;
+
+  // below this many write-buffer credits, NACK reads of one bank keep a cycle apart
+  localparam logic [4:0] SPACING_CREDITS = 5'd8;
 
   localparam logic [1:0] STATUS_IDLE = 2'd0;
   localparam logic [1:0] STATUS_OPEN = 2'd1;
@@ -307,6 +311,7 @@ module update_pipe (
   logic        poll_inject;
   logic        dec_push;
   run_t        dec_run;
+  logic        status_end;
 
   assign nack_pos = window_position(d1_off, sn_long);
   assign nack_last = window_position(d1_last_off, sn_long);
@@ -400,6 +405,7 @@ module update_pipe (
   assign range_first = keep_first;
   assign range_last = keep_last;
   assign status_end = d1_process && d1_end && status_state == STATUS_OPEN;
+  assign status_epoch = epoch;
   assign end_limit_valid = status_end && d1_error;
   assign end_limit = limit_pos;
 
@@ -465,10 +471,20 @@ module update_pipe (
   logic        exp_take;
   logic        run_pop;
   logic        run_shift_in;
+  logic [2:0]  exp_bank;
+  logic        spacing;
+  logic        last_read;
+  logic [2:0]  last_bank;
+  logic        bank_wait;
+  logic [17:0] exp_sn_next;
+
+  // Back to back reads of one bank leave its write-backs to the write buffer. Once the buffer runs
+  // low, a read waits a cycle after one to the same bank, so each write-back drains in the gap.
+  assign bank_wait = spacing && last_read && exp_bank == last_bank;
 
   assign queue_full = run_count == 2'd2;
   assign exp_last = exp_run.pos == exp_run.last;
-  assign exp_enter = exp_valid && store_ok && queue_ok;
+  assign exp_enter = exp_valid && store_ok && queue_ok && !bank_wait;
   assign exp_take = !exp_valid || (exp_enter && exp_last);
   assign run_pop = exp_take && run_count != 2'd0;
   assign run_shift_in = dec_push && !(exp_take && run_count == 2'd0);
@@ -485,11 +501,15 @@ module update_pipe (
     end
   end
 
+  assign exp_sn_next = (exp_run.sn + 18'd1) & sn_mask;
+
   always_ff @(posedge clk) begin
     if (exp_take) begin
       exp_run <= (run_count != 2'd0) ? run0 : dec_run;
+      exp_bank <= (run_count != 2'd0) ? bank_of(run0.sn[8:0]) : bank_of(dec_run.sn[8:0]);
     end else if (exp_enter) begin
-      exp_run.sn <= (exp_run.sn + 18'd1) & sn_mask;
+      exp_run.sn <= exp_sn_next;
+      exp_bank <= bank_of(exp_sn_next[8:0]);
       exp_run.pos <= exp_run.pos + 11'd1;
       exp_run.head <= 1'b0;
     end
@@ -560,13 +580,32 @@ module update_pipe (
   assign byte_end = (seg_single || seg_tail) ? exp_run.so_end : 16'hffff;
   assign byte_segment = byte_start != 16'd0 || byte_end != 16'hffff;
 
-  assign scrub_bank_free = !(walker_read_a && bank_of(walker_read_a_index[8:0]) == bank_of(scrub_index[8:0])) &&
-                           !(walker_read_b && bank_of(walker_read_b_index[8:0]) == bank_of(scrub_index[8:0]));
+  assign scrub_bank_free = !(walker_read_a && walker_read_a_bank == bank_of(scrub_index[8:0])) &&
+                           !(walker_read_b && walker_read_b_bank == bank_of(scrub_index[8:0]));
   assign scrub_enter = !exp_valid && occupancy != 11'd0 && store_credits >= 5'd8 && scrub_bank_free && !walker_scrub_hold;
 
+  // the scrub enters only with the expander empty, so the index follows exp_valid
   assign s1_valid = exp_enter || scrub_enter;
   assign s1_kind = !exp_enter ? OP_SCRUB : (exp_run.poll ? OP_POLL : OP_NACK);
-  assign s1_index = exp_enter ? exp_run.sn[9:0] : scrub_index;
+  assign s1_index = exp_valid ? exp_run.sn[9:0] : scrub_index;
+
+  // bank of the last read, which the walker keeps off while reads are spaced
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing <= 1'b0;
+      last_read <= 1'b0;
+    end else begin
+      spacing <= store_credits < SPACING_CREDITS;
+      last_read <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_bank <= exp_valid ? exp_bank : bank_of(scrub_index[8:0]);
+  end
+
+  assign hot_valid = spacing && last_read;
+  assign hot_bank = last_bank;
 
   assign nack_read = s1_valid;
   assign nack_index = s1_index;
@@ -586,6 +625,8 @@ module update_pipe (
   logic        s2_segment;
   logic        s2_last;
   logic        s2_repeat;
+  logic        s2_epoch;
+  logic [10:0] s2_pos;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -604,6 +645,8 @@ module update_pipe (
     s2_segment <= byte_segment;
     s2_last <= exp_last && !exp_run.poll;
     s2_repeat <= exp_run.repeat_sn && exp_run.head;
+    s2_epoch <= exp_run.epoch;
+    s2_pos <= exp_run.pos;
   end
 
   // cycle 3: state, count and descriptor
@@ -619,6 +662,8 @@ module update_pipe (
   logic        s3_repeat;
   logic [63:0] s3_entry;
   logic        s3_forward;
+  logic        s3_epoch;
+  logic [10:0] s3_pos;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -638,6 +683,8 @@ module update_pipe (
     s3_segment <= s2_segment;
     s3_last <= s2_last;
     s3_repeat <= s2_repeat;
+    s3_epoch <= s2_epoch;
+    s3_pos <= s2_pos;
     s3_entry <= nack_entry;
     s3_forward <= s2_valid && s3_valid && s2_index == s3_index;
   end
@@ -662,6 +709,9 @@ module update_pipe (
   logic        segment_descriptor;
   logic        word_out;
   logic        scrub_write;
+  logic [1:0]  mark_state;
+  logic        named;
+  logic        mark_write;
   logic [5:0]  next_count;
   logic [13:0] scrub_number;
   logic [13:0] new_number;
@@ -705,8 +755,13 @@ module update_pipe (
   assign scrub_number = done_count - 14'd1;
   assign scrub_write = is_scrub && !entry_pending && entry_number != scrub_number;
 
-  assign new_number = is_scrub ? scrub_number : write_count;
-  assign new_state = fresh ? STATE_NACKED : entry_state;
+  // every SN that a NACK names keeps the mark of its STATUS, a pending one included
+  assign mark_state = {s3_epoch, 1'b1};
+  assign named = is_nack && !acked;
+  assign mark_write = named && entry_state != mark_state;
+
+  assign new_number = is_scrub ? scrub_number : (word_out ? write_count : entry_number);
+  assign new_state = named ? mark_state : entry_state;
   assign new_count = count_raise ? next_count : entry_count;
 
   // with the queue empty the descriptor goes straight to the port register
@@ -733,7 +788,7 @@ module update_pipe (
       queue_write <= 1'b0;
     end else begin
       p4_valid <= s3_valid;
-      post_valid <= word_out || scrub_write;
+      post_valid <= word_out || scrub_write || mark_write;
       queue_write <= word_out && !direct_ok;
     end
   end
@@ -753,7 +808,6 @@ module update_pipe (
     queue_sn <= s3_sn;
   end
 
-  assign nack_posted = p4_valid && p4_kind == OP_NACK && p4_last;
   assign stage2_valid = s2_valid;
   assign stage2_index = s2_index;
   assign stage3_valid = s3_valid;
@@ -766,6 +820,42 @@ module update_pipe (
       poll_busy <= 1'b1;
     end else if (p4_valid && p4_kind == OP_POLL) begin
       poll_busy <= 1'b0;
+    end
+  end
+
+  // lowest position of this STATUS that a NACK in flight has still to mark
+  //
+  // Runs leave in order and their positions never fall, so the oldest run of this STATUS gives the
+  // front. A run in cycle 3 posts in the next cycle and reaches the walker's buffer one cycle later.
+  logic        own_s3;
+  logic        own_s2;
+  logic        own_exp;
+  logic        own_run0;
+  logic        own_run1;
+
+  assign own_s3 = s3_valid && s3_kind == OP_NACK && s3_epoch == epoch;
+  assign own_s2 = s2_valid && s2_kind == OP_NACK && s2_epoch == epoch;
+  assign own_exp = exp_valid && exp_run.epoch == epoch && !exp_run.poll;
+  assign own_run0 = run_count != 2'd0 && run0.epoch == epoch && !run0.poll;
+  assign own_run1 = run_count == 2'd2 && run1.epoch == epoch && !run1.poll;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      posted_front <= 11'd0;
+    end else if (own_s3) begin
+      posted_front <= s3_pos;
+    end else if (own_s2) begin
+      posted_front <= s2_pos;
+    end else if (own_exp) begin
+      posted_front <= exp_run.pos;
+    end else if (own_run0) begin
+      posted_front <= run0.pos;
+    end else if (own_run1) begin
+      posted_front <= run1.pos;
+    end else if (status_state != STATUS_OPEN) begin
+      posted_front <= 11'h7ff;
+    end else begin
+      posted_front <= named_end;
     end
   end
 

@@ -11,8 +11,10 @@ module window_store (
   // walker reads, cycle 1
   input  logic        read_a,
   input  logic [9:0]  read_a_index,
+  input  logic [2:0]  read_a_bank,
   input  logic        read_b,
   input  logic [9:0]  read_b_index,
+  input  logic [2:0]  read_b_bank,
   output logic        grant_a,
   output logic        grant_b,
   output logic [35:0] entry_a,
@@ -65,8 +67,8 @@ module window_store (
   logic [63:0] drain_data;
 
   assign nack_bank = bank_of(nack_index[8:0]);
-  assign a_bank = bank_of(read_a_index[8:0]);
-  assign b_bank = bank_of(read_b_index[8:0]);
+  assign a_bank = read_a_bank;
+  assign b_bank = read_b_bank;
   assign post_bank = bank_of(post_index[8:0]);
   assign pdu_bank = bank_of(pdu_index[8:0]);
 

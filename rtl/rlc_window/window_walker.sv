@@ -7,14 +7,14 @@ module window_walker (
   input  logic [10:0] start_end,
   input  logic [9:0]  start_base,
   input  logic [10:0] start_top,
+  input  logic        status_epoch,
   input  logic        range_push,
   input  logic [10:0] range_first,
   input  logic [10:0] range_last,
   output logic        range_full,
-  input  logic        status_end,
+  input  logic [10:0] posted_front,
   input  logic        end_limit_valid,
   input  logic [10:0] end_limit,
-  input  logic        nack_posted,
 
   // operations still in flight
   input  logic [11:0] older_front,
@@ -34,10 +34,14 @@ module window_walker (
   input  logic        retx_done,
 
   // window reads
+  input  logic        hot_valid,
+  input  logic [2:0]  hot_bank,
   output logic        read_a,
   output logic [9:0]  read_a_index,
+  output logic [2:0]  read_a_bank,
   output logic        read_b,
   output logic [9:0]  read_b_index,
+  output logic [2:0]  read_b_bank,
   input  logic        grant_a,
   input  logic        grant_b,
   input  logic [35:0] entry_a,
@@ -63,9 +67,12 @@ module window_walker (
 
   localparam logic [1:0] STATE_ACKED = 2'd2;
 
+  function automatic logic [2:0] bank_of(input logic [8:0] index);
+    return index[2:0] ^ index[5:3] ^ index[8:6];
+  endfunction
+
   // walk state
   logic        blocked;
-  logic        ended;
   logic [10:0] position;
   logic [10:0] end_pos;
   logic [10:0] top_pos;
@@ -75,13 +82,17 @@ module window_walker (
   logic [9:0]  read_index;
   logic [3:0]  ahead;
 
+  // marks of earlier STATUS PDUs above the reach of the last walk
+  logic        trust;
+  logic        clean;
+  logic [10:0] mark_top;
+  logic [10:0] older_top;
+
   // NACK ranges of the STATUS, in arrival order
   logic [10:0] range_first_mem [8];
   logic [10:0] range_last_mem [8];
   logic [4:0]  write_ptr;
   logic [4:0]  read_ptr;
-  logic [4:0]  posted_ptr;
-  logic [4:0]  start_ptr;
 
   // read-ahead buffer, one slot per position modulo 8
   logic        slot_valid [8];
@@ -95,17 +106,23 @@ module window_walker (
 
   logic [4:0] range_depth;
   logic       range_valid;
+  logic       range_room;
+  logic       range_take;
   logic [10:0] head_first;
   logic [10:0] head_last;
 
   assign range_depth = write_ptr - read_ptr;
-  assign range_full = range_depth == 5'd8;
+  assign range_room = range_depth != 5'd8;
   assign range_valid = range_depth != 5'd0;
   assign head_first = range_first_mem[read_ptr[2:0]];
   assign head_last = range_last_mem[read_ptr[2:0]];
 
+  // with trusted marks a range that finds the queue full is left out and the walker meets its marks
+  assign range_full = !range_room && !trust;
+  assign range_take = range_push && range_room;
+
   always_ff @(posedge clk) begin
-    if (range_push) begin
+    if (range_take) begin
       range_first_mem[write_ptr[2:0]] <= range_first;
       range_last_mem[write_ptr[2:0]] <= range_last;
     end
@@ -119,9 +136,13 @@ module window_walker (
   logic        at_end;
   logic        stale_range;
   logic        covered;
+  logic        next_covered;
   logic        head_decided;
   logic        next_decided;
-  logic        own_posted;
+  logic [1:0]  mark_state;
+  logic        head_marked;
+  logic        next_marked;
+  logic        head_skip;
   logic signed [11:0] front;
   logic signed [11:0] head_rank;
   logic signed [11:0] next_rank;
@@ -154,11 +175,15 @@ module window_walker (
   assign at_end = position >= end_pos;
   assign stale_range = range_valid && head_last < position;
   assign covered = range_valid && head_first <= position;
-  assign head_decided = range_valid ? head_first > position : ended;
-  assign next_decided = range_valid ? head_first > next_pos : ended;
+  assign next_covered = range_valid && head_first <= next_pos;
 
-  // NACKs of this STATUS below the current range have posted their write-backs
-  assign own_posted = read_ptr == start_ptr || 5'(posted_ptr - read_ptr) < 5'd16;
+  // below the front every NACK of this STATUS has posted its mark and no later one can name the SN
+  assign head_decided = position < posted_front;
+  assign next_decided = next_pos < posted_front;
+
+  assign mark_state = {status_epoch, 1'b1};
+  assign head_marked = trust && slot_state[head_slot] == mark_state;
+  assign next_marked = trust && slot_state[next_slot] == mark_state;
 
   // runs of the previous STATUS and operations in cycles 2 to 4 must be past the SN
   assign front = older_front;
@@ -170,8 +195,8 @@ module window_walker (
   assign next_in_flight = (stage2_valid && stage2_index == slot_index[next_slot]) ||
                           (stage3_valid && stage3_index == slot_index[next_slot]) ||
                           (post_valid && post_index == slot_index[next_slot]);
-  assign head_clear = own_posted && !poll_busy && head_rank < front && !head_in_flight;
-  assign next_clear = own_posted && !poll_busy && next_rank < front && !next_in_flight;
+  assign head_clear = !poll_busy && head_rank < front && !head_in_flight;
+  assign next_clear = !poll_busy && next_rank < front && !next_in_flight;
 
   assign head_acked = slot_state[head_slot] == STATE_ACKED;
   assign next_acked = slot_state[next_slot] == STATE_ACKED;
@@ -181,15 +206,16 @@ module window_walker (
                      (blocked || (slot_valid[head_slot] && !head_acked));
   assign head_cover_pass = busy && !at_end && !stale_range && covered && !blocked &&
                            slot_valid[head_slot] && head_acked && head_clear;
+  assign head_skip = busy && !at_end && !stale_range && !covered && slot_valid[head_slot] && head_marked;
   assign head_open = busy && !at_end && !stale_range && !covered && head_decided &&
-                     slot_valid[head_slot] && head_clear;
+                     slot_valid[head_slot] && !head_marked && head_clear;
   assign head_release = head_open && !head_acked && !slot_pending[head_slot] && release_room1 &&
                         (!blocked || token);
   assign head_advance = head_cover_pass || (head_open && head_acked) || head_release || tail_pass;
 
   // a second SN goes in the same cycle only while nothing needs a write
   assign next_open = head_open && head_advance && !blocked && next_pos < end_pos && next_decided &&
-                     slot_valid[next_slot] && next_clear;
+                     !next_covered && slot_valid[next_slot] && !next_marked && next_clear;
   assign next_release = next_open && !next_acked && !slot_pending[next_slot] &&
                         (head_release ? release_room2 : release_room1);
   assign next_tail = tail_pass && next_pos < top_pos && slot_valid[next_slot] && next_acked && next_clear;
@@ -228,28 +254,24 @@ module window_walker (
   // walk state
 
   logic [1:0] step;
+  logic [1:0] used_count;
 
   assign step = {1'b0, head_advance} + {1'b0, next_advance};
+  assign used_count = step + {1'b0, head_skip};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       write_ptr <= 5'd0;
       read_ptr <= 5'd0;
-      posted_ptr <= 5'd0;
-      start_ptr <= 5'd0;
       generation <= 2'd0;
     end else begin
-      if (range_push) begin
+      if (range_take) begin
         write_ptr <= write_ptr + 5'd1;
-      end
-      if (nack_posted) begin
-        posted_ptr <= posted_ptr + 5'd1;
       end
       if (start) begin
         busy <= 1'b1;
         read_ptr <= write_ptr;
-        start_ptr <= write_ptr;
         generation <= generation + 2'd1;
       end else begin
         if (finished) begin
@@ -271,17 +293,16 @@ module window_walker (
       end_pos <= start_end;
       top_pos <= start_top;
       blocked <= 1'b0;
-      ended <= 1'b0;
       base_index <= start_base;
     end else begin
       if (walk_jump) begin
         position <= jump_pos;
         blocked <= 1'b1;
+      end else if (head_skip) begin
+        position <= next_pos;
+        blocked <= 1'b1;
       end else begin
         position <= position + {9'd0, step};
-      end
-      if (status_end) begin
-        ended <= 1'b1;
       end
       if (end_limit_valid && end_limit < end_pos) begin
         end_pos <= end_limit;
@@ -289,31 +310,99 @@ module window_walker (
     end
   end
 
+  // trust in marks
+  //
+  // Marks carry the parity of their STATUS, so a mark two STATUS PDUs old reads as current. Such a
+  // mark lies below the ACK_SN of its own STATUS and above the reach of every later walk. Marks are
+  // trusted in a STATUS only when the walk before it reached the ACK_SN of every earlier STATUS.
+  // A shift of 1,024 reads as 0, which keeps the tops higher than they are and only costs trust.
+
+  logic [9:0]  frame_shift;
+  logic [10:0] top_shifted;
+
+  assign frame_shift = start_base - base_index;
+  assign top_shifted = (mark_top <= {1'b0, frame_shift}) ? 11'd0 : mark_top - {1'b0, frame_shift};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trust <= 1'b0;
+      clean <= 1'b1;
+      mark_top <= 11'd0;
+      older_top <= 11'd0;
+    end else if (start) begin
+      trust <= clean;
+      older_top <= top_shifted;
+      mark_top <= (top_shifted > start_end) ? top_shifted : start_end;
+    end else if (finished) begin
+      clean <= end_pos >= older_top;
+    end
+  end
+
   // read-ahead requests
+  //
+  // The banks of the next reads are registered with the index, which keeps the bank decode out of
+  // the arbiter's write paths.
 
   logic [10:0] read_pos_next;
   logic [1:0]  granted;
+  logic [9:0]  jump_index;
+  logic [9:0]  index_plus1;
+  logic [9:0]  index_plus2;
+  logic [9:0]  index_plus3;
+  logic        hot_a;
+  logic        hot_b;
 
   assign read_pos_next = read_pos + 11'd1;
-  assign read_a = busy && !ahead[3] && read_pos < top_pos;
+  assign hot_a = hot_valid && read_a_bank == hot_bank;
+  assign hot_b = hot_valid && read_b_bank == hot_bank;
+  assign read_a = busy && !ahead[3] && read_pos < top_pos && !hot_a;
   assign read_a_index = read_index;
-  assign read_b = read_a && ahead != 4'd7 && read_pos_next < top_pos;
-  assign read_b_index = read_index + 10'd1;
+  assign read_b = read_a && ahead != 4'd7 && read_pos_next < top_pos && !hot_b;
+  assign read_b_index = index_plus1;
   assign granted = {1'b0, grant_a} + {1'b0, grant_b};
+
+  assign jump_index = base_index + jump_pos[9:0];
+  assign index_plus1 = read_index + 10'd1;
+  assign index_plus2 = read_index + 10'd2;
+  assign index_plus3 = read_index + 10'd3;
 
   always_ff @(posedge clk) begin
     if (start) begin
       read_pos <= 11'd0;
       read_index <= start_base;
+      read_a_bank <= bank_of(start_base[8:0]);
+      read_b_bank <= bank_of(9'(start_base + 10'd1));
       ahead <= 4'd0;
     end else if (walk_jump) begin
       read_pos <= jump_pos;
-      read_index <= base_index + jump_pos[9:0];
+      read_index <= jump_index;
+      read_a_bank <= bank_of(jump_index[8:0]);
+      read_b_bank <= bank_of(9'(jump_index + 10'd1));
       ahead <= 4'd0;
     end else begin
       read_pos <= read_pos + {9'd0, granted};
       read_index <= read_index + {8'd0, granted};
-      ahead <= ahead + {2'd0, granted} - {2'd0, step};
+      case (granted)
+        2'd0: begin
+          read_a_bank <= read_a_bank;
+          read_b_bank <= read_b_bank;
+        end
+        2'd1: begin
+          read_a_bank <= read_b_bank;
+          read_b_bank <= bank_of(index_plus2[8:0]);
+        end
+        default: begin
+          read_a_bank <= bank_of(index_plus2[8:0]);
+          read_b_bank <= bank_of(index_plus3[8:0]);
+        end
+      endcase
+      ahead <= ahead + {2'd0, granted} - {2'd0, used_count};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && busy) begin
+      read_banks: assert (read_a_bank == bank_of(read_index[8:0]) && read_b_bank == bank_of(index_plus1[8:0]));
     end
   end
 
@@ -419,7 +508,7 @@ module window_walker (
     assign load_a = load_a_live && return_a_slot == 3'(slot);
     assign load_b = load_b_live && return_b_slot == 3'(slot);
     assign post_hit = slot_valid[slot] && post_valid && post_index == slot_index[slot];
-    assign used = (head_advance && head_slot == 3'(slot)) || (next_advance && next_slot == 3'(slot));
+    assign used = ((head_advance || head_skip) && head_slot == 3'(slot)) || (next_advance && next_slot == 3'(slot));
 
     always_comb begin
       if (load_a) begin
