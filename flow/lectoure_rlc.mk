@@ -1,5 +1,5 @@
-# the partition runs take 8 threads, so the top keeps to 4
-LECTOURE_RLC_CORES = 4
+# a fixed thread count, as for the partition, keeps the top's runs repeatable
+LECTOURE_RLC_CORES = 8
 
 LECTOURE_RLC_VIEWS ?= build/lectoure_rlc/partition
 

@@ -92,8 +92,12 @@ foreach side {west east} {
     lappend pins [get_pins $name/clk]
     lappend xs [lindex [dict get $pin_location $name] 0]
   }
-  lappend side_buffers [add_clock_buffer $branch_cell $pins [um [mean_of $xs]] [um $centre_y] \
-    partition_clock_$side]
+  set buffer [add_clock_buffer $branch_cell $pins [um [mean_of $xs]] [um $centre_y] partition_clock_$side]
+  lappend side_buffers $buffer
+
+  # The net takes the tree's double-spacing rule from the clock net, which the gcells at the
+  # partitions' pin edge cannot give.
+  [[[$block findInst $buffer] findITerm Y] getNet] setNonDefaultRule NULL
 }
 set centre_buffer [add_clock_buffer $branch_cell [get_pins [lmap name $side_buffers { string cat $name /A }]] \
   [um $centre_x] [um $centre_y] partition_clock_centre]

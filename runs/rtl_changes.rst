@@ -1,0 +1,69 @@
+Last RTL changes before freeze
+==============================
+
+Two failing bench runs and the partition's worst routed path called for the last changes to the RTL. Each is in its own commit, with the bench figures before and after.
+
+Hole-table entries held by covered ranges
+-----------------------------------------
+
+The top bench's ``holes`` run gives a bearer 15 held segment descriptors and one free hole-table entry, with ``retx_ready`` low. A STATUS then NACKs SN 4 bytes 120 to 180, which SN 4's existing entry covers, SN 4 bytes 160 to 260, which it does not, and a segment of SN 22. The first error came at cycle 629:
+
+::
+
+   expected sn 4 ... so 160..260, seen sn 20
+
+The covered lookup had reserved the last free entry in cycle 1 and kept it until cycle 3, so the uncovered range one cycle behind found the table full and went to ``HOLE_FULL`` with nothing queued, while SN 22 took the entry. The interface specification takes a range whole only when the table is full, and a second NACK of one SN sees the table as the first left it.
+
+The fix takes the reservation out of cycle 1. Cycle 2 finds the two lowest free entries, and cycle 3 takes the first, or the second when the lookup one cycle ahead has just committed to the first. An entry is used only by a range that queues a descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Before
+     - After
+   * - Top, 12 runs
+     - 11 pass, ``holes`` fails (4 errors)
+     - 12 pass
+   * - Partition, 11 runs
+     - 10 pass (``bank`` fails)
+     - unchanged by this fix
+
+One-bank NACK rate
+------------------
+
+The partition bench's ``bank`` run sends a STATUS that acknowledges 1,000 SNs and NACKs the 125 of them whose bank is 0. It took 1,279 cycles from the first descriptor to the last, against 249 for one NACK every two cycles:
+
+::
+
+   ERROR cycle 2439: one-bank NACKs at 1279 cycles for 125, slower than one every two cycles
+
+NACK intake waited for the walker. Each NACK pushed its range into an eight-entry FIFO that the walker emptied only as it passed the range, and a walker held below a NACKed SN writes each of the seven acknowledged SNs between two NACKs back in the acknowledged state, one a cycle, and dropped its read-ahead at each jump.
+
+Each NACKed SN now carries a mark in its window entry (state 1 or 3, the low bit being the STATUS parity), posted also when the NACK queues nothing, and the update pipeline sends the walker the lowest SN of the STATUS still to be marked. The walker decides an SN from that front and the mark, and passes a marked SN without a jump. The range FIFO stays for long ranges, which the walker still jumps over, and a range that finds it full is left out. A mark two STATUS PDUs old would look current, so marks are trusted only while the previous walk reached the highest ACK_SN of every earlier STATUS; otherwise the STATUS runs from the FIFO as before and intake waits when it is full. While fewer than eight write-buffer credits are free, a NACK read waits a cycle after a read of the same bank and the walker keeps off that bank, so each write-back drains into the gap. About 60 flops were added.
+
+The walker also registers the bank of each read address with the address. The routed partition's worst path (-8.2 ps at SS) ran from the walker's read index through the bank decode into the arbiter's write choice and a macro's data pins, and that decode now comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``FIGURE bank_cycles`` for 125 NACKs
+     - 1,279
+     - 243
+   * - Partition bench
+     - 10 of 11 runs
+     - 11 of 11 runs
+   * - Top bench
+     - 12 of 12 runs
+     - 12 of 12 runs
+   * - Sustained workload, both levels
+     - 4,096 retransmissions and releases in 4,096 cycles
+     - unchanged
+   * - ``FIGURE nack_latency``
+     - 5 cycles
+     - 5 cycles
+
+The Murphi model of the update pipeline (``model/update_pipe.m``) describes a walker that clears a mark with a write and matches neither the FIFO walker nor this one. It was not changed or run for this release.
