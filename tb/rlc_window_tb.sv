@@ -1590,8 +1590,102 @@ module rlc_window_tb;
     retx_ready_percent = 100;
     wait_settled();
     check_registers();
+
+    // the table filled from empty and emptied again by its own retx_done pulses
+    for (int round = 0; round < 3; round++) begin
+      refill_holes();
+    end
+
+    // the lower half freed, then two segment NACKs back to back
+    split_holes();
     ack_all();
     check_registers();
+  endtask
+
+  // Each round writes exactly HOLE_SIZE descriptors, so the number that an entry holds moves by 16
+  // from one round to the next and its bit 4 takes both values.
+  task automatic refill_holes();
+    rlc_status status;
+    int unsigned base;
+    int unsigned full_before;
+    ack_all();
+    fill(100);
+    retx_ready_percent = 0;
+    base = model.tx_next_ack;
+    full_before = model.counters[HOLE_FULL];
+    status = status_for(sn_after(base, 40));
+    for (int index = 0; index < HOLE_SIZE; index++) begin
+      status.add_nack(sn_after(base, index), 0, 1, 10, 20 + index);
+    end
+    send(status);
+    wait_commands();
+    steps(60);
+    expect_value("hole table entries after a refill", model.active_holes(), HOLE_SIZE);
+    expect_counter(HOLE_FULL, full_before);
+
+    // covered repeats
+    status = status_for(sn_after(base, 40));
+    for (int index = 0; index < HOLE_SIZE; index++) begin
+      status.add_nack(sn_after(base, index), 0, 1, 12, 18);
+    end
+    send(status);
+    wait_commands();
+    steps(60);
+    expect_value("descriptors waiting after covered repeats", model.expected_retx.size(), HOLE_SIZE);
+    retx_ready_percent = 100;
+    wait_settled();
+    check_registers();
+  endtask
+
+  task automatic split_holes();
+    rlc_status status;
+    int unsigned base;
+    int unsigned full_before;
+    ack_all();
+    fill(100);
+    retx_ready_percent = 0;
+    base = model.tx_next_ack;
+
+    // whole-PDU NACKs between the segments keep the lookups apart, so the entries are taken in order
+    status = status_for(sn_after(base, 2 * HOLE_SIZE));
+    for (int index = 0; index < HOLE_SIZE; index++) begin
+      status.add_nack(sn_after(base, 2 * index), 0, 1, 10, 20 + index);
+      status.add_whole(sn_after(base, 2 * index + 1), 0);
+    end
+    send(status);
+    wait_commands();
+    steps(80);
+    send_descriptors(HOLE_SIZE);
+    while (pulses.size() > 0 || cycle - last_pulse_cycle < 4) begin
+      step();
+    end
+    expect_value("hole table entries after half the pulses", model.active_holes(), HOLE_SIZE / 2);
+
+    // the last of these finds the table full
+    full_before = model.counters[HOLE_FULL];
+    status = status_for(sn_after(base, 60));
+    for (int index = 0; index <= HOLE_SIZE / 2; index++) begin
+      status.add_nack(sn_after(base, 40 + index), 0, 1, 30, 40 + index);
+    end
+    send(status);
+    wait_commands();
+    steps(60);
+    expect_counter(HOLE_FULL, full_before + 1);
+    retx_ready_percent = 100;
+    wait_settled();
+    check_registers();
+  endtask
+
+  // let exactly the given number of descriptors through, then hold retx_ready low again
+  task automatic send_descriptors(int count);
+    longint target;
+    target = retx_total + count;
+    retx_ready_percent = 100;
+    while (retx_total + fire_retx < target) begin
+      step();
+    end
+    retx_ready_percent = 0;
+    step();
   endtask
 
   // leave the given number of hole-table entries pending, with retx_ready held low
@@ -1706,9 +1800,52 @@ module rlc_window_tb;
       either_case(gap);
     end
     check_registers();
+    older_run_case();
+    check_registers();
     ack_all();
     check_registers();
     summary = $sformatf(", %0d of %0d optional descriptors skipped", optional_skipped, optional_total);
+  endtask
+
+  // A run waits behind a stalled expander while its own STATUS finishes the walk, and the next
+  // STATUS walks while that run is in the expander. Offsets 500 to 598 were acknowledged before, so
+  // the run takes about 100 cycles to reach offset 599, which the next STATUS acknowledges.
+  task automatic older_run_case();
+    rlc_status status;
+    int unsigned base;
+    ack_all();
+    fill(900);
+    base = model.tx_next_ack;
+    status = status_for(sn_after(base, 600));
+    status.add_whole(sn_after(base, 300), 0);
+    status.add_whole(sn_after(base, 599), 0);
+    send(status);
+    wait_commands();
+    wait_settled();
+
+    // a long run fills the queue, and only the descriptors of offsets 300 and 599 leave
+    retx_ready_percent = 0;
+    status = status_for(sn_after(base, 800));
+    status.add_whole(sn_after(base, 300), 0);
+    status.add_whole(sn_after(base, 599), 0);
+    status.add_whole(sn_after(base, 600), 200);
+    send(status);
+    wait_commands();
+    steps(300);
+    send_descriptors(2);
+    while (pulses.size() > 0 || cycle - last_pulse_cycle < 4) begin
+      step();
+    end
+
+    status = status_for(sn_after(base, 600));
+    status.add_whole(sn_after(base, 500), 100);
+    send(status);
+    send(status_for(sn_after(base, 600)));
+    steps(600);
+    retx_ready_percent = 100;
+    wait_commands();
+    wait_settled();
+    expect_value("TX_Next_Ack after the walk behind the run", model.tx_next_ack, sn_after(base, 600));
   endtask
 
   // retx_done for SN X lands gap + 1 cycles before a NACK of X is accepted
@@ -2028,6 +2165,25 @@ module rlc_window_tb;
     expect_counter(POLL_EXPIRED, 6);
     ack_all();
     check_registers();
+
+    // PDU counter past 4,096, with idle cycles between the blocks
+    write_register(REG_POLL_PDU, 4200);
+    write_register(REG_POLL_BYTE, 0);
+    wait_accesses();
+    add_pdu(100, 1);
+    repeat (4) begin
+      fill(1000);
+      ack_all();
+    end
+    fill(199);
+    ack_all();
+    expect_value("pdu_poll after 4199 PDUs", pdu_poll, 0);
+    add_pdu(100, 0);
+    wait_pdus();
+    steps(6);
+    expect_value("pdu_poll after 4200 PDUs", pdu_poll, 1);
+    ack_all();
+    check_registers();
   endtask
 
   // NACKs that all fall in one bank
@@ -2161,7 +2317,76 @@ module rlc_window_tb;
     wait_settled();
     check_registers();
     ack_all();
+    wrap_releases();
     summary = $sformatf(", %0d descriptors", retx_total);
+  endtask
+
+  // whole-PDU runs of at most 255 SNs over the given count of SNs
+  function automatic void add_runs(rlc_status status, int unsigned first, int count);
+    int offset;
+    int length;
+    offset = 0;
+    while (offset < count) begin
+      length = count - offset > 255 ? 255 : count - offset;
+      status.add_whole(sn_after(first, offset), length);
+      offset += length;
+    end
+  endfunction
+
+  // releases while the write count has passed a multiple of 2^14 and the done count has not
+  task automatic wrap_releases();
+    rlc_status status;
+    int unsigned base;
+    longint crossing;
+    longint start;
+
+    fill(1000);
+    base = model.tx_next_ack;
+    crossing = (model.written / 16384 + 1) * 16384;
+    gate_enable = 1;
+    gate_hold_percent = 0;
+    while (model.written + 1000 <= crossing - 20) begin
+      status = status_for(sn_after(base, 1000));
+      add_runs(status, base, 1000);
+      send(status);
+      wait_commands();
+    end
+    wait_settled();
+    if (model.written < crossing - 20) begin
+      status = status_for(sn_after(base, 1000));
+      add_runs(status, base, int'(crossing - 20 - model.written));
+      send(status);
+      wait_commands();
+      wait_settled();
+    end
+    gate_enable = 0;
+
+    // 40 descriptors across the crossing wait at the port
+    retx_ready_percent = 0;
+    status = status_for(sn_after(base, 40));
+    status.add_whole(base, 40);
+    send(status);
+    wait_commands();
+    steps(100);
+    if (!(model.written > crossing && model.done < crossing)) begin
+      fail("the crossing of the write count was not set up");
+    end
+
+    // SNs above them have no descriptor waiting and must leave before any retx_done
+    status = status_for(sn_after(base, 200));
+    status.add_whole(base, 40);
+    send(status);
+    wait_commands();
+    start = cycle;
+    while (model.expected_release.size() > 0 && cycle - start < 1000) begin
+      step();
+    end
+    expect_value("releases still waiting 1000 cycles after the ACK, with retx_ready low",
+                 model.expected_release.size(), 0);
+    retx_ready_percent = 100;
+    wait_settled();
+    check_registers();
+    ack_all();
   endtask
 
   // resets in mid-traffic
