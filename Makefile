@@ -94,7 +94,7 @@ ci-checks:
 	bash scripts/selftest_ownchecks.sh
 	scripts/reset_xsim.sh
 
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci: ci-bench ci-partition ci-top ci-checks
 
