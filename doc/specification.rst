@@ -360,6 +360,8 @@ The clock enters at the centre of the north edge, runs down the centre channel t
 
 The spine's registers are balanced against the partitions' registers, not against their clock pins. The top's tree takes the partition's insertion from its timing view and clocks the spine registers about 300 ps after the partition pins, near 550 ps from the port. Otherwise each path between the spine and a partition would carry the partition's whole insertion as skew, and the hold repair on the 1,600 or so partition inputs would need more buffers than the top has cells.
 
+The flow builds this in two parts. The partition clock pins are taken off the clock before the tree builder runs, so that it balances the spine registers alone. After the tree, the pins get a branch of their own from the port: one buffer by the port, one at the spine's centre and one for each half of the spine, each of the last two driving four pins. The mean register arrival inside the partition, written with the partition's slow timing view, is added to each pin's arrival, and delay buffers go in front of whichever side is early until the two means agree within 10 ps.
+
 Inside a partition the macro clock pins hang on the register tree rather than on a tree of their own. Each macro clock passes through ``clock_gate`` on its enable, which keeps the macros' clock energy to the cycles that access them. The wrapper instantiates the x5 clock gate, which keeps the slew at a macro clock pin under the limit, because the platform marks every clock-gate cell as don't-use and the flow cannot resize it. Clock wires are routed on M5 and M6. Every clock gate has its test enable on ``scan_en``.
 
 Floorplan
