@@ -64,10 +64,13 @@ lectoure_rlc-check-floorplan:
 	INPUT=$(LECTOURE_RLC_RESULTS)/3_place.odb CONFIG=flow/lectoure_rlc/config.mk \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_top_floorplan.tcl
 
-# the image needs no display
+# the pictures in doc/images come from here, and need no display
 lectoure_rlc-image:
-	INPUT=$(LECTOURE_RLC_RESULTS)/3_place.odb OUTPUT=build/lectoure_rlc/lectoure_rlc_placed.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_init -no_splash -exit flow/lectoure_rlc/image.tcl
+	mkdir -p build/images
+	INPUT=$(LECTOURE_RLC_RESULTS)/6_final.odb OUTPUT=build/images/lectoure_rlc_routed.png WIDTH=720 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/lectoure_rlc/image.tcl
+	INPUT=$(RLC_WINDOW_RESULTS)/6_final.odb OUTPUT=build/images/rlc_window_routed.png WIDTH=720 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/lectoure_rlc/image.tcl
 
 lectoure_rlc-clean:
 	rm -rf build/lectoure_rlc

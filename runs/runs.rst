@@ -96,3 +96,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 54.7%
      - First routed partition
+   * - last RTL changes, repair margins 20 ps and 20% slew
+     - rlc_window
+     - GDS, whole sign-off
+     - +27.8
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 6,515 (61.5% of the core less macros, sign-off's measure)
+     - Last RTL changes
+   * - top, views from the partition's first tree
+     - lectoure_rlc
+     - detailed route stopped at iteration 1
+     - +104 (after the tree)
+     - 0
+     - -63 (before repair)
+     - 0 after 14 minutes of extra iterations
+     - 10,886 (router, iteration 0)
+     - not read
+     - Top routed

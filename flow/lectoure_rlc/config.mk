@@ -32,6 +32,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLC_WINDOW_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLC_WINDOW_FAST_LIB)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Nets from the north edge cross the partitions on M7 and route longer than placement estimates:
+# the first routed top had 25 pins over the 320 ps slew limit, the worst at 492 ps.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # floorplan
 # four columns with three channels and 10 um at each end, two rows about the spine with 4 um at each edge
@@ -63,6 +67,8 @@ export SCAN_CHAIN_COUNT = 8
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# with the default 50 um clusters a ring_clk leaf reached 80 ps of slew at a lockup latch
+export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(FLOW_DIR)/lectoure_rlc/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

@@ -145,11 +145,13 @@ set added 0
 for {set round 0} {$round < 60} {incr round} {
   set gap [expr {[mean_of [partition_registers]] - [mean_of [spine_registers]]}]
   if {abs($gap) <= $tolerance} break
+  # each delay buffer stands 2 um below the last, so that every net between them has a wire
+  set delay_y [expr {$root_y - 2.0 * ($added + 1)}]
   if {$gap > 0} {
-    set delay [add_clock_buffer $delay_cell $register_loads $port_x $root_y partition_clock_delay]
+    set delay [add_clock_buffer $delay_cell $register_loads $port_x $delay_y partition_clock_delay]
     set register_loads [get_pins $delay/A]
   } else {
-    add_clock_buffer $delay_cell [get_pins $centre_buffer/A] $port_x $root_y partition_clock_delay
+    add_clock_buffer $delay_cell [get_pins $centre_buffer/A] $port_x $delay_y partition_clock_delay
   }
   incr added
 }

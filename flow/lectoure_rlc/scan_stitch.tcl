@@ -256,11 +256,20 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_in\[$index\] or scan_out\[$index\] is not a port"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [new_net $block "scan_in\[$index\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [new_net $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+
+  # the chain starts on a port buffer of its own, by the port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $port_net
+  set net [new_net $block "scan_in_buffer_${index}_y"]
+  [$buffer findITerm Y] connect $net
+  set port_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $buffer setLocation [$port_box xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
   set position 0
   set clock clk
   set clock_net [[$block findBTerm clk] getNet]

@@ -121,7 +121,6 @@ module rlc_window (
   logic [9:0]  pdu_write_index;
   logic [63:0] pdu_write_data;
   logic [2:0]  store_returned;
-  logic [4:0]  store_held;
   logic        walk_start;
   logic [10:0] walk_end;
   logic [9:0]  walk_base;
@@ -224,7 +223,6 @@ module rlc_window (
     .pdu_write_index        (pdu_write_index),
     .pdu_write_data         (pdu_write_data),
     .store_returned         (store_returned),
-    .store_held             (store_held),
     .walker_write_valid     (walker_write),
     .walk_start             (walk_start),
     .walk_end               (walk_end),
@@ -365,8 +363,7 @@ module rlc_window (
     .walker_write (walker_write),
     .walker_index (walker_write_index),
     .walker_data  (walker_write_data),
-    .returned     (store_returned),
-    .held         (store_held)
+    .returned     (store_returned)
   );
 
   hole_cam u_holes (

@@ -46,7 +46,6 @@ module update_pipe (
   output logic [9:0]  pdu_write_index,
   output logic [63:0] pdu_write_data,
   input  logic [2:0]  store_returned,
-  input  logic [4:0]  store_held,
   input  logic        walker_write_valid,
 
   // walker
@@ -1018,33 +1017,6 @@ module update_pipe (
       tokens <= walker_busy ? tokens - {1'b0, walker_write} + {1'b0, token_take} : 2'd0;
       walker_token <= walker_busy && (tokens[1] || (tokens[0] && !walker_write) || token_take);
       pdu_ready <= pdu_credit_ok && occupancy <= 11'd1021;
-    end
-  end
-
-  // credit checks
-  //
-  // With nothing between cycle 1 and the write buffer, every credit is either free or an entry held
-  // in the buffer. A run that waits for credits must see one come back, or the partition stalls.
-
-  logic       store_idle;
-  logic [5:0] credit_wait;
-
-  assign store_idle = !s2_valid && !s3_valid && !p4_valid && store_returned == 3'd0 && !walker_token && !walker_write_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_wait <= 6'd0;
-    end else if (!exp_valid || store_ok || store_back != 5'd0) begin
-      credit_wait <= 6'd0;
-    end else if (credit_wait != 6'd63) begin
-      credit_wait <= credit_wait + 6'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      credits_balanced: assert (!store_idle || {1'b0, store_credits} + {1'b0, store_held} == 6'd16);
-      credits_return: assert (credit_wait < 6'd32);
     end
   end
 

@@ -30,8 +30,7 @@ module window_store (
   input  logic        walker_write,
   input  logic [9:0]  walker_index,
   input  logic [63:0] walker_data,
-  output logic [2:0]  returned,
-  output logic [4:0]  held
+  output logic [2:0]  returned
 );
 
   localparam int ENTRIES = 16;
@@ -340,13 +339,6 @@ module window_store (
     for (int slot = 0; slot < ENTRIES; slot++) begin
       eligible[slot] = buffer_valid[slot] && !(candidate_valid && candidate == 4'(slot)) &&
                        !read_claim[buffer_bank[slot]];
-    end
-  end
-
-  always_comb begin
-    held = 5'd0;
-    for (int slot = 0; slot < ENTRIES; slot++) begin
-      held = held + {4'd0, buffer_valid[slot]};
     end
   end
 

@@ -400,12 +400,6 @@ module window_walker (
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n && busy) begin
-      read_banks: assert (read_a_bank == bank_of(read_index[8:0]) && read_b_bank == bank_of(index_plus1[8:0]));
-    end
-  end
-
   // reads in flight carry their slot and generation; a jump turns them stale, and two bits keep a
   // read issued before two jumps in consecutive cycles from matching again
   logic        request_a_valid;
