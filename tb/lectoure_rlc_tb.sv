@@ -274,6 +274,10 @@ module lectoure_rlc_tb;
 
   port_word_t      deferred_words[$];
 
+  // accept cycles of descriptors, while a phase times them
+  bit              recording_descriptors;
+  longint unsigned descriptor_cycles[BEARERS][$];
+
   function void start_over();
     for (int b = 0; b < BEARERS; b++) begin
       scoreboard[b].reset();
@@ -361,6 +365,9 @@ module lectoure_rlc_tb;
     end
     descriptors_seen[bearer]++;
     descriptors_total++;
+    if (recording_descriptors) begin
+      descriptor_cycles[bearer].push_back(cycle);
+    end
     last_descriptor_cycle[bearer] = cycle;
     if (must_defer(bearer, 0)) begin
       deferred_words.push_back('{is_release: 0, word: word});

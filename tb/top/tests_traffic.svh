@@ -352,6 +352,7 @@
       end
       drain();
     end
+    nack_burst_rate();
     status_gap_percent = 20;
 
     // every last-beat length, fields across beat boundaries
@@ -421,6 +422,101 @@
     for (int b = 0; b < BEARERS; b++) begin
       check_partition_register(b, 6'h14);
     end
+
+    top_counter_writes();
+  endtask
+
+  // the two top counters clear only on a write to their own address
+  task automatic top_counter_writes();
+    phase_begin("top_counter_writes");
+    for (int i = 0; i < 5; i++) begin
+      status_pdu pdu;
+      pdu = parser_status(i % BEARERS, 1, 0);
+      if (i < 3) begin
+        pdu.dc = i == 0;
+        pdu.cpt = 2 * i;
+      end
+      else begin
+        pdu.cut = 1;
+      end
+      pdu.encode();
+      status_queue.push_back(pdu);
+    end
+    drain();
+    check_top_counters();
+
+    // writes elsewhere in the top leave both counts
+    write_top(TOP_SCRATCH, 16'h5A3C);
+    u_ring.expect_read(TOP, TOP_SCRATCH, 16'h5A3C, "SCRATCH");
+    write_top(TOP_ID, 16'h0303);
+    u_ring.expect_read(TOP, TOP_ID, 16'h4C52, "ID after a write");
+    write_top(6'h07, 16'h0004);
+    u_ring.expect_read(TOP, 6'h07, 16'h0000, "reserved top address 0x07");
+    write_top(TOP_SN_LENGTH, {8'h00, parser_long_sn});
+    write_top(TOP_TICK_DIVIDER, 0);
+    check_top_counters();
+
+    // each counter alone
+    write_top(TOP_STATUS_TRUNCATED, 16'hFFFF);
+    check_top_counters();
+    begin
+      status_pdu pdu;
+      pdu = parser_status(6, 0, 0);
+      pdu.cut = 1;
+      pdu.encode();
+      status_queue.push_back(pdu);
+      drain();
+    end
+    write_top(TOP_STATUS_FORMAT, 16'h0003);
+    check_top_counters();
+    phase_end();
+  endtask
+
+  // A NACK run on one bearer alone, with retx_ready high, leaves one descriptor a cycle. The first
+  // descriptor goes straight to the port register and the queue's output stage takes the rest, so
+  // one free cycle is allowed behind the first.
+  localparam int BURST_SNS = 16;
+
+  task automatic nack_burst_rate();
+    int unsigned gap;
+    phase_begin("nack_burst_rate");
+    for (int b = 0; b < BEARERS; b++) begin
+      status_pdu pdu;
+      pdu = new(b, parser_long_sn[b]);
+      pdu.ack_sn = scoreboard[b].tx_next();
+      pdu.encode();
+      status_queue.push_back(pdu);
+    end
+    drain();
+    parser_fill(BURST_SNS + 8);
+
+    for (int b = 0; b < BEARERS; b++) begin
+      status_pdu pdu;
+      bit [17:0] first;
+      first = scoreboard[b].tx_next_ack();
+      pdu = new(b, parser_long_sn[b]);
+      pdu.ack_sn = (first + BURST_SNS + 2) & sn_mask(b);
+      pdu.add_nack(first, 0, 0, 0, 1, BURST_SNS);
+      pdu.encode();
+      descriptor_cycles[b].delete();
+      recording_descriptors = 1;
+      status_queue.push_back(pdu);
+      drain();
+      recording_descriptors = 0;
+
+      if (descriptor_cycles[b].size() != BURST_SNS) begin
+        fail($sformatf("bearer %0d gave %0d descriptors for a run of %0d SNs", b, descriptor_cycles[b].size(),
+                       BURST_SNS));
+      end
+      for (int i = 1; i < descriptor_cycles[b].size(); i++) begin
+        gap = descriptor_cycles[b][i] - descriptor_cycles[b][i - 1];
+        if (gap > ((i == 1) ? 2 : 1)) begin
+          fail($sformatf("bearer %0d descriptor %0d of a run of %0d SNs came %0d cycles after the one before", b,
+                         i, BURST_SNS, gap));
+        end
+      end
+    end
+    phase_end();
   endtask
 
   // one bearer's window fills while the others keep their notification rate
@@ -614,6 +710,72 @@
     check_partition_register(5, REG_POLL_EXPIRED);
     check_partition_register(5, REG_STATUS);
 
+    poll_timer_period();
+
     // expiry timed from a core reset, with the reset divider
     tick_after_reset();
+  endtask
+
+  // Each poll retransmission restarts the timer in the tick period of its expiry, so a bearer's
+  // poll descriptors follow each other every T_POLL_RETRANSMIT ticks. The round-robin merge can
+  // hold a descriptor back by up to one slot for each other bearer.
+  localparam int POLL_PERIOD_DIVIDER = 32;
+  localparam int POLL_PERIOD_CYCLES = 420;
+
+  task automatic poll_timer_period();
+    int unsigned ticks[BEARERS];
+    int unsigned expected;
+    int unsigned interval;
+    phase_begin("poll_timer_period");
+    for (int b = 0; b < BEARERS; b++) begin
+      ticks[b] = 1 + b % 3;
+      write_partition(b, REG_T_POLL_RETRANSMIT, ticks[b]);
+      scoreboard[b].timer_may_expire = 1;
+    end
+    for (int b = 0; b < BEARERS; b++) begin
+      notify(b, 0, 900);
+      notify(b, 1, 1000);
+    end
+    wait_sources_idle();
+    wait_cycles(40);
+    for (int b = 0; b < BEARERS; b++) begin
+      descriptor_cycles[b].delete();
+    end
+    recording_descriptors = 1;
+    write_top(TOP_TICK_DIVIDER, POLL_PERIOD_DIVIDER);
+    wait_cycles(POLL_PERIOD_CYCLES);
+    write_top(TOP_TICK_DIVIDER, 0);
+    wait_cycles(2 * POLL_PERIOD_DIVIDER);
+    recording_descriptors = 0;
+
+    for (int b = 0; b < BEARERS; b++) begin
+      expected = ticks[b] * POLL_PERIOD_DIVIDER;
+      if (descriptor_cycles[b].size() < 3) begin
+        fail($sformatf("bearer %0d gave %0d poll retransmissions in %0d cycles with a period of %0d", b,
+                       descriptor_cycles[b].size(), POLL_PERIOD_CYCLES, expected));
+      end
+      for (int i = 1; i < descriptor_cycles[b].size(); i++) begin
+        interval = descriptor_cycles[b][i] - descriptor_cycles[b][i - 1];
+        if (interval + BEARERS < expected || interval > expected + BEARERS) begin
+          fail($sformatf("bearer %0d poll retransmissions %0d cycles apart, expected %0d (%0d ticks of %0d)", b,
+                         interval, expected, ticks[b], POLL_PERIOD_DIVIDER));
+        end
+      end
+    end
+
+    // acknowledge everything, which stops every timer
+    for (int b = 0; b < BEARERS; b++) begin
+      status_pdu pdu;
+      pdu = new(b, parser_long_sn[b]);
+      pdu.ack_sn = scoreboard[b].tx_next();
+      pdu.encode();
+      status_queue.push_back(pdu);
+    end
+    drain();
+    for (int b = 0; b < BEARERS; b++) begin
+      check_partition_register(b, REG_POLL_EXPIRED);
+      check_partition_register(b, REG_STATUS);
+      scoreboard[b].timer_may_expire = 0;
+    end
+    phase_end();
   endtask
