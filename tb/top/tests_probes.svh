@@ -333,4 +333,66 @@
   task automatic test_holes();
     write_top(TOP_TICK_DIVIDER, 0);
     hole_table_segment_order();
+    one_bank_bursts();
+  endtask
+
+  // Single-SN NACKs that all fall in one bank, twice on the same SNs, with new PDUs and walker
+  // write-backs beside them. The bursts fill the write buffer, and the second pass and the final
+  // releases read back every entry that it held.
+  localparam int BANK_BURST_NACKS = 48;
+  localparam int BANK_BURST_SPAN = 400;
+  localparam int BANK_BURST_PDUS = 120;
+
+  function automatic bit [2:0] bank_of(bit [17:0] sn);
+    return sn[2:0] ^ sn[5:3] ^ sn[8:6];
+  endfunction
+
+  task automatic one_bank_bursts();
+    phase_begin("one_bank_bursts");
+    for (int b = 0; b < BEARERS; b++) begin
+      status_pdu pdu;
+      bit [17:0] sn;
+      bit [17:0] burst[$];
+      bit [2:0] bank;
+
+      pdu = new(b, parser_long_sn[b]);
+      pdu.ack_sn = scoreboard[b].tx_next();
+      send_status(pdu);
+      drain();
+      repeat (BANK_BURST_SPAN) begin
+        notify(b, 0, 500);
+      end
+      wait_notifications_landed(b);
+
+      sn = scoreboard[b].tx_next_ack();
+      bank = bank_of(sn);
+      burst.delete();
+      while (burst.size() < BANK_BURST_NACKS) begin
+        if (bank_of(sn) == bank) begin
+          burst.push_back(sn);
+        end
+        sn = (sn + 1) & sn_mask(b);
+      end
+
+      for (int round = 0; round < 2; round++) begin
+        pdu = new(b, parser_long_sn[b]);
+        pdu.ack_sn = (burst[BANK_BURST_NACKS - 1] + 1) & sn_mask(b);
+        foreach (burst[i]) begin
+          pdu.add_nack(burst[i]);
+        end
+        pdu.encode();
+        status_queue.push_back(pdu);
+        repeat (BANK_BURST_PDUS) begin
+          notify(b, 0, 300);
+        end
+        drain();
+      end
+
+      pdu = new(b, parser_long_sn[b]);
+      pdu.ack_sn = scoreboard[b].tx_next();
+      send_status(pdu);
+      drain();
+      check_counters(b);
+    end
+    phase_end();
   endtask
