@@ -338,7 +338,7 @@
 
   // Single-SN NACKs that all fall in one bank, twice on the same SNs, with new PDUs and walker
   // write-backs beside them. The bursts fill the write buffer, and the second pass and the final
-  // releases read back every entry that it held.
+  // releases read back every entry that it held. Each burst must run at one NACK every two cycles.
   localparam int BANK_BURST_NACKS = 48;
   localparam int BANK_BURST_SPAN = 400;
   localparam int BANK_BURST_PDUS = 120;
@@ -381,11 +381,22 @@
           pdu.add_nack(burst[i]);
         end
         pdu.encode();
+        descriptor_cycles[b].delete();
+        recording_descriptors = 1;
         status_queue.push_back(pdu);
         repeat (BANK_BURST_PDUS) begin
           notify(b, 0, 300);
         end
         drain();
+        recording_descriptors = 0;
+        if (descriptor_cycles[b].size() != BANK_BURST_NACKS) begin
+          fail($sformatf("bearer %0d one-bank burst %0d gave %0d descriptors for %0d NACKs", b, round,
+                         descriptor_cycles[b].size(), BANK_BURST_NACKS));
+        end
+        else if (descriptor_cycles[b][$] - descriptor_cycles[b][0] > 2 * (BANK_BURST_NACKS - 1)) begin
+          fail($sformatf("bearer %0d one-bank burst %0d took %0d cycles from the first descriptor to the last, allowed %0d",
+                         b, round, descriptor_cycles[b][$] - descriptor_cycles[b][0], 2 * (BANK_BURST_NACKS - 1)));
+        end
       end
 
       pdu = new(b, parser_long_sn[b]);
