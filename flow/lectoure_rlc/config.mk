@@ -81,8 +81,8 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
 # layout
-# the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/lectoure_rlc/final_rc.tcl
+# M8 and M9 resistance for the final report, and net names clear of instance names
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/lectoure_rlc/pre_final.tcl
 RLC_WINDOW_GDS ?= $(PROJECT_ROOT)/build/rlc_window/results/asap7/rlc_window/base/6_final.gds
 export ADDITIONAL_GDS = $(RLC_WINDOW_GDS)
 export GDS_ALLOW_EMPTY = fake.*
