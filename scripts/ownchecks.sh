@@ -33,27 +33,33 @@ run() {
 
 for file in "$partition_db" "$top_db" \
             "$signoff_dir/rlc_window/layout/final.v" "$signoff_dir/lectoure_rlc/layout/final.v" \
-            "$signoff_dir/rlc_window/parasitics/slow.spef" "$signoff_dir/lectoure_rlc/parasitics/slow.spef"; do
+            "$signoff_dir/rlc_window/parasitics/SS.spef" "$signoff_dir/lectoure_rlc/parasitics/SS.spef" \
+            "$signoff_dir/rlc_window/parasitics/FF.spef" "$signoff_dir/lectoure_rlc/parasitics/FF.spef"; do
   if [ ! -r "$file" ]; then
     echo "ownchecks: FAIL: $file is missing" | tee -a "$summary"
     exit 1
   fi
 done
 
+# the flat timing script names its corners slow and fast, signoff names them SS and FF
+mkdir -p "$out/spef"
+for level in rlc_window lectoure_rlc; do
+  ln -sfn "$signoff_dir/$level/parasitics/SS.spef" "$out/spef/$level.slow.spef"
+  ln -sfn "$signoff_dir/$level/parasitics/FF.spef" "$out/spef/$level.fast.spef"
+done
+
 flat=(TOP_NETLIST=$signoff_dir/lectoure_rlc/layout/final.v
       PARTITION_NETLIST=$signoff_dir/rlc_window/layout/final.v)
 
 run flat_timing env "${flat[@]}" \
-  TOP_SPEF="$signoff_dir/lectoure_rlc/parasitics/{corner}.spef" \
-  PARTITION_SPEF="$signoff_dir/rlc_window/parasitics/{corner}.spef" \
+  TOP_SPEF="$out/spef/lectoure_rlc.{corner}.spef" PARTITION_SPEF="$out/spef/rlc_window.{corner}.spef" \
   OUT=$out/flat_timing "$root/scripts/flat_timing.sh"
 run clock_insertion_flat env "${flat[@]}" \
-  TOP_SPEF=$signoff_dir/lectoure_rlc/parasitics/slow.spef \
-  PARTITION_SPEF=$signoff_dir/rlc_window/parasitics/slow.spef \
+  TOP_SPEF=$signoff_dir/lectoure_rlc/parasitics/SS.spef PARTITION_SPEF=$signoff_dir/rlc_window/parasitics/SS.spef \
   SDC=$root/constraints/lectoure_rlc.func.sdc \
   sta -no_init -no_splash -exit "$root/scripts/clock_insertion.tcl"
 run clock_insertion_partition env ODB="$partition_db" \
-  SPEF=$signoff_dir/rlc_window/parasitics/slow.spef SDC=$root/constraints/rlc_window.func.sdc \
+  SPEF=$signoff_dir/rlc_window/parasitics/SS.spef SDC=$root/constraints/rlc_window.func.sdc \
   openroad -no_init -no_splash -exit "$root/scripts/clock_insertion.tcl"
 run utilization env INPUT="$partition_db" MACRO_PLACE_HALO="2 2" \
   openroad -no_init -no_splash -exit "$root/scripts/utilization.tcl"

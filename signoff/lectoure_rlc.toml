@@ -42,13 +42,23 @@ reason = "both resets are asynchronous at the pins and are synchronized in their
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_pipe.u_core_to_ring*", "u_reset_pipe.u_ring_to_core*", "u_reg_bridge.u_request_sync*", "u_reg_bridge.u_acknowledge_sync*"]
-reason = "the other domain's reset and the four-phase request and acknowledge of the register crossing"
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
+reason = "the four-phase request and acknowledge of the register crossing, each on a two-stage sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.transfer_*", "u_reg_bridge.rdata_hold*"]
 reason = "address, write data and read data are held while the handshake is busy and are read only after the synchronized request or acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["rel_data[20]", "rel_data[21]", "rel_data[22]", "rel_data[23]", "rel_data[24]", "rel_data[25]", "rel_data[26]", "rel_data[27]", "rel_data[28]", "retx_data[72]", "retx_data[73]", "retx_data[74]", "retx_data[75]", "retx_data[76]", "retx_data[77]", "retx_data[78]", "retx_data[79]", "retx_data[80]", "retx_data[81]", "retx_data[82]", "retx_data[83]", "retx_data[84]", "retx_data[85]", "retx_data[86]", "retx_data[87]", "retx_data[88]", "retx_data[89]", "retx_data[90]", "retx_data[91]", "retx_data[92]"]
+reason = "reserved fields of the release and retransmission words are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pdu_data[53]", "pdu_data[54]", "pdu_data[55]", "pdu_data[56]", "pdu_data[57]", "pdu_data[58]", "pdu_data[59]", "pdu_data[60]", "pdu_data[61]", "pdu_data[62]", "pdu_data[63]", "pdu_data[64]", "pdu_data[65]", "pdu_data[66]", "pdu_data[67]", "pdu_data[68]", "pdu_data[69]", "pdu_data[70]", "pdu_data[71]", "pdu_data[72]", "pdu_data[73]", "pdu_data[74]", "pdu_data[75]", "pdu_data[76]", "pdu_data[77]", "pdu_data[78]", "pdu_data[79]", "pdu_data[80]", "pdu_data[81]", "pdu_data[82]", "pdu_data[83]", "pdu_data[84]", "pdu_data[85]", "pdu_data[86]", "pdu_data[87]", "pdu_data[88]", "pdu_data[89]", "pdu_data[90]", "pdu_data[91]", "pdu_data[92]"]
+reason = "reserved field of the new-PDU notification"
 
 # Supply bumps, written by scripts/bump_sources.tcl from the top's power grid. A bump sits at each
 # crossing of an M8 and an M9 strap of its net, 40 um apart, and feeds the M9 strap at three points
