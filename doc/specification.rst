@@ -620,3 +620,8 @@ Each level has a sign-off configuration in ``signoff/`` that includes that level
      - from the partition
 
 Both macros are listed as ``[[macro]]`` entries with the project's models. The partition's timing view is written from constraints without a driving cell on ``clk``, one corner in each session, because the view writer otherwise counts that cell into every arc. The sign-off command does not judge flat timing, skew across levels or the match between the levels' budgets, and the project's checks above cover them. Misses stand in ``signoff/pending`` with their figures until the design signs off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a06eb8e``, after the last changes that the benches and the first routed runs called for (the hole-table entry choice, the one-bank NACK rate with the walker's registered bank, and the removal of two self-checks that fail from random start states). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit and in the run records.

@@ -45,3 +45,22 @@ A whole sign-off run of this top (on a copy, ``signoff run`` at 5 cores) then fa
    * - gatesim
      - every run on the synthesized netlist stops at the walker's bank assertion
      - The top's gate-level runs start the partition's RTL from random states, and the assertion fired before the first reset reached it. The walker's and the update pipeline's self-checks are removed.
+
+Third top route
+---------------
+
+With those fixes, ``make lectoure_rlc-final`` was run again from global placement (8 threads, 53 minutes). Global routing took 94 s with no overflow, detailed routing fell from 10,160 violations to none in seven iterations, and the final stage renamed two delay-branch nets away from buffer names (see below). The flow's final report read -22.1 ps of setup at SS and TNS -61.8 ps, one slew miss (``input552/A``, 330 ps) and two hold misses. The worst path is new:
+
+::
+
+   Startpoint: scan_in[3] (input port clocked by clk)
+   Endpoint: u_bearer0 (rising edge-triggered flip-flop clocked by clk)
+     scan_in_buffer_3/Y (BUFx4_ASAP7_75t_SL)
+               1067.06  356.00 1343.31 v u_bearer0/scan_in[3] (rlc_window)
+                                -22.09   slack (VIOLATED)
+
+The stitch places the new scan_in buffer by its port after global placement, and nothing later splits the wire to the first partition's pin, because the partition view gives that pin no slew limit. In the first top the port drove the pin through the flow's own port buffer, which the placer had put near the partition. The buffer belongs beside the partition pin; this is left for the next top run.
+
+The delay nets of the clock branch had taken the names of later delay buffers (``insert_buffer`` numbers a buffer and its net from one count), and every netlist reader stopped on the first top's final netlist (``Cannot add cell partition_clock_delay5202 because a signal with the same name was already created``). The final stage now renames such nets.
+
+The whole sign-off run of this top is summarized in the README, and each miss stands in ``signoff/pending``.

@@ -51,6 +51,11 @@ from = ["u_reg_bridge.transfer_*", "u_reg_bridge.rdata_hold*"]
 reason = "address, write data and read data are held while the handshake is busy and are read only after the synchronized request or acknowledge"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_0_247", "scan_lockup_0_5"]
+reason = "lockup latches of scan chain 0, where the chain passes between ring_clk and clk registers"
+
+[[allow]]
 what = "constant_output"
 names = ["rel_data[20]", "rel_data[21]", "rel_data[22]", "rel_data[23]", "rel_data[24]", "rel_data[25]", "rel_data[26]", "rel_data[27]", "rel_data[28]", "retx_data[72]", "retx_data[73]", "retx_data[74]", "retx_data[75]", "retx_data[76]", "retx_data[77]", "retx_data[78]", "retx_data[79]", "retx_data[80]", "retx_data[81]", "retx_data[82]", "retx_data[83]", "retx_data[84]", "retx_data[85]", "retx_data[86]", "retx_data[87]", "retx_data[88]", "retx_data[89]", "retx_data[90]", "retx_data[91]", "retx_data[92]"]
 reason = "reserved fields of the release and retransmission words are 0"

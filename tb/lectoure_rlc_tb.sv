@@ -836,6 +836,8 @@ module lectoure_rlc_tb;
     u_ring.checking = 0;
     wait_cycles(CORE_RESET_ENTRY);
     core_quiet_required = 1;
+    repeat (RING_RESET_ENTRY) @(posedge ring_clk);
+    @(negedge ring_clk);
     u_ring.quiet_required = 1;
     #(RESET_NS * 2);
     rst_n = 1;
