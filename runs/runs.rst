@@ -116,3 +116,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 10,886 (router, iteration 0)
      - not read
      - Top routed
+   * - top, views from the routed partition
+     - lectoure_rlc
+     - GDS, sign-off on a copy
+     - +80.3
+     - 0
+     - -1.1 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - Top routed
+   * - top, repair margins, scan_in buffers, 25 um clusters
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - -23.2 (sign-off)
+     - -65 (sign-off)
+     - -0.5 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - Top routed

@@ -87,15 +87,18 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 set loaded {}
 foreach name [split [string trim $listed] "\n"] {
   set name [string trim $name]
+  # a port drives its net alone, a pin shares it with its loads
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    set fanout 1
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+    set fanout 0
+  } else {
     fail "unparsed line in the annotation report: $name"
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $fanout} {
     lappend loaded $name
   }
 }
