@@ -6,7 +6,7 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 The routed partition, with its eight banks in two columns and the queue macro at the spine edge, is in `doc/images/rlc_window_routed.png`. Both pictures are written by `make lectoure_rlc-image` and show the signal layers up to M4.
 
-**The design is not signed off.** The partition's whole sign-off run is SIGNOFF OPEN with 28 checks passed; its one open item is the RTL comparison of the hole table, which synthesis packed into wide registers (a proof with the registers paired by function found them equal; see `signoff/pending`). The top is routed to GDS with no router violation, and its whole sign-off run fails: setup on the scan inputs' unbuffered wires (-23 ps), hold by 0.5 ps on two north-edge inputs, static IR drop of 3.1% against 1.5%, clock slew at 17 pins at TT, the scan inputs of one partition against the netlist, and the gate-level runs, whose power-up check has since been corrected in the bench. Every miss is listed with its figure and cause in `signoff/pending`.
+**The design is not signed off.** The partition's whole sign-off run is SIGNOFF OPEN with 28 checks passed; its one open item is the RTL comparison of the hole table, which synthesis packed into wide registers (a proof with the registers paired by function found them equal; see `signoff/pending`). The top is routed to GDS with no router violation, and its whole sign-off run fails: setup on the scan inputs' unbuffered wires (-23 ps), hold by 0.5 ps on two north-edge inputs, static IR drop of 3.1% against 1.5%, clock slew at 17 pins at TT, the scan inputs of one partition against the netlist, and the gate-level runs, which failed on a bench power-up check that has since been corrected; with it, a run of the bench, gate-level and structure checks (`--only lock,design,bench,gatesim,structure`) passes on the same top. Every miss is listed with its figure and cause in `signoff/pending`.
 
 **RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` need a reason from a report, a review or a failing test, given in the commit and in `runs/`.
 
@@ -35,7 +35,7 @@ Figures name the run that gave them. The sign-off runs are `signoff run signoff/
 | Retransmissions and releases per cycle | 1.0 | 4,096 and 4,096 in 4,096 cycles at both levels | both benches, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles | partition bench, `+test=workload` |
 | One-bank NACK rate | one every two cycles | 125 NACKs in 243 cycles | partition bench, `+test=bank` |
-| Benches | every run passes | partition 11 of 11, top 12 of 12, partition runs also on both netlists | sign-off bench and gatesim |
+| Benches | every run passes | partition 11 of 11, top 12 of 12, and every run of both on both netlists | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | partition 100% and 98.8% | partition sign-off |
 | Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%; top both draws met | partition sign-off; `signoff run --only mutants` at the top |
 | DRC, LVS, routing | clean | both levels 0 DRC, no router marker, LVS by metal trace | partition sign-off; top sign-off |
@@ -51,7 +51,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Partition: the RTL comparison of the hole table, whose synthesized registers are packed into wide words. Holding each entry's fields as registers in the generate block is the planned change.
 - Top: the scan_in wires to the first partition (setup), two STATUS inputs (hold by 0.5 ps), one slew and 17 clock-slew misses, the static IR drop (3.1% against 1.5%), the eight scan inputs of `u_bearer4` against the netlist (the stitch puts the spine's west segment between bearers 3 and 4), 12 release-merge registers in the RTL comparison, and the partition's own open run.
-- The gate-level runs at the top failed at power-up on a bench check that required the ring node quiet before `ring_rst_n` had passed its synchronizer; the bench now waits for the ring reset's entry as its ring-reset task already did, and the top's gate-level runs have not been repeated with it.
+- The top's whole run failed its gate-level runs at power-up, on a bench check that required the ring node quiet before `ring_rst_n` had passed its synchronizer. The bench now waits for the ring reset's entry, as its ring-reset task already did, and the gate-level runs then passed on both top netlists (24 of 24, `signoff run --only lock,design,bench,gatesim,structure`). The top's mutation check has not been repeated with the changed bench.
 - The Murphi model of the update pipeline still describes an earlier walker and was not run against the frozen RTL.
 - Stored SN bits 63:56 of a window entry are written but never read; the SN is rebuilt from TX_Next_Ack and the window index.
 
