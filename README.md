@@ -51,7 +51,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Partition: the RTL comparison of the hole table, whose synthesized registers are packed into wide words. Holding each entry's fields as registers in the generate block is the planned change.
 - Top: the scan_in wires to the first partition (setup), two STATUS inputs (hold by 0.5 ps), one slew and 17 clock-slew misses, the static IR drop (3.1% against 1.5%), the eight scan inputs of `u_bearer4` against the netlist (the stitch puts the spine's west segment between bearers 3 and 4), 12 release-merge registers in the RTL comparison, and the partition's own open run.
-- The top's whole run failed its gate-level runs at power-up, on a bench check that required the ring node quiet before `ring_rst_n` had passed its synchronizer. The bench now waits for the ring reset's entry, as its ring-reset task already did, and the gate-level runs then passed on both top netlists (24 of 24, `signoff run --only lock,design,bench,gatesim,structure`). The top's mutation check has not been repeated with the changed bench.
+- The top's whole run failed its gate-level runs at power-up, on a bench check that required the ring node quiet before `ring_rst_n` had passed its synchronizer. The bench now waits for the ring reset's entry, as its ring-reset task already did, and the gate-level runs then passed on both top netlists (24 of 24, `signoff run --only lock,design,bench,gatesim,structure`). The top's mutation check passes both draws with the changed bench (`signoff run --only lock,design,bench,mutants`).
 - The Murphi model of the update pipeline still describes an earlier walker and was not run against the frozen RTL.
 - Stored SN bits 63:56 of a window entry are written but never read; the SN is rebuilt from TX_Next_Ack and the window index.
 
