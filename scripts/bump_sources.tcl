@@ -1,7 +1,7 @@
 # usage: INPUT=FILE.odb [PAD_UM=16] openroad -no_init -no_splash -exit scripts/bump_sources.tcl
-# Prints the [power] sources of the top's sign-off configuration. A supply bump sits at each crossing
-# of an M9 strap with an M8 strap of the same net, and its pad feeds the M9 strap at three points
-# across the pad's width.
+# Prints the [power] sources of the top's sign-off configuration. A supply bump's pad covers a group
+# of M9 straps and a group of M8 straps of its net, and feeds the M9 straps at each crossing of the
+# two groups. Straps of one group lie within the pad's width.
 
 proc fail {message} {
   puts "bump_sources: FAIL: $message"
@@ -15,6 +15,26 @@ set pad 16.0
 if {[info exists ::env(PAD_UM)]} {
   set pad $::env(PAD_UM)
 }
+# straps closer than half a pad belong to one bump, whose group must fit under the pad
+proc strap_groups {centres pad} {
+  set groups {}
+  set group {}
+  foreach centre $centres {
+    if {[llength $group] && $centre - [lindex $group end] > $pad / 2} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $centre
+  }
+  lappend groups $group
+  foreach group $groups {
+    if {[lindex $group end] - [lindex $group 0] > $pad} {
+      return ""
+    }
+  }
+  return $groups
+}
+
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -47,15 +67,16 @@ foreach name {VDD VSS} {
   if {![llength $columns] || ![llength $rows]} {
     fail "$name has no M9 or no M8 straps"
   }
+  set column_groups [strap_groups $columns [expr {round($pad * $microns)}]]
+  set row_groups [strap_groups $rows [expr {round($pad * $microns)}]]
+  if {$column_groups eq "" || $row_groups eq ""} {
+    fail "$name has straps that no pad of $pad um covers"
+  }
   set points {}
   foreach x $columns {
     foreach y $rows {
-      foreach offset [list [expr {-$pad * 0.375}] 0.0 [expr {$pad * 0.375}]] {
-        set point_y [expr {$y + round($offset * $microns)}]
-        if {$point_y < $low || $point_y > $high} continue
-        lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $microns}] \
-          [expr {double($point_y) / $microns}]]
-      }
+      if {$y < $low || $y > $high} continue
+      lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
     }
   }
   puts "sources.$name = \["
@@ -63,5 +84,5 @@ foreach name {VDD VSS} {
     puts "  $point,"
   }
   puts "\]"
-  puts stderr "bump_sources: $name [llength $columns] x [llength $rows] bumps, [llength $points] points"
+  puts stderr "bump_sources: $name [llength $column_groups] x [llength $row_groups] bumps, [llength $points] points"
 }

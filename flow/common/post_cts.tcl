@@ -1,3 +1,6 @@
+if {[env_var_exists_and_non_empty CLOCK_LEAVES_TCL]} {
+  source $::env(CLOCK_LEAVES_TCL)
+}
 if {[env_var_exists_and_non_empty MACRO_CLOCKS_TCL]} {
   source $::env(MACRO_CLOCKS_TCL)
 }

@@ -30,11 +30,13 @@ export ADDITIONAL_LIBS = $(RLC_WINDOW_SLOW_LIB)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLC_WINDOW_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLC_WINDOW_FAST_LIB)
-export HOLD_SLACK_MARGIN = 20
+# The second routed top missed hold by 0.5 ps on two STATUS inputs that cross the north partitions.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 # Nets from the north edge cross the partitions on M7 and route longer than placement estimates:
-# the first routed top had 25 pins over the 320 ps slew limit, the worst at 492 ps.
-export SLEW_MARGIN = 30
+# the first routed top had 25 pins over the 320 ps slew limit (worst 492 ps), the second at a
+# margin of 30% one pin (330 ps).
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # floorplan
@@ -72,6 +74,8 @@ export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(FLOW_DIR)/lectoure_rlc/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export CLOCK_LEAVES_TCL = $(FLOW_DIR)/lectoure_rlc/clock_leaves.tcl
+export CLOCK_LEAF_SPAN_UM = 30
 export MACRO_CLOCKS_TCL = $(FLOW_DIR)/lectoure_rlc/partition_clocks.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

@@ -11,15 +11,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Die-wide mesh. The M9 straps of each net lie one bump pitch apart with the other net halfway,
-# so that every bump sits over a strap of its own net.
+# Die-wide mesh. Each supply bump covers a group of three M8 and three M9 straps of its own net,
+# one bump pitch from the next bump of that net and half a pitch from the other net's. Straps are
+# held to the 2 um that M8 and M9 allow, so the groups give the bump its width.
 set bump_pitch $::env(BUMP_PITCH)
 set half_pitch [expr {$bump_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch \
-  -offset $half_pitch -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch \
-  -offset $half_pitch -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.816 -spacing 1.884 -pitch 5.4 -offset 2.0 -extend_to_boundary
+foreach layer {M8 M9} {
+  foreach shift {-5.0 0.0 5.0} {
+    add_pdn_stripe -grid core -layer $layer -width 2.0 -spacing [expr {$half_pitch - 2.0}] -pitch $bump_pitch \
+      -offset [expr {$half_pitch + $shift}] -extend_to_boundary
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

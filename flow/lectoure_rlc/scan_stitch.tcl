@@ -120,9 +120,9 @@ dict for {bearer inst} $partitions {
 }
 
 # The top's own flops are shared out in bands across the spine's height, one band a chain. Each band
-# is cut at the middle of the die into a west and an east segment, and both run east to west. Flops
-# on another clock than clk follow the first flop of the first chain's west segment, so that the
-# lockup latch ahead of them is fed by a top register and not by a partition's late output.
+# is cut at the middle of the die into an east and a west segment. Flops on another clock than clk
+# follow the first flop of the first chain's west segment, so that the lockup latch ahead of them
+# is fed by a top register and not by a partition's late output.
 set core_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
@@ -159,6 +159,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend east $flop
     }
   }
+
+  # the west half runs out along the band's upper flops and back along its lower ones, so that
+  # the chain ends near the scan ports at the middle
+  set west [lsort -integer -index 2 $west]
+  set lower_count [expr {[llength $west] / 2}]
+  set lower [lsort -integer -increasing -index 1 [lrange $west 0 [expr {$lower_count - 1}]]]
+  set upper [lsort -integer -decreasing -index 1 [lrange $west $lower_count end]]
+  set west [concat $upper $lower]
   if {$chain == 0} {
     set head {}
     foreach clock [lsort -unique [lmap flop $other_flops { lindex $flop 0 }]] {
@@ -170,7 +178,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # A synchronizer's first stage feeds only its second stage, so no segment ends on one.
   set pair {}
-  foreach segment [list $west $east] {
+  foreach segment [list $east $west] {
     set end [expr {[llength $segment] - 1}]
     while {$end > 0 && [lindex $segment $end 4]} {
       incr end -1
@@ -193,7 +201,19 @@ proc stitch_partitions {bearers index} {
   upvar block block net net position position report report partitions partitions
   foreach bearer $bearers {
     set inst [dict get $partitions $bearer]
-    [$inst findITerm "scan_in\[$index\]"] connect $net
+
+    # The partition's view sets no slew limit on its pins, so a long wire into one would never be
+    # repaired. A buffer beside the pin ends the wire on a cell that repair sees.
+    set pin [$inst findITerm "scan_in\[$index\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+      "scan_receive_${index}_bearer$bearer"]
+    [$buffer findITerm A] connect $net
+    set net [new_net $block "scan_receive_${index}_bearer${bearer}_y"]
+    [$buffer findITerm Y] connect $net
+    set pin_box [$pin getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $pin connect $net
     set net [new_net $block "scan_${index}_bearer$bearer"]
     [$inst findITerm "scan_out\[$index\]"] connect $net
     puts $report "$index $position clk [$inst getName]"
@@ -248,8 +268,8 @@ proc stitch_segment {segment index} {
   }
 }
 
-# Chain i runs from scan_in[i] through chain i of bearers 0 to 3, its west segment, chain i of
-# bearers 4 to 7 and its east segment to scan_out[i], so that it ends on a register near the middle.
+# Chain i runs from scan_in[i] through chain i of bearers 0 to 7, as the netlist joins them, then
+# through its east and west segments to scan_out[i].
 for {set index 0} {$index < $chain_count} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -273,12 +293,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set position 0
   set clock clk
   set clock_net [[$block findBTerm clk] getNet]
-  lassign [lindex $segments $index] west east
+  lassign [lindex $segments $index] east west
 
-  stitch_partitions {0 1 2 3} $index
-  stitch_segment $west $index
-  stitch_partitions {4 5 6 7} $index
+  stitch_partitions {0 1 2 3 4 5 6 7} $index
   stitch_segment $east $index
+  stitch_segment $west $index
 
   # the chain ends on a port buffer of its own, by the port
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
