@@ -65,7 +65,7 @@ Top level
 
 The parser holds two beats of the stream, so a field that crosses a beat boundary is assembled without a stall. The length of a field group depends on the bearer's SN length and on its E1, E2 and E3 bits. The parser computes the length of a group that could start at each of the 128 bit positions in parallel, so the recurrence on the field offset is a single 128-way select and one add per cycle. A beat that holds several fields is kept for several cycles with ``status_tready`` low.
 
-``nack_dispatch`` and ``pdu_dispatch`` register their buses at each partition column. ``retx_merge`` and ``release_merge`` are trees of registered round-robin 2:1 nodes (three levels for eight partitions), each node with a skid buffer. The top writes the bearer field of each descriptor and release word as it leaves the partition. When a descriptor is accepted at the top's port, ``retx_merge`` sends a ``retx_done`` pulse back to the partition of its bearer through a register pipeline of at most three stages.
+``nack_dispatch`` and ``pdu_dispatch`` register their buses at each partition column. ``retx_merge`` and ``release_merge`` are trees of registered round-robin 2:1 nodes (three levels for eight partitions), each node with a skid buffer. The top writes the bearer field of each descriptor as it leaves the partition. In ``release_merge`` the bearer field is built on the way through the tree. Each node adds the one bit that its own grant decides: bit 2 (north or south) at a column node, bit 0 (odd or even column) at the west and east nodes, and bit 1 (east or west half) at the root. Every register of the bearer field therefore holds a choice and none holds a constant, which synthesis would remove. When a descriptor is accepted at the top's port, ``retx_merge`` sends a ``retx_done`` pulse back to the partition of its bearer through a register pipeline of at most three stages.
 
 Update pipeline
 ---------------

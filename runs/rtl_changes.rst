@@ -67,3 +67,47 @@ The walker also registers the bank of each read address with the address. The ro
      - 5 cycles
 
 The Murphi model of the update pipeline (``model/update_pipe.m``) describes a walker that clears a mark with a write and matches neither the FIFO walker nor this one. It was not changed or run for this release.
+
+Release-merge bearer bits after the freeze
+------------------------------------------
+
+This change was made after RTL freeze. Its reason is the RTL comparison of the top's whole sign-off run, which found 12 of 4,173 registers unmatched. Six of them are in ``u_release_merge``:
+
+::
+
+   unmatched registers u_release_merge.u_east.u_output.out_data[20]
+   unmatched registers u_release_merge.u_root.u_output.out_data[21]
+   unmatched registers u_release_merge.u_west.u_output.out_data[20]
+
+with the ``skid_data`` bit of each. The column nodes wrote the constant bearer number of each input into bits 22 to 20, so 24 registers held a constant once loaded (bits 21 and 20 of the four column nodes, bit 21 of the west and east nodes and of both east skid buffers). These registers have no reset, and Yosys's ``opt_dff`` replaced each one by its constant. The data input of the registers after them then became the node's own ``grant_b`` in the netlist, while in the RTL it stays a select of two registers that the comparison could not pair. A proof on the RTL finds the difference in one step, with ``g_column[2]`` holding bit 20 at 1, ``g_column[3]`` at 0 and ``u_east.grant_b`` low. The same equality holds unconditionally in the synthesized release merge.
+
+Each node now adds the one bearer bit that its own grant decides, above the data it passes on: bit 2 at a column node, bit 0 at the west and east nodes and bit 1 at the root. The root reorders the three bits into bits 31 to 29 of ``rel_data``. No bearer register holds a constant, and synthesis keeps every register of the RTL. The skid buffers and ``merge_node`` are unchanged.
+
+The old and new ``release_merge`` were compared in a Yosys miter of their ports, with every register starting at 0 and reset free, as an AIGER model in ABC. ``dprove`` reports the networks equivalent, ``pdr`` proves the property with an inductive invariant, and ``bmc3`` finds no difference in 60 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Registers of ``release_merge``, RTL
+     - 448
+     - 424
+   * - Registers after synthesis (``synth -flatten -noabc``)
+     - 424
+     - 424, the same names
+   * - Bearer registers replaced by constants
+     - 24
+     - 0
+   * - Top bench (``signoff run --only lock,design,bench,coverage,mutants``)
+     - 16 of 16 items
+     - 16 of 16 items
+   * - Top coverage, lines and branches
+     -
+     - 99.0% and 97.9%
+   * - Top mutants, all and control
+     -
+     - 90% of 30 and 85% of 20
+
+The RTL comparison itself needs the final netlist and was not run again. The six registers of ``u_retx_merge`` at bits 72 and 73 have the same cause and are not changed.
