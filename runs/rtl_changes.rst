@@ -104,10 +104,10 @@ The old and new ``release_merge`` were compared in a Yosys miter of their ports,
      - 16 of 16 items
      - 16 of 16 items
    * - Top coverage, lines and branches
-     -
+     - not recorded
      - 99.0% and 97.9%
    * - Top mutants, all and control
-     -
+     - both draws met
      - 90% of 30 and 85% of 20
 
 The RTL comparison itself needs the final netlist and was not run again. The six registers of ``u_retx_merge`` at bits 72 and 73 have the same cause and are not changed.
