@@ -104,19 +104,22 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-rlc_window signoff-lectoure_rlc ownchecks
 
-# The partition's sign-off runs on 4 cores beside the top's 8-thread flow.
+# The partition's sign-off runs on 4 cores beside the top's 8-thread flow. SIGNOFF_RECORD=--record
+# writes both runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff: $(KIT_MACROS)
 	$(MAKE) rlc_window-final
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	( $(SIGNOFF) run signoff/rlc_window.toml -j 4 --out $(SIGNOFF_OUT)/rlc_window \
+	( $(SIGNOFF) run signoff/rlc_window.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rlc_window \
 	    > $(SIGNOFF_OUT)/rlc_window.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rlc_window.status ) & \
 	$(MAKE) lectoure_rlc-views RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_RESULTS)/6_final.odb && \
 	  $(MAKE) lectoure_rlc-final || status=1; \
 	wait; \
 	tail -1 $(SIGNOFF_OUT)/rlc_window.log; \
 	test "$$(cat $(SIGNOFF_OUT)/rlc_window.status)" = 0 || status=1; \
-	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lectoure_rlc || status=1; \
+	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lectoure_rlc || status=1; \
 	scripts/ownchecks.sh || status=1; \
 	exit $$status
 

@@ -64,3 +64,91 @@ The stitch places the new scan_in buffer by its port after global placement, and
 The delay nets of the clock branch had taken the names of later delay buffers (``insert_buffer`` numbers a buffer and its net from one count), and every netlist reader stopped on the first top's final netlist (``Cannot add cell partition_clock_delay5202 because a signal with the same name was already created``). The final stage now renames such nets.
 
 The whole sign-off run of this top is summarized in the README, and each miss stands in ``signoff/pending``.
+
+Fourth top route
+----------------
+
+The misses of the third top were traced before this run, and each fix went into it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+     - Fix
+   * - setup on the scan_in wires, slew at the partition scan pins
+     - the long wire from the scan_in port buffer ended on a partition pin, which has no slew limit, so repair never split it
+     - the stitch puts a buffer beside every partition scan input, so each long scan wire ends on a cell that repair sees
+   * - u_bearer4 scan inputs against the netlist and the RTL
+     - the stitch ran the spine's west segment between bearers 3 and 4
+     - chains run through bearers 0 to 7 as the netlist joins them, then the east segment and the west segment, which runs out along the band's upper flops and back along its lower ones to end near the scan ports
+   * - clock slew at TT (213 ps)
+     - along the 20 um spine the tree builder's clusters reach 190 um (``clknet_leaf_130_clk``: registers from 63 to 257 um, buffer at 211 um), past the 25 um diameter it is given
+     - ``flow/lectoure_rlc/clock_leaves.tcl`` cuts each leaf into runs of at most 30 um after the tree is built, and gives each run but the buffer's own a copy of the leaf buffer on the same parent net (26 added)
+   * - static IR drop (3.11% and 2.55%)
+     - the partitions draw 26 mW each through the M7 straps at their M6 pins, and one 1.6 um M8 and M9 strap a bump carried each bump's current
+     - each bump covers three 2 um M8 and three M9 straps of its net, fed at their nine crossings, and M7 straps are 0.816 um at 5.4 um a net
+   * - hold -0.5 ps and one slew of 330 ps on north-edge inputs
+     - STATUS nets cross the north partitions on M7 and route longer than estimated
+     - hold margin 25 ps, slew margin 40%
+
+The grid was chosen by static analysis of our own in OpenROAD on the third top's routed database, with the grid rebuilt by pdngen, the partitions at 25.9 mW each and the supplies fed at the bump points. This analysis read 2.21% (VDD) and 2.44% (VSS) on the third top's grid, against sign-off's 3.11% and 2.55%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - third top: M7 0.544 um at 10.8 um, one M8 and M9 strap a bump
+     - 2.21%
+     - 2.44%
+   * - M7 1.088 um at 10.8 um
+     - 1.83%
+     - 2.24%
+   * - three M8 and M9 straps a bump
+     - 0.89%
+     - 1.38%
+   * - three straps a bump, M7 1.088 um at 10.8 um
+     - 0.61%
+     - 1.23%
+   * - three straps a bump, M7 0.544 um at 5.4 um
+     - 1.01%
+     - 0.78%
+   * - three straps a bump, M7 0.816 um at 5.4 um (chosen)
+     - 0.92%
+     - 0.76%
+
+With three straps a bump the worst points lie at the partitions, and their drop falls as more M7 straps cross the partitions' M6 pins. M8 and M9 can be no wider than 2 um.
+
+``make lectoure_rlc-final`` ran from the floorplan (8 threads, 44 minutes). Global routing had no overflow, and after its repair the flow read +7.2 ps of setup and +25.0 ps of hold. Detailed routing ended with no violation, and the flow's final report read -2.7 ps of setup on ``status_tdata[78]``, behind a hold buffer at the port. A sign-off run of every check but the bench, coverage, mutants and DRC (``--only``, 8 cores, 8 minutes) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Third top
+     - Fourth top
+   * - setup at SS (func)
+     - -23.2 ps
+     - +12.6 ps
+   * - hold (worst corner)
+     - -0.5 ps at FF
+     - +5.4 ps at FF
+   * - data slew
+     - 330 ps (1 pin)
+     - 302 ps at SS
+   * - clock slew at TT
+     - 213 ps (17 pins)
+     - 37.7 ps
+   * - IR drop VDD / VSS
+     - 3.11% / 2.55%
+     - 0.95% / 0.80%
+   * - RTL comparison
+     - 12 registers and 8 partition inputs differ
+     - 4,123 registers and 1,624 partition inputs equal
+   * - scan inputs of the partitions against the netlist
+     - 8 differ
+     - equal
+
+The structure check failed only on the names of the two lockup latches, which followed the chain positions. The stitch now numbers them in the order it makes them (``scan_lockup_0_0`` and ``scan_lockup_0_1``). DRC was not run on this database.

@@ -228,7 +228,7 @@ proc stitch_segment {segment index} {
     lassign $flop flop_clock x y inst
     if {$flop_clock ne $clock} {
       # the lockup latch is open while the launching clock is low, whatever the skew between the clocks
-      lassign [lockup $block $latch_master $clock_net $net "scan_lockup_${index}_$position"] latch net
+      lassign [lockup $block $latch_master $clock_net $net "scan_lockup_${index}_$lockups"] latch net
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       incr lockups
@@ -260,7 +260,7 @@ proc stitch_segment {segment index} {
     incr inverted
   }
   if {$clock ne "clk"} {
-    lassign [lockup $block $latch_master $clock_net $net "scan_lockup_${index}_$position"] latch net
+    lassign [lockup $block $latch_master $clock_net $net "scan_lockup_${index}_$lockups"] latch net
     $latch setLocation {*}[$last getLocation]
     $latch setPlacementStatus PLACED
     set clock clk
