@@ -37,6 +37,7 @@
       "+test=random +seed=2",
       "+test=stall",
       "+test=segments",
+      "+test=holes",
       "+test=release",
       "+test=window",
       "+test=bank",

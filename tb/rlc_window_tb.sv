@@ -1706,6 +1706,170 @@ module rlc_window_tb;
     expect_value("hole table entries after the fill", model.active_holes(), count);
   endtask
 
+  // every hole-table entry held at once, the upper four matched, freed and taken again
+
+  task automatic wait_pulses();
+    while (pulses.size() > 0 || cycle - last_pulse_cycle < 4) begin
+      step();
+    end
+  endtask
+
+  function automatic void add_wholes(rlc_status status, int unsigned base, int offsets[$]);
+    foreach (offsets[index]) begin
+      status.add_whole(sn_after(base, offsets[index]), 0);
+    end
+  endfunction
+
+  task automatic send_and_hold(rlc_status status);
+    send(status);
+    wait_commands();
+    steps(60);
+  endtask
+
+  task automatic test_holes();
+    rlc_status status;
+    int unsigned base;
+    int unsigned full_before;
+    int unsigned queued_before;
+    int table_sns[16];
+    int starts[16];
+    int ends[16];
+    int extra;
+    int more[11];
+    int last_full;
+    int upper[4];
+    int beyond;
+    int held[$];
+
+    next_length = 1000;
+    done_delay_low = 2;
+    done_delay_high = 6;
+
+    // spaced lookups in round 0, back-to-back lookups in round 1
+    for (int round = 0; round < 2; round++) begin
+      int spacing;
+      spacing = round == 0 ? 4 : 1;
+      ack_all();
+      fill(120);
+      retx_ready_percent = 0;
+      base = model.tx_next_ack;
+      full_before = model.counters[HOLE_FULL];
+      for (int index = 0; index < 16; index++) begin
+        table_sns[index] = spacing * index;
+        starts[index] = 16 * index + round;
+        ends[index] = starts[index] + 150 + index;
+      end
+      extra = 15 * spacing + 2;
+      for (int index = 0; index < 11; index++) begin
+        more[index] = extra + 2 + 2 * index;
+      end
+      last_full = extra + 24;
+      for (int index = 0; index < 4; index++) begin
+        upper[index] = last_full + 2 + 2 * index;
+      end
+      beyond = last_full + 10;
+
+      // sixteen segment NACKs of distinct SNs fill the table
+      status = status_for(sn_after(base, table_sns[15] + 1));
+      for (int index = 0; index < 16; index++) begin
+        status.add_nack(sn_after(base, table_sns[index]), 0, 1, starts[index], ends[index]);
+      end
+      send_and_hold(status);
+      expect_value("hole entries with the table full", model.active_holes(), HOLE_SIZE);
+      expect_value("descriptors waiting for a full table", model.expected_retx.size(), 16);
+      expect_counter(HOLE_FULL, full_before);
+
+      // covered and uncovered ranges against the full table, and a segment of a new SN
+      status = status_for(sn_after(base, extra + 1));
+      for (int index = 0; index < 12; index++) begin
+        status.add_whole(sn_after(base, table_sns[index]), 0);
+      end
+      for (int index = 12; index < 16; index++) begin
+        status.add_nack(sn_after(base, table_sns[index]), 0, 1, starts[index] + 1, ends[index] - 1);
+        if (index == 12) begin
+          status.add_nack(sn_after(base, table_sns[index]), 0, 1, starts[index] - 50, ends[index] - 10);
+        end
+        if (index == 13) begin
+          status.add_nack(sn_after(base, table_sns[index]), 0, 1, starts[index], ends[index] + 50);
+        end
+      end
+      status.add_nack(sn_after(base, extra), 0, 1, 100, 200);
+      send_and_hold(status);
+      expect_value("descriptors after the full-table STATUS", model.expected_retx.size(), 17);
+      expect_value("descriptor for a segment with the table full", model.expected_retx[16].segment, 0);
+      expect_counter(HOLE_FULL, full_before + 3);
+
+      // the lower twelve sent and done, so entries 12 to 15 stay
+      send_descriptors(12);
+      wait_pulses();
+      expect_value("hole entries after twelve pulses", model.active_holes(), 4);
+
+      // a new range of the SN in entry 12, eleven new SNs and one too many
+      status = status_for(sn_after(base, last_full + 1));
+      status.add_nack(sn_after(base, table_sns[12]), 0, 1, 100, 300);
+      for (int index = 13; index < 16; index++) begin
+        status.add_whole(sn_after(base, table_sns[index]), 0);
+      end
+      status.add_whole(sn_after(base, extra), 0);
+      foreach (more[index]) begin
+        status.add_nack(sn_after(base, more[index]), 0, 1, 20 + index, 400);
+      end
+      status.add_nack(sn_after(base, last_full), 0, 1, 50, 60);
+      queued_before = model.expected_retx.size();
+      full_before = model.counters[HOLE_FULL];
+      send_and_hold(status);
+      expect_value("hole entries after the refill", model.active_holes(), HOLE_SIZE);
+      expect_value("descriptors from the refill", model.expected_retx.size() - queued_before, 13);
+      expect_counter(HOLE_FULL, full_before + 1);
+
+      // the four upper descriptors sent and done, then their entries taken by new SNs
+      send_descriptors(4);
+      wait_pulses();
+      expect_value("hole entries after the upper four are done", model.active_holes(), 12);
+      held.delete();
+      held.push_back(table_sns[12]);
+      held.push_back(extra);
+      foreach (more[index]) begin
+        held.push_back(more[index]);
+      end
+      held.push_back(last_full);
+      status = status_for(sn_after(base, beyond + 1));
+      add_wholes(status, base, held);
+      foreach (upper[index]) begin
+        status.add_nack(sn_after(base, upper[index]), 0, 1, 300 + index, 900);
+      end
+      status.add_nack(sn_after(base, beyond), 0, 1, 1, 2);
+      queued_before = model.expected_retx.size();
+      full_before = model.counters[HOLE_FULL];
+      send_and_hold(status);
+      expect_value("hole entries after the upper four are taken again", model.active_holes(), HOLE_SIZE);
+      expect_value("descriptors for the upper four and one whole", model.expected_retx.size() - queued_before, 5);
+      expect_counter(HOLE_FULL, full_before + 1);
+
+      // repeats against the reused entries, one of them uncovered
+      status = status_for(sn_after(base, beyond + 1));
+      add_wholes(status, base, held);
+      foreach (upper[index]) begin
+        status.add_nack(sn_after(base, upper[index]), 0, 1, 310 + index, 800);
+        if (index == 2) begin
+          status.add_nack(sn_after(base, upper[index]), 0, 1, 100, 200);
+        end
+      end
+      status.add_whole(sn_after(base, beyond), 0);
+      queued_before = model.expected_retx.size();
+      send_and_hold(status);
+      expect_value("descriptors for repeats against a full table", model.expected_retx.size() - queued_before, 0);
+      expect_counter(HOLE_FULL, full_before + 2);
+
+      retx_ready_percent = 100;
+      wait_settled();
+      check_registers();
+    end
+    ack_all();
+    check_registers();
+    summary = $sformatf(", %0d ranges taken whole for a full table", model.counters[HOLE_FULL]);
+  endtask
+
   // release guard and walker order
 
   task automatic test_release();
@@ -2612,6 +2776,7 @@ module rlc_window_tb;
       "random": test_random();
       "stall": test_stall();
       "segments": test_segments();
+      "holes": test_holes();
       "release": test_release();
       "window": test_window();
       "bank": test_bank();
