@@ -38,6 +38,7 @@
       "+test=stall",
       "+test=segments",
       "+test=holes",
+      "+test=buffer",
       "+test=release",
       "+test=window",
       "+test=bank",

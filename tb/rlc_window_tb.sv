@@ -1870,6 +1870,77 @@ module rlc_window_tb;
     summary = $sformatf(", %0d ranges taken whole for a full table", model.counters[HOLE_FULL]);
   endtask
 
+  // NACK bursts that keep the write buffer deep
+  //
+  // With three banks in turn, each write-back is posted in the cycle of the next read of its bank, so
+  // it waits in the buffer. The walker writes back the SNs between the NACKs at the same time.
+
+  function automatic rlc_status buffer_status(int unsigned base, int offsets[$], int ack_offset);
+    rlc_status status;
+    status = status_for(sn_after(base, ack_offset));
+    status.add_whole(base, 0);
+    foreach (offsets[index]) begin
+      status.add_whole(sn_after(base, offsets[index]), 0);
+    end
+    return status;
+  endfunction
+
+  task automatic test_buffer();
+    int unsigned base;
+    longint written_before;
+    int unsigned banks[3];
+    int offsets[$];
+    int ack_offset;
+    int limit;
+
+    next_length = 400;
+    done_delay_low = 2;
+    done_delay_high = 6;
+    for (int round = 0; round < 6; round++) begin
+      ack_all();
+      fill(800);
+      base = model.tx_next_ack;
+
+      // one bank in the even rounds, three banks in turn in the odd ones
+      banks[0] = random.below(8);
+      banks[1] = banks[0];
+      banks[2] = banks[0];
+      if (round % 2 == 1) begin
+        banks[1] = (banks[0] + 1 + random.below(7)) % 8;
+        do begin
+          banks[2] = random.below(8);
+        end while (banks[2] == banks[0] || banks[2] == banks[1]);
+      end
+      limit = random.between(300, 700);
+      offsets.delete();
+      for (int offset = 1; offset < limit; offset++) begin
+        if (bank_of(sn_after(base, offset)) == banks[offsets.size() % 3]) begin
+          offsets.push_back(offset);
+        end
+      end
+      ack_offset = limit + random.between(1, 40);
+
+      // the lowest SN stays NACKed, so every SN that the walker releases is written back
+      pulse_hold = 1;
+      add_pdus(200);
+      send(buffer_status(base, offsets, ack_offset));
+      wait_commands();
+
+      // the same NACKs again while every descriptor is pending
+      written_before = model.written;
+      send(buffer_status(base, offsets, ack_offset));
+      wait_commands();
+      wait_pdus();
+      steps(100);
+      expect_value("descriptors for repeats of pending SNs", model.written - written_before, 0);
+      pulse_hold = 0;
+      wait_settled();
+      check_registers();
+    end
+    ack_all();
+    check_registers();
+  endtask
+
   // release guard and walker order
 
   task automatic test_release();
@@ -2777,6 +2848,7 @@ module rlc_window_tb;
       "stall": test_stall();
       "segments": test_segments();
       "holes": test_holes();
+      "buffer": test_buffer();
       "release": test_release();
       "window": test_window();
       "bank": test_bank();
