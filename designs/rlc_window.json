@@ -38,7 +38,6 @@
       "+test=stall",
       "+test=segments",
       "+test=holes",
-      "+test=buffer",
       "+test=release",
       "+test=window",
       "+test=bank",

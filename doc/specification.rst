@@ -500,9 +500,6 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - ``holes``
      - All 16 hole-table entries held at once, with the upper four matched, freed and taken again
    * - partition
-     - ``buffer``
-     - NACK bursts that keep the write buffer deep while the walker writes back and notifications arrive
-   * - partition
      - ``release``
      - ACK before and after ``retx_done``, and NACKs just above the lower edge right after ACK_SN
    * - partition
@@ -510,7 +507,7 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - Bad and clipped NACKs, reversed and oversized ranges, late and truncated STATUS PDUs, poll expiry
    * - partition
      - ``bank``
-     - NACKs to one bank, with the rate measured
+     - NACKs to one bank, with the rate measured, then NACK bursts that keep the write buffer deep while the walker writes back and notifications arrive
    * - partition
      - ``wrap``
      - More than 2\ :sup:`14` descriptors with long-lived entries, also with one bank kept busy
@@ -554,7 +551,7 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - ``probes``
      - Repeated NACKs with ``retx_ready`` low, NACKs of pending SNs whose numbers straddle 2\ :sup:`14`, and walker reads in flight across a jump
 
-The ``holes`` run holds descriptors back with ``retx_ready`` low and fills the hole table with segment NACKs of 16 distinct SNs, first spread out and then back to back. With the table full, it sends covered and uncovered ranges of the SNs in entries 12 to 15 and a segment of a new SN, which must be taken as the whole PDU and counted in ``HOLE_FULL``. It then lets the lower twelve descriptors through, gives the SN in entry 12 a new range that starts below its held one, and refills the table, and it finally frees entries 12 to 15 and takes them again with new SNs. The ``buffer`` run keeps the lowest SN NACKed, so the walker writes back every SN that it releases, and sends whole-PDU NACKs that fall in one bank, or in three banks in turn so that each write-back meets a read of its bank, while notifications arrive. The same NACKs are repeated while every descriptor is pending and must queue nothing. The update pipeline takes a write-buffer credit for a NACK's SN only while at least three are free, for the walker only while four are free, and for a notification only while five were free a cycle earlier. At least one credit therefore stays free, and the buffer never holds more than 15 of its 16 entries.
+The ``holes`` run holds descriptors back with ``retx_ready`` low and fills the hole table with segment NACKs of 16 distinct SNs, first spread out and then back to back. With the table full, it sends covered and uncovered ranges of the SNs in entries 12 to 15 and a segment of a new SN, which must be taken as the whole PDU and counted in ``HOLE_FULL``. It then lets the lower twelve descriptors through, gives the SN in entry 12 a new range that starts below its held one, and refills the table, and it finally frees entries 12 to 15 and takes them again with new SNs. After its rate figures, the ``bank`` run keeps the lowest SN NACKed, so the walker writes back every SN that it releases, and sends whole-PDU NACKs that fall in one bank, or in three banks in turn so that each write-back meets a read of its bank, while notifications arrive. The same NACKs are repeated while every descriptor is pending and must queue nothing. The update pipeline takes a write-buffer credit for a NACK's SN only while at least three are free, for the walker only while four are free, and for a notification only while five were free a cycle earlier. At least one credit therefore stays free, and the buffer never holds more than 15 of its 16 entries.
 
 The sustained workload prints ``FIGURE sustained_cycles``, ``FIGURE sustained_retx`` and ``FIGURE sustained_releases``, and the partition bench also prints ``FIGURE nack_latency``.
 

@@ -1885,7 +1885,7 @@ module rlc_window_tb;
     return status;
   endfunction
 
-  task automatic test_buffer();
+  task automatic buffer_bursts();
     int unsigned base;
     longint written_before;
     int unsigned banks[3];
@@ -2474,6 +2474,8 @@ module rlc_window_tb;
       add_pdus(1000 - 8 * (round + 1));
       wait_pdus();
     end
+
+    buffer_bursts();
   endtask
 
   // descriptor numbers wrap while one SN keeps an old number
@@ -2848,7 +2850,6 @@ module rlc_window_tb;
       "stall": test_stall();
       "segments": test_segments();
       "holes": test_holes();
-      "buffer": test_buffer();
       "release": test_release();
       "window": test_window();
       "bank": test_bank();
