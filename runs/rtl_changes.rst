@@ -115,4 +115,4 @@ The RTL comparison of the fourth routed top (``signoff run --only``, on a netlis
 Hole-table recoding, not taken
 ------------------------------
 
-The partition's RTL comparison pairs the hole table's registers wrongly (``signoff/pending``). A recoding was tried: each entry's fields held as registers in the generate block, and the update pipeline's copies of the lookup registers (``s2_start`` to ``s3_end`` and the SN) passed to ``hole_cam`` instead of kept twice. Yosys proofs (``equiv_make``, ``equiv_simple``, ``equiv_induct``) found ``hole_cam`` and ``update_pipe`` equal to the frozen modules, and a synthesis kept 942 hole-table flops one to one with the RTL, for 1.0% more cells. The partition's mutant draw, which follows the text of the changed expressions, then fell to 25 of 30 against a bar of 26. The five survivors were read as unreachable or without effect at any output: a bank clock gate and the queue's read enable held on, an SN bit of the window entry that is written and never read, the idle value of ``older_front`` (2031 for 2047, both above every window position) and a write-buffer slot that the credit reserve keeps free. The recoding was therefore left out, and the RTL comparison of the hole table stays open. The ``holes`` run and the write-buffer phase of the ``bank`` run, written for it, were kept, and pass on the frozen RTL.
+The partition's RTL comparison pairs the hole table's registers wrongly (``signoff/pending``). A recoding was tried: each entry's fields held as registers in the generate block, and the update pipeline's copies of the lookup registers (``s2_start`` to ``s3_end`` and the SN) passed to ``hole_cam`` instead of kept twice. Yosys proofs (``equiv_make``, ``equiv_simple``, ``equiv_induct``) found ``hole_cam`` and ``update_pipe`` equal to the frozen modules, and a synthesis kept 942 hole-table flops one to one with the RTL, for 1.0% more cells. The partition's mutant draw, which follows the text of the changed expressions, then fell to 25 of 30 against a bar of 26. The five survivors were judged, by reading the RTL and without a proof, to be unreachable or without effect at any output: a bank clock gate and the queue's read enable held on, an SN bit of the window entry that is written and never read, the idle value of ``older_front`` (2031 for 2047) and a write-buffer slot that the credit reserve keeps free. The recoding was therefore left out, and the RTL comparison of the hole table stays open. The ``holes`` run and the write-buffer phase of the ``bank`` run, written for it, were kept, and pass on the frozen RTL.
