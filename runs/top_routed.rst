@@ -87,7 +87,7 @@ The misses of the third top were traced before this run, and each fix went into 
      - ``flow/lectoure_rlc/clock_leaves.tcl`` cuts each leaf into runs of at most 30 um after the tree is built, and gives each run but the buffer's own a copy of the leaf buffer on the same parent net (26 added)
    * - static IR drop (3.11% and 2.55%)
      - the partitions draw 26 mW each through the M7 straps at their M6 pins, and one 1.6 um M8 and M9 strap a bump carried each bump's current
-     - each bump covers three 2 um M8 and three M9 straps of its net, fed at their nine crossings, and M7 straps are 0.816 um at 5.4 um a net
+     - each bump covers three 2 um M8 and three M9 straps of its net, fed at their nine crossings, and M7 straps are 0.816 um at 5.4 um a net (0.544 um after DRC, below)
    * - hold -0.5 ps and one slew of 330 ps on north-edge inputs
      - STATUS nets cross the north partitions on M7 and route longer than estimated
      - hold margin 25 ps, slew margin 40%
@@ -152,3 +152,5 @@ With three straps a bump the worst points lie at the partitions, and their drop 
      - equal
 
 The structure check failed only on the names of the two lockup latches, which followed the chain positions. The stitch now numbers them in the order it makes them (``scan_lockup_0_0`` and ``scan_lockup_0_1``). DRC was not run on this database.
+
+DRC of this database (``signoff run --only lock,drc``, 8 cores, 34 minutes) failed on one rule that stock blocks do not break: 209 markers of M7.W.2 (the deck's largest M7 width, 640 nm) on the 0.816 um M7 straps. The straps are now 0.544 um, the width of the earlier tops, still at 5.4 um a net. Our own analysis read 1.01% (VDD) and 0.78% (VSS) for this grid, against 0.92% and 0.76% at 0.816 um.

@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # held to the 2 um that M8 and M9 allow, so the groups give the bump its width.
 set bump_pitch $::env(BUMP_PITCH)
 set half_pitch [expr {$bump_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M7 -width 0.816 -spacing 1.884 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -extend_to_boundary
 foreach layer {M8 M9} {
   foreach shift {-5.0 0.0 5.0} {
     add_pdn_stripe -grid core -layer $layer -width 2.0 -spacing [expr {$half_pitch - 2.0}] -pitch $bump_pitch \
