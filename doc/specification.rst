@@ -362,6 +362,8 @@ The spine's registers are balanced against the partitions' registers, not agains
 
 The flow builds this in two parts. The partition clock pins are taken off the clock before the tree builder runs, so that it balances the spine registers alone. After the tree, the pins get a branch of their own from the port: one buffer by the port, one at the spine's centre and one for each half of the spine, each of the last two driving four pins. The mean register arrival inside the partition, written with the partition's slow timing view, is added to each pin's arrival, and delay buffers go in front of whichever side is early until the two means agree within 10 ps.
 
+Along the 20 um spine the tree builder's register clusters can stretch far past the diameter it is given. Each leaf is therefore cut, after the tree is built, into runs of registers at most 30 um across, and every run but the leaf buffer's own gets a copy of that buffer on the same parent net.
+
 Inside a partition the macro clock pins hang on the register tree rather than on a tree of their own. Each macro clock passes through ``clock_gate`` on its enable, which keeps the macros' clock energy to the cycles that access them. The wrapper instantiates the x5 clock gate, which keeps the slew at a macro clock pin under the limit, because the platform marks every clock-gate cell as don't-use and the flow cannot resize it. Clock wires are routed on M5 and M6. Every clock gate has its test enable on ``scan_en``.
 
 Floorplan
@@ -425,9 +427,11 @@ Power
    * - Partition
      - M1 and M2 rails, M5 and M6 straps, supply pins on M6. Signals on M1 to M6.
    * - Top
-     - M8 and M9 straps over the whole die, joined to the partitions' M6 pins through M7. Signals on M1 to M7.
+     - M8 and M9 straps over the whole die, joined to the partitions' M6 pins through M7 straps (0.544 um, one of each net every 5.4 um). Signals on M1 to M7.
 
 Sign-off power adds 0.6 mW for each single-port macro and 0.8 mW for each two-clock macro to what their Liberty states. The Liberty gives 1.345 pJ on each clock edge, which is 2.15 mW for each clock pin at 800 MHz. A partition has ten macro clock pins, so with ungated clocks its macros would draw about 27 mW, about 1.6 W/mm2 in 128 x 128 um. With the clock gates, the sustained workload touches about four banks and both queue ports a cycle, for an estimate of about 18 mW. The top's M8 and M9 mesh and its bump pitch of about 40 um, with the feed points on the straps under each bump, are sized for about 3 W/mm2.
+
+Each supply bump covers a group of three M8 and three M9 straps of its net, 2 um wide and 5 um apart, and feeds them at their nine crossings. A bump of each net lies every 40 um along both axes, and the other net's bumps lie halfway between. The partitions draw nearly all of the power, so the worst drop is where a partition's current enters its M6 pins, and it falls with the number of M7 straps that cross them.
 
 The static IR drop of 2% per rail is shared between the levels because their drops add. A partition is allowed 0.5% and the top 1.5%.
 
