@@ -504,7 +504,8 @@ module rlc_window_tb;
       end else if (response.check && cfg_rdata !== response.expected) begin
         fail($sformatf("register %h reads %h, expected %h", response.address, cfg_rdata, response.expected));
       end
-    end else if (cfg_rvalid && !in_reset) begin
+    end else if (cfg_rvalid && !reset_active) begin
+      // from a random start the answer register may be set until the first reset edge
       fail("cfg_rvalid without a read two cycles before");
     end
 
