@@ -116,3 +116,32 @@ Hole-table recoding, not taken
 ------------------------------
 
 The partition's RTL comparison pairs the hole table's registers wrongly (``signoff/pending``). A recoding was tried: each entry's fields held as registers in the generate block, and the update pipeline's copies of the lookup registers (``s2_start`` to ``s3_end`` and the SN) passed to ``hole_cam`` instead of kept twice. Yosys proofs (``equiv_make``, ``equiv_simple``, ``equiv_induct``) found ``hole_cam`` and ``update_pipe`` equal to the frozen modules, and a synthesis kept 942 hole-table flops one to one with the RTL, for 1.0% more cells. The partition's mutant draw, which follows the text of the changed expressions, then fell to 25 of 30 against a bar of 26. The five survivors were judged, by reading the RTL and without a proof, to be unreachable or without effect at any output: a bank clock gate and the queue's read enable held on, an SN bit of the window entry that is written and never read, the idle value of ``older_front`` (2031 for 2047) and a write-buffer slot that the credit reserve keeps free. The recoding was therefore left out, and the RTL comparison of the hole table stays open. The ``holes`` run and the write-buffer phase of the ``bank`` run, written for it, were kept, and pass on the frozen RTL.
+
+After the release run, the partition was built again with this recoding alone (``runs/hole_table_recoding.patch`` on commit ``f85b878``, ``make rlc_window-final`` on 8 threads beside the release run's sign-off, 66 minutes) and checked with ``signoff run signoff/rlc_window.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,slack,electrical`` on 4 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen RTL (release run)
+     - Recoded hole table
+   * - RTL comparison
+     - 2,531 registers and 593 macro inputs differ
+     - passes (5,598 of 5,630 registers proved, the rest over random cycles; 738 of 738 macro inputs)
+   * - setup at SS
+     - -5.3 ps
+     - +15.8 ps
+   * - hold at FF
+     - +13.9 ps
+     - +8.1 ps
+   * - slew
+     - 41 pins over, 374 ps
+     - none over, 309 ps
+   * - gate-level runs
+     - 12 of 24 (bench fault, corrected since)
+     - 24 of 24
+   * - mutants, all and control
+     - 26 of 30, 20 of 20
+     - 25 of 30 (bar 26), 20 of 20
+
+The recoded partition fails only the mutation bar, by one mutant, on survivors that are judged above to have no effect at any output. Its setup and slew differ from the release run's through placement, not through the recoding. The top was not rebuilt on it, and DRC, LVS, IR and the clock checks were not run on it.

@@ -136,3 +136,33 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - not read
      - Top routed
+   * - top, partition-order stitch, leaf cuts, three straps a bump, M7 0.816 um
+     - lectoure_rlc
+     - GDS, sign-off without bench, coverage and mutants, DRC apart
+     - +12.6 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (router); 209 M7.W.2 markers
+     - not read
+     - Top routed
+   * - release run, ``make signoff``
+     - rlc_window
+     - GDS, whole sign-off
+     - -5.3 (sign-off)
+     - -12.3 (sign-off)
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0
+     - 6,424
+     - Release run
+   * - release run, ``make signoff``, M7 0.544 um
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +51.2 (sign-off)
+     - 0
+     - +15.6 (sign-off, FF)
+     - 0
+     - 0
+     - 3,733
+     - Release run

@@ -6,52 +6,55 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 The routed partition, with its eight banks in two columns and the queue macro at the spine edge, is in `doc/images/rlc_window_routed.png`. Both pictures are written by `make lectoure_rlc-image` and show the signal layers up to M4.
 
-**The design is not signed off.** The partition's whole sign-off run is SIGNOFF OPEN with 28 checks passed; its one open item is the RTL comparison of the hole table, which synthesis packed into wide registers (a proof with the registers paired by function found them equal; see `signoff/pending`). The top is routed to GDS with no router violation, and its whole sign-off run fails: setup on the scan inputs' unbuffered wires (-23 ps), hold by 0.5 ps on two north-edge inputs, static IR drop of 3.1% against 1.5%, clock slew at 17 pins at TT, the scan inputs of one partition against the netlist, and the gate-level runs, which failed on a bench power-up check that has since been corrected; with it, a run of the bench, gate-level and structure checks (`--only lock,design,bench,gatesim,structure`) passes on the same top. Every miss is listed with its figure and cause in `signoff/pending`.
+**The design is not signed off.** One `make signoff` from a clean checkout (commit `7c1c8a2`, below) built both levels to GDS and ran both sign-offs. The top's run is SIGNOFF OPEN with 28 checks passed; its one open item is `levels`, because the partition's own run failed. The partition's run failed 4 checks: its RTL comparison, which pairs the hole table's registers wrongly because synthesis packs them into wide words (2,531 registers and 593 macro inputs downstream), setup by 5.3 ps on 3 endpoints, slew on one 93-load net after detailed routing, and its gate-level runs, on a bench check that judged an output before reset had acted. The bench is corrected, and the gate-level runs then pass on the same netlists (24 of 24). Every open item is in `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` need a reason from a report, a review or a failing test, given in the commit and in `runs/`.
 
 ## Targets and results
 
-Figures name the run that gave them. The sign-off runs are `signoff run signoff/rlc_window.toml` and `signoff run signoff/lectoure_rlc.toml` on the databases that `make signoff` builds; flow figures come from the flow's own reports. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
+Figures name the run that gave them. "Release run" is `make signoff SIGNOFF_RECORD=--record` from a clean checkout, whose two sign-off runs are `signoff run signoff/rlc_window.toml` (4 cores, beside the top's flow) and `signoff run signoff/lectoure_rlc.toml` (8 cores); their figures are in `runs/signoff.csv`. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns, partition | slack >= 0 | +27.8 ps | partition sign-off |
-| Hold, partition, every corner and mode | slack >= 0 | +17.4 ps | partition sign-off |
-| Slew, capacitance, port buffers, partition | Liberty and SDC limits | no miss | partition sign-off |
-| Setup at SS, top | slack >= 0 | -23.2 ps on 3 endpoints, all scan_in to the first partition (missed) | top sign-off (`signoff run signoff/lectoure_rlc.toml`, SIGNOFF FAIL, 20 checks passed) |
-| Hold, top, every corner and mode | slack >= 0 | -0.5 ps at FF on 2 STATUS inputs (missed) | top sign-off |
-| Flat timing across the hierarchy | slack >= 0 | hold +21.8 ps (SS) and +11.7 ps (FF) in both modes; setup met in shift mode and on every func path but scan_in into `u_bearer0` (-385 ps at SS) | `scripts/flat_timing.sh` on both routed netlists with sign-off's parasitics |
-| Insertion from a partition clock pin | <= 350 ps | 204 ps (mean register arrival at SS) | partition sign-off |
-| Skew in a partition | <= 80 ps | 34 ps (sign-off), 35.4 ps (own script, latest insertion 230 ps) | partition sign-off; `scripts/clock_insertion.tcl` |
-| Insertion from the top clock port | <= 595 ps | spine registers 457 to 504 ps at SS, partition pins 273 ps and partition registers 468 ps | top flow, clock-tree step (`partition_clocks.tcl`) |
-| Skew across the block | <= 100 ps | 80.8 ps over the spine and all partition registers at SS; 488.9 ps latest insertion from the port | `scripts/clock_insertion.tcl` on both routed netlists with sign-off's SS parasitics (`scripts/ownchecks.sh`) |
-| Partition utilization | 54% | 56.0% routed | `scripts/utilization.tcl` on the routed partition |
+| Setup at SS, 1.25 ns, partition | slack >= 0 | -5.3 ps on 3 of 11,615 endpoints (missed) | release run, partition |
+| Hold, partition, every corner and mode | slack >= 0 | +13.9 ps at FF | release run, partition |
+| Slew, capacitance, port buffers, partition | Liberty and SDC limits | 41 pins of one net at 374 ps at SS (missed); capacitance and port buffers met | release run, partition |
+| Setup at SS, top | slack >= 0 | +51.2 ps | release run, top |
+| Hold, top, every corner and mode | slack >= 0 | +15.6 ps at FF | release run, top |
+| Slew, capacitance, port buffers, top | Liberty and SDC limits | no miss (worst slew 284 ps at SS) | release run, top |
+| Flat timing across the hierarchy | slack >= 0 | func mode at SS -5.3 ps (TNS -98.6 ps), the partition's own `post_index` path in all eight copies (missed); every other path meets setup, hold +34.3 ps (SS) and +15.0 ps (FF), shift mode met | `scripts/flat_timing.sh` in the release run's own checks (`scripts/ownchecks.sh`, on sign-off's netlists and SS and FF parasitics) |
+| Insertion from a partition clock pin | <= 350 ps | 203 ps (mean register arrival at SS) | release run, partition |
+| Skew in a partition | <= 80 ps | 27 ps (sign-off), 29.2 ps (own script, latest insertion 220.9 ps) | release run, partition; `scripts/clock_insertion.tcl` |
+| Insertion from the top clock port | <= 595 ps | 405 ps mean register arrival at SS | release run, top |
+| Skew across the block | <= 100 ps | 85 ps (sign-off's clock skew figure); 62.4 ps over the spine and all partition registers at SS, latest insertion 446.5 ps from the port (own script) | release run, top; `scripts/clock_insertion.tcl` |
+| Clock slew at TT | <= 60 ps | partition 18 ps, top 44.9 ps | release run |
+| Partition utilization | 54% | 55.2% routed | `scripts/utilization.tcl` on the routed partition |
 | Channels between partitions | <= 12 um | 11.97 um, spine 20.2 um | `scripts/channel_widths.tcl` on the routed top |
-| SLVT share per level | <= 25% | partition 15.8%, top 6.6% | `scripts/slvt_share.tcl` on both routed databases |
-| Static IR drop, partition | <= 0.5% | 0.20% (1.4 mV), fed over its M6 pins | partition sign-off |
-| Static IR drop, top | <= 1.5% | 3.11% VDD, 2.55% VSS, fed at 574 bump points (missed) | top sign-off |
-| Power, sustained workload | | partition 25.9 mW (13.3 mW of it the SRAMs', from the stated figures); whole design 217.2 mW (207.5 mW of it the eight partitions) | partition sign-off; top sign-off |
+| SLVT share per level | <= 25% | partition 16.4%, top 5.9% | `scripts/slvt_share.tcl` on both routed databases |
+| Static IR drop, partition | <= 0.5% | 0.24% (1.7 mV), fed over its M6 pins | release run, partition |
+| Static IR drop, top | <= 1.5% | 1.05% VDD (7.3 mV at a partition), 0.82% VSS, fed at 1,722 points under 196 bumps | release run, top |
+| Power, sustained workload | | partition 25.9 mW (13.3 mW of it the SRAMs'); whole design 217.2 mW (207.3 mW of it the eight partitions) | release run |
 | Retransmissions and releases per cycle | 1.0 | 4,096 and 4,096 in 4,096 cycles at both levels | both benches, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles | partition bench, `+test=workload` |
 | One-bank NACK rate | one every two cycles | 125 NACKs in 243 cycles | partition bench, `+test=bank` |
-| Benches | every run passes | partition 11 of 11, top 12 of 12, and every run of both on both netlists | sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | partition 100% and 98.8% | partition sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%; top both draws met | partition sign-off; `signoff run --only mutants` at the top |
-| DRC, LVS, routing | clean | both levels 0 DRC, no router marker, LVS by metal trace | partition sign-off; top sign-off |
-| Cells | 25,000 a partition, 16,000 top (plan) | 45,729 a partition and 21,976 at the top at synthesis; 346,527 logic cells over both levels | sign-off size check |
-
-
+| Benches | every run passes | partition 12 of 12, top 12 of 12; gate-level: top 24 of 24, partition 24 of 24 with the corrected bench (12 failed at cycle 1 in the release run) | release run; `signoff run --only lock,design,bench,gatesim` on its partition netlists |
+| Coverage | 90% of lines and branches | partition 100% and 99.0%, top 99.0% and 97.9% | release run |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90% and 85% | release run |
+| DRC, LVS, routing | clean | both levels 0 DRC beyond the stock classes, no router violation, LVS by metal trace | release run |
+| Cells | 25,000 a partition, 16,000 top (plan) | 45,728 a partition and 22,024 at the top at synthesis | release run, size check |
 
 ## Closed and open
 
-Closed at both levels: the specification, interface and review table, the two protocol models, the reference model and both benches (every run passes, with coverage and mutants met), RTL freeze, both floorplans, scan with lockup latches and port buffers, both clock trees (the top's with the partitions' registers balanced to the spine's), power grids up to M9 with bumps as sources, routing to GDS with no router violation, partition views one corner a session from the routed partition, `make signoff`, and CI with coverage.
+Closed at both levels: the specification, interface and review table, the two protocol models, the reference model and both benches (every run passes, with coverage and mutants met), RTL freeze, both floorplans, scan with lockup latches and port buffers, both clock trees (the top's with the partitions' registers balanced to the spine's, and leaves cut to 30 um), power grids up to M9 with bumps as sources, routing to GDS with no router violation, partition views one corner a session from the routed partition, `make signoff` in one command, and CI with coverage. At the top every check of the sign-off passes except `levels`.
+
+The release run was started on a clean clone at `e59327f` and, while the partition was being built, the clone was fast-forwarded to `7c1c8a2`, which changes only the top's M7 strap width (after a DRC miss on the trial top) and a run record. The partition reads neither, and the top stage ran on `7c1c8a2` throughout.
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition: the RTL comparison of the hole table, whose synthesized registers are packed into wide words. Holding each entry's fields as registers in the generate block is the planned change.
-- Top: the scan_in wires to the first partition (setup), two STATUS inputs (hold by 0.5 ps), one slew and 17 clock-slew misses, the static IR drop (3.1% against 1.5%), the eight scan inputs of `u_bearer4` against the netlist (the stitch puts the spine's west segment between bearers 3 and 4), 12 release-merge registers in the RTL comparison, and the partition's own open run.
-- The top's whole run failed its gate-level runs at power-up, on a bench check that required the ring node quiet before `ring_rst_n` had passed its synchronizer. The bench now waits for the ring reset's entry, as its ring-reset task already did, and the gate-level runs then passed on both top netlists (24 of 24, `signoff run --only lock,design,bench,gatesim,structure`). The top's mutation check passes both draws with the changed bench (`signoff run --only lock,design,bench,mutants`).
+- Partition: the RTL comparison (2,531 registers and 593 macro inputs, all downstream of the hole table's packed field arrays). Holding each entry's fields as registers in the generate block keeps them one to one, but moves the mutant draw to 25 of 30 against a bar of 26 (see `runs/rtl_changes.rst`).
+- Partition: setup by 5.3 ps on 3 endpoints and slew on one 93-load net, both after detailed routing, which the flow does not repair. A scripted post-route repair stage on the routed partition is the fix.
+- Top: `levels`, until the partition's run passes.
+- The partition's gate-level runs failed in the release run at cycle 1 from one random start, on a bench check that judged an unrequested register answer before reset had acted. The check now applies outside reset, and all 24 gate-level runs pass on the release run's partition netlists.
 - The Murphi model of the update pipeline still describes an earlier walker and was not run against the frozen RTL.
 - Stored SN bits 63:56 of a window entry are written but never read; the SN is rebuilt from TX_Next_Ack and the window index.
 
@@ -67,7 +70,7 @@ The whole build and sign-off is
 
     make signoff
 
-which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes), runs `signoff run` at each level in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `build/` is the only output folder.
+which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes, while the partition's `signoff run` goes on beside it on 4 cores), runs the top's `signoff run` in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes both runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
 
 | Target | What it does |
 |---|---|
