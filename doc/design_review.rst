@@ -61,17 +61,17 @@ The plan was checked against the requirements by working concrete cases through 
      - The spine registers were clocked with the partition pins, so each spine-to-partition path carried the partition's insertion of about 270 ps as skew and needed hold repair on some 1,600 inputs.
      - high
      - The spine registers are balanced against the partitions' registers using the partition's timing view, near 550 ps from the port.
-     - ``scripts/clock_insertion.tcl`` on both routed netlists with the sign-off's SS parasitics: 80.8 ps of skew over the spine's and all partitions' registers, 488.9 ps latest insertion from the port. ``scripts/flat_timing.sh`` on the same netlists, both modes at SS and FF
+     - ``scripts/clock_insertion.tcl`` on both routed netlists of the release run with the sign-off's SS parasitics: 62.4 ps of skew over the spine's and all partitions' registers, 446.5 ps latest insertion from the port. ``scripts/flat_timing.sh`` on the same netlists, both modes at SS and FF: hold +34.3 ps (SS) and +15.0 ps (FF)
    * - DR-11
      - The macro clocks were ungated. At 2.15 mW a clock pin plus the added estimates, a partition's macros draw about 27 mW (over 2 W/mm2), and the top's 1.5% drop share reads 2% to 4% at a 50 um bump pitch.
      - high
      - Each macro clock goes through ``clock_gate``. The M8 and M9 mesh and a bump pitch of about 40 um are sized for 3 W/mm2.
-     - Sign-off power and IR on the sustained workload: the partition draws 25.9 mW and drops 0.20% over its M6 pins. The top drops 3.11% on VDD with bumps at 40 um, which misses the 1.5% share and stays open
+     - Sign-off power and IR on the sustained workload (release run): the partition draws 25.9 mW and drops 0.24% over its M6 pins. With three M8 and three M9 straps under each bump and M7 straps every 5.4 um, the top drops 1.05% on VDD and 0.82% on VSS, within the 1.5% share
    * - DR-12
      - The planned 106 x 106 um partition held 4,000 um2 of cells at 54.5% with 1 um halos. The flow's 2 um halos give 61%, and the 8% to 24% growth to routing gives 66% to 76%.
      - medium
      - The partition is sized from the first synthesis, 5,682 um2 of placed cells plus 8% growth at 54% with 2 um halos, which gives 128 x 128 um in a 568 x 284 um die.
-     - Placed utilization check in CI. ``scripts/utilization.tcl`` on the routed partition: 56.0%
+     - Placed utilization check in CI. ``scripts/utilization.tcl`` on the routed partition of the release run: 55.2%
    * - DR-13
      - A legal run NACKed with SOstart above SOend (the offsets apply to different SNs) was dropped, and its SNs were then released as acknowledged. A run starting below TX_Next_Ack was dropped whole.
      - high
