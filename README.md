@@ -6,7 +6,7 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 The routed partition, with its eight banks in two columns and the queue macro at the spine edge, is in `doc/images/rlc_window_routed.png`. Both pictures are written by `make lectoure_rlc-image` from the release run and show the signal layers up to M4.
 
-**The design is not signed off.** One `make signoff` from a clean checkout (commit `7c1c8a2`, below) built both levels to GDS and ran both sign-offs. The top's run is SIGNOFF OPEN with 28 checks passed; its one open item is `levels`, because the partition's own run failed. The partition's run failed 4 checks: its RTL comparison, which pairs the hole table's registers wrongly because synthesis packs them into wide words (2,531 registers and 593 macro inputs downstream), setup by 5.3 ps on 3 endpoints, slew on one 93-load net after detailed routing, and its gate-level runs, on a bench check that judged an output before reset had acted. The bench is corrected, and the gate-level runs then pass on the same netlists (24 of 24). Every open item is in `signoff/pending` with its figure and cause.
+**The design is not signed off.** One `make signoff` from a clean checkout (commit `7c1c8a2`, below) built both levels to GDS and ran both sign-offs. The top's run is SIGNOFF OPEN with 28 checks passed; its one open item is `levels`, because the partition's own run failed. The partition's run failed 4 checks: its RTL comparison, which pairs the hole table's registers wrongly because synthesis packs them into wide words (2,531 registers and 593 macro inputs downstream), setup by 5.3 ps on 3 endpoints, slew on one 93-load net after detailed routing, and its gate-level runs, on a bench check that judged an output before reset had acted. The bench is corrected, and the gate-level runs then pass on the same netlists (24 of 24), which leaves the partition open on its RTL comparison, setup and slew. Every open item is in `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` need a reason from a report, a review or a failing test, given in the commit and in `runs/`.
 
