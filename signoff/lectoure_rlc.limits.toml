@@ -81,3 +81,8 @@ min = 1.0
 figure = "release_rate"
 value = "bench_sustained_releases / bench_sustained_cycles"
 min = 1.0
+
+# outline at RTL freeze: 568 x 284 um, eight 128 um partitions, 12 um channels and a 20 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 161312

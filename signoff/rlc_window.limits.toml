@@ -45,3 +45,8 @@ min = 1.0
 [[goal]]
 figure = "bench_nack_latency"
 max = 7
+
+# outline at RTL freeze: 128 x 128 um from the first synthesis at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16384
