@@ -7,3 +7,4 @@ Lectoure-RLC
    specification
    interface
    design_review
+   integration

@@ -1,0 +1,738 @@
+Integration
+===========
+
+``lectoure_rlc`` is delivered as a hard block of 568 x 284 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
+
+The block is not signed off. Its sign-off is open until the partition's own run passes, and the open items are listed at the end of this document. Every measured figure below comes from the release run of ``make signoff`` and stands in a table that names that run, so that the closure run can replace the figures table by table.
+
+Views
+-----
+
+The integrator takes the views that ``make handoff`` collects in ``build/handoff/``, the partition abstracts and the kit setup script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - View
+     - Contents
+     - Made by
+   * - GDS
+     - Top level with the eight partitions merged. The SRAM macros are empty cells (see SRAM release).
+     - ``make handoff``
+   * - LEF
+     - Abstract of the top level
+     - ``make handoff``
+   * - Liberty
+     - Timing views of the top level at the slow, fast and typical corners
+     - ``make handoff``
+   * - Netlists
+     - Gate-level Verilog
+     - ``make handoff``
+   * - SPEF
+     - Parasitics at SS and FF
+     - ``make handoff``
+   * - SDC
+     - Modes ``func`` and ``shift``
+     - ``make handoff``
+   * - Manifest
+     - List of the handed-over files
+     - ``make handoff``
+   * - Partition abstracts
+     - ``rlc_window`` LEF, Liberty at the slow, fast and typical corners, and the mean register clock arrival behind its clock pin at each corner
+     - ``make lectoure_rlc-views``
+   * - Kit setup
+     - List of the SRAM macro views of the new release
+     - ``kit/setup.sh``
+
+The corners are SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). OCV is 5% at every corner, and the SRAM macros carry a 10% derate because their only view is typical.
+
+Outline
+-------
+
+Two rows of four partitions face a horizontal spine that runs the width of the die. The south row (bearers 0 to 3) is placed R0 and the north row (bearers 4 to 7) is mirrored about the x axis (MX, FS in DEF), so that every partition's pins face the spine. The spine holds the top's own cells and carries its horizontal buses. The column pitch is rounded down to whole M5 tracks, so the channels come out slightly under their planned width.
+
+.. list-table:: Outline, planned and as placed in the release run of ``make signoff``
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Planned
+     - Release run layout
+   * - Die
+     - 568 x 284 um
+     - 568 x 284 um
+   * - Core inset from the die edge
+     - 1.08 um
+     - 1.08 um
+   * - Partition
+     - 128 x 128 um
+     - 128 x 128 um
+   * - Channel between partition columns
+     - at most 12 um
+     - 11.968 um
+   * - Spine
+     - 20 um
+     - 20.230 um, from y = 131.780 to 152.010 um
+   * - Partition columns, west edge x
+     -
+     - 10.080, 150.048, 290.016, 429.984 um
+   * - Partition rows, south edge y
+     -
+     - 3.780 um (R0), 152.010 um (MX)
+
+Pins
+~~~~
+
+Every signal pin stands on the die edge. Pins on the north and south edges are on M5, 0.024 um wide and 0.192 um deep. Pins on the west and east edges are on M4, 0.024 um wide and 0.192 um deep. The bits of a bus run in increasing index from west to east or from south to north, and buses are listed below in their order along the edge.
+
+.. list-table:: Signal pins, release run of ``make signoff`` (routed DEF)
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Ports in order
+     - Span along the edge
+   * - North
+     - M5
+     - ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_in_valid``, ``ring_in_sof``, ``ring_out``, ``ring_out_valid``, ``ring_out_sof``
+     - x = 250.572 to 260.364 um
+   * - North
+     - M5
+     - ``status_tdata``
+     - x = 267.372 to 279.564 um
+   * - North
+     - M5
+     - ``clk``
+     - x = 283.980 um
+   * - North
+     - M5
+     - ``status_tkeep``, ``status_tlast``, ``status_tdest``, ``status_tvalid``, ``status_tready``
+     - x = 291.948 to 297.036 um
+   * - West
+     - M4
+     - ``rel_ready``, ``rel_valid``, ``rel_data``, ``pdu_poll``, ``pdu_full``, ``pdu_ready``, ``pdu_valid``, ``pdu_data``
+     - y = 132.156 to 151.644 um
+   * - East
+     - M4
+     - ``retx_ready``, ``retx_valid``, ``retx_data``
+     - y = 136.476 to 147.324 um
+   * - South
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - x = 282.444 to 285.516 um
+
+The west and east pins lie within the spine's height, at the ends of the spine that they serve.
+
+Layers
+~~~~~~
+
+The block uses every metal layer over its whole area. Signals are routed on M2 to M7, and the top crosses the partitions only on M7. The supply mesh takes M1, M2, M5, M6, M7, M8 and M9, and M8 and M9 carry the block's supply only.
+
+Partition abstract
+~~~~~~~~~~~~~~~~~~
+
+The partition LEF is a ``CLASS BLOCK`` of 128 x 128 um. Its signal pins are on M5 along its north edge, its supply pins are horizontal M6 straps (0.288 um, one of each net every 5.4 um), and it obstructs M1 to M6 and the threshold-voltage layers over its core. M7 and above are free, which is where the top's M7 straps join the M6 supply pins and where the top's signals cross. Along the north edge, from west to east, the pins are grouped as release, new PDU, command, ``clk``, ``rst_n`` and ``tick``, registers, scan and retransmission.
+
+Supplies
+--------
+
+The block has one voltage domain with VDD and VSS. Its static drop budget is 2% per rail from the bump to the cell, shared as 0.5% in a partition and 1.5% at the top, because the two levels' drops add. The package and the bumps themselves are outside this budget.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+   :widths: 12 14 18 26 30
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - each cell row
+     - Cell rails, both levels
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 um
+     - Straps in the spine, channels and partitions
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4 um
+     - Straps in the spine and channels, and the partitions' supply pins
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4 um
+     - Straps over the whole die, joined to the partitions' M6 pins where they cross them
+   * - M8
+     - horizontal
+     - 2.0
+     - groups of three straps 5 um apart, one group every 40 um
+     - Bump mesh
+   * - M9
+     - vertical
+     - 2.0
+     - groups of three straps 5 um apart, one group every 40 um
+     - Bump mesh
+
+The block's VDD and VSS pins are the ends of its M7, M8 and M9 straps at the die edge (M7 and M9 at the north and south edges, M8 at the west and east edges). Power is meant to enter from the bumps on M9, not through these pins.
+
+Bumps
+~~~~~
+
+A supply bump of each net stands every 40 um along both axes, with the bumps of the other net halfway between in both directions. Each bump covers one group of three M9 straps and one group of three M8 straps of its net, and feeds the M9 straps at their nine crossings. The sign-off takes the supplies as ideal at exactly these crossings, so the bumps must stand on the centres below for its IR drop figures to hold. The points were written by ``scripts/bump_sources.tcl`` from the top's grid with a 16 um pad, and they stand in the top's sign-off configuration.
+
+.. list-table:: Bump centres of the top's sign-off configuration (i = 0 to 13, j = 0 to 6)
+   :header-rows: 1
+   :widths: 10 25 25 12 28
+
+   * - Net
+     - Centre x (um)
+     - Centre y (um)
+     - Bumps
+     - Feed points
+   * - VDD
+     - 41.08 + 40 i
+     - 41.08 + 40 j
+     - 98
+     - 840
+   * - VSS
+     - 21.08 + 40 i
+     - 21.08 + 40 j
+     - 98
+     - 882
+
+The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.08 and 281.08 um, because a third would lie outside the die, so each of its 14 bumps has six feed points instead of nine. A 16 um pad centred on that row reaches 5.08 um past the north edge of the block.
+
+.. list-table:: Power and static IR drop, sustained workload at TT, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Whole block
+     - 217.2 mW (about 310 mA at 0.70 V)
+     -
+   * - Eight partitions, of the whole block
+     - 207.3 mW (25.9 mW each)
+     -
+   * - SRAM macros of one partition
+     - 13.3 mW
+     -
+   * - Top, VDD
+     - 1.05% (7.32 mV at ``u_bearer1``, 214.04, 67.86 um)
+     - 1.5%
+   * - Top, VSS
+     - 0.82% (5.74 mV at ``u_bearer4``, 74.07, 216.32 um)
+     - 1.5%
+   * - Partition, VDD and VSS, fed over its M6 pins
+     - 0.24% and 0.21%
+     - 0.5%
+
+The activity comes from a bench run without cell delays, so glitch power is left out.
+
+Clocks
+------
+
+``clk`` enters at the centre of the north edge. Inside the block the partition clock pins have a branch of their own from the port, and delay buffers bring the mean arrival of the spine registers within 10 ps of the mean arrival of the partitions' registers, not of their clock pins. To the chip the block is therefore one group of registers on ``clk`` and one on ``ring_clk``, each with a mean arrival behind its port.
+
+Every port budget in the constraints is referred to that mean register arrival (``at_mean_arrival`` in the SDC), which assumes that the register outside the pin is clocked at the same time as the block's mean. A neighbour that drives or captures ports of ``clk``, such as the PDCP engine or the MAC multiplexer, must therefore be balanced so that the block's ``clk`` pin receives the edge earlier than the neighbour's registers by the mean arrival below. The same holds for ``ring_clk`` and the ring nodes on either side of the block. The mean differs between corners, so a balance made at one corner leaves the difference at the others as skew in the chip's budget.
+
+.. list-table:: Clock arrival behind the block's clock pins (ps), release run of ``make signoff``
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - ``clk``, mean register arrival (top sign-off)
+     - 404.5
+     - 300.9
+     - 243.1
+     -
+   * - ``clk``, largest distance of a port register from the mean, over 548 registers (top sign-off)
+     - 33.9
+     - 32.6
+     - 32.6
+     - 62.5
+   * - ``ring_clk``, mean register arrival (top sign-off)
+     - 221.0
+     - 172.6
+     - 147.8
+     -
+   * - ``ring_clk``, largest distance of a port register from the mean, over 36 registers (top sign-off)
+     - 12.2
+     - 9.5
+     - 8.0
+     - 500
+   * - ``clk``, earliest and latest of 47,655 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
+     - 384.1 to 446.5
+     -
+     -
+     - 595
+   * - ``clk``, skew over the block (top sign-off)
+     - 85.4
+     -
+     -
+     - 100
+   * - ``clk``, skew over the spine and all partition registers (own checks)
+     - 62.4
+     -
+     -
+     - 100
+   * - Clock slew at a register pin (top sign-off)
+     -
+     - 44.9
+     -
+     - 60
+   * - Partition clock pins behind ``clk``, after the tree with placement parasitics (top flow log)
+     - 275.3 to 277.0
+     -
+     -
+     -
+   * - Partition registers behind the partition clock pin, mean (partition sign-off)
+     - 203.3
+     - 149.7
+     - 119.9
+     -
+   * - Partition registers behind the partition clock pin, latest (own checks)
+     - 220.9
+     -
+     -
+     - 350
+   * - Partition registers behind the partition clock pin, mean, as written with the partition views and used by the top's clock branch
+     - 194.0
+     - 146.6
+     - 119.4
+     -
+
+The distance limit of a port register from the mean is 500 ps in ``shift`` mode. In ``shift`` mode both clocks run at 10 ns, and the clock trees are the same as in ``func``.
+
+Port budgets
+------------
+
+Each functional port of ``clk`` is launched from or captured in a flop beside its pin. A budget is the part of the period that the outside takes, given as the maximum input or output delay against the mean register arrival. The minimum delays are 0 ps, the driver is ``BUFx4_ASAP7_75t_R`` and the load is 5 fF. The setup uncertainty is 40 ps and the hold uncertainty 10 ps on both clocks in both modes.
+
+.. list-table:: Port budgets of the constraints (ps)
+   :header-rows: 1
+   :widths: 18 34 12 12 12 12
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+     - Left to the block in ``func``
+   * - STATUS
+     - ``status_*``
+     - ``clk``
+     - 650
+     - 4,000
+     - 600
+   * - New PDU
+     - ``pdu_data``, ``pdu_valid``, ``pdu_ready``, ``pdu_full``, ``pdu_poll``
+     - ``clk``
+     - 450
+     - 4,000
+     - 800
+   * - Release
+     - ``rel_data``, ``rel_valid``, ``rel_ready``
+     - ``clk``
+     - 550
+     - 4,000
+     - 700
+   * - Retransmission
+     - ``retx_data``, ``retx_valid``, ``retx_ready``
+     - ``clk``
+     - 500
+     - 4,000
+     - 750
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500
+     - 4,000
+     - 750
+   * - Register ring
+     - ``ring_in*``, ``ring_out*``
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+     - 6,000
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - 1,250 from the pin to the first synchronizer stage
+     - 1,250
+     -
+
+The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` port takes 40% of the 10 ns period in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the sign-off does not time its transitions. The flow times them as a multicycle path of eight core periods, which is one shift period, so ``scan_en`` must change at least one shift period before the first clock edge that depends on its new value. Inside the block, every partition port gives 500 ps to the spine register that drives or captures it, in both modes.
+
+.. list-table:: Worst port slack in ``func`` (ps), release run of ``make signoff`` (sign-off timing tables)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Input setup, SS
+     - Output setup, SS
+     - Input hold, FF
+     - Output hold, FF
+   * - STATUS
+     - +56.4
+     - +282.2
+     - +20.1
+     - +132.0
+   * - New PDU
+     - +234.7
+     - +287.1
+     - +53.3
+     - +52.6
+   * - Release
+     - +185.7
+     - +384.4
+     - not seen
+     - +64.1
+   * - Retransmission
+     - +235.0
+     - +398.2
+     - +59.8
+     - +68.9
+   * - Scan
+     - +51.2
+     - +396.5
+     - +191.9
+     - +100.8
+   * - Register ring
+     - +5,627.0
+     - +5,539.0
+     - +92.1
+     - +157.1
+   * - ``rst_n``, ``ring_rst_n``
+     - +558.9, +750.7
+     -
+     - not timed
+     -
+
+The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` for hold). The worst setup path of the whole block in ``func`` runs from ``scan_in[0]`` to ``u_bearer0``. In ``shift`` the worst setup slacks at SS of ports with a budget are +5,301.2 ps at an input (``scan_in[0]``) and +5,487.1 ps at an output (``pdu_poll[3]``). The resets and hold are as in ``func``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are active low and asynchronous at the pins, and each pin reaches only the first stages of two ``sync_2ff`` synchronizers, one in each clock domain. No other flop has an asynchronous reset, because no ASAP7 scan flop has one. The constraints bound each reset pin by a maximum delay of one core period, ignoring clock latency, and cut its hold check.
+
+To reset the block, both clocks are started, both resets are held low for at least 40 ns, and both are released. A reset takes effect only while the clocks of the domains that it clears are running, and ``rst_n`` also clears the ring side of the register crossing, so ``ring_clk`` must run during ``rst_n`` as well. Either reset can also be applied alone, with the effects given in the interface specification, section Resets. While a domain is in reset, every valid and ready output of that domain is low.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 10 34 16 26
+
+   * - Reset
+     - Domain
+     - Synchronizers
+     - Minimum low
+     - Outputs active after release
+   * - ``rst_n``
+     - ``clk``
+     - ``u_reset_pipe.u_core_sync`` on ``clk``, ``u_reset_pipe.u_core_to_ring`` on ``ring_clk``
+     - 40 ns
+     - within 16 ``clk`` cycles
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``u_reset_pipe.u_ring_sync`` on ``ring_clk``, ``u_reset_pipe.u_ring_to_core`` on ``clk``
+     - 40 ns
+     - within 16 ``ring_clk`` cycles
+
+The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edge phase, synchronizer, the two ``reset_pipe`` stages, the partition's input register and two cycles low at the partition) and 30 ns for the synchronizer into ``ring_clk``. The steps of ``ring_rst_n`` add to 35 ns, and it is specified at 40 ns as well. The derivation is in the specification, section Resets and crossings.
+
+.. list-table:: Reset checks, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result
+   * - Top bench, ``resets`` run (each reset alone and both, at the minimum length), on the RTL and both gate-level netlists
+     - Pass
+   * - Four-state reset simulation of the RTL in Icarus, both resets low for 40 ns from an unknown state (own checks, ``scripts/reset_xsim.sh``)
+     - No unknown control or data output in 800 ``clk`` and 100 ``ring_clk`` samples
+   * - Reset crossings found by the sign-off's crossing check
+     - 4, all on the listed synchronizers
+
+Scan
+----
+
+Every flop of both levels is a scan flop, and every clock gate has its test enable on ``scan_en``. In shift, ``scan_en`` is 1 and both ``clk`` and ``ring_clk`` run at 10 ns (100 MHz). Chain i runs from ``scan_in[i]`` through chain i of ``u_bearer0`` to ``u_bearer7`` in that order, then through the top's own flops in an east and a west segment, to ``scan_out[i]``. Each chain starts and ends on a ``BUFx4_ASAP7_75t_R`` beside its port, and one more stands beside each partition scan input. A segment with an odd number of flops ends on an inverter, because ``SDFH`` has only an inverting output, so every chain shifts its data through unchanged. Inside a partition, chain i runs between the partition's ``scan_in[i]`` and ``scan_out[i]`` and holds 684 flops, all on ``clk``.
+
+.. list-table:: Scan chains of the release run of ``make signoff`` (top flow and own checks)
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - Chain
+     - In partitions
+     - Top, ``clk``
+     - Top, ``ring_clk``
+     - Total
+     - Lockup latches
+   * - 0
+     - 5,472
+     - 484
+     - 242
+     - 6,198
+     - 2
+   * - 1, 2, 3, 5, 6, 7
+     - 5,472
+     - 485
+     - 0
+     - 5,957
+     - 0
+   * - 4
+     - 5,472
+     - 484
+     - 0
+     - 5,956
+     - 0
+   * - All
+     - 43,776
+     - 3,878
+     - 242
+     - 47,896
+     - 2
+
+A full load or unload takes as many shift cycles as the longest chain has flops.
+
+The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of its west segment, so that the latch ahead of them is fed by a top register and not by a partition's late output. A lockup latch is open while its launching clock is low, so the next clock captures the bit that the previous clock launched whatever the skew between the two clocks.
+
+.. list-table:: Lockup latches
+   :header-rows: 1
+   :widths: 22 24 14 40
+
+   * - Instance
+     - Cell
+     - Clock
+     - Place in chain 0
+   * - ``scan_lockup_0_0``
+     - ``DLLx1_ASAP7_75t_R``
+     - ``clk``
+     - Ahead of the first ``ring_clk`` flop
+   * - ``scan_lockup_0_1``
+     - ``DLLx1_ASAP7_75t_R``
+     - ``ring_clk``
+     - After the last ``ring_clk`` flop, where the chain returns to ``clk``
+
+.. list-table:: Shift checks, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Result
+   * - Shift time of the longest chain (6,198 flops) at 100 MHz
+     - 61.98 us
+   * - Top sign-off, ``shift`` mode, setup at SS
+     - +558.9 ps (``rst_n`` to its synchronizer)
+   * - Top sign-off, ``shift`` mode, hold at FF
+     - +15.6 ps
+   * - Partition sign-off, ``shift`` mode, setup at SS and hold at FF
+     - +8,744.7 ps and +13.9 ps
+   * - Flat timing across the hierarchy, ``shift`` mode (own checks, ``scripts/flat_timing.sh``)
+     - Setup +546.9 ps at SS, hold +34.3 ps at SS and +15.0 ps at FF
+   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``)
+     - 8 chains, 47,896 flops, 2,208 bits checked, 0 errors
+
+Register ring
+-------------
+
+The register ring reaches the top registers and the registers of each partition. Its pins are on the north edge, west of the STATUS pins, and run on ``ring_clk``, which is asynchronous to ``clk``. The frame format, the registers and the rules of the ring master are in the interface specification, sections Registers and Register ring.
+
+.. list-table:: Register ring at the chip level
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Node number of the block
+     - 0x01
+   * - Targets
+     - 0 to 7 for the partitions, 8 for the top
+   * - Clock
+     - ``ring_clk``, 10 ns
+   * - Pass-through delay of a word
+     - One ``ring_clk`` cycle, or up to three while a response frame is leaving
+   * - Requests outstanding to the node
+     - At most one
+
+The ring crosses into ``clk`` in the register bridge by a four-phase request and acknowledge, each on a ``sync_2ff``. Address, write data and read data are held in registers without reset that load only while the handshake is idle. The constraints bound every path between the two clocks to one core period, ignoring clock latency, and cut its hold check.
+
+.. list-table:: Crossings found by the sign-off's crossing check, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Scheme
+     - Names
+     - Crossings
+   * - Reset
+     - ``rst_n``, ``ring_rst_n``
+     - 4
+   * - Synchronizer
+     - ``u_reg_bridge.request``, ``u_reg_bridge.acknowledge``
+     - 2
+   * - Qualified data
+     - ``u_reg_bridge.transfer_*``, ``u_reg_bridge.rdata_hold*``
+     - 43
+
+SRAM release
+------------
+
+The block is built on the new SRAM release, which withdraws ``fakeram_256x64``. The release has a LEF and one typical NLDM Liberty of each macro, and neither a GDS nor a usable simulation model. The project keeps its own simulation models with the Liberty's pin names, used only in simulation.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 24 18 14 10 34
+
+   * - Macro
+     - Size (um)
+     - Per partition
+     - In the block
+     - Use
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 8
+     - 64
+     - Window banks, single port
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 1
+     - 8
+     - Retransmission queue, ``wclk`` and ``rclk`` both on ``clk``
+
+Because the release has no GDS of either macro, the block's GDS holds the 72 macros as empty cells, and their layout must come from outside this release. DRC and LVS took them as their LEF pins. The sign-off adds 0.6 mW for each ``fakeram7_128x64`` and 0.8 mW for each ``fakeregfile_128x64`` to what their Liberty states.
+
+Kit setup
+~~~~~~~~~
+
+``kit/setup.sh OUTPUT_DIR`` writes ``macros.mk``, the list of macro views that the flow reads, from the platform in ``$PLATFORM_DIR`` or ``$FLOW_HOME/platforms/asap7``. The Makefile makes ``build/kit/macros.mk`` with it.
+
+.. list-table:: ``macros.mk``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Value
+   * - ``MACRO_NAMES``
+     - ``fakeram7_128x64 fakeregfile_128x64``
+   * - ``MACRO_LEFS``
+     - The platform's LEF of each macro
+   * - ``MACRO_LIBS``
+     - The platform's NLDM Liberty of each macro, which serves every corner
+   * - ``MACRO_GDS_ALLOW_EMPTY``
+     - ``fake.*``, since neither macro has a GDS
+
+The script fails without ``FLOW_HOME``, on an output folder inside the repository but outside ``build/``, on a LEF or Liberty that is missing, empty or does not define its macro, and on a list that names ``fakeram_256x64``. A failed run leaves no list behind. ``scripts/check_withdrawn_shape.sh`` fails on any netlist or list that names the withdrawn macro, and CI runs it on the kit list and the synthesized netlists of both levels, and on a small netlist that it must fail.
+
+Figures on typical-only SRAM views
+----------------------------------
+
+The macros have timing and power only at the typical corner. They are used at SS and FF with a 10% derate, so every figure that passes through a macro is an estimate.
+
+.. list-table:: Figures that rest on the typical-only views, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - How the typical view enters
+   * - Partition setup and hold at SS and FF, and the minimum period of the queue macro's clocks
+     - Macro arcs and checks from the typical Liberty with the 10% derate
+   * - Partition Liberty views at the slow and fast corners
+     - Written from the same macro arcs
+   * - Top setup, hold and port slack, at every corner
+     - Through the partition's Liberty views
+   * - Flat timing across the hierarchy
+     - Macro arcs as in the partition
+   * - Clock arrival and skew that include the 72 macro clock pins
+     - Clock pin loads from the typical view
+   * - Power of the partition and the block
+     - Macro power from the typical Liberty plus 0.6 and 0.8 mW a macro
+   * - Static IR drop of both levels
+     - Follows from that power
+   * - Read budget of the update pipeline's cycle 2 (specification, section Update pipeline)
+     - Macro clock to read data from the typical Liberty with the derate
+
+The outline, pins, grid, bump centres, DRC, LVS, the scan chains and the bench results do not depend on the macros' timing or power views.
+
+Sign-off status and open items
+------------------------------
+
+.. list-table:: Sign-off, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Run
+     - Verdict
+     - Checks not passed
+   * - Partition sign-off
+     - SIGNOFF FAIL, 24 checks passed
+     - ``rtl``, ``slack``, ``electrical``, ``gatesim``
+   * - Top sign-off
+     - SIGNOFF OPEN, 28 checks passed
+     - ``levels``
+   * - Own checks
+     - Fail
+     - Flat timing in ``func`` at SS
+   * - Partition gate-level runs with the corrected bench, on the release run's netlists (``signoff run signoff/rlc_window.toml --only lock,design,bench,gatesim``)
+     - 24 of 24 pass
+     - none
+
+The partition's gate-level runs failed in the release run on a bench check that judged a register answer before reset had acted. The check now applies only outside reset, and that item is closed. Each remaining miss stands in ``signoff/pending`` with its figure.
+
+.. list-table:: Open items, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Item
+     - Figure
+     - Planned fix
+   * - Partition RTL comparison
+     - 2,531 of 5,078 registers and 593 of 738 macro inputs differ, all downstream of the hole table, whose field arrays synthesis packs into wide words
+     - Hole-table entries held as registers in the generate block (tried, not taken, because it moves the mutant draw below its bar)
+   * - Partition setup at SS, after detailed routing
+     - -5.3 ps on 3 of 11,615 endpoints, ``u_update.post_index[0]`` to ``u_store.buffer_data[10][45]``
+     - Post-route repair stage
+   * - Partition slew, after detailed routing
+     - 41 pins over 320 ps on ``net8348`` (93 loads of ``place8349``), worst 374 ps at SS and 396 ps at FF
+     - Post-route repair stage
+   * - Flat timing in ``func`` at SS (own checks)
+     - -5.3 ps, TNS -98.6 ps, the partition's own path in all eight copies
+     - Follows the partition's setup fix
+   * - Top ``levels``
+     - Open while the partition's run fails
+     - Follows the partition
+   * - Northern VDD bump row
+     - Two M8 straps a bump instead of three, and a 16 um pad reaches past the north edge
+     - To be settled against the chip's bump plan
+
+Some checks did not run, or ran only in part.
+
+.. list-table:: Checks left out or partial, release run of ``make signoff``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Extent
+   * - Macro timing and power
+     - Typical-only views, so every figure through a macro is an estimate
+   * - Macro layout
+     - None in the GDS
+   * - DRC
+     - Ran on 331 of the top's 1,653 windows and on 36 of the partition's 169. The markers in the rule classes that stock blocks also break (310,252 at the top and 13,876 in the partition) were not judged.
+   * - LVS
+     - Metal and vias traced to the cells' pins, because the kit has no LVS deck, and no device extracted. The partitions were not traced inside at the top.
+   * - Antennas
+     - Not checked, because the kit has no antenna rules
+   * - Scan capture
+     - No capture mode is constrained (only ``func`` and ``shift``). The equivalence checks compared the netlists with ``scan_en`` at 0, and the chains were checked by a simulation without cell delays.
