@@ -1,7 +1,7 @@
 Specification
 =============
 
-Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in the modem's uplink. It takes STATUS PDUs from the downlink L2, turns each NACK into retransmission descriptors for the MAC multiplexer, and releases the buffers of acknowledged PDUs to the buffer manager. It is built in the ASAP7 PDK for 800 MHz on the new SRAM release, at about 216,000 cells and 72 SRAM macros.
+Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in the modem's uplink. It takes STATUS PDUs from the downlink L2, turns each NACK into retransmission descriptors for the MAC multiplexer, and releases the buffers of acknowledged PDUs to the buffer manager. It is built in the ASAP7 PDK for 800 MHz on the new SRAM release, with 72 SRAM macros and about 374,000 cells at the first synthesis.
 
 The design has two levels. The top level, ``lectoure_rlc``, parses STATUS PDUs, dispatches their fields by bearer and merges what comes back. The window partition, ``rlc_window``, holds the transmit window of one bearer. It is hardened once and placed eight times (``u_bearer0`` to ``u_bearer7``), which gives 8,192 outstanding PDUs in all. What is seen at the ports and registers of both levels is given in the interface specification and is not repeated here. This document describes how the design meets it.
 
@@ -58,7 +58,7 @@ Units
      - ``sram_sp_128x64``, ``sram_2c_128x64``, ``clock_gate``, ``sync_2ff``
      - Wrappers around the macros, the clock gate and the synchronizer
 
-The plan estimated about 16,000 cells at the top outside the partitions and 25,000 in each partition. The first synthesis gave about 18,800 and 44,400.
+The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess.
 
 Top level
 ~~~~~~~~~
@@ -145,7 +145,9 @@ The window of 1,024 entries is spread over eight banks of 128 rows. The row of a
    * - 55:42
      - Number of the latest descriptor of this SN
    * - 63:56
-     - SN[17:10]
+     - Reserved, written as zero
+
+The entry holds no SN bits, because the SN is rebuilt from TX_Next_Ack and the window index.
 
 The single-port macro reads or writes once a cycle. Each cycle the arbiter grants each bank to one of these, in order of priority:
 
