@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made in the specification and the test or run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. Runs marked as later are not part of the benches and are made on the routed design. Bench runs are named as the partition bench (P) or the top bench (T) select them with ``+test=NAME``.
+The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run.
+
+Bench runs are named as the partition bench (P) or the top bench (T) selects them with ``+test=NAME``, and a run is named only where its checks judge the row's case. The two Murphi models run with ``make model``, outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +18,32 @@ The plan was checked against the requirements by working concrete cases through 
      - With ``retx_ready`` low, a 20-SN NACK run is accepted while the queue has three free words. SNs already in cycles 1 and 2 and the rest of the run are still written, so the tail overtakes the head and descriptors are lost. Stride-8 NACKs overflow the write buffer the same way.
      - high
      - Credits for a queue word and a write-buffer entry are taken in cycle 1, and the expander waits there without them. The write buffer has 16 entries.
-     - P ``stall``
+     - P ``stall`` (505 descriptors held with ``retx_ready`` low, and single NACKs that meet a full queue in every pipeline phase), P ``bank`` (NACK bursts that keep the write buffer deep)
    * - DR-02
      - Two segment NACKs of SN 300 in one STATUS raise its count twice, and a repeat in the next STATUS, while the first descriptor still waits, raises it again and queues a second full copy.
      - high
      - The count rises at most once per SN in one STATUS and not while the SN is pending. A pending range queues no second word.
-     - P ``segments``, P ``stall``, message model (``make model``)
+     - P ``segments``, which judges the count through ``MAX_RETX_REACHED`` with ``MAX_RETX`` at 2. Message model
    * - DR-03
      - SN 150 is NACKed, then acknowledged. ``retx_done`` carries no SN, so the walker either waits for a pulse that has already come and hangs, or frees a handle whose descriptor is still queued.
      - high
      - Queue words are numbered in write order, the entry keeps its latest number and the partition counts ``retx_done``. A pending SN is not released.
-     - P ``release`` with its no-release-while-pending assertion, message model
+     - P ``release`` (acknowledged while the descriptor waits at the port, and while its ``retx_done`` is on its way), judged by the bench's check that no handle leaves while a descriptor carrying it is pending. Message model
    * - DR-04
      - ACK_SN 120 with NACKs of 101 and 106. The walker has read 100 to 103 ahead as sent and releases 101 before the NACK of 101 is written back, so the queued descriptor of 101 carries a freed handle.
      - high
      - Releases are decided from the NACK-range FIFO, and every write-back also updates the walker's read-ahead buffer.
-     - P ``release``, pipeline model (``make model``)
+     - P ``release`` (ACK_SN followed at once by NACKs just above the lower edge, 24 rounds). Pipeline model
    * - DR-05
      - With one free hole entry, two segment NACKs of different SNs in consecutive cycles both see it free. Two segment NACKs of one SN in consecutive cycles take two entries with one key.
      - medium
      - A free entry is reserved in cycle 1, and cycle 1 also compares the SNs in cycles 2 and 3.
-     - P ``segments``
+     - P ``segments`` (one free entry, then two segment NACKs of different SNs or of one SN), P ``holes`` (table filled by back-to-back lookups), T ``ordering``, T ``holes`` (covered range ahead of an uncovered one with one free entry)
    * - DR-06
      - After a core reset alone, an old STATUS with ACK_SN 1,700 releases stale handles and moves TX_Next_Ack past TX_Next. A NACK outside the window queues a handle that the bearer does not own.
      - high
      - ACK_SN and every NACK are checked against the window before any read. Bad fields are discarded and counted, and a core reset empties the window.
-     - P ``reset``, P ``window``, T ``resets``
+     - P ``window`` and P ``reset``, each with a stale STATUS in the first cycle after a core reset
    * - DR-07
      - Bearer 5's window fills while its lower edge is NACKed again and again. Its next notification holds the shared new-PDU link and the other seven bearers stop.
      - high
@@ -51,12 +53,12 @@ The plan was checked against the requirements by working concrete cases through 
      - A ring read of a partition register is cut by a core reset while the ring side still synchronizes the acknowledge. The read data are cleared under it and returned as a good response.
      - medium
      - Crossing data sit in registers without reset that load only while the handshake is idle. A reset clears only the handshake, and a cut read answers with the error bit.
-     - T ``ring``, T ``resets``
+     - Not covered by a bench run. T ``resets`` cuts a read in each cycle of a ring transfer, but after a core reset it also accepts a good answer with data 0, which is the answer of this case
    * - DR-09
      - NACKs of SN 8, 16, 24 and on all map to bank 0 with the bank taken as SN[2:0]. NACK reads win the bank, the write buffer fills and the rate halves.
      - medium
      - Bank hash SN[2:0] xor SN[5:3] xor SN[8:6], a merging write buffer, and a stated rate of one every two cycles for NACKs that still share a bank.
-     - P ``workload`` (stride phase), P ``bank``, T ``workload``
+     - P ``bank`` and T ``holes`` (one-bank bursts at one NACK every two cycles). No bench run measures the rate of stride-8 NACKs, because the stride phases of P ``workload`` and T ``workload`` check only the descriptors
    * - DR-10
      - The spine registers were clocked with the partition pins, so each spine-to-partition path carried the partition's insertion of about 270 ps as skew and needed hold repair on some 1,600 inputs.
      - high
@@ -71,7 +73,7 @@ The plan was checked against the requirements by working concrete cases through 
      - The planned 106 x 106 um partition held 4,000 um2 of cells at 54.5% with 1 um halos. The flow's 2 um halos give 61%, and the 8% to 24% growth to routing gives 66% to 76%.
      - medium
      - The partition is sized from the first synthesis, 5,682 um2 of placed cells plus 8% growth at 54% with 2 um halos, which gives 128 x 128 um in a 568 x 284 um die.
-     - Placed utilization check in CI. ``scripts/utilization.tcl`` on the routed partition of the release run: 55.2%
+     - Floorplan check of the placed partition in CI (``scripts/check_floorplan.sh``). ``scripts/utilization.tcl`` on the routed partition of the release run: 55.2%
    * - DR-13
      - A legal run NACKed with SOstart above SOend (the offsets apply to different SNs) was dropped, and its SNs were then released as acknowledged. A run starting below TX_Next_Ack was dropped whole.
      - high
@@ -81,21 +83,34 @@ The plan was checked against the requirements by working concrete cases through 
      - The 10-bit descriptor number wraps after 1,024 words. An SN finished long ago then reads as pending, so its release waits and a whole-PDU NACK of it queues nothing.
      - high
      - 14-bit numbers in the entry's reserved bits, and a background scrub that renumbers entries that are not pending in idle bank slots.
-     - P ``wrap``
+     - P ``wrap``, T ``wrap``, T ``probes`` (pending SNs whose numbers straddle 2\ :sup:`14`)
    * - DR-15
      - A late STATUS NACKs an SN that an earlier STATUS acknowledged and released. Its handle is queued again and later freed a second time.
      - high
      - A NACK of an acknowledged SN is ignored and counted, and the walker passes acknowledged entries without a release.
-     - P ``window``, message model
+     - P ``window`` (a late STATUS that NACKs an acknowledged SN and a released one). Message model
    * - DR-16
      - A STATUS cut short after some NACKs cannot be discarded whole, because those NACKs have already queued descriptors and raised counts.
      - medium
      - Fields before the cut take effect. END with the error bit stops releases below the last complete NACK, and the PDU is counted.
-     - T ``parser``, P ``window``
+     - T ``parser`` (a PDU cut at every byte, E1 left set after the last NACK), P ``window``
    * - DR-17
      - The poll counters and timer drove no output. A lost poll was never repeated and the bearer stopped.
      - high
      - ``pdu_poll`` per bearer. On expiry TX_Next - 1 is retransmitted with the poll bit.
-     - P ``window``, T ``poll``
-
-The benches are still being written, and the run names above are those of the specification, section Verification.
+     - P ``window`` (its poll phase), T ``poll``
+   * - R-1
+     - The utilization check (``scripts/utilization.tcl``) printed that the 54% target is a goal, not a limit, and failed only on a bad input. No utilization figure could make it fail.
+     - medium
+     - The specification states the window around 54% that a routed partition must reach, and why. The script fails outside it, and its self-test sees it fail on a shrunk partition.
+     - The own checks (``scripts/ownchecks.sh``), and the self-test in CI (``scripts/selftest_ownchecks.sh``)
+   * - R-2
+     - Window entry bits 63:56 (SN[17:10]) were written and never read, because the SN is rebuilt from TX_Next_Ack and the window index. They were carried through the write buffer for no function, and the paths disagreed, since the walker wrote them as zero while the new-PDU path and the NACK write-back wrote SN bits.
+     - low
+     - The bits are reserved and written as zero on every path (``post_data`` and ``pdu_write_data`` in ``update_pipe.sv``).
+     - The partition's RTL comparison and gate-level runs of the rebuilt partition
+   * - R-3
+     - CI ran for 27 to 30 minutes against an aim of 20.
+     - low
+     - CI's function checks run beside the partition's flow.
+     - The CI run's time
