@@ -454,14 +454,16 @@ An SN is pending while a descriptor that carries it has been written to the queu
 #. An SN that is not pending is set to NACKed, and a descriptor for its byte range is queued. Its retransmission count is raised by one, except for a segment NACK of the SN that the previous NACK of the same STATUS ended on, so the count of an SN rises at most once in one STATUS, as TS 38.322 clause 5.3.2 requires. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
 #. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending descriptor of that SN, whole or segment, covers it, and the count is not raised.
 
-A ``retx_done`` pulse that arrives at least four cycles before a NACK command is accepted is seen by every SN of that NACK. Whether a pulse that arrives later is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes.
+A ``retx_done`` pulse that reaches the partition no later than the cycle after a NACK command is accepted at ``nack_ready`` is seen by every SN of that NACK. Whether a later pulse is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes. For a segment range there is a third outcome. When the pulse completes the SN's only pending descriptor, a segment one, and the hole table has no other free entry, the range can be taken as the whole PDU and counted in ``HOLE_FULL``, because the entry that the pulse frees is not yet free for it.
+
+At the top, the pulse reaches the partition one to three cycles after its descriptor is accepted at ``retx_ready``, and a NACK command reaches its partition at least four cycles after the first beat of its STATUS is accepted at ``status_tready``. The pulse of a descriptor accepted no later than two cycles after that beat is therefore seen by every NACK of the STATUS.
 
 The hole table keeps the byte range of each pending segment descriptor. It has 16 entries. When it is full, a new segment range is taken as the whole PDU and counted in ``HOLE_FULL``.
 
 Releases
 ~~~~~~~~
 
-After a good ACK_SN, every SN from TX_Next_Ack to ACK_SN - 1 that this STATUS does not NACK is acknowledged. Its handle is released, once it is not pending, and the SN is set to acknowledged. An SN is released only after every NACK of the same STATUS with a lower or equal SN has been handled. When the END command has its error bit set, only the SNs below the first SN of the last NACK before the cut are acknowledged, and none if there was no NACK. TX_Next_Ack then advances over acknowledged SNs. The ACK command of the next STATUS waits until the releases of the previous one are done.
+After a good ACK_SN, every SN from TX_Next_Ack to ACK_SN - 1 that this STATUS does not NACK is acknowledged. Its handle is released, once it is not pending, and the SN is set to acknowledged. An SN is released only after every NACK of the same STATUS with a lower or equal SN has been handled. When the END command has its error bit set, only the SNs below the first SN of the last NACK before the cut are acknowledged, and none if there was no NACK. TX_Next_Ack then advances over acknowledged SNs. The ACK command of the next STATUS waits until the previous one has decided all its releases, which includes waiting for its pending SNs. The release words can still be waiting at ``rel_ready``.
 
 Poll
 ~~~~
@@ -706,7 +708,7 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every window is emptied, TX_Next_Ack and TX_Next are 0, the queues, counters and registers return to their reset values, and partial STATUS PDUs are forgotten. A ring request in progress is answered with the error bit set and data 0, and a write in it may or may not have taken effect.
+     - Every window is emptied, TX_Next_Ack and TX_Next are 0, the queues, counters and registers return to their reset values, and partial STATUS PDUs are forgotten. A ring request in progress, or one that reaches the node until two to three ``ring_clk`` cycles after ``rst_n`` rises, is answered with the error bit set and data 0, unless the core finished it before the reset reached it, in which case it is answered normally with its own data. A write in it may or may not have taken effect.
    * - ``ring_rst_n`` alone
      - The ring node forgets any frame in progress and sends nothing. A request already passed to the core completes there, and its response is not sent. Core registers keep their values.
    * - Both
@@ -717,24 +719,71 @@ While a domain is in reset, every valid and ready output of that domain is low a
 Order where requests meet
 -------------------------
 
+Where two requests can meet on one SN, entry, register or link, the outcome is as follows.
+
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - Requests
      - Outcome
-   * - Register write and counter increment in one cycle
-     - The write wins and the increment is lost.
+   * - STATUS and new PDU of one bearer
+     - An ACK_SN is checked against the notifications accepted at the partition's ``pdu_ready`` before the cycle in which the ACK command is accepted at ``nack_ready``. One accepted in that cycle or later is not seen, even while the ACK waits. NACKs are clipped below the ACK_SN, so they cannot name a notification that it did not see. At the top the two paths differ in length and either can be held. A notification accepted at the top's ``pdu_ready`` no later than the cycle in which the first beat of the STATUS is accepted is seen when nothing holds it on its way, and otherwise the order is free.
+   * - NACK and new PDU of one SN
+     - They cannot meet. A NACK names only SNs below the ACK_SN of its STATUS, which is at most TX_Next as that ACK saw it, and a notification is taken only for TX_Next.
    * - Two NACKs of one SN in consecutive cycles
      - Handled in order. The second sees the state the first left, including its count, its pending descriptor and its hole-table entry.
+   * - Segment ranges that need a hole-table entry while one is free
+     - The first range in handling order that queues a descriptor takes the entry, and a covered range takes none. The next range that needs an entry is taken as the whole PDU and counted in ``HOLE_FULL``.
    * - NACK and release of one SN in one STATUS
      - A NACKed SN is not released by that STATUS.
+   * - NACK of one STATUS still in the pipeline and a release of its SN by the next STATUS
+     - The NACK is handled first, because a STATUS releases no SN that a NACK of the previous one has still to handle. The release then waits until the SN is not pending.
+   * - ACK_SN and a NACK of an SN at or above it in one STATUS
+     - The NACK is clipped at ACK_SN - 1, or dropped, and counted as such. The SN at ACK_SN is neither NACKed nor acknowledged by that STATUS.
    * - ACK of a pending SN
      - The release waits until the SN is not pending.
    * - NACK of an acknowledged or released SN
      - Inside the window, ignored and counted in ``NACK_STALE``. Below TX_Next_Ack, clipped or dropped as any NACK outside the window.
-   * - New PDU and STATUS in the same cycle
-     - Independent. A NACK or ACK_SN sees the notifications accepted before the command.
-   * - Ring register access and hardware update of one partition register
-     - As for a counter, the write wins.
+   * - ``retx_done`` and a NACK of the SN whose descriptor it completes
+     - As given in NACK command above.
+   * - ``retx_done`` and a segment range that takes a hole-table entry
+     - An entry freed by a pulse is free for every NACK that sees the pulse. A pulse does not free an entry in the cycle in which a new range takes it.
+   * - Poll retransmission and a NACK of TX_Next - 1
+     - Handled in the order in which they enter the update pipeline, under the ordinary rules, so the later one finds the SN pending.
+   * - Poll expiry and new notifications
+     - The retransmitted SN is TX_Next - 1 as it stands when the retransmission enters the update pipeline. That is at the earliest three cycles after the expiring tick reaches the partition's ``tick`` pin, and later while NACKs hold the pipeline. Every notification accepted at ``pdu_ready`` up to the cycle after that tick is included, and whether a later one is included is free.
+   * - Poll expiry and a notification with the poll bit, the expiring tick and the notification's acceptance at ``pdu_ready`` in one cycle
+     - The notification wins for ``pdu_poll`` and the timer, which are cleared and restarted with its SN as POLL_SN. The expiry is still counted in ``POLL_EXPIRED``, and its retransmission goes to that new PDU with the poll bit and restarts the timer again.
+   * - Poll expiry and a good ACK_SN above POLL_SN
+     - The ACK stops the timer only once it leaves its wait for the previous STATUS, so the order is free at the ports. An expiry before that point is counted and acted on as usual. If its retransmission restarts the timer in or after the cycle in which the ACK takes effect, the timer keeps running and can expire again.
+   * - Commands for different bearers
+     - Each bearer's commands arrive in stream order. A command that its partition cannot take yet holds the commands behind it in its half of the spine (bearers 0, 1, 4 and 5, or 2, 3, 6 and 7), and once the parser's output waits, ``status_tready`` falls for every bearer.
+   * - Notifications for different bearers
+     - Taken in arrival order. One that its partition cannot take yet holds every later notification on the link.
    * - Eight partitions offering descriptors or releases at once
      - Round-robin order at each merge node. The order between bearers is free.
+   * - Register write and counter increment in one cycle
+     - The write wins and the increment is lost. This holds for the partition's counters and the top's.
+   * - Write of 1 to ``STATUS`` bit 1 and a count reaching ``MAX_RETX`` in one cycle
+     - The write wins and the bit stays clear. ``MAX_RETX_REACHED`` still counts.
+   * - Write and read of one partition register in consecutive cycles
+     - The read returns the written value.
+   * - Read and hardware update of one partition register
+     - The answer holds the register as it stands in the cycle after ``cfg_valid``, before any update at the end of that cycle.
+   * - Reads of the two halves of TX_Next_Ack or TX_Next while it moves
+     - Each half is read in its own access with no snapshot, so the pair can mix two values.
+   * - Write of ``SN_LENGTH`` and the notification that brings the first SN into the window
+     - The write takes effect when the window is empty in the cycle after ``cfg_valid``. It is ignored when a notification accepted at ``pdu_ready`` before the cycle of ``cfg_valid`` has been taken into the window, and one accepted in the same cycle as ``cfg_valid`` does not stop it.
+   * - Write of ``POLL_PDU`` or ``POLL_BYTE``
+     - The counters are compared at or above the threshold, so a threshold at or below the present count sets ``pdu_poll`` at once. No write clears ``pdu_poll``.
+   * - Write of ``T_POLL_RETRANSMIT`` while the timer runs
+     - The running timer keeps its count. The new value is loaded at the next start or restart.
+   * - Write of ``MAX_RETX``
+     - ``MAX_RETX_REACHED`` counts an SN when its count rises to exactly ``MAX_RETX``, so an SN whose count already lies above a new, lower value is not counted.
+   * - Write of the top's ``SN_LENGTH`` during a STATUS PDU
+     - Each PDU is parsed with the bit in force when its ACK_SN field is parsed.
+   * - Write of ``TICK_DIVIDER``
+     - The tick count runs on from its present value. A new value at or below it gives the next tick at once, and 0 stops the tick and clears the count.
+   * - Request to this node while an earlier one is handled
+     - Discarded, and nothing answers it. A request is handled until the last word of its response has left on ``ring_out``.
