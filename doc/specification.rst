@@ -243,7 +243,7 @@ The ACK of the next STATUS waits in cycle 0 until the walker has finished the cu
 Poll timer
 ~~~~~~~~~~
 
-``poll_timer`` keeps the PDU and byte counters since the last poll and the t-PollRetransmit timer, which counts ``tick`` pulses from the top's ``tick_gen``. When the timer expires and the interface's conditions for a poll retransmission hold, a one-SN whole-PDU NACK of TX_Next - 1 with the poll flag is injected into cycle 1. It is taken only while the walker is idle and the expander is free, so it never meets a release. It follows the ordinary NACK rules, including the count and the pending check.
+``poll_timer`` keeps the PDU and byte counters since the last poll and the t-PollRetransmit timer, which counts ``tick`` pulses from the top's ``tick_gen``. When the timer expires and the interface's conditions for a poll retransmission hold, a one-SN whole-PDU NACK of TX_Next - 1 with the poll flag is injected into cycle 1. It is taken when the expander is free, and the walker releases nothing from then until the NACK has been written back, so it never meets a release. It follows the ordinary NACK rules, including the count and the pending check.
 
 Memories
 --------
