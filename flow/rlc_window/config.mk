@@ -24,6 +24,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# register arrays become one flip-flop word an entry before the memory passes can widen them
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/rlc_window/synth_canonicalize.tcl
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
