@@ -694,7 +694,6 @@ module update_pipe (
   logic [5:0]  entry_count;
   logic [1:0]  entry_state;
   logic [13:0] entry_number;
-  logic [7:0]  entry_sn_high;
   logic        entry_pending;
   logic        is_nack;
   logic        is_poll;
@@ -723,7 +722,6 @@ module update_pipe (
   assign entry_count = entry[39:34];
   assign entry_state = entry[41:40];
   assign entry_number = entry[55:42];
-  assign entry_sn_high = entry[63:56];
 
   pending_check u_pending (
     .number      (entry_number),
@@ -797,7 +795,8 @@ module update_pipe (
     p4_last <= s3_last;
     p4_word <= word_out;
     post_index <= s3_index;
-    post_data <= {entry_sn_high, new_number, new_state, new_count, entry_length, entry_handle};
+    // bits 63:56 are reserved and written as zero: the SN is rebuilt from TX_Next_Ack and the index
+    post_data <= {8'd0, new_number, new_state, new_count, entry_length, entry_handle};
     queue_word[9:0] <= s3_index;
     queue_word[29:10] <= entry_handle;
     queue_word[45:30] <= segment_descriptor ? s3_start : 16'd0;
@@ -906,7 +905,8 @@ module update_pipe (
 
   assign pdu_write = p_take;
   assign pdu_write_index = tx_next[9:0];
-  assign pdu_write_data = {tx_next[17:10], scrub_number, STATE_SENT, 6'd0, pdu_length, p_data[37:18]};
+  // bits 63:56 are reserved and written as zero, as the walker writes them
+  assign pdu_write_data = {8'd0, scrub_number, STATE_SENT, 6'd0, pdu_length, p_data[37:18]};
 
   // window edges
 
