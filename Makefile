@@ -20,7 +20,7 @@ RLC_WINDOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RLC_WINDOW_RESULTS = build/rlc_window/results/asap7/rlc_window/base
 
 .PHONY: rlc_window-synth rlc_window-floorplan rlc_window-place rlc_window-cts
-.PHONY: rlc_window-grt rlc_window-route rlc_window-final
+.PHONY: rlc_window-grt rlc_window-route rlc_window-route-repair rlc_window-final
 .PHONY: rlc_window-check-floorplan check-floorplan-selftest rlc_window-clean
 
 build/kit/macros.mk: kit/setup.sh
@@ -44,7 +44,21 @@ rlc_window-grt: $(KIT_MACROS)
 rlc_window-route: $(KIT_MACROS)
 	$(RLC_WINDOW_ORFS) route
 
-rlc_window-final: $(KIT_MACROS)
+# Repair on the routed and extracted partition, as a stage of its own between routing and the
+# final stage, which also folds short end stubs. Its database stands in for the flow's
+# 6_1_fill.odb, which the final stage reads.
+RLC_WINDOW_REPAIR = $(RLC_WINDOW_RESULTS)/5_4_route_repair.odb
+
+$(RLC_WINDOW_REPAIR): $(RLC_WINDOW_RESULTS)/5_route.odb flow/common/route_repair.tcl flow/common/end_stubs.tcl flow/common/extract.tcl
+	$(RLC_WINDOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(RLC_WINDOW_REPAIR) $(RLC_WINDOW_RESULTS)/6_1_fill.odb
+	cp $(RLC_WINDOW_RESULTS)/5_4_route_repair.sdc $(RLC_WINDOW_RESULTS)/6_1_fill.sdc
+
+rlc_window-route-repair: $(KIT_MACROS)
+	$(RLC_WINDOW_ORFS) route
+	$(MAKE) $(RLC_WINDOW_REPAIR)
+
+rlc_window-final: rlc_window-route-repair
 	$(RLC_WINDOW_ORFS) finish
 
 rlc_window-check-floorplan:
