@@ -392,7 +392,7 @@ The plan sized the partition from an estimate of 25,000 cells (about 4,640 um2 a
    * - Die height, 2 x 128 + 20 + 8
      - 284 um
 
-Utilization is the standard-cell area (fill, tap and decap cells aside) over the core area less the macros and their halos, and the flow uses the same 2 um halos. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle.
+Utilization is the standard-cell area (fill, tap and decap cells aside) over the core area less the macros and their halos, and the flow uses the same 2 um halos. The outline was fixed for 54% at the first synthesis, and a routed partition must reach between 50% and 58%. Below 50% part of the die that the outline was sized for is wasted. Above 58% the core has too little room left for repair, hold buffers and the tree, which add several points after placement (5.0 points in the release run of ``make signoff``, from 50.2% placed to 55.2% routed). ``scripts/utilization.tcl`` fails outside this window. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle.
 
 Two rows of four partitions face a horizontal spine about 20 um high that runs the width of the die. The partition has its pins on its north edge. The south row is placed R0 and the north row MX, so every partition's pins face the spine. Channels between neighbouring partitions are 12 um wide at most. The spine is the top's placement region and is not counted as a channel. It holds the top's logic and carries its horizontal buses on M2, M4 and M6, and the top crosses partitions only on M7.
 

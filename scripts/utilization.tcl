@@ -1,4 +1,4 @@
-# usage: INPUT=FILE.odb [MACRO_PLACE_HALO="X Y"] [TARGET_PCT=54] openroad -no_init -no_splash -exit scripts/utilization.tcl
+# usage: INPUT=FILE.odb [MACRO_PLACE_HALO="X Y"] openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 proc fail {message} {
   puts "utilization: FAIL: $message"
@@ -12,11 +12,6 @@ set input $::env(INPUT)
 if {![file readable $input]} {
   fail "cannot read $input"
 }
-set target 54.0
-if {[info exists ::env(TARGET_PCT)]} {
-  set target $::env(TARGET_PCT)
-}
-
 read_db $input
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -136,5 +131,14 @@ puts [format "utilization: %s: %d standard cells of %.1f um2 (%d filler, decap a
 puts [format "utilization: core %.1f um2, %d macros with halos %.1f um2, free %.1f um2" \
   [expr {$core_area / $um2}] [llength $keepouts] [expr {$keepout_area / $um2}] [expr {$free_area / $um2}]]
 puts [format "FIGURE utilization_pct %s %.1f" $level $utilization]
+
+# routed window around the target
+set target 54.0
+set lowest 50.0
+set highest 58.0
 puts [format "FIGURE utilization_from_target_pct %s %+.1f" $level [expr {$utilization - $target}]]
-puts [format "utilization: the %.0f%% target is a goal, not a limit, so only a missing or unreadable input fails this script" $target]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "%.1f%% is outside the %.0f%% to %.0f%% window around the %.0f%% target" \
+    $utilization $lowest $highest $target]
+}
+puts [format "utilization: %.1f%% is within the %.0f%% to %.0f%% window" $utilization $lowest $highest]
