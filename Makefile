@@ -64,7 +64,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/signoff/ci
 
-.PHONY: model bench ci ci-bench ci-partition ci-top ci-checks
+.PHONY: model bench ci ci-bench ci-partition ci-top ci-checks ci-function ci-layout
 
 model:
 	bash model/run.sh
@@ -77,7 +77,8 @@ ci-bench:
 	$(SIGNOFF) run signoff/rlc_window.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.function
 	$(SIGNOFF) run signoff/lectoure_rlc.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.function
 
-# the partition goes through detailed placement, since halos and taps are judged on legal cells
+# The partition goes through detailed placement, because after global placement the floorplan check
+# still finds cells inside the macro halos.
 ci-partition: $(KIT_MACROS)
 	$(RLC_WINDOW_ORFS) $(abspath $(RLC_WINDOW_RESULTS))/3_place.odb
 	scripts/check_withdrawn_shape.sh $(KIT_MACROS) $(RLC_WINDOW_RESULTS)/1_2_yosys.v
@@ -96,7 +97,24 @@ ci-checks:
 
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-partition ci-top ci-checks
+# The function checks run beside the partition flow on the cores that its NUM_CORES leaves, or on all
+# of them where fewer than two are left. Each branch writes its output per target, so that the two
+# stay apart in the log, and make ci fails when either branch fails, after both have stopped.
+CI_FUNCTION_CORES = $(shell cores=$$(nproc); echo $$(( cores - $(NUM_CORES) < 2 ? cores : cores - $(NUM_CORES) )))
+
+ci_timed = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
+	echo "$(firstword $(1)): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci:
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=target ci-function ci-layout
+
+ci-function:
+	@$(call ci_timed,ci-bench SIGNOFF_CORES=$(CI_FUNCTION_CORES))
+
+ci-layout:
+	@$(call ci_timed,ci-partition)
+	@$(call ci_timed,ci-top)
+	@$(call ci_timed,ci-checks)
 
 # Whole build and sign-off: both levels to GDS, the partition's views from its routed database,
 # signoff at each level in both modes, and the project's own checks on the routed hierarchy.
