@@ -98,15 +98,17 @@ ci-checks:
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # The function checks run beside the partition flow on the cores that its NUM_CORES leaves, or on all
-# of them where fewer than two are left. Each branch writes its output per target, so that the two
-# stay apart in the log, and make ci fails when either branch fails, after both have stopped.
+# of them where fewer than two are left. Each part's output is held until it ends, so that the two
+# branches stay apart in the log, and make ci fails when either branch fails, after both have stopped.
 CI_FUNCTION_CORES = $(shell cores=$$(nproc); echo $$(( cores - $(NUM_CORES) < 2 ? cores : cores - $(NUM_CORES) )))
 
-ci_timed = start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
+# Each part runs its own make with one job, because the flow's makefile is not safe in parallel
+# (2_floorplan.sdc needs 2_1_floorplan.sdc, which has no rule and comes only from the floorplan step).
+ci_timed = start=$$(date +%s); $(MAKE) --no-print-directory -j 1 $(1); status=$$?; \
 	echo "$(firstword $(1)): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci:
-	$(MAKE) --no-print-directory -j 2 -k --output-sync=target ci-function ci-layout
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
 	@$(call ci_timed,ci-bench SIGNOFF_CORES=$(CI_FUNCTION_CORES))
