@@ -58,6 +58,7 @@ rlc_window-clean:
 	rm -rf build/rlc_window
 
 include flow/lectoure_rlc.mk
+include flow/handoff.mk
 
 # sign-off and checks
 SIGNOFF ?= signoff
