@@ -28,6 +28,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# The update pipeline and the hole table each register the lookup range for cycles 2 and 3, and
+# synthesis merges the equal copies into the hole table's registers. Every other bit is paired as a
+# merged register; these two find no partner.
+[[retimed]]
+registers = ["u_update.s2_end[14]", "u_update.s3_end[14]"]
+reason = "synthesis merges the update pipeline's copy of the lookup range with the hole table's equal registers (u_holes.s2_end, u_holes.s3_end)"
+
 # budgets at the partition's edge: the top's spine registers drive and capture every port
 [[timing.port]]
 name = "*"
