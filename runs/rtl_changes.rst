@@ -145,3 +145,21 @@ After the release run, the partition was built again with this recoding alone (`
      - 25 of 30 (bar 26), 20 of 20
 
 The recoded partition fails only the mutation bar, by one mutant, on survivors that are judged above to have no effect at any output. Its setup and slew differ from the release run's through placement, not through the recoding. The top was not rebuilt on it, and DRC, LVS, IR and the clock checks were not run on it.
+
+Reserved window-entry bits after the freeze
+-------------------------------------------
+
+This change was made after RTL freeze. Bits 63:56 of a window entry held SN[17:10] on the new-PDU write and the NACK write-back, and 0 on the walker's write. Nothing read them, because the SN is rebuilt from TX_Next_Ack and the window index, so they were carried through the write buffer and into the banks for no function. The specification now gives them as reserved, and every path writes them as zero (``update_pipe.sv``, ``post_data`` and ``pdu_write_data``). Synthesis then drops the write buffer's flip-flops for these bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Partition bench, coverage, mutants (``signoff run --only lock,design,bench,coverage,mutants``)
+     - pass, 86.7% and 100% of mutants
+     - pass, 86.7% and 100% of mutants
+   * - Partition registers at synthesis
+     - 5,472
+     - 5,325

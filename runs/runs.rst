@@ -166,3 +166,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,733
      - Release run
+   * - repair stage trial on the release partition, one round
+     - rlc_window
+     - routed and extracted, not written
+     - +15.0 (extracted)
+     - 0
+     - +19.9 (extracted)
+     - not run
+     - not run
+     - not run
+     - Partition closure
+   * - closure partition, synthesis, fanout and repair-stage fixes
+     - rlc_window
+     - GDS, whole sign-off
+     - +24.0 (sign-off)
+     - 0 (sign-off)
+     - +18.3 (sign-off, FF)
+     - 0
+     - 0
+     - 6,300
+     - Partition closure
