@@ -43,7 +43,9 @@
       "+test=bank",
       "+test=wrap",
       "+test=reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=marks",
+      "+test=freed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 out=$root/build/model
-threads=2
+threads=1
 limit=300
 bug=""
 only=""
@@ -20,22 +20,37 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# runs: name, model, variant, depth bound (0 for the whole state space)
+# runs: name, model, constants set in the copy (- for none), depth bound (0 for the whole
+# state space)
+#
+# The last three runs keep the reference strict on one miss of the RTL each and are
+# expected to fail with its counterexample. The other update_pipe runs let the
+# reference accept the three misses, so that they can look further.
+tolerant="FREED_ENTRY=true,STALE_MARK=true,PASSED_REPEAT=true"
 runs="
-arq_messages       arq_messages full   0
-update_pipe        update_pipe  full   0
-update_pipe.holes2 update_pipe  holes2 50
+arq_messages               arq_messages -                                                      0
+update_pipe                update_pipe  SEGMENTS=false,PORT_STALL=false,COUNT_MAX=1,$tolerant   31
+update_pipe.segments       update_pipe  RUNS=false,PORT_STALL=false,$tolerant                   27
+update_pipe.holes2         update_pipe  HOLES=2,RUNS=false,PORT_STALL=false,$tolerant           26
+update_pipe.options        update_pipe  SEGMENTS=false,SCRUB=true,POLL=true,END_ERROR=true,NACKS=1,COUNT_MAX=1,PORT_STALL=false,$tolerant 29
+update_pipe.drain          update_pipe  WIN=1,SEGMENTS=false,COUNT_MAX=1,NOTIFY_LATE=false,$tolerant 0
+update_pipe.stale-mark     update_pipe  SEGMENTS=false,NACKS=1,COUNT_MAX=1,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 34
+update_pipe.freed-entry    update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false,STALE_MARK=true 40
+update_pipe.passed-repeat  update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,NOTIFY_LATE=false,STALE_MARK=true,FREED_ENTRY=true 40
 "
 
 # planted bugs: name, run, switch
 bugs="
-release-pending arq_messages       BUG_RELEASE_PENDING
-walk-ahead      arq_messages       BUG_WALK_AHEAD
-count-guard     arq_messages       BUG_COUNT_GUARD
-no-forward      update_pipe        BUG_NO_FORWARD
-walker-early    update_pipe        BUG_WALKER_EARLY
-rab-stale       update_pipe        BUG_RAB_STALE
-no-hole-bypass  update_pipe.holes2 BUG_NO_HOLE_BYPASS
+release-pending arq_messages         BUG_RELEASE_PENDING
+walk-ahead      arq_messages         BUG_WALK_AHEAD
+count-guard     arq_messages         BUG_COUNT_GUARD
+no-forward      update_pipe          BUG_NO_FORWARD
+walker-early    update_pipe          BUG_WALKER_EARLY
+rab-stale       update_pipe          BUG_RAB_STALE
+no-in-flight    update_pipe          BUG_NO_IN_FLIGHT
+older-front     update_pipe          BUG_OLDER_FRONT
+trust-full      update_pipe          BUG_TRUST
+no-hole-bypass  update_pipe.holes2   BUG_NO_HOLE_BYPASS
 "
 
 for tool in rumur cc timeout; do
@@ -62,12 +77,12 @@ fi
 
 # set a constant in the copy, and fail if the line is not there
 set_const() {
-  local file=$1 name=$2 from=$3 to=$4
-  sed -i "s/^  $name: $from;/  $name: $to;/" "$file"
-  if ! grep -q "^  $name: $to;" "$file"; then
+  local file=$1 name=$2 value=$3
+  if ! grep -q "^  $name: [a-z0-9]*;" "$file"; then
     echo "FAIL: constant $name not found in $file" >&2
     exit 1
   fi
+  sed -i "s/^  $name: [a-z0-9]*;/  $name: $value;/" "$file"
 }
 
 mkdir -p "$out"
@@ -80,7 +95,7 @@ for run in $selected; do
     exit 2
   fi
   model=$(echo "$line" | awk '{ print $2 }')
-  variant=$(echo "$line" | awk '{ print $3 }')
+  settings=$(echo "$line" | awk '{ print $3 }')
   bound=$(echo "$line" | awk '{ print $4 }')
 
   name=$run
@@ -88,9 +103,10 @@ for run in $selected; do
   src=$out/$name.m
   cp "$here/$model.m" "$src"
 
-  if [ "$variant" = holes2 ]; then
-    set_const "$src" HOLES 1 2
-    set_const "$src" RUNS true false
+  if [ "$settings" != - ]; then
+    for setting in ${settings//,/ }; do
+      set_const "$src" "${setting%%=*}" "${setting#*=}"
+    done
   fi
   # a bounded search cannot prove the liveness property, so it is cut off
   if [ "$bound" != 0 ]; then
@@ -101,14 +117,14 @@ for run in $selected; do
     sed -i '/^-- states before the stop hold trivially/,$d' "$src"
   fi
   if [ -n "$switch" ]; then
-    set_const "$src" "$switch" false true
+    set_const "$src" "$switch" true
   fi
 
   log=$out/$name.log
   rm -f "$out/$name" "$out/$name.c" "$log"
   rumur --quiet --threads "$threads" --bound "$bound" --deadlock-detection off \
-    --pack-state off --output "$out/$name.c" "$src"
-  cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+    --pack-state off --set-capacity 33554432 --output "$out/$name.c" "$src"
+  cc -O3 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
   start=$(date +%s)
   set +e
@@ -131,19 +147,18 @@ for run in $selected; do
     status=1
     continue
   fi
+  found=$(grep -A2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//' || true)
 
   if [ -z "$bug" ]; then
     if [ $rc -eq 0 ] && grep -q '^[[:space:]]*No error found\.' "$log"; then
       echo "$name: pass, $scope, $explored, $seconds s wall"
     else
-      echo "$name: FAIL, exit $rc, $explored, see $log"
+      echo "$name: FAIL, exit $rc, $scope, $explored, $seconds s wall: $found (trace in $log)"
       status=1
     fi
   else
     if [ $rc -ne 0 ] && grep -qE 'error\(s\) found' "$log"; then
-      echo "$name: counterexample found as expected, $explored, $seconds s wall"
-      grep -vE 'states explored in|liveness constraints proved' "$log" \
-        | sed -n '/^Progress Report/,/^Status/p'
+      echo "$name: counterexample found as expected, $explored, $seconds s wall: $found"
     else
       echo "$name: FAIL, the planted bug was not found (exit $rc), see $log"
       status=1

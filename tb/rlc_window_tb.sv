@@ -1346,6 +1346,89 @@ module rlc_window_tb;
     end
   endtask
 
+  // marks left by STATUS PDUs two apart
+
+  // STATUS Z marks the lowest SNs while a stalled port holds the queue full. STATUS A NACKs them
+  // again, and its run waits for queue room while its walker jumps the range, so Z's marks stay in
+  // the window. STATUS B has Z's parity, NACKs nothing and acknowledges the lowest SN, which must be
+  // released once its descriptor is done.
+  task automatic test_marks();
+    rlc_status status;
+    int unsigned base;
+
+    next_length = 300;
+    fill(200);
+    wait_settled();
+    base = model.tx_next_ack;
+    retx_ready_percent = 0;
+
+    status = status_for(sn_after(base, 126));
+    status.add_whole(base, 126);
+    send(status);
+    wait_commands();
+    steps(300);
+
+    status = status_for(sn_after(base, 128));
+    status.add_whole(base, 128);
+    send(status);
+    wait_commands();
+    steps(300);
+
+    status = status_for(sn_after(base, 128));
+    status.add_whole(base, 128);
+    send(status);
+    wait_commands();
+    steps(100);
+
+    send(status_for(sn_after(base, 1)));
+    wait_commands();
+    steps(100);
+
+    // every descriptor leaves before its retx_done, so the waiting run finds each SN pending
+    pulse_hold = 1;
+    retx_ready_percent = 100;
+    while (model.expected_retx.size() > 0) begin
+      step();
+    end
+    steps(400);
+    pulse_hold = 0;
+    wait_settled(3000);
+  endtask
+
+  // A segment descriptor of the lowest SN waits for its retx_done. The next STATUS NACKs that SN whole
+  // and then a segment that the held one does not cover, and the pulse comes in the cycle after both
+  // NACKs are accepted. Seen or not, the pulse leaves one descriptor: the whole PDU, or the new
+  // segment. The bench model takes the pulse as not seen and expects the segment.
+  task automatic test_freed();
+    rlc_status status;
+    int unsigned base;
+    longint accepted;
+    next_length = 1000;
+    fill(20);
+    wait_settled();
+    base = model.tx_next_ack;
+    pulse_hold = 1;
+    status = status_for(sn_after(base, 1));
+    status.add_nack(base, 0, 1, 0, 99);
+    send(status);
+    wait_commands();
+    while (model.expected_retx.size() > 0) begin
+      step();
+    end
+    steps(20);
+    status = status_for(sn_after(base, 1));
+    status.add_whole(base, 0);
+    status.add_nack(base, 0, 1, 200, 16'hFFFF);
+    accepted = command_total;
+    send(status);
+    while (command_total < accepted + 3) begin
+      step();
+    end
+    pulse_hold = 0;
+    wait_commands();
+    wait_settled(3000);
+  endtask
+
   // random
 
   task automatic test_random();
@@ -2857,6 +2940,8 @@ module rlc_window_tb;
       "wrap": test_wrap();
       "reset": test_reset();
       "regs": test_regs();
+      "marks": test_marks();
+      "freed": test_freed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
