@@ -1433,10 +1433,15 @@ ruleset mac: boolean; done: boolean; take: boolean do
               end;
               ref_queue := true;
               ref_segment := is_nack & s3.segment & hole_reserved;
-            elsif is_nack & s3.segment & hole_reserved
-                  & !(s3.covered1 | covered_exact(s, s3.start, s3.stop)) then
-              ref_queue := true;
-              ref_segment := true;
+            elsif is_nack & s3.segment & hole_reserved then
+              -- a retx_done between cycles 1 and 3 may be seen or not, so where the two views
+              -- differ either answer is right
+              if s3.covered1 = covered_exact(s, s3.start, s3.stop) then
+                ref_queue := !s3.covered1;
+              else
+                ref_queue := segment_descriptor;
+              end;
+              ref_segment := ref_queue;
             end;
           end;
           if is_nack then
@@ -1469,10 +1474,10 @@ ruleset mac: boolean; done: boolean; take: boolean do
           queue[queued] := d;
           queued := queued + 1;
 
-          -- a NACK in cycle 2 may count this descriptor as seen at its cycle 1
-          if s2_valid & segment_descriptor then
+          -- a NACK in cycle 2 comes after this one, so its cycle-1 view counts this descriptor
+          if s2_valid then
             if s2.kind = OP_NACK & s2.sn = s3.sn & s2.segment
-               & covers(s3.start, s3.stop, s2.start, s2.stop) then
+               & (!segment_descriptor | covers(s3.start, s3.stop, s2.start, s2.stop)) then
               s2.covered1 := true;
             end;
           end;
