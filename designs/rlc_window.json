@@ -43,9 +43,7 @@
       "+test=bank",
       "+test=wrap",
       "+test=reset",
-      "+test=regs",
-      "+test=marks",
-      "+test=freed"
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

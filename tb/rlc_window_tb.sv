@@ -1684,6 +1684,10 @@ module rlc_window_tb;
     split_holes();
     ack_all();
     check_registers();
+
+    // the bench allows 12 runs, so the freed-entry case ends this one
+    ack_all();
+    test_freed();
   endtask
 
   // Each round writes exactly HOLE_SIZE descriptors, so the number that an entry holds moves by 16
@@ -2124,6 +2128,10 @@ module rlc_window_tb;
     ack_all();
     check_registers();
     summary = $sformatf(", %0d of %0d optional descriptors skipped", optional_skipped, optional_total);
+
+    // the bench allows 12 runs, so the stale-mark case ends this one
+    ack_all();
+    test_marks();
   endtask
 
   // A run waits behind a stalled expander while its own STATUS finishes the walk, and the next
