@@ -559,25 +559,152 @@ The ``holes`` run holds descriptors back with ``retx_ready`` low and fills the h
 
 The sustained workload prints ``FIGURE sustained_cycles``, ``FIGURE sustained_retx`` and ``FIGURE sustained_releases``, and the partition bench also prints ``FIGURE nack_latency``.
 
-Two Murphi models are checked with rumur by ``make model``, outside CI. Both check handle ownership (no release while pending, no second release, no descriptor with a handle the bearer no longer owns), descriptor data, release and descriptor order, and freedom from deadlock once STATUS PDUs stop and the MAC accepts.
+Two Murphi models are checked with rumur by ``make model`` (``model/run.sh``), outside CI. ``arq_messages.m`` follows the ARQ rules at message level, and any message that a state does not expect is an error. ``update_pipe.m`` follows the update pipeline, the window store and the walker register by register, with one rule for each clock cycle, and compares them with an atomic reference of the ARQ rules.
+
+The pipeline model holds cycles 0b to 4, the run queue and the expander, and the credits with the thresholds of the RTL. It holds bank spacing and the walker's hot bank, the write buffer with its merges, direct writes and drain candidate, and the forwards into cycle 2, cycle 3 and the walker's return stage. It also holds the hole table with its lookups ahead and its entry choice, the scrub and the poll injection. On the walker side it holds the range queue, the read-ahead slots with their generations, marks and trust, the posted and older fronts, the compares against cycles 2 to 4, tokens and the acknowledged write, two SNs a cycle, and the room of the release FIFO. The partition is scaled down as follows.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
-   * - Model
-     - Size
+   * - Quantity
+     - RTL
+     - Pipeline model
+   * - SN space, window entries, banks
+     - 2\ :sup:`12` or 2\ :sup:`18`, 1,024, 8
+     - 8, 4, 2
+   * - SNs in the window
+     - up to 1,023
+     - 2, or 1 in the drain run
+   * - Read-ahead slots, range queue
+     - 8, 8
+     - 4, 1
+   * - Write-buffer credits
+     - 16, taken at 3, 4 and 5, spacing and scrub at 8
+     - 8, taken at 3, 4 and 5, spacing and scrub at 6
+   * - Queue words, descriptors at the MAC
+     - 128, up to 256
+     - 2, 1
+   * - Release FIFO
+     - 16, room for 1 at 3 free, for 2 at 4 free
+     - 4, the same room rule
+   * - Hole table
+     - 16
+     - 1, or 2 in the ``holes2`` run
+   * - NACKs in a STATUS
+     - any
+     - 2, or 1 where the table of runs says so
+   * - Descriptor numbers
+     - 14 bits
+     - kept relative to the done count
+
+The pipeline model checks that no handle is released while a descriptor carries it, twice, with the handle of another SN, at or above ACK_SN or the END limit, or when a NACK of its STATUS names the SN. Releases must come in SN order, and every SN that the STATUS acknowledges must be released when the walk ends. TX_Next_Ack may pass only acknowledged SNs, and the MAC may accept no descriptor of a released SN. The clipping of each NACK, and the descriptor, count and pending state decided in cycle 3, must match the reference. Every SN must match the reference once the pipeline is empty. Hole entries must belong to pending segment descriptors, and one write-buffer credit must stay free. Where a ``retx_done`` comes between the cycles 1 and 3 of a NACK, the reference takes both answers that the interface allows.
+
+At a window of two SNs the state space of the pipeline model passes 40 million states without an end (a run of 20 minutes with the simplest inputs), so the runs at that size are cut at a depth of rules. Each rule is one clock cycle or one input, and a depth of 30 holds about three STATUS PDUs with their NACKs. Only the ``drain`` run covers its whole state space, and only it checks that every run reaches quiescence once the STATUS PDUs stop and the MAC accepts. It has a window of one SN, whole-PDU NACKs, and notifications only before the first STATUS. The scrub, the poll injection and the END error bit appear only in the ``options`` run, segments only in the ``segments`` and ``holes2`` runs, and stalls of the release port only in the ``drain`` run.
+
+The table gives ``make model`` at commit ``683d080``, one thread on one core. The ``options`` run gave no result in 300 s at depth 29 in that run, and again at depths 25 and 21 with ``model/run.sh --run update_pipe.options``. The scrub, the poll injection and the END error bit are therefore checked by no run that ends, and that run is a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 8 16 16
+
+   * - Run
+     - Inputs
+     - Depth
      - States, time
-   * - ``arq_messages.m``
+     - Result
+   * - ``arq_messages``
      - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
-     - 7,226,496 states, 111 s
-   * - ``update_pipe.m``
-     - SN space 8, 4 entries in 2 banks, at most 2 SNs in the window, write buffer 2, read-ahead buffer 2, queue 2, hole table 1
-     - 11,584,980 states, 188 s
-   * - ``update_pipe.m``, two hole entries
-     - as above with hole table 2 and no two-SN runs
-     - about 5 M states to depth 50, no liveness
+     - whole
+     - 7,226,496 states, 118 s
+     - pass
+   * - ``update_pipe``
+     - Whole-PDU NACKs and runs of two SNs, notifications at any time, COUNT_MAX 1
+     - 31
+     - 3,965,841 states, 86 s
+     - pass
+   * - ``update_pipe.segments``
+     - Whole-PDU and segment NACKs of single SNs, hole table 1
+     - 27
+     - 3,861,920 states, 88 s
+     - pass
+   * - ``update_pipe.holes2``
+     - As segments, hole table 2
+     - 26
+     - 4,831,487 states, 98 s
+     - pass
+   * - ``update_pipe.options``
+     - Whole-PDU NACKs, 1 NACK a STATUS, scrub, poll injection, END error bit
+     - 21
+     - -
+     - no result in 300 s
+   * - ``update_pipe.drain``
+     - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
+     - whole
+     - 715,476 states, 17 s
+     - pass
+   * - ``update_pipe.stale-mark``
+     - Whole-PDU NACKs, 1 NACK a STATUS, notifications before the first STATUS, strict on the stale mark
+     - 34
+     - 165,898 states, 3 s
+     - fails: walker skips an SN by a mark that the STATUS did not write
+   * - ``update_pipe.freed-entry``
+     - Whole-PDU and segment NACKs, notifications before the first STATUS, strict on the freed entry
+     - 40
+     - 205,412 states, 4 s
+     - fails: cycle 3 and the reference disagree on the descriptor
+   * - ``update_pipe.passed-repeat``
+     - Whole-PDU and segment NACKs, notifications before the first STATUS, strict on the passed repeat
+     - 40
+     - 2,753,445 states, 65 s
+     - fails: cycle 3 reads an entry outside the window
 
-In the message model, any message that a state does not expect is an error. The pipeline model follows the update pipeline cycle by cycle, with the credits taken in cycle 1, the forwards into cycle 2, the hole-table compares against cycles 2 and 3, and the walker gate, and compares each SN's state and count after the pipeline drains with an atomic reference. ``model/run.sh --bug NAME`` plants one of seven faults (release while pending, walker ahead of the NACKs, count guard, no forward from cycle 3, early walker, stale read-ahead, no hole bypass), and each gives a counterexample, which the benches' release, window and segments runs replay.
+
+The last three runs keep the reference strict on one miss of the RTL each, and they fail with its counterexample. The other pipeline runs let the reference accept these three misses, so that they can search further. The partition bench replays two of the misses. Its cases ``marks`` and ``freed`` end the ``release`` and ``segments`` runs, because the bench is allowed 12 runs, and both runs fail. Each case also runs alone with ``+test=marks`` or ``+test=freed``.
+
+* Stale mark (``update_pipe.stale-mark``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skips the SN by ``head_skip``, which checks neither the older front nor the compares against cycles 2 to 4, and the walk ends without the release that this STATUS acknowledges. In the ``marks`` case the release of SN 0 never comes.
+* Freed hole entry (``update_pipe.freed-entry``). A whole-PDU NACK and a segment NACK of the same SN follow each other, while a segment descriptor of that SN is outstanding. If its ``retx_done`` comes after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queues the whole PDU. The segment NACK still reads the freed entry as seen and not covering, and it queues a segment that the pending whole PDU covers. In the ``freed`` case both descriptors leave.
+* Passed repeat (``update_pipe.passed-repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, so the walker passes it with the lower edge (``head_cover_pass``) before the STATUS ends. A segment NACK that repeats the last SN of that NACK is still kept, because clipping works from the lower edge at ACK time. The pipeline then reads an index outside the window. With a full window the index can already hold the SN 1,024 above, which would be retransmitted and counted in its place. The model's window never fills the entries, so it reports the read itself. No bench run replays this miss.
+
+``model/run.sh --bug NAME`` plants one fault. The seven older faults give a counterexample. The three new ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the bound of the ``update_pipe`` run, so those runs are misses. Whether a deeper or another run catches them was not tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bug
+     - Run
+     - Result
+   * - ``release-pending``
+     - ``arq_messages``
+     - caught at 9,266 states in 0 s: handle released while a descriptor carrying it waits
+   * - ``walk-ahead``
+     - ``arq_messages``
+     - caught at 940 states in 0 s: SN released before its NACK in the same STATUS
+   * - ``count-guard``
+     - ``arq_messages``
+     - caught at 4,226 states in 0 s: retransmission count raised twice in one STATUS
+   * - ``no-forward``
+     - ``update_pipe``
+     - caught at 156,205 states in 7 s: walker releases an SN that the STATUS NACKed
+   * - ``walker-early``
+     - ``update_pipe``
+     - caught at 14,716 states in 1 s: SN released before a NACK of its STATUS named it
+   * - ``rab-stale``
+     - ``update_pipe``
+     - caught at 2,895,045 states in 54 s: walker releases an SN that the STATUS NACKed
+   * - ``no-in-flight``
+     - ``update_pipe``
+     - not caught within the depth of the run
+   * - ``older-front``
+     - ``update_pipe``
+     - not caught within the depth of the run
+   * - ``trust-full``
+     - ``update_pipe``
+     - not caught within the depth of the run
+   * - ``no-hole-bypass``
+     - ``update_pipe.holes2``
+     - caught at 36,344 states in 0 s: cycle 3 and the reference disagree on the descriptor
 
 The models settled these rules, now stated in the interface specification:
 
@@ -585,7 +712,7 @@ The models settled these rules, now stated in the interface specification:
 * The count of an SN rises at most once in one STATUS because a segment NACK that continues the previous NACK's last SN does not raise it. A rule based on the pending state alone raised it twice when the STATUS stream paused between the two NACKs.
 * With the error bit on END, releases stop at the first kept SN of the last NACK that kept an SN.
 
-They leave out the poll timer and the counters, the END error bit and invalid offsets in the pipeline model, runs longer than two SNs, and wrap of the descriptor numbers, which the pipeline model keeps relative to the done count. The wrap is covered by the partition bench's ``wrap`` run instead.
+Both models leave out the skid buffer in front of cycle 0, the poll timer and its counters, the other counters, invalid offsets, runs longer than two SNs, and the order of words inside the retransmission queue and the release FIFO, which are taken as FIFOs. They also leave out the wrap of the descriptor numbers, which the partition bench's ``wrap`` run covers, and the reuse of a window index by a new PDU. The pipeline model picks the lowest eligible index as the drain candidate where the RTL picks the lowest buffer slot.
 
 Short scripts of the project cover what the sign-off command does not measure:
 

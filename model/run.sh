@@ -32,7 +32,7 @@ arq_messages               arq_messages -                                       
 update_pipe                update_pipe  SEGMENTS=false,PORT_STALL=false,COUNT_MAX=1,$tolerant   31
 update_pipe.segments       update_pipe  RUNS=false,PORT_STALL=false,$tolerant                   27
 update_pipe.holes2         update_pipe  HOLES=2,RUNS=false,PORT_STALL=false,$tolerant           26
-update_pipe.options        update_pipe  SEGMENTS=false,SCRUB=true,POLL=true,END_ERROR=true,NACKS=1,COUNT_MAX=1,PORT_STALL=false,$tolerant 25
+update_pipe.options        update_pipe  SEGMENTS=false,SCRUB=true,POLL=true,END_ERROR=true,NACKS=1,COUNT_MAX=1,PORT_STALL=false,$tolerant 21
 update_pipe.drain          update_pipe  WIN=1,SEGMENTS=false,COUNT_MAX=1,NOTIFY_LATE=false,$tolerant 0
 update_pipe.stale-mark     update_pipe  SEGMENTS=false,NACKS=1,COUNT_MAX=1,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 34
 update_pipe.freed-entry    update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false,STALE_MARK=true 40
