@@ -43,15 +43,15 @@ module hole_cam #(
   logic [9:0]         s2_index;
   logic [15:0]        s2_start;
   logic [15:0]        s2_end;
-  logic               s2_hit;
-  logic               s2_seen;
+  logic [HOLE_ENTRIES-1:0] s2_hit;
+  logic [HOLE_ENTRIES-1:0] s2_seen;
   logic               s2_seen_ahead1;
   logic               s2_seen_ahead2;
   logic               s2_hit_ahead1;
   logic               s2_hit_ahead2;
   logic               s3_lookup;
-  logic               s3_hit;
-  logic               s3_seen;
+  logic [HOLE_ENTRIES-1:0] s3_hit;
+  logic [HOLE_ENTRIES-1:0] s3_seen;
   logic               s3_seen_ahead1;
   logic               s3_seen_ahead2;
   logic               s3_hit_ahead1;
@@ -131,8 +131,8 @@ module hole_cam #(
     s2_index <= lookup_index;
     s2_start <= lookup_start;
     s2_end <= lookup_end;
-    s2_hit <= entry_hit != '0;
-    s2_seen <= entry_seen != '0;
+    s2_hit <= entry_hit;
+    s2_seen <= entry_seen;
     s2_seen_ahead1 <= ahead1_seen;
     s2_seen_ahead2 <= ahead2_seen;
     s2_hit_ahead1 <= ahead1_hit;
@@ -171,8 +171,13 @@ module hole_cam #(
     last_id <= settle_id;
   end
 
-  assign any_seen = s3_seen || (s3_seen_ahead1 && commit_ago1) || (s3_seen_ahead2 && commit_ago2);
-  assign covered = !any_seen || s3_hit || (s3_hit_ahead1 && commit_ago1) || (s3_hit_ahead2 && commit_ago2);
+  // The lookup keeps which entries it saw, and an entry whose descriptor has been sent since then
+  // no longer counts, as the pending state that cycle 3 reads no longer holds it. No entry is taken
+  // again before cycle 3, since only lookups at or behind this one choose from the entries freed.
+  assign any_seen = (s3_seen & hole_valid) != '0 || (s3_seen_ahead1 && commit_ago1) ||
+                    (s3_seen_ahead2 && commit_ago2);
+  assign covered = !any_seen || (s3_hit & hole_valid) != '0 || (s3_hit_ahead1 && commit_ago1) ||
+                   (s3_hit_ahead2 && commit_ago2);
   assign reserved = s3_lookup && settle_found;
 
   // entries

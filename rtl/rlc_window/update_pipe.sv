@@ -821,7 +821,8 @@ module update_pipe (
     end
   end
 
-  // lowest position of this STATUS that a NACK in flight has still to mark
+  // lowest position of this STATUS that a NACK in flight has still to mark, or that a later NACK
+  // can still name
   //
   // Runs leave in order and their positions never fall, so the oldest run of this STATUS gives the
   // front. A run in cycle 3 posts in the next cycle and reaches the walker's buffer one cycle later.
@@ -852,6 +853,9 @@ module update_pipe (
       posted_front <= run1.pos;
     end else if (status_state != STATUS_OPEN) begin
       posted_front <= 11'h7ff;
+    end else if (named_end != 11'd0) begin
+      // a segment NACK may still repeat the last SN that the previous NACK named
+      posted_front <= named_end - 11'd1;
     end else begin
       posted_front <= named_end;
     end

@@ -204,9 +204,13 @@ module window_walker (
   assign walk_pop = busy && !at_end && stale_range;
   assign walk_jump = busy && !at_end && !stale_range && covered &&
                      (blocked || (slot_valid[head_slot] && !head_acked));
-  assign head_cover_pass = busy && !at_end && !stale_range && covered && !blocked &&
+  // an acknowledged SN inside a range waits until no later NACK of this STATUS can name it again
+  assign head_cover_pass = busy && !at_end && !stale_range && covered && !blocked && head_decided &&
                            slot_valid[head_slot] && head_acked && head_clear;
-  assign head_skip = busy && !at_end && !stale_range && !covered && slot_valid[head_slot] && head_marked;
+  // a mark counts only once the runs of earlier STATUS PDUs have passed it, since one of them may
+  // still overwrite a mark two STATUS PDUs old that has the parity of this STATUS
+  assign head_skip = busy && !at_end && !stale_range && !covered && slot_valid[head_slot] && head_marked &&
+                     head_clear;
   assign head_open = busy && !at_end && !stale_range && !covered && head_decided &&
                      slot_valid[head_slot] && !head_marked && head_clear;
   assign head_release = head_open && !head_acked && !slot_pending[head_slot] && release_room1 &&
