@@ -152,6 +152,7 @@ module rlc_window_tb;
   int          tick_period = 0;
   bit          tick_request = 0;
   bit          either_next = 0;
+  int          model_done_ahead = 0;
   bit          reset_active = 1;
   longint      reset_fall = -100;
   longint      reset_rise = -100;
@@ -444,7 +445,11 @@ module rlc_window_tb;
       observe_release(seen_rel_data);
     end
     if (fire_done) begin
-      model.retx_done();
+      if (model_done_ahead > 0) begin
+        model_done_ahead--;
+      end else begin
+        model.retx_done();
+      end
       if (model.done > model.written) begin
         fail("more retx_done pulses than descriptors");
       end
@@ -954,6 +959,7 @@ module rlc_window_tb;
     tick_stage = 0;
     tick_expiry = 0;
     either_next = 0;
+    model_done_ahead = 0;
     latency_armed = 0;
     latency_started = 0;
     steps(length - 1);
@@ -1397,8 +1403,9 @@ module rlc_window_tb;
 
   // A segment descriptor of the lowest SN waits for its retx_done. The next STATUS NACKs that SN whole
   // and then a segment that the held one does not cover, and the pulse comes in the cycle after both
-  // NACKs are accepted. Seen or not, the pulse leaves one descriptor: the whole PDU, or the new
-  // segment. The bench model takes the pulse as not seen and expects the segment.
+  // NACKs are accepted, when the segment NACK has looked up its hole entry and the whole-PDU NACK has
+  // yet to read the SN. Only the whole PDU may leave, since it covers the segment. The bench model
+  // takes the pulse ahead of the STATUS, and the pin pulse then leaves the model alone.
   task automatic test_freed();
     rlc_status status;
     int unsigned base;
@@ -1419,6 +1426,8 @@ module rlc_window_tb;
     status = status_for(sn_after(base, 1));
     status.add_whole(base, 0);
     status.add_nack(base, 0, 1, 200, 16'hFFFF);
+    model.retx_done();
+    model_done_ahead = 1;
     accepted = command_total;
     send(status);
     while (command_total < accepted + 3) begin
