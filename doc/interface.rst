@@ -749,6 +749,8 @@ Where two requests can meet on one SN, entry, register or link, the outcome is a
      - As given in NACK command above.
    * - ``retx_done`` and a segment range that takes a hole-table entry
      - An entry freed by a pulse is free for every NACK that sees the pulse. A pulse does not free an entry in the cycle in which a new range takes it.
+   * - ``retx_done`` of a segment descriptor, a whole-PDU NACK of its SN and a segment NACK behind it
+     - A whole-PDU NACK that sees the pulse queues the whole PDU, and the segment range then queues nothing, because the pending whole PDU covers it. Otherwise the segment range is handled against the SN's entries. One descriptor leaves either way.
    * - Poll retransmission and a NACK of TX_Next - 1
      - Handled in the order in which they enter the update pipeline, under the ordinary rules, so the later one finds the SN pending.
    * - Poll expiry and new notifications

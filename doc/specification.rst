@@ -167,7 +167,7 @@ A one-bank burst therefore starts at up to one NACK a cycle while the buffer fil
 Hole table
 ----------
 
-The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. Cycle 2 finds the two lowest free entries. In cycle 3 a range that needs an entry takes the first of them, or the second when the SN one cycle ahead has just taken the first, so an entry is used only by a range that queues a descriptor and a covered range leaves the table unchanged. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
+The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. The entries that matched are carried to cycle 3 one bit each, and an entry freed since then no longer counts, so the table agrees with the pending state that cycle 3 reads. Cycle 2 finds the two lowest free entries. In cycle 3 a range that needs an entry takes the first of them, or the second when the SN one cycle ahead has just taken the first, so an entry is used only by a range that queues a descriptor and a covered range leaves the table unchanged. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
 
 Retransmission queue
 --------------------
@@ -221,20 +221,21 @@ The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STAT
 
 NACK intake does not wait for the walker. Every SN that a NACK names, unless it is acknowledged, is written back in cycle 3 with the mark of its STATUS, which is state 1 or 3 with the STATUS parity in bit 41. The parity changes with every good ACK_SN. A NACK that queues a descriptor writes the mark with the rest of the entry. A NACK of a pending SN queues nothing and posts the mark alone, unless the entry already carries it. Poll retransmissions and the scrub leave the state unchanged.
 
-The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the end of the SNs already named, and after the END it lies above the window. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
+The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the last SN already named, since a segment NACK may still repeat that SN, and after the END it lies above the window. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
 
 Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. The walker handles the SN at its pointer as follows:
 
 * An SN inside the range at the head of the queue is skipped, and the walker jumps to the end of that range in one step.
+* An acknowledged SN inside that range is passed once it lies below the front.
 * An SN above the head range pops that range.
-* An SN with the mark of the current STATUS is skipped in one step, without a new read-ahead, while marks are trusted (see below).
+* An SN with the mark of the current STATUS is skipped in one step, without a new read-ahead, while marks are trusted (see below) and once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past it.
 * Any other SN below the front is released.
 * An SN that is pending stops the walker until its ``retx_done`` arrives.
 * An SN in the acknowledged state is passed without a second release.
 
 A released SN that stays in the window, above an SN that is not acknowledged, is written back in the acknowledged state. SNs that TX_Next_Ack passes need no write. While marks are trusted, a range that finds the queue full is left out, and the walker meets the marks of its SNs instead. While they are not, the queue must hold every range of the STATUS, and a NACK waits in cycle 0 while it is full.
 
-A mark written two STATUS PDUs earlier carries the current parity. Such a stale mark lies below the ACK_SN of its own STATUS and above the position that every later walk reached, because a walk that reaches an SN releases it, marks it again or lets it leave the window. The walker keeps the highest ACK_SN of the earlier STATUS PDUs as a window position, and marks are trusted in a STATUS only when the walk before it reached that position. A STATUS whose ACK_SN is lower than an earlier one, or whose walk was cut by an END with the error bit, therefore leaves the next STATUS without trust, and that STATUS works from the range queue alone.
+A mark written two STATUS PDUs earlier carries the current parity. Such a stale mark lies below the ACK_SN of its own STATUS and above the position that every later walk reached, because a walk that reaches an SN releases it, marks it again or lets it leave the window. A walk that jumps a range leaves the marks to that range's run, which may still wait in the expander when the next STATUS starts, so a mark counts only once the runs of earlier STATUS PDUs are past it. The walker keeps the highest ACK_SN of the earlier STATUS PDUs as a window position, and marks are trusted in a STATUS only when the walk before it reached that position. A STATUS whose ACK_SN is lower than an earlier one, or whose walk was cut by an END with the error bit, therefore leaves the next STATUS without trust, and that STATUS works from the range queue alone.
 
 After an END with the error bit, no release condition holds beyond the first SN of the last complete NACK, so the walker stops there and the fields before the cut keep their effect. The STATUS then ends at that point.
 
