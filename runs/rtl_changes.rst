@@ -163,3 +163,54 @@ This change was made after RTL freeze. Bits 63:56 of a window entry held SN[17:1
    * - Partition registers at synthesis
      - 5,472
      - 5,325
+
+Update-pipeline model faults after the freeze
+---------------------------------------------
+
+These changes were made after RTL freeze. Their reason is the update-pipeline model, brought to the frozen walker and pipeline, which gave three counterexamples against its atomic reference (the specification, section Models and checks). Two of them were replayed on the partition bench as the ``marks`` and ``freed`` cases, which end the ``release`` and ``segments`` runs and failed there. The third has a model trace only.
+
+Stale mark
+~~~~~~~~~~
+
+A STATUS whose NACK run waits in the expander for queue room still finishes its walk by jumping that run's range, so the marks of the STATUS two before stay in the window for a while. The next STATUS has their parity, trusts marks and skipped the lowest SN by ``head_skip``, which compared neither the older front nor the SNs in cycles 2 to 4. Its walk then ended without the release that it acknowledged, and the handle leaked:
+
+::
+
+   ERROR cycle 24128: not settled after 3000 cycles: 0 descriptors, 1 releases (first SN 5120) and 0 retx_done pulses outstanding
+
+The walker now skips an SN by its mark only under the same condition that a release needs (``head_clear``), so the older STATUS's run has written its own mark first.
+
+Freed hole entry
+~~~~~~~~~~~~~~~~
+
+A whole-PDU NACK and a segment NACK of one SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` lands after the segment NACK's hole-table lookup (cycle 1) and before the whole-PDU NACK reads the SN (cycle 3), the whole PDU is queued, and the segment NACK still took the freed entry as seen and not covering. Both descriptors left:
+
+::
+
+   ERROR cycle 6617: retx_valid with no descriptor expected: sn 2000 handle 2001 so 200..65535 ... segment 1
+
+The hole table now carries the entries that a lookup saw and hit to cycle 3 as one bit each, and only those still valid count. The table then agrees with the pending state that cycle 3 reads, and a pending SN without a valid entry waits for a whole PDU, which covers any range. The bench model of the ``freed`` case takes the pulse ahead of its STATUS, since the pin pulse lands inside that window, and it expects the whole PDU alone.
+
+Passed repeat
+~~~~~~~~~~~~~
+
+An SN that an earlier STATUS acknowledged can lie inside a NACK's range. The walker passed it with the lower edge (``head_cover_pass``) as soon as nothing older was in flight, while a segment NACK repeating the range's last SN was still kept, because clipping works from the lower edge at ACK time. Cycle 3 then read an index outside the window, which with a full window holds the SN 1,024 above. The walker now passes such an SN only below the front, and while the STATUS is open the front stays on the last SN already named (``named_end - 1``), which a segment NACK may still repeat. The walker therefore waits at most until the next NACK or the END for that SN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Partition bench (12 runs)
+     - ``release`` and ``segments`` fail on the ``marks`` and ``freed`` cases
+     - 12 of 12 pass
+   * - Partition coverage and mutants (``signoff run --only lock,design,bench,coverage,mutants``, 4 cores)
+     - not run with the two cases
+     - pass, 86.7% and 100% of mutants, the same four survivors as before
+   * - New bench on the old hole table, and on the old walker and update pipeline
+     - -
+     - ``segments`` fails with 3 errors, and ``release`` with the error above, so both cases still catch their fault
+   * - Sustained workload (``FIGURE sustained_*``)
+     - 4,096 each per 4,096 cycles
+     - unchanged
