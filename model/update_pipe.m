@@ -148,8 +148,8 @@ type
     epoch: epoch_t;
     pos: pos_t;
     lookup: boolean;
-    hit: boolean;
-    seen: boolean;
+    hit: array [hole_id_t] of boolean;
+    seen: array [hole_id_t] of boolean;
     seen1: boolean;
     seen2: boolean;
     hit1: boolean;
@@ -159,7 +159,6 @@ type
     first_id: hole_id_t;
     second_id: hole_id_t;
     covered1: boolean;
-    freed: boolean;
   end;
 
   held_t: record
@@ -942,7 +941,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
     covered := range_count > 0 & range_first[0] <= position;
     next_covered := range_count > 0 & range_first[0] <= next_pos;
 
-    -- below the front every NACK of this STATUS has posted its mark
+    -- below the front every NACK of this STATUS has posted its mark and no later one can name the SN
     head_decided := position < posted_front | BUG_WALKER_EARLY;
     next_decided := next_pos < posted_front | BUG_WALKER_EARLY;
 
@@ -963,8 +962,9 @@ ruleset mac: boolean; done: boolean; take: boolean do
 
     walk_pop := busy & !at_end & stale_range;
     walk_jump := busy & !at_end & !stale_range & covered & (blocked | (head_valid & !head_acked));
-    head_cover_pass := busy & !at_end & !stale_range & covered & !blocked & head_acked & head_clear;
-    head_skip := busy & !at_end & !stale_range & !covered & head_marked;
+    head_cover_pass := busy & !at_end & !stale_range & covered & !blocked & head_decided & head_acked
+                       & head_clear;
+    head_skip := busy & !at_end & !stale_range & !covered & head_marked & head_clear;
     head_open := busy & !at_end & !stale_range & !covered & head_decided & head_valid & !head_marked
                  & head_clear;
     head_release := head_open & !head_acked & !head_pending & room1 & (!blocked | walker_token);
@@ -1029,8 +1029,9 @@ ruleset mac: boolean; done: boolean; take: boolean do
       end;
     end;
 
-    -- known miss: a mark two STATUS PDUs old survives a walk that jumped the range of a run
-    -- still waiting for queue room, and the next walk skips the SN by it
+    -- STALE_MARK accepts a skip by a mark two STATUS PDUs old, which a walk that jumped the
+    -- range of a run still waiting for queue room left behind, as the walker did before
+    -- head_skip waited for head_clear
     if head_skip then
       release_sn := (base + position) % SN_MOD;
       if !ref[release_sn].nacked then
@@ -1375,11 +1376,13 @@ ruleset mac: boolean; done: boolean; take: boolean do
           settle_found := first_taken ? s3.second_found : s3.first_found;
           settle_id := first_taken ? s3.second_id : s3.first_id;
           if BUG_NO_HOLE_BYPASS then
-            any_seen := s3.seen;
-            hole_covered := !any_seen | s3.hit;
+            any_seen := exists h: hole_id_t do s3.seen[h] & holes[h].valid end;
+            hole_covered := !any_seen | exists h: hole_id_t do s3.hit[h] & holes[h].valid end;
           else
-            any_seen := s3.seen | (s3.seen1 & commit_ago1) | (s3.seen2 & commit_ago2);
-            hole_covered := !any_seen | s3.hit | (s3.hit1 & commit_ago1) | (s3.hit2 & commit_ago2);
+            any_seen := (exists h: hole_id_t do s3.seen[h] & holes[h].valid end)
+                        | (s3.seen1 & commit_ago1) | (s3.seen2 & commit_ago2);
+            hole_covered := !any_seen | (exists h: hole_id_t do s3.hit[h] & holes[h].valid end)
+                            | (s3.hit1 & commit_ago1) | (s3.hit2 & commit_ago2);
           end;
           hole_reserved := settle_found;
         end;
@@ -1447,9 +1450,10 @@ ruleset mac: boolean; done: boolean; take: boolean do
           if is_nack then
             ref[s].seen[s3.epoch] := true;
           end;
-          -- known miss: an entry seen in cycle 1 and freed before cycle 3 reads as an
-          -- uncovered segment even when the NACK ahead has just queued the whole PDU
-          if FREED_ENTRY & s3.lookup & s3.freed & ref_pending & !ref_queue & segment_descriptor then
+          -- FREED_ENTRY accepts a segment queued over the whole PDU that the NACK ahead has just
+          -- queued, as cycle 3 did while it still counted an entry freed since cycle 1
+          if FREED_ENTRY & s3.lookup & (exists h: hole_id_t do s3.seen[h] & !holes[h].valid end)
+             & ref_pending & !ref_queue & segment_descriptor then
             ref_queue := true;
             ref_segment := true;
           end;
@@ -1510,7 +1514,6 @@ ruleset mac: boolean; done: boolean; take: boolean do
       new_op.kind := s1_kind;
       new_op.index := s1_index;
       new_op.lookup := hole_lookup;
-      new_op.freed := false;
       if s1_kind = OP_SCRUB then
         new_op.sn := sn_of_index(s1_index);
       else
@@ -1524,9 +1527,10 @@ ruleset mac: boolean; done: boolean; take: boolean do
         new_op.covered1 := byte_segment & covered_exact(exp_run.sn, byte_start, byte_end);
       end;
       if hole_lookup then
-        new_op.seen := exists h: hole_id_t do holes[h].valid & holes[h].index = s1_index end;
-        new_op.hit := exists h: hole_id_t do holes[h].valid & holes[h].index = s1_index
-                        & covers(holes[h].start, holes[h].stop, byte_start, byte_end) end;
+        for h: hole_id_t do
+          new_op.seen[h] := holes[h].valid & holes[h].index = s1_index;
+          new_op.hit[h] := new_op.seen[h] & covers(holes[h].start, holes[h].stop, byte_start, byte_end);
+        end;
         new_op.seen1 := s2_valid & s2.lookup & s2.index = s1_index;
         new_op.hit1 := new_op.seen1 & covers(s2.start, s2.stop, byte_start, byte_end);
         new_op.seen2 := s3_valid & s3.lookup & s3.index = s1_index;
@@ -1750,7 +1754,8 @@ ruleset mac: boolean; done: boolean; take: boolean do
 
     -- pipeline registers
 
-    -- lowest position of this STATUS that a NACK in flight has still to mark
+    -- lowest position of this STATUS that a NACK in flight has still to mark, or that a later
+    -- NACK can still name
     if walk_start then
       new_posted_front := 0;
     elsif s3_valid & s3.kind = OP_NACK & s3.epoch = epoch then
@@ -1765,6 +1770,9 @@ ruleset mac: boolean; done: boolean; take: boolean do
       new_posted_front := run1.pos;
     elsif status != ST_OPEN then
       new_posted_front := TOP;
+    elsif named_end != 0 then
+      -- a segment NACK may still repeat the last SN that the previous NACK named
+      new_posted_front := named_end - 1;
     else
       new_posted_front := named_end;
     end;
@@ -2074,16 +2082,6 @@ ruleset mac: boolean; done: boolean; take: boolean do
       for h: hole_id_t do
         if holes[h].valid then
           if holes[h].number = 0 then
-            if s2_valid then
-              if s2.lookup & s2.seen & s2.index = holes[h].index then
-                s2.freed := true;
-              end;
-            end;
-            if s3_valid then
-              if s3.lookup & s3.seen & s3.index = holes[h].index then
-                s3.freed := true;
-              end;
-            end;
             holes[h].valid := false;
             undefine holes[h].index;
             undefine holes[h].start;
