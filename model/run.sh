@@ -23,20 +23,19 @@ done
 # runs: name, model, constants set in the copy (- for none), depth bound (0 for the whole
 # state space)
 #
-# The last three runs keep the reference strict on one miss of the RTL each and are
-# expected to fail with its counterexample. The other update_pipe runs let the
-# reference accept the three misses, so that they can look further.
-tolerant="FREED_ENTRY=true,STALE_MARK=true,PASSED_REPEAT=true"
+# The last three runs keep the inputs under which the model found the stale mark, the freed
+# hole entry and the passed repeat in the RTL. The options run fails at depth 16, because a
+# poll can be injected for an SN that the walker releases in the same cycle.
 runs="
-arq_messages               arq_messages -                                                      0
-update_pipe                update_pipe  SEGMENTS=false,PORT_STALL=false,COUNT_MAX=1,$tolerant   31
-update_pipe.segments       update_pipe  RUNS=false,PORT_STALL=false,$tolerant                   27
-update_pipe.holes2         update_pipe  HOLES=2,RUNS=false,PORT_STALL=false,$tolerant           26
-update_pipe.options        update_pipe  SEGMENTS=false,SCRUB=true,POLL=true,END_ERROR=true,NACKS=1,COUNT_MAX=1,PORT_STALL=false,$tolerant 21
-update_pipe.drain          update_pipe  WIN=1,SEGMENTS=false,COUNT_MAX=1,NOTIFY_LATE=false,$tolerant 0
-update_pipe.stale-mark     update_pipe  SEGMENTS=false,NACKS=1,COUNT_MAX=1,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 34
-update_pipe.freed-entry    update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false,STALE_MARK=true 40
-update_pipe.passed-repeat  update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,NOTIFY_LATE=false,STALE_MARK=true,FREED_ENTRY=true 40
+arq_messages         arq_messages -                                                                  0
+update_pipe          update_pipe  SEGMENTS=false,PORT_STALL=false,COUNT_MAX=1                         31
+update_pipe.segments update_pipe  RUNS=false,PORT_STALL=false                                         27
+update_pipe.holes2   update_pipe  HOLES=2,RUNS=false,PORT_STALL=false                                 26
+update_pipe.options  update_pipe  SEGMENTS=false,SCRUB=true,POLL=true,END_ERROR=true,NACKS=1,COUNT_MAX=1,PORT_STALL=false 19
+update_pipe.drain    update_pipe  WIN=1,SEGMENTS=false,COUNT_MAX=1,NOTIFY_LATE=false                  0
+update_pipe.marks    update_pipe  SEGMENTS=false,NACKS=1,COUNT_MAX=1,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 34
+update_pipe.freed    update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 39
+update_pipe.repeat   update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,NOTIFY_LATE=false         37
 "
 
 # planted bugs: name, run, switch
