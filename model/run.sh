@@ -38,18 +38,18 @@ update_pipe.freed    update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,CLIP
 update_pipe.repeat   update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,NOTIFY_LATE=false         37
 "
 
-# planted bugs: name, run, switch
+# planted bugs: name, runs (separated by commas), switch
 bugs="
-release-pending arq_messages         BUG_RELEASE_PENDING
-walk-ahead      arq_messages         BUG_WALK_AHEAD
-count-guard     arq_messages         BUG_COUNT_GUARD
-no-forward      update_pipe          BUG_NO_FORWARD
-walker-early    update_pipe          BUG_WALKER_EARLY
-rab-stale       update_pipe          BUG_RAB_STALE
-no-in-flight    update_pipe          BUG_NO_IN_FLIGHT
-older-front     update_pipe          BUG_OLDER_FRONT
-trust-full      update_pipe          BUG_TRUST
-no-hole-bypass  update_pipe.holes2   BUG_NO_HOLE_BYPASS
+release-pending arq_messages                  BUG_RELEASE_PENDING
+walk-ahead      arq_messages                  BUG_WALK_AHEAD
+count-guard     arq_messages                  BUG_COUNT_GUARD
+no-forward      update_pipe                   BUG_NO_FORWARD
+walker-early    update_pipe                   BUG_WALKER_EARLY
+rab-stale       update_pipe                   BUG_RAB_STALE
+no-in-flight    update_pipe,update_pipe.marks BUG_NO_IN_FLIGHT
+older-front     update_pipe,update_pipe.marks BUG_OLDER_FRONT
+trust-full      update_pipe,update_pipe.freed BUG_TRUST
+no-hole-bypass  update_pipe.holes2            BUG_NO_HOLE_BYPASS
 "
 
 for tool in rumur cc timeout; do
@@ -68,7 +68,7 @@ if [ -n "$bug" ]; then
     echo "$bugs" | awk 'NF { print "  " $1 }' >&2
     exit 2
   fi
-  selected=$(echo "$line" | awk '{ print $2 }')
+  selected=$(echo "$line" | awk '{ print $2 }' | tr , ' ')
   switch=$(echo "$line" | awk '{ print $3 }')
 elif [ -n "$only" ]; then
   selected=$only
