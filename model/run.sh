@@ -35,7 +35,7 @@ update_pipe.options  update_pipe  SEGMENTS=false,SCRUB=true,POLL=true,END_ERROR=
 update_pipe.drain    update_pipe  WIN=1,SEGMENTS=false,COUNT_MAX=1,NOTIFY_LATE=false                  0
 update_pipe.marks    update_pipe  SEGMENTS=false,NACKS=1,COUNT_MAX=1,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 34
 update_pipe.freed    update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,CLIP_INPUTS=false,NOTIFY_LATE=false 39
-update_pipe.repeat   update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,NOTIFY_LATE=false         37
+update_pipe.repeat   update_pipe  RUNS=false,PORT_STALL=false,BAD_ACK=false,NOTIFY_LATE=false         36
 "
 
 # planted bugs: name, runs (separated by commas), switch
