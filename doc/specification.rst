@@ -602,9 +602,11 @@ The pipeline model holds cycles 0b to 4, the run queue and the expander, and the
 
 The pipeline model checks that no handle is released while a descriptor carries it, twice, with the handle of another SN, at or above ACK_SN or the END limit, or when a NACK of its STATUS names the SN. Releases must come in SN order, and every SN that the STATUS acknowledges must be released when the walk ends. TX_Next_Ack may pass only acknowledged SNs, and the MAC may accept no descriptor of a released SN. The clipping of each NACK, and the descriptor, count and pending state decided in cycle 3, must match the reference. Every SN must match the reference once the pipeline is empty. Hole entries must belong to pending segment descriptors, and one write-buffer credit must stay free. Where a ``retx_done`` comes between the cycles 1 and 3 of a NACK, the reference takes both answers that the interface allows.
 
-At a window of two SNs the state space of the pipeline model passes 40 million states without an end (a run of 20 minutes with the simplest inputs), so the runs at that size are cut at a depth of rules. Each rule is one clock cycle or one input, and a depth of 30 holds about three STATUS PDUs with their NACKs. Only the ``drain`` run covers its whole state space, and only it checks that every run reaches quiescence once the STATUS PDUs stop and the MAC accepts. It has a window of one SN, whole-PDU NACKs, and notifications only before the first STATUS. The scrub, the poll injection and the END error bit appear only in the ``options`` run, segments only in the ``segments`` and ``holes2`` runs, and stalls of the release port only in the ``drain`` run.
+At a window of two SNs the state space of the pipeline model passes 40 million states without an end (a run of 20 minutes with the simplest inputs), so the runs at that size are cut at a depth of rules. Each rule is one clock cycle or one input, and a depth of 30 holds about three STATUS PDUs with their NACKs. Only the ``drain`` run covers its whole state space, and only it checks that every run reaches quiescence once the STATUS PDUs stop and the MAC accepts. It has a window of one SN, whole-PDU NACKs, and notifications only before the first STATUS. The scrub, the poll injection and the END error bit appear only in the ``options`` run, segments only in the ``segments``, ``holes2``, ``freed`` and ``repeat`` runs, and stalls of the release port only in the ``drain`` run.
 
-The table gives ``make model`` at commit ``683d080``, one thread on one core. The ``options`` run gave no result in 300 s at depth 29 in that run, and again at depths 25 and 21 with ``model/run.sh --run update_pipe.options``. The scrub, the poll injection and the END error bit are therefore checked by no run that ends, and that run is a miss.
+Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
+
+The table gives ``make model`` at commit ``c790aca``, one thread on one core, with a limit of 300 s for each run. The ``options`` run gave no result at depth 21 before and is now cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. The run fails at depth 16 on a fault that the RTL still has (poll over a released SN, below). A copy of the run with ``PASSED_REPEAT`` set, outside ``make model``, takes that read as one of an acknowledged entry. It passes at depth 19 with 11,399,502 states in 179 s and gives no result in 300 s at depth 20. Within depth 19 the scrub, the poll injection and the END error bit therefore show no other fault.
 
 .. list-table::
    :header-rows: 1
@@ -618,57 +620,60 @@ The table gives ``make model`` at commit ``683d080``, one thread on one core. Th
    * - ``arq_messages``
      - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
      - whole
-     - 7,226,496 states, 118 s
+     - 7,226,496 states, 117 s
      - pass
    * - ``update_pipe``
      - Whole-PDU NACKs and runs of two SNs, notifications at any time, COUNT_MAX 1
      - 31
-     - 3,965,841 states, 86 s
+     - 3,965,843 states, 77 s
      - pass
    * - ``update_pipe.segments``
      - Whole-PDU and segment NACKs of single SNs, hole table 1
      - 27
-     - 3,861,920 states, 88 s
+     - 3,859,988 states, 94 s
      - pass
    * - ``update_pipe.holes2``
      - As segments, hole table 2
      - 26
-     - 4,831,487 states, 98 s
+     - 4,850,089 states, 113 s
      - pass
    * - ``update_pipe.options``
-     - Whole-PDU NACKs, 1 NACK a STATUS, scrub, poll injection, END error bit
-     - 21
-     - -
-     - no result in 300 s
+     - Whole-PDU NACKs and runs, 1 NACK a STATUS, scrub, poll injection, END error bit, COUNT_MAX 1
+     - 19
+     - 1,797,692 states, 24 s
+     - fails at depth 16: cycle 3 reads an entry outside the window
    * - ``update_pipe.drain``
      - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
      - whole
-     - 715,476 states, 17 s
+     - 715,476 states, 18 s
      - pass
-   * - ``update_pipe.stale-mark``
-     - Whole-PDU NACKs, 1 NACK a STATUS, notifications before the first STATUS, strict on the stale mark
+   * - ``update_pipe.marks``
+     - Whole-PDU NACKs and runs, 1 NACK a STATUS, COUNT_MAX 1, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 34
-     - 165,898 states, 3 s
-     - fails: walker skips an SN by a mark that the STATUS did not write
-   * - ``update_pipe.freed-entry``
-     - Whole-PDU and segment NACKs, notifications before the first STATUS, strict on the freed entry
-     - 40
-     - 205,412 states, 4 s
-     - fails: cycle 3 and the reference disagree on the descriptor
-   * - ``update_pipe.passed-repeat``
-     - Whole-PDU and segment NACKs, notifications before the first STATUS, strict on the passed repeat
-     - 40
-     - 2,753,445 states, 65 s
-     - fails: cycle 3 reads an entry outside the window
+     - 228,247 states, 4 s
+     - pass
+   * - ``update_pipe.freed``
+     - Whole-PDU and segment NACKs of single SNs, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
+     - 39
+     - 8,481,292 states, 203 s
+     - pass
+   * - ``update_pipe.repeat``
+     - As freed, with NACKs also one below the window and at ACK_SN
+     - 36
+     - 7,747,416 states, 200 s
+     - pass
 
+The model found three faults in the RTL, and commit ``1779ca4`` fixes them. The runs in the table check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs and also run alone with ``+test=marks`` or ``+test=freed``. The bench was not run again for this table.
 
-The last three runs keep the reference strict on one miss of the RTL each, and they fail with its counterexample. The other pipeline runs let the reference accept these three misses, so that they can search further. The partition bench replays two of the misses. Its cases ``marks`` and ``freed`` end the ``release`` and ``segments`` runs, because the bench is allowed 12 runs, and both runs fail. Each case also runs alone with ``+test=marks`` or ``+test=freed``.
+* Stale mark (``update_pipe.marks``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skipped the SN by ``head_skip``, which checked neither the older front nor the compares against cycles 2 to 4, and the walk ended without the release that this STATUS acknowledges. In the bench's ``marks`` case the release of SN 0 never came. ``head_skip`` now also requires ``head_clear``, so a mark counts only once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past the SN.
+* Freed hole entry (``update_pipe.freed``). A whole-PDU NACK and a segment NACK of the same SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` came after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queued the whole PDU. The segment NACK still read the freed entry as seen and not covering, and it queued a segment that the pending whole PDU covers. In the bench's ``freed`` case both descriptors left. The lookup now keeps a seen bit and a hit bit for every entry through cycles 2 and 3, and cycle 3 counts only the entries that are still valid.
+* Passed repeat (``update_pipe.repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, and the walker passed it with the lower edge (``head_cover_pass``) before the STATUS ended. A segment NACK that repeats the last SN of that NACK was still kept, because clipping works from the lower edge at ACK time, and the pipeline read an index outside the window. With a full window that index can hold the SN 1,024 above, which would have been retransmitted and counted in its place. ``head_cover_pass`` now also requires ``head_decided``. While the STATUS is open and no run of it is in flight, the posted front is ``named_end - 1`` when ``named_end`` is not zero, because a segment NACK may still repeat the last named SN.
 
-* Stale mark (``update_pipe.stale-mark``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skips the SN by ``head_skip``, which checks neither the older front nor the compares against cycles 2 to 4, and the walk ends without the release that this STATUS acknowledges. In the ``marks`` case the release of SN 0 never comes.
-* Freed hole entry (``update_pipe.freed-entry``). A whole-PDU NACK and a segment NACK of the same SN follow each other, while a segment descriptor of that SN is outstanding. If its ``retx_done`` comes after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queues the whole PDU. The segment NACK still reads the freed entry as seen and not covering, and it queues a segment that the pending whole PDU covers. In the ``freed`` case both descriptors leave.
-* Passed repeat (``update_pipe.passed-repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, so the walker passes it with the lower edge (``head_cover_pass``) before the STATUS ends. A segment NACK that repeats the last SN of that NACK is still kept, because clipping works from the lower edge at ACK time. The pipeline then reads an index outside the window. With a full window the index can already hold the SN 1,024 above, which would be retransmitted and counted in its place. The model's window never fills the entries, so it reports the read itself. No bench run replays this miss.
+The strict ``options`` run finds a fourth fault, which the RTL still has. The earlier runs let the reference accept every read outside the window, and that hid it.
 
-``model/run.sh --bug NAME`` plants one fault. The seven older faults give a counterexample. The three new ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the bound of the ``update_pipe`` run, so those runs are misses. Whether a deeper or another run catches them was not tried.
+* Poll over a released SN (``update_pipe.options``). The window holds one SN, and a STATUS acknowledges it. In the cycle in which the walker releases that SN by ``head_release``, a waiting poll request is injected as a run for TX_Next - 1, which is the same SN. Nothing holds the release, because ``poll_busy`` rises only in the cycle after ``poll_inject`` and the poll run is still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passes the SN in the next cycle, and the poll reaches cycle 3 at an index outside the window. The walker was not blocked and released the SN without a write, so the entry still reads as sent and not pending. Cycle 3 would therefore queue a descriptor with the released handle and raise its count. ``poll_inject`` only requires a nonzero occupancy, which falls only when the lower edge moves, so an injection in the cycle after the release can take the same path. The rule under Poll timer, that the walker releases nothing once the poll is injected, therefore holds only from the cycle after the injection and does not cover a release just before it. No bench run replays this fault, and the RTL has not been changed for it.
+
+``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. The table gives each planted run at commit ``c790aca``.
 
 .. list-table::
    :header-rows: 1
@@ -688,22 +693,31 @@ The last three runs keep the reference strict on one miss of the RTL each, and t
      - caught at 4,226 states in 0 s: retransmission count raised twice in one STATUS
    * - ``no-forward``
      - ``update_pipe``
-     - caught at 156,205 states in 7 s: walker releases an SN that the STATUS NACKed
+     - caught at 215,187 states in 3 s: walker releases an SN that the STATUS NACKed
    * - ``walker-early``
      - ``update_pipe``
-     - caught at 14,716 states in 1 s: SN released before a NACK of its STATUS named it
+     - caught at 14,716 states in 0 s: SN released before a NACK of its STATUS named it
    * - ``rab-stale``
      - ``update_pipe``
-     - caught at 2,895,045 states in 54 s: walker releases an SN that the STATUS NACKed
+     - caught at 3,600,725 states in 75 s: walker releases an SN that the STATUS NACKed
    * - ``no-in-flight``
      - ``update_pipe``
-     - not caught within the depth of the run
+     - not caught at depth 31 (3,961,567 states, 80 s)
+   * - ``no-in-flight``
+     - ``update_pipe.marks``
+     - caught at 165,945 states in 3 s: walker skips an SN by a mark that the STATUS did not write
    * - ``older-front``
      - ``update_pipe``
-     - not caught within the depth of the run
+     - not caught at depth 31 (3,965,843 states, 79 s)
+   * - ``older-front``
+     - ``update_pipe.marks``
+     - caught at 165,918 states in 4 s: walker skips an SN by a mark that the STATUS did not write
    * - ``trust-full``
      - ``update_pipe``
-     - not caught within the depth of the run
+     - not caught at depth 31 (3,967,628 states, 85 s)
+   * - ``trust-full``
+     - ``update_pipe.freed``
+     - caught at 4,263,418 states in 103 s: walker releases an SN that the STATUS NACKed
    * - ``no-hole-bypass``
      - ``update_pipe.holes2``
      - caught at 36,344 states in 0 s: cycle 3 and the reference disagree on the descriptor
