@@ -391,8 +391,21 @@ module update_pipe (
     poll_run.so_end = 16'd0;
   end
 
+  // poll retransmission
+  //
+  // The walker stops one cycle before the injection, and the injection waits until no release is
+  // still on its way into TX_Next_Ack. Otherwise the walker could release TX_Next - 1 in the cycle
+  // of the injection or the one before, and the poll would retransmit a released handle.
+  logic poll_claim;
+  logic poll_wait;
+  logic poll_cancel;
+
+  assign poll_claim = poll_request && !poll_busy && occupancy != 11'd0;
+  assign poll_cancel = poll_wait && occupancy == 11'd0;
+
   // the poll retransmission takes a free decode slot ahead of the next command
-  assign poll_inject = poll_request && !poll_busy && occupancy != 11'd0 && !(d1_process && nack_keep) && !queue_full;
+  assign poll_inject = poll_wait && walker_advance == 2'd0 && occupancy != 11'd0 && !(d1_process && nack_keep) &&
+                       !queue_full;
   assign dec_push = (d1_process && nack_keep) || poll_inject;
   assign dec_run = poll_inject ? poll_run : nack_run;
 
@@ -458,8 +471,18 @@ module update_pipe (
       poll_request <= 1'b0;
     end else if (poll_expired) begin
       poll_request <= 1'b1;
-    end else if (poll_inject || occupancy == 11'd0) begin
+    end else if (poll_claim || occupancy == 11'd0) begin
       poll_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poll_wait <= 1'b0;
+    end else if (poll_claim) begin
+      poll_wait <= 1'b1;
+    end else if (poll_inject || poll_cancel) begin
+      poll_wait <= 1'b0;
     end
   end
 
@@ -814,9 +837,9 @@ module update_pipe (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       poll_busy <= 1'b0;
-    end else if (poll_inject) begin
+    end else if (poll_claim) begin
       poll_busy <= 1'b1;
-    end else if (p4_valid && p4_kind == OP_POLL) begin
+    end else if (poll_cancel || (p4_valid && p4_kind == OP_POLL)) begin
       poll_busy <= 1'b0;
     end
   end
