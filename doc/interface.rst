@@ -754,7 +754,7 @@ Where two requests can meet on one SN, entry, register or link, the outcome is a
    * - Poll retransmission and a NACK of TX_Next - 1
      - Handled in the order in which they enter the update pipeline, under the ordinary rules, so the later one finds the SN pending.
    * - Poll expiry and new notifications
-     - The retransmitted SN is TX_Next - 1 as it stands when the retransmission enters the update pipeline. That is at the earliest four cycles after the expiring tick reaches the partition's ``tick`` pin, and later while NACKs hold the pipeline or a release is still moving TX_Next_Ack. Every notification accepted at ``pdu_ready`` up to the cycle after that tick is included, and whether a later one is included is free.
+     - The retransmitted SN is TX_Next - 1 as it stands when the retransmission enters the update pipeline. That is at the earliest three cycles after the expiring tick reaches the partition's ``tick`` pin, and later while NACKs hold the pipeline or a release is still moving TX_Next_Ack. Every notification accepted at ``pdu_ready`` up to the cycle after that tick is included, and whether a later one is included is free.
    * - Poll expiry and a notification with the poll bit, the expiring tick and the notification's acceptance at ``pdu_ready`` in one cycle
      - The notification wins for ``pdu_poll`` and the timer, which are cleared and restarted with its SN as POLL_SN. The expiry is still counted in ``POLL_EXPIRED``, and its retransmission goes to that new PDU with the poll bit and restarts the timer again.
    * - Poll expiry and a good ACK_SN above POLL_SN

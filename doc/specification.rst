@@ -244,7 +244,7 @@ The ACK of the next STATUS waits in cycle 0 until the walker has finished the cu
 Poll timer
 ~~~~~~~~~~
 
-``poll_timer`` keeps the PDU and byte counters since the last poll and the t-PollRetransmit timer, which counts ``tick`` pulses from the top's ``tick_gen``. When the timer expires and the interface's conditions for a poll retransmission hold, a one-SN whole-PDU NACK of TX_Next - 1 with the poll flag is injected into cycle 1. The walker is stopped one cycle before the injection and stays stopped until the NACK has been written back. The injection also waits while a release of the walker is still on its way into TX_Next_Ack, and it is dropped if the window has emptied, so the poll never names an SN that has been released. The NACK is taken when the expander is free. It follows the ordinary NACK rules, including the count and the pending check.
+``poll_timer`` keeps the PDU and byte counters since the last poll and the t-PollRetransmit timer, which counts ``tick`` pulses from the top's ``tick_gen``. When the timer expires and the interface's conditions for a poll retransmission hold, a one-SN whole-PDU NACK of TX_Next - 1 with the poll flag is injected into cycle 1. The expiry is claimed in its own cycle, and from the next cycle the walker is stopped until the NACK has been written back. The injection also waits while a release of the walker is still on its way into TX_Next_Ack, and it is dropped if the window has emptied, so the poll never names an SN that has been released. The NACK is taken when the expander is free. It follows the ordinary NACK rules, including the count and the pending check.
 
 Memories
 --------

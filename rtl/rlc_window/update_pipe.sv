@@ -393,14 +393,15 @@ module update_pipe (
 
   // poll retransmission
   //
-  // The walker stops one cycle before the injection, and the injection waits until no release is
+  // The walker stops from the cycle after the claim, and the injection waits until no release is
   // still on its way into TX_Next_Ack. Otherwise the walker could release TX_Next - 1 in the cycle
   // of the injection or the one before, and the poll would retransmit a released handle.
   logic poll_claim;
   logic poll_wait;
   logic poll_cancel;
 
-  assign poll_claim = poll_request && !poll_busy && occupancy != 11'd0;
+  // an expiry is claimed in its own cycle, so the retransmission restarts the timer as early as before
+  assign poll_claim = (poll_request || poll_expired) && !poll_busy && occupancy != 11'd0;
   assign poll_cancel = poll_wait && occupancy == 11'd0;
 
   // the poll retransmission takes a free decode slot ahead of the next command
@@ -469,7 +470,7 @@ module update_pipe (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       poll_request <= 1'b0;
-    end else if (poll_expired) begin
+    end else if (poll_expired && (poll_request || !poll_claim)) begin
       poll_request <= 1'b1;
     end else if (poll_claim || occupancy == 11'd0) begin
       poll_request <= 1'b0;
