@@ -214,3 +214,16 @@ An SN that an earlier STATUS acknowledged can lie inside a NACK's range. The wal
    * - Sustained workload (``FIGURE sustained_*``)
      - 4,096 each per 4,096 cycles
      - unchanged
+
+Poll retransmission over a released SN
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once every run of the update-pipeline model kept its reference strict, the ``options`` run failed at depth 16 with ``cycle 3 reads an entry outside the window``. With one SN in the window and a STATUS that acknowledges it, the walker released that SN by ``head_release`` in the cycle in which ``poll_inject`` put a run for TX_Next - 1, the same SN, into the expander. ``poll_busy`` rose only a cycle later, and the compares against cycles 2 to 4 do not reach the expander. The entry still read as sent and not pending, since an unblocked release writes nothing back, so cycle 3 would have queued a descriptor carrying the released handle. An injection in the cycle after the release took the same path, because the occupancy falls only when the lower edge moves. The fault was there before the three fixes above, and the tolerant reference had hidden it.
+
+The expiry is now claimed first (``poll_claim``), which raises ``poll_busy`` and stops the walker from the next cycle. The run is injected only while no release is still on its way into TX_Next_Ack (``walker_advance`` of 0), and the claim is dropped if the window has emptied. The first version claimed the pending request one cycle after the expiry, and the top bench's ``poll`` run then failed:
+
+::
+
+   ERROR ring cycle 589: bearer 2 register (target 2 address 1a) read 0002, expected 0001
+
+At a tick divider of 7, the retransmission restarted the timer one cycle later, after the next tick, and the run's register check met a second expiry. The expiry is now claimed in its own cycle, so the retransmission enters the pipeline and restarts the timer in the same cycle as before, and the run passes with the same ``FIGURE poll_expiry_cycles`` (75). The partition bench passes 12 of 12 runs.
