@@ -107,6 +107,73 @@ foreach {net driver} $leaves {
   }
 }
 
+# stray registers
+#
+# The tree builder can hang a register that the placer left far from its group straight on a branch
+# above the leaves (a port register beside its pin, 135 um from the branch buffer, read 378 ps of
+# slew). Each run of such registers more than CLOCK_LEAF_SPAN_UM from the net's driver gets a leaf
+# buffer of its own on that net, placed at the run's centre.
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {*DFF*} $master] || [string match {SDF*} $master] ||
+                [string match {ICG*} $master] || [string match {DLL*} $master]}]
+}
+
+set leaf_master [[lindex $leaves 1] getMaster]
+set strays 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [string match clkbuf_leaf_* [$driver getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $span} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set index 0
+  foreach run [leaf_runs $far $span] {
+    set name "[$driver getName]_stray$index"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf [odb::dbNet_create $block "[$net getName]_stray$index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach sink $run {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+    $buffer setPlacementStatus PLACED
+    incr strays [llength $run]
+    incr index
+  }
+}
+puts [format "Clock leaves: %d stray registers moved to leaf buffers of their own" $strays]
+
 # widest leaf left
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
