@@ -279,6 +279,7 @@ var
   older_front: spos_t;
   poll_busy: boolean;
   poll_request: boolean;
+  poll_wait: boolean;
 
   -- credits and spacing
   store_credits: credit_t;
@@ -540,6 +541,7 @@ begin
   older_front := TOP;
   poll_busy := false;
   poll_request := false;
+  poll_wait := false;
 
   store_credits := CREDITS;
   queue_credits := QUEUE;
@@ -832,6 +834,8 @@ ruleset mac: boolean; done: boolean; take: boolean do
   var ack_good: boolean;
   var limit_pos: pos_t;
   var nack_run: run_t;
+  var poll_claim: boolean;
+  var poll_cancel: boolean;
   var poll_inject: boolean;
   var dec_push: boolean;
   var dec_run: run_t;
@@ -1124,8 +1128,13 @@ ruleset mac: boolean; done: boolean; take: boolean do
 
     ack_good := d1_ack & d1.off <= ack_limit;
 
+    -- poll_busy stops the walker a cycle ahead of the injection, and the injection waits for the
+    -- last release to reach the lower edge
+    poll_claim := POLL & poll_request & !poll_busy & old_occupancy != 0;
+    poll_cancel := poll_wait & old_occupancy = 0;
+
     -- the poll retransmission takes a free decode slot ahead of the next command
-    poll_inject := POLL & poll_request & !poll_busy & old_occupancy != 0 & !(d1_process & nack_keep)
+    poll_inject := poll_wait & old_advance = 0 & old_occupancy != 0 & !(d1_process & nack_keep)
                    & !queue_full;
     if poll_inject then
       undefine dec_run;
@@ -1787,11 +1796,10 @@ ruleset mac: boolean; done: boolean; take: boolean do
 
     op_store_return := p4_valid & !post_valid;
     op_queue_return := p4_valid & p4_kind != OP_SCRUB & !p4_word;
-    if p4_valid & p4_kind = OP_POLL then
-      poll_busy := false;
-    end;
-    if poll_inject then
+    if poll_claim then
       poll_busy := true;
+    elsif poll_cancel | (p4_valid & p4_kind = OP_POLL) then
+      poll_busy := false;
     end;
 
     p4_valid := s3_valid;
@@ -1984,10 +1992,15 @@ ruleset mac: boolean; done: boolean; take: boolean do
     -- poll request
     if poll_expired then
       poll_request := true;
-    elsif poll_inject | old_occupancy = 0 then
+    elsif poll_claim | old_occupancy = 0 then
       poll_request := false;
     end;
     poll_expired := false;
+    if poll_claim then
+      poll_wait := true;
+    elsif poll_inject | poll_cancel then
+      poll_wait := false;
+    end;
 
     -- window edges
     occupancy_next := old_occupancy + (p_take ? 1 : 0) - old_advance;
