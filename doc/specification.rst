@@ -607,7 +607,7 @@ At a window of two SNs the state space of the pipeline model passes 40 million s
 
 Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
 
-The table gives ``make model`` at commit ``c790aca``, one thread on one core, with a limit of 300 s for each run. The ``options`` run gave no result at depth 21 before and is now cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. The run fails at depth 16 on a fault that the RTL still has (poll over a released SN, below). A copy of the run with ``PASSED_REPEAT`` set, outside ``make model``, takes that read as one of an acknowledged entry. It passes at depth 19 with 11,399,502 states in 179 s and gives no result in 300 s at depth 20. Within depth 19 the scrub, the poll injection and the END error bit therefore show no other fault.
+The table gives ``make model`` at commit ``69f514d``, with one thread and a limit of 300 s for each run. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
 
 .. list-table::
    :header-rows: 1
@@ -621,28 +621,28 @@ The table gives ``make model`` at commit ``c790aca``, one thread on one core, wi
    * - ``arq_messages``
      - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
      - whole
-     - 7,226,496 states, 117 s
+     - 7,226,496 states, 101 s
      - pass
    * - ``update_pipe``
      - Whole-PDU NACKs and runs of two SNs, notifications at any time, COUNT_MAX 1
      - 31
-     - 3,965,843 states, 77 s
+     - 3,965,843 states, 73 s
      - pass
    * - ``update_pipe.segments``
      - Whole-PDU and segment NACKs of single SNs, hole table 1
      - 27
-     - 3,859,988 states, 94 s
+     - 3,859,988 states, 85 s
      - pass
    * - ``update_pipe.holes2``
      - As segments, hole table 2
      - 26
-     - 4,850,089 states, 113 s
+     - 4,850,089 states, 103 s
      - pass
    * - ``update_pipe.options``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, scrub, poll injection, END error bit, COUNT_MAX 1
      - 19
-     - 1,797,692 states, 24 s
-     - fails at depth 16: cycle 3 reads an entry outside the window
+     - 9,654,744 states, 129 s
+     - pass
    * - ``update_pipe.drain``
      - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
      - whole
@@ -651,30 +651,50 @@ The table gives ``make model`` at commit ``c790aca``, one thread on one core, wi
    * - ``update_pipe.marks``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, COUNT_MAX 1, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 34
-     - 228,247 states, 4 s
+     - 228,247 states, 5 s
      - pass
    * - ``update_pipe.freed``
      - Whole-PDU and segment NACKs of single SNs, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 39
-     - 8,481,292 states, 203 s
+     - 8,481,292 states, 201 s
      - pass
    * - ``update_pipe.repeat``
      - As freed, with NACKs also one below the window and at ACK_SN
      - 36
-     - 7,747,416 states, 200 s
+     - 7,747,416 states, 190 s
      - pass
 
-The model found three faults in the RTL, and commit ``1779ca4`` fixes them. The runs in the table check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs and also run alone with ``+test=marks`` or ``+test=freed``. The bench was not run again for this table.
+A copy of the ``options`` run with added error statements, outside ``make model``, shows how far depth 19 reaches on the poll path. The copies are not kept in the repository. The first trace to each point has the length given below, in rules, with the clock cycle that reaches the point counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Point reached
+     - Rules
+   * - Poll in cycle 3
+     - 10
+   * - Walker release in the cycle of ``poll_claim``
+     - 13
+   * - ``poll_claim`` while ``walker_advance`` is not zero
+     - 14
+   * - ``poll_wait`` held by a nonzero ``walker_advance``
+     - 14
+   * - Poll dropped by ``poll_cancel``
+     - 15
+   * - Poll in cycle 3 after a release in the cycle of its ``poll_claim``
+     - 19
+
+The last point lies exactly at the bound, so the run holds nothing that follows such a poll. A plain copy of the run at depth 20, also outside ``make model``, passes with 16,341,017 states in 256 s. That is too close to the limit of 300 s, so ``make model`` keeps depth 19.
+
+The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three and commit ``1eb455f`` the fourth, and the runs of ``make model`` check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs and also run alone with ``+test=marks`` or ``+test=freed``. The bench was not run for this table.
 
 * Stale mark (``update_pipe.marks``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skipped the SN by ``head_skip``, which checked neither the older front nor the compares against cycles 2 to 4, and the walk ended without the release that this STATUS acknowledges. In the bench's ``marks`` case the release of SN 0 never came. ``head_skip`` now also requires ``head_clear``, so a mark counts only once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past the SN.
 * Freed hole entry (``update_pipe.freed``). A whole-PDU NACK and a segment NACK of the same SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` came after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queued the whole PDU. The segment NACK still read the freed entry as seen and not covering, and it queued a segment that the pending whole PDU covers. In the bench's ``freed`` case both descriptors left. The lookup now keeps a seen bit and a hit bit for every entry through cycles 2 and 3, and cycle 3 counts only the entries that are still valid.
 * Passed repeat (``update_pipe.repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, and the walker passed it with the lower edge (``head_cover_pass``) before the STATUS ended. A segment NACK that repeats the last SN of that NACK was still kept, because clipping works from the lower edge at ACK time, and the pipeline read an index outside the window. With a full window that index can hold the SN 1,024 above, which would have been retransmitted and counted in its place. ``head_cover_pass`` now also requires ``head_decided``. While the STATUS is open and no run of it is in flight, the posted front is ``named_end - 1`` when ``named_end`` is not zero, because a segment NACK may still repeat the last named SN.
+* Poll over a released SN (``update_pipe.options``). The window held one SN, and a STATUS acknowledged it. In the cycle in which the walker released that SN by ``head_release``, a waiting poll request was injected as a run for TX_Next - 1, which is the same SN. Nothing held the release, because ``poll_busy`` rose only in the cycle after ``poll_inject`` and the poll run was still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passed the SN in the next cycle, and the poll reached cycle 3 at an index outside the window. The entry still read as sent and not pending, because the walker had released it without a write, so cycle 3 would have queued a descriptor with the released handle and raised its count. An injection in the cycle after the release took the same path, because the occupancy falls only when the lower edge moves. The earlier runs let the reference accept every read outside the window, and that hid the fault until the ``options`` run was made strict. The poll is now claimed one cycle ahead of its injection. ``poll_claim`` sets ``poll_busy``, which stops the walker, and ``poll_wait``. The injection then waits until ``walker_advance`` is zero, and ``poll_cancel`` drops the poll if the window has emptied. At commit ``c790aca`` the strict run failed at depth 16 after 1,797,692 states in 24 s, and at commit ``69f514d`` it passes at depth 19.
 
-The strict ``options`` run finds a fourth fault, which the RTL still has. The earlier runs let the reference accept every read outside the window, and that hid it.
-
-* Poll over a released SN (``update_pipe.options``). The window holds one SN, and a STATUS acknowledges it. In the cycle in which the walker releases that SN by ``head_release``, a waiting poll request is injected as a run for TX_Next - 1, which is the same SN. Nothing holds the release, because ``poll_busy`` rises only in the cycle after ``poll_inject`` and the poll run is still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passes the SN in the next cycle, and the poll reaches cycle 3 at an index outside the window. The walker was not blocked and released the SN without a write, so the entry still reads as sent and not pending. Cycle 3 would therefore queue a descriptor with the released handle and raise its count. ``poll_inject`` only requires a nonzero occupancy, which falls only when the lower edge moves, so an injection in the cycle after the release can take the same path. The rule under Poll timer, that the walker releases nothing once the poll is injected, therefore holds only from the cycle after the injection and does not cover a release just before it. No bench run replays this fault, and the RTL has not been changed for it.
-
-``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. The table gives each planted run at commit ``c790aca``.
+``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. No planted bug touches the poll, and the ``options`` run has none. The table gives each planted run at commit ``69f514d``.
 
 .. list-table::
    :header-rows: 1
@@ -694,34 +714,34 @@ The strict ``options`` run finds a fourth fault, which the RTL still has. The ea
      - caught at 4,226 states in 0 s: retransmission count raised twice in one STATUS
    * - ``no-forward``
      - ``update_pipe``
-     - caught at 215,187 states in 3 s: walker releases an SN that the STATUS NACKed
+     - caught at 215,187 states in 4 s: walker releases an SN that the STATUS NACKed
    * - ``walker-early``
      - ``update_pipe``
      - caught at 14,716 states in 0 s: SN released before a NACK of its STATUS named it
    * - ``rab-stale``
      - ``update_pipe``
-     - caught at 3,600,725 states in 75 s: walker releases an SN that the STATUS NACKed
+     - caught at 3,600,725 states in 70 s: walker releases an SN that the STATUS NACKed
    * - ``no-in-flight``
      - ``update_pipe``
-     - not caught at depth 31 (3,961,567 states, 80 s)
+     - not caught at depth 31 (3,961,567 states, 76 s)
    * - ``no-in-flight``
      - ``update_pipe.marks``
      - caught at 165,945 states in 3 s: walker skips an SN by a mark that the STATUS did not write
    * - ``older-front``
      - ``update_pipe``
-     - not caught at depth 31 (3,965,843 states, 79 s)
+     - not caught at depth 31 (3,965,843 states, 76 s)
    * - ``older-front``
      - ``update_pipe.marks``
-     - caught at 165,918 states in 4 s: walker skips an SN by a mark that the STATUS did not write
+     - caught at 165,918 states in 3 s: walker skips an SN by a mark that the STATUS did not write
    * - ``trust-full``
      - ``update_pipe``
-     - not caught at depth 31 (3,967,628 states, 85 s)
+     - not caught at depth 31 (3,967,628 states, 73 s)
    * - ``trust-full``
      - ``update_pipe.freed``
-     - caught at 4,263,418 states in 103 s: walker releases an SN that the STATUS NACKed
+     - caught at 4,263,418 states in 102 s: walker releases an SN that the STATUS NACKed
    * - ``no-hole-bypass``
      - ``update_pipe.holes2``
-     - caught at 36,344 states in 0 s: cycle 3 and the reference disagree on the descriptor
+     - caught at 36,344 states in 1 s: cycle 3 and the reference disagree on the descriptor
 
 The models settled these rules, now stated in the interface specification:
 

@@ -24,8 +24,8 @@ done
 # state space)
 #
 # The last three runs keep the inputs under which the model found the stale mark, the freed
-# hole entry and the passed repeat in the RTL. The options run fails at depth 16, because a
-# poll can be injected for an SN that the walker releases in the same cycle.
+# hole entry and the passed repeat in the RTL. The options run found a poll injected for an SN
+# that the walker released in the same cycle, at depth 16.
 runs="
 arq_messages         arq_messages -                                                                  0
 update_pipe          update_pipe  SEGMENTS=false,PORT_STALL=false,COUNT_MAX=1                         31
