@@ -1128,9 +1128,9 @@ ruleset mac: boolean; done: boolean; take: boolean do
 
     ack_good := d1_ack & d1.off <= ack_limit;
 
-    -- poll_busy stops the walker a cycle ahead of the injection, and the injection waits for the
-    -- last release to reach the lower edge
-    poll_claim := POLL & poll_request & !poll_busy & old_occupancy != 0;
+    -- an expiry is claimed in its own cycle; poll_busy stops the walker from the next cycle, and the
+    -- injection waits for the last release to reach the lower edge
+    poll_claim := POLL & (poll_request | poll_expired) & !poll_busy & old_occupancy != 0;
     poll_cancel := poll_wait & old_occupancy = 0;
 
     -- the poll retransmission takes a free decode slot ahead of the next command
@@ -1990,7 +1990,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
     pdu_ready := old_store_credits >= PDU_CREDITS & old_occupancy <= ENTRIES - 3;
 
     -- poll request
-    if poll_expired then
+    if poll_expired & (poll_request | !poll_claim) then
       poll_request := true;
     elsif poll_claim | old_occupancy = 0 then
       poll_request := false;
