@@ -607,7 +607,7 @@ At a window of two SNs the state space of the pipeline model passes 40 million s
 
 Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
 
-The table gives ``make model`` at commit ``69f514d``, with one thread and a limit of 300 s for each run. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
+The table gives ``make model`` at commit ``69f514d``, with one thread and a limit of 300 s for each run, and the ``options`` run again at commit ``12e6fa8``, where the poll expiry is claimed in its own cycle. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +641,7 @@ The table gives ``make model`` at commit ``69f514d``, with one thread and a limi
    * - ``update_pipe.options``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, scrub, poll injection, END error bit, COUNT_MAX 1
      - 19
-     - 9,654,744 states, 129 s
+     - 8,736,888 states, 157 s
      - pass
    * - ``update_pipe.drain``
      - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
@@ -692,7 +692,7 @@ The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three
 * Stale mark (``update_pipe.marks``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skipped the SN by ``head_skip``, which checked neither the older front nor the compares against cycles 2 to 4, and the walk ended without the release that this STATUS acknowledges. In the bench's ``marks`` case the release of SN 0 never came. ``head_skip`` now also requires ``head_clear``, so a mark counts only once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past the SN.
 * Freed hole entry (``update_pipe.freed``). A whole-PDU NACK and a segment NACK of the same SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` came after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queued the whole PDU. The segment NACK still read the freed entry as seen and not covering, and it queued a segment that the pending whole PDU covers. In the bench's ``freed`` case both descriptors left. The lookup now keeps a seen bit and a hit bit for every entry through cycles 2 and 3, and cycle 3 counts only the entries that are still valid.
 * Passed repeat (``update_pipe.repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, and the walker passed it with the lower edge (``head_cover_pass``) before the STATUS ended. A segment NACK that repeats the last SN of that NACK was still kept, because clipping works from the lower edge at ACK time, and the pipeline read an index outside the window. With a full window that index can hold the SN 1,024 above, which would have been retransmitted and counted in its place. ``head_cover_pass`` now also requires ``head_decided``. While the STATUS is open and no run of it is in flight, the posted front is ``named_end - 1`` when ``named_end`` is not zero, because a segment NACK may still repeat the last named SN.
-* Poll over a released SN (``update_pipe.options``). The window held one SN, and a STATUS acknowledged it. In the cycle in which the walker released that SN by ``head_release``, a waiting poll request was injected as a run for TX_Next - 1, which is the same SN. Nothing held the release, because ``poll_busy`` rose only in the cycle after ``poll_inject`` and the poll run was still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passed the SN in the next cycle, and the poll reached cycle 3 at an index outside the window. The entry still read as sent and not pending, because the walker had released it without a write, so cycle 3 would have queued a descriptor with the released handle and raised its count. An injection in the cycle after the release took the same path, because the occupancy falls only when the lower edge moves. The earlier runs let the reference accept every read outside the window, and that hid the fault until the ``options`` run was made strict. The poll is now claimed one cycle ahead of its injection. ``poll_claim`` sets ``poll_busy``, which stops the walker, and ``poll_wait``. The injection then waits until ``walker_advance`` is zero, and ``poll_cancel`` drops the poll if the window has emptied. At commit ``c790aca`` the strict run failed at depth 16 after 1,797,692 states in 24 s, and at commit ``69f514d`` it passes at depth 19.
+* Poll over a released SN (``update_pipe.options``). The window held one SN, and a STATUS acknowledged it. In the cycle in which the walker released that SN by ``head_release``, a waiting poll request was injected as a run for TX_Next - 1, which is the same SN. Nothing held the release, because ``poll_busy`` rose only in the cycle after ``poll_inject`` and the poll run was still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passed the SN in the next cycle, and the poll reached cycle 3 at an index outside the window. The entry still read as sent and not pending, because the walker had released it without a write, so cycle 3 would have queued a descriptor with the released handle and raised its count. An injection in the cycle after the release took the same path, because the occupancy falls only when the lower edge moves. The earlier runs let the reference accept every read outside the window, and that hid the fault until the ``options`` run was made strict. The expiry is now claimed in its own cycle. ``poll_claim`` sets ``poll_busy``, which stops the walker from the next cycle, and ``poll_wait``. The injection then waits until ``walker_advance`` is zero, and ``poll_cancel`` drops the poll if the window has emptied. At commit ``c790aca`` the strict run failed at depth 16 after 1,797,692 states in 24 s, and at commit ``12e6fa8`` it passes at depth 19.
 
 ``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. No planted bug touches the poll, and the ``options`` run has none. The table gives each planted run at commit ``69f514d``.
 

@@ -167,7 +167,7 @@ This change was made after RTL freeze. Bits 63:56 of a window entry held SN[17:1
 Update-pipeline model faults after the freeze
 ---------------------------------------------
 
-These changes were made after RTL freeze. Their reason is the update-pipeline model, brought to the frozen walker and pipeline, which gave three counterexamples against its atomic reference (the specification, section Models and checks). Two of them were replayed on the partition bench as the ``marks`` and ``freed`` cases, which end the ``release`` and ``segments`` runs and failed there. The third has a model trace only.
+These changes were made after RTL freeze. Their reason is the update-pipeline model, brought to the frozen walker and pipeline, which gave three counterexamples against its atomic reference (the specification, section Models and checks), and a fourth once every run kept the reference strict. Two of them were replayed on the partition bench as the ``marks`` and ``freed`` cases, which end the ``release`` and ``segments`` runs and failed there. The third has a model trace only, and the fourth is given at the end of this section.
 
 Stale mark
 ~~~~~~~~~~
