@@ -100,6 +100,8 @@ module rlc_window_tb;
   int          errors = 0;
   string       summary = "";
   bit          verbose = 0;
+  logic [15:0] read_data = '0;
+  longint      reads_answered = 0;
 
   logic [63:0] commands[$];
   logic [95:0] pdus[$];
@@ -152,6 +154,9 @@ module rlc_window_tb;
   int          tick_period = 0;
   bit          tick_request = 0;
   bit          either_next = 0;
+  bit          poll_either = 0;
+  bit          poll_came = 0;
+  longint      poll_cycle = 0;
   int          model_done_ahead = 0;
   bit          reset_active = 1;
   longint      reset_fall = -100;
@@ -200,6 +205,10 @@ module rlc_window_tb;
   longint      next_tick = 0;
   longint      tick_after = 0;
   bit          tick_expiry = 0;
+
+  // a tick at a cycle that the test chooses, outside the protocol above
+  longint      tick_cycle = -1;
+  bit          tick_direct = 0;
 
   // reporting
 
@@ -252,6 +261,65 @@ module rlc_window_tb;
       end
     end
     return int'(model.done) - recent;
+  endfunction
+
+  // an SN that a STATUS acknowledged stays in the window at the ports until its release word leaves
+  function automatic bit unreleased(int unsigned sn);
+    if (model.in_window(sn) && model.state_of(sn) != SN_ACKED) begin
+      return 1;
+    end
+    foreach (model.expected_release[index]) begin
+      if (model.expected_release[index].sn == sn) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A tick given at a chosen cycle may expire the timer while the walker releases TX_Next - 1, and
+  // the poll takes the SN as it stands when it enters the pipeline. The model therefore queues the
+  // poll descriptor as optional while the SN has not been released at the ports, pending or not. The
+  // timer stays stopped unless the descriptor comes.
+  function automatic void tick_either();
+    int unsigned sn;
+    int unsigned index;
+    if (!model.timer_running) begin
+      return;
+    end
+    if (model.timer_left > 1) begin
+      model.timer_left--;
+      return;
+    end
+    model.count(POLL_EXPIRED);
+    model.poll_wanted = 1;
+    model.timer_running = 0;
+    sn = model.wrap(longint'(model.tx_next) - 1);
+    if (!unreleased(sn)) begin
+      return;
+    end
+    if (model.optional_open) begin
+      fail("poll expiry while another optional descriptor is open");
+      return;
+    end
+    index = sn % WINDOW_SIZE;
+    model.optional_sn = sn;
+    model.optional_entry = model.entries[index];
+    model.optional_counters = model.counters;
+    model.optional_max_reached = model.max_reached;
+    if (model.entries[index].count < COUNT_LIMIT) begin
+      model.entries[index].count++;
+      if (model.entries[index].count == model.max_retx) begin
+        model.count(MAX_RETX_REACHED);
+        model.max_reached = 1;
+      end
+    end
+    model.queue_descriptor(sn, 0, END_OF_PDU, 1, 0);
+    model.expected_retx[model.expected_retx.size() - 1].optional = 1;
+    model.optional_open = 1;
+    generated = model.written;
+    poll_either = 1;
+    poll_cycle = cycle;
+    optional_total++;
   endfunction
 
   function automatic int command_sns(logic [63:0] word);
@@ -360,6 +428,9 @@ module rlc_window_tb;
     if (verbose) begin
       note($sformatf("descriptor %s", descriptor_text(word)));
     end
+    if (released.exists(word[37:18])) begin
+      fail($sformatf("descriptor %s carries a released handle", descriptor_text(word)));
+    end
     model.retx_sent();
     retx_total++;
     last_output_cycle = cycle;
@@ -374,6 +445,9 @@ module rlc_window_tb;
         void'(model.expected_retx.pop_front());
         if (head.optional) begin
           model.optional_taken();
+          if (poll_either) begin
+            take_poll(head);
+          end
         end
         matched = 1;
       end else if (head.optional) begin
@@ -398,12 +472,31 @@ module rlc_window_tb;
   endfunction
 
   function automatic void skip_optional(descriptor_t head);
+    int unsigned state;
+    state = model.state_of(head.sn);
     model.optional_skipped();
     generated--;
     optional_skipped++;
-    if (owed.exists(head.handle)) begin
+    if (poll_either) begin
+      // the snapshot of a poll can predate the STATUS that acknowledged the SN
+      model.entries[head.sn % WINDOW_SIZE].state = state;
+      poll_either = 0;
+    end else if (owed.exists(head.handle)) begin
       owed[head.handle] = owed[head.handle] - 1;
     end
+  endfunction
+
+  // The poll descriptor came, so the timer restarted, and the handle is owed from now on. It is not
+  // owed before, since the release may come first and drop the poll.
+  function automatic void take_poll(descriptor_t head);
+    poll_either = 0;
+    poll_came = 1;
+    if (owed.exists(head.handle) && owed[head.handle] > 0) begin
+      fail($sformatf("poll retransmission of SN %0d while a descriptor carrying its handle is pending", head.sn));
+    end
+    owed[head.handle] = owed.exists(head.handle) ? owed[head.handle] + 1 : 1;
+    model.timer_running = 1;
+    model.timer_left = model.t_poll_retransmit;
   endfunction
 
   function automatic void observe_release(logic [31:0] word);
@@ -463,8 +556,12 @@ module rlc_window_tb;
       void'(pulse_times.pop_front());
     end
     if (fire_tick) begin
-      model.tick();
-      sync_generated();
+      if (tick_direct) begin
+        tick_either();
+      end else begin
+        model.tick();
+        sync_generated();
+      end
       busy_until = (busy_until > cycle ? busy_until : cycle) + 16;
     end
     if (fire_cfg) begin
@@ -506,8 +603,12 @@ module rlc_window_tb;
         if (!response.optional) begin
           fail($sformatf("no read answer for address %h", response.address));
         end
-      end else if (response.check && cfg_rdata !== response.expected) begin
-        fail($sformatf("register %h reads %h, expected %h", response.address, cfg_rdata, response.expected));
+      end else begin
+        read_data = cfg_rdata;
+        reads_answered++;
+        if (response.check && cfg_rdata !== response.expected) begin
+          fail($sformatf("register %h reads %h, expected %h", response.address, cfg_rdata, response.expected));
+        end
       end
     end else if (cfg_rvalid && !reset_active) begin
       // from a random start the answer register may be set until the first reset edge
@@ -663,8 +764,16 @@ module rlc_window_tb;
 
   function automatic void update_tick();
     fire_tick = 0;
+    tick_direct = 0;
     tick = 0;
     if (reset_active) begin
+      return;
+    end
+    if (cycle == tick_cycle) begin
+      tick = 1;
+      fire_tick = 1;
+      tick_direct = 1;
+      tick_cycle = -1;
       return;
     end
     if (tick_stage == 0 && hold_stage == 0) begin
@@ -914,6 +1023,23 @@ module rlc_window_tb;
     accesses.push_back(access);
   endfunction
 
+  // An unchecked read that leaves its answer in read_data. It waits for the answer itself, because the
+  // access queue empties two cycles before the answer comes.
+  task automatic sample_register(int unsigned address);
+    access_t access;
+    longint answered;
+    wait_accesses();
+    answered = reads_answered;
+    access.write = 0;
+    access.address = address;
+    access.data = 0;
+    access.check = 0;
+    accesses.push_back(access);
+    while (reads_answered == answered) begin
+      step();
+    end
+  endtask
+
   task automatic wait_accesses();
     while (accesses.size() > 0 || responses.size() > 0) begin
       step();
@@ -959,6 +1085,8 @@ module rlc_window_tb;
     tick_stage = 0;
     tick_expiry = 0;
     either_next = 0;
+    poll_either = 0;
+    tick_cycle = -1;
     model_done_ahead = 0;
     latency_armed = 0;
     latency_started = 0;
