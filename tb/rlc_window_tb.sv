@@ -1566,6 +1566,114 @@ module rlc_window_tb;
     wait_settled(3000);
   endtask
 
+  // poll retransmission against the release of the last SN
+
+  // SN X is alone in the window with the poll bit, and the timer has one tick left. A tick one cycle
+  // ahead of ACK_SN = X + 1 queues a poll of X whose restart lands after the ACK has taken effect, so
+  // the timer runs on while the release of X waits for the poll's retx_done. That pulse is held, then
+  // given, and a second expiring tick is placed offset cycles from it. The sweep moves the second
+  // poll from before the pulse, through the walker's release of X, to after the release has left.
+  task automatic test_pollrace();
+    longint pulse_cycle;
+    longint skipped_before;
+    bit timer_on;
+    int running;
+    int second_retx;
+    int second_dropped;
+    int offsets;
+
+    write_register(REG_T_POLL_RETRANSMIT, 1);
+    write_register(REG_POLL_PDU, 0);
+    write_register(REG_POLL_BYTE, 0);
+    write_register(REG_MAX_RETX, 63);
+    wait_accesses();
+    ack_all();
+    running = 0;
+    second_retx = 0;
+    second_dropped = 0;
+    offsets = 0;
+    for (int offset = -4; offset <= 30; offset++) begin
+      add_pdu(100, 1);
+      wait_pdus();
+      wait_settled();
+
+      // first expiry, then the STATUS in the next cycle
+      poll_came = 0;
+      pulse_hold = 1;
+      command_pause = 1;
+      send(status_for(model.tx_next));
+      tick_cycle = cycle + 1;
+      step();
+      command_pause = 0;
+      wait_commands();
+      wait_optional();
+      sample_register(REG_STATUS);
+      timer_on = read_data[0];
+      if (timer_on && !poll_came) begin
+        fail($sformatf("timer running after an expiry that retransmitted nothing, offset %0d", offset));
+      end
+      model.timer_running = timer_on;
+      model.timer_left = model.t_poll_retransmit;
+      if (timer_on) begin
+        running++;
+      end
+
+      // second expiry around the poll's retx_done
+      poll_came = 0;
+      skipped_before = optional_skipped;
+      pulse_cycle = cycle + 8;
+      tick_cycle = pulse_cycle + offset;
+      while (cycle < pulse_cycle - 1) begin
+        step();
+      end
+      pulse_hold = 0;
+      while (tick_cycle >= 0) begin
+        step();
+      end
+      wait_optional();
+      wait_settled();
+      if (timer_on) begin
+        if (poll_came) begin
+          second_retx++;
+        end else if (optional_skipped > skipped_before) begin
+          second_dropped++;
+        end
+      end
+      if (verbose) begin
+        note($sformatf("offset %0d: timer %0d after the STATUS, second poll retransmitted %0d", offset, timer_on,
+                       poll_came));
+      end
+      check_registers();
+      offsets++;
+    end
+    note($sformatf("poll against release: timer ran on at %0d of %0d offsets, second poll retransmitted at %0d and dropped at %0d",
+                   running, offsets, second_retx, second_dropped));
+    if (running == 0) begin
+      fail("the timer never ran on behind the STATUS, so no second poll met a release");
+    end
+    summary = $sformatf("%s, poll against release at %0d offsets: %0d retransmitted, %0d dropped", summary,
+                        running, second_retx, second_dropped);
+    ack_all();
+    check_registers();
+  endtask
+
+  // the poll descriptor comes, or lapses once the ports have been quiet for 64 cycles after the tick
+  task automatic wait_optional(int limit = 3000);
+    longint start;
+    start = cycle;
+    while (model.optional_open) begin
+      if (model.expected_retx.size() == 1 && model.expected_retx[0].optional && cycle - last_output_cycle > 64 &&
+          cycle - poll_cycle > 64) begin
+        skip_optional(model.expected_retx.pop_front());
+      end else if (cycle - start > limit) begin
+        fail("optional descriptor neither came nor lapsed");
+        return;
+      end else begin
+        step();
+      end
+    end
+  endtask
+
   // random
 
   task automatic test_random();
@@ -2490,6 +2598,10 @@ module rlc_window_tb;
 
     test_poll();
     check_registers();
+
+    // the bench allows 12 runs, so the poll race case ends this one
+    ack_all();
+    test_pollrace();
   endtask
 
   task automatic tick_once();
@@ -3087,6 +3199,7 @@ module rlc_window_tb;
       "regs": test_regs();
       "marks": test_marks();
       "freed": test_freed();
+      "pollrace": test_pollrace();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
