@@ -100,6 +100,8 @@ module rlc_window_tb;
   int          errors = 0;
   string       summary = "";
   bit          verbose = 0;
+  logic [15:0] read_data = '0;
+  longint      reads_answered = 0;
 
   logic [63:0] commands[$];
   logic [95:0] pdus[$];
@@ -152,6 +154,9 @@ module rlc_window_tb;
   int          tick_period = 0;
   bit          tick_request = 0;
   bit          either_next = 0;
+  bit          poll_either = 0;
+  bit          poll_came = 0;
+  longint      poll_cycle = 0;
   int          model_done_ahead = 0;
   bit          reset_active = 1;
   longint      reset_fall = -100;
@@ -200,6 +205,10 @@ module rlc_window_tb;
   longint      next_tick = 0;
   longint      tick_after = 0;
   bit          tick_expiry = 0;
+
+  // a tick at a cycle that the test chooses, outside the protocol above
+  longint      tick_cycle = -1;
+  bit          tick_direct = 0;
 
   // reporting
 
@@ -252,6 +261,65 @@ module rlc_window_tb;
       end
     end
     return int'(model.done) - recent;
+  endfunction
+
+  // an SN that a STATUS acknowledged stays in the window at the ports until its release word leaves
+  function automatic bit unreleased(int unsigned sn);
+    if (model.in_window(sn) && model.state_of(sn) != SN_ACKED) begin
+      return 1;
+    end
+    foreach (model.expected_release[index]) begin
+      if (model.expected_release[index].sn == sn) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A tick given at a chosen cycle may expire the timer while the walker releases TX_Next - 1, and
+  // the poll takes the SN as it stands when it enters the pipeline. The model therefore queues the
+  // poll descriptor as optional while the SN has not been released at the ports, pending or not. The
+  // timer stays stopped unless the descriptor comes.
+  function automatic void tick_either();
+    int unsigned sn;
+    int unsigned index;
+    if (!model.timer_running) begin
+      return;
+    end
+    if (model.timer_left > 1) begin
+      model.timer_left--;
+      return;
+    end
+    model.count(POLL_EXPIRED);
+    model.poll_wanted = 1;
+    model.timer_running = 0;
+    sn = model.wrap(longint'(model.tx_next) - 1);
+    if (!unreleased(sn)) begin
+      return;
+    end
+    if (model.optional_open) begin
+      fail("poll expiry while another optional descriptor is open");
+      return;
+    end
+    index = sn % WINDOW_SIZE;
+    model.optional_sn = sn;
+    model.optional_entry = model.entries[index];
+    model.optional_counters = model.counters;
+    model.optional_max_reached = model.max_reached;
+    if (model.entries[index].count < COUNT_LIMIT) begin
+      model.entries[index].count++;
+      if (model.entries[index].count == model.max_retx) begin
+        model.count(MAX_RETX_REACHED);
+        model.max_reached = 1;
+      end
+    end
+    model.queue_descriptor(sn, 0, END_OF_PDU, 1, 0);
+    model.expected_retx[model.expected_retx.size() - 1].optional = 1;
+    model.optional_open = 1;
+    generated = model.written;
+    poll_either = 1;
+    poll_cycle = cycle;
+    optional_total++;
   endfunction
 
   function automatic int command_sns(logic [63:0] word);
@@ -360,6 +428,9 @@ module rlc_window_tb;
     if (verbose) begin
       note($sformatf("descriptor %s", descriptor_text(word)));
     end
+    if (released.exists(word[37:18])) begin
+      fail($sformatf("descriptor %s carries a released handle", descriptor_text(word)));
+    end
     model.retx_sent();
     retx_total++;
     last_output_cycle = cycle;
@@ -374,6 +445,9 @@ module rlc_window_tb;
         void'(model.expected_retx.pop_front());
         if (head.optional) begin
           model.optional_taken();
+          if (poll_either) begin
+            take_poll(head);
+          end
         end
         matched = 1;
       end else if (head.optional) begin
@@ -398,12 +472,31 @@ module rlc_window_tb;
   endfunction
 
   function automatic void skip_optional(descriptor_t head);
+    int unsigned state;
+    state = model.state_of(head.sn);
     model.optional_skipped();
     generated--;
     optional_skipped++;
-    if (owed.exists(head.handle)) begin
+    if (poll_either) begin
+      // the snapshot of a poll can predate the STATUS that acknowledged the SN
+      model.entries[head.sn % WINDOW_SIZE].state = state;
+      poll_either = 0;
+    end else if (owed.exists(head.handle)) begin
       owed[head.handle] = owed[head.handle] - 1;
     end
+  endfunction
+
+  // The poll descriptor came, so the timer restarted, and the handle is owed from now on. It is not
+  // owed before, since the release may come first and drop the poll.
+  function automatic void take_poll(descriptor_t head);
+    poll_either = 0;
+    poll_came = 1;
+    if (owed.exists(head.handle) && owed[head.handle] > 0) begin
+      fail($sformatf("poll retransmission of SN %0d while a descriptor carrying its handle is pending", head.sn));
+    end
+    owed[head.handle] = owed.exists(head.handle) ? owed[head.handle] + 1 : 1;
+    model.timer_running = 1;
+    model.timer_left = model.t_poll_retransmit;
   endfunction
 
   function automatic void observe_release(logic [31:0] word);
@@ -463,8 +556,12 @@ module rlc_window_tb;
       void'(pulse_times.pop_front());
     end
     if (fire_tick) begin
-      model.tick();
-      sync_generated();
+      if (tick_direct) begin
+        tick_either();
+      end else begin
+        model.tick();
+        sync_generated();
+      end
       busy_until = (busy_until > cycle ? busy_until : cycle) + 16;
     end
     if (fire_cfg) begin
@@ -506,8 +603,12 @@ module rlc_window_tb;
         if (!response.optional) begin
           fail($sformatf("no read answer for address %h", response.address));
         end
-      end else if (response.check && cfg_rdata !== response.expected) begin
-        fail($sformatf("register %h reads %h, expected %h", response.address, cfg_rdata, response.expected));
+      end else begin
+        read_data = cfg_rdata;
+        reads_answered++;
+        if (response.check && cfg_rdata !== response.expected) begin
+          fail($sformatf("register %h reads %h, expected %h", response.address, cfg_rdata, response.expected));
+        end
       end
     end else if (cfg_rvalid && !reset_active) begin
       // from a random start the answer register may be set until the first reset edge
@@ -663,8 +764,16 @@ module rlc_window_tb;
 
   function automatic void update_tick();
     fire_tick = 0;
+    tick_direct = 0;
     tick = 0;
     if (reset_active) begin
+      return;
+    end
+    if (cycle == tick_cycle) begin
+      tick = 1;
+      fire_tick = 1;
+      tick_direct = 1;
+      tick_cycle = -1;
       return;
     end
     if (tick_stage == 0 && hold_stage == 0) begin
@@ -914,6 +1023,23 @@ module rlc_window_tb;
     accesses.push_back(access);
   endfunction
 
+  // An unchecked read that leaves its answer in read_data. It waits for the answer itself, because the
+  // access queue empties two cycles before the answer comes.
+  task automatic sample_register(int unsigned address);
+    access_t access;
+    longint answered;
+    wait_accesses();
+    answered = reads_answered;
+    access.write = 0;
+    access.address = address;
+    access.data = 0;
+    access.check = 0;
+    accesses.push_back(access);
+    while (reads_answered == answered) begin
+      step();
+    end
+  endtask
+
   task automatic wait_accesses();
     while (accesses.size() > 0 || responses.size() > 0) begin
       step();
@@ -959,6 +1085,8 @@ module rlc_window_tb;
     tick_stage = 0;
     tick_expiry = 0;
     either_next = 0;
+    poll_either = 0;
+    tick_cycle = -1;
     model_done_ahead = 0;
     latency_armed = 0;
     latency_started = 0;
@@ -1436,6 +1564,114 @@ module rlc_window_tb;
     pulse_hold = 0;
     wait_commands();
     wait_settled(3000);
+  endtask
+
+  // poll retransmission against the release of the last SN
+
+  // SN X is alone in the window with the poll bit, and the timer has one tick left. A tick one cycle
+  // ahead of ACK_SN = X + 1 queues a poll of X whose restart lands after the ACK has taken effect, so
+  // the timer runs on while the release of X waits for the poll's retx_done. That pulse is held, then
+  // given, and a second expiring tick is placed offset cycles from it. The sweep moves the second
+  // poll from before the pulse, through the walker's release of X, to after the release has left.
+  task automatic test_pollrace();
+    longint pulse_cycle;
+    longint skipped_before;
+    bit timer_on;
+    int running;
+    int second_retx;
+    int second_dropped;
+    int offsets;
+
+    write_register(REG_T_POLL_RETRANSMIT, 1);
+    write_register(REG_POLL_PDU, 0);
+    write_register(REG_POLL_BYTE, 0);
+    write_register(REG_MAX_RETX, 63);
+    wait_accesses();
+    ack_all();
+    running = 0;
+    second_retx = 0;
+    second_dropped = 0;
+    offsets = 0;
+    for (int offset = -4; offset <= 30; offset++) begin
+      add_pdu(100, 1);
+      wait_pdus();
+      wait_settled();
+
+      // first expiry, then the STATUS in the next cycle
+      poll_came = 0;
+      pulse_hold = 1;
+      command_pause = 1;
+      send(status_for(model.tx_next));
+      tick_cycle = cycle + 1;
+      step();
+      command_pause = 0;
+      wait_commands();
+      wait_optional();
+      sample_register(REG_STATUS);
+      timer_on = read_data[0];
+      if (timer_on && !poll_came) begin
+        fail($sformatf("timer running after an expiry that retransmitted nothing, offset %0d", offset));
+      end
+      model.timer_running = timer_on;
+      model.timer_left = model.t_poll_retransmit;
+      if (timer_on) begin
+        running++;
+      end
+
+      // second expiry around the poll's retx_done
+      poll_came = 0;
+      skipped_before = optional_skipped;
+      pulse_cycle = cycle + 8;
+      tick_cycle = pulse_cycle + offset;
+      while (cycle < pulse_cycle - 1) begin
+        step();
+      end
+      pulse_hold = 0;
+      while (tick_cycle >= 0) begin
+        step();
+      end
+      wait_optional();
+      wait_settled();
+      if (timer_on) begin
+        if (poll_came) begin
+          second_retx++;
+        end else if (optional_skipped > skipped_before) begin
+          second_dropped++;
+        end
+      end
+      if (verbose) begin
+        note($sformatf("offset %0d: timer %0d after the STATUS, second poll retransmitted %0d", offset, timer_on,
+                       poll_came));
+      end
+      check_registers();
+      offsets++;
+    end
+    note($sformatf("poll against release: timer ran on at %0d of %0d offsets, second poll retransmitted at %0d and dropped at %0d",
+                   running, offsets, second_retx, second_dropped));
+    if (running == 0) begin
+      fail("the timer never ran on behind the STATUS, so no second poll met a release");
+    end
+    summary = $sformatf("%s, poll against release at %0d offsets: %0d retransmitted, %0d dropped", summary,
+                        running, second_retx, second_dropped);
+    ack_all();
+    check_registers();
+  endtask
+
+  // the poll descriptor comes, or lapses once the ports have been quiet for 64 cycles after the tick
+  task automatic wait_optional(int limit = 3000);
+    longint start;
+    start = cycle;
+    while (model.optional_open) begin
+      if (model.expected_retx.size() == 1 && model.expected_retx[0].optional && cycle - last_output_cycle > 64 &&
+          cycle - poll_cycle > 64) begin
+        skip_optional(model.expected_retx.pop_front());
+      end else if (cycle - start > limit) begin
+        fail("optional descriptor neither came nor lapsed");
+        return;
+      end else begin
+        step();
+      end
+    end
   endtask
 
   // random
@@ -2362,6 +2598,10 @@ module rlc_window_tb;
 
     test_poll();
     check_registers();
+
+    // the bench allows 12 runs, so the poll race case ends this one
+    ack_all();
+    test_pollrace();
   endtask
 
   task automatic tick_once();
@@ -2959,6 +3199,7 @@ module rlc_window_tb;
       "regs": test_regs();
       "marks": test_marks();
       "freed": test_freed();
+      "pollrace": test_pollrace();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
