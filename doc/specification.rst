@@ -687,7 +687,7 @@ A copy of the ``options`` run with added error statements, outside ``make model`
 
 The last point lies exactly at the bound, so the run holds nothing that follows such a poll. A plain copy of the run at depth 20, also outside ``make model``, passes with 16,341,017 states in 256 s. That is too close to the limit of 300 s, so ``make model`` keeps depth 19.
 
-The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three and commit ``1eb455f`` the fourth, and the runs of ``make model`` check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs and also run alone with ``+test=marks`` or ``+test=freed``. The bench was not run for this table.
+The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three and commits ``1eb455f`` and ``ae4602a`` the fourth, and the runs of ``make model`` check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs, and the fourth in its case ``pollrace``, which ends the ``window`` run. Each also runs alone with ``+test=NAME``. The ``pollrace`` case gives a poll expiry at 35 offsets around the walker's release of the last SN, and accepts a retransmission of that SN only while its handle has not been released. On the RTL before the fix it failed at one offset, where the release came one cycle before the injection, and the case never met the variant in which both fall in one cycle. The bench was not run for this table.
 
 * Stale mark (``update_pipe.marks``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skipped the SN by ``head_skip``, which checked neither the older front nor the compares against cycles 2 to 4, and the walk ended without the release that this STATUS acknowledges. In the bench's ``marks`` case the release of SN 0 never came. ``head_skip`` now also requires ``head_clear``, so a mark counts only once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past the SN.
 * Freed hole entry (``update_pipe.freed``). A whole-PDU NACK and a segment NACK of the same SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` came after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queued the whole PDU. The segment NACK still read the freed entry as seen and not covering, and it queued a segment that the pending whole PDU covers. In the bench's ``freed`` case both descriptors left. The lookup now keeps a seen bit and a hit bit for every entry through cycles 2 and 3, and cycle 3 counts only the entries that are still valid.

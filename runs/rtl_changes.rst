@@ -227,3 +227,11 @@ The expiry is now claimed first (``poll_claim``), which raises ``poll_busy`` and
    ERROR ring cycle 589: bearer 2 register (target 2 address 1a) read 0002, expected 0001
 
 At a tick divider of 7, the retransmission restarted the timer one cycle later, after the next tick, and the run's register check met a second expiry. The expiry is now claimed in its own cycle, so the retransmission enters the pipeline and restarts the timer in the same cycle as before, and the run passes with the same ``FIGURE poll_expiry_cycles`` (75). The partition bench passes 12 of 12 runs.
+
+The partition bench's ``pollrace`` case, at the end of the ``window`` run, gives the expiry at 35 offsets around the release. On the update pipeline before the fix it failed at one offset:
+
+::
+
+   ERROR cycle 12816: descriptor sn 4960 handle 4961 so 0..65535 poll 1 segment 0 bearer 0 reserved 000000 carries a released handle
+
+With the fix every run passes. The partition's mutant draw then has a fifth survivor, ``occupancy != 11'd0`` stuck at 1 in ``poll_claim``, and the bar is missed with 25 of 30 (``signoff run --only lock,design,bench,coverage,mutants``, 3 cores). That mutant claims an expiry while the window is empty. The claim is then dropped a cycle later, unless a notification accepted in the expiry's cycle has filled the window, and in that case the retransmission enters one cycle earlier. The interface leaves that cycle free, so no bench run can tell the mutant apart at the ports, and the miss stands in the pending list.
