@@ -1,0 +1,63 @@
+Whole runs for release 1.0
+==========================
+
+Two whole ``make signoff SIGNOFF_RECORD=--record`` runs were made from clean clones with an empty ``build/``, on a machine of 15 cores shared with other work. The first, at commit ``1206cc2``, checked the closure flow at both levels. The RTL then changed for the poll fault, so the second run, at commit ``48d0404``, is the one that release 1.0 rests on.
+
+Run at 1206cc2
+--------------
+
+This run held the three fixes for the update-pipeline model's first faults (stale mark, freed hole entry, passed repeat). It ran from 16:45 to 19:50 on cores 0 to 11, with the partition on 8 threads and its sign-off on 4 cores beside the top's flow. It ended with exit status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - Partition flow
+     - 17:46
+     - GDS, setup +14.8 ps in the flow's final report
+   * - Partition sign-off
+     - 18:05
+     - SIGNOFF PASS, 28 checks passed
+   * - Top flow
+     - 18:46
+     - GDS
+   * - Top sign-off
+     - 19:34
+     - SIGNOFF FAIL on ``slack``, ``clocks`` and ``electrical``, 26 checks passed, ``levels`` passed
+   * - Own checks
+     - 19:50
+     - flat timing and flat clock skew fail, the other six pass
+
+.. list-table:: Partition figures, run at 1206cc2
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, func
+     - +14.8 ps
+   * - Hold at FF
+     - +16.3 ps
+   * - Clock skew, latency, slew at TT
+     - 20.8 ps, 201.8 ps, 14.6 ps
+   * - Static IR drop
+     - 0.27% (1.9 mV)
+   * - Power, sustained workload
+     - 25.7 mW (13.3 mW of it the SRAMs')
+   * - Mutants, control mutants
+     - 86.7%, 100%
+   * - Cells at synthesis
+     - 44,896
+
+All top misses came from one register. The placer left ``u_status_parser.skid_beat[102]``, a port register of the STATUS input, beside its pin on the north edge, 135 um from the rest of its group at the spine. The tree builder hung it straight on a branch buffer above the leaves:
+
+::
+
+   fail slew/func/TT: 1 pins over; worst u_status_parser.skid_beat[102]$_DFFE_PP_/CLK 0.378 ns (at most 0.32)
+   fail hold/func/FF: -0.010177 ns (at least 0), status_tdata[102] to u_status_parser.skid_beat[102]$_DFFE_PP_/D
+   fail port_skew/func/FF/clk: 0.069645 ns (at most 0.0625), u_status_parser.skid_beat[102]$_DFFE_PP_/CLK at 0.3189, mean 0.2493
+
+The clock leaf step of the top's tree (``flow/lectoure_rlc/clock_leaves.tcl``) cut only the leaf nets. It now also gives a register more than 30 um from the driver of any clock net its own leaf buffer at its place. On this run's tree it moves two registers, ``skid_beat[102]`` and ``skid_beat[110]``. ``skid_beat[103]`` also missed the port skew at SS by 3.8 ps (0.0663 ns against 0.0625), with a clock 66 ps ahead of the mean, and the change does not touch it.
+
+Flat timing failed at SS in ``func`` by 14.2 ps, on ``status_tdata[102]`` to ``u_status_parser.port_beat[102]``, whose input path runs from the hold buffers beside the pin back to the spine. Setup in the top's sign-off had +1.9 ps on the same path, against +51.2 ps in the release run before the closure. The flat clock skew was 125 ps against 100. Utilization (54.6%), channels, SLVT share (15.0% and 6.0%), the four-state reset simulation and the scan shift (8 chains, 47,200 flops, no bit error) passed.
