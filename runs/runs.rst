@@ -186,3 +186,43 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 6,300
      - Partition closure
+   * - whole run at ``1206cc2``, ``make signoff``
+     - rlc_window
+     - GDS, whole sign-off
+     - +14.8 (sign-off)
+     - 0 (sign-off)
+     - +16.3 (sign-off, FF)
+     - 0
+     - 0
+     - 6,354
+     - Whole runs for release 1.0
+   * - whole run at ``1206cc2``, ``make signoff``
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - -10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 3,745
+     - Whole runs for release 1.0
+   * - release 1.0 run at ``48d0404``, ``make signoff``
+     - rlc_window
+     - GDS, whole sign-off
+     - +19.1 (sign-off)
+     - 0 (sign-off)
+     - +20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 6,307
+     - Whole runs for release 1.0
+   * - release 1.0 run at ``48d0404``, ``make signoff``
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +1.0 (sign-off)
+     - 0 (sign-off)
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0
+     - 3,756
+     - Whole runs for release 1.0
