@@ -52,13 +52,13 @@ Outline
 
 Two rows of four partitions face a horizontal spine that runs the width of the die. The south row (bearers 0 to 3) is placed R0 and the north row (bearers 4 to 7) is mirrored about the x axis (MX, FS in DEF), so that every partition's pins face the spine. The spine holds the top's own cells and carries its horizontal buses. The column pitch is rounded down to whole M5 tracks, so the channels come out slightly under their planned width.
 
-.. list-table:: Outline, planned and as placed in the release run of ``make signoff``
+.. list-table:: Outline, planned and as placed in the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 46 27 27
 
    * - Quantity
      - Planned
-     - Release run layout
+     - Release 1.0 run layout
    * - Die
      - 568 x 284 um
      - 568 x 284 um
@@ -86,7 +86,7 @@ Pins
 
 Every signal pin stands on the die edge. Pins on the north and south edges are on M5, 0.024 um wide and 0.192 um deep. Pins on the west and east edges are on M4, 0.024 um wide and 0.192 um deep. The bits of a bus run in increasing index from west to east or from south to north, and buses are listed below in their order along the edge.
 
-.. list-table:: Signal pins, release run of ``make signoff`` (routed DEF)
+.. list-table:: Signal pins in the routed DEF of the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 10 8 52 30
 
