@@ -376,7 +376,7 @@ Each functional port of ``clk`` is launched from or captured in a flop beside it
 
 The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` port takes 40% of the 10 ns period in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the sign-off does not time its transitions. The flow times them as a multicycle path of eight core periods, which is one shift period, so ``scan_en`` must change at least one shift period before the first clock edge that depends on its new value. Inside the block, every partition port gives 500 ps to the spine register that drives or captures it, in both modes.
 
-.. list-table:: Worst port slack in ``func`` (ps), release run of ``make signoff`` (sign-off timing tables)
+.. list-table:: Worst port slack in ``func`` (ps), release 1.0 run of ``make signoff`` (commit ``48d0404``), sign-off timing tables
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -386,42 +386,42 @@ The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` por
      - Input hold, FF
      - Output hold, FF
    * - STATUS
-     - +56.4
-     - +282.2
-     - +20.1
-     - +132.0
+     - +75.7
+     - +256.8
+     - +0.6
+     - +149.9
    * - New PDU
-     - +234.7
-     - +287.1
-     - +53.3
-     - +52.6
+     - +284.6
+     - +282.6
+     - +46.1
+     - +45.8
    * - Release
-     - +185.7
-     - +384.4
+     - +310.7
+     - +413.4
      - not seen
-     - +64.1
+     - +52.5
    * - Retransmission
-     - +235.0
-     - +398.2
-     - +59.8
-     - +68.9
+     - +123.5
+     - +440.6
+     - not seen
+     - +64.9
    * - Scan
-     - +51.2
-     - +396.5
-     - +191.9
-     - +100.8
+     - +1.0
+     - +373.5
+     - +212.9
+     - +101.5
    * - Register ring
-     - +5,627.0
-     - +5,539.0
-     - +92.1
-     - +157.1
+     - +5,612.4
+     - +5,561.9
+     - +90.2
+     - +151.6
    * - ``rst_n``, ``ring_rst_n``
-     - +558.9, +750.7
+     - +581.0, +800.1
      -
      - not timed
      -
 
-The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` for hold). The worst setup path of the whole block in ``func`` runs from ``scan_in[0]`` to ``u_bearer0``. In ``shift`` the worst setup slacks at SS of ports with a budget are +5,301.2 ps at an input (``scan_in[0]``) and +5,487.1 ps at an output (``pdu_poll[3]``). The resets and hold are as in ``func``.
+The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` and ``retx_ready`` for hold). The worst setup path of the whole block in ``func`` is the scan input path from ``scan_in[7]`` to ``u_bearer0``, and the worst hold path is the STATUS input path from ``status_tdata[58]`` to ``u_status_parser.skid_beat[58]``. Both still meet their limits. In ``shift`` the resets and hold are as in ``func``, and the port setup slacks are given with the shift checks.
 
 Resets
 ------
