@@ -468,9 +468,9 @@ The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edg
 Scan
 ----
 
-Every flop of both levels is a scan flop, and every clock gate has its test enable on ``scan_en``. In shift, ``scan_en`` is 1 and both ``clk`` and ``ring_clk`` run at 10 ns (100 MHz). Chain i runs from ``scan_in[i]`` through chain i of ``u_bearer0`` to ``u_bearer7`` in that order, then through the top's own flops in an east and a west segment, to ``scan_out[i]``. Each chain starts and ends on a ``BUFx4_ASAP7_75t_R`` beside its port, and one more stands beside each partition scan input. A segment with an odd number of flops ends on an inverter, because ``SDFH`` has only an inverting output, so every chain shifts its data through unchanged. Inside a partition, chain i runs between the partition's ``scan_in[i]`` and ``scan_out[i]`` and holds 684 flops, all on ``clk``.
+Every flop of both levels is a scan flop, and every clock gate has its test enable on ``scan_en``. In shift, ``scan_en`` is 1 and both ``clk`` and ``ring_clk`` run at 10 ns (100 MHz). Chain i runs from ``scan_in[i]`` through chain i of ``u_bearer0`` to ``u_bearer7`` in that order, then through the top's own flops in an east and a west segment, to ``scan_out[i]``. Each chain starts and ends on a ``BUFx4_ASAP7_75t_R`` beside its port, and one more stands beside each partition scan input. A segment with an odd number of flops ends on an inverter, because ``SDFH`` has only an inverting output, so every chain shifts its data through unchanged. Inside a partition, chain i runs between the partition's ``scan_in[i]`` and ``scan_out[i]`` and holds 673 or 674 flops, all on ``clk``.
 
-.. list-table:: Scan chains of the release run of ``make signoff`` (top flow and own checks)
+.. list-table:: Scan chains of the release 1.0 run of ``make signoff`` (commit ``48d0404``), from the scan stitch of both flows
    :header-rows: 1
    :widths: 16 17 17 17 17 16
 
@@ -481,28 +481,34 @@ Every flop of both levels is a scan flop, and every clock gate has its test enab
      - Total
      - Lockup latches
    * - 0
-     - 5,472
+     - 5,384
      - 484
      - 242
-     - 6,198
+     - 6,110
      - 2
-   * - 1, 2, 3, 5, 6, 7
-     - 5,472
+   * - 1, 2, 5, 6
+     - 5,384
      - 485
      - 0
-     - 5,957
+     - 5,869
+     - 0
+   * - 3, 7
+     - 5,392
+     - 485
+     - 0
+     - 5,877
      - 0
    * - 4
-     - 5,472
+     - 5,384
      - 484
      - 0
-     - 5,956
+     - 5,868
      - 0
    * - All
-     - 43,776
+     - 43,088
      - 3,878
      - 242
-     - 47,896
+     - 47,208
      - 2
 
 A full load or unload takes as many shift cycles as the longest chain has flops.
@@ -526,23 +532,25 @@ The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of it
      - ``ring_clk``
      - After the last ``ring_clk`` flop, where the chain returns to ``clk``
 
-.. list-table:: Shift checks, release run of ``make signoff``
+.. list-table:: Shift checks, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 55 45
 
    * - Check
      - Result
-   * - Shift time of the longest chain (6,198 flops) at 100 MHz
-     - 61.98 us
+   * - Shift time of the longest chain (6,110 flops) at 100 MHz
+     - 61.10 us
    * - Top sign-off, ``shift`` mode, setup at SS
-     - +558.9 ps (``rst_n`` to its synchronizer)
+     - +581.0 ps (``rst_n`` to its synchronizer)
+   * - Top sign-off, ``shift`` mode, worst port setup at SS
+     - +5,251.0 ps at an input (``scan_in[7]``), +5,482.6 ps at an output (``pdu_full[3]``)
    * - Top sign-off, ``shift`` mode, hold at FF
-     - +15.6 ps
+     - +0.6 ps (``status_tdata[58]``, as in ``func``)
    * - Partition sign-off, ``shift`` mode, setup at SS and hold at FF
-     - +8,744.7 ps and +13.9 ps
-   * - Flat timing across the hierarchy, ``shift`` mode (own checks, ``scripts/flat_timing.sh``)
+     - +8,769.1 ps and +20.0 ps
+   * - Flat timing across the hierarchy, ``shift`` mode (own checks, ``scripts/flat_timing.sh``), release run at ``7c1c8a2``
      - Setup +546.9 ps at SS, hold +34.3 ps at SS and +15.0 ps at FF
-   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``)
+   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``), release run at ``7c1c8a2``
      - 8 chains, 47,896 flops, 2,208 bits checked, 0 errors
 
 Register ring
