@@ -452,7 +452,7 @@ To reset the block, both clocks are started, both resets are held low for at lea
 
 The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edge phase, synchronizer, the two ``reset_pipe`` stages, the partition's input register and two cycles low at the partition) and 30 ns for the synchronizer into ``ring_clk``. The steps of ``ring_rst_n`` add to 35 ns, and it is specified at 40 ns as well. The derivation is in the specification, section Resets and crossings.
 
-.. list-table:: Reset checks, release run of ``make signoff``
+.. list-table:: Reset checks, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 50 50
 
@@ -460,7 +460,7 @@ The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edg
      - Result
    * - Top bench, ``resets`` run (each reset alone and both, at the minimum length), on the RTL and both gate-level netlists
      - Pass
-   * - Four-state reset simulation of the RTL in Icarus, both resets low for 40 ns from an unknown state (own checks, ``scripts/reset_xsim.sh``)
+   * - Four-state reset simulation of the RTL in Icarus, both resets low for 40 ns from an unknown state (own checks, ``scripts/reset_xsim.sh``), release run at ``7c1c8a2``
      - No unknown control or data output in 800 ``clk`` and 100 ``ring_clk`` samples
    * - Reset crossings found by the sign-off's crossing check
      - 4, all on the listed synchronizers
@@ -577,7 +577,7 @@ The register ring reaches the top registers and the registers of each partition.
 
 The ring crosses into ``clk`` in the register bridge by a four-phase request and acknowledge, each on a ``sync_2ff``. Address, write data and read data are held in registers without reset that load only while the handshake is idle. The constraints bound every path between the two clocks to one core period, ignoring clock latency, and cut its hold check.
 
-.. list-table:: Crossings found by the sign-off's crossing check, release run of ``make signoff``
+.. list-table:: Crossings found by the sign-off's crossing check, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 40 40 20
 
