@@ -648,7 +648,7 @@ Figures on typical-only SRAM views
 
 The macros have timing and power only at the typical corner. They are used at SS and FF with a 10% derate, so every figure that passes through a macro is an estimate.
 
-.. list-table:: Figures that rest on the typical-only views, release run of ``make signoff``
+.. list-table:: Figures that rest on the typical-only views, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 40 60
 
