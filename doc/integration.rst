@@ -209,7 +209,7 @@ A supply bump of each net stands every 40 um along both axes, with the bumps of 
 
 The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.08 and 281.08 um, because a third would lie outside the die, so each of its 14 bumps has six feed points instead of nine. A 16 um pad centred on that row reaches 5.08 um past the north edge of the block.
 
-.. list-table:: Power and static IR drop, sustained workload at TT, release run of ``make signoff``
+.. list-table:: Power and static IR drop, sustained workload at TT, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -217,22 +217,22 @@ The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.
      - Measured
      - Limit
    * - Whole block
-     - 217.2 mW (about 310 mA at 0.70 V)
+     - 215.0 mW (about 307 mA at 0.70 V)
      -
    * - Eight partitions, of the whole block
-     - 207.3 mW (25.9 mW each)
+     - 204.8 mW (25.6 mW each)
      -
    * - SRAM macros of one partition
      - 13.3 mW
      -
    * - Top, VDD
-     - 1.05% (7.32 mV at ``u_bearer1``, 214.04, 67.86 um)
+     - 1.03% (7.23 mV at ``u_bearer1``, 214.04, 67.86 um)
      - 1.5%
    * - Top, VSS
-     - 0.82% (5.74 mV at ``u_bearer4``, 74.07, 216.32 um)
+     - 0.81% (5.67 mV at ``u_bearer4``, 74.07, 216.32 um)
      - 1.5%
    * - Partition, VDD and VSS, fed over its M6 pins
-     - 0.24% and 0.21%
+     - 0.19% and 0.22%
      - 0.5%
 
 The activity comes from a bench run without cell delays, so glitch power is left out.
