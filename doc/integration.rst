@@ -244,7 +244,7 @@ Clocks
 
 Every port budget in the constraints is referred to that mean register arrival (``at_mean_arrival`` in the SDC), which assumes that the register outside the pin is clocked at the same time as the block's mean. A neighbour that drives or captures ports of ``clk``, such as the PDCP engine or the MAC multiplexer, must therefore be balanced so that the block's ``clk`` pin receives the edge earlier than the neighbour's registers by the mean arrival below. The same holds for ``ring_clk`` and the ring nodes on either side of the block. The mean differs between corners, so a balance made at one corner leaves the difference at the others as skew in the chip's budget.
 
-.. list-table:: Clock arrival behind the block's clock pins (ps), release run of ``make signoff``
+.. list-table:: Clock arrival behind the block's clock pins (ps), release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 52 12 12 12 12
 
@@ -254,64 +254,64 @@ Every port budget in the constraints is referred to that mean register arrival (
      - FF
      - Limit
    * - ``clk``, mean register arrival (top sign-off)
-     - 404.5
-     - 300.9
-     - 243.1
+     - 407.3
+     - 307.5
+     - 250.9
      -
-   * - ``clk``, largest distance of a port register from the mean, over 548 registers (top sign-off)
-     - 33.9
-     - 32.6
-     - 32.6
+   * - ``clk``, largest distance of a port register from the mean, over 551 registers (top sign-off)
+     - 28.9
+     - 23.4
+     - 21.3
      - 62.5
    * - ``ring_clk``, mean register arrival (top sign-off)
-     - 221.0
-     - 172.6
-     - 147.8
+     - 202.6
+     - 152.3
+     - 126.2
      -
    * - ``ring_clk``, largest distance of a port register from the mean, over 36 registers (top sign-off)
-     - 12.2
-     - 9.5
-     - 8.0
+     - 11.7
+     - 7.3
+     - 5.2
      - 500
-   * - ``clk``, earliest and latest of 47,655 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
+   * - ``clk``, earliest and latest of 47,655 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``), release run at ``7c1c8a2``
      - 384.1 to 446.5
      -
      -
      - 595
    * - ``clk``, skew over the block (top sign-off)
-     - 85.4
+     - 66.5
      -
      -
      - 100
-   * - ``clk``, skew over the spine and all partition registers (own checks)
+   * - ``clk``, skew over the spine and all partition registers (own checks), release run at ``7c1c8a2``
      - 62.4
      -
      -
      - 100
    * - Clock slew at a register pin (top sign-off)
      -
-     - 44.9
+     - 40.1
      -
      - 60
    * - Partition clock pins behind ``clk``, after the tree with placement parasitics (top flow log)
-     - 275.3 to 277.0
+     - 273.4 to 275.1
      -
      -
      -
    * - Partition registers behind the partition clock pin, mean (partition sign-off)
-     - 203.3
-     - 149.7
-     - 119.9
+     - 201.7
+     - 148.8
+     - 119.4
      -
-   * - Partition registers behind the partition clock pin, latest (own checks)
+   * - Partition registers behind the partition clock pin, latest (own checks), release run at ``7c1c8a2``
      - 220.9
      -
      -
      - 350
    * - Partition registers behind the partition clock pin, mean, as written with the partition views and used by the top's clock branch
-     - 194.0
-     - 146.6
-     - 119.4
+     - 193.3
+     - 146.0
+     - 118.9
      -
 
 The distance limit of a port register from the mean is 500 ps in ``shift`` mode. In ``shift`` mode both clocks run at 10 ns, and the clock trees are the same as in ``func``.
