@@ -273,8 +273,8 @@ Every port budget in the constraints is referred to that mean register arrival (
      - 7.3
      - 5.2
      - 500
-   * - ``clk``, earliest and latest of 47,655 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``), release run at ``7c1c8a2``
-     - 384.1 to 446.5
+   * - ``clk``, earliest and latest of 46,967 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
+     - 386.0 to 455.0
      -
      -
      - 595
@@ -283,8 +283,8 @@ Every port budget in the constraints is referred to that mean register arrival (
      -
      -
      - 100
-   * - ``clk``, skew over the spine and all partition registers (own checks), release run at ``7c1c8a2``
-     - 62.4
+   * - ``clk``, skew over the spine and all partition registers (own checks)
+     - 68.9
      -
      -
      - 100
@@ -303,8 +303,8 @@ Every port budget in the constraints is referred to that mean register arrival (
      - 148.8
      - 119.4
      -
-   * - Partition registers behind the partition clock pin, latest (own checks), release run at ``7c1c8a2``
-     - 220.9
+   * - Partition registers behind the partition clock pin, latest (own checks)
+     - 221.2
      -
      -
      - 350
@@ -460,7 +460,7 @@ The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edg
      - Result
    * - Top bench, ``resets`` run (each reset alone and both, at the minimum length), on the RTL and both gate-level netlists
      - Pass
-   * - Four-state reset simulation of the RTL in Icarus, both resets low for 40 ns from an unknown state (own checks, ``scripts/reset_xsim.sh``), release run at ``7c1c8a2``
+   * - Four-state reset simulation of the RTL in Icarus, both resets low for 40 ns from an unknown state (own checks, ``scripts/reset_xsim.sh``)
      - No unknown control or data output in 800 ``clk`` and 100 ``ring_clk`` samples
    * - Reset crossings found by the sign-off's crossing check
      - 4, all on the listed synchronizers
