@@ -676,57 +676,54 @@ The outline, pins, grid, bump centres, DRC, LVS, the scan chains and the bench r
 Sign-off status and open items
 ------------------------------
 
-.. list-table:: Sign-off, release run of ``make signoff``
+.. list-table:: Sign-off, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 22 22 56
 
    * - Run
      - Verdict
      - Checks not passed
-   * - Partition sign-off
-     - SIGNOFF FAIL, 24 checks passed
-     - ``rtl``, ``slack``, ``electrical``, ``gatesim``
+   * - Partition sign-off (``signoff run signoff/rlc_window.toml``)
+     - SIGNOFF OPEN, 27 checks passed
+     - ``mutants`` (open)
+   * - Partition release run (``signoff run signoff/rlc_window.toml --release``), which the top's ``levels`` check reads
+     - SIGNOFF FAIL, 28 checks passed
+     - ``mutants``
    * - Top sign-off
-     - SIGNOFF OPEN, 28 checks passed
-     - ``levels``
-   * - Own checks
+     - SIGNOFF FAIL, 27 checks passed
+     - ``electrical`` (failed), ``levels`` (open)
+   * - Own checks (``scripts/ownchecks.sh``)
      - Fail
      - Flat timing in ``func`` at SS
-   * - Partition gate-level runs with the corrected bench, on the release run's netlists (``signoff run signoff/rlc_window.toml --only lock,design,bench,gatesim``)
-     - 24 of 24 pass
-     - none
 
-The partition's gate-level runs failed in the release run on a bench check that judged a register answer before reset had acted. The check now applies only outside reset, and that item is closed. Each remaining miss stands in ``signoff/pending`` with its figure.
+Both partition runs read the same routed partition and give the same figures. The partition now passes its RTL comparison, setup, slew and gate-level runs, and misses only its mutant bar. The top's slew misses were entered in ``signoff/pending`` after this run, so the run reports them as failed and not as open. Every remaining miss is listed in ``signoff/pending`` and is given below with its figure from this run.
 
-.. list-table:: Open items, release run of ``make signoff``
+.. list-table:: Open items, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 32 40 28
 
    * - Item
      - Figure
      - Planned fix
-   * - Partition RTL comparison
-     - 2,531 of 5,078 registers and 593 of 738 macro inputs differ, all downstream of the hole table, whose field arrays synthesis packs into wide words
-     - Hole-table entries held as registers in the generate block (tried, not taken, because it moves the mutant draw below its bar)
-   * - Partition setup at SS, after detailed routing
-     - -5.3 ps on 3 of 11,615 endpoints, ``u_update.post_index[0]`` to ``u_store.buffer_data[10][45]``
-     - Post-route repair stage
-   * - Partition slew, after detailed routing
-     - 41 pins over 320 ps on ``net8348`` (93 loads of ``place8349``), worst 374 ps at SS and 396 ps at FF
-     - Post-route repair stage
-   * - Flat timing in ``func`` at SS (own checks)
-     - -5.3 ps, TNS -98.6 ps, the partition's own path in all eight copies
-     - Follows the partition's setup fix
+   * - Partition mutant bar (``rlc_window:mutants``)
+     - 83.3% (25 of 30) against 85%. The new survivor, ``occupancy != 11'd0`` stuck at 1 in ``poll_claim``, only moves a poll retransmission one cycle earlier when a notification is accepted in the expiry's own cycle, a cycle that the interface leaves free. The other four survivors change no output.
+     - None in the RTL, because no bench run can tell the survivor apart at the ports
    * - Top ``levels``
-     - Open while the partition's run fails
+     - Open while the partition's release run fails on its mutant bar
      - Follows the partition
+   * - Top slew at SS, ``func`` and ``shift``
+     - 4 pins over 320 ps, all on STATUS input nets, worst 343.4 ps at ``input571/A`` (``status_tdata[82]``). The placer put the STATUS input buffers at the spine, 136 um below their pins on the north edge, so the driver outside the block sees the whole wire.
+     - None yet. The flow keeps no input buffer at its pin.
+   * - Flat timing in ``func`` at SS (own checks)
+     - -6.8 ps on one endpoint (TNS -6.8 ps), ``scan_in[7]`` to the first scan flop of ``u_bearer0`` (``u_queue.out_entry[0][46]``) through the partition's hold buffers. The top's sign-off, which times the partition by its Liberty view, gives +1.0 ps on the same input. Hold meets at +12.2 ps (SS) and +8.4 ps (FF), and ``shift`` mode meets.
+     - None yet
    * - Northern VDD bump row
      - Two M8 straps a bump instead of three, and a 16 um pad reaches past the north edge
      - To be settled against the chip's bump plan
 
 Some checks did not run, or ran only in part.
 
-.. list-table:: Checks left out or partial, release run of ``make signoff``
+.. list-table:: Checks left out or partial, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 24 76
 
@@ -737,10 +734,16 @@ Some checks did not run, or ran only in part.
    * - Macro layout
      - None in the GDS
    * - DRC
-     - Ran on 331 of the top's 1,653 windows and on 36 of the partition's 169. The markers in the rule classes that stock blocks also break (310,252 at the top and 13,876 in the partition) were not judged.
+     - Ran on 331 of the top's 1,653 windows and on 36 of the partition's 169. The markers in the rules that stock blocks also break (310,169 in 18 rules at the top and 13,552 in 16 rules in the partition) were not judged.
    * - LVS
      - Metal and vias traced to the cells' pins, because the kit has no LVS deck, and no device extracted. The partitions were not traced inside at the top.
    * - Antennas
      - Not checked, because the kit has no antenna rules
+   * - Partition RTL comparison
+     - Not a full proof. 32 register bits of ``u_holes.hole_start`` (bits 14 and 15 of each entry) were left undecided by the prover and rest on 64 random runs of 20,000 cycles, which found no difference.
+   * - Mutants at the top
+     - 16 drawn mutants were set aside by rule, without proof, and redrawn. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode.
+   * - Crossings
+     - Searched in ``func`` only, because ``shift`` only shifts the chains, and for structure only. Gray coding, pulse widths and the stability of the data are left to the bench.
    * - Scan capture
      - No capture mode is constrained (only ``func`` and ``shift``). The equivalence checks compared the netlists with ``scan_en`` at 0, and the chains were checked by a simulation without cell delays.
