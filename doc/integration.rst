@@ -3,7 +3,7 @@ Integration
 
 ``lectoure_rlc`` is delivered as a hard block of 568 x 284 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
 
-The block is not signed off. Its sign-off is open until the partition's own run passes, and the open items are listed at the end of this document. Every measured figure below comes from the release run of ``make signoff`` and stands in a table that names that run, so that the closure run can replace the figures table by table.
+The block is not signed off. In the release 1.0 run of ``make signoff`` (commit ``48d0404``) the partition missed only its mutant bar. The top's sign-off failed on the input slew of four STATUS pins at SS and left ``levels`` open behind the partition, and the flat timing of the own checks missed setup at SS on one scan input path. The verdicts and open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it.
 
 Views
 -----
