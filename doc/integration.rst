@@ -550,8 +550,8 @@ The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of it
      - +8,769.1 ps and +20.0 ps
    * - Flat timing across the hierarchy, ``shift`` mode (own checks, ``scripts/flat_timing.sh``)
      - Setup +579.3 ps at SS, hold +12.2 ps at SS and +8.4 ps at FF
-   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``), release run at ``7c1c8a2``
-     - 8 chains, 47,896 flops, 2,208 bits checked, 0 errors
+   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``)
+     - 8 chains, 47,208 flops, 2,192 bits checked, 0 errors
 
 Register ring
 -------------
