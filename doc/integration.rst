@@ -693,7 +693,7 @@ Sign-off status and open items
      - SIGNOFF FAIL, 27 checks passed
      - ``electrical`` (failed), ``levels`` (open)
    * - Own checks (``scripts/ownchecks.sh``)
-     - Fail
+     - Fail, 8 of 9 checks passed
      - Flat timing in ``func`` at SS
 
 Both partition runs read the same routed partition and give the same figures. The partition now passes its RTL comparison, setup, slew and gate-level runs, and misses only its mutant bar. The top's slew misses were entered in ``signoff/pending`` after this run, so the run reports them as failed and not as open. Every remaining miss is listed in ``signoff/pending`` and is given below with its figure from this run.
