@@ -686,7 +686,7 @@ Sign-off status and open items
    * - Partition sign-off (``signoff run signoff/rlc_window.toml``)
      - SIGNOFF OPEN, 27 checks passed
      - ``mutants`` (open)
-   * - Partition release run (``signoff run signoff/rlc_window.toml --release``), which the top's ``levels`` check reads
+   * - Partition release run on the same build (``signoff run signoff/rlc_window.toml --release``), which the top's ``levels`` check reads
      - SIGNOFF FAIL, 28 checks passed
      - ``mutants``
    * - Top sign-off
