@@ -3,7 +3,7 @@ Integration
 
 ``lectoure_rlc`` is delivered as a hard block of 568 x 284 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
 
-The block is not signed off. Its sign-off is open until the partition's own run passes, and the open items are listed at the end of this document. Every measured figure below comes from the release run of ``make signoff`` and stands in a table that names that run, so that the closure run can replace the figures table by table.
+The block is not signed off. In the release 1.0 run of ``make signoff`` (commit ``48d0404``) the partition missed only its mutant bar. The top's sign-off failed on the input slew of four STATUS pins at SS and left ``levels`` open behind the partition, and the flat timing of the own checks missed setup at SS on one scan input path. The verdicts and open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it.
 
 Views
 -----
@@ -52,13 +52,13 @@ Outline
 
 Two rows of four partitions face a horizontal spine that runs the width of the die. The south row (bearers 0 to 3) is placed R0 and the north row (bearers 4 to 7) is mirrored about the x axis (MX, FS in DEF), so that every partition's pins face the spine. The spine holds the top's own cells and carries its horizontal buses. The column pitch is rounded down to whole M5 tracks, so the channels come out slightly under their planned width.
 
-.. list-table:: Outline, planned and as placed in the release run of ``make signoff``
+.. list-table:: Outline, planned and as placed in the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 46 27 27
 
    * - Quantity
      - Planned
-     - Release run layout
+     - Release 1.0 run layout
    * - Die
      - 568 x 284 um
      - 568 x 284 um
@@ -86,7 +86,7 @@ Pins
 
 Every signal pin stands on the die edge. Pins on the north and south edges are on M5, 0.024 um wide and 0.192 um deep. Pins on the west and east edges are on M4, 0.024 um wide and 0.192 um deep. The bits of a bus run in increasing index from west to east or from south to north, and buses are listed below in their order along the edge.
 
-.. list-table:: Signal pins, release run of ``make signoff`` (routed DEF)
+.. list-table:: Signal pins in the routed DEF of the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -209,7 +209,7 @@ A supply bump of each net stands every 40 um along both axes, with the bumps of 
 
 The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.08 and 281.08 um, because a third would lie outside the die, so each of its 14 bumps has six feed points instead of nine. A 16 um pad centred on that row reaches 5.08 um past the north edge of the block.
 
-.. list-table:: Power and static IR drop, sustained workload at TT, release run of ``make signoff``
+.. list-table:: Power and static IR drop, sustained workload at TT, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -217,22 +217,22 @@ The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.
      - Measured
      - Limit
    * - Whole block
-     - 217.2 mW (about 310 mA at 0.70 V)
+     - 215.0 mW (about 307 mA at 0.70 V)
      -
    * - Eight partitions, of the whole block
-     - 207.3 mW (25.9 mW each)
+     - 204.8 mW (25.6 mW each)
      -
    * - SRAM macros of one partition
      - 13.3 mW
      -
    * - Top, VDD
-     - 1.05% (7.32 mV at ``u_bearer1``, 214.04, 67.86 um)
+     - 1.03% (7.23 mV at ``u_bearer1``, 214.04, 67.86 um)
      - 1.5%
    * - Top, VSS
-     - 0.82% (5.74 mV at ``u_bearer4``, 74.07, 216.32 um)
+     - 0.81% (5.67 mV at ``u_bearer4``, 74.07, 216.32 um)
      - 1.5%
    * - Partition, VDD and VSS, fed over its M6 pins
-     - 0.24% and 0.21%
+     - 0.19% and 0.22%
      - 0.5%
 
 The activity comes from a bench run without cell delays, so glitch power is left out.
@@ -244,7 +244,7 @@ Clocks
 
 Every port budget in the constraints is referred to that mean register arrival (``at_mean_arrival`` in the SDC), which assumes that the register outside the pin is clocked at the same time as the block's mean. A neighbour that drives or captures ports of ``clk``, such as the PDCP engine or the MAC multiplexer, must therefore be balanced so that the block's ``clk`` pin receives the edge earlier than the neighbour's registers by the mean arrival below. The same holds for ``ring_clk`` and the ring nodes on either side of the block. The mean differs between corners, so a balance made at one corner leaves the difference at the others as skew in the chip's budget.
 
-.. list-table:: Clock arrival behind the block's clock pins (ps), release run of ``make signoff``
+.. list-table:: Clock arrival behind the block's clock pins (ps), release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 52 12 12 12 12
 
@@ -254,64 +254,64 @@ Every port budget in the constraints is referred to that mean register arrival (
      - FF
      - Limit
    * - ``clk``, mean register arrival (top sign-off)
-     - 404.5
-     - 300.9
-     - 243.1
+     - 407.3
+     - 307.5
+     - 250.9
      -
-   * - ``clk``, largest distance of a port register from the mean, over 548 registers (top sign-off)
-     - 33.9
-     - 32.6
-     - 32.6
+   * - ``clk``, largest distance of a port register from the mean, over 551 registers (top sign-off)
+     - 28.9
+     - 23.4
+     - 21.3
      - 62.5
    * - ``ring_clk``, mean register arrival (top sign-off)
-     - 221.0
-     - 172.6
-     - 147.8
+     - 202.6
+     - 152.3
+     - 126.2
      -
    * - ``ring_clk``, largest distance of a port register from the mean, over 36 registers (top sign-off)
-     - 12.2
-     - 9.5
-     - 8.0
+     - 11.7
+     - 7.3
+     - 5.2
      - 500
-   * - ``clk``, earliest and latest of 47,655 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
-     - 384.1 to 446.5
+   * - ``clk``, earliest and latest of 46,967 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
+     - 386.0 to 455.0
      -
      -
      - 595
    * - ``clk``, skew over the block (top sign-off)
-     - 85.4
+     - 66.5
      -
      -
      - 100
    * - ``clk``, skew over the spine and all partition registers (own checks)
-     - 62.4
+     - 68.9
      -
      -
      - 100
    * - Clock slew at a register pin (top sign-off)
      -
-     - 44.9
+     - 40.1
      -
      - 60
    * - Partition clock pins behind ``clk``, after the tree with placement parasitics (top flow log)
-     - 275.3 to 277.0
+     - 273.4 to 275.1
      -
      -
      -
    * - Partition registers behind the partition clock pin, mean (partition sign-off)
-     - 203.3
-     - 149.7
-     - 119.9
+     - 201.7
+     - 148.8
+     - 119.4
      -
    * - Partition registers behind the partition clock pin, latest (own checks)
-     - 220.9
+     - 221.2
      -
      -
      - 350
    * - Partition registers behind the partition clock pin, mean, as written with the partition views and used by the top's clock branch
-     - 194.0
-     - 146.6
-     - 119.4
+     - 193.3
+     - 146.0
+     - 118.9
      -
 
 The distance limit of a port register from the mean is 500 ps in ``shift`` mode. In ``shift`` mode both clocks run at 10 ns, and the clock trees are the same as in ``func``.
@@ -376,7 +376,7 @@ Each functional port of ``clk`` is launched from or captured in a flop beside it
 
 The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` port takes 40% of the 10 ns period in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the sign-off does not time its transitions. The flow times them as a multicycle path of eight core periods, which is one shift period, so ``scan_en`` must change at least one shift period before the first clock edge that depends on its new value. Inside the block, every partition port gives 500 ps to the spine register that drives or captures it, in both modes.
 
-.. list-table:: Worst port slack in ``func`` (ps), release run of ``make signoff`` (sign-off timing tables)
+.. list-table:: Worst port slack in ``func`` (ps), release 1.0 run of ``make signoff`` (commit ``48d0404``), sign-off timing tables
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -386,42 +386,42 @@ The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` por
      - Input hold, FF
      - Output hold, FF
    * - STATUS
-     - +56.4
-     - +282.2
-     - +20.1
-     - +132.0
+     - +75.7
+     - +256.8
+     - +0.6
+     - +149.9
    * - New PDU
-     - +234.7
-     - +287.1
-     - +53.3
-     - +52.6
+     - +284.6
+     - +282.6
+     - +46.1
+     - +45.8
    * - Release
-     - +185.7
-     - +384.4
+     - +310.7
+     - +413.4
      - not seen
-     - +64.1
+     - +52.5
    * - Retransmission
-     - +235.0
-     - +398.2
-     - +59.8
-     - +68.9
+     - +123.5
+     - +440.6
+     - not seen
+     - +64.9
    * - Scan
-     - +51.2
-     - +396.5
-     - +191.9
-     - +100.8
+     - +1.0
+     - +373.5
+     - +212.9
+     - +101.5
    * - Register ring
-     - +5,627.0
-     - +5,539.0
-     - +92.1
-     - +157.1
+     - +5,612.4
+     - +5,561.9
+     - +90.2
+     - +151.6
    * - ``rst_n``, ``ring_rst_n``
-     - +558.9, +750.7
+     - +581.0, +800.1
      -
      - not timed
      -
 
-The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` for hold). The worst setup path of the whole block in ``func`` runs from ``scan_in[0]`` to ``u_bearer0``. In ``shift`` the worst setup slacks at SS of ports with a budget are +5,301.2 ps at an input (``scan_in[0]``) and +5,487.1 ps at an output (``pdu_poll[3]``). The resets and hold are as in ``func``.
+The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` and ``retx_ready`` for hold). The worst setup path of the whole block in ``func`` is the scan input path from ``scan_in[7]`` to ``u_bearer0``, and the worst hold path is the STATUS input path from ``status_tdata[58]`` to ``u_status_parser.skid_beat[58]``. Both still meet their limits. In ``shift`` the resets and hold are as in ``func``, and the port setup slacks are given with the shift checks.
 
 Resets
 ------
@@ -452,7 +452,7 @@ To reset the block, both clocks are started, both resets are held low for at lea
 
 The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edge phase, synchronizer, the two ``reset_pipe`` stages, the partition's input register and two cycles low at the partition) and 30 ns for the synchronizer into ``ring_clk``. The steps of ``ring_rst_n`` add to 35 ns, and it is specified at 40 ns as well. The derivation is in the specification, section Resets and crossings.
 
-.. list-table:: Reset checks, release run of ``make signoff``
+.. list-table:: Reset checks, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 50 50
 
@@ -468,9 +468,9 @@ The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edg
 Scan
 ----
 
-Every flop of both levels is a scan flop, and every clock gate has its test enable on ``scan_en``. In shift, ``scan_en`` is 1 and both ``clk`` and ``ring_clk`` run at 10 ns (100 MHz). Chain i runs from ``scan_in[i]`` through chain i of ``u_bearer0`` to ``u_bearer7`` in that order, then through the top's own flops in an east and a west segment, to ``scan_out[i]``. Each chain starts and ends on a ``BUFx4_ASAP7_75t_R`` beside its port, and one more stands beside each partition scan input. A segment with an odd number of flops ends on an inverter, because ``SDFH`` has only an inverting output, so every chain shifts its data through unchanged. Inside a partition, chain i runs between the partition's ``scan_in[i]`` and ``scan_out[i]`` and holds 684 flops, all on ``clk``.
+Every flop of both levels is a scan flop, and every clock gate has its test enable on ``scan_en``. In shift, ``scan_en`` is 1 and both ``clk`` and ``ring_clk`` run at 10 ns (100 MHz). Chain i runs from ``scan_in[i]`` through chain i of ``u_bearer0`` to ``u_bearer7`` in that order, then through the top's own flops in an east and a west segment, to ``scan_out[i]``. Each chain starts and ends on a ``BUFx4_ASAP7_75t_R`` beside its port, and one more stands beside each partition scan input. A segment with an odd number of flops ends on an inverter, because ``SDFH`` has only an inverting output, so every chain shifts its data through unchanged. Inside a partition, chain i runs between the partition's ``scan_in[i]`` and ``scan_out[i]``, and all its flops are on ``clk``. The table gives the flops of the eight partitions together.
 
-.. list-table:: Scan chains of the release run of ``make signoff`` (top flow and own checks)
+.. list-table:: Scan chains of the release 1.0 run of ``make signoff`` (commit ``48d0404``), from the scan stitch of both flows
    :header-rows: 1
    :widths: 16 17 17 17 17 16
 
@@ -481,28 +481,34 @@ Every flop of both levels is a scan flop, and every clock gate has its test enab
      - Total
      - Lockup latches
    * - 0
-     - 5,472
+     - 5,384
      - 484
      - 242
-     - 6,198
+     - 6,110
      - 2
-   * - 1, 2, 3, 5, 6, 7
-     - 5,472
+   * - 1, 2, 5, 6
+     - 5,384
      - 485
      - 0
-     - 5,957
+     - 5,869
+     - 0
+   * - 3, 7
+     - 5,392
+     - 485
+     - 0
+     - 5,877
      - 0
    * - 4
-     - 5,472
+     - 5,384
      - 484
      - 0
-     - 5,956
+     - 5,868
      - 0
    * - All
-     - 43,776
+     - 43,088
      - 3,878
      - 242
-     - 47,896
+     - 47,208
      - 2
 
 A full load or unload takes as many shift cycles as the longest chain has flops.
@@ -526,24 +532,26 @@ The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of it
      - ``ring_clk``
      - After the last ``ring_clk`` flop, where the chain returns to ``clk``
 
-.. list-table:: Shift checks, release run of ``make signoff``
+.. list-table:: Shift checks, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 55 45
 
    * - Check
      - Result
-   * - Shift time of the longest chain (6,198 flops) at 100 MHz
-     - 61.98 us
+   * - Shift time of the longest chain (6,110 flops) at 100 MHz
+     - 61.10 us
    * - Top sign-off, ``shift`` mode, setup at SS
-     - +558.9 ps (``rst_n`` to its synchronizer)
+     - +581.0 ps (``rst_n`` to its synchronizer)
+   * - Top sign-off, ``shift`` mode, worst port setup at SS
+     - +5,251.0 ps at an input (``scan_in[7]``), +5,482.6 ps at an output (``pdu_full[3]``)
    * - Top sign-off, ``shift`` mode, hold at FF
-     - +15.6 ps
+     - +0.6 ps (``status_tdata[58]``, as in ``func``)
    * - Partition sign-off, ``shift`` mode, setup at SS and hold at FF
-     - +8,744.7 ps and +13.9 ps
+     - +8,769.1 ps and +20.0 ps
    * - Flat timing across the hierarchy, ``shift`` mode (own checks, ``scripts/flat_timing.sh``)
-     - Setup +546.9 ps at SS, hold +34.3 ps at SS and +15.0 ps at FF
+     - Setup +579.3 ps at SS, hold +12.2 ps at SS and +8.4 ps at FF
    * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``)
-     - 8 chains, 47,896 flops, 2,208 bits checked, 0 errors
+     - 8 chains, 47,208 flops, 2,192 bits checked, 0 errors
 
 Register ring
 -------------
@@ -569,7 +577,7 @@ The register ring reaches the top registers and the registers of each partition.
 
 The ring crosses into ``clk`` in the register bridge by a four-phase request and acknowledge, each on a ``sync_2ff``. Address, write data and read data are held in registers without reset that load only while the handshake is idle. The constraints bound every path between the two clocks to one core period, ignoring clock latency, and cut its hold check.
 
-.. list-table:: Crossings found by the sign-off's crossing check, release run of ``make signoff``
+.. list-table:: Crossings found by the sign-off's crossing check, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -640,7 +648,7 @@ Figures on typical-only SRAM views
 
 The macros have timing and power only at the typical corner. They are used at SS and FF with a 10% derate, so every figure that passes through a macro is an estimate.
 
-.. list-table:: Figures that rest on the typical-only views, release run of ``make signoff``
+.. list-table:: Figures that rest on the typical-only views, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 40 60
 
@@ -668,57 +676,54 @@ The outline, pins, grid, bump centres, DRC, LVS, the scan chains and the bench r
 Sign-off status and open items
 ------------------------------
 
-.. list-table:: Sign-off, release run of ``make signoff``
+.. list-table:: Sign-off, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 22 22 56
 
    * - Run
      - Verdict
      - Checks not passed
-   * - Partition sign-off
-     - SIGNOFF FAIL, 24 checks passed
-     - ``rtl``, ``slack``, ``electrical``, ``gatesim``
+   * - Partition sign-off (``signoff run signoff/rlc_window.toml``)
+     - SIGNOFF OPEN, 27 checks passed
+     - ``mutants`` (open)
+   * - Partition release run on the same build (``signoff run signoff/rlc_window.toml --release``), which the top's ``levels`` check reads
+     - SIGNOFF FAIL, 28 checks passed
+     - ``mutants``
    * - Top sign-off
-     - SIGNOFF OPEN, 28 checks passed
-     - ``levels``
-   * - Own checks
-     - Fail
+     - SIGNOFF FAIL, 27 checks passed
+     - ``electrical`` (failed), ``levels`` (open)
+   * - Own checks (``scripts/ownchecks.sh``)
+     - Fail, 8 of 9 checks passed
      - Flat timing in ``func`` at SS
-   * - Partition gate-level runs with the corrected bench, on the release run's netlists (``signoff run signoff/rlc_window.toml --only lock,design,bench,gatesim``)
-     - 24 of 24 pass
-     - none
 
-The partition's gate-level runs failed in the release run on a bench check that judged a register answer before reset had acted. The check now applies only outside reset, and that item is closed. Each remaining miss stands in ``signoff/pending`` with its figure.
+Both partition runs read the same routed partition and give the same figures. The partition now passes its RTL comparison, setup, slew and gate-level runs, and misses only its mutant bar. The top's slew misses were entered in ``signoff/pending`` after this run, so the run reports them as failed and not as open. Every remaining miss is listed in ``signoff/pending`` and is given below with its figure from this run.
 
-.. list-table:: Open items, release run of ``make signoff``
+.. list-table:: Open items, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 32 40 28
 
    * - Item
      - Figure
      - Planned fix
-   * - Partition RTL comparison
-     - 2,531 of 5,078 registers and 593 of 738 macro inputs differ, all downstream of the hole table, whose field arrays synthesis packs into wide words
-     - Hole-table entries held as registers in the generate block (tried, not taken, because it moves the mutant draw below its bar)
-   * - Partition setup at SS, after detailed routing
-     - -5.3 ps on 3 of 11,615 endpoints, ``u_update.post_index[0]`` to ``u_store.buffer_data[10][45]``
-     - Post-route repair stage
-   * - Partition slew, after detailed routing
-     - 41 pins over 320 ps on ``net8348`` (93 loads of ``place8349``), worst 374 ps at SS and 396 ps at FF
-     - Post-route repair stage
-   * - Flat timing in ``func`` at SS (own checks)
-     - -5.3 ps, TNS -98.6 ps, the partition's own path in all eight copies
-     - Follows the partition's setup fix
+   * - Partition mutant bar (``rlc_window:mutants``)
+     - 83.3% (25 of 30) against 85%. The new survivor, ``occupancy != 11'd0`` stuck at 1 in ``poll_claim``, only moves a poll retransmission one cycle earlier when a notification is accepted in the expiry's own cycle, a cycle that the interface leaves free. The other four survivors change no output.
+     - None in the RTL, because no bench run can tell the survivor apart at the ports
    * - Top ``levels``
-     - Open while the partition's run fails
+     - Open while the partition's release run fails on its mutant bar
      - Follows the partition
+   * - Top slew at SS, ``func`` and ``shift``
+     - 4 pins over 320 ps, all on STATUS input nets, worst 343.4 ps at ``input571/A`` (``status_tdata[82]``). The placer put the STATUS input buffers at the spine, 136 um below their pins on the north edge, so the driver outside the block sees the whole wire.
+     - None yet. The flow keeps no input buffer at its pin.
+   * - Flat timing in ``func`` at SS (own checks)
+     - -6.8 ps on one endpoint (TNS -6.8 ps), ``scan_in[7]`` to the first scan flop of ``u_bearer0`` (``u_queue.out_entry[0][46]``) through the partition's hold buffers. The top's sign-off, which times the partition by its Liberty view, gives +1.0 ps on the same input. Hold meets at +12.2 ps (SS) and +8.4 ps (FF), and ``shift`` mode meets.
+     - None yet
    * - Northern VDD bump row
      - Two M8 straps a bump instead of three, and a 16 um pad reaches past the north edge
      - To be settled against the chip's bump plan
 
 Some checks did not run, or ran only in part.
 
-.. list-table:: Checks left out or partial, release run of ``make signoff``
+.. list-table:: Checks left out or partial, release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 24 76
 
@@ -729,10 +734,16 @@ Some checks did not run, or ran only in part.
    * - Macro layout
      - None in the GDS
    * - DRC
-     - Ran on 331 of the top's 1,653 windows and on 36 of the partition's 169. The markers in the rule classes that stock blocks also break (310,252 at the top and 13,876 in the partition) were not judged.
+     - Ran on 331 of the top's 1,653 windows and on 36 of the partition's 169. The markers in the rules that stock blocks also break (310,169 in 18 rules at the top and 13,552 in 16 rules in the partition) were not judged.
    * - LVS
      - Metal and vias traced to the cells' pins, because the kit has no LVS deck, and no device extracted. The partitions were not traced inside at the top.
    * - Antennas
      - Not checked, because the kit has no antenna rules
+   * - Partition RTL comparison
+     - Not a full proof. 32 register bits of ``u_holes.hole_start`` (bits 14 and 15 of each entry) were left undecided by the prover and rest on 64 random runs of 20,000 cycles, which found no difference.
+   * - Mutants at the top
+     - 16 drawn mutants were set aside by rule, without proof, and redrawn. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode.
+   * - Crossings
+     - Searched in ``func`` only, because ``shift`` only shifts the chains, and for structure only. Gray coding, pulse widths and the stability of the data are left to the bench.
    * - Scan capture
      - No capture mode is constrained (only ``func`` and ``shift``). The equivalence checks compared the netlists with ``scan_en`` at 0, and the chains were checked by a simulation without cell delays.
