@@ -86,8 +86,8 @@ The run started at 18:54 in a clean clone at commit ``ae4602a`` (the poll fix), 
      - 22:17
      - SIGNOFF FAIL, 27 checks passed, ``electrical`` failed, ``levels`` open
    * - Own checks
-     - OWN_END
-     - OWN_RESULT
+     - 22:33
+     - flat timing fails in ``func`` at SS by 6.8 ps on one scan input path; clock insertion and skew, utilization (54.2%), channels, SLVT share (12.2% and 5.9%), the four-state reset simulation and the scan shift (8 chains, 47,208 flops, no bit error) pass
    * - ``signoff run signoff/rlc_window.toml --release -j 3 --out build/signoff/release-rlc_window``
      - 21:29
      - SIGNOFF FAIL, 28 checks passed, ``mutants`` failed
@@ -133,3 +133,7 @@ The run started at 18:54 in a clean clone at commit ``ae4602a`` (the poll fix), 
      - 0
 
 The top's only failure is slew at SS on four STATUS input pins, worst 343.4 ps at ``input571/A`` (``status_tdata[82]``) against 320 ps. The placer put their input buffers at the spine, 136 um below their pins on the north edge, so the external driver of the budget sees the whole wire. The flow does not hold an input buffer at its pin, and the run at ``1206cc2`` had one such pin at 339 ps. This was found only in this run and stands in ``signoff/pending``. Setup and hold at the top are met by 1.0 ps and 0.6 ps, so a rebuild can move them either way.
+
+The flat timing miss runs from ``scan_in[7]`` through two hold delay cells (``HB4xp67``) inside ``u_bearer0`` to the SI pin of ``u_queue.out_entry[0][46]``. It carries data only in shift, where it meets the 10 ns period easily, and the top's sign-off, which reads the partition's Liberty view, gives +1.0 ps on the same input. The flat clock skew over the spine and every partition register was 68.9 ps, against 125 ps in the run at ``1206cc2`` before the stray-register step.
+
+``make handoff`` on this build (2 cores, finished at 22:26, after a first attempt that stopped because the top's report did not yet exist) wrote, read back and listed all 26 views in ``build/handoff/MANIFEST``. The manifest names commit ``48d0404`` with one changed file in the tree, ``runs/signoff.csv``, which the run's ``--record`` had rewritten.

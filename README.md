@@ -4,60 +4,66 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 ![Routed top level: eight partitions about the spine](doc/images/lectoure_rlc_routed.png)
 
-The routed partition, with its eight banks in two columns and the queue macro at the spine edge, is in `doc/images/rlc_window_routed.png`. Both pictures are written by `make lectoure_rlc-image` from the release run and show the signal layers up to M4.
+The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the release 1.0 run (`make lectoure_rlc-image`, signal layers up to M4). The integrator's notes are in `doc/integration.rst`.
 
-**The design is not signed off.** The last whole `make signoff` from a clean checkout (the release run, commit `7c1c8a2`) left the top SIGNOFF OPEN with only `levels` open and the partition failing its RTL comparison, setup by 5.3 ps and slew on one net. Those three were then fixed in the flow: synthesis keeps one flip-flop word per register-array entry, the flow SDC limits fanout to 32, and a repair stage on the routed and extracted partition (`flow/common/route_repair.tcl`) feeds the final stage. The partition rebuilt from synthesis with these fixes (the closure partition, `runs/partition_closure.rst`) passed every check of its own sign-off run except `record`, with setup +24.0 ps and hold +18.3 ps. The top has not yet been rebuilt on that partition, so neither `make signoff` in one command nor the top's run nor the own checks have been made on it. Open items are in `signoff/pending`.
+## Release 1.0
 
-**RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` need a reason from a report, a review or a failing test, given in the commit and in `runs/`.
+Release 1.0 is commit `48d0404`. Its record is one `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit (the release 1.0 run, `runs/release_1_0.rst`), followed by `signoff run --release` at both levels on that build.
+
+**Release 1.0 is not signed off.** Both levels were built from RTL to GDS in one command, and at both levels the sign-off's timing, clock, power, IR, DRC, LVS, equivalence, RTL comparison, bench, gate-level and coverage checks pass. Four items stay open:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Partition mutant bar | 25 of 30 caught (83.3%), bar 26 (85%) | One survivor from the poll fix, `occupancy != 11'd0` stuck at 1 in `poll_claim`, only moves a poll retransmission one cycle earlier when a notification is accepted in the expiry's own cycle, which the interface leaves free, so no bench run can tell it apart at the ports. The RTL was not changed to remove it. |
+| Top slew at SS | 4 pins over 320 ps, worst 343.4 ps (`input571/A`, `status_tdata[82]`) | The placer left four STATUS input buffers at the spine, 136 um from their pins on the north edge, and the flow does not hold input buffers at their pins. |
+| Top `levels` | open | Follows the partition's open mutant bar. |
+| Flat timing (own check) | func at SS -6.8 ps on one endpoint | `scan_in[7]` through two hold delay cells inside `u_bearer0` to the SI pin of a queue register, a path that carries data only in shift. The top's sign-off on the partition's Liberty view gives +1.0 ps there. |
+
+The other own checks pass: clock insertion and skew across the levels, utilization in its window, channels, SLVT share, the four-state reset simulation and the scan shift.
+
+Both `--release` runs fail on these items (RELEASE_LINE). The partition's own run is SIGNOFF OPEN, and the top's run is SIGNOFF FAIL, because its slew miss was found in this run and listed only after it.
+
+**RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` have a reason from a report or a failing test or model run, given in the commit and in `runs/rtl_changes.rst`. The last ones fix four faults that the update-pipeline model found (a stale mark, a freed hole-table entry, a repeated segment NACK of a passed SN, and a poll retransmission over a released SN).
 
 ## Targets and results
 
-Figures name the run that gave them. "Closure partition" is the partition rebuilt with the closure's fixes and its whole `signoff run signoff/rlc_window.toml -j 7` (`runs/partition_closure.rst`); the other partition figures of that run are within a few percent of the release run's and are in the record. "Release run" is `make signoff SIGNOFF_RECORD=--record` from a clean checkout, whose two sign-off runs are `signoff run signoff/rlc_window.toml` (4 cores, beside the top's flow) and `signoff run signoff/lectoure_rlc.toml` (8 cores); their figures are in `runs/signoff.csv`. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
+Every figure is from the release 1.0 run unless the row says otherwise, and every timing figure rests on the SRAMs' typical-only views with their 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns, partition | slack >= 0 | +24.0 ps (release run: -5.3 ps on 3 endpoints) | closure partition |
-| Hold, partition, every corner and mode | slack >= 0 | +18.3 ps at FF | closure partition |
-| Slew, capacitance, port buffers, partition | Liberty and SDC limits | no miss (release run: 41 pins of one net at 374 ps) | closure partition |
-| Setup at SS, top | slack >= 0 | +51.2 ps | release run, top |
-| Hold, top, every corner and mode | slack >= 0 | +15.6 ps at FF | release run, top |
-| Slew, capacitance, port buffers, top | Liberty and SDC limits | no miss (worst slew 284 ps at SS) | release run, top |
-| Flat timing across the hierarchy | slack >= 0 | func mode at SS -5.3 ps (TNS -98.6 ps), the partition's own `post_index` path in all eight copies (missed); every other path meets setup, hold +34.3 ps (SS) and +15.0 ps (FF), shift mode met | `scripts/flat_timing.sh` in the release run's own checks (`scripts/ownchecks.sh`, on sign-off's netlists and SS and FF parasitics) |
-| Insertion from a partition clock pin | <= 350 ps | 203 ps (mean register arrival at SS) | release run, partition |
-| Skew in a partition | <= 80 ps | 27 ps (sign-off), 29.2 ps (own script, latest insertion 220.9 ps) | release run, partition; `scripts/clock_insertion.tcl` |
-| Insertion from the top clock port | <= 595 ps | 405 ps mean register arrival at SS | release run, top |
-| Skew across the block | <= 100 ps | 85 ps (sign-off's clock skew figure); 62.4 ps over the spine and all partition registers at SS, latest insertion 446.5 ps from the port (own script) | release run, top; `scripts/clock_insertion.tcl` |
-| Clock slew at TT | <= 60 ps | partition 18 ps, top 44.9 ps | release run |
-| Partition utilization | 54%, window 50% to 58% | 55.2% routed (release run) | `scripts/utilization.tcl` on the routed partition |
-| Channels between partitions | <= 12 um | 11.97 um, spine 20.2 um | `scripts/channel_widths.tcl` on the routed top |
-| SLVT share per level | <= 25% | partition 16.4%, top 5.9% | `scripts/slvt_share.tcl` on both routed databases |
-| Static IR drop, partition | <= 0.5% | 0.24% (1.7 mV), fed over its M6 pins | release run, partition |
-| Static IR drop, top | <= 1.5% | 1.05% VDD (7.3 mV at a partition), 0.82% VSS, fed at 1,722 points under 196 bumps | release run, top |
-| Power, sustained workload | | partition 25.9 mW (13.3 mW of it the SRAMs'); whole design 217.2 mW (207.3 mW of it the eight partitions) | release run |
+| Setup at SS, 1.25 ns | slack >= 0 | partition +19.1 ps, top +1.0 ps | sign-off of each level |
+| Hold, every corner and mode | slack >= 0 | partition +20.0 ps, top +0.6 ps, both at FF | sign-off of each level |
+| Slew, capacitance, port buffers | Liberty and SDC limits | partition no miss; top 4 STATUS input pins over at SS, worst 343.4 ps (missed) | sign-off of each level |
+| Flat timing across the hierarchy | slack >= 0 | func at SS -6.8 ps on one scan input path through hold delay cells (missed); hold +12.2 ps (SS) and +8.4 ps (FF); shift mode met | `scripts/flat_timing.sh` in the own checks |
+| Insertion from a partition clock pin | <= 350 ps | 201.7 ps mean register arrival at SS (sign-off), latest 221.2 ps (own script) | partition sign-off; `scripts/clock_insertion.tcl` |
+| Skew in a partition | <= 80 ps | 21.8 ps (sign-off), 23.2 ps (own script) | partition sign-off; own checks |
+| Insertion from the top clock port | <= 595 ps | 407.3 ps mean register arrival at SS, latest 455.0 ps | top sign-off; own checks |
+| Skew across the block | <= 100 ps | 66.5 ps (sign-off), 68.9 ps over the spine and all partition registers at SS (own script) | top sign-off; own checks |
+| Clock slew at TT | <= 60 ps | partition 15.7 ps, top 40.1 ps | sign-off of each level |
+| Partition utilization | 54%, window 50% to 58% | 54.2% routed | `scripts/utilization.tcl` |
+| Channels between partitions | <= 12 um | 11.97 um, spine 20.2 um | `scripts/channel_widths.tcl` |
+| SLVT share per level | <= 25% | partition 12.2%, top 5.9% | `scripts/slvt_share.tcl` |
+| Static IR drop, partition | <= 0.5% | 0.22% (1.6 mV), fed over its M6 pins | partition sign-off |
+| Static IR drop, top | <= 1.5% | 1.03% (7.2 mV), fed at the bumps' points | top sign-off |
+| Power, sustained workload | | partition 25.6 mW (13.3 mW of it the SRAMs'), block 215.0 mW (204.8 mW of it the eight partitions) | sign-off of each level |
 | Retransmissions and releases per cycle | 1.0 | 4,096 and 4,096 in 4,096 cycles at both levels | both benches, `+test=workload` |
-| NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles | partition bench, `+test=workload` |
-| One-bank NACK rate | one every two cycles | 125 NACKs in 243 cycles | partition bench, `+test=bank` |
-| Benches | every run passes | partition 12 of 12, top 12 of 12; gate-level: top 24 of 24, partition 24 of 24 with the corrected bench (12 failed at cycle 1 in the release run) | release run; `signoff run --only lock,design,bench,gatesim` on its partition netlists |
-| Coverage | 90% of lines and branches | partition 100% and 99.0%, top 99.0% and 97.9% | release run |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90% and 85% | release run |
-| DRC, LVS, routing | clean | both levels 0 DRC beyond the stock classes, no router violation, LVS by metal trace | release run |
-| Cells | 25,000 a partition, 16,000 top (plan) | 45,728 a partition and 22,024 at the top at synthesis | release run, size check |
+| NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles at the partition, 17 through the top | benches, `+test=workload` |
+| Benches | every run passes | partition 12 of 12, top 12 of 12; gate-level 24 of 24 at both levels | sign-off of each level |
+| Coverage | 90% of lines and branches | partition 99.8% and 98.8%, top 98.9% and 97.8% | sign-off of each level |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 83.3% (missed) and 100%, top 90.0% and 85.0% | sign-off of each level |
+| DRC, LVS, routing | clean | no marker beyond the stock classes, no router violation, LVS by metal trace, at both levels | sign-off of each level |
+| Scan | 8 chains, shift at 100 MHz | 8 chains, 47,208 flops, longest 6,110, no bit error in the shift simulation | `scripts/scan_shift.sh` |
+| Cells | 25,000 a partition, 16,000 top (plan) | 44,541 a partition and 22,024 at the top at synthesis | size check |
 
-## Closed and open
+## Open items and known weaknesses
 
-Closed at both levels: the specification, interface and review table, the two protocol models, the reference model and both benches (every run passes, with coverage and mutants met), RTL freeze, both floorplans, scan with lockup latches and port buffers, both clock trees (the top's with the partitions' registers balanced to the spine's, and leaves cut to 30 um), power grids up to M9 with bumps as sources, routing to GDS with no router violation, partition views one corner a session from the routed partition, `make signoff` in one command, and CI with coverage. At the top every check of the sign-off passes except `levels`.
-
-The release run was started on a clean clone at `e59327f` and, while the partition was being built, the clone was fast-forwarded to `7c1c8a2`, which changes only the top's M7 strap width (after a DRC miss on the trial top) and a run record. The partition reads neither, and the top stage ran on `7c1c8a2` throughout.
-
-Open:
-
-- The top rebuilt on the closure partition, and one `make signoff SIGNOFF_RECORD=--record` from a clean checkout for the record. The top's `levels` row was removed from `signoff/pending`, since the partition's own run now passes.
-- Flat timing and the other own checks on that build (`signoff/pending`, `flat_timing`).
-- The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers. The hole table's registers behind them rest on the random runs, in which they never changed, so the table is compared with the RTL only through the gate-level runs. The hole-table recoding (`runs/hole_table_recoding.patch`) would remove the duplicates.
-- The repair stage changed nothing on the closure partition. Its repair rounds were run only as a trial on the release partition (setup -5.3 to +15.0 ps, 44 slew misses to 0), whose database was not written.
-- The Murphi model of the update pipeline still describes an earlier walker and was not run against the frozen RTL.
-- `make handoff` builds and reads back every hand-off view, so far only from the release run's build. `doc/integration.rst` carries the release run's figures.
+- The four items of the release table above (`signoff/pending`).
+- The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers. The hole-table registers behind them rest on random cycles in which they never changed, so the table is compared with the RTL only through the gate-level runs. The hole-table recoding (`runs/hole_table_recoding.patch`) would remove the duplicates.
+- The partition bench's `pollrace` case, which replays the poll fault, was added after the release commit and is not in the release 1.0 run. It passes on the release RTL, and fails on the RTL before the fix.
+- The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and three planted bugs are caught only outside the `update_pipe` run.
 - From reading the RTL, a poll retransmission can restart t-PollRetransmit just after a good ACK_SN has stopped it, which differs from TS 38.322 (`doc/interface.rst`).
+- The design review's DR-08 (a core reset's stale answer) is covered by no bench run.
+- The northern VDD bump row covers two M8 straps a bump, and a 16 um pad reaches past the north edge (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -81,6 +87,7 @@ which takes both levels from RTL to GDS (the partition on 8 threads in about an 
 | `make signoff` | Both levels, both sign-off runs and the own checks |
 | `make ownchecks` | The own checks alone, on the last sign-off runs' netlists and parasitics |
 | `make lectoure_rlc-image` | The routed pictures of both levels |
+| `make handoff` | The hand-off views of both levels in `build/handoff/`, read back, with a manifest (after `make signoff`) |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
