@@ -55,8 +55,15 @@ set_input_delay {*}$outside -min $spine_min [get_ports {cfg_valid cfg_write cfg_
 set_output_delay {*}$outside -max $spine_max [get_ports {cfg_rdata[*] cfg_rvalid}]
 set_output_delay {*}$outside -min $spine_min [get_ports {cfg_rdata[*] cfg_rvalid}]
 
-# scan
-set_input_delay {*}$outside -max $spine_max [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min $spine_min [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $spine_max [get_ports {scan_out[*]}]
+# Scan ports meet the block's own south-edge pins with no spine register between. The block gives
+# the chip 40% of the period there (500 ps in func), and the block's port buffer, its wire and the
+# buffer beside this partition's pin take the next 150 ps, so the outside gets 650 ps. At 500 ps the
+# partition's hold delay cells on scan_in used the top's share, and the flat func path from scan_in[7]
+# missed setup by 6.8 ps.
+set scan_max 650
+set_input_delay {*}$outside -max $spine_max [get_ports scan_en]
+set_input_delay {*}$outside -min $spine_min [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_max [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $spine_min [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $spine_min [get_ports {scan_out[*]}]
