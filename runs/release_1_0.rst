@@ -92,8 +92,8 @@ The run started at 18:54 in a clean clone at commit ``ae4602a`` (the poll fix), 
      - 21:29
      - SIGNOFF FAIL, 28 checks passed, ``mutants`` failed
    * - ``signoff run signoff/lectoure_rlc.toml --release -j 8 --out build/signoff/release-lectoure_rlc``
-     - TOPREL_END
-     - TOPREL_RESULT
+     - not ended
+     - no result: the machine was shut down during the run, and the build went with it
 
 .. list-table:: Figures of the release 1.0 run
    :header-rows: 1

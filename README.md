@@ -8,7 +8,7 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 ## Release 1.0
 
-Release 1.0 is commit `48d0404`. Its record is one `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit (the release 1.0 run, `runs/release_1_0.rst`), followed by `signoff run --release` at both levels on that build.
+Release 1.0 is commit `48d0404`. Its record is one `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit (the release 1.0 run, `runs/release_1_0.rst`), followed by `signoff run --release` at both levels on that build, of which only the partition's ended.
 
 **Release 1.0 is not signed off.** Both levels were built from RTL to GDS in one command, and at both levels the sign-off's timing, clock, power, IR, DRC, LVS, equivalence, RTL comparison, bench, gate-level and coverage checks pass. Four items stay open:
 
@@ -21,7 +21,7 @@ Release 1.0 is commit `48d0404`. Its record is one `make signoff SIGNOFF_RECORD=
 
 The other own checks pass: clock insertion and skew across the levels, utilization in its window, channels, SLVT share, the four-state reset simulation and the scan shift.
 
-Both `--release` runs fail on these items (RELEASE_LINE). The partition's own run is SIGNOFF OPEN, and the top's run is SIGNOFF FAIL, because its slew miss was found in this run and listed only after it.
+The partition's `--release` run on that build failed on its mutant bar alone (28 checks passed). The top's `--release` run was stopped part way when the machine was shut down, and its build is gone, so it has no result.
 
 **RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` have a reason from a report or a failing test or model run, given in the commit and in `runs/rtl_changes.rst`. The last ones fix four faults that the update-pipeline model found (a stale mark, a freed hole-table entry, a repeated segment NACK of a passed SN, and a poll retransmission over a released SN).
 
