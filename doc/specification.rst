@@ -477,7 +477,9 @@ OCV is 5% at all corners. The macro views exist only at the typical corner, so t
      - 10 ns
      - 1
 
-The top's port budgets are those of the interface specification. Each port is driven from or captured in a flop next to its pin, so each budget covers only the pin's wire and the flop. The minimum delays are 0 ps, the external driver is ``BUFx4_ASAP7_75t_R`` and the load is 5 fF. Every port name keeps its prefix, because the limits match on it. The partition's ports take 40% of the period as their outside budget, which leaves the spine register and its wire 500 ps in ``func``. Partition ports are registered inside the partition.
+The top's port budgets are those of the interface specification. Each port is driven from or captured in a flop next to its pin, so each budget covers only the pin's wire and the flop. The minimum delays are 0 ps, the external driver is ``BUFx4_ASAP7_75t_R`` and the load is 5 fF. Every port name keeps its prefix, because the limits match on it. The partition's ports take 40% of the period as their outside budget, which leaves the spine register and its wire 500 ps in ``func``. The scan ports are the exception. They are driven from the block's own scan pins through a port buffer, a wire across the spine and a buffer beside the partition pin, so their outside budget is the block's 500 ps plus 150 ps for that route, 650 ps in all. Partition ports are registered inside the partition.
+
+Each input of the top has a port buffer, and the flow places it beside its pin after global placement. Otherwise the placer draws it towards its loads, and the driver outside the block sees the whole wire. The STATUS pins are 136 um from the parser at the spine, and repair buffers that wire behind the port buffer.
 
 Verification
 ------------

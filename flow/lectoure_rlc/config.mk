@@ -64,7 +64,7 @@ export BUMP_PITCH = 40
 # pins and placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lectoure_rlc/pins.tcl
 export PLACE_DENSITY = 0.65
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lectoure_rlc/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lectoure_rlc/post_global_place.tcl
 export SCAN_CHAIN_COUNT = 8
 
 # clock tree
