@@ -27,4 +27,17 @@ module fakeregfile_128x64 (
     end
   end
 
+  // each clock gate passes its clock only in cycles that use its port
+  always @(posedge wclk) begin
+    if (!wen_in) begin
+      $error("%m: write clock ran with no write (word %0d)", waddr_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (!ren_in) begin
+      $error("%m: read clock ran with no read (word %0d)", raddr_in);
+    end
+  end
+
 endmodule

@@ -235,3 +235,43 @@ The partition bench's ``pollrace`` case, at the end of the ``window`` run, gives
    ERROR cycle 12816: descriptor sn 4960 handle 4961 so 0..65535 poll 1 segment 0 bearer 0 reserved 000000 carries a released handle
 
 With the fix every run passes. The partition's mutant draw then has a fifth survivor, ``occupancy != 11'd0`` stuck at 1 in ``poll_claim``, and the bar is missed with 25 of 30 (``signoff run --only lock,design,bench,coverage,mutants``, 3 cores). That mutant claims an expiry while the window is empty. The claim is then dropped a cycle later, unless a notification accepted in the expiry's cycle has filled the window, and in that case the retransmission enters one cycle earlier. The interface leaves that cycle free, so no bench run can tell the mutant apart at the ports, and the miss stands in the pending list.
+
+Checks at the macro pins
+------------------------
+
+The macro models now check their own pins in every bench that uses them, so the RTL is unchanged. The single-port model is instantiated only as a window bank, and it gives an ``$error`` when a write carries a one in bits 63:56, which the window entry reserves and writes as zero. Both models give an ``$error`` when a clock edge reaches a port in a cycle that does not use it, because each macro clock passes through ``clock_gate`` on its enable to keep the clock to the cycles that access the macro. The message names the macro instance (the bank is ``g_bank[N]`` in the path), the row and the bits. A first version bound checkers into the models from the partition bench, and sign-off's design check rejected it:
+
+::
+
+   fail bench/inside: 2 places where the bench reaches inside the design: tb/rlc_window_tb.sv:93 bind fakeram7_128x64, tb/rlc_window_tb.sv:101 bind fakeregfile_128x64
+
+Each check was shown to fail once with the partition bench on a copy of the RTL outside the repository. The copy set the reserved field of the update pipeline's posted write to 20 hex, or held the enable of the bank clock gate or of the queue's write clock gate high, each behind its own plusarg. The ``holes`` run passes with no fault and stops at the first error with each fault:
+
+::
+
+   [227000] %Error: fakeram7_128x64.sv:40: Assertion failed in rlc_window_tb.dut.u_store.g_bank[0].u_bank.u_macro: ... row 0 written with reserved bits 61 set (63:56 = 00100000)
+   [1000] %Error: fakeram7_128x64.sv:37: Assertion failed in rlc_window_tb.dut.u_store.g_bank[0].u_bank.u_macro: ... bank clocked in a cycle with no access (row 0)
+   [1000] %Error: fakeregfile_128x64.sv:33: Assertion failed in rlc_window_tb.dut.u_queue.u_queue.u_macro: ... write clock ran with no write (word 0)
+
+Both columns below come from ``signoff run signoff/rlc_window.toml --only lock,design,bench,coverage,mutants -j 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Partition bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - Coverage, lines and branches
+     - 100% and 99.0%
+     - 100% and 99.0%
+   * - Mutants, all
+     - 25 of 30 (83.3%)
+     - 27 of 30 (90%)
+   * - Mutants, control logic
+     - 20 of 20
+     - 20 of 20
+
+The bank clock gate's enable held at 1 (mutant 8) and bit 61 of a bank's write data held at 1 (mutant 13) are now caught by the ``holes`` run. Three survivors remain. The queue's read clock gate enable held at 1 at the macro's ``ren_in`` pin (mutant 12) leaves the read clock on the real enable, so the macro reads in the same cycles as before, and the level of ``ren_in`` while its clock is stopped is not specified. The idle value of ``older_front`` (mutant 18) and ``occupancy != 11'd0`` held at 1 in ``poll_claim`` (mutant 27) change no port, as before. Sign-off now reports that nothing fails under the pending row of the partition's mutant bar. Gate-level simulation and the top bench were not run with the new checks.
