@@ -14,3 +14,6 @@ set_multicycle_path -hold 7 -from [get_ports scan_en]
 # mean clock arrival already in its input delay.
 set_max_delay [expr {8 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
   -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# scan_en is free here, so the scan inputs keep the setup check that func drops
+unset_path_exceptions -setup -from [get_ports {scan_in[*]}]

@@ -16,3 +16,8 @@ set release_budget 550
 set retransmission_budget 500
 
 source [file join [file dirname [info script]] lectoure_rlc.common.sdc]
+
+# Each scan input reaches only the SI pins of its chain's first flops, which scan_en = 0 deselects in
+# this mode, so its setup is timed in shift alone and its hold stays. scripts/flat_timing.tcl checks
+# both facts on the netlists.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -111,6 +111,56 @@ if {[llength $loaded] + $partial > 0} {
   fail "[llength $loaded] loaded drivers without parasitics and $partial only partly annotated"
 }
 
+# The func SDC drops the setup check from scan_in, because each scan input reaches only the SI pins of its chain's first
+# flops, and scan_en = 0 deselects SI there. Both must hold in the netlists, or the exception is wrong.
+proc register_loads {net depth} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_hierarchical]} {
+      set inside [get_nets -quiet [get_full_name $pin]]
+      if {$inside eq ""} {
+        fail "no net inside [get_full_name $pin]"
+      }
+      lappend found {*}[register_loads $inside $depth]
+    } elseif {[regexp {^(SDF|DFF|DLL|ICG|fake)} [get_property $cell ref_name]]} {
+      lappend found $pin
+    } elseif {$depth > 40} {
+      fail "more than 40 gates from a scan input to [get_full_name $pin]"
+    } else {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[register_loads [get_nets -of_objects $output] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+if {$mode eq "func"} {
+  set ports [get_ports -quiet scan_in*]
+  if {[llength $ports] == 0} {
+    fail "no scan_in port"
+  }
+  foreach port $ports {
+    set name [get_full_name $port]
+    set loads [register_loads [get_nets $name] 0]
+    if {[llength $loads] == 0} {
+      fail "$name reaches no register"
+    }
+    foreach pin $loads {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin lib_pin_name] ne "SI" || ![string match SDF* [get_property $cell ref_name]]} {
+        fail "$name reaches [get_full_name $pin], which is not the SI pin of a scan flop"
+      }
+      set enable [sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SE]]
+      if {$enable ne "0"} {
+        fail "$name reaches [get_full_name $pin], whose SE is $enable in $mode"
+      }
+      puts "flat_timing: $name reaches only [get_full_name $pin], with SE at 0"
+    }
+  }
+}
+
 set label "$top/$mode/$corner"
 puts "flat_timing: $label, [llength $copies] copies of $partition, SDC $::env(SDC)"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
