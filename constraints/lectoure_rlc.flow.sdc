@@ -15,5 +15,6 @@ set_multicycle_path -hold 7 -from [get_ports scan_en]
 set_max_delay [expr {8 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
   -from [get_ports scan_en] -to [get_clocks ring_clk]
 
-# scan_en is free here, so the scan inputs keep the setup check that func drops
+# scan_en is free here, so the scan inputs keep the single-cycle check that func relaxes
 unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]

@@ -18,6 +18,7 @@ set retransmission_budget 500
 source [file join [file dirname [info script]] lectoure_rlc.common.sdc]
 
 # Each scan input reaches only the SI pins of its chain's first flops, which scan_en = 0 deselects in
-# this mode, so its setup is timed in shift alone and its hold stays. scripts/flat_timing.tcl checks
-# both facts on the netlists.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# this mode. Its setup is held to one shift period, eight core periods, and its hold stays on the
+# launching edge. scripts/flat_timing.tcl checks both facts on the netlists.
+set_multicycle_path -setup 8 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 7 -from [get_ports {scan_in[*]}]

@@ -111,7 +111,7 @@ if {[llength $loaded] + $partial > 0} {
   fail "[llength $loaded] loaded drivers without parasitics and $partial only partly annotated"
 }
 
-# The func SDC drops the setup check from scan_in, because each scan input reaches only the SI pins of its chain's first
+# The func SDC gives scan_in eight core periods, because each scan input reaches only the SI pins of its chain's first
 # flops, and scan_en = 0 deselects SI there. Both must hold in the netlists, or the exception is wrong.
 proc register_loads {net depth} {
   set found {}
