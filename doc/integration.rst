@@ -374,7 +374,7 @@ Each functional port of ``clk`` is launched from or captured in a flop beside it
      - 1,250
      -
 
-The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` port takes 40% of the 10 ns period in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the sign-off does not time its transitions. The flow times them as a multicycle path of eight core periods, which is one shift period, so ``scan_en`` must change at least one shift period before the first clock edge that depends on its new value. Inside the block, every partition port gives 500 ps to the spine register that drives or captures it, in both modes. The partition's scan ports give 650 ps in ``func``, because they are driven from the block's scan pins through two buffers and a wire across the spine rather than from a spine register.
+The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` port takes 40% of the 10 ns period in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the sign-off does not time its transitions. The flow times them as a multicycle path of eight core periods, which is one shift period, so ``scan_en`` must change at least one shift period before the first clock edge that depends on its new value. Inside the block, every partition port gives 500 ps to the spine register that drives or captures it, in both modes. The partition's scan ports give 650 ps in ``func``, because they are driven from the block's scan pins through two buffers and a wire across the spine rather than from a spine register. In ``func`` the paths from ``scan_in`` are multicycle paths of eight core periods, because ``scan_en`` = 0 deselects the SI pins that they reach.
 
 .. list-table:: Worst port slack in ``func`` (ps), release 1.0 run of ``make signoff`` (commit ``48d0404``), sign-off timing tables
    :header-rows: 1

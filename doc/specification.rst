@@ -479,6 +479,8 @@ OCV is 5% at all corners. The macro views exist only at the typical corner, so t
 
 The top's port budgets are those of the interface specification. Each port is driven from or captured in a flop next to its pin, so each budget covers only the pin's wire and the flop. The minimum delays are 0 ps, the external driver is ``BUFx4_ASAP7_75t_R`` and the load is 5 fF. Every port name keeps its prefix, because the limits match on it. The partition's ports take 40% of the period as their outside budget, which leaves the spine register and its wire 500 ps in ``func``. The scan ports are the exception. They are driven from the block's own scan pins through a port buffer, a wire across the spine and a buffer beside the partition pin, so their outside budget is the block's 500 ps plus 150 ps for that route, 650 ps in all. Partition ports are registered inside the partition.
 
+In ``func`` the scan inputs are timed as a multicycle path of eight core periods, with hold on the launching edge. A scan input reaches only the SI pins of its chain's first flops, and ``scan_en`` = 0 deselects SI in that mode, so its value is never captured. The flat timing script checks both facts on the netlists in every ``func`` run and fails otherwise. The single-cycle check was met by only 0.8 ps after global route, because the wire from the south-edge scan pins to ``u_bearer0`` takes about 390 ps. The flow keeps the single-cycle check, because it leaves ``scan_en`` free.
+
 Each input of the top has a port buffer, and the flow places it beside its pin after global placement. Otherwise the placer draws it towards its loads, and the driver outside the block sees the whole wire. The STATUS pins are 136 um from the parser at the spine, and repair buffers that wire behind the port buffer.
 
 Verification
