@@ -69,6 +69,12 @@ expect clock_insertion "skew is over the limit" \
 expect flat_timing "negative slack in lectoure_rlc/func/slow" \
   env "${flat[@]}" MODES=func SDC_PATTERN=$cases/flat/tight.sdc OUT=$out/flat_timing scripts/flat_timing.sh
 
+# a scan input that reaches a plain flop breaks the reason for the func multicycle path
+scan=(TOP_NETLIST=$cases/flat_scan/lectoure_rlc.v PARTITION_NETLIST=$cases/flat_scan/rlc_window.v
+      TOP_SPEF=$cases/flat_scan/lectoure_rlc.spef PARTITION_SPEF=$cases/flat_scan/rlc_window.spef)
+expect flat_timing_scan "which is not the SI pin of a scan flop" \
+  env "${scan[@]}" MODES=func SDC_PATTERN=$cases/flat_scan/func.sdc OUT=$out/flat_timing_scan scripts/flat_timing.sh
+
 expect reset_xsim "control output retx_valid is" \
   scripts/reset_xsim.sh $out/reset_xsim $cases/reset_xsim/lectoure_rlc.sv
 
