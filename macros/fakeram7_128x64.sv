@@ -19,9 +19,14 @@ module fakeram7_128x64 (
     end
   end
 
-  // the clock gate passes the clock only in cycles that read or write the bank
+  // The clock gate passes the clock only in cycles that read or write the bank. In scan shift its
+  // test enable holds the gate open, and the shift simulation says so with +scan_shift.
+  bit scan_shift;
+
+  initial scan_shift = $test$plusargs("scan_shift");
+
   always @(posedge clk) begin
-    if (!ce_in) begin
+    if (!ce_in && !scan_shift) begin
       $error("%m: bank clocked in a cycle with no access (row %0d)", addr_in);
     end
   end

@@ -27,15 +27,20 @@ module fakeregfile_128x64 (
     end
   end
 
-  // each clock gate passes its clock only in cycles that use its port
+  // Each clock gate passes its clock only in cycles that use its port. In scan shift their test
+  // enable holds the gates open, and the shift simulation says so with +scan_shift.
+  bit scan_shift;
+
+  initial scan_shift = $test$plusargs("scan_shift");
+
   always @(posedge wclk) begin
-    if (!wen_in) begin
+    if (!wen_in && !scan_shift) begin
       $error("%m: write clock ran with no write (word %0d)", waddr_in);
     end
   end
 
   always @(posedge rclk) begin
-    if (!ren_in) begin
+    if (!ren_in && !scan_shift) begin
       $error("%m: read clock ran with no read (word %0d)", raddr_in);
     end
   end

@@ -103,7 +103,8 @@ status=$?
 [ $status -eq 124 ] && fail "verilator timed out after $limit s"
 [ $status -eq 0 ] || fail "verilator failed with $status, see $out/verilator.log"
 
-timeout "$limit" "$out/obj/scan_shift" > "$out/sim.log" 2>&1
+# scan_en holds every clock gate open, which the macro models otherwise report
+timeout "$limit" "$out/obj/scan_shift" +scan_shift > "$out/sim.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "simulation timed out after $limit s"
 [ $status -eq 0 ] || fail "simulation exited with $status, see $out/sim.log"
