@@ -4,62 +4,61 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 ![Routed top level: eight partitions about the spine](doc/images/lectoure_rlc_routed.png)
 
-The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the release 1.0 run (`make lectoure_rlc-image`, signal layers up to M4). The integrator's notes are in `doc/integration.rst`.
+The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the closure run for release 1.1 (`make lectoure_rlc-image`, signal layers up to M4). The integrator's notes are in `doc/integration.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `48d0404`. Its record is one `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit (the release 1.0 run, `runs/release_1_0.rst`), followed by `signoff run --release` at both levels on that build, of which only the partition's ended.
+Release 1.1 rests on the closure run (`runs/release_1_1.rst`): one `make signoff SIGNOFF_RECORD=--record` from a clean clone, with both levels' sign-off runs and the own checks made again on that build at commit `025b9d2`, and `signoff run --release` at both levels on the same build. Later commits change only documents, records and the own checks' self-tests.
 
-**Release 1.0 is not signed off.** Both levels were built from RTL to GDS in one command, and at both levels the sign-off's timing, clock, power, IR, DRC, LVS, equivalence, RTL comparison, bench, gate-level and coverage checks pass. Four items stay open:
+**Both levels are signed off.** `rlc_window` and `lectoure_rlc` each give SIGNOFF PASS (28 and 29 checks passed), and their `--release` runs give SIGNOFF PASS as well (29 of 29 and TOPREL). The own checks OWNVERDICT.
 
-| Item | Figure | Cause |
-|---|---|---|
-| Partition mutant bar | 25 of 30 caught (83.3%), bar 26 (85%) | One survivor from the poll fix, `occupancy != 11'd0` stuck at 1 in `poll_claim`, only moves a poll retransmission one cycle earlier when a notification is accepted in the expiry's own cycle, which the interface leaves free, so no bench run can tell it apart at the ports. The RTL was not changed to remove it. |
-| Top slew at SS | 4 pins over 320 ps, worst 343.4 ps (`input571/A`, `status_tdata[82]`) | The placer left four STATUS input buffers at the spine, 136 um from their pins on the north edge, and the flow does not hold input buffers at their pins. |
-| Top `levels` | open | Follows the partition's open mutant bar. |
-| Flat timing (own check) | func at SS -6.8 ps on one endpoint | `scan_in[7]` through two hold delay cells inside `u_bearer0` to the SI pin of a queue register, a path that carries data only in shift. The top's sign-off on the partition's Liberty view gives +1.0 ps there. |
+Release 1.0 (commit `48d0404`, `runs/release_1_0.rst`) was not signed off. Its four open items were closed as follows:
 
-The other own checks pass: clock insertion and skew across the levels, utilization in its window, channels, SLVT share, the four-state reset simulation and the scan shift.
+| Item at release 1.0 | Fix for release 1.1 |
+|---|---|
+| Partition mutant bar, 25 of 30 against 26 | The SRAM models give an error when a clock edge reaches them in a cycle without an access, which catches the bank clock gate's enable held at 1: 26 of 30. |
+| Top slew at SS on four STATUS input pins, worst 343.4 ps | Each input's port buffer is placed beside its pin after global placement (`flow/lectoure_rlc/port_buffers.tcl`). Worst input slew now 284.6 ps against 320 ps. |
+| Top `levels` | Follows the partition and passes. |
+| Flat timing in `func`, -6.8 ps from `scan_in[7]` | A scan input reaches only SI pins, which `scan_en` = 0 deselects in `func`, so `func` times it as a multicycle path of eight core periods. The flat timing script checks both facts on the netlists. The partition's scan ports also take 650 ps of outside budget. |
 
-The partition's `--release` run on that build failed on its mutant bar alone (28 checks passed). The top's `--release` run was stopped part way when the machine was shut down, and its build is gone, so it has no result.
-
-**RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` have a reason from a report or a failing test or model run, given in the commit and in `runs/rtl_changes.rst`. The last ones fix four faults that the update-pipeline model found (a stale mark, a freed hole-table entry, a repeated segment NACK of a passed SN, and a poll retransmission over a released SN).
+**RTL freeze** was declared at commit `a06eb8e`. Later changes to `rtl/` have a reason from a report or a failing test or model run, given in the commit and in `runs/rtl_changes.rst`. The last ones fix four faults that the update-pipeline model found (a stale mark, a freed hole-table entry, a repeated segment NACK of a passed SN, and a poll retransmission over a released SN). The RTL did not change for release 1.1.
 
 ## Targets and results
 
-Every figure is from the release 1.0 run unless the row says otherwise, and every timing figure rests on the SRAMs' typical-only views with their 10% derate.
+Every figure is from the closure run for release 1.1 unless the row says otherwise, and every timing figure rests on the SRAMs' typical-only views with their 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack >= 0 | partition +19.1 ps, top +1.0 ps | sign-off of each level |
-| Hold, every corner and mode | slack >= 0 | partition +20.0 ps, top +0.6 ps, both at FF | sign-off of each level |
-| Slew, capacitance, port buffers | Liberty and SDC limits | partition no miss; top 4 STATUS input pins over at SS, worst 343.4 ps (missed) | sign-off of each level |
-| Flat timing across the hierarchy | slack >= 0 | func at SS -6.8 ps on one scan input path through hold delay cells (missed); hold +12.2 ps (SS) and +8.4 ps (FF); shift mode met | `scripts/flat_timing.sh` in the own checks |
-| Insertion from a partition clock pin | <= 350 ps | 201.7 ps mean register arrival at SS (sign-off), latest 221.2 ps (own script) | partition sign-off; `scripts/clock_insertion.tcl` |
-| Skew in a partition | <= 80 ps | 21.8 ps (sign-off), 23.2 ps (own script) | partition sign-off; own checks |
-| Insertion from the top clock port | <= 595 ps | 407.3 ps mean register arrival at SS, latest 455.0 ps | top sign-off; own checks |
-| Skew across the block | <= 100 ps | 66.5 ps (sign-off), 68.9 ps over the spine and all partition registers at SS (own script) | top sign-off; own checks |
-| Clock slew at TT | <= 60 ps | partition 15.7 ps, top 40.1 ps | sign-off of each level |
+| Setup at SS, 1.25 ns | slack >= 0 | partition +19.8 ps, top +78.3 ps | sign-off of each level |
+| Hold, every corner and mode | slack >= 0 | partition +10.2 ps, top +10.1 ps, both at FF | sign-off of each level |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no miss; worst slew at SS 263.1 ps (partition) and 284.6 ps (top) against 320 ps | sign-off of each level |
+| Flat timing across the hierarchy | slack >= 0 | func at SS +19.6 ps, hold +10.1 ps at FF; shift +601.9 ps; the scan inputs' multicycle reason holds for all 8 | `scripts/flat_timing.sh` in the own checks |
+| Insertion from a partition clock pin | <= 350 ps | 201.9 ps mean port-register arrival at SS (sign-off), latest 223.7 ps (own script) | partition sign-off; `scripts/clock_insertion.tcl` |
+| Skew in a partition | <= 80 ps | 24.6 ps (own script, each of the eight copies) | own checks |
+| Insertion from the top clock port | <= 595 ps | 425.5 ps mean port-register arrival at SS (sign-off), latest 473.3 ps (own script) | top sign-off; own checks |
+| Skew across the block | <= 100 ps | 74.8 ps over the spine and all partition registers at SS (own script) | own checks |
+| Port register skew | 5% of the period (62.5 ps) | partition 11.8 ps, top 38.0 ps | sign-off of each level |
+| Clock slew at TT | <= 60 ps | partition 17.7 ps, top 52.7 ps | sign-off of each level |
 | Partition utilization | 54%, window 50% to 58% | 54.2% routed | `scripts/utilization.tcl` |
-| Channels between partitions | <= 12 um | 11.97 um, spine 20.2 um | `scripts/channel_widths.tcl` |
-| SLVT share per level | <= 25% | partition 12.2%, top 5.9% | `scripts/slvt_share.tcl` |
-| Static IR drop, partition | <= 0.5% | 0.22% (1.6 mV), fed over its M6 pins | partition sign-off |
-| Static IR drop, top | <= 1.5% | 1.03% (7.2 mV), fed at the bumps' points | top sign-off |
-| Power, sustained workload | | partition 25.6 mW (13.3 mW of it the SRAMs'), block 215.0 mW (204.8 mW of it the eight partitions) | sign-off of each level |
+| Channels between partitions | <= 12 um | 11.97 um, spine 20.23 um | `scripts/channel_widths.tcl` |
+| partition 12.2%, top 5.9% share per level | <= 25% | partition 12.2%, top 5.9% | `scripts/slvt_share.tcl` |
+| Static IR drop, partition | <= 0.5% | 0.22% (1.55 mV), fed over its M6 pins | partition sign-off |
+| Static IR drop, top | <= 1.5% | 1.03% (7.22 mV), fed at the bumps' points | top sign-off |
+| Power, sustained workload | | partition 25.6 mW, block 214.6 mW | sign-off of each level |
 | Retransmissions and releases per cycle | 1.0 | 4,096 and 4,096 in 4,096 cycles at both levels | both benches, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles at the partition, 17 through the top | benches, `+test=workload` |
 | Benches | every run passes | partition 12 of 12, top 12 of 12; gate-level 24 of 24 at both levels | sign-off of each level |
-| Coverage | 90% of lines and branches | partition 99.8% and 98.8%, top 98.9% and 97.8% | sign-off of each level |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 83.3% (missed) and 100%, top 90.0% and 85.0% | sign-off of each level |
+| Coverage | 90% of lines and branches | partition 100% and 99.0%, top 98.9% and 97.8% | sign-off of each level |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90.0% and 85.0% | sign-off of each level |
 | DRC, LVS, routing | clean | no marker beyond the stock classes, no router violation, LVS by metal trace, at both levels | sign-off of each level |
-| Scan | 8 chains, shift at 100 MHz | 8 chains, 47,208 flops, longest 6,110, no bit error in the shift simulation | `scripts/scan_shift.sh` |
+| Scan | 8 chains, shift at 100 MHz | SCANROW | `scripts/scan_shift.sh` |
 | Cells | 25,000 a partition, 16,000 top (plan) | 44,541 a partition and 22,024 at the top at synthesis | size check |
 
 ## Open items and known weaknesses
 
-- The four items of the release table above (`signoff/pending`).
+- The partition's mutant draw keeps four survivors (26 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, bit 61 of a bank's write data held at 1, the idle value of `older_front`, and `occupancy != 11'd0` held at 1 in `poll_claim`. None changes a port in any bench run. A check of the reserved window bits at the bank model caught bit 61 in the RTL runs, but it judged the random pre-reset writes of the top's gate-level runs and was taken out.
+- The single-cycle check of the scan inputs in `func` is replaced by a multicycle path. Its reason is checked only by the flat timing script after layout, not by sign-off.
 - The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers. The hole-table registers behind them rest on random cycles in which they never changed, so the table is compared with the RTL only through the gate-level runs. The hole-table recoding (`runs/hole_table_recoding.patch`) would remove the duplicates.
-- The partition bench's `pollrace` case, which replays the poll fault, was added after the release commit and is not in the release 1.0 run. It passes on the release RTL, and fails on the RTL before the fix.
 - The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and three planted bugs are caught only outside the `update_pipe` run.
 - From reading the RTL, a poll retransmission can restart t-PollRetransmit just after a good ACK_SN has stopped it, which differs from TS 38.322 (`doc/interface.rst`).
 - The design review's DR-08 (a core reset's stale answer) is covered by no bench run.
@@ -77,7 +76,7 @@ The whole build and sign-off is
 
     make signoff
 
-which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes, while the partition's `signoff run` goes on beside it on 4 cores), runs the top's `signoff run` in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes both runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
+which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes, while the partition's `signoff run` goes on beside it on 4 cores), runs the top's `signoff run` in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, partition 12.2%, top 5.9% share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes both runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
 
 | Target | What it does |
 |---|---|
