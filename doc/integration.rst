@@ -45,6 +45,8 @@ The integrator takes the views that ``make handoff`` collects in ``build/handoff
      - List of the SRAM macro views of the new release
      - ``kit/setup.sh``
 
+In the closure run for release 1.1, ``make handoff`` on the signed-off build wrote 26 files and listed them in its manifest. Every one was read back into the tool that uses it and checked against the sign-off inputs, except ``kit/setup.sh`` and the ``macros.mk`` that it wrote, whose listed views were read back instead.
+
 The corners are SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). OCV is 5% at every corner, and the SRAM macros carry a 10% derate because their only view is typical.
 
 Outline
@@ -52,13 +54,13 @@ Outline
 
 Two rows of four partitions face a horizontal spine that runs the width of the die. The south row (bearers 0 to 3) is placed R0 and the north row (bearers 4 to 7) is mirrored about the x axis (MX, FS in DEF), so that every partition's pins face the spine. The spine holds the top's own cells and carries its horizontal buses. The column pitch is rounded down to whole M5 tracks, so the channels come out slightly under their planned width.
 
-.. list-table:: Outline, planned and as placed in the release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Outline, planned and as placed in the closure run for release 1.1 (commit ``025b9d2``), with the partition corners and the spine's edges from the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 46 27 27
 
    * - Quantity
      - Planned
-     - Release 1.0 run layout
+     - As placed
    * - Die
      - 568 x 284 um
      - 568 x 284 um
@@ -84,7 +86,7 @@ Two rows of four partitions face a horizontal spine that runs the width of the d
 Pins
 ~~~~
 
-Every signal pin stands on the die edge. Pins on the north and south edges are on M5, 0.024 um wide and 0.192 um deep. Pins on the west and east edges are on M4, 0.024 um wide and 0.192 um deep. The bits of a bus run in increasing index from west to east or from south to north, and buses are listed below in their order along the edge.
+Every signal pin stands on the die edge, and the port buffer of every input is placed beside its pin. Pins on the north and south edges are on M5, 0.024 um wide and 0.192 um deep. Pins on the west and east edges are on M4, 0.024 um wide and 0.192 um deep. The bits of a bus run in increasing index from west to east or from south to north, and buses are listed below in their order along the edge.
 
 .. list-table:: Signal pins in the routed DEF of the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
@@ -209,7 +211,7 @@ A supply bump of each net stands every 40 um along both axes, with the bumps of 
 
 The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.08 and 281.08 um, because a third would lie outside the die, so each of its 14 bumps has six feed points instead of nine. A 16 um pad centred on that row reaches 5.08 um past the north edge of the block.
 
-.. list-table:: Power and static IR drop, sustained workload at TT, release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Power and static IR drop, sustained workload at TT, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -217,22 +219,22 @@ The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.
      - Measured
      - Limit
    * - Whole block
-     - 215.0 mW (about 307 mA at 0.70 V)
+     - 214.6 mW (about 307 mA at 0.70 V)
      -
    * - Eight partitions, of the whole block
-     - 204.8 mW (25.6 mW each)
+     - 204.6 mW (25.57 mW each)
      -
    * - SRAM macros of one partition
      - 13.3 mW
      -
    * - Top, VDD
-     - 1.03% (7.23 mV at ``u_bearer1``, 214.04, 67.86 um)
+     - 1.03% (7.22 mV at ``u_bearer1``, 214.04, 67.86 um)
      - 1.5%
    * - Top, VSS
      - 0.81% (5.67 mV at ``u_bearer4``, 74.07, 216.32 um)
      - 1.5%
    * - Partition, VDD and VSS, fed over its M6 pins
-     - 0.19% and 0.22%
+     - 0.22% (1.55 mV) and 0.19%
      - 0.5%
 
 The activity comes from a bench run without cell delays, so glitch power is left out.
@@ -244,7 +246,7 @@ Clocks
 
 Every port budget in the constraints is referred to that mean register arrival (``at_mean_arrival`` in the SDC), which assumes that the register outside the pin is clocked at the same time as the block's mean. A neighbour that drives or captures ports of ``clk``, such as the PDCP engine or the MAC multiplexer, must therefore be balanced so that the block's ``clk`` pin receives the edge earlier than the neighbour's registers by the mean arrival below. The same holds for ``ring_clk`` and the ring nodes on either side of the block. The mean differs between corners, so a balance made at one corner leaves the difference at the others as skew in the chip's budget.
 
-.. list-table:: Clock arrival behind the block's clock pins (ps), release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Clock arrival behind the block's clock pins (ps), closure run for release 1.1 (commit ``025b9d2``), except the rows that name the release 1.0 run (commit ``48d0404``)
    :header-rows: 1
    :widths: 52 12 12 12 12
 
@@ -254,61 +256,66 @@ Every port budget in the constraints is referred to that mean register arrival (
      - FF
      - Limit
    * - ``clk``, mean register arrival (top sign-off)
-     - 407.3
-     - 307.5
-     - 250.9
+     - 425.5
+     - 320.2
+     - 260.0
      -
-   * - ``clk``, largest distance of a port register from the mean, over 551 registers (top sign-off)
-     - 28.9
-     - 23.4
-     - 21.3
+   * - ``clk``, largest distance of a port register from the mean, over 549 registers (top sign-off)
+     - 38.0
+     - 37.3
+     - 37.6
      - 62.5
    * - ``ring_clk``, mean register arrival (top sign-off)
-     - 202.6
-     - 152.3
-     - 126.2
+     - 207.5
+     - 160.6
+     - 135.0
      -
    * - ``ring_clk``, largest distance of a port register from the mean, over 36 registers (top sign-off)
-     - 11.7
-     - 7.3
-     - 5.2
+     - 13.2
+     - 9.0
+     - 7.0
      - 500
-   * - ``clk``, earliest and latest of 46,967 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
-     - 386.0 to 455.0
+   * - ``clk``, earliest of 46,967 register and 72 macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``, release 1.0 run)
+     - 386.0
+     -
+     -
+     -
+   * - ``clk``, latest of the register and macro clock pins, derates removed (own checks, ``scripts/clock_insertion.tcl``)
+     - 473.3
      -
      -
      - 595
-   * - ``clk``, skew over the block (top sign-off)
+   * - ``clk``, skew over the block (top sign-off, release 1.0 run)
      - 66.5
      -
      -
      - 100
    * - ``clk``, skew over the spine and all partition registers (own checks)
-     - 68.9
+     - 74.8
      -
      -
      - 100
    * - Clock slew at a register pin (top sign-off)
      -
-     - 40.1
+     - 52.7
      -
      - 60
-   * - Partition clock pins behind ``clk``, after the tree with placement parasitics (top flow log)
+   * - Partition clock pins behind ``clk``, after the tree with placement parasitics (top flow log, release 1.0 run)
      - 273.4 to 275.1
      -
      -
      -
    * - Partition registers behind the partition clock pin, mean (partition sign-off)
-     - 201.7
-     - 148.8
+     - 201.9
+     - 148.9
      - 119.4
      -
    * - Partition registers behind the partition clock pin, latest (own checks)
-     - 221.2
+     - 223.7
      -
      -
      - 350
-   * - Partition registers behind the partition clock pin, mean, as written with the partition views and used by the top's clock branch
+   * - Partition registers behind the partition clock pin, mean, as written with the partition views and used by the top's clock branch (release 1.0 run)
      - 193.3
      - 146.0
      - 118.9
@@ -421,7 +428,7 @@ The scan budget is 40% of the ``clk`` period in each mode, and every ``clk`` por
      - not timed
      -
 
-The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` and ``retx_ready`` for hold). The worst setup path of the whole block in ``func`` is the scan input path from ``scan_in[7]`` to ``u_bearer0``, and the worst hold path is the STATUS input path from ``status_tdata[58]`` to ``u_status_parser.skid_beat[58]``. Both still meet their limits. In ``shift`` the resets and hold are as in ``func``, and the port setup slacks are given with the shift checks.
+The timing tables keep the worst path of each endpoint, so a port path that lies behind a worse path to the same endpoint is not seen (``rel_ready`` and ``retx_ready`` for hold). The table was made before the scan inputs became multicycle paths in ``func``, and the closure run gives only the worst paths of the block. In the closure run for release 1.1, both are STATUS input paths. Setup at SS is +78.3 ps from ``status_tkeep[12]`` to ``u_status_parser.port_beat[140]``, now that the port buffers stand at the pins, and hold at FF is +10.1 ps from ``status_tdata[115]`` to ``u_status_parser.skid_beat[115]``. The worst output paths of that run are +299.8 ps for setup at SS (``status_tready``) and +41.5 ps for hold at FF (``pdu_poll[4]``). In ``shift`` the resets and hold are as in ``func``, and the port setup slacks are given with the shift checks.
 
 Resets
 ------
