@@ -459,7 +459,7 @@ To reset the block, both clocks are started, both resets are held low for at lea
 
 The 40 ns of ``rst_n`` is the sum of its steps in series, 10 ns in the core (edge phase, synchronizer, the two ``reset_pipe`` stages, the partition's input register and two cycles low at the partition) and 30 ns for the synchronizer into ``ring_clk``. The steps of ``ring_rst_n`` add to 35 ns, and it is specified at 40 ns as well. The derivation is in the specification, section Resets and crossings.
 
-.. list-table:: Reset checks, release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Reset checks, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1
    :widths: 50 50
 
@@ -518,7 +518,7 @@ Every flop of both levels is a scan flop, and every clock gate has its test enab
      - 47,208
      - 2
 
-A full load or unload takes as many shift cycles as the longest chain has flops.
+The own checks of the closure run for release 1.1 found the same eight chains, with 47,208 flops in all and 6,110 in the longest. A full load or unload takes as many shift cycles as the longest chain has flops.
 
 The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of its west segment, so that the latch ahead of them is fed by a top register and not by a partition's late output. A lockup latch is open while its launching clock is low, so the next clock captures the bit that the previous clock launched whatever the skew between the two clocks.
 
@@ -539,7 +539,7 @@ The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of it
      - ``ring_clk``
      - After the last ``ring_clk`` flop, where the chain returns to ``clk``
 
-.. list-table:: Shift checks, release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Shift checks, closure run for release 1.1 (commit ``025b9d2``), except the rows that name the release 1.0 run (commit ``48d0404``)
    :header-rows: 1
    :widths: 55 45
 
@@ -548,17 +548,23 @@ The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of it
    * - Shift time of the longest chain (6,110 flops) at 100 MHz
      - 61.10 us
    * - Top sign-off, ``shift`` mode, setup at SS
-     - +581.0 ps (``rst_n`` to its synchronizer)
-   * - Top sign-off, ``shift`` mode, worst port setup at SS
-     - +5,251.0 ps at an input (``scan_in[7]``), +5,482.6 ps at an output (``pdu_full[3]``)
+     - +603.0 ps (``rst_n`` to its synchronizer)
+   * - Top sign-off, ``shift`` mode, worst output setup at SS
+     - +5,551.8 ps (``ring_out[9]``)
+   * - Top sign-off, ``shift`` mode, worst input setup at SS (release 1.0 run)
+     - +5,251.0 ps (``scan_in[7]``)
    * - Top sign-off, ``shift`` mode, hold at FF
-     - +0.6 ps (``status_tdata[58]``, as in ``func``)
+     - +10.1 ps (``status_tdata[115]``, as in ``func``)
    * - Partition sign-off, ``shift`` mode, setup at SS and hold at FF
-     - +8,769.1 ps and +20.0 ps
-   * - Flat timing across the hierarchy, ``shift`` mode (own checks, ``scripts/flat_timing.sh``)
-     - Setup +579.3 ps at SS, hold +12.2 ps at SS and +8.4 ps at FF
-   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``)
+     - +8,769.8 ps and +10.2 ps
+   * - Flat timing across the hierarchy, ``shift`` mode, setup (own checks, ``scripts/flat_timing.sh``)
+     - +601.9 ps at SS and +830.0 ps at FF
+   * - Flat timing across the hierarchy, ``shift`` mode, hold (own checks, release 1.0 run)
+     - +12.2 ps at SS and +8.4 ps at FF
+   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``, release 1.0 run)
      - 8 chains, 47,208 flops, 2,192 bits checked, 0 errors
+
+In the closure run the scan shift simulation stopped at first on the bank model's clock check, which takes a clock edge without an access as an error. In shift, ``scan_en`` holds every clock gate open, so the models now leave that check out there. The result of the repeated simulation is given in ``runs/release_1_1.rst``.
 
 Register ring
 -------------
@@ -584,7 +590,7 @@ The register ring reaches the top registers and the registers of each partition.
 
 The ring crosses into ``clk`` in the register bridge by a four-phase request and acknowledge, each on a ``sync_2ff``. Address, write data and read data are held in registers without reset that load only while the handshake is idle. The constraints bound every path between the two clocks to one core period, ignoring clock latency, and cut its hold check.
 
-.. list-table:: Crossings found by the sign-off's crossing check, release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Crossings found by the sign-off's crossing check, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -655,7 +661,7 @@ Figures on typical-only SRAM views
 
 The macros have timing and power only at the typical corner. They are used at SS and FF with a 10% derate, so every figure that passes through a macro is an estimate.
 
-.. list-table:: Figures that rest on the typical-only views, release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Figures that rest on the typical-only views, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1
    :widths: 40 60
 
@@ -704,7 +710,7 @@ Sign-off status and open items
      -
    * - Own checks (``scripts/ownchecks.sh``)
      - Given in ``runs/release_1_1.rst``
-     - The first run stopped in the scan shift simulation on the bank model's clock check. The models now leave that check out in scan shift, where ``scan_en`` holds every clock gate open, and the scan shift was run again.
+     - The scan shift simulation stopped on a macro model check and was run again (see Scan)
 
 Both partition runs read the same routed partition. The four items that the release 1.0 run left open were closed by the following changes, whose causes are given in the run record:
 
@@ -712,6 +718,20 @@ Both partition runs read the same routed partition. The four items that the rele
 - Flat timing in ``func``. The paths from ``scan_in`` are a multicycle path of eight core periods in ``func``, with hold on the launching edge, and ``scripts/flat_timing.tcl`` checks that exception on the netlists in every ``func`` run. The partition's scan ports were given 650 ps of outside budget instead of 500.
 - Partition mutant bar. The bank and queue macro models give an error when a clock edge reaches the macro in a cycle without an access, which catches the bank clock gate's enable stuck at 1. The partition now catches 26 of 30 mutants (86.7%).
 - Top ``levels``. It follows the partition and now passes.
+
+.. list-table:: Flat timing across the hierarchy in ``func`` (own checks, ``scripts/flat_timing.sh``), closure run for release 1.1 (commit ``025b9d2``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - SS
+     - FF
+   * - Setup
+     - +19.6 ps
+     - +263.5 ps
+   * - Hold
+     - +27.2 ps
+     - +10.1 ps
 
 Two margins narrowed in this run and their causes were not examined: the partition's hold at FF (+10.2 ps on ``pdu_data[43]`` to ``u_update.p_data[43]``, against +20.0 ps in the release 1.0 run) and the top's clock slew at TT (52.7 ps against 60 ps, at ``u_status_parser.slot_data[30]``).
 
