@@ -45,7 +45,7 @@ The integrator takes the views that ``make handoff`` collects in ``build/handoff
      - List of the SRAM macro views of the new release
      - ``kit/setup.sh``
 
-In the closure run for release 1.1, ``make handoff`` on the signed-off build wrote 26 files and listed them in its manifest. Every one was read back into the tool that uses it and checked against the sign-off inputs, except ``kit/setup.sh`` and the ``macros.mk`` that it wrote, whose listed views were read back instead.
+In the closure run for release 1.1, ``make handoff`` on the signed-off build wrote 26 files and listed them in its manifest. Every one was read back by the tool that uses it, except ``kit/setup.sh`` and the ``macros.mk`` that it wrote, whose listed views were read back instead.
 
 The corners are SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). OCV is 5% at every corner, and the SRAM macros carry a 10% derate because their only view is typical.
 
@@ -733,7 +733,7 @@ Both partition runs read the same routed partition. The four items that the rele
      - +27.2 ps
      - +10.1 ps
 
-Two margins narrowed in this run and their causes were not examined: the partition's hold at FF (+10.2 ps on ``pdu_data[43]`` to ``u_update.p_data[43]``, against +20.0 ps in the release 1.0 run) and the top's clock slew at TT (52.7 ps against 60 ps, at ``u_status_parser.slot_data[30]``).
+In this run the partition's hold at FF fell to +10.2 ps (``pdu_data[43]`` to ``u_update.p_data[43]``) from +20.0 ps in the release 1.0 run, and the top's clock slew at TT rose to 52.7 ps against its limit of 60 ps (``u_status_parser.slot_data[30]``). The causes of neither change were examined.
 
 .. list-table:: Open items, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1
