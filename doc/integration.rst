@@ -3,7 +3,7 @@ Integration
 
 ``lectoure_rlc`` is delivered as a hard block of 568 x 284 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
 
-The block is signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run was also made on that build, and its verdict is kept in the run record, ``runs/release_1_1.rst``. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
+The block is signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run on that build passed with 30 checks, and the project's own checks passed. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
 
 Views
 -----
@@ -559,12 +559,12 @@ The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of it
      - +8,769.8 ps and +10.2 ps
    * - Flat timing across the hierarchy, ``shift`` mode, setup (own checks, ``scripts/flat_timing.sh``)
      - +601.9 ps at SS and +830.0 ps at FF
-   * - Flat timing across the hierarchy, ``shift`` mode, hold (own checks, release 1.0 run)
-     - +12.2 ps at SS and +8.4 ps at FF
-   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``, release 1.0 run)
+   * - Flat timing across the hierarchy, ``shift`` mode, hold (own checks)
+     - +27.2 ps at SS and +10.1 ps at FF
+   * - Scan shift simulation of both final netlists without cell delays (own checks, ``scripts/scan_shift.sh``)
      - 8 chains, 47,208 flops, 2,192 bits checked, 0 errors
 
-In the closure run the scan shift simulation stopped at first on the bank model's clock check, which takes a clock edge without an access as an error. In shift, ``scan_en`` holds every clock gate open, so the models now leave that check out there. The result of the repeated simulation is given in ``runs/release_1_1.rst``.
+In the closure run the scan shift simulation stopped at first on the bank model's clock check, which takes a clock edge without an access as an error. In shift, ``scan_en`` holds every clock gate open, so the models leave that check out when the simulation passes ``+scan_shift``. The repeated simulation, at ``d67d57b``, gave the figures above.
 
 Register ring
 -------------
@@ -706,11 +706,11 @@ Sign-off status and open items
      - SIGNOFF PASS, 29 checks passed, ``levels`` among them
      - None
    * - Top release run on the same build (``signoff run signoff/lectoure_rlc.toml --release``)
-     - Given in ``runs/release_1_1.rst``
-     -
-   * - Own checks (``scripts/ownchecks.sh``)
-     - Given in ``runs/release_1_1.rst``
-     - The scan shift simulation stopped on a macro model check and was run again (see Scan)
+     - SIGNOFF PASS, 30 checks passed
+     - None
+   * - Own checks (``scripts/ownchecks.sh``), at ``d67d57b``
+     - 9 of 9 checks passed
+     - None. A first run stopped in the scan shift simulation on a macro model check (see Scan)
 
 Both partition runs read the same routed partition. The four items that the release 1.0 run left open were closed by the following changes, whose causes are given in the run record:
 

@@ -37,10 +37,11 @@ The top's path before the exception, after global route in this run's flow (``re
   1374.20 v u_bearer0/scan_in[7] (rlc_window)    data arrival time
                                   0.76   slack (MET)
 
-Three first attempts failed and were changed during the run:
+Four first attempts failed and were changed during the run:
 
 - The bank model also gave an ``$error`` on a write with any of bits 63:56 set, which caught the reserved-bit mutant as well (27 of 30). In the top's gate-level runs from random starts the partition is simulated from its RTL, whose write buffer drains its random state before the reset reaches it. Every run failed on such a write (``fakeram7_128x64.sv:40: Assertion failed in lectoure_rlc_tb.dut.u_u_bearer0.u_store.g_bank[5]``), and the model has no reset from which to judge. The check was taken out, and the reserved-bit mutant is a survivor again.
 - The first form of the scan exception was ``set_false_path -setup``. Sign-off's crossing check then took the scan inputs as asynchronous: ``8 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to u_bearer0.scan_in[7] (clk)``. The multicycle path keeps a bound of one shift period.
+- The models' clock check stopped the own checks' scan shift simulation, in which ``scan_en`` holds every clock gate open: ``bank clocked in a cycle with no access (row 127)``. The check now stands down when the simulation is started with ``+scan_shift``, which ``scripts/scan_shift.sh`` passes, and the own checks were run again.
 - The flat timing check of the exception was seen to fail once, with the ``shift`` SDC loaded in a ``func`` session: ``flat_timing: FAIL: scan_in[7] reaches u_bearer0/u_queue.out_entry[0][41]$_DFFE_PP_/SI, whose SE is 1 in func``.
 
 The run
@@ -103,11 +104,26 @@ The partition's flow reads none of the files changed after ``e3c6280``, and the 
      - 02:39
      - SIGNOFF PASS, 29 checks passed, ``levels`` among them
    * - ``signoff run signoff/lectoure_rlc.toml --release -j 8`` at ``025b9d2``
-     - TREL_END
-     - TREL_RESULT
-   * - ``scripts/ownchecks.sh`` at ``025b9d2``
-     - OWN_END
-     - OWN_RESULT
+     - 03:24
+     - SIGNOFF PASS, 30 checks passed
+   * - ``scripts/ownchecks.sh`` at ``361e3e7`` (the flat timing self-test commit after ``025b9d2``)
+     - 03:04
+     - 8 of 9 checks passed; the scan shift simulation stopped on the macro models' clock check, because ``scan_en`` holds every clock gate open in shift (``bank clocked in a cycle with no access (row 127)``)
+   * - ``scripts/ownchecks.sh`` at ``d67d57b``, where the models' clock check stands down under ``+scan_shift``, which the shift simulation passes
+     - 03:34
+     - all 9 checks pass
+
+The sign-off runs' own lines for the worst paths and the electrical check:
+
+::
+
+   rlc_window    setup/func/SS        0.019751 ns, u_walker.top_pos[5]$_DFFE_PP_/QN to u_store.buffer_data[2][55]$_DFFE_PP_/D
+   rlc_window    hold/func/FF         0.010217 ns, pdu_data[43] to u_update.p_data[43]$_DFFE_PP_/D
+   rlc_window    slew/func/SS         0 pins over; worst place6512/A 0.2631 ns (at most 0.32)
+   lectoure_rlc  setup/func/SS        0.078299 ns, status_tkeep[12] to u_status_parser.port_beat[140]$_DFFE_PP_/D
+   lectoure_rlc  hold/func/FF         0.010139 ns, status_tdata[115] to u_status_parser.skid_beat[115]$_DFFE_PP_/D
+   lectoure_rlc  slew/func/SS         0 pins over; worst _26650_/B 0.2846 ns (at most 0.32)
+   lectoure_rlc  port_skew/func/SS/clk 0.03801 ns (at most 0.0625), 0 of 549 port registers over
 
 .. list-table:: Figures of the sign-off runs at ``025b9d2``, against the release 1.0 run
    :header-rows: 1
@@ -165,4 +181,24 @@ The partition's flow reads none of the files changed after ``e3c6280``, and the 
 
 The partition's hold margin fell from 20.0 to 10.2 ps, on the input ``pdu_data[43]`` to ``u_update.p_data[43]`` at FF. It is still above the 10 ps that the route repair aims at, and its cause was not examined. The top's worst setup path is now a STATUS input, ``status_tkeep[12]`` to ``u_status_parser.port_beat[140]``, with the port buffers at the pins. Its clock slew at TT rose to 52.7 ps against 60 ps, at ``u_status_parser.slot_data[30]``, which was not examined further.
 
-OWN_FIGURES
+.. list-table:: Own checks, run at ``d67d57b``
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Flat timing, func
+     - setup +19.6 ps (SS), +263.5 ps (FF); hold +27.2 ps (SS), +10.1 ps (FF); the reason of the scan input multicycle path holds for all 8 inputs
+   * - Flat timing, shift
+     - setup +601.9 ps (SS), +830.0 ps (FF); hold as in func
+   * - Clock insertion and skew
+     - latest 473.3 ps from the top's clock port, 74.8 ps of skew over the spine and all partition registers; in a partition latest 223.7 ps and 24.6 ps of skew
+   * - Utilization, channels, SLVT
+     - 54.2%; 11.968 um and a 20.230 um spine; 12.2% and 5.9%
+   * - Four-state reset
+     - 800 core and 100 ring samples, no unknown control or data output
+   * - Scan shift
+     - 8 chains, 47,208 flops, longest 6,110, 2,192 bits checked, no error
+
+The flat ``func`` setup margin of 19.6 ps lies inside a partition. The scan input path that missed by 6.8 ps at release 1.0 is now timed over eight core periods.
+
+``make handoff`` on this build, at ``361e3e7`` with ``runs/signoff.csv`` rewritten by the runs, wrote the 26 views of both levels, read back all but the kit setup script and its macro list, and listed them in ``build/handoff/MANIFEST``.

@@ -275,3 +275,5 @@ Both columns below come from ``signoff run signoff/rlc_window.toml --only lock,d
      - 20 of 20
 
 The bank clock gate's enable held at 1 (mutant 8) and bit 61 of a bank's write data held at 1 (mutant 13) are now caught by the ``holes`` run. Three survivors remain. The queue's read clock gate enable held at 1 at the macro's ``ren_in`` pin (mutant 12) leaves the read clock on the real enable, so the macro reads in the same cycles as before, and the level of ``ren_in`` while its clock is stopped is not specified. The idle value of ``older_front`` (mutant 18) and ``occupancy != 11'd0`` held at 1 in ``poll_claim`` (mutant 27) change no port, as before. Sign-off then reported that nothing failed under the pending row of the partition's mutant bar, and the row was removed, with the top's ``levels`` row that followed it. The top bench passed its 16 items with the new models (``signoff run signoff/lectoure_rlc.toml --only lock,design,bench -j 3``). Gate-level simulation was not run with them before the next whole run.
+
+The reserved-bit check was taken out again in the closure run for release 1.1. The top's gate-level runs start from random register values and simulate the partition from its RTL, whose write buffer drains its random state into the banks before the reset reaches it, so every run failed on that check. The model has no reset from which to tell those writes apart. The clock check stays, and stands down when the scan shift simulation passes ``+scan_shift``, because ``scan_en`` holds every clock gate open in shift. The partition then catches 26 of 30 mutants, with bit 61 of the write data a survivor again (``runs/release_1_1.rst``).

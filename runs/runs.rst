@@ -226,3 +226,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,756
      - Whole runs for release 1.0
+   * - closure run for release 1.1, ``make signoff`` and sign-off at ``025b9d2``
+     - rlc_window
+     - GDS, whole sign-off
+     - +19.8 (sign-off)
+     - 0 (sign-off)
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 6,301
+     - Closure run for release 1.1
+   * - closure run for release 1.1, ``make signoff`` and sign-off at ``025b9d2``
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +78.3 (sign-off)
+     - 0 (sign-off)
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 3,770
+     - Closure run for release 1.1

@@ -11,38 +11,39 @@ lectoure_rlc,bench_top_nack_latency,17
 lectoure_rlc,bench_wrap_done,17324
 lectoure_rlc,bench_wrap_kept_number,1000
 lectoure_rlc,bench_wrap_written,17445
-lectoure_rlc,cell_area_um2,3756.13
+lectoure_rlc,cell_area_um2,3769.98
 lectoure_rlc,core_area_um2,159338
 lectoure_rlc,die_area_um2,161312
-lectoure_rlc,excepted_endpoints,212
-lectoure_rlc,exceptions,8
-lectoure_rlc,hold_slack_ns,0.000562
+lectoure_rlc,excepted_endpoints,228
+lectoure_rlc,exceptions,10
+lectoure_rlc,hold_slack_ns,0.010139
 lectoure_rlc,max_delays_ns,1.25
+lectoure_rlc,multicycles,15
 lectoure_rlc,period_ns,1.25
-lectoure_rlc,power_mw,214.991
+lectoure_rlc,power_mw,214.614
 lectoure_rlc,release_rate,1
 lectoure_rlc,retx_rate,1
-lectoure_rlc,setup_slack_ns,0.00099
+lectoure_rlc,setup_slack_ns,0.078299
 lectoure_rlc,synth_cells,22024
 lectoure_rlc,timed_endpoints,19220
-lectoure_rlc,wire_length_um,323322
+lectoure_rlc,wire_length_um,320455
 rlc_window,bench_bank_cycles,243
 rlc_window,bench_bank_nacks,125
 rlc_window,bench_nack_latency,5
 rlc_window,bench_sustained_cycles,4096
 rlc_window,bench_sustained_releases,4096
 rlc_window,bench_sustained_retx,4096
-rlc_window,cell_area_um2,6307.13
+rlc_window,cell_area_um2,6301.02
 rlc_window,core_area_um2,15830.7
 rlc_window,die_area_um2,16384
 rlc_window,excepted_endpoints,0
 rlc_window,exceptions,2
-rlc_window,hold_slack_ns,0.020011
+rlc_window,hold_slack_ns,0.010217
 rlc_window,period_ns,1.25
-rlc_window,power_mw,25.5961
+rlc_window,power_mw,25.5708
 rlc_window,release_rate,1
 rlc_window,retx_rate,1
-rlc_window,setup_slack_ns,0.019116
+rlc_window,setup_slack_ns,0.019751
 rlc_window,synth_cells,44541
 rlc_window,timed_endpoints,23004
-rlc_window,wire_length_um,302268
+rlc_window,wire_length_um,302908

@@ -8,9 +8,9 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 ## Release 1.1
 
-Release 1.1 rests on the closure run (`runs/release_1_1.rst`): one `make signoff SIGNOFF_RECORD=--record` from a clean clone, with both levels' sign-off runs and the own checks made again on that build at commit `025b9d2`, and `signoff run --release` at both levels on the same build. Later commits change only documents, records and the own checks' self-tests.
+Release 1.1 rests on the closure run (`runs/release_1_1.rst`): one `make signoff SIGNOFF_RECORD=--record` from a clean clone, with both levels' sign-off runs and the own checks made again on that build at commit `025b9d2`, and `signoff run --release` at both levels on the same build. Later commits change only documents, records, the own checks and the SRAM models' scan-shift switch.
 
-**Both levels are signed off.** `rlc_window` and `lectoure_rlc` each give SIGNOFF PASS (28 and 29 checks passed), and their `--release` runs give SIGNOFF PASS as well (29 of 29 and TOPREL). The own checks OWNVERDICT.
+**Both levels are signed off.** `rlc_window` and `lectoure_rlc` each give SIGNOFF PASS (28 and 29 checks passed), and their `--release` runs give SIGNOFF PASS as well (29 and 30 checks passed). The project's own checks pass (flat timing, clock insertion and skew, utilization, channels, SLVT share, four-state reset and scan shift), in a run at `d67d57b` that differs from `025b9d2` only in the macro models' scan-shift switch and the shift script.
 
 Release 1.0 (commit `48d0404`, `runs/release_1_0.rst`) was not signed off. Its four open items were closed as follows:
 
@@ -51,7 +51,7 @@ Every figure is from the closure run for release 1.1 unless the row says otherwi
 | Coverage | 90% of lines and branches | partition 100% and 99.0%, top 98.9% and 97.8% | sign-off of each level |
 | Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90.0% and 85.0% | sign-off of each level |
 | DRC, LVS, routing | clean | no marker beyond the stock classes, no router violation, LVS by metal trace, at both levels | sign-off of each level |
-| Scan | 8 chains, shift at 100 MHz | SCANROW | `scripts/scan_shift.sh` |
+| Scan | 8 chains, shift at 100 MHz | 8 chains, 47,208 flops, longest 6,110, no bit error in 2,192 checked bits | `scripts/scan_shift.sh` |
 | Cells | 25,000 a partition, 16,000 top (plan) | 44,541 a partition and 22,024 at the top at synthesis | size check |
 
 ## Open items and known weaknesses
