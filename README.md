@@ -8,7 +8,7 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 ## Release 1.1
 
-Release 1.1 rests on the closure run (`runs/release_1_1.rst`): one `make signoff SIGNOFF_RECORD=--record` from a clean clone, with both levels' sign-off runs and the own checks made again on that build at commit `025b9d2`, and `signoff run --release` at both levels on the same build. Later commits change only documents, records, the own checks and the SRAM models' scan-shift switch.
+Release 1.1 rests on the closure run (`runs/release_1_1.rst`): one `make signoff SIGNOFF_RECORD=--record` from a clean clone, with both levels' sign-off runs and the own checks made again on that build at commit `025b9d2`, and `signoff run --release` at both levels on the same build. The clone was fast-forwarded during that run, and `make signoff` was stopped after the top's first sign-off had failed on two fixes that were then corrected, as the record describes. The layouts come from inputs that a rebuild at `025b9d2` reads unchanged. Later commits change only documents, records, the own checks and the SRAM models' scan-shift switch.
 
 **Both levels are signed off.** `rlc_window` and `lectoure_rlc` each give SIGNOFF PASS (28 and 29 checks passed), and their `--release` runs give SIGNOFF PASS as well (29 and 30 checks passed). The project's own checks pass (flat timing, clock insertion and skew, utilization, channels, SLVT share, four-state reset and scan shift), in a run at `d67d57b` that differs from `025b9d2` only in the macro models' scan-shift switch and the shift script.
 
@@ -62,6 +62,8 @@ Every figure is from the closure run for release 1.1 unless the row says otherwi
 - The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and three planted bugs are caught only outside the `update_pipe` run.
 - From reading the RTL, a poll retransmission can restart t-PollRetransmit just after a good ACK_SN has stopped it, which differs from TS 38.322 (`doc/interface.rst`).
 - The design review's DR-08 (a core reset's stale answer) is covered by no bench run.
+- Release 1.1 has no single uninterrupted `make signoff` from one commit. Its layouts, both sign-off runs and the own checks come from the closure run as described above.
+- In the closure run the partition's hold margin fell to +10.2 ps (from +20.0 ps), and the top's clock slew at TT rose to 52.7 ps against 60 ps. Neither cause was examined.
 - The northern VDD bump row covers two M8 straps a bump, and a 16 um pad reaches past the north edge (`doc/integration.rst`).
 
 ## Using the repository
