@@ -202,3 +202,5 @@ The partition's hold margin fell from 20.0 to 10.2 ps, on the input ``pdu_data[4
 The flat ``func`` setup margin of 19.6 ps lies inside a partition. The scan input path that missed by 6.8 ps at release 1.0 is now timed over eight core periods.
 
 ``make handoff`` on this build, at ``361e3e7`` with ``runs/signoff.csv`` rewritten by the runs, wrote the 26 views of both levels, read back all but the kit setup script and its macro list, and listed them in ``build/handoff/MANIFEST``.
+
+CI, ``make ci`` in a clean clone at ``e20ff60`` with an empty ``build/``, passed in 1,179 s (function checks of both levels 955 s, beside the partition's placement and early sign-off 918 s, the top's synthesis and early sign-off 210 s, and the own checks' self-tests 50 s).
