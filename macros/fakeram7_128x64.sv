@@ -31,4 +31,22 @@ module fakeram7_128x64 (
     end
   end
 
+  // Every instance is a window bank, whose entry keeps bits 63:56 reserved and written as zero. From
+  // a random start the partition writes its start state until its registered reset acts, up to six
+  // cycles after rst_n falls at the top, so the first 16 writes of a bank are not checked.
+  localparam int UNCHECKED_WRITES = 16;
+
+  int writes = 0;
+
+  always @(posedge clk) begin
+    if (ce_in && we_in && !scan_shift) begin
+      if (writes >= UNCHECKED_WRITES && wd_in[63:56] != 8'd0) begin
+        $error("%m: row %0d written with reserved bits 63:56 = %b", addr_in, wd_in[63:56]);
+      end
+      if (writes < UNCHECKED_WRITES) begin
+        writes++;
+      end
+    end
+  end
+
 endmodule

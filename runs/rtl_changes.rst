@@ -277,3 +277,33 @@ Both columns below come from ``signoff run signoff/rlc_window.toml --only lock,d
 The bank clock gate's enable held at 1 (mutant 8) and bit 61 of a bank's write data held at 1 (mutant 13) are now caught by the ``holes`` run. Three survivors remain. The queue's read clock gate enable held at 1 at the macro's ``ren_in`` pin (mutant 12) leaves the read clock on the real enable, so the macro reads in the same cycles as before, and the level of ``ren_in`` while its clock is stopped is not specified. The idle value of ``older_front`` (mutant 18) and ``occupancy != 11'd0`` held at 1 in ``poll_claim`` (mutant 27) change no port, as before. Sign-off then reported that nothing failed under the pending row of the partition's mutant bar, and the row was removed, with the top's ``levels`` row that followed it. The top bench passed its 16 items with the new models (``signoff run signoff/lectoure_rlc.toml --only lock,design,bench -j 3``). Gate-level simulation was not run with them before the next whole run.
 
 The reserved-bit check was taken out again in the closure run for release 1.1. The top's gate-level runs start from random register values and simulate the partition from its RTL, whose write buffer drains its random state into the banks before the reset reaches it, so every run failed on that check. The model has no reset from which to tell those writes apart. The clock check stays, and stands down when the scan shift simulation passes ``+scan_shift``, because ``scan_en`` holds every clock gate open in shift. The partition then catches 26 of 30 mutants, with bit 61 of the write data a survivor again (``runs/release_1_1.rst``).
+
+The reserved-bit check is back in the bank model, and a bank now leaves its first 16 writes unchecked. In the top, ``rst_n`` reaches the partition's registers at the sixth ``clk`` edge after it falls (two synchronizer stages, two stages of ``reset_pipe`` and the partition's own register), so a bank takes at most six writes from its start state, and in the partition bench at most two. Every later write must carry zeros in bits 63:56. The check stands down under ``+scan_shift`` with the clock check.
+
+Both benches were run from the RTL with Verilator's random start (``+verilator+rand+reset+1`` and ``+verilator+rand+reset+2`` with seeds 1 to 3), which fills the partition's registers as the top's gate-level runs do. A copy of the model that printed every write with a reserved bit set found such writes in all 48 top runs and all 48 partition runs, in the first four writes of a bank and by 7 ns in the top, and in the first two writes of a bank by 2 ns in the partition. Without its allowance the check would have failed every one of these runs, as it failed the gate-level runs of release 1.1. The survivor with bit 61 of bank 3's write data held at 1 was applied to a copy of the RTL outside the repository, and every partition run then stops at its first write to that bank after the allowance, for example in ``workload``:
+
+::
+
+   [197000] %Error: fakeram7_128x64.sv:44: Assertion failed in rlc_window_tb.dut.u_store.g_bank[3].u_bank.u_macro: ... row 16 written with reserved bits 63:56 = 00100000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, one core, Verilator 5.046 on the bench files of each design
+     - Result
+   * - Partition bench, 12 runs
+     - 12 pass, 1.4 s together
+   * - Partition bench on the RTL copy with bit 61 of bank 3 held at 1
+     - 12 fail on the check
+   * - Partition bench from all ones and from three random starts, 48 runs
+     - 48 pass
+   * - Top bench, 12 runs
+     - 12 pass, 20 s together
+   * - Top bench from all ones and from three random starts, 48 runs
+     - 48 pass
+   * - ``scripts/scan_shift.sh`` on the partition's final netlist of release 1.1
+     - pass, 526 bits checked, no error from the models
+   * - ``scripts/reset_xsim.sh``
+     - pass
+
+Sign-off was not run with the new model, so its mutant count and its gate-level runs on the netlists are still to come. The scan shift of the top was not run. The three other survivors stay as described above. A copy of the partition bench outside the repository gave a tick on an empty window with the timer running, and notifications one and two cycles after it, which shows the ``poll_claim`` survivor at the ports. With one notification the poll retransmission leaves one cycle earlier, and with two it carries the first SN instead of the second. The interface allows both, because a notification accepted later than the cycle after the tick may or may not be included.
