@@ -3,7 +3,7 @@ Integration
 
 ``lectoure_rlc`` is delivered as a hard block of 568 x 284 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
 
-The block is signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run on that build passed with 30 checks, and the project's own checks passed. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
+The block is signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run on that build passed with 30 checks, and the project's own checks passed. An uninterrupted ``make signoff`` from a clean clone at commit ``a4b9907`` repeated that run, with both ``--release`` runs on its build, and gave the same verdicts and the same figures, so every figure below holds for both. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
 
 Views
 -----
@@ -689,7 +689,7 @@ The outline, pins, grid, bump centres, DRC, LVS, the scan chains and the bench r
 Sign-off status and open items
 ------------------------------
 
-.. list-table:: Sign-off, closure run for release 1.1 (commit ``025b9d2``)
+.. list-table:: Sign-off, closure run for release 1.1 (commit ``025b9d2``); the uninterrupted run at commit ``a4b9907`` gave the same verdicts
    :header-rows: 1
    :widths: 22 22 56
 
@@ -716,7 +716,7 @@ Both partition runs read the same routed partition. The four items that the rele
 
 - Top input slew at SS. Every input's port buffer is now placed beside its pin after global placement (``flow/lectoure_rlc/port_buffers.tcl``), so the driver outside the block no longer sees the wire to the spine.
 - Flat timing in ``func``. The paths from ``scan_in`` are a multicycle path of eight core periods in ``func``, with hold on the launching edge, and ``scripts/flat_timing.tcl`` checks that exception on the netlists in every ``func`` run. The partition's scan ports were given 650 ps of outside budget instead of 500.
-- Partition mutant bar. The bank and queue macro models give an error when a clock edge reaches the macro in a cycle without an access, which catches the bank clock gate's enable stuck at 1. The partition now catches 26 of 30 mutants (86.7%).
+- Partition mutant bar. The bank and queue macro models give an error when a clock edge reaches the macro in a cycle without an access, which catches the bank clock gate's enable stuck at 1. The partition then caught 26 of 30 mutants (86.7%). After the uninterrupted run the bank model also checks that bits 63:56 of every write after a bank's first 16 are zero, and the partition catches 27 of 30 (90.0%).
 - Top ``levels``. It follows the partition and now passes.
 
 .. list-table:: Flat timing across the hierarchy in ``func`` (own checks, ``scripts/flat_timing.sh``), closure run for release 1.1 (commit ``025b9d2``)
@@ -733,7 +733,7 @@ Both partition runs read the same routed partition. The four items that the rele
      - +27.2 ps
      - +10.1 ps
 
-In this run the partition's hold at FF fell to +10.2 ps (``pdu_data[43]`` to ``u_update.p_data[43]``) from +20.0 ps in the release 1.0 run, and the top's clock slew at TT rose to 52.7 ps against its limit of 60 ps (``u_status_parser.slot_data[30]``). The causes of neither change were examined.
+In this run the partition's hold at FF fell to +10.2 ps (``pdu_data[43]`` to ``u_update.p_data[43]``) from +20.0 ps in the release 1.0 run, and the top's clock slew at TT rose to 52.7 ps against its limit of 60 ps (``u_status_parser.slot_data[30]``). The partition's worst hold path is the input's port buffer and one gate, 39.8 ps, into a register clocked 15.1 ps after the budget's reference register, and the flow read +14.1 ps after routing, above the route repair's aim of 10 ps, so it added no buffer. The top's clock slew comes from one leaf net, whose buffer ``clkbuf_leaf_129_clk`` stands 9 um west of its 21 sinks and 37 um from the farthest.
 
 .. list-table:: Open items, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1

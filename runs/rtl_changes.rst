@@ -306,4 +306,4 @@ Both benches were run from the RTL with Verilator's random start (``+verilator+r
    * - ``scripts/reset_xsim.sh``
      - pass
 
-Sign-off was not run with the new model, so its mutant count and its gate-level runs on the netlists are still to come. The scan shift of the top was not run. The three other survivors stay as described above. A copy of the partition bench outside the repository gave a tick on an empty window with the timer running, and notifications one and two cycles after it, which shows the ``poll_claim`` survivor at the ports. With one notification the poll retransmission leaves one cycle earlier, and with two it carries the first SN instead of the second. The interface allows both, because a notification accepted later than the cycle after the tick may or may not be included.
+Sign-off ran with the new model on the build of the uninterrupted closure run, at ``a09aa5f`` (``signoff run --only lock,design,bench,gatesim,coverage,mutants`` at each level). The partition passed its benches and 24 of 24 gate-level runs and caught 27 of 30 mutants (90.0%) and 20 of 20 in control. The top passed its benches and 24 of 24 gate-level runs, with 27 of 30 and 17 of 20 as before. ``scripts/scan_shift.sh`` on the netlists of both levels passed with the new model. The three other survivors stay as described above. A copy of the partition bench outside the repository gave a tick on an empty window with the timer running, and notifications one and two cycles after it, which shows the ``poll_claim`` survivor at the ports. With one notification the poll retransmission leaves one cycle earlier, and with two it carries the first SN instead of the second. The interface allows both, because a notification accepted later than the cycle after the tick may or may not be included.

@@ -246,3 +246,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,770
      - Closure run for release 1.1
+   * - uninterrupted closure run at ``a4b9907``, ``make signoff``
+     - rlc_window
+     - GDS, whole sign-off
+     - +19.8 (sign-off)
+     - 0 (sign-off)
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 6,301
+     - Uninterrupted closure run for release 1.1
+   * - uninterrupted closure run at ``a4b9907``, ``make signoff``
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +78.3 (sign-off)
+     - 0 (sign-off)
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 3,770
+     - Uninterrupted closure run for release 1.1

@@ -8,9 +8,9 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 ## Release 1.1
 
-Release 1.1 rests on the closure run (`runs/release_1_1.rst`): one `make signoff SIGNOFF_RECORD=--record` from a clean clone, with both levels' sign-off runs and the own checks made again on that build at commit `025b9d2`, and `signoff run --release` at both levels on the same build. The clone was fast-forwarded during that run, and `make signoff` was stopped after the top's first sign-off had failed on two fixes that were then corrected, as the record describes. The layouts come from inputs that a rebuild at `025b9d2` reads unchanged. Later commits change only documents, records, the own checks and the SRAM models' scan-shift switch.
+Release 1.1 rests on two runs. The closure run (`runs/release_1_1.rst`) made the fixes, and was fast-forwarded and stopped on its way, so its sign-off runs and own checks were made again on its build at commit `025b9d2`. One uninterrupted `make signoff SIGNOFF_RECORD=--record` from a clean clone at commit `a4b9907` then repeated it (`runs/closure_rerun.rst`), with `signoff run --release` at both levels on the same build. Every verdict and figure came out the same, and `runs/signoff.csv` was rewritten unchanged.
 
-**Both levels are signed off.** `rlc_window` and `lectoure_rlc` each give SIGNOFF PASS (28 and 29 checks passed), and their `--release` runs give SIGNOFF PASS as well (29 and 30 checks passed). The project's own checks pass (flat timing, clock insertion and skew, utilization, channels, SLVT share, four-state reset and scan shift), in a run at `d67d57b` that differs from `025b9d2` only in the macro models' scan-shift switch and the shift script.
+**Both levels are signed off.** In the uninterrupted run, `rlc_window` and `lectoure_rlc` each give SIGNOFF PASS (28 and 29 checks passed), their `--release` runs give SIGNOFF PASS as well (29 and 30 checks passed), and the project's own checks pass (flat timing, clock insertion and skew, utilization, channels, SLVT share, four-state reset and scan shift). After that run the bank model took back its reserved-bit check, which raises the partition's mutant count from 26 to 27 of 30. The checks that read the model were run again on the same build at commit `a09aa5f`, as the record of the uninterrupted run describes.
 
 Release 1.0 (commit `48d0404`, `runs/release_1_0.rst`) was not signed off. Its four open items were closed as follows:
 
@@ -25,7 +25,7 @@ Release 1.0 (commit `48d0404`, `runs/release_1_0.rst`) was not signed off. Its f
 
 ## Targets and results
 
-Every figure is from the closure run for release 1.1 unless the row says otherwise, and every timing figure rests on the SRAMs' typical-only views with their 10% derate.
+Every figure is from the uninterrupted closure run at commit `a4b9907`, which gave the same figures as the closure run for release 1.1, unless the row says otherwise, and every timing figure rests on the SRAMs' typical-only views with their 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Every figure is from the closure run for release 1.1 unless the row says otherwi
 | Clock slew at TT | <= 60 ps | partition 17.7 ps, top 52.7 ps | sign-off of each level |
 | Partition utilization | 54%, window 50% to 58% | 54.2% routed | `scripts/utilization.tcl` |
 | Channels between partitions | <= 12 um | 11.97 um, spine 20.23 um | `scripts/channel_widths.tcl` |
-| partition 12.2%, top 5.9% share per level | <= 25% | partition 12.2%, top 5.9% | `scripts/slvt_share.tcl` |
+| SLVT share per level | <= 25% | partition 12.2%, top 5.9% | `scripts/slvt_share.tcl` |
 | Static IR drop, partition | <= 0.5% | 0.22% (1.55 mV), fed over its M6 pins | partition sign-off |
 | Static IR drop, top | <= 1.5% | 1.03% (7.22 mV), fed at the bumps' points | top sign-off |
 | Power, sustained workload | | partition 25.6 mW, block 214.6 mW | sign-off of each level |
@@ -49,21 +49,20 @@ Every figure is from the closure run for release 1.1 unless the row says otherwi
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles at the partition, 17 through the top | benches, `+test=workload` |
 | Benches | every run passes | partition 12 of 12, top 12 of 12; gate-level 24 of 24 at both levels | sign-off of each level |
 | Coverage | 90% of lines and branches | partition 100% and 99.0%, top 98.9% and 97.8% | sign-off of each level |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90.0% and 85.0% | sign-off of each level |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90.0% and 85.0%; partition 90.0% with the bank model's reserved-bit check, top unchanged | sign-off of each level; `--only` runs at `a09aa5f` |
 | DRC, LVS, routing | clean | no marker beyond the stock classes, no router violation, LVS by metal trace, at both levels | sign-off of each level |
 | Scan | 8 chains, shift at 100 MHz | 8 chains, 47,208 flops, longest 6,110, no bit error in 2,192 checked bits | `scripts/scan_shift.sh` |
 | Cells | 25,000 a partition, 16,000 top (plan) | 44,541 a partition and 22,024 at the top at synthesis | size check |
 
 ## Open items and known weaknesses
 
-- The partition's mutant draw keeps four survivors (26 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, bit 61 of a bank's write data held at 1, the idle value of `older_front`, and `occupancy != 11'd0` held at 1 in `poll_claim`. None changes a port in any bench run. A check of the reserved window bits at the bank model caught bit 61 in the RTL runs, but it judged the random pre-reset writes of the top's gate-level runs and was taken out.
+- The partition's mutant draw keeps three survivors (27 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, which leaves the macro reading in the same cycles, the idle value of `older_front`, which no compare of a reachable position tells apart, and `occupancy != 11'd0` held at 1 in `poll_claim`. The last shows at the ports only on a timer expiry with an empty window and a notification in the two cycles after the tick, where the interface allows either outcome. The bank model's reserved-bit check leaves each bank's first 16 writes unchecked, because from a random start the partition writes its start state into the banks before its reset acts.
 - The single-cycle check of the scan inputs in `func` is replaced by a multicycle path. Its reason is checked only by the flat timing script after layout, not by sign-off.
 - The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers. The hole-table registers behind them rest on random cycles in which they never changed, so the table is compared with the RTL only through the gate-level runs. The hole-table recoding (`runs/hole_table_recoding.patch`) would remove the duplicates.
 - The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and three planted bugs are caught only outside the `update_pipe` run.
 - From reading the RTL, a poll retransmission can restart t-PollRetransmit just after a good ACK_SN has stopped it, which differs from TS 38.322 (`doc/interface.rst`).
 - The design review's DR-08 (a core reset's stale answer) is covered by no bench run.
-- Release 1.1 has no single uninterrupted `make signoff` from one commit. Its layouts, both sign-off runs and the own checks come from the closure run as described above.
-- In the closure run the partition's hold margin fell to +10.2 ps (from +20.0 ps), and the top's clock slew at TT rose to 52.7 ps against 60 ps. Neither cause was examined.
+- The partition's hold margin is +10.2 ps (+20.0 ps at release 1.0), on an input whose capturing register is clocked 15.1 ps after the budget's reference register. The flow read +14.1 ps after routing, above the route repair's aim of 10 ps, so it added no buffer. The top's clock slew at TT is 52.7 ps against 60 ps, on a leaf net whose buffer stands 9 um beyond one end of its 21 sinks (37 um to the farthest), wider than the tree's 25 um cluster setting.
 - The northern VDD bump row covers two M8 straps a bump, and a 16 um pad reaches past the north edge (`doc/integration.rst`).
 
 ## Using the repository
@@ -78,7 +77,7 @@ The whole build and sign-off is
 
     make signoff
 
-which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes, while the partition's `signoff run` goes on beside it on 4 cores), runs the top's `signoff run` in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, partition 12.2%, top 5.9% share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes both runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
+which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes, while the partition's `signoff run` goes on beside it on 4 cores), runs the top's `signoff run` in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes both runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
 
 | Target | What it does |
 |---|---|
