@@ -71,3 +71,5 @@ After this run the bank model took back its check of the reserved bits 63:56, wi
 The partition now keeps three survivors, none of which changes a port in a way that the interface specification fixes. The queue's read enable held at 1 at the macro's ``ren_in`` pin leaves the read clock on the real enable, so the macro reads in the same cycles. The idle value of ``older_front`` (2031 instead of 2047) is only compared with positions below ``end_pos`` or ``top_pos``, which stay below about 1,024. ``occupancy != 11'd0`` held at 1 in ``poll_claim`` shows at the ports only on a timer expiry with an empty window and a notification one or two cycles after the tick, where the interface allows either outcome.
 
 The layouts and the sign-off runs of the whole run above are at ``a4b9907``, before this change. With the new model, ``scripts/scan_shift.sh`` on this build's netlists of both levels passed (8 chains, 2,192 bits checked, no error). The other own checks do not read the model and were not run again.
+
+CI, ``make ci`` in a clean clone at ``a09aa5f`` with an empty ``build/`` and an empty home folder, passed in 801 s, on an otherwise idle machine.
