@@ -16,8 +16,10 @@ parser.add_argument("handoff")
 parser.add_argument("--check", action="store_true", help="only look for missing or empty views")
 parser.add_argument("--signoff", default="build/signoff")
 parser.add_argument("--kit", default="build/kit/macros.mk")
+parser.add_argument("--variant", default="eco", choices=["base", "eco"])
 arguments = parser.parse_args()
 handoff = arguments.handoff
+suffix = "_eco" if arguments.variant == "eco" else ""
 
 
 def sha256(path):
@@ -31,11 +33,12 @@ def sha256(path):
 # views and where each comes from
 sources = {}
 for level in LEVELS:
-    results = f"build/{level}/results/asap7/{level}/base"
+    results = f"build/{level}/results/asap7/{level}/{arguments.variant}"
+    run = f"{arguments.signoff}/{level}{suffix}"
     sources[f"{level}/{level}.gds"] = f"{results}/6_final.gds"
-    sources[f"{level}/{level}.v"] = f"{arguments.signoff}/{level}/layout/final.v"
+    sources[f"{level}/{level}.v"] = f"{run}/layout/final.v"
     for corner in ["SS", "FF"]:
-        sources[f"{level}/{level}_{corner}.spef"] = f"{arguments.signoff}/{level}/parasitics/{corner}.spef"
+        sources[f"{level}/{level}_{corner}.spef"] = f"{run}/parasitics/{corner}.spef"
     for mode in ["func", "shift"]:
         sources[f"{level}/{level}.{mode}.sdc"] = f"write_sdc after constraints/{level}.{mode}.sdc"
 sources["rlc_window/rlc_window.lef"] = "flow/lectoure_rlc/partition_views.tcl on 6_final.odb"
@@ -82,7 +85,7 @@ for name in sources:
 runs = []
 signed_inputs = {}
 for level in LEVELS:
-    path = f"{arguments.signoff}/{level}/report.json"
+    path = f"{arguments.signoff}/{level}{suffix}/report.json"
     with open(path) as data:
         report = json.load(data)
     statuses = {}
@@ -95,7 +98,7 @@ for level in LEVELS:
     for status, checks in statuses.items():
         verdict += f"; {status}: {', '.join(checks)}"
     written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
-    runs.append(f"run\t{level}\t{verdict}\t{path} of {written:%Y-%m-%d %H:%M} UTC")
+    runs.append(f"run\t{level}{suffix}\t{verdict}\t{path} of {written:%Y-%m-%d %H:%M} UTC")
     for source, digest in report.get("inputs", {}).items():
         signed_inputs[digest] = source
 
@@ -103,9 +106,18 @@ commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=
 changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout.splitlines()
 tree = f"tree dirty, {len(changes)} changed or untracked files" if changes else "tree clean"
 
+# the release and, for release 1.2, the ECO's patches applied to the released sources
+if arguments.variant == "eco":
+    release = ["release\t1.2\tfunctional ECO on the release 1.1 layouts of both levels"]
+    for patch in sorted(glob.glob("eco/*.patch")):
+        release.append(f"eco patch\t{patch}\t{sha256(patch)}")
+else:
+    release = ["release\t1.1\tas built from the released sources"]
+
 lines = [
     "Lectoure-RLC hand-off views",
     f"commit\t{commit}\t{tree}",
+    *release,
     f"built\t{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
     *runs,
     "",
