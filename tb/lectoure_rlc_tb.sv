@@ -849,6 +849,9 @@ module lectoure_rlc_tb;
     wait_cycles(RESTART_CYCLES + 4);
     core_settling = 0;
     repeat (4) @(posedge ring_clk);
+
+    // from a random start the node can send a frame before its reset acts, which answers nothing
+    u_ring.flush();
     u_ring.checking = 1;
     u_ring.idle(RESTART_CYCLES);
 
