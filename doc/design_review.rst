@@ -53,7 +53,7 @@ Bench runs are named as the partition bench (P) or the top bench (T) selects the
      - A ring read of a partition register is cut by a core reset while the ring side still synchronizes the acknowledge. The read data are cleared under it and returned as a good response.
      - medium
      - Crossing data sit in registers without reset that load only while the handshake is idle. A reset clears only the handshake, and a cut read answers with the error bit.
-     - Not covered by a bench run. T ``resets`` cuts a read in each cycle of a ring transfer, but after a core reset it also accepts a good answer with data 0, which is the answer of this case
+     - T ``resets``, which cuts reads of ``POLL_PDU`` in random partitions with each reset kind in each ring cycle of the transfer and the two after it. The register holds neither 0 nor its reset value of 16, and a good answer must carry the held value, or 16 after a core reset. A copy of the RTL whose read-data hold register clears on a core reset fails the run in ring cycles 6 and 7 of the transfer
    * - DR-09
      - NACKs of SN 8, 16, 24 and on all map to bank 0 with the bank taken as SN[2:0]. NACK reads win the bank, the write buffer fills and the rate halves.
      - medium

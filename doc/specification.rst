@@ -548,7 +548,7 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - Poll requests on ``pdu_poll`` and poll retransmissions on all bearers
    * - top
      - ``resets``
-     - Each reset alone and both together, in mid-traffic, in each cycle of a ring transfer and from a random start state, at the minimum length, with an access in the first cycle after each
+     - Each reset alone and both together, in mid-traffic, in each cycle of a ring transfer and from a random start state, at the minimum length, with an access in the first cycle after each. Partition reads of ``POLL_PDU``, set to neither 0 nor its reset value, are cut in each ring cycle of their transfer, and a good answer must carry the held value or, after a core reset, the reset value
    * - top
      - ``ordering``
      - Requests that meet on one SN or resource, in the orders that the interface specification states

@@ -340,6 +340,85 @@
     end
   endtask
 
+  localparam bit [15:0] POLL_PDU_RESET = 16;
+  localparam string RESET_NAMES[3] = '{"core", "ring", "core and ring"};
+
+  // answers to cut partition reads, by reset kind: error, value held before, reset value, none
+  int unsigned cut_answers[3][4];
+
+  // ring cycles from the first word of a partition read to the last word of its answer
+  task automatic partition_read_cycles(output int unsigned cycles);
+    bit found;
+    ring_frame_t response;
+    int unsigned first;
+    cycles = 0;
+    for (int b = 0; b < BEARERS; b++) begin
+      @(posedge ring_clk);
+      first = u_ring.cycle;
+      u_ring.try_access(0, b, REG_POLL_PDU, 0, 60, found, response);
+      if (!found) begin
+        fail($sformatf("no answer to a read of bearer %0d POLL_PDU", b));
+      end
+      else if (u_ring.cycle - first > cycles) begin
+        cycles = u_ring.cycle - first;
+      end
+    end
+  endtask
+
+  // POLL_PDU holds neither 0 nor its reset value, so a good answer with data 0 can only be read
+  // data cleared under the reset
+  task automatic partition_read_cut(int unsigned kind, int unsigned ring_cycle, real offset_ns);
+    bit found;
+    ring_frame_t response;
+    int unsigned bearer;
+    bit [15:0] old_value;
+    string cut;
+    bearer = random_below(BEARERS);
+    old_value = 16'h0100 + random_below(16'hFE00);
+    write_partition(bearer, REG_POLL_PDU, old_value);
+    cut = $sformatf("read of bearer %0d POLL_PDU (holding %h) cut by the %s reset in ring cycle %0d (%.2f ns)",
+                    bearer, old_value, RESET_NAMES[kind], ring_cycle, offset_ns);
+
+    @(posedge ring_clk);
+    fork
+      u_ring.try_access(0, bearer, REG_POLL_PDU, 0, 120, found, response);
+      begin
+        #(offset_ns);
+        reset_pulse(kind);
+      end
+    join
+    if (kind != 0) begin
+      ring_restart();
+    end
+    if (kind != 1) begin
+      check_restart();
+    end
+
+    // an error answer, or a good one with the value before the reset or after a core reset
+    if (!found) begin
+      cut_answers[kind][3]++;
+      if (kind == 0) begin
+        fail($sformatf("no answer to a %s", cut));
+      end
+    end
+    else if (response.header[13]) begin
+      cut_answers[kind][0]++;
+    end
+    else if (response.data == old_value) begin
+      cut_answers[kind][1]++;
+    end
+    else if (kind != 1 && response.data == POLL_PDU_RESET) begin
+      cut_answers[kind][2]++;
+    end
+    else begin
+      fail($sformatf("good answer %h to a %s, expected %h%s or an error", response.data, cut, old_value,
+                     kind != 1 ? $sformatf(" or %h", POLL_PDU_RESET) : ""));
+    end
+    u_ring.idle(40);
+    u_ring.responses.delete();
+    check_partition_register(bearer, REG_POLL_PDU);
+  endtask
+
   // traffic with a reset of the given kind in the middle; an access in the first cycle after it
   task automatic reset_in_traffic(int unsigned kind);
     bit found;
@@ -414,5 +493,24 @@
         reset_during_access(kind, 10.0 * step + 0.37 * (step % 7) + 0.1 * kind, step % 3 == 2);
       end
       write_top(TOP_TICK_DIVIDER, 0);
+    end
+
+    // partition reads, cut in each ring cycle of their transfer and the two after it
+    begin
+      int unsigned transfer_cycles;
+      foreach (cut_answers[k, i]) begin
+        cut_answers[k][i] = 0;
+      end
+      partition_read_cycles(transfer_cycles);
+      $display("partition read takes %0d ring cycles", transfer_cycles);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int step = 0; step < transfer_cycles + 2; step++) begin
+          partition_read_cut(kind, step, 2.0 * ring_half_ns * step + 0.37 * (step % 7) + 0.1 * kind);
+        end
+        write_top(TOP_TICK_DIVIDER, 0);
+        $display("partition reads cut by the %s reset: %0d error, %0d held value, %0d reset value, %0d no answer",
+                 RESET_NAMES[kind], cut_answers[kind][0], cut_answers[kind][1], cut_answers[kind][2],
+                 cut_answers[kind][3]);
+      end
     end
   endtask

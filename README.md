@@ -61,7 +61,6 @@ Every figure is from the uninterrupted closure run at commit `a4b9907`, which ga
 - The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers. The hole-table registers behind them rest on random cycles in which they never changed, so the table is compared with the RTL only through the gate-level runs. The hole-table recoding (`runs/hole_table_recoding.patch`) would remove the duplicates.
 - The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and three planted bugs are caught only outside the `update_pipe` run.
 - From reading the RTL, a poll retransmission can restart t-PollRetransmit just after a good ACK_SN has stopped it, which differs from TS 38.322 (`doc/interface.rst`).
-- The design review's DR-08 (a core reset's stale answer) is covered by no bench run.
 - The partition's hold margin is +10.2 ps (+20.0 ps at release 1.0), on an input whose capturing register is clocked 15.1 ps after the budget's reference register. The flow read +14.1 ps after routing, above the route repair's aim of 10 ps, so it added no buffer. The top's clock slew at TT is 52.7 ps against 60 ps, on a leaf net whose buffer stands 9 um beyond one end of its 21 sinks (37 um to the farthest), wider than the tree's 25 um cluster setting.
 - The northern VDD bump row covers two M8 straps a bump, and a 16 um pad reaches past the north edge (`doc/integration.rst`).
 
