@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run.
+The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run. E-1 to E-5 came from the review of the plan for the functional ECO of release 1.2.
 
 Bench runs are named as the partition bench (P) or the top bench (T) selects them with ``+test=NAME``, and a run is named only where its checks judge the row's case. The two Murphi models run with ``make model``, outside CI.
 
@@ -114,3 +114,28 @@ Bench runs are named as the partition bench (P) or the top bench (T) selects the
      - low
      - CI's function checks run beside the partition's flow.
      - The CI run's time
+   * - E-1
+     - A poll retransmission restarts t-PollRetransmit in or after the cycle in which a good ACK_SN above its SN takes effect. The timer runs on for a poll that is already answered and expires again, counting ``POLL_EXPIRED`` and setting ``pdu_poll`` with nothing to poll for. TS 38.322 stops the timer on a STATUS that acknowledges POLL_SN whatever the order inside the block.
+     - high
+     - The partition keeps the last good ACK_SN and compares it with POLL_SN in every cycle, and the restart makes the retransmitted SN POLL_SN. A good ACK_SN above it keeps the timer stopped in every cycle order, and one at or below it leaves the restart standing (DR-17).
+     - P ``pollack`` (an ACK_SN above the retransmitted SN at each offset around the restart) and P ``pollstand`` (an ACK_SN at and below it), each failing on release 1.1's RTL for the first and passing on both for the second
+   * - E-2
+     - DR-08 had no run that could fail. The top bench accepted a good answer with data 0 for a read cut by a core reset, which is DR-08's failing case, because a request that reaches the node after the reset is answered with the reset value and SCRATCH resets to 0.
+     - medium
+     - The ``resets`` run reads ``POLL_PDU`` written to a value that is neither 0 nor its reset value, cuts the read with each reset kind in every ring cycle of the transfer, and rejects a good answer with data 0. It runs in the main bench, because it judges the released design, which passes it.
+     - T ``resets``, seen to fail once on a bridge whose read-data hold clears on a core reset
+   * - E-3
+     - Flip-flops that the ECO adds are plain flops from synthesis. Left so, they sit outside every scan chain, and a chain that loses a removed flop changes its polarity, because the scan flop has only QN.
+     - medium
+     - Each new flop is swapped for its scan twin and takes the chain place of a removed flop, and an inverter stands in for a removed flop that no new one replaces, so each chain keeps its length parity.
+     - The floorplan and scan check on the ECO'd partition (``make signoff``) and the scan shift in the own checks
+   * - E-4
+     - The top's sign-off, left as configured, would judge the released partition: its ``levels`` check would read the release 1.1 run, and its GDS, DRC, LVS and hand-off would carry the released partition in all eight places.
+     - high
+     - The top's ECO configuration names the ECO'd partition's run, views and GDS, and the top's GDS is streamed again from its unchanged DEF with the ECO'd partition. ``[frozen]`` holds the top's own layout unchanged.
+     - The top's ECO sign-off (``levels``, ``frozen``, ``drc``, ``lvs``)
+   * - E-5
+     - The own checks read fixed paths of the released build, so after the ECO they would still time and shift the released partition.
+     - medium
+     - ``scripts/ownchecks.sh`` takes a variant, and for release 1.2 reads the ECO configurations' netlists and parasitics, the ECO'd databases and the patched RTL.
+     - The own checks in ``make signoff``

@@ -468,9 +468,11 @@ After a good ACK_SN, every SN from TX_Next_Ack to ACK_SN - 1 that this STATUS do
 Poll
 ~~~~
 
-Each accepted notification adds one to a PDU counter and its length to a byte counter. ``pdu_poll`` is set when the PDU counter reaches ``POLL_PDU`` or the byte counter reaches 1,024 times ``POLL_BYTE`` (a threshold of 0 never triggers), and when the poll timer expires. When a notification with the poll bit is accepted, both counters and ``pdu_poll`` are cleared, its SN becomes POLL_SN, and the poll timer starts with ``T_POLL_RETRANSMIT`` ticks. A good ACK_SN above POLL_SN stops the timer.
+Each accepted notification adds one to a PDU counter and its length to a byte counter. ``pdu_poll`` is set when the PDU counter reaches ``POLL_PDU`` or the byte counter reaches 1,024 times ``POLL_BYTE`` (a threshold of 0 never triggers), and when the poll timer expires. When a notification with the poll bit is accepted, both counters and ``pdu_poll`` are cleared, its SN becomes POLL_SN, and the poll timer starts with ``T_POLL_RETRANSMIT`` ticks.
 
-When the timer expires, ``POLL_EXPIRED`` is counted and ``pdu_poll`` is set. When TX_Next - 1 is in the window, sent or NACKed, and not pending, it is then handled as a whole-PDU NACK whose descriptor has the poll bit set, and the timer restarts. Otherwise the timer stays stopped until the next poll.
+When the timer expires, ``POLL_EXPIRED`` is counted and ``pdu_poll`` is set. When TX_Next - 1 is in the window, sent or NACKed, and not pending, it is then handled as a whole-PDU NACK whose descriptor has the poll bit set, and the timer restarts in the cycle after that NACK is handled. The retransmitted SN is TX_Next - 1 as it stands when the NACK enters the update pipeline, and it becomes POLL_SN when the timer restarts. A notification with the poll bit accepted in or after the cycle in which the NACK enters the pipeline has a higher SN, which stays POLL_SN. When the retransmission is not handled as a NACK, the timer stays stopped until the next poll.
+
+The last good ACK_SN is compared with POLL_SN in every cycle. It lies above POLL_SN when the distance from POLL_SN up to ACK_SN is between 1 and half the SN range. While it does, the timer is stopped, cannot expire, and reads as stopped in ``STATUS``. A good ACK_SN takes part from the cycle after its STATUS leaves the wait for the previous STATUS (see Releases), and a new POLL_SN from the cycle after the notification or the restart that sets it. The timer therefore stops one cycle after the later of the two, in whichever order the ACK and a poll retransmission's restart fall. An ACK_SN at or below the retransmitted SN does not stop the restarted timer, because that poll is still outstanding.
 
 Latency and rates
 -----------------
@@ -758,7 +760,11 @@ Where two requests can meet on one SN, entry, register or link, the outcome is a
    * - Poll expiry and a notification with the poll bit, the expiring tick and the notification's acceptance at ``pdu_ready`` in one cycle
      - The notification wins for ``pdu_poll`` and the timer, which are cleared and restarted with its SN as POLL_SN. The expiry is still counted in ``POLL_EXPIRED``, and its retransmission goes to that new PDU with the poll bit and restarts the timer again.
    * - Poll expiry and a good ACK_SN above POLL_SN
-     - The ACK stops the timer only once it leaves its wait for the previous STATUS, so the order is free at the ports. An expiry before that point is counted and acted on as usual. If its retransmission restarts the timer in or after the cycle in which the ACK takes effect, the timer keeps running and can expire again.
+     - The ACK stops the timer only once it leaves its wait for the previous STATUS, so the order is free at the ports. An expiry up to the cycle in which it leaves the wait is counted and acted on as usual, and its retransmission can still be sent.
+   * - Poll retransmission and a good ACK_SN above the retransmitted SN
+     - The timer does not run on. An ACK that leaves its wait before the restart keeps the timer stopped from the cycle after the restart, and one that leaves it in or after the cycle of the restart stops the timer one cycle after it leaves. The timer does not expire again for that poll, and ``pdu_poll`` is not set by it.
+   * - Poll retransmission and a good ACK_SN at or below the retransmitted SN
+     - The restart stands, with the retransmitted SN as POLL_SN, and the timer can expire again.
    * - Commands for different bearers
      - Each bearer's commands arrive in stream order. A command that its partition cannot take yet holds the commands behind it in its half of the spine (bearers 0, 1, 4 and 5, or 2, 3, 6 and 7), and once the parser's output waits, ``status_tready`` falls for every bearer.
    * - Notifications for different bearers
