@@ -517,7 +517,7 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - ACK before and after ``retx_done``, and NACKs just above the lower edge right after ACK_SN
    * - partition
      - ``window``
-     - Bad and clipped NACKs, reversed and oversized ranges, late and truncated STATUS PDUs, poll expiry
+     - Bad and clipped NACKs, reversed and oversized ranges, late and truncated STATUS PDUs, poll expiry, and the poll timer against an ACK that races its expiry and restart
    * - partition
      - ``bank``
      - NACKs to one bank, with the rate measured, then NACK bursts that keep the write buffer deep while the walker writes back and notifications arrive
@@ -565,6 +565,25 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - Repeated NACKs with ``retx_ready`` low, NACKs of pending SNs whose numbers straddle 2\ :sup:`14`, and walker reads in flight across a jump
 
 The ``holes`` run holds descriptors back with ``retx_ready`` low and fills the hole table with segment NACKs of 16 distinct SNs, first spread out and then back to back. With the table full, it sends covered and uncovered ranges of the SNs in entries 12 to 15 and a segment of a new SN, which must be taken as the whole PDU and counted in ``HOLE_FULL``. It then lets the lower twelve descriptors through, gives the SN in entry 12 a new range that starts below its held one, and refills the table, and it finally frees entries 12 to 15 and takes them again with new SNs. After its rate figures, the ``bank`` run keeps the lowest SN NACKed, so the walker writes back every SN that it releases, and sends whole-PDU NACKs that fall in one bank, or in three banks in turn so that each write-back meets a read of its bank, while notifications arrive. The same NACKs are repeated while every descriptor is pending and must queue nothing. The update pipeline takes a write-buffer credit for a NACK's SN only while at least three are free, for the walker only while four are free, and for a notification only while five were free a cycle earlier. At least one credit therefore stays free, and the buffer never holds more than 15 of its 16 entries.
+
+The ``window`` run ends with three poll timer cases, which also run alone with ``+test=NAME``. Each round fills the window, sets ``T_POLL_RETRANSMIT`` to 1 and gives one expiring tick, with the ACK command placed from 7 cycles before the tick to 17 cycles after it (13 in ``pollrace``). Whether the tick expired the timer is read from ``pdu_poll``, and ``STATUS`` is read in every cycle around the tick, so bit 0 shows the restart and any cycles that the timer runs on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Rounds and checks
+   * - ``pollcancel``
+     - Four SNs with the poll bit on the last, and ACK_SN = TX_Next, at 25 offsets. After an expiry, bit 0 may read 1 only until the ACK has taken effect, one cycle longer for each cycle that the ACK comes later. Once the round has settled, bit 0 must be 0, three more ticks must leave ``POLL_EXPIRED`` and ``pdu_poll`` as the first tick left them, and no other descriptor may leave.
+   * - ``pollstands``
+     - The same offsets in three passes: ACK_SN at the retransmitted SN, one below it, and at it with the poll bit on the second SN, so that the ACK passes the first POLL_SN but not the retransmitted one. After an expiry the retransmission must come, bit 0 must read 1, and the next tick must expire the timer and retransmit the SN again. In the third pass an ACK that takes effect before the tick stops the timer, and no expiry is expected.
+   * - ``pollrace``
+     - One SN with the poll bit, at 21 offsets, so that the expiry moves across the ACK that releases that SN. A retransmission of the SN is accepted only while its handle has not been released at the port.
+
+A copy of the bench that prints the cycles of the expiry, the restart and the ACK's entry into the walk, kept outside the repository, shows the orders that ``pollcancel`` reaches. At 7 offsets the ACK takes effect before the expiry and nothing expires. At 6 it takes effect from the cycle of the expiry to one cycle before the restart, at 1 in the cycle of the restart, and at 11 from one to 11 cycles after it, where bit 0 reads 1 for as many cycles. Every expiry is retransmitted, because the claim stops the walker before it reaches the last SN.
+
+On the RTL of release 1.1 (``git checkout main -- rtl/rlc_window``), ``pollcancel`` fails from the first offset at which the ACK falls between the expiry and the restart (``timer runs on behind an ACK_SN above the retransmitted SN, offset -2``, then ``POLL_EXPIRED is 2 after further ticks at offset -2, expected 1``). The first two passes of ``pollstands`` pass, and the third fails once the ACK comes after the restart (``restart cancelled by an ACK_SN at or below the retransmitted SN, offset 6, pass 2``), because release 1.1 kept the poll PDU's SN as POLL_SN. ``pollrace`` fails there at 8 offsets, where ``STATUS`` reads 1 once the round has settled (``register 0000000c reads 0001, expected 0000``).
 
 The sustained workload prints ``FIGURE sustained_cycles``, ``FIGURE sustained_retx`` and ``FIGURE sustained_releases``, and the partition bench also prints ``FIGURE nack_latency``.
 
@@ -693,7 +712,7 @@ A copy of the ``options`` run with added error statements, outside ``make model`
 
 The last point lies exactly at the bound, so the run holds nothing that follows such a poll. A plain copy of the run at depth 20, also outside ``make model``, passes with 16,341,017 states in 256 s. That is too close to the limit of 300 s, so ``make model`` keeps depth 19.
 
-The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three and commits ``1eb455f`` and ``ae4602a`` the fourth, and the runs of ``make model`` check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs, and the fourth in its case ``pollrace``, which ends the ``window`` run. Each also runs alone with ``+test=NAME``. The ``pollrace`` case gives a poll expiry at 35 offsets around the walker's release of the last SN, and accepts a retransmission of that SN only while its handle has not been released. On the RTL before the fix it failed at one offset, where the release came one cycle before the injection, and the case never met the variant in which both fall in one cycle. The bench was not run for this table.
+The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three and commits ``1eb455f`` and ``ae4602a`` the fourth, and the runs of ``make model`` check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs, and the fourth in its case ``pollrace``, which ends the ``window`` run. Each also runs alone with ``+test=NAME``. The first form of ``pollrace`` gave a second poll expiry at 35 offsets around the walker's release of the last SN, while the timer ran on behind the STATUS that acknowledged it, and accepted a retransmission of that SN only while its handle had not been released. On the RTL before the fix it failed at one offset, where the release came one cycle before the injection, and it never met the variant in which both fall in one cycle. Since release 1.2 that ACK stops the timer one cycle after it takes effect, and the walker reaches the SN later, so no expiry can meet the release. The case now sweeps the first expiry across the ACK instead and keeps its acceptance rule. Its closest expiring tick comes 16 cycles before the release word at the port, and the Murphi ``options`` run remains the only check of the release in the cycle of ``poll_claim``. The bench was not run for this table.
 
 * Stale mark (``update_pipe.marks``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skipped the SN by ``head_skip``, which checked neither the older front nor the compares against cycles 2 to 4, and the walk ended without the release that this STATUS acknowledges. In the bench's ``marks`` case the release of SN 0 never came. ``head_skip`` now also requires ``head_clear``, so a mark counts only once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past the SN.
 * Freed hole entry (``update_pipe.freed``). A whole-PDU NACK and a segment NACK of the same SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` came after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queued the whole PDU. The segment NACK still read the freed entry as seen and not covering, and it queued a segment that the pending whole PDU covers. In the bench's ``freed`` case both descriptors left. The lookup now keeps a seen bit and a hit bit for every entry through cycles 2 and 3, and cycle 3 counts only the entries that are still valid.
