@@ -118,7 +118,7 @@ Bench runs are named as the partition bench (P) or the top bench (T) selects the
      - A poll retransmission restarts t-PollRetransmit in or after the cycle in which a good ACK_SN above its SN takes effect. The timer runs on for a poll that is already answered and expires again, counting ``POLL_EXPIRED`` and setting ``pdu_poll`` with nothing to poll for. TS 38.322 stops the timer on a STATUS that acknowledges POLL_SN whatever the order inside the block.
      - high
      - The partition keeps the last good ACK_SN and compares it with POLL_SN in every cycle, and the restart makes the retransmitted SN POLL_SN. A good ACK_SN above it keeps the timer stopped in every cycle order, and one at or below it leaves the restart standing (DR-17).
-     - P ``pollack`` (an ACK_SN above the retransmitted SN at each offset around the restart) and P ``pollstand`` (an ACK_SN at and below it), each failing on release 1.1's RTL for the first and passing on both for the second
+     - P ``window``, whose cases ``pollcancel`` (an ACK_SN above the retransmitted SN at 25 offsets around the expiry and the restart) and ``pollstands`` (an ACK_SN at and below it) fail on release 1.1's RTL. ``pollstands`` fails there only where the ACK_SN lies above the poll PDU's SN, which release 1.1 kept as POLL_SN
    * - E-2
      - DR-08 had no run that could fail. The top bench accepted a good answer with data 0 for a read cut by a core reset, which is DR-08's failing case, because a request that reaches the node after the reset is answered with the reset value and SCRATCH resets to 0.
      - medium
