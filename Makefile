@@ -73,6 +73,7 @@ rlc_window-clean:
 
 include flow/lectoure_rlc.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # sign-off and checks
 SIGNOFF ?= signoff

@@ -1,0 +1,48 @@
+# Functional ECO of the routed partition. The patched RTL's netlist comes from the frozen synthesis
+# script; the cones of the registers that eco/rlc_window.registers names are copied from it into the
+# released database, and the result goes through placement, routing, route repair and the final
+# stage in the eco variant.
+RLC_WINDOW_ECO_RESULTS = build/rlc_window/results/asap7/rlc_window/eco
+RLC_WINDOW_ECO_BASE ?= $(RLC_WINDOW_RESULTS)/6_final.odb
+RLC_WINDOW_ECO_NETLIST ?= $(RLC_WINDOW_ECO_RESULTS)/1_2_yosys.v
+RLC_WINDOW_ECO_REGISTERS ?= eco/rlc_window.registers
+
+RLC_WINDOW_ECO_ORFS = $(RLC_WINDOW_ORFS) FLOW_VARIANT=eco \
+	ECO_RELEASE_ODB=$(abspath $(RLC_WINDOW_ECO_BASE)) \
+	ECO_NETLIST=$(abspath $(RLC_WINDOW_ECO_NETLIST)) \
+	ECO_REGISTERS=$(abspath $(RLC_WINDOW_ECO_REGISTERS))
+
+.PHONY: rlc_window-eco rlc_window-eco-netlist rlc_window-eco-place rlc_window-eco-route
+.PHONY: rlc_window-eco-repair rlc_window-eco-clean
+
+$(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb: $(RLC_WINDOW_ECO_BASE) $(RLC_WINDOW_ECO_NETLIST) \
+  $(RLC_WINDOW_ECO_REGISTERS) flow/eco/netlist.py $(KIT_MACROS)
+	$(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/netlist.py RUN_LOG_NAME_STEM=5_1_eco_netlist
+
+$(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb: $(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb flow/eco/place.tcl
+	$(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/place.tcl RUN_LOG_NAME_STEM=5_2_eco_place
+
+$(RLC_WINDOW_ECO_RESULTS)/5_route.odb: $(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb flow/eco/route.tcl
+	$(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
+
+# route repair as in the released flow; its database stands in for the fill step's
+$(RLC_WINDOW_ECO_RESULTS)/5_4_route_repair.odb: $(RLC_WINDOW_ECO_RESULTS)/5_route.odb \
+  flow/common/route_repair.tcl flow/common/end_stubs.tcl flow/common/extract.tcl
+	$(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $@ $(RLC_WINDOW_ECO_RESULTS)/6_1_fill.odb
+	cp $(RLC_WINDOW_ECO_RESULTS)/5_4_route_repair.sdc $(RLC_WINDOW_ECO_RESULTS)/6_1_fill.sdc
+
+$(RLC_WINDOW_ECO_RESULTS)/6_final.gds: $(RLC_WINDOW_ECO_RESULTS)/5_4_route_repair.odb
+	$(RLC_WINDOW_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+rlc_window-eco-netlist: $(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb
+rlc_window-eco-place: $(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb
+rlc_window-eco-route: $(RLC_WINDOW_ECO_RESULTS)/5_route.odb
+rlc_window-eco-repair: $(RLC_WINDOW_ECO_RESULTS)/5_4_route_repair.odb
+rlc_window-eco: $(RLC_WINDOW_ECO_RESULTS)/6_final.gds
+
+# the new netlist stays
+rlc_window-eco-clean:
+	find $(RLC_WINDOW_ECO_RESULTS) -mindepth 1 ! -name 1_2_yosys.v -delete
+	rm -rf build/rlc_window/logs/asap7/rlc_window/eco build/rlc_window/reports/asap7/rlc_window/eco
+	rm -rf build/rlc_window/objects/asap7/rlc_window/eco
