@@ -22,8 +22,16 @@ $(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb: $(RLC_WINDOW_ECO_BASE) $(RLC_WIND
 $(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb: $(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb flow/eco/place.tcl
 	$(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/place.tcl RUN_LOG_NAME_STEM=5_2_eco_place
 
+# The route stage runs again, up to twice, when the router stops on a pin without an access point.
+# Each attempt adds those pins' nets to 5_3_eco_route.nets.
 $(RLC_WINDOW_ECO_RESULTS)/5_route.odb: $(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb flow/eco/route.tcl
-	$(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
+	rm -f $(RLC_WINDOW_ECO_RESULTS)/5_3_eco_route.nets
+	for attempt in 1 2 3; do \
+	  rm -f $(RLC_WINDOW_ECO_RESULTS)/5_3_eco_route.retry; \
+	  $(RLC_WINDOW_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl \
+	    RUN_LOG_NAME_STEM=5_3_eco_route_$$attempt && exit 0; \
+	  test -e $(RLC_WINDOW_ECO_RESULTS)/5_3_eco_route.retry || exit 1; \
+	done; exit 1
 
 # route repair as in the released flow; its database stands in for the fill step's
 $(RLC_WINDOW_ECO_RESULTS)/5_4_route_repair.odb: $(RLC_WINDOW_ECO_RESULTS)/5_route.odb \
