@@ -32,20 +32,34 @@ if {[file exists $retry_file]} {
   close $handle
 }
 
-# The edits were made in earlier sessions, so the router learns of each marked net here: every
-# pin is taken off and put back once the incremental session is open.
+# The edits were made in earlier sessions, so the global router would keep the old guides of the
+# marked nets and give the new ones none. Each marked net is therefore built anew, under its own
+# name, while the incremental session is open, and the router then routes all of them.
+proc eco_renew {block net} {
+  set name [$net getName]
+  set copy [odb::dbNet_create $block "${name}_eco_renew"]
+  $copy setSigType [$net getSigType]
+  $copy setNonDefaultRule [$net getNonDefaultRule]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
+}
+
 global_route -start_incremental
 set destroyed 0
 foreach net $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  eco_renew $block $net
 }
 global_route -end_incremental
 puts "eco route: [llength $reroute] nets to route again, $destroyed of them had wires"
