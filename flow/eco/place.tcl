@@ -164,10 +164,9 @@ foreach inst $new_cells {
 }
 
 # legalize the new cells alone
-# A site of room on each side of a new cell leaves its pins and its neighbours' reachable. Without
-# it the router kept 67 violations among the new flops.
-# set_placement_padding takes names, which the flops' escaped brackets break, so the placer's
-# own command takes the instances.
+# A site of room on each side of a new cell keeps its pins and its neighbours' within reach of the
+# router. set_placement_padding takes names, which the flops' escaped brackets break, so the
+# placer's own command takes the instances.
 foreach inst $new_cells {
   dpl::set_padding_inst $inst 1 1
 }
