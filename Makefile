@@ -178,7 +178,7 @@ signoff: $(KIT_MACROS)
 rlc_window-eco-signoff: $(KIT_MACROS)
 	$(MAKE) eco-sources
 	$(MAKE) rlc_window-eco-synth
-	$(MAKE) rlc_window-eco ECO_CORES=4
+	$(MAKE) rlc_window-eco
 	scripts/check_floorplan.sh $(RLC_WINDOW_ECO_RESULTS)/6_final.odb flow/rlc_window/config.mk
 	$(MAKE) lectoure_rlc-views RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_ECO_RESULTS)/6_final.odb \
 	  LECTOURE_RLC_VIEWS=$(LECTOURE_RLC_ECO_VIEWS) LECTOURE_RLC_CORES=4
@@ -234,7 +234,6 @@ eco-sources:
 
 .PHONY: rlc_window-eco-synth lectoure_rlc-eco-gds
 
-RLC_WINDOW_ECO_RESULTS = build/rlc_window/results/asap7/rlc_window/eco
 LECTOURE_RLC_ECO_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/eco
 LECTOURE_RLC_ECO_VIEWS = build/lectoure_rlc/partition_eco
 

@@ -1,5 +1,28 @@
-include = "signoff/rlc_window.limits.toml"
+include = ["signoff/rlc_window.limits.toml", "signoff/rlc_window_eco.frozen.toml"]
 design = "designs/rlc_window_eco.json"
+
+# ECO targets, from the netlist stage before placement and routing: 884 cells added (864 cone gates,
+# 19 flops and a scan inverter), 357 removed and 1,723 nets whose pins change. Route repair may add a
+# few hold buffers, and the router moves some neighbouring wires, so those two targets have room.
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 357
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2300
 
 [files]
 synth = "build/rlc_window/results/asap7/rlc_window/eco/1_2_yosys.v"
