@@ -179,7 +179,7 @@ rlc_window-eco-signoff: $(KIT_MACROS)
 	$(MAKE) eco-sources
 	$(MAKE) rlc_window-eco-synth
 	$(MAKE) rlc_window-eco
-	scripts/check_floorplan.sh $(RLC_WINDOW_ECO_RESULTS)/6_final.odb flow/rlc_window/config.mk
+	scripts/check_floorplan.sh $(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb flow/rlc_window/config.mk
 	$(MAKE) lectoure_rlc-views RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_ECO_RESULTS)/6_final.odb \
 	  LECTOURE_RLC_VIEWS=$(LECTOURE_RLC_ECO_VIEWS) LECTOURE_RLC_CORES=4
 	$(SIGNOFF) run signoff/rlc_window_eco.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rlc_window_eco
@@ -248,7 +248,8 @@ rlc_window-eco-synth: $(KIT_MACROS)
 # The top's own layout stays as released. Its final files are copied into the eco variant, and its
 # GDS is streamed again from the same DEF with the ECO'd partition's GDS.
 lectoure_rlc-eco-gds: $(KIT_MACROS)
-	mkdir -p $(LECTOURE_RLC_ECO_RESULTS)
+	mkdir -p $(LECTOURE_RLC_ECO_RESULTS) $(subst /results/,/logs/,$(LECTOURE_RLC_ECO_RESULTS)) \
+	  $(subst /results/,/reports/,$(LECTOURE_RLC_ECO_RESULTS)) $(subst /results/,/objects/,$(LECTOURE_RLC_ECO_RESULTS))
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
 	  cp $(LECTOURE_RLC_RESULTS)/$$file $(LECTOURE_RLC_ECO_RESULTS)/$$file || exit 1; \
 	done
