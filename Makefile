@@ -242,7 +242,7 @@ LECTOURE_RLC_ECO_VIEWS = build/lectoure_rlc/partition_eco
 rlc_window-eco-synth: $(KIT_MACROS)
 	test -d $(ECO_SRC)/rtl || { echo "no patched sources in $(ECO_SRC): run make eco-sources"; exit 1; }
 	$(RLC_WINDOW_ORFS) FLOW_VARIANT=eco \
-	  VERILOG_FILES="$$(LC_ALL=C ls $(CURDIR)/$(ECO_SRC)/rtl/rlc_window/*.sv) $$(LC_ALL=C ls $(CURDIR)/$(ECO_SRC)/rtl/common/*.sv)" \
+	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/rlc_window/*.sv)) $(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/common/*.sv))" \
 	  synth
 
 # The top's own layout stays as released. Its final files are copied into the eco variant, and its
