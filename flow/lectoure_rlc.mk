@@ -20,12 +20,15 @@ RLC_WINDOW_VIEW_SOURCE ?= $(firstword $(wildcard $(addprefix $(RLC_WINDOW_RESULT
 .PHONY: lectoure_rlc-cts lectoure_rlc-grt lectoure_rlc-route lectoure_rlc-final
 .PHONY: lectoure_rlc-check-floorplan lectoure_rlc-image lectoure_rlc-clean
 
+# the flow variant of the view's database, whose SDC and SPEF the views read
+RLC_WINDOW_VIEW_VARIANT = $(notdir $(patsubst %/,%,$(dir $(RLC_WINDOW_VIEW_SOURCE))))
+
 # one session a corner, since a view written with both corners loaded takes the slow clock-to-output
 define lectoure_rlc_write_views
 	@test -n "$(RLC_WINDOW_VIEW_SOURCE)" || { echo "no placed rlc_window database in $(RLC_WINDOW_RESULTS)"; exit 1; }
 	mkdir -p $(LECTOURE_RLC_VIEWS)
 	for corner in slow fast typical; do \
-	  $(RLC_WINDOW_ORFS) run CORNERS=$$corner \
+	  $(RLC_WINDOW_ORFS) run CORNERS=$$corner FLOW_VARIANT=$(RLC_WINDOW_VIEW_VARIANT) \
 	    RUN_SCRIPT=$(CURDIR)/flow/lectoure_rlc/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    PARTITION_ODB=$(abspath $(RLC_WINDOW_VIEW_SOURCE)) VIEWS_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) \
 	    LOG_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) OBJECTS_DIR=$(abspath $(LECTOURE_RLC_VIEWS)) \
