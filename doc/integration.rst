@@ -5,6 +5,30 @@ Integration
 
 The block is signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run on that build passed with 30 checks, and the project's own checks passed. An uninterrupted ``make signoff`` from a clean clone at commit ``a4b9907`` repeated that run, with both ``--release`` runs on its build, and gave the same verdicts and the same figures, so every figure below holds for both. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the partition's t-PollRetransmit logic by ECO on the signed-off layout of release 1.1. A good ACK_SN above POLL_SN now stops the timer whatever the order of the ACK and a poll retransmission's restart, and that restart makes the retransmitted SN POLL_SN (interface specification, Poll). Nothing else in the function changes, and the register map, pin list, pin order, outline, placement of every unchanged cell and the clock tree of the partition stay as released. The top's own layout does not change. Its GDS is streamed again from the released DEF with the ECO'd partition in all eight places.
+
+An integrator of release 1.1 must take these views again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Why
+   * - GDS of the block
+     - Carries the ECO'd partition in all eight places
+   * - Liberty of the block and of the partition
+     - Written again from the ECO'd partition, one corner a session
+   * - Partition netlist and SPEF
+     - 884 cells added and 357 removed in the partition, and their nets routed again
+   * - Manifest
+     - Names release 1.2 and the ECO's patch with its checksum
+
+The block's LEF, pin list and outline are unchanged, and so are the top's own netlist and SPEF. ``make signoff-base`` still builds release 1.1, and ``make handoff HANDOFF_VARIANT=base`` delivers its views.
+
 Views
 -----
 

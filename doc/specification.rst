@@ -246,7 +246,7 @@ Poll timer
 
 ``poll_timer`` keeps the PDU and byte counters since the last poll and the t-PollRetransmit timer, which counts ``tick`` pulses from the top's ``tick_gen``. When the timer expires and the interface's conditions for a poll retransmission hold, a one-SN whole-PDU NACK of TX_Next - 1 with the poll flag is injected into cycle 1. The expiry is claimed in its own cycle, and from the next cycle the walker is stopped until the NACK has been written back. The injection also waits while a release of the walker is still on its way into TX_Next_Ack, and it is dropped if the window has emptied, so the poll never names an SN that has been released. The NACK is taken when the expander is free. It follows the ordinary NACK rules, including the count and the pending check.
 
-The timer stops on its own compare, not on an event. ``update_pipe`` keeps the last good ACK_SN (``ack_sn``), loaded in the cycle in which the ACK starts the walker, and ``poll_timer`` compares it with POLL_SN in every cycle with the same distance rule as the window check. While ACK_SN lies above POLL_SN the timer output reads as stopped, cannot expire, and is cleared at the next edge. A poll retransmission that is handled in cycle 3 restarts the timer one cycle later and loads its SN (``queue_sn``) as POLL_SN, unless a notification with the poll bit was taken since the injection (``poll_newer``), whose higher SN stays. The order of the ACK and the restart therefore no longer matters, which release 1.1 got wrong: it stopped the timer on a pulse from the ACK, which a later restart overrode. This changed in release 1.2 by ECO on the released layout.
+The timer stops on its own compare, not on an event. ``update_pipe`` keeps the last good ACK_SN (``ack_sn``), loaded in the cycle in which the ACK starts the walker, and ``poll_timer`` compares it with POLL_SN in every cycle with the same distance rule as the window check. While ACK_SN lies above POLL_SN the timer output reads as stopped, cannot expire, and is cleared at the next edge. A poll retransmission that is handled in cycle 3 restarts the timer one cycle later and loads its SN (``queue_sn``) as POLL_SN, unless a notification with the poll bit was taken since the injection (``poll_newer``), whose higher SN stays. The order of the ACK and the restart therefore does not matter. Release 1.1 stopped the timer on a pulse from the ACK instead, and a restart in or after that cycle overrode it. Release 1.2 made the change by ECO on the released layout.
 
 Memories
 --------

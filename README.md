@@ -70,40 +70,44 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the partition through detailed placement with the floorplan and scan check and an early sign-off, synthesizes the top with its early sign-off, and runs the self-tests of the project's own checks and the four-state reset simulation.
+It applies the patches in `eco/` to a copy of the sources, runs `signoff run --only lock,design,bench,coverage,mutants` on both ECO configurations and `--only lock,design,bench` on both release 1.1 configurations, takes the partition through detailed placement with the floorplan and scan check and an early sign-off, synthesizes the top with its early sign-off, and runs the self-tests of the project's own checks and the four-state reset simulation.
 
-The whole build and sign-off is
+The whole build and sign-off of release 1.2 is
 
     make signoff
 
-which takes both levels from RTL to GDS (the partition on 8 threads in about an hour, its views one corner a session, then the top on 8 threads in about 50 minutes, while the partition's `signoff run` goes on beside it on 4 cores), runs the top's `signoff run` in both modes, and then `scripts/ownchecks.sh`: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes both runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
+It takes the partition from RTL to GDS as released (about an hour on 8 threads). Then two branches run side by side. One writes the partition's views one corner a session and takes the top from RTL to GDS on 8 threads (about 50 minutes). The other applies the patches, synthesizes the patched copy with the frozen script, runs the ECO stages on the routed partition on 7 threads, checks the ECO'd floorplan and scan chains, writes the ECO'd partition's views and runs its `signoff run` on 4 cores. The top's GDS is then streamed again with the ECO'd partition, the top's ECO configuration is signed off, and `scripts/ownchecks.sh` runs on the ECO'd hierarchy: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation of the patched RTL and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
 
 | Target | What it does |
 |---|---|
-| `make rlc_window-final` | Partition from RTL to GDS |
+| `make rlc_window-final` | Partition from RTL to GDS, as released |
 | `make lectoure_rlc-views` | Partition LEF and Liberty (slow, fast, typical) and its mean register clock arrival, from its furthest database |
 | `make lectoure_rlc-final` | Top from RTL to GDS |
-| `make signoff` | Both levels, both sign-off runs and the own checks |
-| `make ownchecks` | The own checks alone, on the last sign-off runs' netlists and parasitics |
+| `make eco-sources` | The patched copy of `rtl/`, `tb/` and `macros/` in `build/eco/src` |
+| `make rlc_window-eco` | The ECO stages on the routed partition, to its ECO'd GDS (after `make rlc_window-eco-synth`) |
+| `make signoff` | Release 1.2: both levels, the ECO, both ECO sign-off runs and the own checks |
+| `make signoff-base` | Release 1.1 as signed off: both levels, both sign-off runs and the own checks |
+| `make ownchecks` | The own checks alone, on the ECO runs' netlists and parasitics (`make ownchecks-base` for release 1.1) |
 | `make lectoure_rlc-image` | The routed pictures of both levels |
-| `make handoff` | The hand-off views of both levels in `build/handoff/`, read back, with a manifest (after `make signoff`) |
+| `make handoff` | The hand-off views of release 1.2 in `build/handoff/`, read back, with a manifest that names the ECO's patches (after `make signoff`) |
 | `make model` | The two Murphi protocol models (outside CI) |
-| `make bench` | The benches of both levels through the sign-off tool |
+| `make bench` | The benches of both releases through the sign-off tool |
 
 ## Tools
 
-The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as sign-off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and, for `make model`, Debian's `rumur`. The kit setup script `kit/setup.sh` builds the list of macro views of the new release without the withdrawn `fakeram_256x64`, and `scripts/check_withdrawn_shape.sh` fails on any netlist or list that names it.
+The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as sign-off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, GNU `patch` and, for `make model`, Debian's `rumur`. The kit setup script `kit/setup.sh` builds the list of macro views of the new release without the withdrawn `fakeram_256x64`, and `scripts/check_withdrawn_shape.sh` fails on any netlist or list that names it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `rlc_window/`, `lectoure_rlc/` |
+| `rtl/` | SystemVerilog of release 1.1, one module per file: `common/` wrappers, `rlc_window/`, `lectoure_rlc/` |
+| `eco/` | The patches of release 1.2, the ECO's register list and its router retry list |
 | `macros/` | Behavioural models of the two SRAM macros |
 | `tb/` | Reference model and the two self-checking benches |
 | `model/` | Murphi models of the ARQ messages and the update pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and Tcl hooks of both levels |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, and the ECO stages (`flow/eco/`) |
 | `kit/` | Kit setup for the SRAM release |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
