@@ -713,6 +713,32 @@ The outline, pins, grid, bump centres, DRC, LVS, the scan chains and the bench r
 Sign-off status and open items
 ------------------------------
 
+.. list-table:: Sign-off of release 1.2, ``make signoff`` at commit ``84e6efa``
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Run
+     - Verdict
+     - Checks not passed
+   * - Partition ECO sign-off (``signoff run signoff/rlc_window_eco.toml``)
+     - SIGNOFF PASS, 29 checks passed
+     - None
+   * - Partition ECO release run on the same build (``--release``)
+     - SIGNOFF PASS, 30 checks passed
+     - None
+   * - Top ECO sign-off (``signoff run signoff/lectoure_rlc_eco.toml``)
+     - SIGNOFF PASS, 30 checks passed, ``levels`` and ``frozen`` among them
+     - None
+   * - Top ECO release run on the same build (``--release``)
+     - TOP_RELEASE_PLACEHOLDER
+     - TOP_RELEASE_REST_PLACEHOLDER
+   * - Own checks (``scripts/ownchecks.sh``, variant ``eco``)
+     - 9 of 9 checks passed
+     - None
+
+In release 1.2 the partition's setup margin at SS is +8.6 ps (+19.8 ps in release 1.1) and the flat one +8.4 ps (+19.6 ps), because two gates that the ECO copied load the output of ``u_walker.read_ptr[0]`` on an unchanged walker path. Its hold at FF is +10.6 ps. The record of the ECO (``runs/eco_1_2.rst``) gives the cause and the other figures. The tables below are those of release 1.1.
+
+
 .. list-table:: Sign-off, closure run for release 1.1 (commit ``025b9d2``); the uninterrupted run at commit ``a4b9907`` gave the same verdicts
    :header-rows: 1
    :widths: 22 22 56

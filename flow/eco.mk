@@ -20,7 +20,7 @@ RLC_WINDOW_ECO_ORFS = $(RLC_WINDOW_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 	ECO_REGISTERS=$(abspath $(RLC_WINDOW_ECO_REGISTERS))
 
 .PHONY: rlc_window-eco rlc_window-eco-netlist rlc_window-eco-place rlc_window-eco-route
-.PHONY: rlc_window-eco-repair rlc_window-eco-clean rlc_window-eco-frozen
+.PHONY: rlc_window-eco-repair rlc_window-eco-clean rlc_window-eco-frozen rlc_window-eco-image
 
 $(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb: $(RLC_WINDOW_ECO_BASE) $(RLC_WINDOW_ECO_NETLIST) \
   $(RLC_WINDOW_ECO_REGISTERS) flow/eco/netlist.py $(KIT_MACROS)
@@ -70,3 +70,9 @@ rlc_window-eco-clean:
 # flop that it added. It is committed, so that a later ECO run that changes anything else fails.
 rlc_window-eco-frozen: $(RLC_WINDOW_ECO_RESULTS)/5_1_eco_netlist.odb
 	$(OPENROAD) -python -exit -no_splash scripts/eco_frozen.py $(RLC_WINDOW_ECO_BASE) $< signoff/rlc_window_eco.frozen.toml
+
+# the routed picture of the ECO'd partition, as the released ones are made
+rlc_window-eco-image:
+	mkdir -p build/images
+	INPUT=$(RLC_WINDOW_ECO_RESULTS)/6_final.odb OUTPUT=build/images/rlc_window_eco_routed.png WIDTH=720 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/lectoure_rlc/image.tcl

@@ -45,7 +45,7 @@ handoff: $(KIT_MACROS)
 	cp $(HANDOFF_PARTITION_RESULTS)/6_final.gds $(HANDOFF)/rlc_window/rlc_window.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/lectoure_rlc/lectoure_rlc.gds
 	for level in rlc_window lectoure_rlc; do \
-	  run=$(SIGNOFF_OUT)/$$level$(HANDOFF_RUN_SUFFIX); \
+	  run=$(SIGNOFF_OUT)/$${level}$(HANDOFF_RUN_SUFFIX); \
 	  cp $$run/layout/final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $$run/parasitics/SS.spef $(HANDOFF)/$$level/$${level}_SS.spef && \
 	  cp $$run/parasitics/FF.spef $(HANDOFF)/$$level/$${level}_FF.spef || exit 1; \
@@ -60,7 +60,7 @@ handoff: $(KIT_MACROS)
 	  for mode in func shift; do \
 	    $(HANDOFF_ORFS) CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/scripts/handoff/constraints.tcl \
 	      RUN_LOG_NAME_STEM=constraints_$${level}_$$mode LEVEL=$$level MODE=$$mode \
-	      SIGNOFF_ODB=$(abspath $(SIGNOFF_OUT))/$$level$(HANDOFF_RUN_SUFFIX)/layout/final.odb \
+	      SIGNOFF_ODB=$(abspath $(SIGNOFF_OUT))/$${level}$(HANDOFF_RUN_SUFFIX)/layout/final.odb \
 	      CONSTRAINTS=$(CURDIR)/constraints/$$level.$$mode.sdc || exit 1; \
 	  done; \
 	done

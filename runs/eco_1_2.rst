@@ -100,4 +100,100 @@ The stages were developed on a copy of the release 1.1 build at 8 threads. These
 
 The placed database of that development run passed ``signoff run --only equiv`` (5,395 registers, 151 outputs and 738 macro inputs, no point left), and its ``scan_shift.sh`` run passed on 8 whole chains with 527 bits checked.
 
-RELEASE_RUN_PLACEHOLDER
+The release run
+---------------
+
+Release 1.2 was made by one ``make signoff SIGNOFF_RECORD=--record`` at commit ``84e6efa``, started at 15:08 and ended with exit 0 after 6,846 s. It ran in a clone whose ``build/`` held only the partition's release 1.1 stages, built by ``make rlc_window-final`` in the same clone at commit ``2fa205d`` from the same frozen sources. ``make signoff`` found them up to date and only streamed the partition's GDS again. That partition database equals the one of the release 1.1 runs byte for byte, and so does the top's DEF. The top's database file differs from release 1.1's in its bytes but not in the DEF written from it.
+
+Four earlier starts of the run were stopped, each within ten minutes, and each fault was mended in the commit named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start at
+     - Fault
+     - Mended in
+   * - ``5974a3a``
+     - A trial of the top's GDS stream on the release 1.1 build failed, because the eco variant's log folder did not exist
+     - ``9c070fc``
+   * - ``9c070fc``
+     - The ECO synthesis stopped at once: a shell listing put line breaks into ``VERILOG_FILES``
+     - ``b7f842b``
+   * - ``b7f842b``
+     - A trial showed that the ECO'd partition's views would read the released partition's SDC and SPEF, which belong to the base variant
+     - ``6bc7b80``
+   * - ``6bc7b80``
+     - A trial of the top's ``frozen`` check stopped with "frozen.start is the final layout itself", because the unchanged top's database equals the released one
+     - ``84e6efa``, where the start is the released DEF
+
+.. list-table:: Partition ECO stages in the release run (7 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis of the patched copy
+     - 2 min
+     - 44,919 cells (44,541 at release 1.1)
+   * - ``5_1_eco_netlist``
+     - 4 s
+     - 884 cells added, 357 removed, 1,723 nets touched
+   * - ``5_2_eco_place``
+     - 15 s
+     - 0 unchanged cells moved, new cells moved 1.17 um on average and 4.79 um at most
+   * - ``5_3_eco_route``
+     - 16 min
+     - 1,367 nets built anew (483 had wires), first attempt, violations 1,816, 278, 258, 8 and 0
+   * - ``5_4_route_repair``
+     - 1.5 min
+     - Extracted setup +8.6 ps, hold +14.7 ps, no slew or capacitance miss, so no repair round
+   * - Final report and GDS
+     - 3 min
+     -
+
+The floorplan and scan check on the placed ECO database passed all 10 items, with 8 chains of 672 to 674 flops, no flop off a chain, and 5,395 scan flops and clock gates on ``scan_en``.
+
+.. list-table:: Timing before and after, sign-off of each level and flat timing in the own checks
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Partition setup at SS
+     - +19.8 ps
+     - +8.6 ps (``u_walker.read_ptr[0]`` to ``u_walker.slot_pending[7]``)
+   * - Partition hold at FF
+     - +10.2 ps
+     - +10.6 ps (``pdu_data[43]`` to ``u_update.p_data[43]``)
+   * - Top setup at SS, hold at FF
+     - +78.3 ps, +10.1 ps
+     - +78.3 ps, +10.1 ps
+   * - Flat ``func`` setup at SS, hold at FF
+     - +19.6 ps, +10.1 ps
+     - +8.4 ps, +11.0 ps
+
+The partition's setup path is unchanged logic. Its start register's output now also drives two gates of the copied cones (``eco__55009_`` and ``eco__55032_``), so the register's clock-to-output rose from 117.3 to 127.2 ps and the path's slack from +24.8 to +8.6 ps. The copy taps the existing register outputs rather than a buffered copy, which a later ECO could change.
+
+The partition's ECO configuration gave SIGNOFF PASS with 29 checks passed. ``frozen`` passed its 7 items, with the 357 removed cells and 39 clock-tree changes (19 added and 20 removed flops) under ``except``. Its figures are 884 cells added, 357 removed, 0 resized, 0 moved and 1,858 nets rerouted, inside the goals of 900, 357, 0, 0 and 2,300. ``equiv`` proved all 6 items against the patched synthesis netlist, and ``rtl`` passed against the patched RTL. The top's ECO configuration gave SIGNOFF PASS with 30 checks passed. Its ``frozen`` passed 27 items (every kept kind, and wires, vias and fill on M1 to M9) with nothing added, removed, moved or rerouted, and ``levels`` read the ECO'd partition's run. The mutant draws caught 26 of 30 (86.7%) and 20 of 20 at the partition, and 27 of 30 and 17 of 20 at the top.
+
+.. list-table:: Own checks on the ECO'd hierarchy (``scripts/ownchecks.sh``, variant ``eco``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - pass; ``func`` setup +8.4 ps at SS, hold +11.0 ps at FF; ``shift`` setup +596.9 ps at SS
+   * - Clock insertion and skew
+     - pass; latest 473.3 ps from the top's port, 225.5 ps in a partition; skew 74.8 ps across the block, 26.8 ps in each partition
+   * - Partition utilization
+     - pass; 54.5%
+   * - Channel widths
+     - pass; 11.968 um, spine 20.230 um
+   * - SLVT share
+     - pass; partition 12.4%, top 5.9%
+   * - Four-state reset simulation of the patched RTL
+     - pass; no unknown control or data
+   * - Scan shift
+     - pass; 8 chains, 47,200 flops, longest 6,110, 2,200 bits checked without error
+
+RELEASE_RUNS_PLACEHOLDER

@@ -307,3 +307,8 @@ Both benches were run from the RTL with Verilator's random start (``+verilator+r
      - pass
 
 Sign-off ran with the new model on the build of the uninterrupted closure run, at ``a09aa5f`` (``signoff run --only lock,design,bench,gatesim,coverage,mutants`` at each level). The partition passed its benches and 24 of 24 gate-level runs and caught 27 of 30 mutants (90.0%) and 20 of 20 in control. The top passed its benches and 24 of 24 gate-level runs, with 27 of 30 and 17 of 20 as before. ``scripts/scan_shift.sh`` on the netlists of both levels passed with the new model. The three other survivors stay as described above. A copy of the partition bench outside the repository gave a tick on an empty window with the timer running, and notifications one and two cycles after it, which shows the ``poll_claim`` survivor at the ports. With one notification the poll retransmission leaves one cycle earlier, and with two it carries the first SN instead of the second. The interface allows both, because a notification accepted later than the cycle after the tick may or may not be included.
+
+Poll timer stop of release 1.2
+------------------------------
+
+The RTL of release 1.1 stays as it is. Release 1.2 changes ``poll_timer``, ``update_pipe`` and ``rlc_window`` through ``eco/poll_timer.patch``, which ``make`` applies to a copy of the sources, so that the released layout could be changed by ECO. The partition bench's ``pollcancel`` case failed on the released RTL, and the timer ran on for 40 cycles behind a good ACK_SN above the retransmitted SN. The cause, the patch and the bench figures before and after are in the record of the functional ECO for release 1.2.

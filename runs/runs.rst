@@ -266,3 +266,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,770
      - Uninterrupted closure run for release 1.1
+   * - release 1.2 at ``84e6efa``, ``make signoff``, ECO on the released partition
+     - rlc_window
+     - ECO to GDS, whole sign-off
+     - +8.6 (sign-off)
+     - 0 (sign-off)
+     - +10.6 (sign-off, FF)
+     - 0
+     - 0
+     - 6,344
+     - Functional ECO for release 1.2
+   * - release 1.2 at ``84e6efa``, ``make signoff``, GDS streamed again with the ECO'd partition
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +78.3 (sign-off)
+     - 0 (sign-off)
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 3,770
+     - Functional ECO for release 1.2

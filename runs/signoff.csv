@@ -27,6 +27,34 @@ lectoure_rlc,setup_slack_ns,0.078299
 lectoure_rlc,synth_cells,22024
 lectoure_rlc,timed_endpoints,19220
 lectoure_rlc,wire_length_um,320455
+lectoure_rlc_eco,bench_notifications_before_full,599
+lectoure_rlc_eco,bench_notifications_while_full,600
+lectoure_rlc_eco,bench_poll_expiry_cycles,75
+lectoure_rlc_eco,bench_reset_poll_expiry_cycles,1614
+lectoure_rlc_eco,bench_sustained_cycles,4096
+lectoure_rlc_eco,bench_sustained_releases,4096
+lectoure_rlc_eco,bench_sustained_retx,4096
+lectoure_rlc_eco,bench_sustained_start,6575
+lectoure_rlc_eco,bench_top_nack_latency,17
+lectoure_rlc_eco,bench_wrap_done,17324
+lectoure_rlc_eco,bench_wrap_kept_number,1000
+lectoure_rlc_eco,bench_wrap_written,17445
+lectoure_rlc_eco,cell_area_um2,3769.98
+lectoure_rlc_eco,core_area_um2,159338
+lectoure_rlc_eco,die_area_um2,161312
+lectoure_rlc_eco,excepted_endpoints,228
+lectoure_rlc_eco,exceptions,10
+lectoure_rlc_eco,hold_slack_ns,0.010139
+lectoure_rlc_eco,max_delays_ns,1.25
+lectoure_rlc_eco,multicycles,15
+lectoure_rlc_eco,period_ns,1.25
+lectoure_rlc_eco,power_mw,214.697
+lectoure_rlc_eco,release_rate,1
+lectoure_rlc_eco,retx_rate,1
+lectoure_rlc_eco,setup_slack_ns,0.078299
+lectoure_rlc_eco,synth_cells,22024
+lectoure_rlc_eco,timed_endpoints,19220
+lectoure_rlc_eco,wire_length_um,320455
 rlc_window,bench_bank_cycles,243
 rlc_window,bench_bank_nacks,125
 rlc_window,bench_nack_latency,5
@@ -47,3 +75,23 @@ rlc_window,setup_slack_ns,0.019751
 rlc_window,synth_cells,44541
 rlc_window,timed_endpoints,23004
 rlc_window,wire_length_um,302908
+rlc_window_eco,bench_bank_cycles,243
+rlc_window_eco,bench_bank_nacks,125
+rlc_window_eco,bench_nack_latency,5
+rlc_window_eco,bench_sustained_cycles,4096
+rlc_window_eco,bench_sustained_releases,4096
+rlc_window_eco,bench_sustained_retx,4096
+rlc_window_eco,cell_area_um2,6343.95
+rlc_window_eco,core_area_um2,15830.7
+rlc_window_eco,die_area_um2,16384
+rlc_window_eco,excepted_endpoints,0
+rlc_window_eco,exceptions,2
+rlc_window_eco,hold_slack_ns,0.010594
+rlc_window_eco,period_ns,1.25
+rlc_window_eco,power_mw,25.5811
+rlc_window_eco,release_rate,1
+rlc_window_eco,retx_rate,1
+rlc_window_eco,setup_slack_ns,0.008596
+rlc_window_eco,synth_cells,44919
+rlc_window_eco,timed_endpoints,23000
+rlc_window_eco,wire_length_um,307934
