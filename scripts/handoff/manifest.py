@@ -108,7 +108,7 @@ tree = f"tree dirty, {len(changes)} changed or untracked files" if changes else 
 
 # the release and, for release 1.2, the ECO's patches applied to the released sources
 if arguments.variant == "eco":
-    release = ["release\t1.2\tfunctional ECO on the release 1.1 layouts of both levels"]
+    release = ["release\t1.2\tfunctional ECO on the release 1.1 partition, with the top's GDS streamed again around it"]
     for patch in sorted(glob.glob("eco/*.patch")):
         release.append(f"eco patch\t{patch}\t{sha256(patch)}")
 else:
