@@ -69,7 +69,7 @@ The integrator takes the views that ``make handoff`` collects in ``build/handoff
      - List of the SRAM macro views of the new release
      - ``kit/setup.sh``
 
-In the closure run for release 1.1, ``make handoff`` on the signed-off build wrote 26 files and listed them in its manifest. Every one was read back by the tool that uses it, except ``kit/setup.sh`` and the ``macros.mk`` that it wrote, whose listed views were read back instead.
+For release 1.2, ``make handoff`` on the build of the release run wrote the same 26 files from the ECO'd layouts and read every one back as before, and its manifest names the release and the patch. In the closure run for release 1.1, ``make handoff`` on the signed-off build wrote 26 files and listed them in its manifest. Every one was read back by the tool that uses it, except ``kit/setup.sh`` and the ``macros.mk`` that it wrote, whose listed views were read back instead.
 
 The corners are SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). OCV is 5% at every corner, and the SRAM macros carry a 10% derate because their only view is typical.
 
@@ -730,8 +730,8 @@ Sign-off status and open items
      - SIGNOFF PASS, 30 checks passed, ``levels`` and ``frozen`` among them
      - None
    * - Top ECO release run on the same build (``--release``)
-     - TOP_RELEASE_PLACEHOLDER
-     - TOP_RELEASE_REST_PLACEHOLDER
+     - SIGNOFF PASS, 31 checks passed
+     - None
    * - Own checks (``scripts/ownchecks.sh``, variant ``eco``)
      - 9 of 9 checks passed
      - None

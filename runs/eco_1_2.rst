@@ -196,4 +196,17 @@ The partition's ECO configuration gave SIGNOFF PASS with 29 checks passed. ``fro
    * - Scan shift
      - pass; 8 chains, 47,200 flops, longest 6,110, 2,200 bits checked without error
 
-RELEASE_RUNS_PLACEHOLDER
+Release runs, hand-off and CI
+-----------------------------
+
+``signoff run --release`` on the release run's build gave SIGNOFF PASS for ``rlc_window_eco`` with 30 checks passed and for ``lectoure_rlc_eco`` with 31, ``record`` among them. ``make handoff`` on that build, at commit ``fd8c5ca``, wrote and read back the 26 views of release 1.2, and its manifest names release 1.2 and the patch's checksum. Its first start failed at the copy of the netlists, because the recipe read the level's name as part of a longer shell variable, and was mended in commit ``c79f800``.
+
+``make ci`` in a clean clone at commit ``5974a3a``, with an empty ``build/`` and HOME, passed in 15 min 57 s while the release run's first start was loading the machine. It ran the function checks on the ECO configurations (partition mutants 86.7% and 100%, top 90.0% and 85.0%) and the benches of release 1.1. Later commits change the ECO stages, the top's GDS stream, the views and the records, none of which CI runs.
+
+Not run
+-------
+
+- ``make model``, because the patch does not change what the update-pipeline model holds.
+- Gate-level runs of the new poll cases at release 1.1, which were run on its RTL only.
+- A proof that the survivor ``poll_newer``'s reset value is equivalent, which rests on reading the RTL.
+- The ECO route's retry after a DRT-1231 stop, in the release run, because the seeded retry list let the first attempt pass.
