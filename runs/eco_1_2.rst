@@ -199,7 +199,7 @@ The partition's ECO configuration gave SIGNOFF PASS with 29 checks passed. ``fro
 Release runs, hand-off and CI
 -----------------------------
 
-``signoff run --release`` on the release run's build gave SIGNOFF PASS for ``rlc_window_eco`` with 30 checks passed and for ``lectoure_rlc_eco`` with 31, ``record`` among them. ``make handoff`` on that build, at commit ``fd8c5ca``, wrote and read back the 26 views of release 1.2, and its manifest names release 1.2 and the patch's checksum. Its first start failed at the copy of the netlists, because the recipe read the level's name as part of a longer shell variable, and was mended in commit ``c79f800``.
+``signoff run --release`` on the release run's build gave SIGNOFF PASS for ``rlc_window_eco`` with 30 checks passed and for ``lectoure_rlc_eco`` with 31, ``record`` among them. ``make handoff`` on that build at commit ``c79f800`` wrote and read back the 26 views of release 1.2. ``make handoff-check`` at commit ``fd8c5ca``, which only words the manifest's release line anew, read them back again and wrote the manifest, which names release 1.2 and the patch's checksum. The first start of ``make handoff`` failed at the copy of the netlists, because the recipe read the level's name as part of a longer shell variable, and was mended in commit ``c79f800``.
 
 ``make ci`` in a clean clone at commit ``5974a3a``, with an empty ``build/`` and HOME, passed in 15 min 57 s while the release run's first start was loading the machine. It ran the function checks on the ECO configurations (partition mutants 86.7% and 100%, top 90.0% and 85.0%) and the benches of release 1.1. Later commits change the ECO stages, the top's GDS stream, the views and the records, none of which CI runs.
 
