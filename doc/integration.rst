@@ -736,7 +736,7 @@ Sign-off status and open items
      - 9 of 9 checks passed
      - None
 
-In release 1.2 the partition's setup margin at SS is +8.6 ps (+19.8 ps in release 1.1) and the flat one +8.4 ps (+19.6 ps), because two gates that the ECO copied load the output of ``u_walker.read_ptr[0]`` on an unchanged walker path. Its hold at FF is +10.6 ps. The record of the ECO (``runs/eco_1_2.rst``) gives the cause and the other figures. The tables below are those of release 1.1.
+A second ``make signoff`` at the same commit, from a clean clone with an empty ``build/``, gave the same verdicts and figures. In release 1.2 the partition's setup margin at SS is +8.6 ps (+19.8 ps in release 1.1) and the flat one +8.4 ps (+19.6 ps), because two gates that the ECO copied load the output of ``u_walker.read_ptr[0]`` on an unchanged walker path. Its hold at FF is +10.6 ps. The record of the ECO (``runs/eco_1_2.rst``) gives the cause and the other figures. The tables below are those of release 1.1.
 
 
 .. list-table:: Sign-off, closure run for release 1.1 (commit ``025b9d2``); the uninterrupted run at commit ``a4b9907`` gave the same verdicts

@@ -105,7 +105,9 @@ The release run
 
 Release 1.2 was made by one ``make signoff SIGNOFF_RECORD=--record`` at commit ``84e6efa``, started at 15:08 and ended with exit 0 after 6,846 s. It ran in a clone whose ``build/`` held only the partition's release 1.1 stages, built by ``make rlc_window-final`` in the same clone at commit ``2fa205d`` from the same frozen sources. ``make signoff`` found them up to date and only streamed the partition's GDS again. That partition database equals the one of the release 1.1 runs byte for byte, and so does the top's DEF. The top's database file differs from release 1.1's in its bytes but not in the DEF written from it.
 
-Four earlier starts of the run were stopped, each within ten minutes, and each fault was mended in the commit named:
+A second ``make signoff SIGNOFF_RECORD=--record`` at commit ``84e6efa``, from a clean clone with an empty ``build/``, started at 16:07 while the release run's last sign-off runs went on, and ended with exit 0 after 10,073 s. It gave SIGNOFF PASS for ``rlc_window_eco`` (29 checks passed) and ``lectoure_rlc_eco`` (30), and the own checks passed. Its ECO'd partition database and DEF equal the release run's byte for byte, as do the released partition's database and the top's DEF, and the ``runs/signoff.csv`` that it wrote equals the committed one.
+
+Four earlier starts of the release run were stopped, each within ten minutes, and each fault was mended in the commit named:
 
 .. list-table::
    :header-rows: 1

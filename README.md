@@ -10,7 +10,7 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 Release 1.2 fixes the t-PollRetransmit fault of release 1.1 by a functional ECO on the signed-off layouts: a good ACK_SN above POLL_SN now stops the timer in every order of the ACK and a poll retransmission's restart, and the restart makes the retransmitted SN POLL_SN. The patch in `eco/` is applied to a copy of the sources and synthesized with the frozen script, the changed registers' fan-in cones are copied into the released routed partition and routed incrementally, and the top's own layout stays as released while its GDS is streamed again with the ECO'd partition.
 
-**Both ECO configurations are signed off.** One `make signoff SIGNOFF_RECORD=--record` at commit `84e6efa` (`runs/eco_1_2.rst`) gave SIGNOFF PASS for `rlc_window_eco` (29 checks passed) and `lectoure_rlc_eco` (30 checks passed, `levels` and `frozen` among them), and the project's own checks passed on the ECO'd hierarchy. `signoff run --release` on the same build passed at both levels (30 and 31 checks passed), and `make handoff` on it delivered and read back the 26 views of release 1.2. The ECO added 884 cells and removed 357 in the partition, moved and resized none, and rerouted 1,858 nets. The top's own layout has no cell added, removed or moved and no net rerouted. That run's clone had built the partition's release 1.1 stages with `make rlc_window-final` before, from the same frozen sources, and `make signoff` found them up to date.
+**Both ECO configurations are signed off.** One `make signoff SIGNOFF_RECORD=--record` at commit `84e6efa` (`runs/eco_1_2.rst`) gave SIGNOFF PASS for `rlc_window_eco` (29 checks passed) and `lectoure_rlc_eco` (30 checks passed, `levels` and `frozen` among them), and the project's own checks passed on the ECO'd hierarchy. `signoff run --release` on the same build passed at both levels (30 and 31 checks passed), and `make handoff` on it delivered and read back the 26 views of release 1.2. The ECO added 884 cells and removed 357 in the partition, moved and resized none, and rerouted 1,858 nets. The top's own layout has no cell added, removed or moved and no net rerouted. That run's clone had built the partition's release 1.1 stages with `make rlc_window-final` before, from the same frozen sources. A second `make signoff SIGNOFF_RECORD=--record` at the same commit, from a clean clone with an empty `build/`, repeated it in 10,073 s (2 h 48 min, beside other runs): the same verdicts, the own checks passed, the ECO'd partition's database came out equal byte for byte, and `runs/signoff.csv` was rewritten unchanged.
 
 The top bench's `resets` run now covers the design review's DR-08 with a read that a good answer of 0 fails. Release 1.1 passes it, so the released RTL needed no fix there. `make signoff-base` still builds and signs off release 1.1 as below.
 
