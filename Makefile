@@ -73,7 +73,6 @@ rlc_window-clean:
 
 include flow/lectoure_rlc.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # sign-off and checks
 SIGNOFF ?= signoff
@@ -85,22 +84,15 @@ CI_OUT = build/signoff/ci
 model:
 	bash model/run.sh
 
-# the benches of release 1.2 (the patched copy) and of release 1.1
-bench: eco-sources
-	$(SIGNOFF) run signoff/rlc_window_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window_eco.bench
-	$(SIGNOFF) run signoff/lectoure_rlc_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc_eco.bench
+bench:
 	$(SIGNOFF) run signoff/rlc_window.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.bench
 	$(SIGNOFF) run signoff/lectoure_rlc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.bench
 
-# The ECO configurations are the product and get every function check. The released design's
-# benches run too, since the main bench judges it as well. Every run is made, and the target fails
-# after them if any failed.
-ci-bench: eco-sources
+# every run is made, and the target fails after them if any failed
+ci-bench:
 	status=0; \
-	$(SIGNOFF) run signoff/rlc_window_eco.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window_eco.function || status=1; \
-	$(SIGNOFF) run signoff/lectoure_rlc_eco.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc_eco.function || status=1; \
-	$(SIGNOFF) run signoff/rlc_window.toml --only $(CI_BASE_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.function || status=1; \
-	$(SIGNOFF) run signoff/lectoure_rlc.toml --only $(CI_BASE_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.function || status=1; \
+	$(SIGNOFF) run signoff/rlc_window.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/rlc_window.function || status=1; \
+	$(SIGNOFF) run signoff/lectoure_rlc.toml --only $(CI_FUNCTION) -j $(SIGNOFF_CORES) --out $(CI_OUT)/lectoure_rlc.function || status=1; \
 	exit $$status
 
 # The partition goes through detailed placement, because after global placement the floorplan check
@@ -122,7 +114,6 @@ ci-checks:
 	scripts/reset_xsim.sh
 
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_BASE_FUNCTION = lock,design,bench
 
 # The function checks run beside the partition flow on the cores that its NUM_CORES leaves, or on all
 # of them where fewer than two are left. Each part's output is held until it ends, so that the two
@@ -145,48 +136,17 @@ ci-layout:
 	@$(call ci_timed,ci-top)
 	@$(call ci_timed,ci-checks)
 
-# Whole build and sign-off of release 1.2: both levels to GDS as released (release 1.1), the ECO on
-# the partition's routed database, its views one corner a session, the top's GDS streamed again
-# with the ECO'd partition, signoff of both ECO configurations, and the project's own checks on the
-# ECO'd hierarchy. The top's flow (8 threads) and the partition's ECO, views and signoff (4 threads)
-# run side by side.
+# Whole build and sign-off: both levels to GDS, the partition's views one corner a session, signoff
+# of both levels and the project's own checks on the hierarchy. The partition's signoff (4 cores)
+# runs beside the top's 8-thread flow.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff signoff-base signoff-rlc_window signoff-lectoure_rlc ownchecks ownchecks-base
+.PHONY: signoff signoff-rlc_window signoff-lectoure_rlc ownchecks release-1.2
 
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff: $(KIT_MACROS)
-	$(MAKE) rlc_window-final
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	( $(MAKE) rlc_window-eco-signoff SIGNOFF_RECORD=$(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/rlc_window_eco.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/rlc_window_eco.status ) & \
-	$(MAKE) lectoure_rlc-views RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_RESULTS)/6_final.odb && \
-	  $(MAKE) lectoure_rlc-final || status=1; \
-	wait; \
-	tail -1 $(SIGNOFF_OUT)/rlc_window_eco.log; \
-	test "$$(cat $(SIGNOFF_OUT)/rlc_window_eco.status)" = 0 || status=1; \
-	$(MAKE) lectoure_rlc-eco-gds || status=1; \
-	$(SIGNOFF) run signoff/lectoure_rlc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lectoure_rlc_eco || status=1; \
-	VARIANT=eco scripts/ownchecks.sh || status=1; \
-	exit $$status
-
-# the partition's part of release 1.2, after its released layout: patched sources, synthesis, the
-# ECO stages, the views for the top and the partition's signoff
-rlc_window-eco-signoff: $(KIT_MACROS)
-	$(MAKE) eco-sources
-	$(MAKE) rlc_window-eco-synth
-	$(MAKE) rlc_window-eco
-	scripts/check_floorplan.sh $(RLC_WINDOW_ECO_RESULTS)/5_2_eco_place.odb flow/rlc_window/config.mk
-	$(MAKE) lectoure_rlc-views RLC_WINDOW_VIEW_SOURCE=$(RLC_WINDOW_ECO_RESULTS)/6_final.odb \
-	  LECTOURE_RLC_VIEWS=$(LECTOURE_RLC_ECO_VIEWS) LECTOURE_RLC_CORES=4
-	$(SIGNOFF) run signoff/rlc_window_eco.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rlc_window_eco
-
-# Release 1.1 as it was signed off: both levels, both sign-off runs and the own checks on the
-# released hierarchy. The partition's sign-off runs on 4 cores beside the top's 8-thread flow.
-signoff-base: $(KIT_MACROS)
 	$(MAKE) rlc_window-final
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
@@ -198,60 +158,24 @@ signoff-base: $(KIT_MACROS)
 	tail -1 $(SIGNOFF_OUT)/rlc_window.log; \
 	test "$$(cat $(SIGNOFF_OUT)/rlc_window.status)" = 0 || status=1; \
 	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lectoure_rlc || status=1; \
-	VARIANT=base scripts/ownchecks.sh || status=1; \
+	scripts/ownchecks.sh || status=1; \
 	exit $$status
 
 signoff-rlc_window:
-	$(SIGNOFF) run signoff/rlc_window_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rlc_window_eco
+	$(SIGNOFF) run signoff/rlc_window.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rlc_window
 
 signoff-lectoure_rlc:
-	$(SIGNOFF) run signoff/lectoure_rlc_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lectoure_rlc_eco
+	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lectoure_rlc
 
 ownchecks:
-	VARIANT=eco scripts/ownchecks.sh
+	scripts/ownchecks.sh
 
-ownchecks-base:
-	VARIANT=base scripts/ownchecks.sh
+# Release 1.2 as signed off: its commit in a worktree under build/, built and judged there by its own
+# make signoff and own checks. It needs the patch command and about three hours.
+RELEASE_1_2_COMMIT = 5044e3b
+RELEASE_1_2_TREE = build/release-1.2
 
-# Release 1.2: the functional ECO. The patches in eco/ apply to a copy of the sources, and the
-# released RTL, benches and flow stay as they are. The copy is replaced only when its content
-# changes, so that a rerun keeps the later stages.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SRC = build/eco/src
-
-.PHONY: eco-sources
-
-eco-sources:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb macros $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	if diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SRC).new; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
-	fi
-
-.PHONY: rlc_window-eco-synth lectoure_rlc-eco-gds
-
-LECTOURE_RLC_ECO_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/eco
-LECTOURE_RLC_ECO_VIEWS = build/lectoure_rlc/partition_eco
-
-# the frozen synthesis script on the patched copy, in the flow's eco variant; the file order is the
-# configuration's
-rlc_window-eco-synth: $(KIT_MACROS)
-	test -d $(ECO_SRC)/rtl || { echo "no patched sources in $(ECO_SRC): run make eco-sources"; exit 1; }
-	$(RLC_WINDOW_ORFS) FLOW_VARIANT=eco \
-	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/rlc_window/*.sv)) $(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/common/*.sv))" \
-	  synth
-
-# The top's own layout stays as released. Its final files are copied into the eco variant, and its
-# GDS is streamed again from the same DEF with the ECO'd partition's GDS.
-lectoure_rlc-eco-gds: $(KIT_MACROS)
-	mkdir -p $(LECTOURE_RLC_ECO_RESULTS) $(subst /results/,/logs/,$(LECTOURE_RLC_ECO_RESULTS)) \
-	  $(subst /results/,/reports/,$(LECTOURE_RLC_ECO_RESULTS)) $(subst /results/,/objects/,$(LECTOURE_RLC_ECO_RESULTS))
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
-	  cp $(LECTOURE_RLC_RESULTS)/$$file $(LECTOURE_RLC_ECO_RESULTS)/$$file || exit 1; \
-	done
-	$(LECTOURE_RLC_ORFS) FLOW_VARIANT=eco RLC_WINDOW_VIEWS=$(abspath $(LECTOURE_RLC_ECO_VIEWS)) \
-	  RLC_WINDOW_GDS=$(abspath $(RLC_WINDOW_ECO_RESULTS))/6_final.gds do-gds
+release-1.2:
+	test -d $(RELEASE_1_2_TREE) || git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
+	test "$$(git -C $(RELEASE_1_2_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_2_COMMIT)
+	$(MAKE) -C $(RELEASE_1_2_TREE) signoff

@@ -2,9 +2,9 @@ HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORES = 2
 
-# release 1.2 delivers the ECO'd layouts and their sign-off runs; HANDOFF_VARIANT=base gives release 1.1
-HANDOFF_VARIANT ?= eco
-HANDOFF_RUN_SUFFIX = $(if $(filter eco,$(HANDOFF_VARIANT)),_eco)
+HANDOFF_VARIANT ?= base
+HANDOFF_RUN_SUFFIX =
+HANDOFF_RELEASE ?= 2.0
 HANDOFF_PARTITION_RESULTS = build/rlc_window/results/asap7/rlc_window/$(HANDOFF_VARIANT)
 HANDOFF_TOP_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/$(HANDOFF_VARIANT)
 
@@ -82,7 +82,7 @@ handoff-check:
 	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name the Python that has the klayout module)) \
 		scripts/handoff/gds.py $(HANDOFF) > $(HANDOFF_WORK)/logs/readback_gds.log 2>&1 || \
 		{ cat $(HANDOFF_WORK)/logs/readback_gds.log; exit 1; }
-	python3 scripts/handoff/manifest.py --signoff $(SIGNOFF_OUT) --kit $(KIT_MACROS) --variant $(HANDOFF_VARIANT) \
+	python3 scripts/handoff/manifest.py --signoff $(SIGNOFF_OUT) --kit $(KIT_MACROS) --variant $(HANDOFF_VARIANT) --release $(HANDOFF_RELEASE) \
 		$(HANDOFF)
 
 handoff-clean:

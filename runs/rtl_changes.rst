@@ -312,3 +312,8 @@ Poll timer stop of release 1.2
 ------------------------------
 
 The RTL of release 1.1 stays as it is. Release 1.2 changes ``poll_timer``, ``update_pipe`` and ``rlc_window`` through ``eco/poll_timer.patch``, which ``make`` applies to a copy of the sources, so that the released layout could be changed by ECO. The partition bench's ``pollcancel`` case failed on the released RTL, and the timer ran on for 40 cycles behind a good ACK_SN above the retransmitted SN. The cause, the patch and the bench figures before and after are in the record of the functional ECO for release 1.2.
+
+Release 1.2's patch applied to the sources
+------------------------------------------
+
+The patch of release 1.2 now stands applied in ``rtl/`` and ``tb/``, so that the sources hold the signed-off function and later releases start from it. Nothing else changed. ``signoff run --only lock,design,bench,coverage,mutants`` on both levels at the commit that applied it passed: the partition 15 bench items and 26 of 30 mutants with the same four survivors as release 1.2, the top 16 bench items.

@@ -1,19 +1,14 @@
 #!/bin/bash
 # usage: scripts/ownchecks.sh, after a whole signoff run of both levels
 # Runs the project's own checks on the routed hierarchy. Netlists and parasitics are the ones that
-# signoff extracted into build/signoff/LEVEL/, or build/signoff/LEVEL_eco/ for the ECO'd design
-# (VARIANT=eco, the default), whose RTL is the patched copy in build/eco/src. Every check runs, and
-# the script fails if any failed.
+# signoff extracted into build/signoff/LEVEL/. Every check runs, and the script fails if any failed.
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd -P)
-variant=${VARIANT:-eco}
-case $variant in
-  eco) suffix=_eco; sources=$root/build/eco/src ;;
-  base) suffix=""; sources=$root ;;
-  *) echo "ownchecks: FAIL: unknown variant $variant"; exit 1 ;;
-esac
+variant=${VARIANT:-base}
+suffix=""
+sources=$root
 out=${OUT:-$root/build/ownchecks/$variant}
 signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
 partition_db=${PARTITION_DB:-$root/build/rlc_window/results/asap7/rlc_window/$variant/6_final.odb}

@@ -13,12 +13,15 @@ module poll_timer (
   input  logic [13:0] pdu_length,
   input  logic        pdu_poll_bit,
   input  logic [17:0] pdu_sn,
-  input  logic        ack_stop,
+  input  logic        sn_long,
+  input  logic [17:0] ack_sn,
+  input  logic        poll_inject,
   input  logic        poll_restart,
+  input  logic [17:0] restart_sn,
 
   output logic        pdu_poll,
   output logic [17:0] poll_sn,
-  output logic        running,
+  output logic        active,
   output logic        expired
 );
 
@@ -29,11 +32,30 @@ module poll_timer (
   logic        pdu_reached;
   logic        byte_reached;
   logic        expire;
+  logic        running;
+  logic        poll_newer;
+  logic [17:0] ack_diff;
+  logic        answered;
 
   assign byte_sum = {1'b0, byte_count} + {13'd0, pdu_length};
   assign pdu_reached = poll_pdu != 16'd0 && pdu_count >= poll_pdu;
   assign byte_reached = poll_byte != 16'd0 && byte_count >= {poll_byte, 10'd0};
-  assign expire = running && tick && remaining <= 16'd1;
+
+  // The last good ACK_SN above POLL_SN (the distance in [1, half the SN range]) answers the poll.
+  // Compared every cycle, this stops the timer whatever the order of the ACK, the expiry and a poll
+  // retransmission's restart: the timer reads as stopped from the cycle after the later of the ACK
+  // taking effect and the restart, and cannot expire again.
+  assign ack_diff = ack_sn - poll_sn;
+  always_comb begin
+    if (sn_long) begin
+      answered = ack_diff != 18'd0 && (!ack_diff[17] || ack_diff[16:0] == 17'd0);
+    end else begin
+      answered = ack_diff[11:0] != 12'd0 && (!ack_diff[11] || ack_diff[10:0] == 11'd0);
+    end
+  end
+
+  assign active = running && !answered;
+  assign expire = active && tick && remaining <= 16'd1;
 
   // PDU and byte counters since the last poll
   always_ff @(posedge clk) begin
@@ -61,6 +83,18 @@ module poll_timer (
     end
   end
 
+  // a notification with the poll bit since the last poll retransmission entered the pipeline has a
+  // higher SN than the retransmitted one, and stays POLL_SN when the retransmission restarts the timer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poll_newer <= 1'b0;
+    end else if (pdu_taken && pdu_poll_bit) begin
+      poll_newer <= 1'b1;
+    end else if (poll_inject) begin
+      poll_newer <= 1'b0;
+    end
+  end
+
   // t-PollRetransmit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +111,10 @@ module poll_timer (
       end else if (poll_restart) begin
         running <= 1'b1;
         remaining <= t_poll_retransmit;
-      end else if (ack_stop || expire) begin
+        if (!poll_newer) begin
+          poll_sn <= restart_sn;
+        end
+      end else if (answered || expire) begin
         running <= 1'b0;
       end else if (running && tick) begin
         remaining <= remaining - 16'd1;

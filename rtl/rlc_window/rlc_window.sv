@@ -106,7 +106,8 @@ module rlc_window (
   logic [13:0] pdu_length;
   logic        pdu_poll_bit;
   logic [17:0] pdu_sn;
-  logic        ack_stop;
+  logic [17:0] ack_sn;
+  logic        poll_inject;
   logic        poll_restart;
   logic [13:0] done_count;
   logic [13:0] write_count;
@@ -200,14 +201,13 @@ module rlc_window (
     .pdu_full               (pdu_full),
     .sn_long                (sn_long),
     .max_retx               (max_retx),
-    .poll_sn                (poll_sn),
-    .poll_running           (poll_running),
     .poll_expired           (poll_expired),
     .pdu_taken              (pdu_taken),
     .pdu_length             (pdu_length),
     .pdu_poll_bit           (pdu_poll_bit),
     .pdu_sn                 (pdu_sn),
-    .ack_stop               (ack_stop),
+    .ack_sn                 (ack_sn),
+    .poll_inject            (poll_inject),
     .poll_restart           (poll_restart),
     .retx_done              (retx_done_q),
     .done_count             (done_count),
@@ -392,11 +392,14 @@ module rlc_window (
     .pdu_length        (pdu_length),
     .pdu_poll_bit      (pdu_poll_bit),
     .pdu_sn            (pdu_sn),
-    .ack_stop          (ack_stop),
+    .sn_long           (sn_long),
+    .ack_sn            (ack_sn),
+    .poll_inject       (poll_inject),
     .poll_restart      (poll_restart),
+    .restart_sn        (queue_sn),
     .pdu_poll          (pdu_poll),
     .poll_sn           (poll_sn),
-    .running           (poll_running),
+    .active            (poll_running),
     .expired           (poll_expired)
   );
 

@@ -19,14 +19,13 @@ module update_pipe (
   input  logic [5:0]  max_retx,
 
   // poll timer
-  input  logic [17:0] poll_sn,
-  input  logic        poll_running,
   input  logic        poll_expired,
   output logic        pdu_taken,
   output logic [13:0] pdu_length,
   output logic        pdu_poll_bit,
   output logic [17:0] pdu_sn,
-  output logic        ack_stop,
+  output logic [17:0] ack_sn,
+  output logic        poll_inject,
   output logic        poll_restart,
 
   // descriptor numbers
@@ -221,7 +220,6 @@ module update_pipe (
   logic [17:0] d1_last_sn;
   logic        d1_same_last;
   logic [17:0] d1_base;
-  logic [17:0] d1_poll_diff;
   logic        d1_segment;
   logic        d1_multi;
   logic [15:0] d1_so_start;
@@ -272,7 +270,6 @@ module update_pipe (
       d1_last_sn <= cmd_last_sn;
       d1_same_last <= cmd_sn == last_source;
       d1_base <= base_select;
-      d1_poll_diff <= (cmd_sn - poll_sn) & sn_mask;
       d1_segment <= cmd_data[26];
       d1_multi <= cmd_range > 8'd1;
       d1_so_start <= cmd_data[42:27];
@@ -299,7 +296,6 @@ module update_pipe (
   logic        nack_keep;
   logic        d1_process;
   logic        ack_good;
-  logic        poll_passed;
   logic [10:0] keep_first;
   logic [10:0] keep_last;
   logic [10:0] limit_pos;
@@ -307,7 +303,6 @@ module update_pipe (
   run_t        nack_run;
   run_t        poll_run;
   logic        poll_request;
-  logic        poll_inject;
   logic        dec_push;
   run_t        dec_run;
   logic        status_end;
@@ -341,15 +336,6 @@ module update_pipe (
   assign d1_process = d1_valid && d1_advance;
 
   assign ack_good = d1_off[17:11] == 7'd0 && d1_off[10:0] <= ack_limit;
-
-  // ACK_SN above POLL_SN: the distance lies in [1, half the SN range]
-  always_comb begin
-    if (sn_long) begin
-      poll_passed = d1_poll_diff != 18'd0 && (!d1_poll_diff[17] || d1_poll_diff[16:0] == 17'd0);
-    end else begin
-      poll_passed = d1_poll_diff[11:0] != 12'd0 && (!d1_poll_diff[11] || d1_poll_diff[10:0] == 11'd0);
-    end
-  end
 
   always_comb begin
     if (!prev_valid || prev_pos[11]) begin
@@ -1050,16 +1036,18 @@ module update_pipe (
 
   // poll timer and counter events
 
-  // POLL_SN was read when the ACK entered cycle 0b, so a poll PDU taken since then keeps its timer
-  logic poll_taken;
-  logic poll_taken_q;
-
-  assign poll_taken = p_take && pdu_poll_bit;
+  // the last good ACK_SN, from the cycle in which its STATUS leaves the wait for the previous one;
+  // the poll timer compares it with POLL_SN in every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_sn <= 18'd0;
+    end else if (walk_start) begin
+      ack_sn <= d1_sn;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_stop <= 1'b0;
-      poll_taken_q <= 1'b0;
       poll_restart <= 1'b0;
       event_status_discarded <= 1'b0;
       event_nack_dropped <= 1'b0;
@@ -1071,8 +1059,6 @@ module update_pipe (
       event_max_retx <= 1'b0;
       event_nack_clipped <= 1'b0;
     end else begin
-      ack_stop <= walk_start && poll_running && poll_passed && !poll_taken && !poll_taken_q;
-      poll_taken_q <= poll_taken;
       poll_restart <= is_poll && fresh;
       event_status_discarded <= d1_process && d1_ack && !ack_good;
       event_nack_dropped <= d1_process && d1_nack && nack_drop;

@@ -16,10 +16,11 @@ parser.add_argument("handoff")
 parser.add_argument("--check", action="store_true", help="only look for missing or empty views")
 parser.add_argument("--signoff", default="build/signoff")
 parser.add_argument("--kit", default="build/kit/macros.mk")
-parser.add_argument("--variant", default="eco", choices=["base", "eco"])
+parser.add_argument("--variant", default="base")
+parser.add_argument("--release", default="2.0")
 arguments = parser.parse_args()
 handoff = arguments.handoff
-suffix = "_eco" if arguments.variant == "eco" else ""
+suffix = ""
 
 
 def sha256(path):
@@ -106,13 +107,7 @@ commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=
 changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout.splitlines()
 tree = f"tree dirty, {len(changes)} changed or untracked files" if changes else "tree clean"
 
-# the release and, for release 1.2, the ECO's patches applied to the released sources
-if arguments.variant == "eco":
-    release = ["release\t1.2\tfunctional ECO on the release 1.1 partition, with the top's GDS streamed again around it"]
-    for patch in sorted(glob.glob("eco/*.patch")):
-        release.append(f"eco patch\t{patch}\t{sha256(patch)}")
-else:
-    release = ["release\t1.1\tas built from the released sources"]
+release = [f"release\t{arguments.release}\tas built from the released sources"]
 
 lines = [
     "Lectoure-RLC hand-off views",

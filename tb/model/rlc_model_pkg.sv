@@ -284,6 +284,10 @@ package rlc_model_pkg;
     bit              timer_running;
     int unsigned     timer_left;
     int unsigned     poll_sn;
+    int unsigned     timer_ack_sn;
+    bit              timer_ack_hold;
+    bit              timer_ack_waiting;
+    int unsigned     timer_ack_next;
 
     // rollback of a NACK whose retx_done may or may not have been seen
     bit          optional_open;
@@ -331,6 +335,10 @@ package rlc_model_pkg;
       timer_running = 0;
       timer_left = 0;
       poll_sn = 0;
+      timer_ack_sn = 0;
+      timer_ack_hold = 0;
+      timer_ack_waiting = 0;
+      timer_ack_next = 0;
       optional_open = 0;
     endfunction
 
@@ -484,9 +492,43 @@ package rlc_model_pkg;
       status_good = 1;
       ack_sn = sn;
       ack_offset = wrap(longint'(sn) - longint'(tx_next_ack));
-      if (timer_running && below(poll_sn, sn)) begin
+      if (timer_ack_hold) begin
+        timer_ack_waiting = 1;
+        timer_ack_next = sn;
+      end else begin
+        timer_ack(sn);
+      end
+    endfunction
+
+    // The timer compares the last good ACK_SN with POLL_SN in every cycle. The model gives the ACK to
+    // the timer when its command is taken. The ACK takes part only some cycles later, so a test that
+    // places a tick near it holds the ACK back and gives it once the ports have settled.
+    function bit poll_answered();
+      return below(poll_sn, timer_ack_sn);
+    endfunction
+
+    function void timer_ack(int unsigned sn);
+      timer_ack_sn = sn;
+      if (poll_answered()) begin
         timer_running = 0;
       end
+    endfunction
+
+    function void release_timer_ack();
+      timer_ack_hold = 0;
+      if (timer_ack_waiting) begin
+        timer_ack_waiting = 0;
+        timer_ack(timer_ack_next);
+      end
+    endfunction
+
+    // a poll retransmission restarts the timer for its own SN, unless a poll PDU has come since
+    function void poll_restart(int unsigned sn, bit keep_poll_sn);
+      if (!keep_poll_sn) begin
+        poll_sn = sn;
+      end
+      timer_left = t_poll_retransmit;
+      timer_running = !poll_answered();
     endfunction
 
     // offsets that a NACK keeps: clipped to the window and ACK_SN, less the SNs that earlier NACKs of
@@ -771,7 +813,7 @@ package rlc_model_pkg;
       sn = wrap(longint'(tx_next) - 1);
       if (occupancy() != 0 && entries[sn % WINDOW_SIZE].state != SN_ACKED && !pending(sn)) begin
         nack_sn('0, sn, 1, 1, 1, 1);
-        timer_left = t_poll_retransmit;
+        poll_restart(sn, 0);
       end else begin
         timer_running = 0;
       end

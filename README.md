@@ -4,15 +4,17 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 ![Routed top level: eight partitions about the spine](doc/images/lectoure_rlc_routed.png)
 
-The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the closure run for release 1.1 (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png` (`make rlc_window-eco-image`), and the top's own layout is unchanged. The integrator's notes are in `doc/integration.rst`.
+The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the closure run for release 1.1 (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png`, and the top's own layout is unchanged. The integrator's notes are in `doc/integration.rst`.
 
 ## Release 1.2
 
-Release 1.2 fixes the t-PollRetransmit fault of release 1.1 by a functional ECO on the signed-off layouts: a good ACK_SN above POLL_SN now stops the timer in every order of the ACK and a poll retransmission's restart, and the restart makes the retransmitted SN POLL_SN. The patch in `eco/` is applied to a copy of the sources and synthesized with the frozen script, the changed registers' fan-in cones are copied into the released routed partition and routed incrementally, and the top's own layout stays as released while its GDS is streamed again with the ECO'd partition.
+Release 1.2 fixes the t-PollRetransmit fault of release 1.1 by a functional ECO on the signed-off layouts: a good ACK_SN above POLL_SN now stops the timer in every order of the ACK and a poll retransmission's restart, and the restart makes the retransmitted SN POLL_SN. The release's patch was applied to a copy of the sources and synthesized with the frozen script, the changed registers' fan-in cones are copied into the released routed partition and routed incrementally, and the top's own layout stays as released while its GDS is streamed again with the ECO'd partition.
 
 **Both ECO configurations are signed off.** One `make signoff SIGNOFF_RECORD=--record` at commit `84e6efa` (`runs/eco_1_2.rst`) gave SIGNOFF PASS for `rlc_window_eco` (29 checks passed) and `lectoure_rlc_eco` (30 checks passed, `levels` and `frozen` among them), and the project's own checks passed on the ECO'd hierarchy. `signoff run --release` on the same build passed at both levels (30 and 31 checks passed), and `make handoff` on it delivered and read back the 26 views of release 1.2. The ECO added 884 cells and removed 357 in the partition, moved and resized none, and rerouted 1,858 nets. The top's own layout has no cell added, removed or moved and no net rerouted. That run's clone had built the partition's release 1.1 stages with `make rlc_window-final` before, from the same frozen sources. A second `make signoff SIGNOFF_RECORD=--record` at the same commit, from a clean clone with an empty `build/`, repeated it in 10,073 s (2 h 48 min, beside other runs): the same verdicts, the own checks passed, the ECO'd partition's database came out equal byte for byte, and `runs/signoff.csv` was rewritten unchanged.
 
-The top bench's `resets` run now covers the design review's DR-08 with a read that a good answer of 0 fails. Release 1.1 passes it, so the released RTL needed no fix there. `make signoff-base` still builds and signs off release 1.1 as below.
+The top bench's `resets` run now covers the design review's DR-08 with a read that a good answer of 0 fails. Release 1.1 passes it, so the released RTL needed no fix there.
+
+Since release 1.2 the patch stands applied in `rtl/` and `tb/`, so the sources hold release 1.2's function, and the configurations `rlc_window` and `lectoure_rlc` are the product's. Release 1.2 itself is rebuilt and judged from its own commit by `make release-1.2`.
 
 ## Release 1.1
 
@@ -84,44 +86,41 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It applies the patches in `eco/` to a copy of the sources, runs `signoff run --only lock,design,bench,coverage,mutants` on both ECO configurations and `--only lock,design,bench` on both release 1.1 configurations, takes the partition through detailed placement with the floorplan and scan check and an early sign-off, synthesizes the top with its early sign-off, and runs the self-tests of the project's own checks and the four-state reset simulation.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through detailed placement with the floorplan and scan check and an early sign-off, synthesizes the top with its early sign-off, and runs the self-tests of the project's own checks and the four-state reset simulation.
 
-The whole build and sign-off of release 1.2 is
+The whole build and sign-off is
 
     make signoff
 
-It takes the partition from RTL to GDS as released (about an hour on 8 threads). Then two branches run side by side. One writes the partition's views one corner a session and takes the top from RTL to GDS on 8 threads (about 50 minutes). The other applies the patches, synthesizes the patched copy with the frozen script, runs the ECO stages on the routed partition on 7 threads, checks the ECO'd floorplan and scan chains, writes the ECO'd partition's views and runs its `signoff run` on 4 cores. The top's GDS is then streamed again with the ECO'd partition, the top's ECO configuration is signed off, and `scripts/ownchecks.sh` runs on the ECO'd hierarchy: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation of the patched RTL and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
+It takes the partition from RTL to GDS on 8 threads. The partition's `signoff run` (4 cores) then runs beside its views, written one corner a session, and the top's flow from RTL to GDS on 8 threads. The top's `signoff run` follows, and `scripts/ownchecks.sh` runs on the hierarchy: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
 
 | Target | What it does |
 |---|---|
-| `make rlc_window-final` | Partition from RTL to GDS, as released |
+| `make rlc_window-final` | Partition from RTL to GDS |
 | `make lectoure_rlc-views` | Partition LEF and Liberty (slow, fast, typical) and its mean register clock arrival, from its furthest database |
 | `make lectoure_rlc-final` | Top from RTL to GDS |
-| `make eco-sources` | The patched copy of `rtl/`, `tb/` and `macros/` in `build/eco/src` |
-| `make rlc_window-eco` | The ECO stages on the routed partition, to its ECO'd GDS (after `make rlc_window-eco-synth`) |
-| `make signoff` | Release 1.2: both levels, the ECO, both ECO sign-off runs and the own checks |
-| `make signoff-base` | Release 1.1 as signed off: both levels, both sign-off runs and the own checks |
-| `make ownchecks` | The own checks alone, on the ECO runs' netlists and parasitics (`make ownchecks-base` for release 1.1) |
+| `make signoff` | Both levels, both sign-off runs and the own checks |
+| `make ownchecks` | The own checks alone, on the sign-off runs' netlists and parasitics |
 | `make lectoure_rlc-image` | The routed pictures of both levels |
-| `make handoff` | The hand-off views of release 1.2 in `build/handoff/`, read back, with a manifest that names the ECO's patches (after `make signoff`) |
+| `make handoff` | The hand-off views in `build/handoff/`, read back, with a manifest (after `make signoff`) |
+| `make release-1.2` | Release 1.2 as signed off: its commit `5044e3b` in a worktree under `build/release-1.2`, built and judged there by its own `make signoff` (about three hours, needs GNU `patch`, not run in CI) |
 | `make model` | The two Murphi protocol models (outside CI) |
-| `make bench` | The benches of both releases through the sign-off tool |
+| `make bench` | The benches of both levels through the sign-off tool |
 
 ## Tools
 
-The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as sign-off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, GNU `patch` and, for `make model`, Debian's `rumur`. The kit setup script `kit/setup.sh` builds the list of macro views of the new release without the withdrawn `fakeram_256x64`, and `scripts/check_withdrawn_shape.sh` fails on any netlist or list that names it.
+The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as sign-off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and, for `make model`, Debian's `rumur`. The kit setup script `kit/setup.sh` builds the list of macro views of the new release without the withdrawn `fakeram_256x64`, and `scripts/check_withdrawn_shape.sh` fails on any netlist or list that names it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.1, one module per file: `common/` wrappers, `rlc_window/`, `lectoure_rlc/` |
-| `eco/` | The patches of release 1.2, the ECO's register list and its router retry list |
+| `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `rlc_window/`, `lectoure_rlc/` |
 | `macros/` | Behavioural models of the two SRAM macros |
 | `tb/` | Reference model and the two self-checking benches |
 | `model/` | Murphi models of the ARQ messages and the update pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and Tcl hooks of both levels, and the ECO stages (`flow/eco/`) |
+| `flow/` | ORFS configurations and Tcl hooks of both levels, and the ECO stages of release 1.2 (`flow/eco/`), kept as the method for a later ECO |
 | `kit/` | Kit setup for the SRAM release |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
