@@ -41,6 +41,12 @@ if {$block eq "NULL"} {
   fail "$::env(INPUT) holds no block"
 }
 set microns [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set half_pad [expr {round($pad * $microns / 2.0)}]
+proc um {value} {
+  upvar microns microns
+  format %.3f [expr {double($value) / $microns}]
+}
 
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -72,6 +78,22 @@ foreach name {VDD VSS} {
   if {$column_groups eq "" || $row_groups eq ""} {
     fail "$name has straps that no pad of $pad um covers"
   }
+
+  # every pad inside the die, over as many straps as any other
+  set sizes [lmap group [concat $column_groups $row_groups] { llength $group }]
+  if {[tcl::mathfunc::min {*}$sizes] != [tcl::mathfunc::max {*}$sizes]} {
+    fail "$name has bumps over [tcl::mathfunc::min {*}$sizes] straps and others over [tcl::mathfunc::max {*}$sizes]"
+  }
+  set xs [lmap group $column_groups { expr {([lindex $group 0] + [lindex $group end]) / 2} }]
+  set ys [lmap group $row_groups { expr {([lindex $group 0] + [lindex $group end]) / 2} }]
+  set margins [dict create \
+    west [expr {[lindex $xs 0] - $half_pad - [$die xMin]}] east [expr {[$die xMax] - [lindex $xs end] - $half_pad}] \
+    south [expr {[lindex $ys 0] - $half_pad - [$die yMin]}] north [expr {[$die yMax] - [lindex $ys end] - $half_pad}]]
+  dict for {edge margin} $margins {
+    if {$margin < 0} {
+      fail "a $pad um pad of $name reaches [um [expr {-$margin}]] um past the $edge edge"
+    }
+  }
   set points {}
   foreach x $columns {
     foreach y $rows {
@@ -85,4 +107,6 @@ foreach name {VDD VSS} {
   }
   puts "\]"
   puts stderr "bump_sources: $name [llength $column_groups] x [llength $row_groups] bumps, [llength $points] points"
+  puts stderr "bump_sources: $name columns x = [um [lindex $xs 0]] to [um [lindex $xs end]], rows y = [um [lindex $ys 0]] to [um [lindex $ys end]] um"
+  puts stderr "bump_sources: $name pads from the edges (um):[join [lmap {edge margin} $margins { string cat " $edge " [um $margin] }] ,]"
 }

@@ -38,7 +38,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-foreach name {CHANNEL_WIDTH SPINE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT} {
+foreach name {CHANNEL_WIDTH SPINE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT BUMP_PAD} {
   if {![dict exists $settings $name]} {
     fail "$::env(CONFIG) does not set $name"
   }
@@ -170,6 +170,7 @@ foreach bterm [$block getBTerms] {
 # M7 over a partition, whose abstract obstructs M1 to M6
 set partition_boxes [lmap inst [dict values $partitions] { $inst getBBox }]
 set buried 0
+set bump_edges {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -177,6 +178,7 @@ foreach net_name {VDD VSS} {
     continue
   }
   set spans {}
+  set centres {M8 {} M9 {}}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
@@ -192,6 +194,11 @@ foreach net_name {VDD VSS} {
         continue
       }
       set along [expr {$layer eq "M8" ? [$wire getDX] : [$wire getDY]}]
+      if {$layer eq "M8" && [$wire getDX] > [$wire getDY]} {
+        dict lappend centres M8 [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      } elseif {$layer eq "M9" && [$wire getDY] > [$wire getDX]} {
+        dict lappend centres M9 [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
       if {![dict exists $spans $layer] || [dict get $spans $layer] < $along} {
         dict set spans $layer $along
       }
@@ -200,6 +207,31 @@ foreach net_name {VDD VSS} {
   foreach layer {M7 M8 M9} {
     set full [expr {$layer eq "M8" ? [$die dx] : [$die dy]}]
     check {[dict exists $spans $layer] && [dict get $spans $layer] >= 0.95 * $full} "$net_name has no die-wide strap on $layer"
+  }
+
+  # Bumps: straps closer than half a pad are one bump's, whose pad is centred on them. Every pad lies
+  # inside the die and covers as many straps as any other.
+  set half_pad [expr {round([dict get $settings BUMP_PAD] * $dbu / 2.0)}]
+  foreach layer {M8 M9} low [list [$die yMin] [$die xMin]] high [list [$die yMax] [$die xMax]] {
+    set groups {}
+    set group {}
+    foreach centre [lsort -integer -unique [dict get $centres $layer]] {
+      if {[llength $group] && $centre - [lindex $group end] > $half_pad} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $centre
+    }
+    lappend groups $group
+    set sizes [lmap group $groups { llength $group }]
+    check {[tcl::mathfunc::min {*}$sizes] == [tcl::mathfunc::max {*}$sizes]} \
+      "$net_name bumps cover from [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] straps on $layer"
+    foreach group $groups {
+      set centre [expr {([lindex $group 0] + [lindex $group end]) / 2}]
+      check {$centre - $half_pad >= $low && $centre + $half_pad <= $high} \
+        "$net_name bump [expr {$layer eq "M8" ? "row at y" : "column at x"}] [um $centre] um has its pad past the die edge"
+      lappend bump_edges [expr {$centre - $half_pad - $low}] [expr {$high - $centre - $half_pad}]
+    }
   }
 }
 
@@ -343,6 +375,9 @@ puts [format "FIGURE widest_channel_um %.3f" $widest]
 puts [format "FIGURE spine_utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
 puts [format "FIGURE spine_cell_area_um2 %.1f" [expr {$cell_area / $dbu / $dbu}]]
 puts "FIGURE cells_outside_spine $outside"
+if {[llength $bump_edges]} {
+  puts [format "FIGURE bump_pad_edge_margin_um %.3f" [um [tcl::mathfunc::min {*}$bump_edges]]]
+}
 puts "FIGURE top_flops_per_chain [join $lengths ,]"
 puts "check_top_floorplan: $passes passed, $failures failed"
 if {$failures} {

@@ -1,33 +1,56 @@
 # The tree builder's clusters along the thin spine reach up to 190 um, well past the diameter it is
 # given, and the far registers of such a leaf miss the clock slew limit. Each leaf is cut into runs
-# of registers at most CLOCK_LEAF_SPAN_UM across, and every run but the driver's own gets a copy of
-# the leaf buffer, fed from the same parent net and placed at the run's centre.
+# of registers no wider than CTS_CLUSTER_DIAMETER on either axis, and every run but the driver's
+# own gets a copy of the leaf buffer, fed from the same parent net.
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
-set span [expr {round($::env(CLOCK_LEAF_SPAN_UM) * $microns)}]
+set span [expr {round($::env(CTS_CLUSTER_DIAMETER) * $microns)}]
 
-# runs follow the leaf's longer side, along the spine or up a channel
-proc leaf_runs {sinks span} {
-  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
-  set axis 1
-  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
-    set axis 2
-  }
+# Runs are cut in equal slices along the leaf's longer side, along the spine or up a channel, and
+# then across it.
+proc slices {sinks axis span} {
+  set sorted [lsort -integer -index $axis $sinks]
+  set low [lindex $sorted 0 $axis]
+  set extent [expr {[lindex $sorted end $axis] - $low}]
+  set count [expr {max(1, ($extent + $span - 1) / $span)}]
   set runs {}
   set run {}
-  foreach sink [lsort -integer -index $axis $sinks] {
-    if {[llength $run] && [lindex $sink $axis] - [lindex $run 0 $axis] > $span} {
+  set slice 0
+  foreach sink $sorted {
+    set index [expr {min($count - 1, ([lindex $sink $axis] - $low) * $count / max(1, $extent))}]
+    if {$index != $slice && [llength $run]} {
       lappend runs $run
       set run {}
     }
+    set slice $index
     lappend run $sink
   }
-  if {[llength $run]} {
-    lappend runs $run
+  lappend runs $run
+  return $runs
+}
+
+proc leaf_runs {sinks span} {
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set along 1
+  set across 2
+  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+    set along 2
+    set across 1
+  }
+  set runs {}
+  foreach slice [slices $sinks $along $span] {
+    lappend runs {*}[slices $slice $across $span]
   }
   return $runs
+}
+
+# the middle of a run's bounding box, which is nearest its farthest register
+proc run_centre {run} {
+  set xs [lsort -integer [lmap sink $run { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $run { lindex $sink 2 }]]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
 }
 
 set leaves {}
@@ -50,7 +73,7 @@ if {![llength $leaves]} {
 }
 
 set added 0
-set widest 0
+set moved 0
 foreach {net driver} $leaves {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -59,25 +82,32 @@ foreach {net driver} $leaves {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set runs [leaf_runs $sinks $span]
-  if {[llength $runs] < 2} {
+  if {![llength $sinks]} {
     continue
   }
+  set runs [leaf_runs $sinks $span]
 
-  # the run nearest the buffer keeps it
+  # The run nearest the buffer keeps it, and the buffer moves to the run's centre. The tree builder
+  # had left one leaf buffer 9 um past the end of its registers, and its farthest register read
+  # 52.7 ps of clock slew at TT.
   lassign [$driver getLocation] driver_x driver_y
   set nearest 0
   set best -1
   set index 0
   foreach run $runs {
-    set centre_x [expr {([lindex $run 0 1] + [lindex $run end 1]) / 2}]
-    set centre_y [expr {([lindex $run 0 2] + [lindex $run end 2]) / 2}]
+    lassign [run_centre $run] centre_x centre_y
     set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
     if {$best < 0 || $distance < $best} {
       set best $distance
       set nearest $index
     }
     incr index
+  }
+  lassign [run_centre [lindex $runs $nearest]] centre_x centre_y
+  if {$centre_x != $driver_x || $centre_y != $driver_y} {
+    $driver setLocation $centre_x $centre_y
+    $driver setPlacementStatus PLACED
+    incr moved
   }
 
   set parent [[$driver findITerm A] getNet]
@@ -90,16 +120,12 @@ foreach {net driver} $leaves {
       $leaf setSigType CLOCK
       [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $leaf
-      set sum_x 0
-      set sum_y 0
       foreach sink $run {
-        lassign $sink iterm x y
+        set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $leaf
-        incr sum_x $x
-        incr sum_y $y
       }
-      $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+      $buffer setLocation {*}[run_centre $run]
       $buffer setPlacementStatus PLACED
       incr added
     }
@@ -111,7 +137,7 @@ foreach {net driver} $leaves {
 #
 # The tree builder can hang a register that the placer left far from its group straight on a branch
 # above the leaves (a port register beside its pin, 135 um from the branch buffer, read 378 ps of
-# slew). Each run of such registers more than CLOCK_LEAF_SPAN_UM from the net's driver gets a leaf
+# slew). Each run of such registers more than CTS_CLUSTER_DIAMETER from the net's driver gets a leaf
 # buffer of its own on that net, placed at the run's centre.
 
 proc is_register {inst} {
@@ -157,16 +183,12 @@ foreach net [$block getNets] {
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf
-    set sum_x 0
-    set sum_y 0
     foreach sink $run {
-      lassign $sink iterm x y
+      set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $leaf
-      incr sum_x $x
-      incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+    $buffer setLocation {*}[run_centre $run]
     $buffer setPlacementStatus PLACED
     incr strays [llength $run]
     incr index
@@ -174,25 +196,33 @@ foreach net [$block getNets] {
 }
 puts [format "Clock leaves: %d stray registers moved to leaf buffers of their own" $strays]
 
-# widest leaf left
+# widest leaf left, and its buffer's farthest register
+set widest 0
+set farthest 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set xs {}
-  set ys {}
+  set driver NULL
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend sinks [[$iterm getInst] getLocation]
     }
   }
-  if {[llength $xs] > 1} {
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set widest [expr {max($widest, [lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {$driver eq "NULL" || ![llength $sinks]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set widest [expr {max($widest, [lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  foreach sink $sinks {
+    lassign $sink x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
 }
-puts [format "Clock leaves: %d leaf buffers added, widest leaf now %.1f um" $added \
-  [expr {double($widest) / $microns}]]
+puts [format "Clock leaves: %d leaf buffers added and %d moved, widest leaf now %.1f um, farthest register %.1f um from its buffer" \
+  $added $moved [expr {double($widest) / $microns}] [expr {double($farthest) / $microns}]]

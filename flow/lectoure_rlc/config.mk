@@ -41,13 +41,22 @@ export CAP_MARGIN = 20
 
 # floorplan
 # four columns with three channels and 10 um at each end, two rows about the spine with 4 um at each edge
-export PARTITION_SIZE = 128
 export CHANNEL_WIDTH = 12
 export SPINE_HEIGHT = 20
-export DIE_WIDTH = $(shell awk 'BEGIN { print 4 * $(PARTITION_SIZE) + 3 * $(CHANNEL_WIDTH) + 20 }')
-export DIE_HEIGHT = $(shell awk 'BEGIN { print 2 * $(PARTITION_SIZE) + $(SPINE_HEIGHT) + 8 }')
+PARTITION_SIZE := $(shell awk '$$1 == "MACRO" { macro = $$2 } macro == "rlc_window" && $$1 == "SIZE" { print $$2, $$4; exit }' $(RLC_WINDOW_LEF) 2>/dev/null)
+export PARTITION_WIDTH := $(word 1,$(PARTITION_SIZE))
+export PARTITION_HEIGHT := $(word 2,$(PARTITION_SIZE))
+# The die stays a 2:1 rectangle for a partition that is not square, and the margins at the edges
+# take the difference.
+ifneq ($(PARTITION_HEIGHT),)
+export DIE_HEIGHT := $(shell awk 'BEGIN { \
+  height = 2 * $(PARTITION_HEIGHT) + $(SPINE_HEIGHT) + 8; \
+  row = 4 * $(PARTITION_WIDTH) + 3 * $(CHANNEL_WIDTH) + 20; \
+  printf "%.3f", (row > 2 * height ? row / 2 : height) }')
+export DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", 2 * $(DIE_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08 }')
+endif
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
 # partitions
@@ -60,6 +69,7 @@ export MACRO_ROWS_HALO_Y = 2
 # power grid
 export PDN_TCL = $(FLOW_DIR)/lectoure_rlc/pdn.tcl
 export BUMP_PITCH = 40
+export BUMP_PAD = 16
 
 # pins and placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lectoure_rlc/pins.tcl
@@ -75,7 +85,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/lectoure_rlc/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export CLOCK_LEAVES_TCL = $(FLOW_DIR)/lectoure_rlc/clock_leaves.tcl
-export CLOCK_LEAF_SPAN_UM = 30
 export MACRO_CLOCKS_TCL = $(FLOW_DIR)/lectoure_rlc/partition_clocks.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
