@@ -179,3 +179,51 @@ release-1.2:
 	test -d $(RELEASE_1_2_TREE) || git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
 	test "$$(git -C $(RELEASE_1_2_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_2_COMMIT)
 	$(MAKE) -C $(RELEASE_1_2_TREE) signoff
+
+# Area and power by unit. Both levels are synthesized again with their hierarchy kept, in the flow
+# variant hier, and compared with the flat netlists of the base variant. The hierarchical netlists
+# serve attribution only and go no further down the flow.
+AREA_OUT = build/area
+AREA_HIER = FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+AREA_LIBERTY = $(filter-out %FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*)))
+AREA_MACRO_LIBS = $(shell sed -n 's/^MACRO_LIBS = //p' $(KIT_MACROS))
+AREA_UNITS = window_store,hole_cam,update_pipe,window_walker,retx_queue,release_fifo
+
+RLC_WINDOW_HIER_RESULTS = build/rlc_window/results/asap7/rlc_window/hier
+LECTOURE_RLC_HIER_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/hier
+
+# power of a finished sign-off run, and of the top's where it exists
+AREA_SIGNOFF ?= $(SIGNOFF_OUT)/rlc_window
+AREA_NETLIST ?= $(RLC_WINDOW_RESULTS)/6_final.v
+AREA_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/lectoure_rlc
+AREA_TOP_NETLIST ?= $(LECTOURE_RLC_RESULTS)/6_final.v
+AREA_TOP_VIEW ?= $(LECTOURE_RLC_VIEWS)/rlc_window_typical.lib
+
+.PHONY: area-report area-power
+
+# The top's synthesis reads the partition's views, which are written from a placed partition, or
+# can be taken from elsewhere with LECTOURE_RLC_VIEWS.
+area-report: rlc_window-synth lectoure_rlc-synth
+	$(RLC_WINDOW_ORFS) $(AREA_HIER) synth
+	$(LECTOURE_RLC_ORFS) $(AREA_HIER) synth
+	mkdir -p $(AREA_OUT)
+	python3 scripts/area/units.py $(RLC_WINDOW_HIER_RESULTS)/1_2_yosys.v rlc_window $(AREA_OUT)/rlc_window_units.tsv \
+		--unit clock_gate="clock gates" --unit pending_check=pending_check --liberty $(AREA_LIBERTY) $(AREA_MACRO_LIBS)
+	python3 scripts/area/units.py $(LECTOURE_RLC_HIER_RESULTS)/1_2_yosys.v lectoure_rlc $(AREA_OUT)/lectoure_rlc_units.tsv \
+		--liberty $(AREA_LIBERTY)
+	python3 scripts/area/feeds.py $(RLC_WINDOW_RESULTS)/1_2_yosys.v rlc_window $(AREA_OUT)/rlc_window_flat_units.tsv \
+		--liberty $(AREA_LIBERTY) $(AREA_MACRO_LIBS)
+	python3 scripts/area/feeds.py $(LECTOURE_RLC_RESULTS)/1_2_yosys.v lectoure_rlc $(AREA_OUT)/lectoure_rlc_flat_units.tsv \
+		--liberty $(AREA_LIBERTY)
+	python3 scripts/area/registers.py $(RLC_WINDOW_RESULTS)/1_2_yosys.v $(RLC_WINDOW_HIER_RESULTS)/1_2_yosys.v rlc_window \
+		$(AREA_OUT) --modules $(AREA_UNITS) --liberty $(AREA_LIBERTY) $(AREA_MACRO_LIBS)
+	python3 scripts/area/summary.py $(AREA_OUT) rlc_window lectoure_rlc
+
+area-power: $(KIT_MACROS)
+	mkdir -p $(AREA_OUT)
+	python3 scripts/area/power.py $(AREA_SIGNOFF) $(AREA_NETLIST) rlc_window $(AREA_OUT)/rlc_window_power.tsv \
+		--flow-home $(FLOW_HOME) --kind-libs $(AREA_MACRO_LIBS) --limits signoff/rlc_window.limits.toml
+	if test -d $(AREA_TOP_SIGNOFF); then \
+	  python3 scripts/area/power.py $(AREA_TOP_SIGNOFF) $(AREA_TOP_NETLIST) lectoure_rlc $(AREA_OUT)/lectoure_rlc_power.tsv \
+	    --flow-home $(FLOW_HOME) --kind-libs $(AREA_TOP_VIEW) $(AREA_MACRO_LIBS) --macro-run rlc_window=$(AREA_SIGNOFF); \
+	else echo "no sign-off run in $(AREA_TOP_SIGNOFF), so the top's power is left out"; fi
