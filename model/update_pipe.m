@@ -235,7 +235,6 @@ var
   buffer: array [idx_t] of held_t;
   candidate_valid: boolean;
   candidate: idx_t;
-  returned: 0..3;
 
   -- cycle 0b and the STATUS context
   d1_valid: boolean;
@@ -500,7 +499,6 @@ begin
   end;
   candidate_valid := false;
   undefine candidate;
-  returned := 0;
 
   d1_valid := false;
   undefine d1;
@@ -745,7 +743,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
   var old_advance: 0..2;
   var old_release_count: 0..2;
   var old_occupancy: sn_t;
-  var old_returned: 0..3;
+  var returned: 0..3;
   var old_busy: boolean;
   var old_store_credits: credit_t;
   var same_last: boolean;
@@ -931,7 +929,6 @@ ruleset mac: boolean; done: boolean; take: boolean do
     old_advance := advance;
     old_release_count := release_count;
     old_occupancy := occupancy();
-    old_returned := returned;
     old_busy := busy;
     old_store_credits := store_credits;
 
@@ -1962,7 +1959,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
     token_take := old_busy & tokens < 2 & old_store_credits >= TOKEN_CREDITS;
     token_drop := old_busy ? 0 : tokens;
     store_credits := old_store_credits - (s1_valid ? 1 : 0) - (p_take ? 1 : 0) - (token_take ? 1 : 0)
-                     + old_returned + (op_store_return ? 1 : 0) + token_drop;
+                     + returned + (op_store_return ? 1 : 0) + token_drop;
     queue_credits := queue_credits - (exp_enter ? 1 : 0) + (op_queue_return ? 1 : 0) + (mac ? 1 : 0);
     walker_token := old_busy & (tokens = 2 | (tokens = 1 & !write_now) | token_take);
     if old_busy then

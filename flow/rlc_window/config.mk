@@ -44,8 +44,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # floorplan
-export PARTITION_WIDTH = 128
-export PARTITION_HEIGHT = 128
+# From the placement of the release 2.0 RTL in the old 128 um outline: 5,093 um2 of standard cells,
+# with 8% growth at 54% needs 10,186 um2 beside 4,198 um2 of macros and halos, a core of 119.9 um.
+export PARTITION_WIDTH = 122
+export PARTITION_HEIGHT = 122
 export CORE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \

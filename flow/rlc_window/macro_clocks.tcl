@@ -1,6 +1,8 @@
 # The macro clock gates come off the clock before the tree (cts_pre.tcl). Each is hung here on the
 # register tree, at the net whose arrival plus the gate's own delay is nearest the registers' mean
-# at the slow corner, and delay buffers make up what is left.
+# at the slow corner, and delay buffers make up what is left. Register clock gates stay where the
+# tree builder put them, and the buffers below them are no taps, since a macro hung there would be
+# clocked only while that gate is enabled.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -37,22 +39,57 @@ if {[llength $gates] == 0} {
   error "macro_clocks: no macro clock gate is waiting for a clock"
 }
 
-# register mean
+# clock buffers below the register clock gates
+set below_gates {}
+set nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  lappend nets [[$inst findITerm GCLK] getNet]
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match BUF* $name] && ![string match INV* $name]} continue
+    dict set below_gates $inst 1
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { lappend nets $output }
+  }
+}
+
+# register mean, and that of the registers behind register gates
 set sum 0.0
 set count 0
+set gated_sum 0.0
+set gated_count 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {![string match *_ASAP7_75t_* $cell] || [string match ICG* $cell]} continue
-  set sum [expr {$sum + [late_arrival [get_full_name $pin]]}]
+  set arrival [late_arrival [get_full_name $pin]]
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && ([dict exists $below_gates [$driver getInst]] ||
+                            [string match ICG* [[[$driver getInst] getMaster] getName]])} {
+    set gated_sum [expr {$gated_sum + $arrival}]
+    incr gated_count
+  }
+  set sum [expr {$sum + $arrival}]
   incr count
 }
 set target [expr {$sum / $count}]
 puts [format "macro_clocks: mean register arrival %.1f ps over %d registers" $target $count]
+if {$gated_count} {
+  puts [format "macro_clocks: %d registers behind register gates, mean %.1f ps" $gated_count \
+    [expr {$gated_sum / $gated_count}]]
+}
 
 # tree buffers
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[dict exists $below_gates $inst]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
   set input [[$inst findITerm A] getNet]

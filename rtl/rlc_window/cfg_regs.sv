@@ -1,6 +1,7 @@
 module cfg_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // register access
   input  logic        access,
@@ -86,15 +87,24 @@ module cfg_regs (
 
   // counters, a write clears and wins over an increment
   for (genvar number = 0; number < 12; number++) begin : g_counter
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        counter[number] <= 16'd0;
-      end else if (write_now && address == 6'h10 + 6'(number)) begin
-        counter[number] <= 16'd0;
-      end else if (events[number]) begin
-        counter[number] <= counter[number] + 16'd1;
-      end
+    logic        clear;
+    logic        counter_clk;
+    logic [15:0] count_q;
+
+    assign clear = !rst_n || (write_now && address == 6'h10 + 6'(number));
+
+    clock_gate u_counter_clock_gate (
+      .clk         (clk),
+      .enable      (clear || events[number]),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      count_q <= clear ? 16'd0 : count_q + 16'd1;
     end
+
+    assign counter[number] = count_q;
   end
 
   // read data two cycles after the access

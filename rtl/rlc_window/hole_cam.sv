@@ -3,6 +3,7 @@ module hole_cam #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // cycle 1
   input  logic        lookup,
@@ -201,14 +202,31 @@ module hole_cam #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (settle && commit) begin
-        hole_index[entry] <= s3_index;
-        hole_start[entry] <= s3_start;
-        hole_end[entry] <= s3_end;
-        hole_number[entry] <= number;
-      end
+    logic entry_clk;
+
+    clock_gate u_entry_clock_gate (
+      .clk         (clk),
+      .enable      (settle && commit),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [9:0]  index_q;
+    logic [15:0] start_q;
+    logic [15:0] end_q;
+    logic [13:0] number_q;
+
+    always_ff @(posedge entry_clk) begin
+      index_q <= s3_index;
+      start_q <= s3_start;
+      end_q <= s3_end;
+      number_q <= number;
     end
+
+    assign hole_index[entry] = index_q;
+    assign hole_start[entry] = start_q;
+    assign hole_end[entry] = end_q;
+    assign hole_number[entry] = number_q;
   end
 
 endmodule

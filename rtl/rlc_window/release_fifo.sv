@@ -1,6 +1,7 @@
 module release_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // walker
   input  logic [1:0]  push_count,
@@ -25,7 +26,9 @@ module release_fifo (
   // hold fewer than 12 for a long time while the top's release merge has nothing else to send.
   localparam logic [4:0] START_LEVEL = 5'd12;
 
-  logic [19:0] handle [DEPTH];
+  // even and odd positions are kept apart, so each entry is written from one handle only
+  logic [19:0] even_handle [DEPTH / 2];
+  logic [19:0] odd_handle [DEPTH / 2];
   logic [3:0]  head;
   logic [3:0]  tail;
   logic [4:0]  count;
@@ -71,15 +74,57 @@ module release_fifo (
     end
   end
 
+  logic [2:0]  even_slot;
+  logic [2:0]  odd_slot;
+  logic        even_write;
+  logic        odd_write;
+  logic [19:0] even_data;
+  logic [19:0] odd_data;
+
+  // a pair of pushes fills one even and one odd position, whichever comes first
+  assign even_slot = tail[0] ? tail[3:1] + 3'd1 : tail[3:1];
+  assign odd_slot = tail[3:1];
+  assign even_write = tail[0] ? push_count == 2'd2 : push_count != 2'd0;
+  assign odd_write = tail[0] ? push_count != 2'd0 : push_count == 2'd2;
+  assign even_data = tail[0] ? push_handle1 : push_handle0;
+  assign odd_data = tail[0] ? push_handle0 : push_handle1;
+
+  for (genvar slot = 0; slot < DEPTH / 2; slot++) begin : g_slot
+    logic even_clk;
+    logic odd_clk;
+
+    clock_gate u_even_clock_gate (
+      .clk         (clk),
+      .enable      (even_write && even_slot == 3'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (even_clk)
+    );
+
+    clock_gate u_odd_clock_gate (
+      .clk         (clk),
+      .enable      (odd_write && odd_slot == 3'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (odd_clk)
+    );
+
+    logic [19:0] even_q;
+    logic [19:0] odd_q;
+
+    always_ff @(posedge even_clk) begin
+      even_q <= even_data;
+    end
+
+    always_ff @(posedge odd_clk) begin
+      odd_q <= odd_data;
+    end
+
+    assign even_handle[slot] = even_q;
+    assign odd_handle[slot] = odd_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (push_count != 2'd0) begin
-      handle[tail] <= push_handle0;
-    end
-    if (push_count == 2'd2) begin
-      handle[tail + 4'd1] <= push_handle1;
-    end
     if (load) begin
-      rel_data <= {12'd0, handle[head]};
+      rel_data <= {12'd0, head[0] ? odd_handle[head[3:1]] : even_handle[head[3:1]]};
     end
   end
 

@@ -141,6 +141,9 @@ module retx_queue (
 
   for (genvar slot = 0; slot < OUT_DEPTH; slot++) begin : g_out
     descriptor_t above;
+    logic        pushed;
+    logic        entry_clk;
+    descriptor_t entry_q;
 
     if (slot < OUT_DEPTH - 1) begin : g_shift
       assign above = out_entry[slot + 1];
@@ -148,17 +151,34 @@ module retx_queue (
       assign above = out_entry[slot];
     end
 
-    always_ff @(posedge clk) begin
-      if (direct_ok) begin
-        if (slot == 0) begin
-          out_entry[slot] <= direct_descriptor;
-        end
-      end else if (push && push_slot == 3'(slot)) begin
-        out_entry[slot] <= push_descriptor;
-      end else if (pop) begin
-        out_entry[slot] <= above;
+    logic        direct_load;
+
+    if (slot == 0) begin : g_head
+      assign direct_load = direct_ok;
+    end else begin : g_behind
+      assign direct_load = 1'b0;
+    end
+
+    assign pushed = push && push_slot == 3'(slot);
+
+    clock_gate u_entry_clock_gate (
+      .clk         (clk),
+      .enable      (direct_load || (!direct_ok && (pushed || pop))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (direct_load) begin
+        entry_q <= direct_descriptor;
+      end else if (pushed) begin
+        entry_q <= push_descriptor;
+      end else begin
+        entry_q <= above;
       end
     end
+
+    assign out_entry[slot] = entry_q;
   end
 
   assign retx_data = {3'd0, 21'd0, out_entry[0]};

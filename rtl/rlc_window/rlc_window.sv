@@ -37,6 +37,8 @@ module rlc_window (
   output logic [7:0]  scan_out
 );
 
+  localparam int STORE_ENTRIES = 14;
+
   // chains are stitched by the flow
   assign scan_out = 8'd0;
 
@@ -188,7 +190,9 @@ module rlc_window (
   logic        released_q;
   logic [11:0] events;
 
-  update_pipe u_update (
+  update_pipe #(
+    .STORE_ENTRIES (STORE_ENTRIES)
+  ) u_update (
     .clk                    (clk),
     .rst_n                  (reset_n),
     .cmd_valid              (cmd_valid),
@@ -284,6 +288,7 @@ module rlc_window (
 
   window_walker u_walker (
     .clk             (clk),
+    .test_enable     (scan_en),
     .rst_n           (reset_n),
     .start           (walk_start),
     .start_end       (walk_end),
@@ -337,7 +342,9 @@ module rlc_window (
     .release_handle1 (release_handle1)
   );
 
-  window_store u_store (
+  window_store #(
+    .ENTRIES (STORE_ENTRIES)
+  ) u_store (
     .clk          (clk),
     .rst_n        (reset_n),
     .test_enable  (scan_en),
@@ -368,6 +375,7 @@ module rlc_window (
 
   hole_cam u_holes (
     .clk          (clk),
+    .test_enable  (scan_en),
     .rst_n        (reset_n),
     .lookup       (hole_lookup),
     .lookup_index (hole_index),
@@ -423,6 +431,7 @@ module rlc_window (
 
   release_fifo u_release (
     .clk          (clk),
+    .test_enable  (scan_en),
     .rst_n        (reset_n),
     .push_count   (release_count),
     .push_handle0 (release_handle0),
@@ -454,6 +463,7 @@ module rlc_window (
 
   cfg_regs u_cfg (
     .clk               (clk),
+    .test_enable       (scan_en),
     .rst_n             (reset_n),
     .access            (cfg_valid_q),
     .write             (cfg_write_q),

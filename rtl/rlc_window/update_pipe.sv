@@ -1,4 +1,6 @@
-module update_pipe (
+module update_pipe #(
+  parameter int STORE_ENTRIES = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -122,7 +124,7 @@ module update_pipe (
   localparam logic [1:0] STATE_ACKED = 2'd2;
 
   // below this many write-buffer credits, NACK reads of one bank keep a cycle apart
-  localparam logic [4:0] SPACING_CREDITS = 5'd8;
+  localparam logic [4:0] SPACING_CREDITS = 5'(STORE_ENTRIES / 2);
 
   localparam logic [1:0] STATUS_IDLE = 2'd0;
   localparam logic [1:0] STATUS_OPEN = 2'd1;
@@ -591,7 +593,7 @@ module update_pipe (
 
   assign scrub_bank_free = !(walker_read_a && walker_read_a_bank == bank_of(scrub_index[8:0])) &&
                            !(walker_read_b && walker_read_b_bank == bank_of(scrub_index[8:0]));
-  assign scrub_enter = !exp_valid && occupancy != 11'd0 && store_credits >= 5'd8 && scrub_bank_free && !walker_scrub_hold;
+  assign scrub_enter = !exp_valid && occupancy != 11'd0 && store_credits >= SPACING_CREDITS && scrub_bank_free && !walker_scrub_hold;
 
   // the scrub enters only with the expander empty, so the index follows exp_valid
   assign s1_valid = exp_enter || scrub_enter;
@@ -1020,7 +1022,7 @@ module update_pipe (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_credits <= 5'd16;
+      store_credits <= 5'(STORE_ENTRIES);
       queue_credits <= 8'd128;
       tokens <= 2'd0;
       walker_token <= 1'b0;

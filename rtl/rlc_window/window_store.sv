@@ -1,4 +1,6 @@
-module window_store (
+module window_store #(
+  parameter int ENTRIES = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -33,7 +35,7 @@ module window_store (
   output logic [2:0]  returned
 );
 
-  localparam int ENTRIES = 16;
+  localparam int SLOT_BITS = $clog2(ENTRIES);
 
   function automatic logic [2:0] bank_of(input logic [8:0] index);
     return index[2:0] ^ index[5:3] ^ index[8:6];
@@ -47,7 +49,7 @@ module window_store (
 
   // drain candidate
   logic       candidate_valid;
-  logic [3:0] candidate;
+  logic [SLOT_BITS-1:0] candidate;
 
   // bank arbitration: update read, then walker reads, then drains
 
@@ -241,7 +243,7 @@ module window_store (
       post_match[slot] = buffer_valid[slot] && buffer_index[slot] == post_index;
       pdu_match[slot] = buffer_valid[slot] && buffer_index[slot] == pdu_index;
       walker_match[slot] = buffer_valid[slot] && buffer_index[slot] == walker_index;
-      drained[slot] = drain && candidate == 4'(slot);
+      drained[slot] = drain && candidate == SLOT_BITS'(slot);
     end
   end
 
@@ -294,13 +296,8 @@ module window_store (
   assign drain_back = {2'd0, drain && !(post_valid && post_match[candidate]) &&
                               !(pdu_write && pdu_match[candidate]) &&
                               !(walker_write && walker_match[candidate])};
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      returned <= 3'd0;
-    end else begin
-      returned <= merge_back + drain_back + {2'd0, post_direct} + {2'd0, pdu_direct};
-    end
-  end
+  // credits come back at the edge that writes or frees the entry
+  assign returned = merge_back + drain_back + {2'd0, post_direct} + {2'd0, pdu_direct};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,21 +308,35 @@ module window_store (
   end
 
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_buffer
-    always_ff @(posedge clk) begin
+    assign buffer_bank[slot] = bank_of(buffer_index[slot][8:0]);
+
+    logic slot_clk;
+
+    clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (post_slot[slot] || pdu_slot[slot] || walker_slot[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [9:0]  index_q;
+    logic [63:0] data_q;
+
+    always_ff @(posedge slot_clk) begin
       if (post_slot[slot]) begin
-        buffer_index[slot] <= post_index;
-        buffer_bank[slot] <= bank_of(post_index[8:0]);
-        buffer_data[slot] <= post_data;
+        index_q <= post_index;
+        data_q <= post_data;
       end else if (pdu_slot[slot]) begin
-        buffer_index[slot] <= pdu_index;
-        buffer_bank[slot] <= bank_of(pdu_index[8:0]);
-        buffer_data[slot] <= pdu_data;
-      end else if (walker_slot[slot]) begin
-        buffer_index[slot] <= walker_index;
-        buffer_bank[slot] <= bank_of(walker_index[8:0]);
-        buffer_data[slot] <= walker_data;
+        index_q <= pdu_index;
+        data_q <= pdu_data;
+      end else begin
+        index_q <= walker_index;
+        data_q <= walker_data;
       end
     end
+
+    assign buffer_index[slot] = index_q;
+    assign buffer_data[slot] = data_q;
   end
 
   // next drain candidate: the lowest entry whose bank was free of reads
@@ -337,7 +348,7 @@ module window_store (
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      eligible[slot] = buffer_valid[slot] && !(candidate_valid && candidate == 4'(slot)) &&
+      eligible[slot] = buffer_valid[slot] && !(candidate_valid && candidate == SLOT_BITS'(slot)) &&
                        !read_claim[buffer_bank[slot]];
     end
   end
@@ -353,7 +364,7 @@ module window_store (
   always_ff @(posedge clk) begin
     for (int slot = ENTRIES - 1; slot >= 0; slot--) begin
       if (eligible[slot]) begin
-        candidate <= 4'(slot);
+        candidate <= SLOT_BITS'(slot);
       end
     end
   end

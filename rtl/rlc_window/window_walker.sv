@@ -1,6 +1,7 @@
 module window_walker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // STATUS
   input  logic        start,
@@ -121,11 +122,25 @@ module window_walker (
   assign range_full = !range_room && !trust;
   assign range_take = range_push && range_room;
 
-  always_ff @(posedge clk) begin
-    if (range_take) begin
-      range_first_mem[write_ptr[2:0]] <= range_first;
-      range_last_mem[write_ptr[2:0]] <= range_last;
+  for (genvar entry = 0; entry < 8; entry++) begin : g_range
+    logic        range_clk;
+    logic [10:0] first_q;
+    logic [10:0] last_q;
+
+    clock_gate u_range_clock_gate (
+      .clk         (clk),
+      .enable      (range_take && write_ptr[2:0] == 3'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (range_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+      first_q <= range_first;
+      last_q <= range_last;
     end
+
+    assign range_first_mem[entry] = first_q;
+    assign range_last_mem[entry] = last_q;
   end
 
   // decision on the position at the lower edge and the one above it
@@ -534,16 +549,34 @@ module window_walker (
       end
     end
 
-    always_ff @(posedge clk) begin
-      slot_number[slot] <= fields[35:22];
-      slot_state[slot] <= fields[21:20];
-      slot_handle[slot] <= fields[19:0];
-      slot_pending[slot] <= pending && !(retx_done && fields[35:22] == done_count);
+    // the fields change only on a load or a write-back, and the pending bit follows the done count
+    logic        fields_clk;
+    logic [35:0] fields_q;
+    logic [9:0]  index_q;
+
+    clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (load_a || load_b || post_hit),
+      .test_enable (test_enable),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields_q <= fields;
       if (load_a) begin
-        slot_index[slot] <= return_a_index;
+        index_q <= return_a_index;
       end else if (load_b) begin
-        slot_index[slot] <= return_b_index;
+        index_q <= return_b_index;
       end
+    end
+
+    assign slot_number[slot] = fields_q[35:22];
+    assign slot_state[slot] = fields_q[21:20];
+    assign slot_handle[slot] = fields_q[19:0];
+    assign slot_index[slot] = index_q;
+
+    always_ff @(posedge clk) begin
+      slot_pending[slot] <= pending && !(retx_done && fields[35:22] == done_count);
     end
   end
 
