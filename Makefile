@@ -157,6 +157,7 @@ signoff: $(KIT_MACROS)
 	wait; \
 	tail -1 $(SIGNOFF_OUT)/rlc_window.log; \
 	test "$$(cat $(SIGNOFF_OUT)/rlc_window.status)" = 0 || status=1; \
+	$(MAKE) lectoure_rlc-power-check || status=1; \
 	$(SIGNOFF) run signoff/lectoure_rlc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/lectoure_rlc || status=1; \
 	scripts/ownchecks.sh || status=1; \
 	exit $$status

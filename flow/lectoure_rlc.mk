@@ -67,6 +67,23 @@ lectoure_rlc-check-floorplan:
 	INPUT=$(LECTOURE_RLC_RESULTS)/3_place.odb CONFIG=flow/lectoure_rlc/config.mk \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_top_floorplan.tcl
 
+# The top's [power] sources follow its bump grid. lectoure_rlc-power-sources writes them into the
+# top's sign-off configuration from its floorplan, and lectoure_rlc-power-check fails where the
+# configuration differs from the layout.
+LECTOURE_RLC_SOURCES = build/lectoure_rlc/power_sources.txt
+
+.PHONY: lectoure_rlc-power-sources lectoure_rlc-power-check
+
+$(LECTOURE_RLC_SOURCES): $(LECTOURE_RLC_RESULTS)/2_floorplan.odb scripts/bump_sources.tcl
+	INPUT=$< $(OPENROAD) -no_init -no_splash -exit scripts/bump_sources.tcl > $@.new
+	mv $@.new $@
+
+lectoure_rlc-power-sources: $(LECTOURE_RLC_SOURCES)
+	python3 scripts/power_sources.py signoff/lectoure_rlc.toml $(LECTOURE_RLC_SOURCES) --write
+
+lectoure_rlc-power-check: $(LECTOURE_RLC_SOURCES)
+	python3 scripts/power_sources.py signoff/lectoure_rlc.toml $(LECTOURE_RLC_SOURCES)
+
 # the pictures in doc/images come from here, and need no display
 lectoure_rlc-image:
 	mkdir -p build/images

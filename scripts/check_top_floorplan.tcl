@@ -238,7 +238,7 @@ foreach net_name {VDD VSS} {
 check {$buried == 0} "$buried supply wires below M7 lie over a partition"
 
 # Scan chains: from scan_in[i] through buffers and inverters to the next scan input, which must be
-# chain i of bearers 0 to 3, top flops, chain i of bearers 4 to 7, top flops and then scan_out[i].
+# chain i of bearers 0 to 7, the top's flops and then scan_out[i].
 proc next_stops {net} {
   set stops {}
   set nets [list $net]
@@ -331,7 +331,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set ended "chain $index stops at an unconnected output"
     }
   }
-  set expected {u_bearer0 u_bearer1 u_bearer2 u_bearer3 top u_bearer4 u_bearer5 u_bearer6 u_bearer7 top}
+  set expected {u_bearer0 u_bearer1 u_bearer2 u_bearer3 u_bearer4 u_bearer5 u_bearer6 u_bearer7 top}
   check {$ended eq "ok"} $ended
   check {$visited eq $expected} "chain $index runs through '$visited', expected '$expected'"
   lappend lengths $flops
