@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run. E-1 to E-5 came from the review of the plan for the functional ECO of release 1.2.
+The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run. E-1 to E-5 came from the review of the plan for the functional ECO of release 1.2. The review of the area recovery plan for release 2.0 found no failing case and is described after the table.
 
 Bench runs are named as the partition bench (P) or the top bench (T) selects them with ``+test=NAME``, and a run is named only where its checks judge the row's case. The two Murphi models run with ``make model``, outside CI.
 
@@ -139,3 +139,13 @@ Bench runs are named as the partition bench (P) or the top bench (T) selects the
      - medium
      - ``scripts/ownchecks.sh`` takes a variant, and for release 1.2 reads the ECO configurations' netlists and parasitics, the ECO'd databases and the patched RTL.
      - The own checks in ``make signoff``
+
+Review of the release 2.0 change plan
+-------------------------------------
+
+The change plan for release 2.0 (the run record Area recovery for release 2.0) was reviewed against the requirements, the specification and the changed RTL. The review worked through forwarding from the 14-entry write buffer into cycle 2 and into the walker, the write-buffer credits with the return at the edge of the write, the enables of the clock-gated register arrays, the hole table against lookups in flight and frees, scrub and walker writes against NACK write-backs, and throughput under bank conflicts. It found no case that fails at the partition's ports.
+
+Besides reading the RTL, the review ran the partition bench with a checker of its own bound into ``window_store``. In every cycle the checker required that every write that needs an entry gets one, that no two entries hold one index, that free credits, held entries and credits taken but not yet written add up to 14, and that every NACK and walker read returns the newest value of its index in cycle 2. No error was found in the 12 bench runs, with about 300,000 reads checked. The checker is not part of the repository. The review also ran three of the model's runs (``update_pipe.drain``, ``update_pipe`` and ``update_pipe.options``), which passed. The equality of each clock gate's enable with the old load condition was shown by reading only.
+
+The review made five remarks without a failing case. The pipeline model keeps 8 credits over 4 entries kept by index, so a full buffer or two entries of one index cannot occur in it, and only the earlier credit return is checked there. The specification still gave the old sizes, which it no longer does. The plan said the flow would hang each register clock gate on the register tree, which was tried and dropped, as the run record describes. The drain decision now reaches the credit counter in the same cycle, and the write buffer's gate enables end at clock gates clocked early, so both paths are read in the timing reports of the layout runs. In the random bench runs ``pdu_ready`` was low for more cycles than before (413 against 188 cycles in one run), while the sustained workload and the bank run were level or better. The interface lets a ready output fall without a transfer, and every throughput figure passes.
+

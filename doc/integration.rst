@@ -1,9 +1,37 @@
 Integration
 ===========
 
-``lectoure_rlc`` is delivered as a hard block of 568 x 284 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
+``lectoure_rlc`` is delivered as a hard block of 544 x 272 um in the ASAP7 PDK, timed for ``clk`` at 800 MHz and ``ring_clk`` at 100 MHz. It contains the spine logic of the top level and eight placements of the hardened window partition ``rlc_window`` (``u_bearer0`` to ``u_bearer7``), each with eight ``fakeram7_128x64`` banks and one ``fakeregfile_128x64`` queue. The block has one supply pair (VDD and VSS) fed from bumps over its own M8 and M9 mesh, two clocks, two asynchronous resets, eight scan chains and the register ring. Its ports, registers and protocols are given in the interface specification and are not repeated here.
 
-The block is signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run on that build passed with 30 checks, and the project's own checks passed. An uninterrupted ``make signoff`` from a clean clone at commit ``a4b9907`` repeated that run, with both ``--release`` runs on its build, and gave the same verdicts and the same figures, so every figure below holds for both. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
+Releases 1.1 and 1.2 are signed off at both levels. In the closure run for release 1.1, whose sign-off runs were made at commit ``025b9d2`` on the layouts of that run's ``make signoff``, the partition passed all 28 of its checks and the top all 29 of its own, ``levels`` among them. The partition's ``--release`` run on the same build passed with 29 checks. The top's ``--release`` run on that build passed with 30 checks, and the project's own checks passed. An uninterrupted ``make signoff`` from a clean clone at commit ``a4b9907`` repeated that run, with both ``--release`` runs on its build, and gave the same verdicts and the same figures, so every figure below holds for both. The verdicts and the remaining open items are listed at the end of this document. Every measured figure below stands in a table that names the run that made it. Where the closure run gave no counterpart, the figure of the release 1.0 run (commit ``48d0404``) is kept and named as such.
+
+Release 2.0
+-----------
+
+Release 2.0 takes area and power out of the partition at unchanged function. The write buffer has 14 entries, the register arrays that are written in few cycles have a clock gate on each entry, and the release FIFO keeps its entries in an even and an odd half (specification, sections Window store and Register clock gates). The partition's flat synthesis falls from 44,919 to 37,004 cells and its outline from 128 x 128 um to 122 x 122 um, so the block's outline falls from 568 x 284 um to 544 x 272 um (specification, Floorplan). Every supply bump now has its pad inside the die (see Bumps), and the top's clock leaves are cut to the tree's 25 um cluster setting on both axes. The ports, the register map, the order of the pins along each edge, and the protocols, latency and rates of the interface specification are unchanged.
+
+An integrator of release 1.2 must take these views again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Why
+   * - LEF of the partition
+     - Outline of 122 x 122 um, with its pins at new positions in the same order along the north edge
+   * - Liberty of the partition and of the block
+     - Written again from the new layouts
+   * - GDS of the block
+     - New partition in all eight places, and the top laid out again in the smaller outline
+   * - Netlists and SPEF of both levels
+     - New synthesis of the partition, and both levels placed and routed again
+   * - LEF of the block
+     - Outline of 544 x 272 um, with the pins at new positions in the same order along each edge
+   * - Bump centres
+     - New rows and columns for the smaller die (see Bumps)
+
+The sentences and tables of this document that give a figure of a layout run (pin positions, timing, clock arrival, power, IR drop, scan chain lengths and the sign-off verdicts) name the run of release 1.0, 1.1 or 1.2 that made it, and hold that release's figures until the layout run of release 2.0 replaces them.
 
 Release 1.2
 -----------
@@ -27,7 +55,7 @@ An integrator of release 1.1 must take these views again:
    * - Manifest
      - Names release 1.2 and the ECO's patch with its checksum
 
-The block's LEF, pin list and outline are unchanged, and so are the top's own netlist and SPEF. ``make signoff-base`` still builds release 1.1, and ``make handoff HANDOFF_VARIANT=base`` delivers its views.
+The block's LEF, pin list and outline stayed as in release 1.1, and so did the top's own netlist and SPEF. Release 1.2 is rebuilt and judged from its own commit by ``make release-1.2``.
 
 Views
 -----
@@ -78,21 +106,21 @@ Outline
 
 Two rows of four partitions face a horizontal spine that runs the width of the die. The south row (bearers 0 to 3) is placed R0 and the north row (bearers 4 to 7) is mirrored about the x axis (MX, FS in DEF), so that every partition's pins face the spine. The spine holds the top's own cells and carries its horizontal buses. The column pitch is rounded down to whole M5 tracks, so the channels come out slightly under their planned width.
 
-.. list-table:: Outline, planned and as placed in the closure run for release 1.1 (commit ``025b9d2``), with the partition corners and the spine's edges from the release 1.0 run of ``make signoff`` (commit ``48d0404``)
+.. list-table:: Outline of release 2.0 as planned, and of release 1.1 as placed in its closure run (commit ``025b9d2``), with the partition corners and the spine's edges from the release 1.0 run of ``make signoff`` (commit ``48d0404``)
    :header-rows: 1
    :widths: 46 27 27
 
    * - Quantity
-     - Planned
-     - As placed
+     - Planned, release 2.0
+     - As placed, release 1.1
    * - Die
-     - 568 x 284 um
+     - 544 x 272 um
      - 568 x 284 um
    * - Core inset from the die edge
      - 1.08 um
      - 1.08 um
    * - Partition
-     - 128 x 128 um
+     - 122 x 122 um
      - 128 x 128 um
    * - Channel between partition columns
      - at most 12 um
@@ -159,7 +187,7 @@ The block uses every metal layer over its whole area. Signals are routed on M2 t
 Partition abstract
 ~~~~~~~~~~~~~~~~~~
 
-The partition LEF is a ``CLASS BLOCK`` of 128 x 128 um. Its signal pins are on M5 along its north edge, its supply pins are horizontal M6 straps (0.288 um, one of each net every 5.4 um), and it obstructs M1 to M6 and the threshold-voltage layers over its core. M7 and above are free, which is where the top's M7 straps join the M6 supply pins and where the top's signals cross. Along the north edge, from west to east, the pins are grouped as release, new PDU, command, ``clk``, ``rst_n`` and ``tick``, registers, scan and retransmission.
+The partition LEF is a ``CLASS BLOCK`` of 122 x 122 um, and the top derives its die from the LEF's SIZE. Its signal pins are on M5 along its north edge, its supply pins are horizontal M6 straps (0.288 um, one of each net every 5.4 um), and it obstructs M1 to M6 and the threshold-voltage layers over its core. M7 and above are free, which is where the top's M7 straps join the M6 supply pins and where the top's signals cross. Along the north edge, from west to east, the pins are grouped as release, new PDU, command, ``clk``, ``rst_n`` and ``tick``, registers, scan and retransmission.
 
 Supplies
 --------
@@ -211,9 +239,11 @@ The block's VDD and VSS pins are the ends of its M7, M8 and M9 straps at the die
 Bumps
 ~~~~~
 
-A supply bump of each net stands every 40 um along both axes, with the bumps of the other net halfway between in both directions. Each bump covers one group of three M9 straps and one group of three M8 straps of its net, and feeds the M9 straps at their nine crossings. The sign-off takes the supplies as ideal at exactly these crossings, so the bumps must stand on the centres below for its IR drop figures to hold. The points were written by ``scripts/bump_sources.tcl`` from the top's grid with a 16 um pad, and they stand in the top's sign-off configuration.
+A supply bump of each net stands every 40 um along both axes, with the bumps of the other net halfway between in both directions. Each bump covers one group of three M9 straps and one group of three M8 straps of its net, and feeds the M9 straps at their nine crossings. The rows and columns of bumps are centred on the die with VSS first, and as many are placed as fit with every 16 um pad inside the die. The pads therefore keep 4 um from the west and east edges and 8 um from the south and north edges, and every bump has nine feed points.
 
-.. list-table:: Bump centres of the top's sign-off configuration (i = 0 to 13, j = 0 to 6)
+The sign-off takes the supplies as ideal at exactly these crossings, so the bumps must stand on the centres below for its IR drop figures to hold. ``make lectoure_rlc-power-sources`` writes the points into the top's sign-off configuration from the floorplan with ``scripts/bump_sources.tcl``, and ``make signoff`` fails where the configuration and the layout differ.
+
+.. list-table:: Bump centres of the 544 x 272 um die
    :header-rows: 1
    :widths: 10 25 25 12 28
 
@@ -223,17 +253,15 @@ A supply bump of each net stands every 40 um along both axes, with the bumps of 
      - Bumps
      - Feed points
    * - VDD
-     - 41.08 + 40 i
-     - 41.08 + 40 j
-     - 98
-     - 840
+     - 32 + 40 i, i = 0 to 12
+     - 36 + 40 j, j = 0 to 5
+     - 78
+     - 702
    * - VSS
-     - 21.08 + 40 i
-     - 21.08 + 40 j
+     - 12 + 40 i, i = 0 to 13
+     - 16 + 40 j, j = 0 to 6
      - 98
      - 882
-
-The northern row of VDD bumps (y = 281.08 um) covers only two M8 straps, at 276.08 and 281.08 um, because a third would lie outside the die, so each of its 14 bumps has six feed points instead of nine. A 16 um pad centred on that row reaches 5.08 um past the north edge of the block.
 
 .. list-table:: Power and static IR drop, sustained workload at TT, closure run for release 1.1 (commit ``025b9d2``)
    :header-rows: 1
@@ -794,7 +822,7 @@ In this run the partition's hold at FF fell to +10.2 ps (``pdu_data[43]`` to ``u
      - Planned fix
    * - Northern VDD bump row
      - Two M8 straps a bump instead of three, and a 16 um pad reaches past the north edge
-     - To be settled against the chip's bump plan
+     - Release 2.0 places every pad inside the die over three straps of each layer (see Bumps)
 
 Some checks did not run, or ran only in part.
 

@@ -58,7 +58,7 @@ Units
      - ``sram_sp_128x64``, ``sram_2c_128x64``, ``clock_gate``, ``sync_2ff``
      - Wrappers around the macros, the clock gate and the synchronizer
 
-The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess.
+The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess. With the register clock gates, the 14-entry write buffer and the release FIFO in two halves, the flat synthesis of the release 2.0 partition gives 37,004 cells (44,919 at release 1.2).
 
 Top level
 ~~~~~~~~~
@@ -81,7 +81,7 @@ Commands arrive in the partition through a two-entry skid buffer. ACK and END co
    * - 0
      - The command is taken from the skid buffer and registered. An ACK_SN is checked against the window. A NACK run is clipped to the window and its range is offered to the walker's range queue.
    * - 1
-     - Run expansion, hole table compare, credit check, bank spacing and bank arbitration. The bank's address and enable are driven. The SN is compared with the 16 write-buffer entries and with the SNs in cycles 2 and 3, and the match vectors are registered.
+     - Run expansion, hole table compare, credit check, bank spacing and bank arbitration. The bank's address and enable are driven. The SN is compared with the 14 write-buffer entries and with the SNs in cycles 2 and 3, and the match vectors are registered.
    * - 2
      - SRAM read, 8:1 bank select and the select of the newest write-buffer copy, registered.
    * - 3
@@ -107,7 +107,7 @@ Cycle 2 is the tightest stage because it carries the read of a macro at the far 
      - 22
    * - Wire from the farthest bank to the central column
      - 60
-   * - 8:1 bank select and 16:1 write-buffer select
+   * - 8:1 bank select and 14:1 write-buffer select
      - 180
    * - Setup of the capture flop
      - 30
@@ -121,7 +121,11 @@ The compares that drive the selects are made in cycle 1, so cycle 2 holds only m
 Credits and stalls
 ~~~~~~~~~~~~~~~~~~
 
-An SN enters cycle 1 only with a credit for a queue word and a credit for a write-buffer entry. Both are taken in cycle 1. The queue credit returns when the word is read at the queue head, or in cycle 3 when no word is written. The write-buffer credit returns when the write drains into its bank, or at once when the write merges into an entry already held. The expander waits in cycle 1 while it has no credit or while bank spacing holds it (see Window store), so nothing after cycle 1 stalls and a full queue or write buffer loses no SN. ``nack_ready`` is registered and follows the state of cycle 0. The skid buffer takes the command that arrives in the cycle after it falls. New-PDU writes, walker writes and scrub writes take write-buffer credits in the same way.
+An SN enters cycle 1 only with a credit for a queue word and a credit for a write-buffer entry. Both are taken in cycle 1. The queue credit returns when the word is read at the queue head, or in cycle 3 when no word is written. New-PDU writes, walker writes and scrub writes take write-buffer credits in the same way. A write-buffer credit returns at the clock edge that completes its write, which is the edge that writes the word straight into its bank, merges it into an entry already held, or drains the held entry into its bank. The count of free credits is registered, so a credit that returns at one edge can be taken again in the next cycle. The free credits, the credits taken for writes still on their way and the held entries always add up to the 14 entries of the buffer.
+
+A NACK's SN takes a credit only while at least three are free, the walker takes one for a write token only while four are free, and ``pdu_ready`` accepts a notification only while five were free a cycle earlier. The notification takes its credit in the cycle after it is accepted. The count can fall to 0 but not below. At five free credits a NACK, a walker token and a notification can take credits in one cycle, and the two notifications accepted before ``pdu_ready`` falls take theirs in the next two cycles. At 0 every entry is held or promised to a write already on its way, so no write finds the buffer without a free entry.
+
+The expander waits in cycle 1 while it has no credit or while bank spacing holds it (see Window store), so nothing after cycle 1 stalls and a full queue or write buffer loses no SN. ``nack_ready`` is registered and follows the state of cycle 0. The skid buffer takes the command that arrives in the cycle after it falls.
 
 Window store
 ------------
@@ -158,16 +162,16 @@ The single-port macro reads or writes once a cycle. Each cycle the arbiter grant
 
 The walker registers the bank of each read address with the address, so the arbiter's write decisions depend on no bank decode of the walker's index.
 
-The write buffer has 16 entries. A write to an entry already held replaces the held word and takes no new entry. Reads are served from the newest held copy when one exists, which includes a write that drains between the read and the select in cycle 2.
+The write buffer has 14 entries, each holding a window index and a 64-bit word. A write to an entry already held replaces the held word and takes no new entry. The bank of a held entry is not stored, and is computed from its index with the same xor. Reads are served from the newest held copy when one exists, which includes a write that drains between the read and the select in cycle 2. An entry's registers are clocked only in the cycles that write them (see Register clock gates).
 
-NACKs whose SNs all fall in one bank need one read and one write of that bank each, so they run at one every two cycles. The walker's read of such an entry would be a third access and is kept out of the burst, as described below. The write-back of a NACK is posted three cycles after its read. When NACK reads of one bank come back to back, each write-back meets the next read and waits in the write buffer, which then has no free slot of that bank to drain into. To avoid filling the buffer, bank spacing applies while fewer than 8 write-buffer credits are free. A NACK read then waits one cycle after a read of the same bank, and its write-back, posted three cycles after the read, falls into the free cycle between two reads and goes straight to the bank. In the same condition the walker sends no read to the bank of the last NACK read, so the free cycle is left to the write. The writes held from before spacing began stay in the buffer until the burst ends.
+NACKs whose SNs all fall in one bank need one read and one write of that bank each, so they run at one every two cycles. The walker's read of such an entry would be a third access and is kept out of the burst, as described below. The write-back of a NACK is posted three cycles after its read. When NACK reads of one bank come back to back, each write-back meets the next read and waits in the write buffer, which then has no free slot of that bank to drain into. To avoid filling the buffer, bank spacing applies while fewer than 7 write-buffer credits are free, half of the 14. A NACK read then waits one cycle after a read of the same bank, and its write-back, posted three cycles after the read, falls into the free cycle between two reads and goes straight to the bank. In the same condition the walker sends no read to the bank of the last NACK read, so the free cycle is left to the write. The writes held from before spacing began stay in the buffer until the burst ends.
 
-A one-bank burst therefore starts at up to one NACK a cycle while the buffer fills, and then runs at one NACK every two cycles. The partition bench's ``bank`` run gives its 125 descriptors in 243 cycles. The sustained workload's runs and strides spread evenly over the banks and leave about four bank slots a cycle free for the drain and the scrub. A run meets two consecutive SNs in one bank once in 64 SNs, and spacing then costs at most one cycle.
+A one-bank burst therefore starts at up to one NACK a cycle while the buffer fills, and then runs at one NACK every two cycles. The partition bench's ``bank`` run gives its 125 descriptors in 244 cycles. The sustained workload's runs and strides spread evenly over the banks and leave about four bank slots a cycle free for the drain and the scrub. A run meets two consecutive SNs in one bank once in 64 SNs, and spacing then costs at most one cycle.
 
 Hole table
 ----------
 
-The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. The entries that matched are carried to cycle 3 one bit each, and an entry freed since then no longer counts, so the table agrees with the pending state that cycle 3 reads. Cycle 2 finds the two lowest free entries. In cycle 3 a range that needs an entry takes the first of them, or the second when the SN one cycle ahead has just taken the first, so an entry is used only by a range that queues a descriptor and a covered range leaves the table unchanged. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number.
+The hole table keeps the byte range of each pending segment descriptor. It has ``HOLE_ENTRIES`` entries (16 in this release), each holding a valid bit, the window index, SOstart, SOend and the descriptor number. In cycle 1 every entry is compared with the SN, and so are the SNs in cycles 2 and 3, which have not yet written their entries. The entries that matched are carried to cycle 3 one bit each, and an entry freed since then no longer counts, so the table agrees with the pending state that cycle 3 reads. Cycle 2 finds the two lowest free entries. In cycle 3 a range that needs an entry takes the first of them, or the second when the SN one cycle ahead has just taken the first, so an entry is used only by a range that queues a descriptor and a covered range leaves the table unchanged. A range that a matching entry covers queues nothing. When no entry is free, the range is taken as the whole PDU. An entry is freed by the ``retx_done`` pulse whose count equals its descriptor number. The index, range and number of an entry are clocked only when cycle 3 writes a range into it, so a freed entry keeps its old fields, and every compare is qualified by the entry's valid bit.
 
 Retransmission queue
 --------------------
@@ -195,12 +199,14 @@ Queue words are kept in one ``sram_2c_128x64`` with both clocks on ``clk``. A re
 
 The queue word holds only the window index. A pending SN stays in the window, so the full SN is rebuilt at the head as TX_Next_Ack plus the index minus TX_Next_Ack[9:0], modulo 1,024.
 
+Descriptors wait for the port in five output entries, and entry 0 drives ``retx_data``. When the queue is empty from the macro to the port, the descriptor of cycle 3 is loaded straight into entry 0. A word that finds the macro empty with no read in flight passes it by into the next free entry. Otherwise the macro is read while the output entries and the reads in flight leave room. An accepted descriptor moves every entry down by one, and each entry is clocked only in the cycles that load it.
+
 Descriptor numbers
 ~~~~~~~~~~~~~~~~~~
 
-Queue words are numbered in write order by a 14-bit count W. The partition counts ``retx_done`` pulses in a second 14-bit count D. A word is outstanding from its write until its ``retx_done``, and fewer than 256 words can be outstanding (the 128 in the queue plus those in the output register and the top's merge). When a word is written, its number is stored in the entry of its SN. An SN with number N is pending when (N - D) mod 2\ :sup:`14` is less than (W - D) mod 2\ :sup:`14`. A new PDU is written with N = D - 1, which is not pending.
+Queue words are numbered in write order by a 14-bit count W. The partition counts ``retx_done`` pulses in a second 14-bit count D. A word is outstanding from its write until its ``retx_done``, and fewer than 256 words can be outstanding (the 128 in the queue plus those in the output entries and the top's merge). When a word is written, its number is stored in the entry of its SN. An SN with number N is pending when (N - D) mod 2\ :sup:`14` is less than (W - D) mod 2\ :sup:`14`. A new PDU is written with N = D - 1, which is not pending.
 
-An entry that is not NACKed again keeps its number while D moves on. After 2\ :sup:`14` - 256 further pulses it would fall inside the outstanding range and read as pending, and a whole-PDU NACK of it would then queue nothing. To avoid this, a scrub walks the window in the background and rewrites the number of each entry that is not pending to D - 1. It reads through the walker's second read port in bank slots that nothing else uses, and posts its write through the write buffer. The write is posted only when no write to that entry is held in the write buffer or is in cycles 2 or 3, because such a write carries a newer number. A skipped entry is visited again on the next pass. A pass covers the entries in the window, at most 1,024, with one read and one write each. When a pass has run for 8,192 cycles, the scrub read moves above the walker and the drain until the pass ends. NACK reads can then hold off a scrub of one bank only until the write buffer fills, so the rest of the pass takes at most about 4,100 cycles (four for each entry). D rises by at most one a cycle, so every entry is rewritten within about 12,300 pulses, inside the 16,128 after which it could alias. A 10-bit number without a scrub would wrap after 1,024 descriptors, four STATUS PDUs of the sustained workload.
+An entry that is not NACKed again keeps its number while D moves on. After 2\ :sup:`14` - 256 further pulses it would fall inside the outstanding range and read as pending, and a whole-PDU NACK of it would then queue nothing. To avoid this, a scrub walks the window in the background and rewrites the number of each entry that is not pending to D - 1. It reads through the walker's second read port in bank slots that nothing else uses, only while at least half of the write-buffer credits are free, and posts its write through the write buffer. The write is posted only when no write to that entry is held in the write buffer or is in cycles 2 or 3, because such a write carries a newer number. A skipped entry is visited again on the next pass. A pass covers the entries in the window, at most 1,024, with one read and one write each. When a pass has run for 8,192 cycles, the scrub read moves above the walker and the drain until the pass ends. NACK reads can then hold off a scrub of one bank only until the write buffer fills, so the rest of the pass takes at most about 4,100 cycles (four for each entry). D rises by at most one a cycle, so every entry is rewritten within about 12,300 pulses, inside the 16,128 after which it could alias. A 10-bit number without a scrub would wrap after 1,024 descriptors, four STATUS PDUs of the sustained workload.
 
 Window and ARQ rules
 --------------------
@@ -217,7 +223,7 @@ A NACK of an SN in the acknowledged state leaves the entry unchanged. Such entri
 Walker
 ~~~~~~
 
-The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STATUS does not NACK. It reads ahead up to two entries a cycle into an eight-entry buffer, and each write-back posted in cycle 3 also updates a matching entry in that buffer, so a stale copy cannot be released. Release words go through a 16-entry FIFO to the release port, which takes one a cycle.
+The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STATUS does not NACK. It reads ahead up to two entries a cycle into an eight-slot buffer, and each write-back posted in cycle 3 also updates a matching slot in that buffer, so a stale copy cannot be released. Release words go through a 16-entry FIFO to the release port, which takes one a cycle. The FIFO keeps its entries in an even and an odd half of eight. A pair of pushes fills one even and one odd position, so each entry is written from only one of the walker's two release handles, and the head reads from the half that its low bit names. Order, room and start level are those of a single 16-entry FIFO.
 
 NACK intake does not wait for the walker. Every SN that a NACK names, unless it is acknowledged, is written back in cycle 3 with the mark of its STATUS, which is state 1 or 3 with the STATUS parity in bit 41. The parity changes with every good ACK_SN. A NACK that queues a descriptor writes the mark with the rest of the entry. A NACK of a pending SN queues nothing and posts the mark alone, unless the entry already carries it. Poll retransmissions and the scrub leave the state unchanged.
 
@@ -367,14 +373,50 @@ The spine's registers are balanced against the partitions' registers, not agains
 
 The flow builds this in two parts. The partition clock pins are taken off the clock before the tree builder runs, so that it balances the spine registers alone. After the tree, the pins get a branch of their own from the port: one buffer by the port, one at the spine's centre and one for each half of the spine, each of the last two driving four pins. The mean register arrival inside the partition, written with the partition's slow timing view, is added to each pin's arrival, and delay buffers go in front of whichever side is early until the two means agree within 10 ps.
 
-Along the 20 um spine the tree builder's register clusters can stretch far past the diameter it is given. Each leaf is therefore cut, after the tree is built, into runs of registers at most 30 um across, and every run but the leaf buffer's own gets a copy of that buffer on the same parent net.
+Along the 20 um spine the tree builder's register clusters can stretch far past the diameter it is given. Each leaf is therefore cut, after the tree is built, into runs of registers no wider than the tree's cluster setting of 25 um on either axis, in equal slices first along the leaf's longer side and then across it. The leaf buffer moves to the centre of the run nearest to it, and every other run gets a copy of that buffer on the same parent net, placed at the centre of its run. The centre of a run is the middle of its registers' bounding box, which is nearest its farthest register.
 
-Inside a partition the macro clock pins hang on the register tree rather than on a tree of their own. Each macro clock passes through ``clock_gate`` on its enable, which keeps the macros' clock energy to the cycles that access them. The wrapper instantiates the x5 clock gate, which keeps the slew at a macro clock pin under the limit, because the platform marks every clock-gate cell as don't-use and the flow cannot resize it. Clock wires are routed on M5 and M6. Every clock gate has its test enable on ``scan_en``.
+Inside a partition the macro clock pins hang on the register tree rather than on a tree of their own. Each macro clock passes through ``clock_gate`` on its enable, which keeps the macros' clock energy to the cycles that access them. The flow hangs each macro gate on the net of the register tree whose arrival plus the gate's own delay is nearest the registers' mean arrival at the slow corner, and delay buffers make up the rest. The wrapper instantiates the x5 clock gate, which keeps the slew at a macro clock pin under the limit, because the platform marks every clock-gate cell as don't-use and the flow cannot resize it. Clock wires are routed on M5 and M6. Every clock gate has its test enable on ``scan_en``.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+ASAP7 has no flop with an enable, so a register that keeps its value needs a multiplexer from its own output and takes a clock edge in every cycle. The partition's register arrays that are written in few cycles have a clock gate on each entry instead, enabled by the entry's write condition, which removes the multiplexer and stops the clock of an idle entry. Each gate is a ``clock_gate`` with its test enable on ``scan_en``, so every gated register shifts in scan mode. None of these arrays is reset, and every enable is built from registers that are.
+
+.. list-table:: Gated register arrays of the partition
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Array
+     - Gates
+     - Clocked in a cycle that
+   * - Write-buffer entry, index and word
+     - 14
+     - takes the entry for a posted write-back, a notification or a walker write
+   * - Hole-table entry, index, SOstart, SOend and number
+     - 16
+     - writes a range into the entry in cycle 3
+   * - Release FIFO entry, even and odd halves
+     - 8 + 8
+     - pushes a handle into the position
+   * - Walker read-ahead slot, number, state and handle
+     - 8
+     - returns a read into the slot or hits it with a write-back. The slot's index is loaded only by a returning read, and its pending bit follows the done count on the free clock.
+   * - Walker range queue entry, first and last SN
+     - 8
+     - pushes a range into the entry
+   * - Retransmission queue output entry
+     - 5
+     - loads a descriptor straight into entry 0, pushes one into the entry, or moves the entries down after an accepted descriptor
+   * - Counter of ``cfg_regs``
+     - 12
+     - counts its event, takes a write to it, or is in reset
+
+The tree builder gives the register gates' clock pins a shallow tree of their own and builds a tree of one or two levels below each gate. The flow leaves the register gates where the tree builder puts them, and in the first flow run of release 2.0 the 3,236 registers behind them arrived at 276.6 ps on average at the slow corner, 2.4 ps after the other registers (placement parasitics, after the tree). The flow hangs no macro gate on a buffer below a register gate, because the macro would then be clocked only while that register gate is enabled. The gated registers' data paths have lost the hold multiplexer, so with their later clock the hold repair adds buffers on them.
 
 Floorplan
 ---------
 
-The plan sized the partition from an estimate of 25,000 cells (about 4,640 um2 after scan and routing growth), which gave 115 x 115 um. The first synthesis of the RTL gave 44,392 cells with a 16-entry hole table, and the placed partition held 5,682 um2 of standard cells, so the sizes were set again from that placement. The write buffer's forwarding ports and the hole table's compares account for most of the excess over the estimate.
+The partition's outline is derived from a placement of the release 2.0 RTL in the earlier 128 x 128 um outline, which held 5,093 um2 of standard cells, as given in the run record Area recovery for release 2.0. Releases 1.0 to 1.2 used that outline, sized in the same way from the placement of the first synthesis (5,682 um2 of standard cells).
 
 .. list-table::
    :header-rows: 1
@@ -382,22 +424,26 @@ The plan sized the partition from an estimate of 25,000 cells (about 4,640 um2 a
 
    * - Quantity
      - Value
-   * - Placed standard cells, first synthesis, 16 hole entries
-     - 5,682 um2
+   * - Placed standard cells of the release 2.0 RTL
+     - 5,093 um2
    * - With 8% growth from the tree, hold repair and routing
-     - about 6,140 um2
+     - about 5,500 um2
    * - Free area needed at 54% utilization
-     - about 11,360 um2
+     - 10,186 um2
    * - Eight banks and the queue macro with 2 um halos, as the flow places them
      - 4,198 um2
-   * - Core, 11,360 + 4,198 = 15,560 um2, plus a 1.08 um core margin
-     - 128 x 128 um partition
-   * - Die width, 4 x 128 + 3 x 12 + 20
-     - 568 um
-   * - Die height, 2 x 128 + 20 + 8
-     - 284 um
+   * - Core, 10,186 + 4,198 = 14,384 um2
+     - 119.9 um on a side
+   * - Partition, with a 1.08 um core margin on each side
+     - 122 x 122 um
+   * - Die width, 4 x 122 + 3 x 12 + 20
+     - 544 um
+   * - Die height, 2 x 122 + 20 + 8
+     - 272 um
 
-Utilization is the standard-cell area (fill, tap and decap cells aside) over the core area less the macros and their halos, and the flow uses the same 2 um halos. The outline was fixed for 54% at the first synthesis, and a routed partition must reach between 50% and 58%. Below 50% part of the die that the outline was sized for is wasted. Above 58% the core has too little room left for repair, hold buffers and the tree, which add several points after placement (5.0 points in the release run of ``make signoff``, from 50.2% placed to 55.2% routed). ``scripts/utilization.tcl`` fails outside this window. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle.
+Utilization is the standard-cell area (fill, tap and decap cells aside) over the core area less the macros and their halos, and the flow uses the same 2 um halos. The outline is set for 54%, and a routed partition must reach between 50% and 58%. Below 50% part of the die that the outline was sized for is wasted. Above 58% the core has too little room left for repair, hold buffers and the tree, which add several points after placement (5.0 points in the release run of ``make signoff``, from 50.2% placed to 55.2% routed). ``scripts/utilization.tcl`` fails outside this window.
+
+The top reads the partition's width and height from the SIZE of the partition LEF and derives the die from them. In the die width the 20 um is the edge margin at the west and east, and in the height the 20 um is the spine and the 8 um the margin at the north and south. The die is a 2:1 rectangle, and for a partition that is not square the edge margins take up the difference.
 
 Two rows of four partitions face a horizontal spine about 20 um high that runs the width of the die. The partition has its pins on its north edge. The south row is placed R0 and the north row MX, so every partition's pins face the spine. Channels between neighbouring partitions are 12 um wide at most. The spine is the top's placement region and is not counted as a channel. It holds the top's logic and carries its horizontal buses on M2, M4 and M6, and the top crosses partitions only on M7.
 
@@ -434,9 +480,9 @@ Power
    * - Top
      - M8 and M9 straps over the whole die, joined to the partitions' M6 pins through M7 straps (0.544 um, one of each net every 5.4 um). Signals on M1 to M7.
 
-Sign-off power adds 0.6 mW for each single-port macro and 0.8 mW for each two-clock macro to what their Liberty states. The Liberty gives 1.345 pJ on each clock edge, which is 2.15 mW for each clock pin at 800 MHz. A partition has ten macro clock pins, so with ungated clocks its macros would draw about 27 mW, about 1.6 W/mm2 in 128 x 128 um. With the clock gates, the sustained workload touches about four banks and both queue ports a cycle, for an estimate of about 18 mW. The top's M8 and M9 mesh and its bump pitch of about 40 um, with the feed points on the straps under each bump, are sized for about 3 W/mm2.
+Sign-off power adds 0.6 mW for each single-port macro and 0.8 mW for each two-clock macro to what their Liberty states. The Liberty gives 1.345 pJ on each clock edge, which is 2.15 mW for each clock pin at 800 MHz. A partition has ten macro clock pins, so with ungated clocks its macros would draw about 27 mW, about 1.8 W/mm2 in 122 x 122 um. With the clock gates, the sustained workload touches about four banks and both queue ports a cycle, for an estimate of about 18 mW. The top's M8 and M9 mesh and its bump pitch of about 40 um, with the feed points on the straps under each bump, are sized for about 3 W/mm2.
 
-Each supply bump covers a group of three M8 and three M9 straps of its net, 2 um wide and 5 um apart, and feeds them at their nine crossings. A bump of each net lies every 40 um along both axes, and the other net's bumps lie halfway between. The partitions draw nearly all of the power, so the worst drop is where a partition's current enters its M6 pins, and it falls with the number of M7 straps that cross them.
+Each supply bump covers a group of three M8 and three M9 straps of its net, 2 um wide and 5 um apart, and feeds them at their nine crossings. Along each axis the bump rows, or columns, of the two nets alternate 20 um apart, with VSS first, so the bumps of each net lie 40 um apart and the other net's bumps lie halfway between. As many rows and columns are placed as fit with every 16 um pad inside the die, and they are centred on it. The partitions draw nearly all of the power, so the worst drop is where a partition's current enters its M6 pins, and it falls with the number of M7 straps that cross them.
 
 The static IR drop of 2% per rail is shared between the levels because their drops add. A partition is allowed 0.5% and the top 1.5%.
 
@@ -564,7 +610,7 @@ A transaction-level SystemVerilog reference model implements the interface speci
      - ``probes``
      - Repeated NACKs with ``retx_ready`` low, NACKs of pending SNs whose numbers straddle 2\ :sup:`14`, and walker reads in flight across a jump
 
-The ``holes`` run holds descriptors back with ``retx_ready`` low and fills the hole table with segment NACKs of 16 distinct SNs, first spread out and then back to back. With the table full, it sends covered and uncovered ranges of the SNs in entries 12 to 15 and a segment of a new SN, which must be taken as the whole PDU and counted in ``HOLE_FULL``. It then lets the lower twelve descriptors through, gives the SN in entry 12 a new range that starts below its held one, and refills the table, and it finally frees entries 12 to 15 and takes them again with new SNs. After its rate figures, the ``bank`` run keeps the lowest SN NACKed, so the walker writes back every SN that it releases, and sends whole-PDU NACKs that fall in one bank, or in three banks in turn so that each write-back meets a read of its bank, while notifications arrive. The same NACKs are repeated while every descriptor is pending and must queue nothing. The update pipeline takes a write-buffer credit for a NACK's SN only while at least three are free, for the walker only while four are free, and for a notification only while five were free a cycle earlier. At least one credit therefore stays free, and the buffer never holds more than 15 of its 16 entries.
+The ``holes`` run holds descriptors back with ``retx_ready`` low and fills the hole table with segment NACKs of 16 distinct SNs, first spread out and then back to back. With the table full, it sends covered and uncovered ranges of the SNs in entries 12 to 15 and a segment of a new SN, which must be taken as the whole PDU and counted in ``HOLE_FULL``. It then lets the lower twelve descriptors through, gives the SN in entry 12 a new range that starts below its held one, and refills the table, and it finally frees entries 12 to 15 and takes them again with new SNs. After its rate figures, the ``bank`` run keeps the lowest SN NACKed, so the walker writes back every SN that it releases, and sends whole-PDU NACKs that fall in one bank, or in three banks in turn so that each write-back meets a read of its bank, while notifications arrive. The same NACKs are repeated while every descriptor is pending and must queue nothing.
 
 The ``window`` run ends with three poll timer cases, which also run alone with ``+test=NAME``. Each round fills the window, sets ``T_POLL_RETRANSMIT`` to 1 and gives one expiring tick, with the ACK command placed from 7 cycles before the tick to 17 cycles after it (13 in ``pollrace``). Whether the tick expired the timer is read from ``pdu_poll``, and ``STATUS`` is read in every cycle around the tick, so bit 0 shows the restart and any cycles that the timer runs on.
 
@@ -608,7 +654,7 @@ The pipeline model holds cycles 0b to 4, the run queue and the expander, and the
      - 8, 8
      - 4, 1
    * - Write-buffer credits
-     - 16, taken at 3, 4 and 5, spacing and scrub at 8
+     - 14, taken at 3, 4 and 5, spacing and scrub at 7
      - 8, taken at 3, 4 and 5, spacing and scrub at 6
    * - Queue words, descriptors at the MAC
      - 128, up to 256
@@ -626,13 +672,15 @@ The pipeline model holds cycles 0b to 4, the run queue and the expander, and the
      - 14 bits
      - kept relative to the done count
 
-The pipeline model checks that no handle is released while a descriptor carries it, twice, with the handle of another SN, at or above ACK_SN or the END limit, or when a NACK of its STATUS names the SN. Releases must come in SN order, and every SN that the STATUS acknowledges must be released when the walk ends. TX_Next_Ack may pass only acknowledged SNs, and the MAC may accept no descriptor of a released SN. The clipping of each NACK, and the descriptor, count and pending state decided in cycle 3, must match the reference. Every SN must match the reference once the pipeline is empty. Hole entries must belong to pending segment descriptors, and one write-buffer credit must stay free. Where a ``retx_done`` comes between the cycles 1 and 3 of a NACK, the reference takes both answers that the interface allows.
+The RTL and the model both return a write-buffer credit at the clock edge that writes, merges or drains its word. The model keeps its write buffer by window index, one place for each of its four indices, so its buffer cannot fill or hold two entries of one index. The depth of 14 entries and the choice of a free entry are covered by the benches alone.
+
+The pipeline model checks that no handle is released while a descriptor carries it, twice, with the handle of another SN, at or above ACK_SN or the END limit, or when a NACK of its STATUS names the SN. Releases must come in SN order, and every SN that the STATUS acknowledges must be released when the walk ends. TX_Next_Ack may pass only acknowledged SNs, and the MAC may accept no descriptor of a released SN. The clipping of each NACK, and the descriptor, count and pending state decided in cycle 3, must match the reference. Every SN must match the reference once the pipeline is empty. Hole entries must belong to pending segment descriptors, and one of the model's eight write-buffer credits must stay free. Where a ``retx_done`` comes between the cycles 1 and 3 of a NACK, the reference takes both answers that the interface allows.
 
 At a window of two SNs the state space of the pipeline model passes 40 million states without an end (a run of 20 minutes with the simplest inputs), so the runs at that size are cut at a depth of rules. Each rule is one clock cycle or one input, and a depth of 30 holds about three STATUS PDUs with their NACKs. Only the ``drain`` run covers its whole state space, and only it checks that every run reaches quiescence once the STATUS PDUs stop and the MAC accepts. It has a window of one SN, whole-PDU NACKs, and notifications only before the first STATUS. The scrub, the poll injection and the END error bit appear only in the ``options`` run, segments only in the ``segments``, ``holes2``, ``freed`` and ``repeat`` runs, and stalls of the release port only in the ``drain`` run.
 
 Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
 
-The table gives ``make model`` at commit ``69f514d``, with one thread and a limit of 300 s for each run, and the ``options`` run again at commit ``12e6fa8``, where the poll expiry is claimed in its own cycle. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
+The table gives ``make model`` on the model of commit ``b5bd9fc``, whose write-buffer credits return at the edge of the write, with one thread and a limit of 300 s for each run. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
 
 .. list-table::
    :header-rows: 1
@@ -646,47 +694,47 @@ The table gives ``make model`` at commit ``69f514d``, with one thread and a limi
    * - ``arq_messages``
      - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
      - whole
-     - 7,226,496 states, 101 s
+     - 7,226,496 states, 98 s
      - pass
    * - ``update_pipe``
      - Whole-PDU NACKs and runs of two SNs, notifications at any time, COUNT_MAX 1
      - 31
-     - 3,965,843 states, 73 s
+     - 3,392,601 states, 61 s
      - pass
    * - ``update_pipe.segments``
      - Whole-PDU and segment NACKs of single SNs, hole table 1
      - 27
-     - 3,859,988 states, 85 s
+     - 3,317,650 states, 69 s
      - pass
    * - ``update_pipe.holes2``
      - As segments, hole table 2
      - 26
-     - 4,850,089 states, 103 s
+     - 4,235,507 states, 88 s
      - pass
    * - ``update_pipe.options``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, scrub, poll injection, END error bit, COUNT_MAX 1
      - 19
-     - 8,736,888 states, 157 s
+     - 8,128,811 states, 102 s
      - pass
    * - ``update_pipe.drain``
      - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
      - whole
-     - 715,476 states, 18 s
+     - 637,468 states, 15 s
      - pass
    * - ``update_pipe.marks``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, COUNT_MAX 1, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 34
-     - 228,247 states, 5 s
+     - 197,650 states, 3 s
      - pass
    * - ``update_pipe.freed``
      - Whole-PDU and segment NACKs of single SNs, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 39
-     - 8,481,292 states, 201 s
+     - 7,817,567 states, 168 s
      - pass
    * - ``update_pipe.repeat``
      - As freed, with NACKs also one below the window and at ACK_SN
      - 36
-     - 7,747,416 states, 190 s
+     - 7,088,988 states, 148 s
      - pass
 
 A copy of the ``options`` run with added error statements, outside ``make model``, shows how far depth 19 reaches on the poll path. The copies are not kept in the repository. The first trace to each point has the length given below, in rules, with the clock cycle that reaches the point counted.
@@ -710,7 +758,7 @@ A copy of the ``options`` run with added error statements, outside ``make model`
    * - Poll in cycle 3 after a release in the cycle of its ``poll_claim``
      - 19
 
-The last point lies exactly at the bound, so the run holds nothing that follows such a poll. A plain copy of the run at depth 20, also outside ``make model``, passes with 16,341,017 states in 256 s. That is too close to the limit of 300 s, so ``make model`` keeps depth 19.
+The last point lies exactly at the bound, so the run holds nothing that follows such a poll. Before the credit change of release 2.0, a plain copy of the run at depth 20, also outside ``make model``, passed with 16,341,017 states in 256 s. That is too close to the limit of 300 s, so ``make model`` keeps depth 19.
 
 The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three and commits ``1eb455f`` and ``ae4602a`` the fourth, and the runs of ``make model`` check the fixed RTL. The partition bench replays the first two in its cases ``marks`` and ``freed``, which end its ``release`` and ``segments`` runs, and the fourth in its case ``pollrace``, which ends the ``window`` run. Each also runs alone with ``+test=NAME``. The first form of ``pollrace`` gave a second poll expiry at 35 offsets around the walker's release of the last SN, while the timer ran on behind the STATUS that acknowledged it, and accepted a retransmission of that SN only while its handle had not been released. On the RTL before the fix it failed at one offset, where the release came one cycle before the injection, and it never met the variant in which both fall in one cycle. Since release 1.2 that ACK stops the timer one cycle after it takes effect, and the walker reaches the SN later, so no expiry can meet the release. The case now sweeps the first expiry across the ACK instead and keeps its acceptance rule. Its closest expiring tick comes 16 cycles before the release word at the port, and the Murphi ``options`` run remains the only check of the release in the cycle of ``poll_claim``. The bench was not run for this table.
 
@@ -822,4 +870,4 @@ Both macros are listed as ``[[macro]]`` entries with the project's models. The p
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a06eb8e``, after the last changes that the benches and the first routed runs called for (the hole-table entry choice, the one-bank NACK rate with the walker's registered bank, and the removal of two self-checks that fail from random start states). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit and in the run records.
+The RTL is frozen at commit ``a06eb8e``, after the last changes that the benches and the first routed runs called for (the hole-table entry choice, the one-bank NACK rate with the walker's registered bank, and the removal of two self-checks that fail from random start states). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit and in the run records. Release 2.0 changes the partition's RTL to save area and power, and its function is unchanged.

@@ -1,0 +1,233 @@
+Area recovery for release 2.0
+=============================
+
+Release 1.2's partition synthesizes to 44,919 cells against the plan's 25,000, which makes the block about 382,000 cells (8 x 44,919 + 22,024 at the top) against the about 216,000 of the requirements. Release 2.0 takes area and power back out of the partition at unchanged function, latency and throughput. This record gives the measurement, the change plan and its review, each change with its saving, the runs that failed and the layout runs.
+
+Measurement of release 1.2
+--------------------------
+
+``make area-report`` synthesizes both levels twice: flat, as the flow does, and with the hierarchy kept (``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``). The flat run gives 44,919 cells at the partition and 22,024 at the top, the figures of release 1.2. Kept apart, the units cost 3,117 more cells at the partition (48,036), because optimization no longer crosses module boundaries. Cell counts leave out the nine macros.
+
+.. list-table:: Partition by unit, release 1.2, hierarchical synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+     - Share of area
+   * - ``window_store``
+     - 19,898
+     - 1,286
+     - 2,236.6
+     - 37.9%
+   * - ``window_walker``
+     - 7,453
+     - 894
+     - 904.7
+     - 15.3%
+   * - ``hole_cam``
+     - 5,252
+     - 1,086
+     - 844.9
+     - 14.3%
+   * - ``update_pipe``
+     - 6,581
+     - 1,060
+     - 829.8
+     - 14.1%
+   * - ``retx_queue``
+     - 2,759
+     - 451
+     - 332.4
+     - 5.6%
+   * - ``release_fifo``
+     - 2,538
+     - 361
+     - 308.8
+     - 5.2%
+   * - ``cfg_regs``
+     - 1,665
+     - 265
+     - 210.4
+     - 3.6%
+   * - ``poll_timer``, ``window_skid``, ``pending_check``, clock gates and glue
+     - 1,890
+     - 234
+     - 238.0
+     - 4.0%
+   * - Total
+     - 48,036
+     - 5,637
+     - 5,905.5
+     - 100%
+
+Inside ``window_store`` the write buffer's data words take 5,793 cells of write select for 896 flip-flops, its index, bank and valid bits 2,128 more, the bank inputs with the 16:1 drain read 4,705, and the forward to the three read ports 5,291. Inside ``hole_cam`` the entries take 1,790 cells of write select for 912 flip-flops beside 1,849 for the range compare. The release FIFO spends 1,306 cells on writing 320 flip-flops, because each of its 16 entries can take either of the two handles of a cycle. ASAP7 has no flip-flop with an enable, so every register that holds its value costs a multiplexer in front of it.
+
+``make area-power`` splits the sign-off power of release 1.2's sustained workload (the ``power`` check at TT, on the ECO'd netlist with its extracted parasitics and the ``workload`` activity) by unit. Its totals equal sign-off's, 25.581 mW for the partition and 214.697 mW for the block. Flip-flops, clock gates and macros are assigned by name, and other cells to the units whose registers they feed, so the combinational column is an estimate.
+
+.. list-table:: Partition power by unit, release 1.2 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Macros
+     - Sequential
+     - Clock
+     - Combinational
+     - Total
+   * - ``window_store``
+     - 10.854
+     - 1.141
+     - 1.059
+     - 0.654
+     - 13.708
+   * - ``retx_queue``
+     - 2.412
+     - 0.457
+     - 0.355
+     - 0.043
+     - 3.267
+   * - ``update_pipe``
+     - 0
+     - 0.997
+     - 0.980
+     - 0.387
+     - 2.364
+   * - ``window_walker``
+     - 0
+     - 0.876
+     - 0.825
+     - 0.487
+     - 2.188
+   * - ``hole_cam``
+     - 0
+     - 1.092
+     - 0.911
+     - 0.037
+     - 2.040
+   * - Others and the tree's dummy loads
+     - 0
+     - 0.862
+     - 1.034
+     - 0.119
+     - 2.015
+   * - Total
+     - 13.265
+     - 5.425
+     - 5.164
+     - 1.727
+     - 25.581
+
+The macros' 13.3 mW include 5.6 mW that sign-off adds for each macro instance, and they do not change with the logic. The flip-flops and their clock, 10.6 mW, are where the saving lies. The top's own cells draw 10.0 mW of the block's 214.7 mW. Its largest units are ``retx_merge`` (7,349 cells) and ``status_parser`` (6,022), which this release leaves as they are.
+
+Change plan
+-----------
+
+Each change has its reason in the measurement. The estimates were made before the change and the savings are those of the flat synthesis after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 20 20
+
+   * - Change
+     - What changes
+     - Estimate
+     - Flat synthesis after it
+   * - C1
+     - The release FIFO keeps even and odd positions apart (8 + 8). A pair of pushes fills one even and one odd position, so each entry is written from one handle only. Order, room and start rules stay.
+     - -400 cells
+     - 43,975 with C2 (-944)
+   * - C2
+     - The bank of a held write-buffer entry is computed from its index rather than stored.
+     - -500 cells
+     - (with C1)
+   * - C3
+     - Each entry of a register array that is written in few cycles gets a clock gate (the ``clock_gate`` wrapper, test enable on ``scan_en``) whose enable is the entry's old load condition: write-buffer entries, hole-table entries, release FIFO entries, and then walker slot fields and range-queue entries, the queue's five output entries and the twelve counters. The hold multiplexer goes, and idle entries draw no clock power.
+     - -3,000 cells, and clock power
+     - 39,447 with the first three arrays, 36,633 with all but the counters
+   * - C4
+     - The write buffer has 14 entries, and each write-buffer credit comes back at the edge that writes the bank, merges or drains (the returned count was registered and held each credit one cycle longer). Bank spacing and the scrub start below half the credits (7). The update-pipeline model returns its credits at the edge too.
+     - -1,500 cells
+     - 37,301 (with C1 to C3 on the first three arrays)
+
+With every change the flat synthesis gives 37,004 cells (commit ``b5bd9fc``), 17.6% below release 1.2. The counters' gates save 65 cells in ``cfg_regs``, but the total rose by 371 over the run without them, because the technology mapping of the other units moved by up to 220 cells each. Runs of one RTL with small changes elsewhere scatter by a few hundred cells, so the figures above are good to about that.
+
+Write-buffer depth
+~~~~~~~~~~~~~~~~~~
+
+The write buffer is the largest unit, so its depth was tried first. Every write-buffer credit is taken in cycle 1 and held until the write leaves: about four cycles for a NACK, two for a notification, and the walker keeps two tokens. At one NACK and one notification a cycle the reservations alone hold about ten credits, and the NACK, token and notification thresholds (3, 4 and 5) keep more in hand. The reservations, not the entries in use, therefore set the depth. The partition bench's ``workload`` and ``bank`` runs gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Credit return
+     - Spacing and scrub
+     - Descriptors and releases in 4,096 cycles
+     - Bank run, 125 NACKs
+   * - 8
+     - registered
+     - 4
+     - 1,516 and 1,279, fail
+     - 250 cycles, fail
+   * - 12
+     - registered
+     - 6
+     - 3,295 and 3,056, fail
+     - 245 cycles
+   * - 12
+     - registered
+     - 4
+     - 3,308 and 3,071, fail
+     - 243 cycles
+   * - 14
+     - registered
+     - 7
+     - 4,076 and 3,839, fail
+     - 244 cycles
+   * - 12
+     - at the edge
+     - 6
+     - 4,067 and 3,821, fail
+     - 245 cycles
+   * - 13
+     - at the edge
+     - 6
+     - 4,096 and 3,983, fail
+     - 244 cycles
+   * - 14
+     - at the edge
+     - 7
+     - 4,096 and 4,096, pass
+     - 244 cycles
+
+Fourteen entries with the credit returned at the edge keep about the margin that sixteen had with the registered return. The run with 12 entries and the registered return also failed the random run of seed 2, where register 8 read ``0dc6`` against the model's ``0dc7``. Twelve entries were not taken, and that miss was not followed up. A smaller buffer would need the reservations themselves to shrink, for example by taking the credit later than cycle 1, which the plan leaves for a later release.
+
+Walker read-ahead
+~~~~~~~~~~~~~~~~~
+
+The walker is the largest unit after the store, and its eight read-ahead slots with their loads, write-back updates and pending bits take about 3,000 cells. With four slots, as the update-pipeline model holds, the flat synthesis gave 34,735 cells on top of C1 to C4. The partition bench then failed its random runs of seeds 1 and 2, where ``TX_NEXT_ACK_LOW`` read ``0342`` against ``035f`` and ``07c0`` against ``07cb``. With half the read-ahead the walk ends later than the bench allows, so the slots stay at eight.
+
+Checks of the changes
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the partition passed with all changes: 15 bench items, coverage, and 26 of 30 mutants with the same four survivors as release 1.2. The top's benches passed (16 items). The sustained workload still gives 4,096 descriptors and 4,096 releases in 4,096 cycles and the NACK latency is 5 cycles. The bank run takes 244 cycles for 125 NACKs, one more than before. ``make model`` passed its nine runs with the earlier credit return. ``scripts/reset_xsim.sh`` passed after the queue's output gates were written without a compare of the generate index in a port connection, which Icarus rejected. A bounded model check (SymbiYosys, ``abc bmc3``) of the new release FIFO against the old one, with the same inputs and the same reset, found no difference in any output up to depth 23, which covers more than two wraps of the FIFO at two pushes a cycle. It was stopped there and proves nothing beyond that depth.
+
+Register clock gates at the clock tree
+--------------------------------------
+
+The first placed trial (the flow on 128 um with C1 to C3 on the first three arrays, 6 threads) showed how the tree builder treats the new gates. It puts their clock pins on a shallow tree of its own, with the macros' pins, and builds a tree of one or two levels below each gate. The registers behind the 48 gates then arrived 10 ps after the mean of the others (265 against 256 ps at the slow corner, placement parasitics), and the tree reported 164 ps of setup skew between a gated register and the clock pin of its gate, which only the gates' enables see.
+
+Hold repair after that tree inserted 4,517 hold buffers, against 1,252 in release 1.2's flow. The gated registers' data paths lost their hold multiplexer and are now a multiplexer or less from the registers that feed them, so most need a delay cell to meet the flow's 20 ps hold margin. At 0.058 um2 for ``HB1xp67`` they add about 200 um2 more than release 1.2's, against about 450 um2 that the gates saved at the tree.
+
+Two ways of hanging the register gates on the register tree were tried on the same placement. Moving each gate to the tree net whose arrival plus its measured delay met the registers' mean loaded the mid-level tree buffers with 48 more pins, and the mean itself moved from 246 to 302 ps in four rounds, with the gated registers between -8.5 and +52.5 ps from it. The tree builder's ``-balance_levels`` option left the tree as it was. The flow therefore leaves the register gates where the tree builder puts them. The macro gates are still hung on the register tree by their delay, but no longer on a buffer below a register gate, where a macro would be clocked only while that gate was enabled.
+
+Review
+------
+
+The change plan was reviewed once, as the design review describes in its section on release 2.0. The review found no failing case. It ran the partition bench with a checker bound into the store, which checked about 300,000 reads and the credit balance in every cycle without an error, and three of the model's runs. Its five remarks are answered there.
+
+Outline
+-------
+
+The partition's outline was derived again from the placement of this RTL in the old 128 um outline (flow run at ``b5bd9fc``'s RTL, 6 threads), as the first sizing did. The placed standard cells take 5,093 um2 (43.8% there). With 8% growth from the tree, hold repair and routing, 54% needs 10,186 um2 of free area, and the nine macros with their 2 um halos take 4,198 um2. The core is then 14,384 um2, 119.9 um on a side, and with the 1.08 um core margin the partition is 122 x 122 um (14,884 um2, 9.2% less than 128 x 128). The die follows as 4 x 122 + 3 x 12 + 20 = 544 um by 2 x 122 + 20 + 8 = 272 um (147,968 um2, 8.3% less).
