@@ -50,9 +50,9 @@ to_odb $cases/utilization/unplaced_cell.def $out/unplaced_cell.odb \
 expect utilization "is not placed" \
   env INPUT=$out/unplaced_cell.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 
-# the placed partition on a 112 um outline instead of 128 um
+# the placed partition on a 104 um outline instead of 122 um
 partition_db=${PARTITION_DB:-$root/build/rlc_window/results/asap7/rlc_window/base/3_place.odb}
-env INPUT=$partition_db OUTPUT=$out/shrunk_partition.odb WIDTH=112 HEIGHT=112 \
+env INPUT=$partition_db OUTPUT=$out/shrunk_partition.odb WIDTH=104 HEIGHT=104 \
   openroad -no_init -no_splash -exit $cases/utilization/shrink_outline.tcl > $out/shrunk_partition.log 2>&1
 expect utilization_window "outside the 50% to 58% window" \
   env INPUT=$out/shrunk_partition.odb MACRO_PLACE_HALO="2 2" openroad -no_init -no_splash -exit scripts/utilization.tcl
