@@ -8,7 +8,7 @@ Releases 1.1 and 1.2 are signed off at both levels. In the closure run for relea
 Release 2.0
 -----------
 
-Release 2.0 takes area and power out of the partition at unchanged function. The write buffer has 14 entries, the register arrays that are written in few cycles have a clock gate on each entry, and the release FIFO keeps its entries in an even and an odd half (specification, sections Window store and Register clock gates). The partition's flat synthesis falls from 44,919 to 37,004 cells and its outline from 128 x 128 um to 122 x 122 um, so the block's outline falls from 568 x 284 um to 544 x 272 um (specification, Floorplan). Every supply bump now has its pad inside the die (see Bumps), and the top's clock leaves are cut to the tree's 25 um cluster setting on both axes. The ports, the register map, the order of the pins along each edge, and the protocols, latency and rates of the interface specification are unchanged.
+Release 2.0 takes area and power out of the partition at unchanged function. The write buffer has 14 entries, the register arrays that are written in few cycles have a clock gate on each entry, and the release FIFO keeps its entries in an even and an odd half (specification, sections Window store and Register clock gates). The partition's flat synthesis falls from 44,919 to 36,686 cells in the first layout run and its outline from 128 x 128 um to 122 x 122 um, so the block's outline falls from 568 x 284 um to 544 x 272 um (specification, Floorplan). Every supply bump now has its pad inside the die (see Bumps), and the top's clock leaves are cut to the tree's 25 um cluster setting on both axes. The ports, the register map, the order of the pins along each edge, and the protocols, latency and rates of the interface specification are unchanged.
 
 An integrator of release 1.2 must take these views again:
 

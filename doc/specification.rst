@@ -58,7 +58,7 @@ Units
      - ``sram_sp_128x64``, ``sram_2c_128x64``, ``clock_gate``, ``sync_2ff``
      - Wrappers around the macros, the clock gate and the synchronizer
 
-The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess. With the register clock gates, the 14-entry write buffer and the release FIFO in two halves, the flat synthesis of the release 2.0 partition gives 37,004 cells (44,919 at release 1.2).
+The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess. With the register clock gates, the 14-entry write buffer and the release FIFO in two halves, the flat synthesis of the release 2.0 partition gives 36,686 cells in the first layout run at commit ``b5bd9fc`` (44,919 at release 1.2).
 
 Top level
 ~~~~~~~~~

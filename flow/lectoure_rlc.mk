@@ -80,6 +80,7 @@ $(LECTOURE_RLC_SOURCES): $(LECTOURE_RLC_RESULTS)/2_floorplan.odb scripts/bump_so
 
 lectoure_rlc-power-sources: $(LECTOURE_RLC_SOURCES)
 	python3 scripts/power_sources.py signoff/lectoure_rlc.toml $(LECTOURE_RLC_SOURCES) --write
+	$(SIGNOFF) validate signoff/lectoure_rlc.toml
 
 lectoure_rlc-power-check: $(LECTOURE_RLC_SOURCES)
 	python3 scripts/power_sources.py signoff/lectoure_rlc.toml $(LECTOURE_RLC_SOURCES)

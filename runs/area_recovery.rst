@@ -150,7 +150,7 @@ Each change has its reason in the measurement. The estimates were made before th
      - -1,500 cells
      - 37,301 (with C1 to C3 on the first three arrays)
 
-With every change the flat synthesis gives 37,004 cells (commit ``b5bd9fc``), 17.6% below release 1.2. The counters' gates save 65 cells in ``cfg_regs``, but the total rose by 371 over the run without them, because the technology mapping of the other units moved by up to 220 cells each. Runs of one RTL with small changes elsewhere scatter by a few hundred cells, so the figures above are good to about that.
+With every change a synthesis outside the flow gave 37,004 cells, and the flow's own synthesis in the layout run at commit ``b5bd9fc`` gave 36,686 (sign-off's ``synth_cells``), 18.3% below release 1.2. The two differ by the queue's output-gate enable, which was rewritten in between without changing its logic, and by the mapping's scatter. The counters' gates save 65 cells in ``cfg_regs``, but the total rose by 371 over the run without them, because the technology mapping of the other units moved by up to 220 cells each. Runs of one RTL with small changes elsewhere scatter by a few hundred cells, so the figures above are good to about that.
 
 Write-buffer depth
 ~~~~~~~~~~~~~~~~~~

@@ -317,3 +317,33 @@ Release 1.2's patch applied to the sources
 ------------------------------------------
 
 The patch of release 1.2 now stands applied in ``rtl/`` and ``tb/``, so that the sources hold the signed-off function and later releases start from it. Nothing else changed. ``signoff run --only lock,design,bench,coverage,mutants`` on both levels at the commit that applied it passed: the partition 15 bench items and 26 of 30 mutants with the same four survivors as release 1.2, the top 16 bench items.
+
+Area recovery of release 2.0
+----------------------------
+
+Release 2.0 changes the partition's RTL to take area and power back out at unchanged function. Each change has its reason in the measurement of release 1.2 by unit, and the run record Area recovery for release 2.0 gives each saving and the trials that were not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``release_fifo``
+     - Even and odd positions are kept apart, so each entry is written from one handle only.
+     - 1,306 cells of write select for 320 flip-flops
+   * - ``window_store``
+     - The bank of a held entry is computed from its index. The buffer has 14 entries, and the returned count is no longer registered, so a credit comes back at the edge of its write.
+     - The write buffer is the largest unit (19,898 cells kept apart). Its depth is set by the credits' reservations, and 14 entries sustain the workload once credits come back a cycle earlier.
+   * - ``update_pipe``
+     - The buffer depth is a parameter, and bank spacing and the scrub start at half of it.
+     - Follows the store
+   * - ``window_store``, ``hole_cam``, ``release_fifo``, ``window_walker``, ``retx_queue``, ``cfg_regs``
+     - Register arrays written in few cycles have a clock gate on each entry (``clock_gate``, test enable on ``scan_en``), whose enable is the entry's old load condition.
+     - Hold multiplexers on about 3,200 flip-flops, and the clock power of idle entries
+   * - ``rlc_window``
+     - Passes ``scan_en`` to the units that now hold clock gates, and sets the buffer depth.
+     - Follows the units
+
+The partition bench, coverage and mutants (26 of 30, the same four survivors) and the top bench passed at commit ``b5bd9fc``, and ``make model`` passed its nine runs with the model's credits returned at the edge.

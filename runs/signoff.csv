@@ -55,26 +55,26 @@ lectoure_rlc_eco,setup_slack_ns,0.078299
 lectoure_rlc_eco,synth_cells,22024
 lectoure_rlc_eco,timed_endpoints,19220
 lectoure_rlc_eco,wire_length_um,320455
-rlc_window,bench_bank_cycles,243
+rlc_window,bench_bank_cycles,244
 rlc_window,bench_bank_nacks,125
 rlc_window,bench_nack_latency,5
 rlc_window,bench_sustained_cycles,4096
 rlc_window,bench_sustained_releases,4096
 rlc_window,bench_sustained_retx,4096
-rlc_window,cell_area_um2,6301.02
-rlc_window,core_area_um2,15830.7
-rlc_window,die_area_um2,16384
+rlc_window,cell_area_um2,5630.08
+rlc_window,core_area_um2,14332.4
+rlc_window,die_area_um2,14884
 rlc_window,excepted_endpoints,0
 rlc_window,exceptions,2
-rlc_window,hold_slack_ns,0.010217
+rlc_window,hold_slack_ns,0.016238
 rlc_window,period_ns,1.25
-rlc_window,power_mw,25.5708
+rlc_window,power_mw,19.8163
 rlc_window,release_rate,1
 rlc_window,retx_rate,1
-rlc_window,setup_slack_ns,0.019751
-rlc_window,synth_cells,44541
-rlc_window,timed_endpoints,23004
-rlc_window,wire_length_um,302908
+rlc_window,setup_slack_ns,0.023162
+rlc_window,synth_cells,36686
+rlc_window,timed_endpoints,22418
+rlc_window,wire_length_um,270470
 rlc_window_eco,bench_bank_cycles,243
 rlc_window_eco,bench_bank_nacks,125
 rlc_window_eco,bench_nack_latency,5

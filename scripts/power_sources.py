@@ -11,12 +11,21 @@ if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--writ
 config_path, sources_path = sys.argv[1], sys.argv[2]
 write = len(sys.argv) == 4
 
+# each list from its opening line to its closing bracket, and nothing of the report between them
 generated = open(sources_path).read().splitlines()
-starts = [number for number, line in enumerate(generated) if re.match(r"sources\.\w+ = \[$", line)]
-if len(starts) != 2:
-    sys.exit(f"power_sources: FAIL: {sources_path} holds {len(starts)} source lists, not 2")
-ends = [number for number, line in enumerate(generated) if line == "]"]
-block = generated[starts[0]:ends[-1] + 1]
+block = []
+inside = False
+for line in generated:
+    if re.match(r"sources\.\w+ = \[$", line):
+        inside = True
+    if inside:
+        block.append(line)
+    if inside and line == "]":
+        inside = False
+if inside or sum(1 for line in block if line.startswith("sources.")) != 2:
+    sys.exit(f"power_sources: FAIL: {sources_path} does not hold two closed source lists")
+if any(not re.match(r'(sources\.\w+ = \[|  \["M9", [0-9.]+, [0-9.]+\],|\])$', line) for line in block):
+    sys.exit(f"power_sources: FAIL: {sources_path} has a line that is no source point")
 
 config = open(config_path).read().splitlines()
 try:

@@ -773,9 +773,6 @@ sources.VDD = [
   ["M9", 517.000, 236.000],
   ["M9", 517.000, 241.000],
 ]
-bump_sources: VDD 13 x 6 bumps, 702 points
-bump_sources: VDD columns x = 32.000 to 512.000, rows y = 36.000 to 236.000 um
-bump_sources: VDD pads from the edges (um): west 24.000, east 24.000, south 28.000, north 28.000
 sources.VSS = [
   ["M9", 7.000, 11.000],
   ["M9", 7.000, 16.000],
