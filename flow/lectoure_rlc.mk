@@ -17,7 +17,7 @@ LECTOURE_RLC_RESULTS = build/lectoure_rlc/results/asap7/lectoure_rlc/base
 RLC_WINDOW_VIEW_SOURCE ?= $(firstword $(wildcard $(addprefix $(RLC_WINDOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 
 .PHONY: lectoure_rlc-views lectoure_rlc-synth lectoure_rlc-floorplan lectoure_rlc-place
-.PHONY: lectoure_rlc-cts lectoure_rlc-grt lectoure_rlc-route lectoure_rlc-final
+.PHONY: lectoure_rlc-cts lectoure_rlc-grt lectoure_rlc-route lectoure_rlc-route-repair lectoure_rlc-final
 .PHONY: lectoure_rlc-check-floorplan lectoure_rlc-image lectoure_rlc-clean
 
 # the flow variant of the view's database, whose SDC and SPEF the views read
@@ -60,7 +60,23 @@ lectoure_rlc-grt: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
 lectoure_rlc-route: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
 	$(LECTOURE_RLC_ORFS) route
 
-lectoure_rlc-final: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+# Slew repair on the routed and extracted top, a stage of its own whose database stands in for the
+# flow's 6_1_fill.odb. The first routed top of release 2.0 left one register input 3.8 ps over the
+# slew limit, which only the extracted design shows. The route repair of the partition could not
+# serve: its incremental routing of the top stopped twice with DRT-1231 at scan inputs that it had not
+# touched. The driver is therefore swapped for its SLVT flavour, which needs no new wire.
+LECTOURE_RLC_REPAIR = $(LECTOURE_RLC_RESULTS)/5_4_slew_swap.odb
+
+$(LECTOURE_RLC_REPAIR): $(LECTOURE_RLC_RESULTS)/5_route.odb flow/common/slew_swap.tcl flow/common/extract.tcl
+	$(LECTOURE_RLC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/slew_swap.tcl RUN_LOG_NAME_STEM=5_4_slew_swap
+	cp $(LECTOURE_RLC_REPAIR) $(LECTOURE_RLC_RESULTS)/6_1_fill.odb
+	cp $(LECTOURE_RLC_RESULTS)/5_4_slew_swap.sdc $(LECTOURE_RLC_RESULTS)/6_1_fill.sdc
+
+lectoure_rlc-route-repair: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
+	$(LECTOURE_RLC_ORFS) route
+	$(MAKE) $(LECTOURE_RLC_REPAIR)
+
+lectoure_rlc-final: lectoure_rlc-route-repair
 	$(LECTOURE_RLC_ORFS) finish
 
 lectoure_rlc-check-floorplan:
