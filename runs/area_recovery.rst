@@ -231,3 +231,71 @@ Outline
 -------
 
 The partition's outline was derived again from the placement of this RTL in the old 128 um outline (flow run at ``b5bd9fc``'s RTL, 6 threads), as the first sizing did. The placed standard cells take 5,093 um2 (43.8% there). With 8% growth from the tree, hold repair and routing, 54% needs 10,186 um2 of free area, and the nine macros with their 2 um halos take 4,198 um2. The core is then 14,384 um2, 119.9 um on a side, and with the 1.08 um core margin the partition is 122 x 122 um (14,884 um2, 9.2% less than 128 x 128). The die follows as 4 x 122 + 3 x 12 + 20 = 544 um by 2 x 122 + 20 + 8 = 272 um (147,968 um2, 8.3% less).
+
+First layout run
+----------------
+
+``make signoff`` ran at commit ``b5bd9fc`` on 8 threads, with the partition's sign-off on 4 cores beside the top's flow. It started from an empty ``build/`` in the working clone, at 00:29, and the partition reached its GDS without a router violation. Its sign-off gave SIGNOFF OPEN, with 27 checks passed and only the synthesis goal open (36,686 cells against 35,000). A second run of the partition's sign-off on the same build with ``--record`` wrote its figures to ``runs/signoff.csv`` and gave the same verdict.
+
+The top's sign-off stopped at once with SIGNOFF ERROR, because the ``[power]`` sources that ``make lectoure_rlc-power-sources`` had written held the bump report's lines between the two lists (line 776). The script now takes only the lists' own lines, and the target validates the configuration it writes. Run again by hand, the top's sign-off failed on one pin:
+
+::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_ring_node.request_wdata[2]$_DFF_P_/D 0.3238 ns (at most 0.32)
+
+The pin is fed by a ``BUFx3`` about 128 um away, near the north edge. The partition's route repair stage, run on the routed top, rerouted 894 nets (798 with the hold margin at 10 ps) and stopped both times with DRT-1231 at scan inputs that it had not touched, ``u_status_parser.port_beat[11]`` and ``u_retx_merge.u_west_column3.skid_data[44]``. The top's flow now ends with a stage that swaps the driver of every net over the slew limit for its SLVT flavour of the same footprint (``flow/common/slew_swap.tcl``, commit ``ed6cab3``). It swapped ``place5133`` from ``BUFx3_ASAP7_75t_L`` to ``BUFx3_ASAP7_75t_SL`` and left no miss, and the top's final stage ran again on its result. Apart from the slew, the first top sign-off passed every check but ``record`` (the figures of release 1.2) and ``levels`` (open, because the partition is). After the stage the top's sign-off passed 28 checks, the same two apart, with the worst slew at 318.7 ps.
+
+.. list-table:: Release 1.2 and release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - Partition cells at synthesis
+     - 44,919
+     - 36,686
+   * - Partition cells placed and routed (sign-off's ``placed_cells``)
+     - 48,202
+     - 41,085
+   * - Partition standard-cell area
+     - 6,344 um2
+     - 5,630 um2
+   * - Partition outline
+     - 128 x 128 um
+     - 122 x 122 um
+   * - Block outline
+     - 568 x 284 um
+     - 544 x 272 um
+   * - Partition power, sustained workload
+     - 25.6 mW (sequential 5.4, clock 5.2)
+     - 19.8 mW (sequential 2.3, clock 2.6)
+   * - Block power, sustained workload
+     - 214.7 mW
+     - 168.7 mW
+   * - Setup at SS, partition and top
+     - +8.6 and +78.3 ps
+     - +23.2 and +65.0 ps
+   * - Hold at FF, partition and top
+     - +10.6 and +10.1 ps
+     - +16.2 and +17.8 ps
+   * - Flat timing, func setup at SS and hold at FF
+     - +8.4 and +11.0 ps
+     - +18.0 and +13.4 ps
+   * - Partition insertion, mean at SS (sign-off) and latest (own script)
+     - 203.3 and 225.5 ps
+     - 238.9 and 270.5 ps
+   * - Block insertion, mean at SS (sign-off) and latest (own script)
+     - 425.5 and 473.3 ps
+     - 416.6 ps and 490.3 ps
+   * - Skew in a partition and across the block (own script)
+     - 26.8 and 74.8 ps
+     - 40.7 and 93.4 ps
+   * - Partition utilization, routed
+     - 54.5%
+     - 55.6%
+   * - Scan flip-flops of the block
+     - 47,200
+     - 45,720
+
+The own checks passed 9 of 9 on the first routed top and again, with the same figures, after its slew stage. The partition's power falls by 5.8 mW, almost all of it in the flip-flops and their clock, while the partition's clock tree carries 4,423 hold buffers against 1,252 in release 1.2.

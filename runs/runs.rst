@@ -286,3 +286,53 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,770
      - Functional ECO for release 1.2
+   * - release 2.0 RTL at 128 um, trial for the outline (6 threads)
+     - rlc_window
+     - detailed placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 5,093 (43.8%)
+     - Area recovery for release 2.0
+   * - first three arrays gated at 128 um, trial of the clock gates (6 threads)
+     - rlc_window
+     - clock tree
+     - +28.7 (after repair)
+     - not read
+     - -44.4 (before repair, 4,517 hold buffers)
+     - not run
+     - not run
+     - 8,673 (with macros)
+     - Area recovery for release 2.0
+   * - release 2.0 at ``b5bd9fc``, ``make signoff``, 122 um
+     - rlc_window
+     - GDS, whole sign-off
+     - +23.2 (sign-off)
+     - 0 (sign-off)
+     - +16.2 (sign-off, FF)
+     - 0
+     - 0
+     - 5,630
+     - Area recovery for release 2.0
+   * - release 2.0 at ``b5bd9fc``, ``make signoff``, 544 x 272 um, before the slew stage
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +65.0 (sign-off)
+     - 0 (sign-off)
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0
+     - 3,755
+     - Area recovery for release 2.0
+   * - the same top after the slew stage of ``ed6cab3``
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +65.0 (sign-off)
+     - 0 (sign-off)
+     - +17.8 (sign-off, FF)
+     - 0
+     - 0
+     - 3,755
+     - Area recovery for release 2.0

@@ -2,9 +2,21 @@
 
 Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G modem's uplink. It parses STATUS PDUs from the downlink L2, turns each NACK into retransmission descriptors for the MAC multiplexer, and releases acknowledged buffers to the buffer manager. The top level `lectoure_rlc` holds the parser, the dispatch and the merges, and the window partition `rlc_window` is hardened once and placed eight times, one per bearer, for 8,192 outstanding PDUs. It is built in the ASAP7 PDK for 800 MHz on the new SRAM release, with 72 macros (eight `fakeram7_128x64` banks and one `fakeregfile_128x64` queue in each partition).
 
-![Routed top level: eight partitions about the spine](doc/images/lectoure_rlc_routed.png)
+![Routed top level of release 2.0: eight partitions about the spine](doc/images/lectoure_rlc_routed.png)
 
-The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the closure run for release 1.1 (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png`, and the top's own layout is unchanged. The integrator's notes are in `doc/integration.rst`.
+The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the first layout run of release 2.0 (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png`. The integrator's notes are in `doc/integration.rst`.
+
+## Release 2.0
+
+Release 2.0 takes area and power back out of the window partition at unchanged function, latency and throughput. Clock gates on the register arrays that are written in few cycles, a 14-entry write buffer whose credits come back at the edge of their write, and a release FIFO kept in two halves bring the partition from 44,919 to 36,686 cells at synthesis and from 25.6 to 19.8 mW, and its outline from 128 to 122 um on a side, so the block shrinks from 568 x 284 um to 544 x 272 um (`runs/area_recovery.rst`).
+
+**Release 2.0 is not signed off, and release 1.2 stays the signed-off release.** The partition's goal of at most 35,000 cells at synthesis is open: three attempts reached 36,686 at best, and the row in `signoff/pending` says what limits it. The first layout run of release 2.0 was `make signoff` at commit `b5bd9fc`, with the top's slew stage of commit `ed6cab3` run on its build. The partition's `signoff run` gave SIGNOFF OPEN, with 27 checks passed and only that goal open. The top's passed 28 checks, with `levels` open because the partition is, and `record` failing because `runs/signoff.csv` still holds release 1.2's area and power for the top. The own checks passed 9 of 9. It was not one run from a clean checkout, `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
+
+What is closed in release 2.0:
+
+- Every pad of the top's supply bumps lies inside the die, and the bump rows follow the die (`flow/lectoure_rlc/pdn.tcl`). The top's `[power]` sources are written from the layout, and `make signoff` checks them against it.
+- The top's clock leaves are cut to the tree's 25 um cluster setting on both axes, and the top's clock slew at TT is 46.3 ps ps (52.7 ps in release 1.2, limit 60 ps).
+- The top's floorplan check expects the scan chains in their stitched order, which it had not since release 1.1.
 
 ## Release 1.2
 
@@ -35,50 +47,55 @@ Release 1.0 (commit `48d0404`, `runs/release_1_0.rst`) was not signed off. Its f
 
 ## Targets and results
 
-Every figure is from the release 1.2 run at commit `84e6efa` (`make signoff SIGNOFF_RECORD=--record`, the ECO configurations `rlc_window_eco` and `lectoure_rlc_eco` and the own checks on the ECO'd hierarchy) unless the row says otherwise. Release 1.1's figure follows in brackets where the ECO moved it. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
+Every figure is from the first layout run of release 2.0 unless the row says otherwise: `make signoff` at commit `b5bd9fc` for the partition and the top's flow, the top's slew stage of commit `ed6cab3` on that build, the top's `signoff run` on the result (28 checks passed, `record` failing on release 1.2's recorded area and power, `levels` open), and `scripts/ownchecks.sh` on the same build (9 of 9 passed). Release 1.2's figure follows in brackets where it moved. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack >= 0 | partition +8.6 ps (+19.8), top +78.3 ps | sign-off of each level |
-| Hold, every corner and mode | slack >= 0 | partition +10.6 ps (+10.2), top +10.1 ps, both at FF | sign-off of each level |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no miss; worst slew at SS 263.1 ps (partition) and 284.6 ps (top) against 320 ps | sign-off of each level |
-| Flat timing across the hierarchy | slack >= 0 | func at SS +8.4 ps (+19.6), hold +11.0 ps at FF (+10.1); shift +596.9 ps; the scan inputs' multicycle reason holds for all 8 | `scripts/flat_timing.sh` in the own checks |
-| Insertion from a partition clock pin | <= 350 ps | 203.3 ps mean port-register arrival at SS (sign-off), latest 225.5 ps (own script) | partition sign-off; `scripts/clock_insertion.tcl` |
-| Skew in a partition | <= 80 ps | 26.8 ps (own script, each of the eight copies) | own checks |
-| Insertion from the top clock port | <= 595 ps | 425.5 ps mean port-register arrival at SS (sign-off), latest 473.3 ps (own script) | top sign-off; own checks |
-| Skew across the block | <= 100 ps | 74.8 ps over the spine and all partition registers at SS (own script) | own checks |
-| Port register skew | 5% of the period (62.5 ps) | partition 12.5 ps, top 38.0 ps | sign-off of each level |
-| Clock slew at TT | <= 60 ps | partition 17.7 ps, top 52.7 ps | sign-off of each level |
-| Partition utilization | 54%, window 50% to 58% | 54.5% routed (54.2%) | `scripts/utilization.tcl` |
-| Channels between partitions | <= 12 um | 11.97 um, spine 20.23 um | `scripts/channel_widths.tcl` |
-| SLVT share per level | <= 25% | partition 12.4% (12.2%), top 5.9% | `scripts/slvt_share.tcl` |
-| Static IR drop, partition | <= 0.5% | 0.22% (1.55 mV), fed over its M6 pins | partition sign-off |
-| Static IR drop, top | <= 1.5% | 1.03% (7.23 mV), fed at the bumps' points | top sign-off |
-| Power, sustained workload | | partition 25.6 mW, block 214.7 mW | sign-off of each level |
+| Setup at SS, 1.25 ns | slack >= 0 | partition +23.2 ps (+8.6), top +65.0 ps (+78.3) | sign-off of each level |
+| Hold, every corner and mode | slack >= 0 | partition +16.2 ps (+10.6), top +17.8 ps (+10.1), both at FF | sign-off of each level |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no miss; worst slew at SS 258.3 ps (263.1, partition) and 318.7 ps (284.6, top) against 320 ps | sign-off of each level |
+| Flat timing across the hierarchy | slack >= 0 | func at SS +18.0 ps (+8.4), hold +13.4 ps at FF (+11.0); shift setup +546.2 ps (+596.9), shift hold +4.5 ps at FF | `scripts/flat_timing.sh` in the own checks |
+| Insertion from a partition clock pin | <= 350 ps | 238.9 ps mean port-register arrival at SS (203.3, sign-off), latest 270.5 ps (225.5, own script) | partition sign-off; `scripts/clock_insertion.tcl` |
+| Skew in a partition | <= 80 ps | 40.7 ps (26.8, own script, each of the eight copies) | own checks |
+| Insertion from the top clock port | <= 595 ps | 416.6 ps mean port-register arrival at SS (425.5, sign-off), latest 490.3 ps (473.3, own script) | top sign-off; own checks |
+| Skew across the block | <= 100 ps | 93.4 ps (74.8) over the spine and all partition registers at SS (own script) | own checks |
+| Port register skew | 5% of the period (62.5 ps) | partition 12.2 ps (12.5), top 25.7 ps (38.0) | sign-off of each level |
+| Clock slew at TT | <= 60 ps | partition 37.8 ps (17.7), top 46.3 ps (52.7) | sign-off of each level |
+| Partition utilization | 54%, window 50% to 58% | 55.6% routed (54.5%) | `scripts/utilization.tcl` |
+| Channels between partitions | <= 12 um | 11.97 um, spine 20.02 um (20.23) | `scripts/channel_widths.tcl` |
+| SLVT share per level | <= 25% | partition 9.6% (12.4%), top 5.9% | `scripts/slvt_share.tcl` |
+| Static IR drop, partition | <= 0.5% | 0.22% (1.56 mV), fed over its M6 pins | partition sign-off |
+| Static IR drop, top | <= 1.5% | 0.83% (5.81 mV) (1.03%), fed at the bumps' points | top sign-off |
+| Power, sustained workload | not above release 1.2's (goal) | partition 19.8 mW (25.6), block 168.7 mW (214.7) | sign-off of each level |
 | Retransmissions and releases per cycle | 1.0 | 4,096 and 4,096 in 4,096 cycles at both levels | both benches, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles at the partition, 17 through the top | benches, `+test=workload` |
-| Benches | every run passes | partition 12 of 12, top 12 of 12; gate-level 24 of 24 at both levels | sign-off of each level |
+| One-bank NACKs | one every two cycles | 125 in 244 cycles (243) | partition bench, `+test=bank` |
+| Benches | every run passes | partition 15 of 15 items, top 16 of 16; gate-level 24 of 24 at both levels | sign-off of each level |
 | Coverage | 90% of lines and branches | partition 99.8% and 98.5%, top 99.0% and 97.8% | sign-off of each level |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 90.0% and 85.0% | sign-off of each level |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 86.7% and 90.0% (90.0% and 85.0%) | sign-off of each level |
 | DRC, LVS, routing | clean | no marker beyond the stock classes, no router violation, LVS by metal trace, at both levels | sign-off of each level |
-| Scan | 8 chains, shift at 100 MHz | 8 chains, 47,200 flops, longest 6,110, no bit error in 2,200 checked bits | `scripts/scan_shift.sh` |
-| ECO size, partition | 900 added, 357 removed, none moved or resized, 2,300 nets rerouted (targets) | 884 added, 357 removed, 0 moved, 0 resized, 1,858 nets rerouted | partition sign-off (`frozen`, goals) |
-| ECO size, top | nothing added, removed, moved or rerouted | nothing | top sign-off (`frozen`, goals) |
-| Cells | 25,000 a partition, 16,000 top (plan) | 44,919 a partition (patched synthesis) and 22,024 at the top at synthesis | size check |
+| Scan | 8 chains, shift at 100 MHz | 8 chains, 45,720 flops (47,200), longest 5,926 (6,110), no bit error in 2,208 checked bits | `scripts/scan_shift.sh` |
+| Cells at synthesis | partition at most 35,000 (goal), plan 25,000 a partition and 16,000 top | 36,686 a partition (44,919), open; 22,024 at the top | size check, goals |
+| Outline | partition and die area from the placement at 54% (goals) | partition 122 x 122 um (128 x 128), die 544 x 272 um (568 x 284) | goals |
 
 ## Open items and known weaknesses
 
-- The partition's mutant draw of release 1.2 keeps four survivors (26 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, which leaves the macro reading in the same cycles, the idle value of `older_front`, which no compare of a reachable position tells apart, `occupancy != 11'd0` held at 1 in `poll_claim`, and the reset value of the new `poll_newer` inverted. The third shows at the ports only on a timer expiry with an empty window and a notification in the two cycles after the tick, where the interface allows either outcome. The fourth is read only at a poll retransmission's restart, and every restart follows an injection that clears it, so by reading the RTL no test can tell it apart (not proved by a tool). The bank model's reserved-bit check leaves each bank's first 16 writes unchecked, because from a random start the partition writes its start state into the banks before its reset acts.
+- Release 2.0 is not signed off. The partition's goal of at most 35,000 cells at synthesis stays open at 36,686 (`signoff/pending`). Eight or twelve write-buffer entries lost the sustained rate, because every credit is reserved from cycle 1 until its write leaves, and four walker read-ahead slots (34,735 cells) failed the bench's `TX_NEXT_ACK_LOW` reads. A smaller buffer needs the credit taken later than cycle 1.
+- The layout run of release 2.0 was made in steps on one build, with a top slew stage added after the first routed top, and not as one `make signoff` from a clean checkout. `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
+- The partition's clock tree takes 4,423 hold buffers (1,252 in release 1.2). The registers behind the new clock gates lost their hold multiplexer, so their data paths are short. Hanging the gates on the register tree by their delay moved the whole tree later and was dropped (`runs/area_recovery.rst`).
+- Skew across the block is 93.4 ps against 100 ps, and flat hold in `shift` at FF is +4.5 ps. The partition's clock slew at TT rose from 17.7 to 37.8 ps.
+- The top's worst slew at SS is 318.7 ps against 320 ps, on the register input that the slew stage repaired. `runs/signoff.csv` still holds release 1.2's figures for the top, because the top's sign-off was not run again with `--record`.
+- The partition's route repair stage could not serve the top: its incremental routing stopped twice with DRT-1231 at scan inputs that it had not touched. The top's slew stage only swaps drivers to their SLVT flavour, and fails if a miss is left.
+- The update-pipeline model keeps 8 credits over 4 entries kept by index, so it cannot fill the write buffer or hold one index twice. The depth of 14 rests on the benches, and on a review's checker that is not part of the repository (the design review, release 2.0).
+- In the random bench runs `pdu_ready` is low in more cycles than in release 1.2 (413 against 188 in one run). The interface allows it, and every rate is met.
+- A trial with 12 write-buffer entries also failed the random run of seed 2 on register 8 (`0dc6` against `0dc7`). That depth was not taken, and the miss was not followed up.
+- Several tables of the integration notes still give layout figures of releases 1.x (pins, clock arrivals, port slacks, scan chains, power and IR drop), and say so.
+- The partition's mutant draw keeps the four survivors of release 1.2 (26 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, the idle value of `older_front`, `occupancy != 11'd0` held at 1 in `poll_claim`, and the reset value of `poll_newer` inverted, which no test can tell apart by reading the RTL (not proved by a tool).
 - The single-cycle check of the scan inputs in `func` is replaced by a multicycle path. Its reason is checked only by the flat timing script after layout, not by sign-off.
-- The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers. The hole-table registers behind them rest on random cycles in which they never changed, so the table is compared with the RTL only through the gate-level runs. The hole-table recoding (`runs/hole_table_recoding.patch`) would remove the duplicates.
-- The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and three planted bugs are caught only outside the `update_pipe` run.
-- Under the poll rule of release 1.2 an expiry can no longer meet the walker's release of the last SN from the ports, so the partition bench's `pollrace` case no longer reaches the cycle of the fourth model fault, which only the update-pipeline model's `options` run covers now.
-- The ECO copies each changed register's whole cone and reuses no unchanged gate, so logic shared with unchanged registers is duplicated (864 gates added against 336 removed). Two of the copied gates load `u_walker.read_ptr[0]`'s output, which slows a walker path that the ECO does not otherwise touch: the partition's setup margin fell from +19.8 ps to +8.6 ps, and the flat one from +19.6 ps to +8.4 ps. The ECO's route repair aims at sign-off's bar, because with the released flow's 10 ps aim it moved 106 unchanged cells.
-- The ECO's router stopped with DRT-1231 (a pin without an access point) at the scan input of `u_store.buffer_valid[14]`, which the ECO does not touch, in three of three first attempts. Its net is put on the retry list from the start, and the cause was not found.
-- The top's `[frozen]` table starts from the released top's DEF rather than its database, because signoff refuses a start database equal byte for byte to the final one, which an unchanged top gives.
+- The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers.
+- The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and under the poll rule of release 1.2 the partition bench's `pollrace` case no longer reaches the cycle of the fourth model fault.
 - The `resets` run accepts the reset value of `POLL_PDU` as a good answer after a core reset, which only a request reaching the node after the reset should get. It never saw that answer.
-- The partition's hold margin is +10.6 ps (+10.2 ps at release 1.1 and +20.0 ps at release 1.0). The worst path is still the input `pdu_data[43]`, whose capturing register is clocked 15.1 ps after the budget's reference register. The flow read +14.7 ps after the ECO's routing, above the route repair's aim of 10 ps, so it added no buffer. The top's clock slew at TT is 52.7 ps against 60 ps, on a leaf net whose buffer stands 9 um beyond one end of its 21 sinks (37 um to the farthest), wider than the tree's 25 um cluster setting.
-- The northern VDD bump row covers two M8 straps a bump, and a 16 um pad reaches past the north edge (`doc/integration.rst`).
+- Release 1.2's own weaknesses (its ECO's duplicated cones and narrowed setup margin, the ECO router's DRT-1231 retry list, the top's `[frozen]` start from a DEF, the northern VDD pad past the die edge and the top's 52.7 ps clock slew) are in its record, `runs/eco_1_2.rst`, and the last two are closed in release 2.0.
 
 ## Using the repository
 
@@ -92,7 +109,7 @@ The whole build and sign-off is
 
     make signoff
 
-It takes the partition from RTL to GDS on 8 threads. The partition's `signoff run` (4 cores) then runs beside its views, written one corner a session, and the top's flow from RTL to GDS on 8 threads. The top's `signoff run` follows, and `scripts/ownchecks.sh` runs on the hierarchy: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
+It takes the partition from RTL to GDS on 8 threads. The partition's `signoff run` (4 cores) then runs beside its views, written one corner a session, and the top's flow from RTL to GDS on 8 threads, which ends with a slew stage on the routed top. The top's `[power]` sources are checked against its layout and its `signoff run` follows, and `scripts/ownchecks.sh` runs on the hierarchy: flat timing across the hierarchy in both modes at SS and FF, clock insertion and skew, partition utilization, channel widths, SLVT share, the four-state reset simulation and the scan shift simulation. `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures to `runs/signoff.csv`. `build/` is the only output folder.
 
 | Target | What it does |
 |---|---|
@@ -104,6 +121,9 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make lectoure_rlc-image` | The routed pictures of both levels |
 | `make handoff` | The hand-off views in `build/handoff/`, read back, with a manifest (after `make signoff`) |
 | `make release-1.2` | Release 1.2 as signed off: its commit `5044e3b` in a worktree under `build/release-1.2`, built and judged there by its own `make signoff` (about three hours, needs GNU `patch`, not run in CI) |
+| `make lectoure_rlc-power-sources` | Writes the top's `[power]` sources from its floorplan into `signoff/lectoure_rlc.toml`, to be committed (`make signoff` fails where they differ from the layout) |
+| `make area-report` | Cells, flip-flops, buffers and area by unit and by register, from a flat and a hierarchical synthesis of both levels, in `build/area/` |
+| `make area-power` | Power by unit from a finished sign-off run's netlist, parasitics and workload activity, in `build/area/` |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
@@ -122,7 +142,7 @@ The project needs the sign-off command `signoff` installed on the machine; only 
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks of both levels, and the ECO stages of release 1.2 (`flow/eco/`), kept as the method for a later ECO |
 | `kit/` | Kit setup for the SRAM release |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks, and the area and power reports by unit (`scripts/area/`) |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Table and records of the runs |
