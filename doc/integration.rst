@@ -31,7 +31,7 @@ An integrator of release 1.2 must take these views again:
    * - Bump centres
      - New rows and columns for the smaller die (see Bumps)
 
-The sentences and tables of this document that give a figure of a layout run (pin positions, timing, clock arrival, power, IR drop, scan chain lengths and the sign-off verdicts) name the run of release 1.0, 1.1 or 1.2 that made it, and hold that release's figures until the layout run of release 2.0 replaces them.
+The sentences and tables of this document that give a figure of a layout run (pin positions, timing, clock arrival, power, IR drop, scan chain lengths and the sign-off verdicts) name the run of release 1.0, 1.1 or 1.2 that made it, and hold that release's figures until the layout run of release 2.0 replaces them. The first layout run of release 2.0 (``make signoff`` at commit ``b5bd9fc``, with the top's slew stage of commit ``ed6cab3``) and its figures are given in the run record Area recovery for release 2.0. Release 2.0 is not signed off, because the partition's goal of 35,000 cells at synthesis is open, so release 1.2 remains the signed-off release.
 
 Release 1.2
 -----------
