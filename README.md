@@ -15,7 +15,7 @@ Release 2.0 takes area and power back out of the window partition at unchanged f
 What is closed in release 2.0:
 
 - Every pad of the top's supply bumps lies inside the die, and the bump rows follow the die (`flow/lectoure_rlc/pdn.tcl`). The top's `[power]` sources are written from the layout, and `make signoff` checks them against it.
-- The top's clock leaves are cut to the tree's 25 um cluster setting on both axes, and the top's clock slew at TT is 46.3 ps ps (52.7 ps in release 1.2, limit 60 ps).
+- The top's clock leaves are cut to the tree's 25 um cluster setting on both axes, and the top's clock slew at TT is 46.3 ps (52.7 ps in release 1.2, limit 60 ps).
 - The top's floorplan check expects the scan chains in their stitched order, which it had not since release 1.1.
 
 ## Release 1.2
