@@ -244,7 +244,7 @@ The top's sign-off stopped at once with SIGNOFF ERROR, because the ``[power]`` s
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 1 pins over; worst u_ring_node.request_wdata[2]$_DFF_P_/D 0.3238 ns (at most 0.32)
 
-The pin is fed by a ``BUFx3`` about 128 um away, near the north edge. The partition's route repair stage, run on the routed top, rerouted 894 nets (798 with the hold margin at 10 ps) and stopped both times with DRT-1231 at scan inputs that it had not touched, ``u_status_parser.port_beat[11]`` and ``u_retx_merge.u_west_column3.skid_data[44]``. The top's flow now ends with a stage that swaps the driver of every net over the slew limit for its SLVT flavour of the same footprint (``flow/common/slew_swap.tcl``, commit ``ed6cab3``). It swapped ``place5133`` from ``BUFx3_ASAP7_75t_L`` to ``BUFx3_ASAP7_75t_SL`` and left no miss, and the top's final stage ran again on its result. Apart from the slew, the first top sign-off passed every check but ``record`` (the figures of release 1.2) and ``levels`` (open, because the partition is). After the stage the top's sign-off passed 28 checks, the same two apart, with the worst slew at 318.7 ps.
+The pin is fed by a ``BUFx3`` about 128 um away, near the north edge. The partition's route repair stage, run on the routed top, rerouted 894 nets (798 with the hold margin at 10 ps) and stopped both times with DRT-1231 at scan inputs that it had not touched, ``u_status_parser.port_beat[11]`` and ``u_retx_merge.u_west_column3.skid_data[44]``. The top's flow now ends with a stage that swaps the driver of every net over the slew limit for its SLVT flavour of the same footprint (``flow/common/slew_swap.tcl``, commit ``ed6cab3``). It swapped ``place5133`` from ``BUFx3_ASAP7_75t_L`` to ``BUFx3_ASAP7_75t_SL`` and left no miss, and the top's final stage ran again on its result. Apart from the slew, the first top sign-off passed every check but ``record`` (the figures of release 1.2) and ``levels`` (open, because the partition is). After the stage the top's sign-off passed 28 checks, the same two apart, with the worst slew at 318.7 ps. A second top sign-off on that build with ``--record`` gave SIGNOFF OPEN, with 28 checks passed and only ``levels`` open, and wrote the top's figures to ``runs/signoff.csv``.
 
 .. list-table:: Release 1.2 and release 2.0
    :header-rows: 1

@@ -11,22 +11,22 @@ lectoure_rlc,bench_top_nack_latency,17
 lectoure_rlc,bench_wrap_done,17324
 lectoure_rlc,bench_wrap_kept_number,1000
 lectoure_rlc,bench_wrap_written,17445
-lectoure_rlc,cell_area_um2,3769.98
-lectoure_rlc,core_area_um2,159338
-lectoure_rlc,die_area_um2,161312
+lectoure_rlc,cell_area_um2,3754.63
+lectoure_rlc,core_area_um2,146149
+lectoure_rlc,die_area_um2,147968
 lectoure_rlc,excepted_endpoints,228
 lectoure_rlc,exceptions,10
-lectoure_rlc,hold_slack_ns,0.010139
+lectoure_rlc,hold_slack_ns,0.017839
 lectoure_rlc,max_delays_ns,1.25
 lectoure_rlc,multicycles,15
 lectoure_rlc,period_ns,1.25
-lectoure_rlc,power_mw,214.614
+lectoure_rlc,power_mw,168.716
 lectoure_rlc,release_rate,1
 lectoure_rlc,retx_rate,1
-lectoure_rlc,setup_slack_ns,0.078299
+lectoure_rlc,setup_slack_ns,0.065005
 lectoure_rlc,synth_cells,22024
 lectoure_rlc,timed_endpoints,19220
-lectoure_rlc,wire_length_um,320455
+lectoure_rlc,wire_length_um,317398
 lectoure_rlc_eco,bench_notifications_before_full,599
 lectoure_rlc_eco,bench_notifications_while_full,600
 lectoure_rlc_eco,bench_poll_expiry_cycles,75

@@ -10,7 +10,7 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 Release 2.0 takes area and power back out of the window partition at unchanged function, latency and throughput. Clock gates on the register arrays that are written in few cycles, a 14-entry write buffer whose credits come back at the edge of their write, and a release FIFO kept in two halves bring the partition from 44,919 to 36,686 cells at synthesis and from 25.6 to 19.8 mW, and its outline from 128 to 122 um on a side, so the block shrinks from 568 x 284 um to 544 x 272 um (`runs/area_recovery.rst`).
 
-**Release 2.0 is not signed off, and release 1.2 stays the signed-off release.** The partition's goal of at most 35,000 cells at synthesis is open: three attempts reached 36,686 at best, and the row in `signoff/pending` says what limits it. The first layout run of release 2.0 was `make signoff` at commit `b5bd9fc`, with the top's slew stage of commit `ed6cab3` run on its build. The partition's `signoff run` gave SIGNOFF OPEN, with 27 checks passed and only that goal open. The top's passed 28 checks, with `levels` open because the partition is, and `record` failing because `runs/signoff.csv` still holds release 1.2's area and power for the top. The own checks passed 9 of 9. It was not one run from a clean checkout, `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
+**Release 2.0 is not signed off, and release 1.2 stays the signed-off release.** The partition's goal of at most 35,000 cells at synthesis is open: three attempts reached 36,686 at best, and the row in `signoff/pending` says what limits it. The first layout run of release 2.0 was `make signoff` at commit `b5bd9fc`, with the top's slew stage of commit `ed6cab3` run on its build. The partition's `signoff run` gave SIGNOFF OPEN, with 27 checks passed and only that goal open. The top's passed 28 checks, with `levels` open because the partition is and `record` failing on release 1.2's recorded figures. A second top sign-off on the same build with `--record` gave SIGNOFF OPEN (28 checks passed, only `levels` open) and wrote the top's figures to `runs/signoff.csv`. The own checks passed 9 of 9. It was not one run from a clean checkout, `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
 
 What is closed in release 2.0:
 
@@ -84,7 +84,7 @@ Every figure is from the first layout run of release 2.0 unless the row says oth
 - The layout run of release 2.0 was made in steps on one build, with a top slew stage added after the first routed top, and not as one `make signoff` from a clean checkout. `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
 - The partition's clock tree takes 4,423 hold buffers (1,252 in release 1.2). The registers behind the new clock gates lost their hold multiplexer, so their data paths are short. Hanging the gates on the register tree by their delay moved the whole tree later and was dropped (`runs/area_recovery.rst`).
 - Skew across the block is 93.4 ps against 100 ps, and flat hold in `shift` at FF is +4.5 ps. The partition's clock slew at TT rose from 17.7 to 37.8 ps.
-- The top's worst slew at SS is 318.7 ps against 320 ps, on the register input that the slew stage repaired. `runs/signoff.csv` still holds release 1.2's figures for the top, because the top's sign-off was not run again with `--record`.
+- The top's worst slew at SS is 318.7 ps against 320 ps, on the register input that the slew stage repaired.
 - The partition's route repair stage could not serve the top: its incremental routing stopped twice with DRT-1231 at scan inputs that it had not touched. The top's slew stage only swaps drivers to their SLVT flavour, and fails if a miss is left.
 - The update-pipeline model keeps 8 credits over 4 entries kept by index, so it cannot fill the write buffer or hold one index twice. The depth of 14 rests on the benches, and on a review's checker that is not part of the repository (the design review, release 2.0).
 - In the random bench runs `pdu_ready` is low in more cycles than in release 1.2 (413 against 188 in one run). The interface allows it, and every rate is met.
