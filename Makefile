@@ -171,6 +171,17 @@ signoff-lectoure_rlc:
 ownchecks:
 	scripts/ownchecks.sh
 
+# rlc_window of the working tree against the RTL of LOCKSTEP_BASE, port by port in every cycle
+LOCKSTEP_BASE ?= 5c5a7e2
+
+.PHONY: lockstep lockstep-selftest
+
+lockstep:
+	scripts/lockstep/run.sh $(LOCKSTEP_BASE)
+
+lockstep-selftest:
+	scripts/lockstep/run.sh --selftest $(LOCKSTEP_BASE)
+
 # Release 1.2 as signed off: its commit in a worktree under build/, built and judged there by its own
 # make signoff and own checks. It needs the patch command and about three hours.
 RELEASE_1_2_COMMIT = 5044e3b

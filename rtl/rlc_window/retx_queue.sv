@@ -148,7 +148,8 @@ module retx_queue (
     if (slot < OUT_DEPTH - 1) begin : g_shift
       assign above = out_entry[slot + 1];
     end else begin : g_top
-      assign above = out_entry[slot];
+      // nothing shifts into the last entry, which a pop alone leaves as it is
+      assign above = '0;
     end
 
     logic        direct_load;
@@ -161,21 +162,22 @@ module retx_queue (
 
     assign pushed = push && push_slot == 3'(slot);
 
+    logic shift_in;
+
+    assign shift_in = pop && slot < OUT_DEPTH - 1;
+
     clock_gate u_entry_clock_gate (
       .clk         (clk),
-      .enable      (direct_load || (!direct_ok && (pushed || pop))),
+      .enable      (direct_load || (!direct_ok && (pushed || shift_in))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
+    // the gate opens for one of the three, so each is one AND term of an AND-OR select
     always_ff @(posedge entry_clk) begin
-      if (direct_load) begin
-        entry_q <= direct_descriptor;
-      end else if (pushed) begin
-        entry_q <= push_descriptor;
-      end else begin
-        entry_q <= above;
-      end
+      entry_q <= ({72{direct_load}} & direct_descriptor) |
+                 ({72{!direct_load && pushed}} & push_descriptor) |
+                 ({72{!direct_load && !pushed}} & above);
     end
 
     assign out_entry[slot] = entry_q;

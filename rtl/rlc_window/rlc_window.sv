@@ -82,14 +82,15 @@ module rlc_window (
   window_skid #(
     .WIDTH (61)
   ) u_nack_skid (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .in_valid  (nack_valid),
-    .in_ready  (nack_ready),
-    .in_data   ({nack_data[63:62], nack_data[58:0]}),
-    .out_valid (cmd_valid),
-    .out_ready (cmd_ready),
-    .out_data  (cmd_data)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
+    .in_valid    (nack_valid),
+    .in_ready    (nack_ready),
+    .in_data     ({nack_data[63:62], nack_data[58:0]}),
+    .out_valid   (cmd_valid),
+    .out_ready   (cmd_ready),
+    .out_data    (cmd_data)
   );
 
   assign ack_accept = nack_valid && nack_ready && nack_data[63:62] == 2'b01;
@@ -195,6 +196,7 @@ module rlc_window (
   ) u_update (
     .clk                    (clk),
     .rst_n                  (reset_n),
+    .test_enable            (scan_en),
     .cmd_valid              (cmd_valid),
     .cmd_ready              (cmd_ready),
     .cmd_data               (cmd_data),

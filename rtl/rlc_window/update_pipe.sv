@@ -3,6 +3,7 @@ module update_pipe #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // commands
   input  logic        cmd_valid,
@@ -263,21 +264,29 @@ module update_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d1_load) begin
-      d1_type <= cmd_type;
-      d1_sn <= cmd_sn;
-      d1_off <= (cmd_sn - base_select) & sn_mask;
-      d1_last_off <= (cmd_sn + {10'd0, range_step} - base_select) & sn_mask;
-      d1_last_sn <= cmd_last_sn;
-      d1_same_last <= cmd_sn == last_source;
-      d1_base <= base_select;
-      d1_segment <= cmd_data[26];
-      d1_multi <= cmd_range > 8'd1;
-      d1_so_start <= cmd_data[42:27];
-      d1_so_end <= cmd_data[58:43];
-      d1_error <= cmd_data[0];
-    end
+  // the registers of cycle 0b change only when a command enters, so they have a clock gate
+  logic d1_clk;
+
+  clock_gate u_d1_clock_gate (
+    .clk         (clk),
+    .enable      (d1_load),
+    .test_enable (test_enable),
+    .gated_clk   (d1_clk)
+  );
+
+  always_ff @(posedge d1_clk) begin
+    d1_type <= cmd_type;
+    d1_sn <= cmd_sn;
+    d1_off <= (cmd_sn - base_select) & sn_mask;
+    d1_last_off <= (cmd_sn + {10'd0, range_step} - base_select) & sn_mask;
+    d1_last_sn <= cmd_last_sn;
+    d1_same_last <= cmd_sn == last_source;
+    d1_base <= base_select;
+    d1_segment <= cmd_data[26];
+    d1_multi <= cmd_range > 8'd1;
+    d1_so_start <= cmd_data[42:27];
+    d1_so_end <= cmd_data[58:43];
+    d1_error <= cmd_data[0];
   end
 
   // cycle 0b: window check and clipping
@@ -428,27 +437,56 @@ module update_pipe #(
     end
   end
 
+  // the base and its offsets change only when a walk starts, the last NACK's SN only on a NACK
+  logic base_clk;
+  logic prev_clk;
+
+  clock_gate u_base_clock_gate (
+    .clk         (clk),
+    .enable      (walk_start),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  clock_gate u_prev_clock_gate (
+    .clk         (clk),
+    .enable      (d1_process && d1_nack),
+    .test_enable (test_enable),
+    .gated_clk   (prev_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base <= d1_base;
+    ack_off <= d1_off[10:0];
+    ack_last <= $signed({1'b0, d1_off[10:0]}) - 12'sd1;
+    frame_delta <= 11'((d1_base - base) & sn_mask);
+  end
+
+  always_ff @(posedge prev_clk) begin
+    prev_last_sn <= d1_last_sn;
+  end
+
   always_ff @(posedge clk) begin
-    if (walk_start) begin
-      base <= d1_base;
-      ack_off <= d1_off[10:0];
-      ack_last <= $signed({1'b0, d1_off[10:0]}) - 12'sd1;
-      frame_delta <= 11'((d1_base - base) & sn_mask);
-    end
-    if (d1_process && d1_nack) begin
-      prev_last_sn <= d1_last_sn;
-    end
     if (d1_process && d1_nack && !pos_back) begin
       prev_pos <= nack_pos;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic named_clk;
+
+  clock_gate u_named_clock_gate (
+    .clk         (clk),
+    .enable      (walk_start || (d1_process && nack_keep && !last_named)),
+    .test_enable (test_enable),
+    .gated_clk   (named_clk)
+  );
+
+  always_ff @(posedge named_clk) begin
     if (walk_start) begin
       named_end <= 11'd0;
       named_sn <= d1_base;
       named_full <= d1_off[10:0] == 11'd0;
-    end else if (d1_process && nack_keep && !last_named) begin
+    end else begin
       named_end <= keep_last + 11'd1;
       named_sn <= (d1_last_sn + 18'd1) & sn_mask;
       named_full <= !(nack_last < ack_last);
@@ -524,14 +562,32 @@ module update_pipe #(
       exp_run.pos <= exp_run.pos + 11'd1;
       exp_run.head <= 1'b0;
     end
-    if (run_pop) begin
-      run0 <= (run_count == 2'd2) ? run1 : dec_run;
-    end else if (run_shift_in && run_count == 2'd0) begin
-      run0 <= dec_run;
-    end
-    if (run_shift_in && (run_count == 2'd2 || (run_count == 2'd1 && !run_pop))) begin
-      run1 <= dec_run;
-    end
+  end
+
+  // the two queued runs change only on a pop or a push, so each has a clock gate
+  logic run0_clk;
+  logic run1_clk;
+
+  clock_gate u_run0_clock_gate (
+    .clk         (clk),
+    .enable      (run_pop || (run_shift_in && run_count == 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (run0_clk)
+  );
+
+  clock_gate u_run1_clock_gate (
+    .clk         (clk),
+    .enable      (run_shift_in && (run_count == 2'd2 || (run_count == 2'd1 && !run_pop))),
+    .test_enable (test_enable),
+    .gated_clk   (run1_clk)
+  );
+
+  always_ff @(posedge run0_clk) begin
+    run0 <= (run_pop && run_count == 2'd2) ? run1 : dec_run;
+  end
+
+  always_ff @(posedge run1_clk) begin
+    run1 <= dec_run;
   end
 
   // lowest position still to be handled by runs of the previous STATUS, in the current frame

@@ -3,6 +3,7 @@ module window_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -35,14 +36,30 @@ module window_skid #(
     end
   end
 
-  // data
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (in_ready) begin
-      spare_data <= in_data;
-    end
+  // data: each register has a clock gate with its load condition as the enable
+  logic out_clk;
+  logic spare_clk;
+
+  clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  clock_gate u_spare_clock_gate (
+    .clk         (clk),
+    .enable      (in_ready),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule

@@ -139,21 +139,22 @@ module window_store #(
     assign pdu_here = pdu_direct && pdu_bank == 3'(bank);
     assign drain_here = drain && drain_target == 3'(bank);
 
-    always_comb begin
-      if (nack_here) begin
-        address = nack_row;
-      end else if (a_here) begin
-        address = a_row;
-      end else if (b_here) begin
-        address = b_row;
-      end else if (post_here) begin
-        address = post_index[9:3];
-      end else if (pdu_here) begin
-        address = pdu_index[9:3];
-      end else begin
-        address = drain_row;
-      end
-    end
+    // one AND term for each access in the order of the arbitration; an idle bank gets row 0
+    logic a_sel;
+    logic b_sel;
+    logic post_sel;
+    logic pdu_sel;
+    logic drain_sel;
+
+    assign a_sel = a_here && !nack_here;
+    assign b_sel = b_here && !nack_here && !a_here;
+    assign post_sel = post_here && !nack_here && !a_here && !b_here;
+    assign pdu_sel = pdu_here && !nack_here && !a_here && !b_here && !post_here;
+    assign drain_sel = drain_here && !nack_here && !a_here && !b_here && !post_here && !pdu_here;
+
+    assign address = ({7{nack_here}} & nack_row) | ({7{a_sel}} & a_row) | ({7{b_sel}} & b_row) |
+                     ({7{post_sel}} & post_index[9:3]) | ({7{pdu_sel}} & pdu_index[9:3]) |
+                     ({7{drain_sel}} & drain_row);
 
     always_comb begin
       if (post_here) begin
@@ -322,17 +323,22 @@ module window_store #(
     logic [9:0]  index_q;
     logic [63:0] data_q;
 
+    // The gate opens only for a write to this entry, so each port is one AND term of an AND-OR
+    // select, the posted write first, then the PDU write, then the walker's. The walker's term
+    // takes its registered write valid rather than its slot, which is decided late in the cycle.
+    logic post_load;
+    logic pdu_load;
+    logic walker_load;
+
+    assign post_load = post_slot[slot];
+    assign pdu_load = pdu_slot[slot] && !post_slot[slot];
+    assign walker_load = walker_write && !post_slot[slot] && !pdu_slot[slot];
+
     always_ff @(posedge slot_clk) begin
-      if (post_slot[slot]) begin
-        index_q <= post_index;
-        data_q <= post_data;
-      end else if (pdu_slot[slot]) begin
-        index_q <= pdu_index;
-        data_q <= pdu_data;
-      end else begin
-        index_q <= walker_index;
-        data_q <= walker_data;
-      end
+      index_q <= ({10{post_load}} & post_index) | ({10{pdu_load}} & pdu_index) |
+                 ({10{walker_load}} & walker_index);
+      data_q <= ({64{post_load}} & post_data) | ({64{pdu_load}} & pdu_data) |
+                ({64{walker_load}} & walker_data);
     end
 
     assign buffer_index[slot] = index_q;

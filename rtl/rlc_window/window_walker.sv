@@ -523,18 +523,27 @@ module window_walker (
     assign post_hit = slot_valid[slot] && post_valid && post_index == slot_index[slot];
     assign used = ((head_advance || head_skip) && head_slot == 3'(slot)) || (next_advance && next_slot == 3'(slot));
 
+    // a load from read A, then from read B, then a write-back: one AND term each, so the new
+    // fields are one AND-OR level; only the pending bit and its number keep the held value
+    logic        b_sel;
+    logic        post_sel;
+    logic [35:0] loaded;
+
+    assign b_sel = load_b && !load_a;
+    assign post_sel = post_hit && !load_a && !load_b;
+    assign loaded = ({36{load_a}} & load_a_fields) | ({36{b_sel}} & load_b_fields) |
+                    ({36{post_sel}} & post_fields);
+    assign fields = (load_a || load_b || post_hit) ? loaded :
+                    {slot_number[slot], slot_state[slot], slot_handle[slot]};
+
     always_comb begin
       if (load_a) begin
-        fields = load_a_fields;
         pending = load_a_pending;
       end else if (load_b) begin
-        fields = load_b_fields;
         pending = load_b_pending;
       end else if (post_hit) begin
-        fields = post_fields;
         pending = post_pending;
       end else begin
-        fields = {slot_number[slot], slot_state[slot], slot_handle[slot]};
         pending = slot_pending[slot];
       end
     end
@@ -562,7 +571,7 @@ module window_walker (
     );
 
     always_ff @(posedge fields_clk) begin
-      fields_q <= fields;
+      fields_q <= loaded;
       if (load_a) begin
         index_q <= return_a_index;
       end else if (load_b) begin
