@@ -149,3 +149,5 @@ Besides reading the RTL, the review ran the partition bench with a checker of it
 
 The review made five remarks without a failing case. The pipeline model keeps 8 credits over 4 entries kept by index, so a full buffer or two entries of one index cannot occur in it, and only the earlier credit return is checked there. The specification still gave the old sizes, which it no longer does. The plan said the flow would hang each register clock gate on the register tree, which was tried and dropped, as the run record describes. The drain decision now reaches the credit counter in the same cycle, and the write buffer's gate enables end at clock gates clocked early, so both paths are read in the timing reports of the layout runs. In the random bench runs ``pdu_ready`` was low for more cycles than before (413 against 188 cycles in one run), while the sustained workload and the bank run were level or better. The interface lets a ready output fall without a transfer, and every throughput figure passes.
 
+The select and clock-gate changes made after the first layout run (C5 and C6 in the run record) were not part of the reviewed plan and had no review. They keep the old load conditions and priority orders, and ``make lockstep`` compares the partition with the reviewed RTL at its ports in every cycle.
+

@@ -58,7 +58,7 @@ Units
      - ``sram_sp_128x64``, ``sram_2c_128x64``, ``clock_gate``, ``sync_2ff``
      - Wrappers around the macros, the clock gate and the synchronizer
 
-The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess. With the register clock gates, the 14-entry write buffer and the release FIFO in two halves, the flat synthesis of the release 2.0 partition gives 36,686 cells in the first layout run at commit ``b5bd9fc`` (44,919 at release 1.2).
+The plan estimated 25,000 cells for each partition and 16,000 for the top outside the partitions. The first synthesis with the hole table at 16 entries gave 44,392 cells for the partition, as given in the run record Partition sizing at the first synthesis, and about 18,800 for the top. Most of the partition's excess lies in two units. The write buffer of ``window_store`` forwards to three read ports and takes three write ports, and every entry of ``hole_cam`` is compared with the NACKs in cycles 1, 2 and 3. At 32 entries the partition came to 49,582 cells, so the hole table was set to 16 entries, its lower accepted size, and nothing else was cut or padded to approach the estimate. That record covers the partition only and gives no breakdown of the top's excess. With the register clock gates, the 14-entry write buffer and the release FIFO in two halves, the flat synthesis of the release 2.0 partition gave 36,686 cells in the first layout run at commit ``b5bd9fc`` (44,919 at release 1.2). With the one-level selects of the gated registers and the further gates of commit ``44da3fa`` it gives 34,478 cells.
 
 Top level
 ~~~~~~~~~
@@ -410,13 +410,30 @@ ASAP7 has no flop with an enable, so a register that keeps its value needs a mul
    * - Counter of ``cfg_regs``
      - 12
      - counts its event, takes a write to it, or is in reset
+   * - Skid buffer of the NACK input, output and spare words
+     - 2
+     - moves the output word on, or has room to take a command into the spare word
+   * - Command registers of cycle 0b in ``update_pipe``
+     - 1
+     - takes a command from the skid buffer
+   * - ACK base with its offset, last offset and frame step
+     - 1
+     - starts a walk
+   * - Last NACK's SN, and the named range's end, SN and full flag
+     - 2
+     - processes a NACK, or starts a walk or names a range
+   * - Queued runs ``run0`` and ``run1``
+     - 2
+     - pops a run into the expander or pushes a decoded run into the register
+
+A gated register with more than one source takes its new value through one AND-OR level, with one term for each source in priority order, because the gate already decides whether it loads. A term can therefore be zero in cycles in which no gate opens, and the write buffer's walker term takes the walker's registered write valid rather than the late choice of its entry.
 
 The tree builder gives the register gates' clock pins a shallow tree of their own and builds a tree of one or two levels below each gate. The flow leaves the register gates where the tree builder puts them, and in the first flow run of release 2.0 the 3,236 registers behind them arrived at 276.6 ps on average at the slow corner, 2.4 ps after the other registers (placement parasitics, after the tree). The flow hangs no macro gate on a buffer below a register gate, because the macro would then be clocked only while that register gate is enabled. The gated registers' data paths have lost the hold multiplexer, so with their later clock the hold repair adds buffers on them.
 
 Floorplan
 ---------
 
-The partition's outline is derived from a placement of the release 2.0 RTL in the earlier 128 x 128 um outline, which held 5,093 um2 of standard cells, as given in the run record Area recovery for release 2.0. Releases 1.0 to 1.2 used that outline, sized in the same way from the placement of the first synthesis (5,682 um2 of standard cells).
+The partition's outline is derived from a placement of the release 2.0 RTL in the earlier 128 x 128 um outline, which held 5,093 um2 of standard cells, as given in the run record Area recovery for release 2.0. The one-level selects and further gates, placed in the 122 um outline, hold 5,007 um2, which gives 121.4 um by the same rule. The outline stays at 122 um, where the routed utilization of about 54.4% is nearer 54% than the 55.4% of a 121 um outline. Releases 1.0 to 1.2 used that outline, sized in the same way from the placement of the first synthesis (5,682 um2 of standard cells).
 
 .. list-table::
    :header-rows: 1

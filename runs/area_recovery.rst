@@ -299,3 +299,88 @@ The pin is fed by a ``BUFx3`` about 128 um away, near the north edge. The partit
      - 45,720
 
 The own checks passed 9 of 9 on the first routed top and again, with the same figures, after its slew stage. The partition's power falls by 5.8 mW, almost all of it in the flip-flops and their clock, while the partition's clock tree carries 4,423 hold buffers against 1,252 in release 1.2.
+
+Selects and more clock gates
+----------------------------
+
+The first layout run left the synthesis goal open at 36,686 cells. A hierarchical synthesis of that RTL (``make area-report``) gave these units, and a count of the flip-flops whose D input is fed back from their own output through one or two cells found about 650 that still hold their value through a multiplexer.
+
+.. list-table:: Largest units after C1 to C4, hierarchical synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Largest cone
+   * - ``window_store``
+     - 16,499
+     - 1,085
+     - 3,989 cells into the buffer's data words, 4,337 into the banks' inputs
+   * - ``window_walker``
+     - 7,024
+     - 894
+     - 1,547 cells into the slots' fields
+   * - ``update_pipe``
+     - 6,776
+     - 1,060
+     - about 1,100 cells into the run queue (``exp_run``, ``run0``, ``run1``)
+
+Two changes followed from it, with function and timing at the ports unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - Change
+     - What changes
+     - Reason
+   * - C5
+     - A register behind a clock gate takes its new value through one AND-OR level, with one term for each source in the old priority order, and a source's term can be the zero that an idle gate never loads. This applies to the write-buffer entries (the walker's term uses its registered write valid), the walker's slot fields (the held value stays only for the pending bit) and the queue's output entries (the last entry's gate no longer opens on a pop alone, which reloaded its own value). The banks' row address is one AND-OR of their accesses in the arbitration's order, and an idle bank gets row 0.
+     - The priority chains kept a multiplexer level for a choice that the gate already makes
+   * - C6
+     - Clock gates with the old load condition as the enable on the skid buffer's two data registers, the command registers of cycle 0b, the ACK base with its offsets, the last NACK's SN, the named range and the two queued runs of ``update_pipe``. ``update_pipe`` and ``window_skid`` take ``test_enable`` from ``scan_en``.
+     - About 450 of the flip-flops that still held their value through a multiplexer
+
+The flat synthesis of each form, outside the flow at 2 to 4 threads, gave these counts (``synth_stat``, which counts the nine macros too). The mapping moves by a few hundred cells between forms that differ little, so each was synthesized rather than estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Form
+     - Cells
+     - Placed worst setup
+   * - Commit ``5c5a7e2`` (the first layout run's RTL)
+     - 36,695
+     - 63.3 ps
+   * - C5 with the walker's term on its slot and the bank data also as AND-OR
+     - 35,461
+     -
+   * - The same with C6
+     - 34,778
+     - 14.4 ps
+   * - C5 as a plain priority chain for every array (terms taken when the others are not)
+     - 36,014
+     -
+   * - C5 on the write buffer only (walker's term on its slot), bank inputs as before
+     - 35,348
+     -
+   * - The same with C5 on the walker slots and the bank address
+     - 34,639
+     -
+   * - Taken: the same with the walker's term on its registered write valid, with C6
+     - 34,487
+     - 4.6 ps
+
+The forms with a term for each source, which may be zero when no gate opens, map smaller than the priority chains, although both give the same loaded value. Placed in the 122 um outline (flow to ``3_place``, 4 threads), the first full form lost setup margin at two places. The bank write data had the drain's late grant in every bit's select (18 ps at ``wd_in``), and the write buffer's gate enables, which share the walker's slot choice, reached 14.4 ps because that choice now also drove 74 data terms. The bank data went back to its chain, and the walker's term now takes ``walker_write``, a register output, since the gate opens for the walker only when the walker writes. With that form every clock-gate enable has more than 120 ps and the bank inputs about 70 ps at placement. The worst path, 4.6 ps at placement with ideal clocks, ends at ``u_update.count_wrap`` through ``s3_forward``, a flip-flop of drive 1 with 12 loads and 161 ps of slew. Placement does no setup repair in this flow, and every other path had more than 60 ps.
+
+The taken form gave 5,007 um2 of placed standard cells in the 122 um outline, against 5,181 um2 for the first layout run's RTL there. By the sizing rule of the outline section this gives a side of 121.4 um. The outline stays at 122 um. Rounded down to 121 um, the routed utilization would be about 55.4%, and at 122 um it is about 54.4%, which is nearer the 54% of the rule.
+
+Checks of C5 and C6
+~~~~~~~~~~~~~~~~~~~
+
+- ``signoff run --only lock,design,bench,coverage,mutants`` on the partition passed: 15 bench items with the same figures (4,096 descriptors and releases in 4,096 cycles, NACK latency 5 cycles, 125 bank NACKs in 244 cycles), coverage, and 27 of 30 mutants. The survivors are the queue's read enable held at 1 at its macro, a constant bit of the idle ``older_front`` value, and the value that clears ``poll_newer``. In the run of the first full form, ``!pdu_slot[7]`` stuck at 0 in the walker's term survived. It would show only if the PDU write and the walker's write chose one entry in one cycle, which the free-entry choice (highest against lowest) and the credits do not allow, so no test can catch it. The taken form keeps that term, and its draw did not pick it.
+- The top's ``lock``, ``design``, ``bench`` (16 items) and ``coverage`` passed.
+- ``scripts/reset_xsim.sh`` passed.
+- ``make lockstep`` (``scripts/lockstep/``) simulates the partition of commit ``5c5a7e2`` and the working tree side by side with the same inputs and compares every output port in every cycle. It runs legal traffic after the interface specification with random back-pressure, random values on every input, and random values with SNs steered into the window, from all-zero, all-one and random start values, in Verilator and Icarus. On the taken form it compared 31.7 million cycles in 33 runs without a difference. ``make lockstep-selftest`` inverts one select in a copy and the mismatch is reported at cycle 78 on ``retx_data``. With ``scan_en`` toggling the two versions differ, because an open gate loads where the old enable held. That is expected and is not compared. The comparison is random simulation, not a proof, and no run had two of the write buffer's writers choosing one entry in one cycle.
+- C5 and C6 came after the plan's review and were not reviewed. The lockstep runs stand in for that.

@@ -345,5 +345,11 @@ Release 2.0 changes the partition's RTL to take area and power back out at uncha
    * - ``rlc_window``
      - Passes ``scan_en`` to the units that now hold clock gates, and sets the buffer depth.
      - Follows the units
+   * - ``window_store``, ``window_walker``, ``retx_queue``
+     - A gated register takes its new value through one AND-OR term for each source, in the old priority order, and the banks' row address is one AND-OR of their accesses.
+     - 3,989 cells of write select into the write buffer's data words and 1,547 into the walker's slot fields after the first layout run
+   * - ``window_skid``, ``update_pipe``
+     - Clock gates on the skid's data registers, the command registers of cycle 0b, the ACK base, the last NACK's SN, the named range and the two queued runs, each with its old load condition as enable.
+     - About 450 flip-flops that still held their value through a multiplexer
 
-The partition bench, coverage and mutants (26 of 30, the same four survivors) and the top bench passed at commit ``b5bd9fc``, and ``make model`` passed its nine runs with the model's credits returned at the edge.
+The partition bench, coverage and mutants (26 of 30, the same four survivors) and the top bench passed at commit ``b5bd9fc``, and ``make model`` passed its nine runs with the model's credits returned at the edge. The last two rows came after the first layout run, to meet the synthesis goal. At commit ``44da3fa`` the partition bench, coverage and 27 of 30 mutants and the top bench passed, and ``make lockstep`` found no difference at the partition's ports against commit ``5c5a7e2`` in 31.7 million cycles. The run record Area recovery for release 2.0 gives each form's synthesis and placement.
