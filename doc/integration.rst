@@ -8,7 +8,7 @@ Releases 1.1 and 1.2 are signed off at both levels. In the closure run for relea
 Release 2.0
 -----------
 
-Release 2.0 takes area and power out of the partition at unchanged function. The write buffer has 14 entries, the register arrays that are written in few cycles have a clock gate on each entry, and the release FIFO keeps its entries in an even and an odd half (specification, sections Window store and Register clock gates). The partition's flat synthesis falls from 44,919 to 36,686 cells in the first layout run and its outline from 128 x 128 um to 122 x 122 um, so the block's outline falls from 568 x 284 um to 544 x 272 um (specification, Floorplan). Every supply bump now has its pad inside the die (see Bumps), and the top's clock leaves are cut to the tree's 25 um cluster setting on both axes. The ports, the register map, the order of the pins along each edge, and the protocols, latency and rates of the interface specification are unchanged.
+Release 2.0 takes area and power out of the partition at unchanged function. The write buffer has 14 entries, the register arrays that are written in few cycles and several registers of ``update_pipe`` and the NACK skid buffer have clock gates, and the release FIFO keeps its entries in an even and an odd half (specification, sections Window store and Register clock gates). The partition's flat synthesis falls from 44,919 to 34,478 cells and its outline from 128 x 128 um to 122 x 122 um, so the block's outline falls from 568 x 284 um to 544 x 272 um (specification, Floorplan). Every supply bump now has its pad inside the die (see Bumps), and the top's clock leaves are cut to the tree's 25 um cluster setting on both axes. The ports, the register map, the order of the pins along each edge, and the protocols, latency and rates of the interface specification are unchanged.
 
 An integrator of release 1.2 must take these views again:
 
@@ -31,7 +31,7 @@ An integrator of release 1.2 must take these views again:
    * - Bump centres
      - New rows and columns for the smaller die (see Bumps)
 
-The sentences and tables of this document that give a figure of a layout run (pin positions, timing, clock arrival, power, IR drop, scan chain lengths and the sign-off verdicts) name the run of release 1.0, 1.1 or 1.2 that made it, and hold that release's figures until the layout run of release 2.0 replaces them. The first layout run of release 2.0 (``make signoff`` at commit ``b5bd9fc``, with the top's slew stage of commit ``ed6cab3``) and its figures are given in the run record Area recovery for release 2.0. Release 2.0 is not signed off, because the partition's goal of 35,000 cells at synthesis is open, so release 1.2 remains the signed-off release.
+The sentences and tables of this document that give a figure of a layout run (pin positions, timing, clock arrival, power, IR drop, scan chain lengths and the sign-off verdicts) name the run of release 1.0, 1.1 or 1.2 that made it, and hold that release's figures until the layout run of release 2.0 replaces them. Release 2.0 is signed off by its release run, one ``make signoff SIGNOFF_RECORD=--record`` from a clean clone at commit ``44da3fa``, whose figures and the first layout run's are given in the run record Area recovery for release 2.0. Its hand-off views are written by ``make handoff`` on that run's build.
 
 Release 1.2
 -----------

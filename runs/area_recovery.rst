@@ -251,54 +251,68 @@ The pin is fed by a ``BUFx3`` about 128 um away, near the north edge. The partit
 
    * - Figure
      - Release 1.2
+     - First layout run of 2.0
      - Release 2.0
    * - Partition cells at synthesis
      - 44,919
      - 36,686
+     - 34,478
    * - Partition cells placed and routed (sign-off's ``placed_cells``)
      - 48,202
      - 41,085
+     - 39,503
    * - Partition standard-cell area
      - 6,344 um2
      - 5,630 um2
+     - 5,492 um2
    * - Partition outline
      - 128 x 128 um
+     - 122 x 122 um
      - 122 x 122 um
    * - Block outline
      - 568 x 284 um
      - 544 x 272 um
+     - 544 x 272 um
    * - Partition power, sustained workload
      - 25.6 mW (sequential 5.4, clock 5.2)
      - 19.8 mW (sequential 2.3, clock 2.6)
+     - 19.0 mW (sequential 1.9, clock 2.3)
    * - Block power, sustained workload
      - 214.7 mW
      - 168.7 mW
+     - 161.9 mW
    * - Setup at SS, partition and top
      - +8.6 and +78.3 ps
      - +23.2 and +65.0 ps
+     - +23.4 and +59.5 ps
    * - Hold at FF, partition and top
      - +10.6 and +10.1 ps
      - +16.2 and +17.8 ps
+     - +12.2 and +19.4 ps
    * - Flat timing, func setup at SS and hold at FF
      - +8.4 and +11.0 ps
      - +18.0 and +13.4 ps
+     - +19.1 and +12.9 ps
    * - Partition insertion, mean at SS (sign-off) and latest (own script)
      - 203.3 and 225.5 ps
      - 238.9 and 270.5 ps
+     - 250.1 and 286.0 ps
    * - Block insertion, mean at SS (sign-off) and latest (own script)
      - 425.5 and 473.3 ps
      - 416.6 ps and 490.3 ps
+     - 434.6 and 501.8 ps
    * - Skew in a partition and across the block (own script)
      - 26.8 and 74.8 ps
      - 40.7 and 93.4 ps
+     - 59.2 and 83.2 ps
    * - Partition utilization, routed
      - 54.5%
      - 55.6%
+     - 54.2%
    * - Scan flip-flops of the block
      - 47,200
      - 45,720
-
-The own checks passed 9 of 9 on the first routed top and again, with the same figures, after its slew stage. The partition's power falls by 5.8 mW, almost all of it in the flip-flops and their clock, while the partition's clock tree carries 4,423 hold buffers against 1,252 in release 1.2.
+     - 45,800
 
 Selects and more clock gates
 ----------------------------
@@ -374,7 +388,7 @@ The flat synthesis of each form, outside the flow at 2 to 4 threads, gave these 
 
 The forms with a term for each source, which may be zero when no gate opens, map smaller than the priority chains, although both give the same loaded value. Placed in the 122 um outline (flow to ``3_place``, 4 threads), the first full form lost setup margin at two places. The bank write data had the drain's late grant in every bit's select (18 ps at ``wd_in``), and the write buffer's gate enables, which share the walker's slot choice, reached 14.4 ps because that choice now also drove 74 data terms. The bank data went back to its chain, and the walker's term now takes ``walker_write``, a register output, since the gate opens for the walker only when the walker writes. With that form every clock-gate enable has more than 120 ps and the bank inputs about 70 ps at placement. The worst path, 4.6 ps at placement with ideal clocks, ends at ``u_update.count_wrap`` through ``s3_forward``, a flip-flop of drive 1 with 12 loads and 161 ps of slew. Placement does no setup repair in this flow, and every other path had more than 60 ps.
 
-The taken form gave 5,007 um2 of placed standard cells in the 122 um outline, against 5,181 um2 for the first layout run's RTL there. By the sizing rule of the outline section this gives a side of 121.4 um. The outline stays at 122 um. Rounded down to 121 um, the routed utilization would be about 55.4%, and at 122 um it is about 54.4%, which is nearer the 54% of the rule.
+The taken form placed 4,864 um2 of standard cells in the 122 um outline, against 5,038 um2 for the first layout run's RTL there (design area less the 3,170 um2 of the nine macros). With the sizing rule's 8% growth this gives 120.2 um on a side. Both routed partitions of release 2.0 grew by more than 8% from placement to route, 11.8% in the first layout run and 12.9% in the release run below, because the registers behind clock gates take about 4,600 hold buffers. With the 12.9% of the release run the rule gives 122.0 um, and that run's routed partition is at 54.2% utilization. The outline therefore stays at 122 um. A 120 um outline would put the routed utilization near 57%, inside the window but 3 points above the target. The decision to keep 122 um was first taken on a wrong figure, with too small a macro area subtracted (5,007 um2 and 121.4 um), and the release run's growth was measured after it.
 
 Checks of C5 and C6
 ~~~~~~~~~~~~~~~~~~~
@@ -384,3 +398,19 @@ Checks of C5 and C6
 - ``scripts/reset_xsim.sh`` passed.
 - ``make lockstep`` (``scripts/lockstep/``) simulates the partition of commit ``5c5a7e2`` and the working tree side by side with the same inputs and compares every output port in every cycle. It runs legal traffic after the interface specification with random back-pressure, random values on every input, and random values with SNs steered into the window, from all-zero, all-one and random start values, in Verilator and Icarus. On the taken form it compared 31.7 million cycles in 33 runs without a difference. ``make lockstep-selftest`` inverts one select in a copy and the mismatch is reported at cycle 78 on ``retx_data``. With ``scan_en`` toggling the two versions differ, because an open gate loads where the old enable held. That is expected and is not compared. The comparison is random simulation, not a proof, and no run had two of the write buffer's writers choosing one entry in one cycle.
 - C5 and C6 came after the plan's review and were not reviewed. The lockstep runs stand in for that.
+
+Release run
+-----------
+
+One ``make signoff SIGNOFF_RECORD=--record`` ran in a clean clone at commit ``44da3fa``, with an empty ``build/``, on 8 threads, and exited 0 after 9,507 s (2 h 38 min). The flow's synthesis gave 34,478 cells, as the trial outside the flow had, and the placement repeated the trial's 4.6 ps. After the clock tree (no setup repair there) the worst setup was -72.1 ps, at the write buffer's gate enables from ``u_update.exp_valid``, against -125.5 ps in the first layout run, and the repair after global routing brought it to +21.1 ps. The hold repair at the clock tree inserted 4,635 buffers. The route repair stage met its aims before its first round (setup +23.4 ps, hold +11.9 ps), and the top's slew stage swapped no driver.
+
+::
+
+   SIGNOFF PASS rlc_window: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lectoure_rlc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ownchecks: PASS
+   exit 0 after 9507 s
+
+Every goal passed: ``synth_cells`` 34,478 (at most 35,000), the partition's ``die_area_um2`` 14,884 (at most 14,884) and ``power_mw`` 18.969 (at most 25.6), and the top's ``die_area_um2`` 147,968 (at most 147,968) and ``power_mw`` 161.9 (at most 214.7). The run wrote ``runs/signoff.csv``. The own checks gave flat ``func`` setup +19.1 ps at SS and hold +12.9 ps at FF, ``shift`` hold +12.6 ps at FF, the latest register clock 501.8 ps from the top port with 83.2 ps of skew across the block, 286.0 ps and 59.2 ps inside a partition, 54.2% routed utilization, channels of 11.968 um and a spine of 20.02 um, SLVT shares of 6.4% and 5.9%, and a scan shift of 8 chains and 45,800 flops (longest 5,934) with no error in 2,192 checked bits. The partition's mutants were 27 of 30 (90.0%) and 100% in control, the top's 86.7% and 90.0%, and the top's worst slew at SS 282.8 ps.
+
+The partition's sustained-workload power falls from 25.6 to 19.0 mW (-26%), with 1.9 mW sequential and 2.3 mW clock against 5.4 and 5.2 mW in release 1.2, and the block's from 214.7 to 161.9 mW (-25%). On the same build ``signoff run --release`` gave SIGNOFF PASS at the partition with 29 checks passed.

@@ -336,3 +336,43 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,755
      - Area recovery for release 2.0
+   * - selects and gates, first full form, at 122 um (4 threads)
+     - rlc_window
+     - detailed placement
+     - +14.4 (ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,894
+     - Area recovery for release 2.0
+   * - selects and gates as taken, at 122 um (4 threads)
+     - rlc_window
+     - detailed placement
+     - +4.6 (ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,864
+     - Area recovery for release 2.0
+   * - release 2.0 at ``44da3fa``, ``make signoff`` from a clean clone, 122 um
+     - rlc_window
+     - GDS, whole sign-off
+     - +23.4 (sign-off)
+     - 0 (sign-off)
+     - +12.2 (sign-off, FF)
+     - 0
+     - 0
+     - 5,492
+     - Area recovery for release 2.0
+   * - release 2.0 at ``44da3fa``, ``make signoff`` from a clean clone, 544 x 272 um
+     - lectoure_rlc
+     - GDS, whole sign-off
+     - +59.5 (sign-off)
+     - 0 (sign-off)
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0
+     - 3,741
+     - Area recovery for release 2.0
