@@ -413,4 +413,4 @@ One ``make signoff SIGNOFF_RECORD=--record`` ran in a clean clone at commit ``44
 
 Every goal passed: ``synth_cells`` 34,478 (at most 35,000), the partition's ``die_area_um2`` 14,884 (at most 14,884) and ``power_mw`` 18.969 (at most 25.6), and the top's ``die_area_um2`` 147,968 (at most 147,968) and ``power_mw`` 161.9 (at most 214.7). The run wrote ``runs/signoff.csv``. The own checks gave flat ``func`` setup +19.1 ps at SS and hold +12.9 ps at FF, ``shift`` hold +12.6 ps at FF, the latest register clock 501.8 ps from the top port with 83.2 ps of skew across the block, 286.0 ps and 59.2 ps inside a partition, 54.2% routed utilization, channels of 11.968 um and a spine of 20.02 um, SLVT shares of 6.4% and 5.9%, and a scan shift of 8 chains and 45,800 flops (longest 5,934) with no error in 2,192 checked bits. The partition's mutants were 27 of 30 (90.0%) and 100% in control, the top's 86.7% and 90.0%, and the top's worst slew at SS 282.8 ps.
 
-The partition's sustained-workload power falls from 25.6 to 19.0 mW (-26%), with 1.9 mW sequential and 2.3 mW clock against 5.4 and 5.2 mW in release 1.2, and the block's from 214.7 to 161.9 mW (-25%). On the same build ``signoff run --release`` gave SIGNOFF PASS at the partition with 29 checks passed.
+The partition's sustained-workload power falls from 25.6 to 19.0 mW (-26%), with 1.9 mW sequential and 2.3 mW clock against 5.4 and 5.2 mW in release 1.2, and the block's from 214.7 to 161.9 mW (-25%). On the same build ``signoff run --release`` gave SIGNOFF PASS at both levels, with 29 checks passed at the partition and 30 at the top. ``make handoff`` on that build wrote, read back and listed the 26 views of release 2.0 in ``build/handoff/MANIFEST``, which names commit ``44da3fa`` with one changed file in the tree, ``runs/signoff.csv``, as the run's ``--record`` had rewritten it. The committed ``runs/signoff.csv`` equals that file. ``make ci`` in a clean clone at ``1df07b4``, whose sources equal the release commit's, passed in 14 min 18 s.

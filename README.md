@@ -4,19 +4,20 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 ![Routed top level of release 2.0: eight partitions about the spine](doc/images/lectoure_rlc_routed.png)
 
-The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the first layout run of release 2.0 (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png`. The integrator's notes are in `doc/integration.rst`.
+The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the release run of release 2.0 at commit `44da3fa` (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png`. The integrator's notes are in `doc/integration.rst`.
 
 ## Release 2.0
 
-Release 2.0 takes area and power back out of the window partition at unchanged function, latency and throughput. Clock gates on the register arrays that are written in few cycles, a 14-entry write buffer whose credits come back at the edge of their write, and a release FIFO kept in two halves bring the partition from 44,919 to 36,686 cells at synthesis and from 25.6 to 19.8 mW, and its outline from 128 to 122 um on a side, so the block shrinks from 568 x 284 um to 544 x 272 um (`runs/area_recovery.rst`).
+Release 2.0 takes area and power back out of the window partition at unchanged function, latency and throughput. Clock gates on the registers that keep their value, one-level selects into the gated registers, a 14-entry write buffer whose credits come back at the edge of their write, and a release FIFO kept in two halves bring the partition from 44,919 to 34,478 cells at synthesis and from 25.6 to 19.0 mW, and its outline from 128 to 122 um on a side, so the block shrinks from 568 x 284 um to 544 x 272 um and from 214.7 to 161.9 mW (`runs/area_recovery.rst`).
 
-**Release 2.0 is not signed off, and release 1.2 stays the signed-off release.** The partition's goal of at most 35,000 cells at synthesis is open: three attempts reached 36,686 at best, and the row in `signoff/pending` says what limits it. The first layout run of release 2.0 was `make signoff` at commit `b5bd9fc`, with the top's slew stage of commit `ed6cab3` run on its build. The partition's `signoff run` gave SIGNOFF OPEN, with 27 checks passed and only that goal open. The top's passed 28 checks, with `levels` open because the partition is and `record` failing on release 1.2's recorded figures. A second top sign-off on the same build with `--record` gave SIGNOFF OPEN (28 checks passed, only `levels` open) and wrote the top's figures to `runs/signoff.csv`. The own checks passed 9 of 9. It was not one run from a clean checkout, `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
+**Both levels of release 2.0 are signed off, at commit `44da3fa`.** One `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit, with an empty `build/`, exited 0 after 9,507 s. `rlc_window` gave SIGNOFF PASS with 28 checks passed and `lectoure_rlc` SIGNOFF PASS with 29 (`levels` and `goals` among them), the own checks passed 9 of 9, and the run wrote `runs/signoff.csv`. Every goal of this release passed: 34,478 cells at synthesis against 35,000, both outlines at their derived areas, and power not above release 1.2's at either level. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks passed), and `make handoff` on it delivered and read back the 26 views of release 2.0. The locked testbench is unchanged and `signoff/pending` is empty. Later commits change only records.
 
 What is closed in release 2.0:
 
 - Every pad of the top's supply bumps lies inside the die, and the bump rows follow the die (`flow/lectoure_rlc/pdn.tcl`). The top's `[power]` sources are written from the layout, and `make signoff` checks them against it.
-- The top's clock leaves are cut to the tree's 25 um cluster setting on both axes, and the top's clock slew at TT is 46.3 ps (52.7 ps in release 1.2, limit 60 ps).
+- The top's clock leaves are cut to the tree's 25 um cluster setting on both axes, and the top's clock slew at TT is 45.2 ps (52.7 ps in release 1.2, limit 60 ps).
 - The top's floorplan check expects the scan chains in their stitched order, which it had not since release 1.1.
+- `make lockstep` compares the partition's ports cycle by cycle with the RTL of an earlier commit (`scripts/lockstep/`), which checked the last area changes against the reviewed RTL.
 
 ## Release 1.2
 
@@ -47,50 +48,49 @@ Release 1.0 (commit `48d0404`, `runs/release_1_0.rst`) was not signed off. Its f
 
 ## Targets and results
 
-Every figure is from the first layout run of release 2.0 unless the row says otherwise: `make signoff` at commit `b5bd9fc` for the partition and the top's flow, the top's slew stage of commit `ed6cab3` on that build, the top's `signoff run` on the result (28 checks passed, `record` failing on release 1.2's recorded area and power, `levels` open), and `scripts/ownchecks.sh` on the same build (9 of 9 passed). Release 1.2's figure follows in brackets where it moved. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
+Every figure is from the release run of release 2.0: `make signoff SIGNOFF_RECORD=--record` from a clean clone at commit `44da3fa`, with the sign-off runs of both levels and `scripts/ownchecks.sh` on its build. Release 1.2's figure follows in brackets where it moved. Every timing figure rests on the SRAMs' typical-only views with their 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack >= 0 | partition +23.2 ps (+8.6), top +65.0 ps (+78.3) | sign-off of each level |
-| Hold, every corner and mode | slack >= 0 | partition +16.2 ps (+10.6), top +17.8 ps (+10.1), both at FF | sign-off of each level |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no miss; worst slew at SS 258.3 ps (263.1, partition) and 318.7 ps (284.6, top) against 320 ps | sign-off of each level |
-| Flat timing across the hierarchy | slack >= 0 | func at SS +18.0 ps (+8.4), hold +13.4 ps at FF (+11.0); shift setup +546.2 ps (+596.9), shift hold +4.5 ps at FF | `scripts/flat_timing.sh` in the own checks |
-| Insertion from a partition clock pin | <= 350 ps | 238.9 ps mean port-register arrival at SS (203.3, sign-off), latest 270.5 ps (225.5, own script) | partition sign-off; `scripts/clock_insertion.tcl` |
-| Skew in a partition | <= 80 ps | 40.7 ps (26.8, own script, each of the eight copies) | own checks |
-| Insertion from the top clock port | <= 595 ps | 416.6 ps mean port-register arrival at SS (425.5, sign-off), latest 490.3 ps (473.3, own script) | top sign-off; own checks |
-| Skew across the block | <= 100 ps | 93.4 ps (74.8) over the spine and all partition registers at SS (own script) | own checks |
-| Port register skew | 5% of the period (62.5 ps) | partition 12.2 ps (12.5), top 25.7 ps (38.0) | sign-off of each level |
-| Clock slew at TT | <= 60 ps | partition 37.8 ps (17.7), top 46.3 ps (52.7) | sign-off of each level |
-| Partition utilization | 54%, window 50% to 58% | 55.6% routed (54.5%) | `scripts/utilization.tcl` |
+| Setup at SS, 1.25 ns | slack >= 0 | partition +23.4 ps (+8.6), top +59.5 ps (+78.3) | sign-off of each level |
+| Hold, every corner and mode | slack >= 0 | partition +12.2 ps (+10.6), top +19.4 ps (+10.1), both at FF | sign-off of each level |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no miss; worst slew at SS 297.9 ps (263.1, partition) and 282.8 ps (284.6, top) against 320 ps | sign-off of each level |
+| Flat timing across the hierarchy | slack >= 0 | func at SS +19.1 ps (+8.4), hold +12.9 ps at FF (+11.0); shift setup +537.6 ps (+596.9), shift hold +12.6 ps at FF | `scripts/flat_timing.sh` in the own checks |
+| Insertion from a partition clock pin | <= 350 ps | 250.1 ps mean port-register arrival at SS (203.3, sign-off), latest 286.0 ps (225.5, own script) | partition sign-off; `scripts/clock_insertion.tcl` |
+| Skew in a partition | <= 80 ps | 59.2 ps (26.8, own script, each of the eight copies) | own checks |
+| Insertion from the top clock port | <= 595 ps | 434.6 ps mean port-register arrival at SS (425.5, sign-off), latest 501.8 ps (473.3, own script) | top sign-off; own checks |
+| Skew across the block | <= 100 ps | 83.2 ps (74.8) over the spine and all partition registers at SS (own script) | own checks |
+| Port register skew | 5% of the period (62.5 ps) | partition 28.6 ps (12.5), top 19.5 ps (38.0) | sign-off of each level |
+| Clock slew at TT | <= 60 ps | partition 47.0 ps (17.7), top 45.2 ps (52.7) | sign-off of each level |
+| Partition utilization | 54%, window 50% to 58% | 54.2% routed (54.5%) | `scripts/utilization.tcl` |
 | Channels between partitions | <= 12 um | 11.97 um, spine 20.02 um (20.23) | `scripts/channel_widths.tcl` |
-| SLVT share per level | <= 25% | partition 9.6% (12.4%), top 5.9% | `scripts/slvt_share.tcl` |
-| Static IR drop, partition | <= 0.5% | 0.22% (1.56 mV), fed over its M6 pins | partition sign-off |
-| Static IR drop, top | <= 1.5% | 0.83% (5.81 mV) (1.03%), fed at the bumps' points | top sign-off |
-| Power, sustained workload | not above release 1.2's (goal) | partition 19.8 mW (25.6), block 168.7 mW (214.7) | sign-off of each level |
+| SLVT share per level | <= 25% | partition 6.4% (12.4%), top 5.9% | `scripts/slvt_share.tcl` |
+| Static IR drop, partition | <= 0.5% | 0.24% (1.66 mV) (0.22%), fed over its M6 pins | partition sign-off |
+| Static IR drop, top | <= 1.5% | 0.79% (5.56 mV) (1.03%), fed at the bumps' points | top sign-off |
+| Power, sustained workload | not above release 1.2's (goal) | partition 19.0 mW (25.6), block 161.9 mW (214.7) | sign-off of each level |
 | Retransmissions and releases per cycle | 1.0 | 4,096 and 4,096 in 4,096 cycles at both levels | both benches, `+test=workload` |
 | NACK to `retx_valid`, empty queue | <= 7 cycles | 5 cycles at the partition, 17 through the top | benches, `+test=workload` |
 | One-bank NACKs | one every two cycles | 125 in 244 cycles (243) | partition bench, `+test=bank` |
 | Benches | every run passes | partition 15 of 15 items, top 16 of 16; gate-level 24 of 24 at both levels | sign-off of each level |
-| Coverage | 90% of lines and branches | partition 99.8% and 98.5%, top 99.0% and 97.8% | sign-off of each level |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 86.7% and 100%, top 86.7% and 90.0% (90.0% and 85.0%) | sign-off of each level |
+| Coverage | 90% of lines and branches | partition 99.8% and 98.4% (98.5%), top 99.0% and 97.7% (97.8%) | sign-off of each level |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 90.0% and 100% (86.7% and 100%), top 86.7% and 90.0% (90.0% and 85.0%) | sign-off of each level |
 | DRC, LVS, routing | clean | no marker beyond the stock classes, no router violation, LVS by metal trace, at both levels | sign-off of each level |
-| Scan | 8 chains, shift at 100 MHz | 8 chains, 45,720 flops (47,200), longest 5,926 (6,110), no bit error in 2,208 checked bits | `scripts/scan_shift.sh` |
-| Cells at synthesis | partition at most 35,000 (goal), plan 25,000 a partition and 16,000 top | 36,686 a partition (44,919), open; 22,024 at the top | size check, goals |
+| Scan | 8 chains, shift at 100 MHz | 8 chains, 45,800 flops (47,200), longest 5,934 (6,110), no bit error in 2,192 checked bits | `scripts/scan_shift.sh` |
+| Cells at synthesis | partition at most 35,000 (goal), plan 25,000 a partition and 16,000 top | 34,478 a partition (44,919); 22,024 at the top | size check, goals |
 | Outline | partition and die area from the placement at 54% (goals) | partition 122 x 122 um (128 x 128), die 544 x 272 um (568 x 284) | goals |
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not signed off. The partition's goal of at most 35,000 cells at synthesis stays open at 36,686 (`signoff/pending`). Eight or twelve write-buffer entries lost the sustained rate, because every credit is reserved from cycle 1 until its write leaves, and four walker read-ahead slots (34,735 cells) failed the bench's `TX_NEXT_ACK_LOW` reads. A smaller buffer needs the credit taken later than cycle 1.
-- The layout run of release 2.0 was made in steps on one build, with a top slew stage added after the first routed top, and not as one `make signoff` from a clean checkout. `signoff run --release` was not run on it, and `make handoff` has not delivered release 2.0.
-- The partition's clock tree takes 4,423 hold buffers (1,252 in release 1.2). The registers behind the new clock gates lost their hold multiplexer, so their data paths are short. Hanging the gates on the register tree by their delay moved the whole tree later and was dropped (`runs/area_recovery.rst`).
-- Skew across the block is 93.4 ps against 100 ps, and flat hold in `shift` at FF is +4.5 ps. The partition's clock slew at TT rose from 17.7 to 37.8 ps.
-- The top's worst slew at SS is 318.7 ps against 320 ps, on the register input that the slew stage repaired.
-- The partition's route repair stage could not serve the top: its incremental routing stopped twice with DRT-1231 at scan inputs that it had not touched. The top's slew stage only swaps drivers to their SLVT flavour, and fails if a miss is left.
+- The last area changes (one-level selects and more clock gates) came after the review of the change plan and had none. `make lockstep` found no difference at the partition's ports against the reviewed RTL in 31.7 million cycles of random simulation, which is not a proof, and no run had two of the write buffer's writers choose one entry in one cycle.
+- The outline rule with its 8% growth gives 120.2 um on a side for the final RTL's placement. The outline stayed at 122 um, first on a figure that subtracted too small a macro area (121.4 um), and the release run's 12.9% growth and 54.2% routed utilization support it. The die-area goals were set from the first layout run's RTL (`runs/area_recovery.rst`).
+- The partition's clock tree takes 4,635 hold buffers (1,252 in release 1.2), and the placed standard cells grow by 12.9% to the routed partition, against the 8% of the outline's sizing rule. The registers behind the clock gates lost their hold multiplexer, so their data paths are short. Hanging the gates on the register tree by their delay moved the whole tree later and was dropped (`runs/area_recovery.rst`).
+- Skew inside a partition rose from 26.8 to 59.2 ps (limit 80 ps), and the partition's clock slew at TT from 17.7 to 47.0 ps (limit 60 ps), with the number of clock gates. The partition's hold margin at FF is +12.2 ps.
+- The partition's route repair stage could not serve the top: its incremental routing stopped twice with DRT-1231 at scan inputs that it had not touched. The top's slew stage only swaps drivers to their SLVT flavour, and fails if a miss is left (it swapped none in the release run).
 - The update-pipeline model keeps 8 credits over 4 entries kept by index, so it cannot fill the write buffer or hold one index twice. The depth of 14 rests on the benches, and on a review's checker that is not part of the repository (the design review, release 2.0).
 - In the random bench runs `pdu_ready` is low in more cycles than in release 1.2 (413 against 188 in one run). The interface allows it, and every rate is met.
 - A trial with 12 write-buffer entries also failed the random run of seed 2 on register 8 (`0dc6` against `0dc7`). That depth was not taken, and the miss was not followed up.
 - Several tables of the integration notes still give layout figures of releases 1.x (pins, clock arrivals, port slacks, scan chains, power and IR drop), and say so.
-- The partition's mutant draw keeps the four survivors of release 1.2 (26 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, the idle value of `older_front`, `occupancy != 11'd0` held at 1 in `poll_claim`, and the reset value of `poll_newer` inverted, which no test can tell apart by reading the RTL (not proved by a tool).
+- The partition's mutant draw keeps three survivors (27 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, a constant bit of the idle `older_front` value, and the value that clears `poll_newer`. In a trial draw of an earlier form of the last area change, `!pdu_slot` held at 0 in the write buffer's walker term survived, which shows only if the PDU write and the walker's write take one entry in one cycle, which the free-entry choice does not allow (not proved by a tool).
 - The single-cycle check of the scan inputs in `func` is replaced by a multicycle path. Its reason is checked only by the flat timing script after layout, not by sign-off.
 - The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers.
 - The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and under the poll rule of release 1.2 the partition bench's `pollrace` case no longer reaches the cycle of the fourth model fault.
@@ -124,6 +124,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make lectoure_rlc-power-sources` | Writes the top's `[power]` sources from its floorplan into `signoff/lectoure_rlc.toml`, to be committed (`make signoff` fails where they differ from the layout) |
 | `make area-report` | Cells, flip-flops, buffers and area by unit and by register, from a flat and a hierarchical synthesis of both levels, in `build/area/` |
 | `make area-power` | Power by unit from a finished sign-off run's netlist, parasitics and workload activity, in `build/area/` |
+| `make lockstep` | The partition of the working tree against the RTL of `LOCKSTEP_BASE` (default `5c5a7e2`), every output port in every cycle, in Verilator and Icarus; `make lockstep-selftest` shows it failing on an inverted select (outside CI) |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
