@@ -74,6 +74,35 @@ rlc_window-clean:
 include flow/lectoure_rlc.mk
 include flow/handoff.mk
 
+# tables of the integration notes, from a finished build (make signoff, ownchecks and both --release runs)
+INTEGRATION_BUILD ?= build
+INTEGRATION_OUT ?= build/integration
+INTEGRATION_RUN ?= the run in $(INTEGRATION_BUILD)
+INTEGRATION_THREADS ?= 3
+INTEGRATION_SESSION = env BUILD=$(abspath $(INTEGRATION_BUILD)) CONSTRAINTS=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: integration-tables
+
+integration-tables:
+	mkdir -p $(INTEGRATION_OUT)/timing
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(INTEGRATION_SESSION) MODE=$$mode CORNER=$$corner OUT=$(abspath $(INTEGRATION_OUT))/timing/ports_$${mode}_$$corner.tsv \
+	      $(OPENROAD) -no_init -no_splash -threads $(INTEGRATION_THREADS) -exit scripts/handoff/port_slacks.tcl \
+	      > $(INTEGRATION_OUT)/timing/ports_$${mode}_$$corner.log 2>&1 || { tail -5 $(INTEGRATION_OUT)/timing/ports_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	for corner in slow typical fast; do \
+	  for level in rlc_window lectoure_rlc flat; do \
+	    tool=$(OPENROAD); [ $$level = flat ] && tool=sta; \
+	    $(INTEGRATION_SESSION) LEVEL=$$level CORNER=$$corner OUT=$(abspath $(INTEGRATION_OUT))/timing/clock_$${level}_$$corner.tsv \
+	      $$tool -no_init -no_splash -threads $(INTEGRATION_THREADS) -exit scripts/handoff/clock_arrival.tcl \
+	      > $(INTEGRATION_OUT)/timing/clock_$${level}_$$corner.log 2>&1 || { tail -5 $(INTEGRATION_OUT)/timing/clock_$${level}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/handoff/integration_tables.py $(INTEGRATION_BUILD) --timing $(INTEGRATION_OUT)/timing \
+		--record runs/signoff.csv --run '$(INTEGRATION_RUN)' --out $(INTEGRATION_OUT)
+
 # sign-off and checks
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
