@@ -29,6 +29,11 @@ lef = "build/lectoure_rlc/partition/rlc_window.lef"
 gds = "build/rlc_window/results/asap7/rlc_window/base/6_final.gds"
 lib = { slow = "build/lectoure_rlc/partition/rlc_window_slow.lib", fast = "build/lectoure_rlc/partition/rlc_window_fast.lib", typical = "build/lectoure_rlc/partition/rlc_window_typical.lib" }
 
+[[extra_bench]]
+top = "lectoure_rlc_extra_tb"
+files = ["macros/fakeram7_128x64.sv", "macros/fakeregfile_128x64.sv", "tb/top/ring_master.sv", "tests/extra/lectoure_rlc_extra_tb.sv"]
+plusargs = ["+test=pollreset +seed=1", "+test=pollreset +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

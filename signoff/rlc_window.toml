@@ -22,6 +22,11 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+[[extra_bench]]
+top = "rlc_window_extra_tb"
+files = ["macros/fakeram7_128x64.sv", "macros/fakeregfile_128x64.sv", "tb/model/rlc_model_pkg.sv", "tests/extra/rlc_window_extra_tb.sv"]
+plusargs = ["+test=depth +seed=1", "+test=depth +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
