@@ -141,6 +141,9 @@ ci-checks:
 	! scripts/check_withdrawn_shape.sh tests/cases/withdrawn/bad_netlist.v
 	bash scripts/selftest_ownchecks.sh
 	scripts/reset_xsim.sh
+	$(MAKE) checkers
+	$(MAKE) checkers-selftest
+	$(MAKE) store-proof
 
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -210,6 +213,19 @@ lockstep:
 
 lockstep-selftest:
 	scripts/lockstep/run.sh --selftest $(LOCKSTEP_BASE)
+
+# write-buffer checkers bound into every window_store of both benches, their planted faults, and the
+# proof that no write-buffer entry has two writers in one cycle
+.PHONY: checkers checkers-selftest store-proof
+
+checkers:
+	scripts/checkers/run.sh
+
+checkers-selftest:
+	scripts/checkers/run.sh --selftest
+
+store-proof:
+	scripts/checkers/proof.sh
 
 # Release 1.2 as signed off: its commit in a worktree under build/, built and judged there by its own
 # make signoff and own checks. It needs the patch command and about three hours.
