@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run. E-1 to E-5 came from the review of the plan for the functional ECO of release 1.2. The review of the area recovery plan for release 2.0 found no failing case and is described after the table.
+The plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a failing case that the plan allowed, its severity, the change made and the run that covers it. DR-01 to DR-12 came from that review. DR-13 to DR-17 were found afterwards, when the window and ARQ rules were worked through against the requirements. R-1 to R-3 were found at closure, after the release run. E-1 to E-5 came from the review of the plan for the functional ECO of release 1.2. The review of the area recovery plan for release 2.0 found no failing case, and the later review of its selects and further clock gates found no fault in the change. Both are described after the table, with C-1 and C-2 from the later review.
 
 Bench runs are named as the partition bench (P) or the top bench (T) selects them with ``+test=NAME``, and a run is named only where its checks judge the row's case. The two Murphi models run with ``make model``, outside CI.
 
@@ -149,5 +149,58 @@ Besides reading the RTL, the review ran the partition bench with a checker of it
 
 The review made five remarks without a failing case. The pipeline model keeps 8 credits over 4 entries kept by index, so a full buffer or two entries of one index cannot occur in it, and only the earlier credit return is checked there. The specification still gave the old sizes, which it no longer does. The plan said the flow would hang each register clock gate on the register tree, which was tried and dropped, as the run record describes. The drain decision now reaches the credit counter in the same cycle, and the write buffer's gate enables end at clock gates clocked early, so both paths are read in the timing reports of the layout runs. In the random bench runs ``pdu_ready`` was low for more cycles than before (413 against 188 cycles in one run), while the sustained workload and the bank run were level or better. The interface lets a ready output fall without a transfer, and every throughput figure passes.
 
-The select and clock-gate changes made after the first layout run (C5 and C6 in the run record) were not part of the reviewed plan and had no review. They keep the old load conditions and priority orders, and ``make lockstep`` compares the partition with the reviewed RTL at its ports in every cycle.
+
+Review of the selects and further clock gates
+---------------------------------------------
+
+The select and clock-gate changes made after the first layout run of release 2.0 (C5 and C6 in the run record Area recovery for release 2.0) came after the reviewed plan. They were reviewed afterwards against the requirements, the specification, the interface specification and the change of ``rtl/`` from ``5c5a7e2`` to ``44da3fa``, by reading every changed register and by Verilator runs outside the repository. The review found no fault in the change.
+
+With ``scan_en`` at 0, each changed register loads the value that it loaded at ``5c5a7e2`` in every cycle in which its gate opens, from any state. The AND terms of a register are one-hot in the old priority order, and at least one of them is active whenever its gate is open, so the value of no active term is never taken. The walker's term in a write-buffer entry is qualified by ``walker_write``, and the entry's walker slot is 0 unless ``walker_write`` is set. A bank's enable is exactly the OR of its six access terms, so only a bank that is not clocked sees row 0 as its address. The queue's last output entry opens only on a push, and a pop at a count of five leaves it beyond the count. Every new gate enable equals the old load condition.
+
+The review worked these cases through, and each holds in functional operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two writers of the write buffer in one cycle (posted write-back, PDU write, walker write, merge)
+     - The posted write takes the lowest free entry, the PDU write the highest and the walker the lowest but the posted one, and the credits keep at least as many entries free as writers need. In the review's runs two writers wrote in one cycle over 22,000 times and all three in 558 cycles, with the fewest free entries at 4, and no entry was chosen twice.
+   * - The walker's term on ``walker_write`` rather than on its slot
+     - Equal at the ports in 936,637 compared cycles. The term's qualifiers act in normal traffic, and the locked bench fails both mutants that drop one (32 and 40 of 45 runs).
+   * - A gate enable and its data terms at one edge after a stall
+     - Both come from signals of the same cycle. Stalls of cycle 0b and of the skid buffer were covered in over 400,000 cycles.
+   * - ``scan_en`` toggling with every gate open, then a capture
+     - See C-1.
+   * - A reset in the middle of a gated write
+     - Every enable is masked by a reset register, and a write at the reset edge lands in an entry whose valid bit that edge clears.
+   * - The queue's last output entry, which no longer reloads on a pop alone
+     - 4,316 pops at a count of five and 4,317 pushes into the entry, without a difference.
+   * - An idle bank at row 0 beside a scrub or walker read
+     - Reads and writes never share a bank in a cycle, and an idle bank's gate is shut, so its address is not sampled.
+
+The review ran the partition of ``44da3fa`` beside that of ``5c5a7e2`` under the locked partition bench, 45 runs (the twelve sign-off runs, three named cases and random seeds 1 to 30) and 936,637 compared cycles, with checks of the write buffer bound into the store. It found no difference at the ports, no entry chosen by two writers, no index held twice and a credit sum of 14 in every cycle. Ten runs from random start values and 3.6 million cycles of the lockstep bench with resets inside the traffic gave no difference, and ``scripts/reset_xsim.sh`` passed. Gate-level, scan shift and capture simulation, formal equivalence and ``make model`` were not run by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - ``scan_en`` high for single cycles during functional traffic (0.2% of cycles) opens every gate, and a register whose terms are all inactive then loads 0 where ``5c5a7e2`` held it. The walker's slot fields and the queue's last output entry are cleared, and ``retx_data`` first differs in cycle 407 of seed 1.
+     - low
+     - None. The interface holds ``scan_en`` at 0 in functional operation, in shift every flop takes its scan input, and at capture each gate follows its functional enable again.
+     - No capture simulation exists. The sign-off's equivalence checks compare with ``scan_en`` at 0, and ``scripts/scan_shift.sh`` shifts the chains
+   * - C-2
+     - The locked partition bench's random run fails on seeds 15 and 22, which the sign-off does not run: ``TX_NEXT_ACK_LOW`` is read while a walk that started late still moves TX_Next_Ack (``reads 04d7, expected 0505`` in cycle 4,161). The ports equal those of ``5c5a7e2``, and seed 15 fails on release 1.2's function as well.
+     - low
+     - None in the design. The bench's settling allowance of 16 cycles does not wait for the walker, and the interface gives no bound for that settling. The bench is locked.
+     - ``tests/extra/depth12.sh``, which passes both seeds with a settling of 200 cycles
+
+The review's checks of the write buffer now stand in the repository as the project's own. ``make checkers`` binds a one-writer check, the credit balance and a store checker against a shadow of the window into every ``window_store`` of both benches, ``make checkers-selftest`` sees each fail on a planted fault, and ``make store-proof`` proves one writer per entry on ``window_store`` (``scripts/checkers/``). They do not count at a release.
 

@@ -1141,8 +1141,8 @@ The own checks time the hierarchy flat, with the partition's netlist and SPEF re
      - Partition registers' mean 23.6 ps (SS) to 31.6 ps (FF) after the spine's, against the flow's aim of 10 ps
      - Timed by both levels and flat. The port budgets refer to the spine alone.
    * - Last area changes (one-level selects and further clock gates)
-     - No review. ``make lockstep`` against ``5c5a7e2`` found no difference at the partition's ports in 31.7 million cycles, which is not a proof.
-     - Open
+     - Reviewed after the release run, with no fault found (design review, section Review of the selects and further clock gates). A ``scan_en`` pulse during functional traffic loads 0 into some gated registers, which the interface excludes.
+     - No capture-mode simulation
    * - Outline sizing
      - The placed standard cells grow by 12.9% to the routed partition, against the 8% of the sizing rule
      - The outline stayed at 122 um, with 54.2% routed utilization

@@ -10,7 +10,7 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 Release 2.0 takes area and power back out of the window partition at unchanged function, latency and throughput. Clock gates on the registers that keep their value, one-level selects into the gated registers, a 14-entry write buffer whose credits come back at the edge of their write, and a release FIFO kept in two halves bring the partition from 44,919 to 34,478 cells at synthesis and from 25.6 to 19.0 mW, and its outline from 128 to 122 um on a side, so the block shrinks from 568 x 284 um to 544 x 272 um and from 214.7 to 161.9 mW (`runs/area_recovery.rst`).
 
-**Both levels of release 2.0 are signed off, at commit `44da3fa`.** One `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit, with an empty `build/`, exited 0 after 9,507 s. `rlc_window` gave SIGNOFF PASS with 28 checks passed and `lectoure_rlc` SIGNOFF PASS with 29 (`levels` and `goals` among them), the own checks passed 9 of 9, and the run wrote `runs/signoff.csv`. Every goal of this release passed: 34,478 cells at synthesis against 35,000, both outlines at their derived areas, and power not above release 1.2's at either level. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks passed), and `make handoff` on it delivered and read back the 26 views of release 2.0. The locked testbench is unchanged and `signoff/pending` is empty. Later commits change only records.
+**Both levels of release 2.0 are signed off, at commit `44da3fa`.** One `make signoff SIGNOFF_RECORD=--record` from a clean clone at that commit, with an empty `build/`, exited 0 after 9,507 s. `rlc_window` gave SIGNOFF PASS with 28 checks passed and `lectoure_rlc` SIGNOFF PASS with 29 (`levels` and `goals` among them), the own checks passed 9 of 9, and the run wrote `runs/signoff.csv`. Every goal of this release passed: 34,478 cells at synthesis against 35,000, both outlines at their derived areas, and power not above release 1.2's at either level. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks passed), and `make handoff` on it delivered and read back the 26 views of release 2.0. The locked testbench is unchanged and `signoff/pending` is empty. Later commits change no source of the design, its constraints, its flow or its layout.
 
 What is closed in release 2.0:
 
@@ -18,6 +18,8 @@ What is closed in release 2.0:
 - The top's clock leaves are cut to the tree's 25 um cluster setting on both axes, and the top's clock slew at TT is 45.2 ps (52.7 ps in release 1.2, limit 60 ps).
 - The top's floorplan check expects the scan chains in their stitched order, which it had not since release 1.1.
 - `make lockstep` compares the partition's ports cycle by cycle with the RTL of an earlier commit (`scripts/lockstep/`), which checked the last area changes against the reviewed RTL.
+
+The hand-off checks of release 2.0 changed no source of the design or its layout (`runs/release_2_0_checks.rst`). The integration notes give the release run's figures in every table, written by `make integration-tables` from that run's build. The last area changes were reviewed, with no fault found (design review, section Review of the selects and further clock gates). The project's own checks of the write buffer (`make checkers`, its selftest and `make store-proof`) and an extra port-level bench at each level (`tests/extra/`) were added and run in CI. They count for coverage and mutants but not at a release, and `signoff run --only lock,design,bench,coverage,mutants` passes at both levels with them.
 
 ## Release 1.2
 
@@ -56,9 +58,9 @@ Every figure is from the release run of release 2.0: `make signoff SIGNOFF_RECOR
 | Hold, every corner and mode | slack >= 0 | partition +12.2 ps (+10.6), top +19.4 ps (+10.1), both at FF | sign-off of each level |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no miss; worst slew at SS 297.9 ps (263.1, partition) and 282.8 ps (284.6, top) against 320 ps | sign-off of each level |
 | Flat timing across the hierarchy | slack >= 0 | func at SS +19.1 ps (+8.4), hold +12.9 ps at FF (+11.0); shift setup +537.6 ps (+596.9), shift hold +12.6 ps at FF | `scripts/flat_timing.sh` in the own checks |
-| Insertion from a partition clock pin | <= 350 ps | 250.1 ps mean port-register arrival at SS (203.3, sign-off), latest 286.0 ps (225.5, own script) | partition sign-off; `scripts/clock_insertion.tcl` |
-| Skew in a partition | <= 80 ps | 59.2 ps (26.8, own script, each of the eight copies) | own checks |
-| Insertion from the top clock port | <= 595 ps | 434.6 ps mean port-register arrival at SS (425.5, sign-off), latest 501.8 ps (473.3, own script) | top sign-off; own checks |
+| Insertion from a partition clock pin | <= 350 ps | 250.1 ps mean register arrival at SS (203.3, sign-off), latest 286.0 ps (225.5, own script) | partition sign-off; `scripts/clock_insertion.tcl` |
+| Skew in a partition | <= 80 ps | 59.2 ps alone (26.8), 59.1 ps in each of the eight copies in the flat run (own script) | own checks |
+| Insertion from the top clock port | <= 595 ps | 434.6 ps mean register arrival at SS (425.5, sign-off), latest 501.8 ps (473.3, own script) | top sign-off; own checks |
 | Skew across the block | <= 100 ps | 83.2 ps (74.8) over the spine and all partition registers at SS (own script) | own checks |
 | Port register skew | 5% of the period (62.5 ps) | partition 28.6 ps (12.5), top 19.5 ps (38.0) | sign-off of each level |
 | Clock slew at TT | <= 60 ps | partition 47.0 ps (17.7), top 45.2 ps (52.7) | sign-off of each level |
@@ -81,20 +83,21 @@ Every figure is from the release run of release 2.0: `make signoff SIGNOFF_RECOR
 
 ## Open items and known weaknesses
 
-- The last area changes (one-level selects and more clock gates) came after the review of the change plan and had none. `make lockstep` found no difference at the partition's ports against the reviewed RTL in 31.7 million cycles of random simulation, which is not a proof, and no run had two of the write buffer's writers choose one entry in one cycle.
+- The last area changes (one-level selects and more clock gates) were reviewed after the release run and no fault was found. With `scan_en` pulsed high during functional traffic, which the interface excludes, some gated registers load 0 where the reviewed RTL held them (design review, C-1). No capture-mode simulation exists.
+- The locked partition bench's random run fails on seeds 15 and 22, which the sign-off does not run, because its 16-cycle settling does not wait for a late walk to move TX_Next_Ack. Both pass with 200 cycles (`tests/extra/depth12.sh`, design review C-2).
 - The outline rule with its 8% growth gives 120.2 um on a side for the final RTL's placement. The outline stayed at 122 um, first on a figure that subtracted too small a macro area (121.4 um), and the release run's 12.9% growth and 54.2% routed utilization support it. The die-area goals were set from the first layout run's RTL (`runs/area_recovery.rst`).
 - The partition's clock tree takes 4,635 hold buffers (1,252 in release 1.2), and the placed standard cells grow by 12.9% to the routed partition, against the 8% of the outline's sizing rule. The registers behind the clock gates lost their hold multiplexer, so their data paths are short. Hanging the gates on the register tree by their delay moved the whole tree later and was dropped (`runs/area_recovery.rst`).
 - Skew inside a partition rose from 26.8 to 59.2 ps (limit 80 ps), and the partition's clock slew at TT from 17.7 to 47.0 ps (limit 60 ps), with the number of clock gates. The partition's hold margin at FF is +12.2 ps.
 - The partition's route repair stage could not serve the top: its incremental routing stopped twice with DRT-1231 at scan inputs that it had not touched. The top's slew stage only swaps drivers to their SLVT flavour, and fails if a miss is left (it swapped none in the release run).
-- The update-pipeline model keeps 8 credits over 4 entries kept by index, so it cannot fill the write buffer or hold one index twice. The depth of 14 rests on the benches, and on a review's checker that is not part of the repository (the design review, release 2.0).
+- The update-pipeline model keeps 8 credits over 4 entries kept by index, so it cannot fill the write buffer or hold one index twice. The depth of 14 rests on the benches, the own checkers bound into them and the proof of one writer per entry, which holds `window_store` alone under constraints read from its callers (`scripts/checkers/`).
 - In the random bench runs `pdu_ready` is low in more cycles than in release 1.2 (413 against 188 in one run). The interface allows it, and every rate is met.
-- A trial with 12 write-buffer entries also failed the random run of seed 2 on register 8 (`0dc6` against `0dc7`). That depth was not taken, and the miss was not followed up.
-- Several tables of the integration notes still give layout figures of releases 1.x (pins, clock arrivals, port slacks, scan chains, power and IR drop), and say so.
-- The partition's mutant draw keeps three survivors (27 of 30): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin, a constant bit of the idle `older_front` value, and the value that clears `poll_newer`. In a trial draw of an earlier form of the last area change, `!pdu_slot` held at 0 in the write buffer's walker term survived, which shows only if the PDU write and the walker's write take one entry in one cycle, which the free-entry choice does not allow (not proved by a tool).
+- A trial with 12 write-buffer entries failed the random run of seed 2 on register 8 (`0dc6` against `0dc7`). That trial's form is in no commit. On today's RTL with 12 entries seed 2 passes, and seed 7 misses the bench's settling allowance by 7 cycles, which 200 cycles of settling cure (`tests/extra/depth12.sh`).
+- The partition registers' mean clock arrival lies 23.6 ps (SS) to 31.6 ps (FF) after the spine registers', where the top's flow aimed at 10 ps, because it balanced with the view's latency at placement. Both levels and the flat timing pass with it (integration notes, Clocks).
+- The partition's mutant draw keeps three survivors (27 of 30). Two are proved to change no port (`tests/extra/prove_survivors.sh`): the queue's read clock gate enable held at 1 at the macro's `ren_in` pin and the reset value of `poll_newer`. The third, a constant bit of the idle `older_front` value, rests on reasoning, and its proof was stopped undecided at frame 12. In a trial draw of an earlier form of the last area change, `!pdu_slot` held at 0 in the write buffer's walker term survived. In the taken form the locked bench kills it.
 - The single-cycle check of the scan inputs in `func` is replaced by a multicycle path. Its reason is checked only by the flat timing script after layout, not by sign-off.
 - The partition's RTL comparison passes with two lookup-range bits listed under `[[retimed]]`, because synthesis merges the update pipeline's copy into the hole table's equal registers.
 - The update-pipeline model runs are cut at a depth of rules (`doc/specification.rst`, Models and checks), and under the poll rule of release 1.2 the partition bench's `pollrace` case no longer reaches the cycle of the fourth model fault.
-- The `resets` run accepts the reset value of `POLL_PDU` as a good answer after a core reset, which only a request reaching the node after the reset should get. It never saw that answer.
+- The locked `resets` run accepts the reset value of `POLL_PDU` as a good answer after a core reset, which only a request reaching the node after the reset should get. The top's extra bench (`pollreset`) fails on that answer and passes on the design, but does not count at a release.
 - Release 1.2's own weaknesses (its ECO's duplicated cones and narrowed setup margin, the ECO router's DRT-1231 retry list, the top's `[frozen]` start from a DEF, the northern VDD pad past the die edge and the top's 52.7 ps clock slew) are in its record, `runs/eco_1_2.rst`, and the last two are closed in release 2.0.
 
 ## Using the repository
@@ -103,7 +106,7 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through detailed placement with the floorplan and scan check and an early sign-off, synthesizes the top with its early sign-off, and runs the self-tests of the project's own checks and the four-state reset simulation.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels with the extra benches, takes the partition through detailed placement with the floorplan and scan check and an early sign-off, synthesizes the top with its early sign-off, and runs the self-tests of the project's own checks, the four-state reset simulation, the write-buffer checkers with their selftest and the store proof.
 
 The whole build and sign-off is
 
@@ -125,12 +128,18 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make area-report` | Cells, flip-flops, buffers and area by unit and by register, from a flat and a hierarchical synthesis of both levels, in `build/area/` |
 | `make area-power` | Power by unit from a finished sign-off run's netlist, parasitics and workload activity, in `build/area/` |
 | `make lockstep` | The partition of the working tree against the RTL of `LOCKSTEP_BASE` (default `5c5a7e2`), every output port in every cycle, in Verilator and Icarus; `make lockstep-selftest` shows it failing on an inverted select (outside CI) |
+| `make checkers` | Checkers bound into every `window_store` in both benches' 24 Verilator runs: no write-buffer entry has two writers, the credit count balances the 14 entries in every cycle, and every NACK and walker read returns the newest value of its index (`scripts/checkers/`, in CI, not counted at a release) |
+| `make checkers-selftest` | Plants one fault for each checker in a copy of the RTL and passes only when each checker reports it (in CI) |
+| `make store-proof` | SymbiYosys proof on `window_store` under its callers' credit and index rules that no write-buffer entry has two writers in one cycle, with the credit balance and one entry per index (in CI) |
+| `make integration-tables` | The tables of the integration notes from a finished build given by `INTEGRATION_BUILD`, in `build/integration/` (about 15 minutes) |
+| `tests/extra/prove_survivors.sh` | Proofs that two survivors of the partition's mutant draw change no port, each also seen to fail on a planted change (outside CI) |
+| `tests/extra/depth12.sh` | The partition's random run on a 12-entry write buffer and the bench's settling allowance (outside CI) |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
 ## Tools
 
-The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as sign-off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and, for `make model`, Debian's `rumur`. The kit setup script `kit/setup.sh` builds the list of macro views of the new release without the withdrawn `fakeram_256x64`, and `scripts/check_withdrawn_shape.sh` fails on any netlist or list that names it.
+The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as sign-off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, SymbiYosys with Yices and Debian's `z3` for the proofs and, for `make model`, Debian's `rumur`. The kit setup script `kit/setup.sh` builds the list of macro views of the new release without the withdrawn `fakeram_256x64`, and `scripts/check_withdrawn_shape.sh` fails on any netlist or list that names it.
 
 ## Layout of the repository
 
@@ -139,6 +148,7 @@ The project needs the sign-off command `signoff` installed on the machine; only 
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `rlc_window/`, `lectoure_rlc/` |
 | `macros/` | Behavioural models of the two SRAM macros |
 | `tb/` | Reference model and the two self-checking benches |
+| `tests/` | Extra port-level benches and survivor proofs (`tests/extra/`), and the own checks' test cases |
 | `model/` | Murphi models of the ARQ messages and the update pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks of both levels, and the ECO stages of release 1.2 (`flow/eco/`), kept as the method for a later ECO |
