@@ -119,6 +119,11 @@ Sign-off runs
      - 26 of 30 (86.7%, one set aside), 18 of 20 in control
      - pass (SIGNOFF PARTIAL)
 
+CI
+--
+
+``make ci`` in a clean clone at ``d9fc59f``, with an empty ``HOME``, passed in 17 min 2 s. Its function branch ran both sign-off runs above with the extra benches in 901 s (the top's mutants 708 s of it), and ``ci-checks`` ran the own checks' selftests, the four-state reset simulation, ``make checkers``, its selftest and ``make store-proof`` in 303 s. Later commits of this work change only records.
+
 Not run or open
 ---------------
 
