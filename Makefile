@@ -237,6 +237,25 @@ release-1.2:
 	test "$$(git -C $(RELEASE_1_2_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_2_COMMIT)
 	$(MAKE) -C $(RELEASE_1_2_TREE) signoff
 
+# Release 2.0 as signed off. Its hand-off commit holds the sources of the release run at 44da3fa with
+# that run's runs/signoff.csv, which 44da3fa itself lacks, so the sign-off's record check can judge the
+# rebuild. Both are checked before the worktree is built and judged by its own make signoff, which
+# takes about three hours.
+RELEASE_2_0_COMMIT = 6a4e03c
+RELEASE_2_0_SOURCES = 44da3fa
+RELEASE_2_0_RECORD = 184d865
+RELEASE_2_0_TREE = build/release-2.0
+
+.PHONY: release-2.0
+
+release-2.0:
+	git diff --quiet $(RELEASE_2_0_SOURCES) $(RELEASE_2_0_COMMIT) -- rtl macros constraints flow kit \
+		signoff/rlc_window.limits.toml signoff/lectoure_rlc.limits.toml
+	git diff --quiet $(RELEASE_2_0_RECORD) $(RELEASE_2_0_COMMIT) -- runs/signoff.csv
+	test -d $(RELEASE_2_0_TREE) || git worktree add --detach $(RELEASE_2_0_TREE) $(RELEASE_2_0_COMMIT)
+	test "$$(git -C $(RELEASE_2_0_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_2_0_COMMIT)
+	$(MAKE) -C $(RELEASE_2_0_TREE) signoff
+
 # Area and power by unit. Both levels are synthesized again with their hierarchy kept, in the flow
 # variant hier, and compared with the flat netlists of the base variant. The hierarchical netlists
 # serve attribution only and go no further down the flow.

@@ -123,6 +123,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make ownchecks` | The own checks alone, on the sign-off runs' netlists and parasitics |
 | `make lectoure_rlc-image` | The routed pictures of both levels |
 | `make handoff` | The hand-off views in `build/handoff/`, read back, with a manifest (after `make signoff`) |
+| `make release-2.0` | Release 2.0 as signed off: its hand-off commit `6a4e03c`, whose sources equal those of the release run at `44da3fa` and whose `runs/signoff.csv` is that run's (both checked with `git diff`), in a worktree under `build/release-2.0`, built and judged there by its own `make signoff` (about three hours, not run in CI) |
 | `make release-1.2` | Release 1.2 as signed off: its commit `5044e3b` in a worktree under `build/release-1.2`, built and judged there by its own `make signoff` (about three hours, needs GNU `patch`, not run in CI) |
 | `make lectoure_rlc-power-sources` | Writes the top's `[power]` sources from its floorplan into `signoff/lectoure_rlc.toml`, to be committed (`make signoff` fails where they differ from the layout) |
 | `make area-report` | Cells, flip-flops, buffers and area by unit and by register, from a flat and a hierarchical synthesis of both levels, in `build/area/` |
