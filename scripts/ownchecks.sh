@@ -67,11 +67,14 @@ run flat_timing env "${flat[@]}" \
   OUT=$out/flat_timing "$root/scripts/flat_timing.sh"
 run clock_insertion_flat env "${flat[@]}" \
   TOP_SPEF=$top_run/parasitics/SS.spef PARTITION_SPEF=$partition_run/parasitics/SS.spef \
+  SKEW_LIMIT_PS=75 PARTITION_SKEW_LIMIT_PS=40 \
   SDC=$root/constraints/lectoure_rlc.func.sdc \
   sta -no_init -no_splash -exit "$root/scripts/clock_insertion.tcl"
 run clock_insertion_partition env ODB="$partition_db" \
-  SPEF=$partition_run/parasitics/SS.spef SDC=$root/constraints/rlc_window.func.sdc \
+  SPEF=$partition_run/parasitics/SS.spef SDC=$root/constraints/rlc_window.func.sdc SKEW_LIMIT_PS=40 \
   openroad -no_init -no_splash -exit "$root/scripts/clock_insertion.tcl"
+run hold_buffers env INPUT="$partition_db" LIMIT=4177 \
+  openroad -no_init -no_splash -exit "$root/scripts/hold_buffers.tcl"
 run utilization env INPUT="$partition_db" MACRO_PLACE_HALO="2 2" \
   openroad -no_init -no_splash -exit "$root/scripts/utilization.tcl"
 run channel_widths env INPUT="$top_db" openroad -no_init -no_splash -exit "$root/scripts/channel_widths.tcl"

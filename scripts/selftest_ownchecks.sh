@@ -50,6 +50,11 @@ to_odb $cases/utilization/unplaced_cell.def $out/unplaced_cell.odb \
 expect utilization "is not placed" \
   env INPUT=$out/unplaced_cell.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 
+to_odb $cases/hold_buffers/two_buffers.def $out/two_buffers.odb \
+  $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+expect hold_buffers "2 hold buffers, over the goal of 1" \
+  env INPUT=$out/two_buffers.odb LIMIT=1 openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+
 # the placed partition on a 104 um outline instead of 122 um
 partition_db=${PARTITION_DB:-$root/build/rlc_window/results/asap7/rlc_window/base/3_place.odb}
 env INPUT=$partition_db OUTPUT=$out/shrunk_partition.odb WIDTH=104 HEIGHT=104 \

@@ -1670,4 +1670,4 @@ max = 147968
 
 [[goal]]
 figure = "power_mw"
-max = 214.7
+max = 161.9004

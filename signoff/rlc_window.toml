@@ -70,7 +70,10 @@ what = "unread_input"
 names = ["nack_data[59]", "nack_data[60]", "nack_data[61]", "pdu_data[53]", "pdu_data[54]", "pdu_data[55]", "pdu_data[56]", "pdu_data[57]", "pdu_data[58]", "pdu_data[59]", "pdu_data[60]", "pdu_data[61]", "pdu_data[62]", "pdu_data[63]", "pdu_data[64]", "pdu_data[65]", "pdu_data[66]", "pdu_data[67]", "pdu_data[68]", "pdu_data[69]", "pdu_data[70]", "pdu_data[71]", "pdu_data[72]", "pdu_data[73]", "pdu_data[74]", "pdu_data[75]", "pdu_data[76]", "pdu_data[77]", "pdu_data[78]", "pdu_data[79]", "pdu_data[80]", "pdu_data[81]", "pdu_data[82]", "pdu_data[83]", "pdu_data[84]", "pdu_data[85]", "pdu_data[86]", "pdu_data[87]", "pdu_data[88]", "pdu_data[89]", "pdu_data[90]", "pdu_data[91]", "pdu_data[92]", "pdu_data[93]", "pdu_data[94]", "pdu_data[95]"]
 reason = "reserved fields of the command word and the notification, and the notification's bearer field, which the top has already used"
 
-# release 2.0 recovers area and power at unchanged function
+# release 2.1 builds the clock tree for the gated registers, at no more area or power than release 2.0
+[limits]
+clock_slew_ps = 30
+
 [[goal]]
 figure = "synth_cells"
 max = 35000
@@ -80,5 +83,9 @@ figure = "die_area_um2"
 max = 14884
 
 [[goal]]
+figure = "cell_area_um2"
+max = 5465
+
+[[goal]]
 figure = "power_mw"
-max = 25.6
+max = 18.9688
