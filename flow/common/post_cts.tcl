@@ -1,8 +1,14 @@
 if {[env_var_exists_and_non_empty CLOCK_LEAVES_TCL]} {
   source $::env(CLOCK_LEAVES_TCL)
 }
+if {[env_var_exists_and_non_empty GATE_BALANCE_TCL]} {
+  source $::env(GATE_BALANCE_TCL)
+}
 if {[env_var_exists_and_non_empty MACRO_CLOCKS_TCL]} {
   source $::env(MACRO_CLOCKS_TCL)
+}
+if {[env_var_exists_and_non_empty SCAN_ORDER_TCL]} {
+  source $::env(SCAN_ORDER_TCL)
 }
 
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the
