@@ -6,6 +6,12 @@ Lectoure-RLC is the transmit status engine of the RLC acknowledged mode in a 5G 
 
 The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures come from the release run of release 2.0 at commit `44da3fa` (`make lectoure_rlc-image`, signal layers up to M4). The ECO'd partition of release 1.2 is in `doc/images/rlc_window_eco_routed.png`. The integrator's notes are in `doc/integration.rst`.
 
+## Release 2.1
+
+Release 2.1 is to build the partition's clock tree for its register clock gates. **It is not signed off, and release 2.0 stays the signed-off release**, which `make release-2.0` rebuilds and judges from its hand-off commit. The targets of release 2.1 stand in the configurations and the own checks: skew at most 40 ps inside a partition and 75 ps across the block, a partition clock slew at TT of at most 30 ps, at most 4,177 hold buffers in the routed partition, a partition cell area of at most 5,465 um2 and power not above release 2.0's at either level. Release 2.0's figures stand in `signoff/pending` against them, so `make signoff` at this state builds release 2.0's layout and reports those items open.
+
+The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths, and that the registers behind the gates arrive about 25 ps before the others. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Trials of the tree on release 2.0's placement showed that ordering the chains by clock leaf after the tree removes a quarter of the hold buffers, and that copying each gate for every group of its registers meets the skew and slew at global routing. A routed trial of the copies met the skew (37.6 ps), the clock slew at TT (29.0 ps), the hold buffers (3,649) and the cell area (5,422.7 um2), but the partition drew 19.94 mW against the goal of 18.97 mW, all of the excess in the clock network, as the review of the plan had found, and two copies' enables missed setup by 0.3 ps. One buffer per group below each gate instead spread the registers too widely. The tree for the gates is therefore still open, and no layout run of release 2.1 itself has been made. The trial hooks stand in the flow unused by its configuration.
+
 ## Release 2.0
 
 Release 2.0 takes area and power back out of the window partition at unchanged function, latency and throughput. Clock gates on the registers that keep their value, one-level selects into the gated registers, a 14-entry write buffer whose credits come back at the edge of their write, and a release FIFO kept in two halves bring the partition from 44,919 to 34,478 cells at synthesis and from 25.6 to 19.0 mW, and its outline from 128 to 122 um on a side, so the block shrinks from 568 x 284 um to 544 x 272 um and from 214.7 to 161.9 mW (`runs/area_recovery.rst`).
@@ -135,6 +141,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make integration-tables` | The tables of the integration notes from a finished build given by `INTEGRATION_BUILD`, in `build/integration/` (about 15 minutes) |
 | `tests/extra/prove_survivors.sh` | Proofs that two survivors of the partition's mutant draw change no port, each also seen to fail on a planted change (outside CI) |
 | `tests/extra/depth12.sh` | The partition's random run on a 12-entry write buffer and the bench's settling allowance (outside CI) |
+| `scripts/clock_tree/tree_trial.sh` | The partition's clock tree stage again on its placement, in a flow variant of its own, with the hooks and settings given; `scripts/clock_tree/route_probe.tcl` reads a trial at global routing (outside CI) |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
