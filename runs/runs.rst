@@ -376,3 +376,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,741
      - Area recovery for release 2.0
+   * - tree trials so1, t1 to t6, c1 to c5, d1 and d2 on release 2.0's placement (4 to 6 threads)
+     - rlc_window
+     - clock tree, read at global routing
+     - +20.4 (c4, placement parasitics)
+     - not read
+     - not read
+     - 0 (t1, the only one globally routed by the flow)
+     - not run
+     - 5,405 (c4)
+     - Clock tree of release 2.1
+   * - r1, the trial c4 routed (6 threads), sign-off power, clocks, slack and electrical only
+     - rlc_window
+     - GDS
+     - -0.3 (sign-off)
+     - -0.6 (sign-off, 2 endpoints)
+     - +9.7 (sign-off)
+     - 0
+     - not run
+     - 5,423
+     - Clock tree of release 2.1
