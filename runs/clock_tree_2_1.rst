@@ -688,4 +688,4 @@ None of release 2.1's own yet. Before the review had ended, the trial c4 was tak
      - +15.9 ps, +14.5 ps
      - 
 
-The copies meet the skew, slew, hold-buffer and area goals after routing, and the probe's figures carried over with about 5 ps less skew and the same slew. They miss the power goal by 0.97 mW, all of it in the clock network (3.22 against 2.27 mW), and the enables of two copies miss setup by 0.3 ps in the sign-off's timing. The next attempt keeps the tree below one gate per entry so that its buffers stay gated, with leaves close to their registers, or copies only where a gate's registers spread widest, and is judged on clock power at the tree stage.
+The sign-off's power figures of r1 against the release run are 3.22 against 2.27 mW in the clock network, 1.91 against 1.90 mW sequential, 1.49 against 1.48 mW combinational, 1.21 mW of leakage in both and 13.32 mW in the macros in both. The copies meet the skew, slew, hold-buffer and area goals after routing, and the probe's figures carried over with about 5 ps less skew and the same slew. They miss the power goal by 0.97 mW, all of it in the clock network (3.22 against 2.27 mW), and the enables of two copies miss setup by 0.3 ps in the sign-off's timing. The next attempt keeps the tree below one gate per entry so that its buffers stay gated, with leaves close to their registers, or copies only where a gate's registers spread widest, and is judged on clock power at the tree stage.
