@@ -1,8 +1,10 @@
 # The registers behind one register clock gate are spread over up to 50 um, and the tree that the
 # tree builder grows below each gate has long wires and a wide spread of arrivals. Each gate here
-# drives one buffer for every group of nearby registers instead, and each buffer drives its group
-# directly. The buffers sit behind the gate, so they switch only while it is open, and the gate
-# stands at the centre of its buffers.
+# drives one leaf buffer for every group of nearby registers instead, through a level of middle
+# buffers where the leaves are many, and each leaf drives its group directly. The buffers sit
+# behind the gate, so they switch only while it is open, and the gate stands at the centre of the
+# buffers that it drives. The tree builder then balances the gates' own clock pins, and
+# gate_delay.tcl sets each gate's arrival after the tree.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set leaf_cell BUFx6f_ASAP7_75t_L
@@ -17,16 +19,16 @@ if {[info exists ::env(GATE_LEAF_LOAD)] && $::env(GATE_LEAF_LOAD) ne ""} {
 }
 set wire_capacitance [expr {0.18 / $microns}]
 
-proc clone_pin_capacitance {master} {
+proc clone_pin_capacitance {master {pin CLK}} {
   global clone_pin_capacitances
-  if {![info exists clone_pin_capacitances($master)]} {
-    set pins [get_lib_pins -quiet */$master/CLK]
+  if {![info exists clone_pin_capacitances($master/$pin)]} {
+    set pins [get_lib_pins -quiet */$master/$pin]
     if {[llength $pins] == 0} {
-      error "gate_leaves: no Liberty clock pin for $master"
+      error "gate_leaves: no Liberty pin $pin for $master"
     }
-    set clone_pin_capacitances($master) [get_property [lindex $pins 0] capacitance]
+    set clone_pin_capacitances($master/$pin) [get_property [lindex $pins 0] capacitance]
   }
-  return $clone_pin_capacitances($master)
+  return $clone_pin_capacitances($master/$pin)
 }
 
 proc clone_centre {sinks} {
@@ -125,53 +127,48 @@ if {[llength $gates] == 0} {
   error "gate_leaves: no register clock gate found"
 }
 
-set added 0
-set leaves {}
-foreach entry $gates {
-  lassign $entry gate sinks
-  set name [$gate getName]
-  set output [[$gate findITerm GCLK] getNet]
-
-  # Parts of equal count are sized first on the pins alone and then on the wire of those parts.
-  # A part still over the limit is halved until it fits.
+# Clusters of sinks whose load, pins and wire, stays within a limit: parts of equal count are sized
+# first on the pins alone and then on the wire of those parts, and a part still over the limit is
+# halved until it fits.
+proc leaf_clusters {sinks limit wire_capacitance} {
   set pins 0.0
   foreach sink $sinks {
     set pins [expr {$pins + [lindex $sink 3]}]
   }
-  set parts [expr {max(1, int(ceil($pins / $load_limit)))}]
+  set parts [expr {max(1, int(ceil($pins / $limit)))}]
   set total 0.0
   foreach cluster [clone_split $sinks $parts] {
     set total [expr {$total + [clone_load $cluster $wire_capacitance]}]
   }
-  set parts [expr {max($parts, int(ceil($total / $load_limit)))}]
+  set parts [expr {max($parts, int(ceil($total / $limit)))}]
   set pending [clone_split $sinks $parts]
   set clusters {}
   while {[llength $pending]} {
     set pending [lassign $pending cluster]
-    if {[llength $cluster] > 1 && [clone_load $cluster $wire_capacitance] > $load_limit} {
+    if {[llength $cluster] > 1 && [clone_load $cluster $wire_capacitance] > $limit} {
       lappend pending {*}[clone_split $cluster 2]
     } else {
       lappend clusters $cluster
     }
   }
+  return $clusters
+}
 
-  if {[llength $clusters] == 1} {
-    lappend leaves $output
-    puts "gate_leaves: $name, [llength $sinks] registers driven by the gate"
-    continue
-  }
+# One buffer for each cluster, at its centre, driving the cluster's pins. The buffers' inputs are
+# returned as the sinks of the level above.
+proc leaf_level {clusters source level block db leaf_cell} {
+  set name [$source getName]
+  set sinks {}
   set index 0
-  set loads {}
-  set centre_x 0.0
-  set centre_y 0.0
   foreach cluster $clusters {
-    set buffer [odb::dbInst_create $block [$db findMaster $leaf_cell] "${name}_leaf$index"]
+    # instances and nets share one name space in the netlist, so the buffer's name differs
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_cell] "${name}_${level}buf$index"]
     if {$buffer eq "NULL"} {
-      error "gate_leaves: cannot create ${name}_leaf$index"
+      error "gate_leaves: cannot create ${name}_${level}buf$index"
     }
-    set net [odb::dbNet_create $block "[$output getName]_leaf$index"]
+    set net [odb::dbNet_create $block "${name}_${level}$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $output
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach sink $cluster {
       set iterm [lindex $sink 0]
@@ -182,17 +179,66 @@ foreach entry $gates {
     $buffer setLocation [expr {int($x) - [[$buffer getMaster] getWidth] / 2}] \
       [expr {int($y) - [[$buffer getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set centre_x [expr {$centre_x + $x}]
-    set centre_y [expr {$centre_y + $y}]
-    lappend leaves $net
-    lappend loads [format %.1f [clone_load $cluster $wire_capacitance]]
-    incr added
+    lappend sinks [list [$buffer findITerm A] $x $y [clone_pin_capacitance $leaf_cell A]]
     incr index
   }
-  $gate setLocation [expr {int($centre_x / $index) - [[$gate getMaster] getWidth] / 2}] \
-    [expr {int($centre_y / $index) - [[$gate getMaster] getHeight] / 2}]
+  return $sinks
+}
+
+# the clock nets that a level drives
+proc leaf_nets {sinks} {
+  set nets {}
+  foreach sink $sinks {
+    lappend nets [[[[lindex $sink 0] getInst] findITerm Y] getNet]
+  }
+  return $nets
+}
+
+# Every gate drives its registers through one level of leaf buffers, so that each gate adds at
+# least the same stages. Where its leaves would load the gate over the leaf limit, a level of
+# stronger middle buffers, each with up to the middle limit of leaves, stands between.
+set mid_cell BUFx12f_ASAP7_75t_L
+set mid_limit 20.0
+set strong_gate ""
+if {[info exists ::env(GATE_STRONG_CELL)]} {
+  set strong_gate $::env(GATE_STRONG_CELL)
+}
+if {[info exists ::env(GATE_MID_LOAD)] && $::env(GATE_MID_LOAD) ne ""} {
+  set mid_limit $::env(GATE_MID_LOAD)
+}
+set added 0
+set leaves {}
+foreach entry $gates {
+  lassign $entry gate sinks
+  set name [$gate getName]
+  set output [[$gate findITerm GCLK] getNet]
+  set clusters [leaf_clusters $sinks $load_limit $wire_capacitance]
+  set level_sinks [leaf_level $clusters $output leaf $block $db $leaf_cell]
+  lappend leaves {*}[leaf_nets $level_sinks]
+  incr added [llength $level_sinks]
+  set loads [llength $clusters]
+  if {[llength $level_sinks] > 1 && [clone_load $level_sinks $wire_capacitance] > $load_limit} {
+    set clusters [leaf_clusters $level_sinks $mid_limit $wire_capacitance]
+    if {[llength $clusters] < [llength $level_sinks]} {
+      set level_sinks [leaf_level $clusters $output mid $block $db $mid_cell]
+      lappend leaves {*}[leaf_nets $level_sinks]
+      incr added [llength $level_sinks]
+      lappend loads [llength $clusters]
+      # the wire to the middle buffers gives the gate's own edge about 59 ps at the slow corner,
+      # against 38 ps for the stronger gate of the same function
+      if {$strong_gate ne ""} {
+        set master [$db findMaster $strong_gate]
+        if {$master eq "NULL" || ![$gate swapMaster $master]} {
+          error "gate_leaves: cannot make $name a $strong_gate"
+        }
+      }
+    }
+  }
+  lassign [clone_centre $level_sinks] x y
+  $gate setLocation [expr {int($x) - [[$gate getMaster] getWidth] / 2}] \
+    [expr {int($y) - [[$gate getMaster] getHeight] / 2}]
   lappend leaves $output
-  puts "gate_leaves: $name, [llength $sinks] registers on $index buffers of $loads fF"
+  puts "gate_leaves: $name ([[$gate getMaster] getName]), [llength $sinks] registers, buffers by level from the registers: $loads, gate load [format %.1f [clone_load $level_sinks $wire_capacitance]] fF"
 }
 
 # The tree builder would still grow a tree below each gate and buffer. Their nets are handed to it
