@@ -83,11 +83,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export MACRO_CLOCKS_TCL = $(FLOW_DIR)/rlc_window/macro_clocks.tcl
 # The tree for the gated registers (specification, section Register clock gates): each macro gate
-# beside its macro's clock pin, leaf buffers below each register gate, each gate's arrival set by
-# delay stages after the tree, and the scan chains ordered by clock leaf.
+# beside its macro's clock pin, leaf buffers below each register gate, the ungated registers
+# delayed at their tree's root by the listed cell that leaves the least skew, each gate's arrival
+# set by delay stages behind it after the tree, and the scan chains ordered by clock leaf.
 export MACRO_GATES_AT_PINS = 1
 export GATE_LEAVES_TCL = $(FLOW_DIR)/rlc_window/gate_leaves.tcl
 export GATE_BALANCE_TCL = $(FLOW_DIR)/rlc_window/gate_delay.tcl
+export GATE_ROOT_DELAY = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SCAN_ORDER_TCL = $(FLOW_DIR)/common/scan_order.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

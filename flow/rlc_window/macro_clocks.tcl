@@ -90,6 +90,9 @@ set taps {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   if {[dict exists $below_gates $inst]} continue
+  # a delay stage ahead of one register gate (gate_delay.tcl) is no tap: a macro gate there would
+  # load it and make that gate's registers late
+  if {[string match gate_delay_* [$inst getName]]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
   set input [[$inst findITerm A] getNet]
