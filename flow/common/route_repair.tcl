@@ -69,6 +69,46 @@ append_env_var detail_args OR_K -or_k 1
 append_env_var detail_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
+# The incremental router can stop with DRT-1231 (a pin without an access point) at a pin whose net
+# the round did not touch, once new cells stand beside it: the partition of release 2.1 stopped so
+# at a scan input in its second round. The nets on each named pin's cell then lose their wires as
+# well and the router runs again, at most twice.
+proc route_repair_detailed {block detail_args} {
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$detail_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output]
+    if {$attempt >= 2 || [llength $pins] == 0} {
+      error $message
+    }
+    set nets {}
+    set names {}
+    foreach {match pin} $pins {
+      lappend names $pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route_repair: DRT-1231 names $pin, which is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route_repair: DRT-1231 at [join [lsort -unique $names] {, }]; [dict size $nets] nets on those cells routed again"
+  }
+}
+
 set extracted 0
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [extract_and_report 5_4_route_repair_$round] setup hold slew cap
@@ -102,10 +142,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "route_repair round $round: [dict size $after] routed nets, $destroyed to route again"
   global_route -end_incremental
 
-  detailed_route {*}$detail_args
+  route_repair_detailed $block $detail_args
   if {[check_antennas]} {
     repair_antennas
-    detailed_route {*}$detail_args
+    route_repair_detailed $block $detail_args
   }
   if {![design_is_routed]} {
     error "route_repair: nets are left unrouted after round $round"
