@@ -72,17 +72,52 @@ append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The incremental router can stop with DRT-1231 (a pin without an access point) at a pin whose net
 # the round did not touch, once new cells stand beside it: the partition of release 2.1 stopped so
 # at a scan input in its second round. The nets on each named pin's cell then lose their wires as
-# well and the router runs again, at most twice.
+# well and the router runs again, at most three times in all.
+# A run that ends with violations left in its report is treated the same way: the nets named in
+# them lose their wires and the router runs again.
+proc route_repair_violations {block report} {
+  if {![file exists $report]} {
+    error "route_repair: the router wrote no report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name in {VDD VSS}} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
 proc route_repair_detailed {block detail_args} {
+  set report [lindex $detail_args [expr {[lsearch $detail_args -output_drc] + 1}]]
   for {set attempt 0} {1} {incr attempt} {
+    file delete -force $report
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$detail_args} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-      return
+      set nets [route_repair_violations $block $report]
+      if {[dict size $nets] == 0} {
+        return
+      }
+      if {$attempt >= 3} {
+        error "route_repair: [dict size $nets] nets still have routing violations after [expr {$attempt + 1}] runs of the router"
+      }
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "route_repair: violations left on [join [lsort [dict keys $nets]] {, }], routed again"
+      continue
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output]
-    if {$attempt >= 2 || [llength $pins] == 0} {
+    if {$attempt >= 3 || [llength $pins] == 0} {
       error $message
     }
     set nets {}
