@@ -204,3 +204,43 @@ The review ran the partition of ``44da3fa`` beside that of ``5c5a7e2`` under the
 
 The review's checks of the write buffer now stand in the repository as the project's own. ``make checkers`` binds a one-writer check, the credit balance and a store checker against a shadow of the window into every ``window_store`` of both benches, ``make checkers-selftest`` sees each fail on a planted fault, and ``make store-proof`` proves one writer per entry on ``window_store`` (``scripts/checkers/``). They do not count at a release.
 
+
+Review of the clock tree of release 2.1
+---------------------------------------
+
+The plan for the partition's gated tree (run record Clock tree of release 2.1, sections Plan and Review of the plan) was reviewed against the requirements, the specification and the integration notes, with sessions on copies of a tree trial's database and of release 2.0's build. The review worked through, on the trial c4's database, a gate's enable path for setup after the tree, hold from ungated into gated registers and the reverse, the scan chains and their port slacks, and the macro clock pins under their gates, and by reading the top's balance against the partition's mean arrival, whose flow it did not run. These cases held, and it found the five faults below. Their fixes are in the tree that the release takes (run record, section The tree as taken).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - The plan copied each register gate once for each group of its registers. The 407 copies and the tree that they need (494 sinks and 153 buffers against 87 and 25) run on the free-running clock: on the tree estimate at TT the always-toggling clock power rose from 1.97 to 3.72 mW, and the routed trial r1 drew 19.94 mW against release 2.0's 18.97 mW, all of it in the clock network.
+     - high
+     - No copies. Each gate keeps its registers and drives one leaf buffer for each group of them, through a middle level where the leaves are many, and the delay stages that set its arrival stand behind it, so that all of these switch only while the gate is open (``gate_leaves.tcl``, ``gate_delay.tcl``). On the tree estimate the free-running part is 1.93 mW (trial e14).
+     - Clock power of each trial at TT (run record, Trials after the review), and ``power_mw`` at both levels in the release run
+   * - T-2
+     - ``scan_order.tcl`` read the chains from ``scan_chains.txt`` and wrote the new order over it, so a second tree stage on the same placement failed (``scan_order: chain 0 ends on 0 scan output cells``).
+     - medium
+     - The chains are traced from each ``scan_in`` port through the database, and the file is only written.
+     - Trial d1, whose tree stage ran twice and gave the same chains
+   * - T-3
+     - Every copy hung on its gate's own enable and ``scan_en`` nets, which left 16 nets over the fanout limit of 32 until global routing, where the worst setup endpoint was an SE pin at -106.7 ps.
+     - low
+     - Falls with the copies: each gate keeps its one enable pin.
+     - The tree stage's repair of trial e14 and the release run's ``electrical`` check
+   * - T-4
+     - The reordered chains left a placement buffer on an old shift wire driving nothing, and every chain changed its first and last flop.
+     - low
+     - Loose shift wires and their buffers are removed after the order. Each chain keeps its ports, not its ends.
+     - Trial d1, and the release run's ``structure`` check and ``scripts/scan_shift.sh``
+   * - T-5
+     - The specification's sections Register clock gates and Floorplan still described release 2.0's tree.
+     - low
+     - Both sections describe the tree that the release takes.
+     - The specification of release 2.1

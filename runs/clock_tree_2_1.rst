@@ -634,6 +634,109 @@ The plan was reviewed against the requirements, the specification and the integr
 
 The cases that the review worked through and found holding are these. After the flow's own repair at global routing the enables of c4 had +13.5 ps of setup, with 13 inside the 20 ps margin, against -11.9 ps in release 2.0's equivalent database, which signed off at +23.4 ps. Hold at FF had no negative endpoint (+17.4 ps at worst), because the gated registers lie only 3.8 ps after the ungated ones at FF. Chain lengths and parity are unchanged, the partition has no synchronizer, and the scan port slacks and the top's stitching hold. The macro clock pins arrive at 244.5 to 265.1 ps, against the 350 ps limit, with at least +20.3 ps of hold. The copies are not registers, so they stay out of the mean register arrival that the views give the top. Cell area after global routing was 5,422.7 um2, against the goal of 5,465 um2.
 
+Trials after the review
+-----------------------
+
+The review withdrew the copies (T-1), so the trials that followed keep one gate per entry and put the grouping below it, where the buffers switch only while the gate is open. Each ran the tree stage on release 2.0's placement (``scripts/clock_tree/tree_trial.sh``, 3 to 6 threads) and was read at global routing by ``route_probe.tcl`` and for clock power at TT on the tree stage's database with every data input idle, so that each gate is closed: the free-running part is what toggles in every cycle, and the gated part is what would toggle if every gate were open. Release 2.0's tree gives 1.97 mW free-running and 4.28 mW gated on the same script, and its workload puts the gates open in about 7% of the cycles. Hold buffers and cell area are counted in the tree stage's database.
+
+.. list-table:: Trials of a gate per entry with buffers below it, on release 2.0's placement
+   :header-rows: 1
+   :widths: 7 43 10 10 10 10 10
+
+   * - Trial
+     - Flow
+     - Skew at SS, latest (global route)
+     - Clock slew at TT (global route)
+     - Clock power at TT, free-running and gated
+     - Hold buffers
+     - Cell area
+   * - e1
+     - a leaf ``BUFx6f`` for each group of up to 10 fF of registers below every gate, a middle level of ``BUFx12f`` (groups of up to 20 fF of leaves) where the leaves would load the gate over 10 fF (``flow/rlc_window/gate_leaves.tcl``), and delay stages ahead of each early gate's clock pin against the ungated mean (``flow/rlc_window/gate_delay.tcl``, first form)
+     - 71.4, 324.6 ps
+     - 21.9 ps
+     - 2.00, 3.72 mW
+     - 3,671
+     - 5,349.9 um2
+   * - e2
+     - e1 with leaves of up to 8 fF and middle buffers of up to 16 fF
+     -
+     -
+     - 2.00, 4.25 mW
+     - 3,743
+     - 5,383.4 um2
+   * - e3
+     - e1 with an ``ICGx8DC`` for each gate that drives a middle level
+     -
+     -
+     - 2.15, 3.71 mW
+     - 3,674
+     - 5,374.2 um2
+   * - e6, e7
+     - e1 and e3 with each late gate hung one level up its tree, twice
+     - placement only: registers up to 346.3 and 407.8 ps
+     -
+     -
+     -
+     -
+   * - e8
+     - e1 with one stage a round, taken out again where it overshoots
+     - 57.6, 306.3 ps
+     - 21.5 ps
+     - 1.99, 3.72 mW
+     - 3,597
+     - 5,342.6 um2
+   * - e9
+     - e8 with the one cell of four at the register tree's root that leaves the least skew foreseen (``BUFx2_ASAP7_75t_R``)
+     - 81.8, 348.0 ps
+     - 21.9 ps
+     - 2.08, 3.72 mW
+     - 3,660
+     - 5,356.3 um2
+   * - e11
+     - e9 with a faster cell for the next stage where one overshoots, and no macro gate hung on a delay stage
+     - 33.5, 319.5 ps
+     - 21.5 ps
+     - 2.11, 3.72 mW
+     - 3,629
+     - 5,354.8 um2
+   * - e12
+     - e11 without the root cell
+     - 47.6, 306.3 ps
+     - 21.5 ps
+     - 2.01, 3.72 mW
+     - 3,627
+     - 5,347.3 um2
+   * - e14
+     - e11 with the stages behind each gate, between its output and its leaves
+     - 38.0, 320.9 ps
+     - 20.6 ps
+     - 1.93, 3.91 mW
+     - 3,630
+     - 5,355.7 um2
+
+What the trials showed, in order:
+
+- **A gate driving its leaves over a long net.** In the first form of the leaves (trial d1 before the review) a gate drove up to 13 leaves directly, and its own edge reached 124 to 140 ps at SS on the write buffer's gates, whose registers then arrived up to 315 ps. A middle level where the leaves load the gate over 10 fF (e1) took the write buffer's registers to 286.8 to 300.1 ps, but their gates still drive about 14 fF with an edge of about 59 ps at SS, and they arrive up to 28 ps after the ungated mean.
+- **Early gates.** Below a gate that drives one or two leaves the registers arrive up to 41 ps before the ungated mean. Delay stages of one ``BUFx2_ASAP7_75t_R`` each, about 27 ps at SS ahead of an ``ICGx5`` clock pin, brought them level, but the first form counted 20 ps a stage and overshot (``u_cfg.g_counter[2]`` at 324.6 ps in e1). One stage a round, taken out where it leaves the gate later than it was early, and then tried with the next faster cell (``BUFx2`` in R, L and SL, ``BUFx4f`` in SL), left each gate within about half a stage of the target.
+- **Late gates.** A stronger gate on the write buffer (``ICGx8DC``, 5.9 fF of clock pin against 2.2 fF) took 16.6 ps off its registers alone, but the heavier pins made the gates' own tree later as a whole and cost 0.15 mW free-running (e3). Hanging the late gates one level up their tree loaded the upper nets and made every gate on them later (e6, e7), as the earlier trial that hung gates by delay had found. Neither is taken. The ungated registers are made later instead: one ``BUFx2_ASAP7_75t_R`` at the root of their tree (net ``clk_regs``) moved their mean from 272.1 to 299.6 ps at SS and the skew foreseen from 47.9 to 24.7 ps (e9), and the early gates are then brought to that mean.
+- **A macro gate on a delay stage.** In e9 the macro clock step (``macro_clocks.tcl``) hung the queue macro's read and write gates on a delay stage ahead of the NACK skid buffer's spare gate, whose registers then arrived at 348.0 ps. The delay stages are no taps for macro gates since e11.
+- **Power of the stages.** Ahead of the gates, on the free-running clock, 153 stages cost about 0.1 mW (e11, 2.11 against 2.01 mW without the root cell in e12). Behind the gates (e14) they switch only while a gate is open, and the free-running part falls to 1.93 mW, below release 2.0's 1.97 mW, because each gate now drives one stage instead of its leaves. At the workload's 7% the gated part adds about 0.27 mW, against 0.30 mW in release 2.0.
+
+Trials e4 (e3 with middle buffers of up to 14 fF) and e5 (e3 with one stage a round) were read at placement only, and e10 was stopped when e9's macro gate on a delay stage was found. Trial e13 put the stages behind the gates with the loads' names handed to ``insert_buffer`` as one list, whose escaped brackets matched no pin, so no stage went in (``RSZ-3015``, a warning); the script now stops where a stage is missing. e14's tree database passed the sign-off's ``equiv`` check in a run of its own (6 of 6 items), with the stages and leaves in it.
+
+The tree as taken
+-----------------
+
+The configuration of release 2.1 (``flow/rlc_window/config.mk``) builds e14's tree:
+
+#. Before the tree, each macro clock gate is taken off the clock and moved beside its macro's clock pin, outside the halo (``flow/rlc_window/cts_pre.tcl``).
+#. Before the tree, each register gate gets a leaf ``BUFx6f_ASAP7_75t_L`` for each group of its registers whose load, pins and wire at 0.18 fF per um along a spanning tree, reaches 10 fF, at the group's centroid, and where the leaves would load the gate over 10 fF, a middle level of ``BUFx12f_ASAP7_75t_L`` for each group of up to 20 fF of leaves. The gate stands at the centre of what it drives, and the nets below it are left out of the tree (``flow/rlc_window/gate_leaves.tcl``). No clock gate of the RTL changes.
+#. The tree builder runs with the flow's options and ``BUFx12_ASAP7_75t_L``, and balances the gates' own clock pins.
+#. After the tree, the register tree's root takes the one cell of four that leaves the least skew foreseen, and each gate whose registers arrive early against the ungated registers' mean gets delay stages behind it, one a round (``flow/rlc_window/gate_delay.tcl``).
+#. After the tree, the macro gates are hung on the register tree by their delay, on no delay stage (``flow/rlc_window/macro_clocks.tcl``).
+#. After the tree, the scan chains are ordered by clock leaf, latest leaf first (``flow/common/scan_order.tcl``), and timing repair keeps the hold margin of 20 ps.
+#. The top follows unchanged, and its views carry the partition's new mean register arrival.
+
 Layout runs
 -----------
 
@@ -689,3 +792,15 @@ None of release 2.1's own yet. Before the review had ended, the trial c4 was tak
      - 
 
 The sign-off's power figures of r1 against the release run are 3.22 against 2.27 mW in the clock network, 1.91 against 1.90 mW sequential, 1.49 against 1.48 mW combinational, 1.21 mW of leakage in both and 13.32 mW in the macros in both. The copies meet the skew, slew, hold-buffer and area goals after routing, and the probe's figures carried over with about 5 ps less skew and the same slew. They miss the power goal by 0.97 mW, all of it in the clock network (3.22 against 2.27 mW), and the enables of two copies miss setup by 0.3 ps in the sign-off's timing. The next attempt keeps the tree below one gate per entry so that its buffers stay gated, with leaves close to their registers, or copies only where a gate's registers spread widest, and is judged on clock power at the tree stage.
+
+Layout runs of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Run 1, commit** ``739794f`` **(tree e14 in the configuration).** ``make signoff SIGNOFF_RECORD=--record`` from a clean clone with an empty ``build/``, 8 threads. The partition's tree stage repeated e14 exactly (the same 588 buffers below the gates, root cell, 142 delay stages and arrivals), and global routing ended with no overflow and the flow's repair at +20.1 ps of setup. The route repair's first round took the extracted partition from -12.8 to +18.7 ps of setup, with hold at +9.6 ps against its aim of 10 ps, and its second round put in 11 hold buffers and 2 slew buffers. The incremental router then stopped after 62 minutes of the run:
+
+::
+
+   [ERROR DRT-1231] Pin u_update.tx_next\[11\]$_SDFFE_PN0P_/SI does not have access point
+   Error: route_repair.tcl, 115 DRT-1231
+
+The round had not touched that pin's net. From ``54019ea`` the route repair gives the nets on such a pin's cell new wires and runs the router again in the same session. Run on the same build, the second run of the router routed round 2, and round 3's extraction met both aims (+18.7 and +20.1 ps), but the router left 6 violations among five nets (a short and a spacing on M3, end-of-line rules on M2), which the sign-off's ``drc`` and ``routing`` checks would fail. From ``e71c21c`` a run of the router that ends with violations in its report has those nets routed again as well, up to four runs in all, and the stage fails beyond that.

@@ -396,3 +396,13 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - not run
      - 5,423
      - Clock tree of release 2.1
+   * - tree trials e1 to e14 (e4, e5, e10 and e13 not read) on release 2.0's placement (3 to 6 threads)
+     - rlc_window
+     - clock tree, read at global routing
+     - +21.0 (e8, the tree stage's repair, placement parasitics)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 5,356 (e14)
+     - Clock tree of release 2.1
