@@ -435,7 +435,7 @@ Each macro clock gate stands beside its macro's clock pin, outside the halo, and
 Floorplan
 ---------
 
-The partition's outline is derived from a placement of the release 2.0 RTL in the earlier 128 x 128 um outline, which held 5,093 um2 of standard cells, as given in the run record Area recovery for release 2.0. The one-level selects and further gates, placed in the 122 um outline, hold 4,864 um2, which gives 120.2 um with the rule's 8% growth. The registers behind clock gates take about 4,600 hold buffers, and the routed partition of release 2.0 grows by 12.9% from placement, with which the rule gives 122.0 um. The outline stays at 122 um, and its routed utilization is 54.2%. Releases 1.0 to 1.2 used that outline, sized in the same way from the placement of the first synthesis (5,682 um2 of standard cells).
+The partition's outline is derived from a placement of the release 2.0 RTL in the earlier 128 x 128 um outline, which held 5,093 um2 of standard cells, as given in the run record Area recovery for release 2.0. The one-level selects and further gates, placed in the 122 um outline, hold 4,864 um2, which gives 120.2 um with the rule's 8% growth. The registers behind clock gates took about 4,600 hold buffers in release 2.0, and its routed partition grew by 12.9% from placement, with which the rule gives 122.0 um. The outline stays at 122 um. Its routed utilization was 54.2% in release 2.0, and with release 2.1's tree, which takes 3,727 hold buffers, it is 53.0% (layout run 2 of release 2.1, run record Clock tree of release 2.1). Releases 1.0 to 1.2 used that outline, sized in the same way from the placement of the first synthesis (5,682 um2 of standard cells).
 
 .. list-table::
    :header-rows: 1

@@ -804,3 +804,74 @@ Layout runs of release 2.1
    Error: route_repair.tcl, 115 DRT-1231
 
 The round had not touched that pin's net. From ``54019ea`` the route repair gives the nets on such a pin's cell new wires and runs the router again in the same session. Run on the same build, the second run of the router routed round 2, and round 3's extraction met both aims (+18.7 and +20.1 ps), but the router left 6 violations among five nets (a short and a spacing on M3, end-of-line rules on M2), which the sign-off's ``drc`` and ``routing`` checks would fail. From ``e71c21c`` a run of the router that ends with violations in its report has those nets routed again as well, up to four runs in all, and the stage fails beyond that.
+
+That second change did not clear them: on the same build, three more runs of the router left the same six violations on the same five nets, since the pin's access, not its wires, was at fault. The second round was the one that put cells beside that pin, and the first round had already left +9.6 ps of hold against the sign-off's 0 ps. From ``ead1ea4`` the partition's route repair aims at 5 ps of hold (``ROUTE_REPAIR_HOLD_PS`` in the configuration), which is above the 4 to 6 ps that flat timing costs a partition, and the stage stops after the first round here.
+
+**Run 2, the same build from its routed partition at** ``ead1ea4``. ``make signoff`` without ``--record`` in run 1's clone, brought to ``ead1ea4``, so that the stages from synthesis to detailed routing are run 1's (their sources are the same at both commits) and the route repair and all that follows are new. The route repair met its aims before its second round (setup +18.7 ps, hold +9.6 ps on its own extraction). The partition's sign-off ran beside the top's flow:
+
+::
+
+   FAIL  clocks       10 of 11 items passed, 452 s
+           fail pending/slew/*: nothing fails under the pending row rlc_window:clocks:slew/*: remove the row
+   PASS  power        3 of 3 items passed, 489 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail pending/cell_area_um2: nothing fails under the pending row rlc_window:goals:cell_area_um2: remove the row
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 5374.4, recorded as 5491.8 (within 110)
+           fail wire_length_um: 2.8982e+05, recorded as 2.6432e+05 (within 5.29e+03)
+   SIGNOFF FAIL rlc_window (not signed off): 26 passed; failed: clocks, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, ``drc``, ``routing``, ``equiv``, ``slack`` and ``electrical`` among them. The three failures are of the bookkeeping that a release run settles: the clock slew and the cell area now meet release 2.1's targets, so their pending rows had to go (they are removed since), and ``record`` compares with release 2.0's table, which only ``--record`` rewrites. The partition's figures against release 2.0:
+
+.. list-table:: Layout run 2 of release 2.1 against release 2.0, partition
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0
+     - Run 2
+     - Goal
+   * - Skew inside the partition at SS (``scripts/clock_insertion.tcl``, extracted)
+     - 59.2 ps
+     - 47.9 ps
+     - 40 ps
+   * - Latest register clock at SS (same script)
+     - 286.0 ps
+     - 309.8 ps
+     - 350 ps
+   * - Mean register clock arrival at SS (sign-off)
+     - 250.1 ps
+     - 276.1 ps
+     -
+   * - Clock slew at TT (sign-off)
+     - 47.0 ps
+     - 22.6 ps
+     - 30 ps
+   * - Hold buffers (``scripts/hold_buffers.tcl``)
+     - 4,679
+     - 3,727
+     - 4,177
+   * - Cell area (sign-off)
+     - 5,491.8 um2
+     - 5,374.4 um2
+     - 5,465 um2
+   * - Power on the workload (sign-off), of it the clock network
+     - 18.97 mW, 2.27 mW
+     - 18.84 mW, 2.12 mW
+     - 18.9688 mW
+   * - Setup at SS, hold (sign-off)
+     - +23.4 ps, +12.2 ps
+     - +18.7 ps, +9.6 ps
+     - 0 ps
+   * - Port register skew (sign-off)
+     - 28.6 ps
+     - 21.6 ps
+     - 62.5 ps
+   * - Utilization (``scripts/utilization.tcl``)
+     - 54.2%
+     - 53.0%
+     - 50% to 58%
+
+The tree meets the clock slew, the hold buffers, the cell area and the power, and misses the skew by 7.9 ps. The ungated registers lie within 13.1 ps of each other (276.9 to 290.0 ps), but the groups behind the gates, set level on placement parasitics by ``gate_delay.tcl``, spread once routed: the hole table's entry 13 arrives from 261.9 ps, and the write buffer's entries 1, 12 and 13 reach 303.6 to 309.8 ps. Global routing had read 38.0 ps for the same tree (trial e14), with the same earliest register. The top of run 2 was still in its flow when this record was written, so the skew across the block, the top's power and its sign-off are not yet read.
+
+The next step is a scripted stage on the routed partition that reads each gate's group on the extracted parasitics and moves it towards the ungated mean by swapping the gate, its middle and leaf buffers and its delay stages between the threshold-voltage flavours of the same cell: the same footprint and pins, so no wire changes and the extraction stays valid. Then a release run from a clean clone.

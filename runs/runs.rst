@@ -406,3 +406,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - not run
      - 5,356 (e14)
      - Clock tree of release 2.1
+   * - release 2.1 run 1 at ``739794f``, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone (8 threads)
+     - rlc_window
+     - route repair, stopped at DRT-1231 in its second round
+     - +18.7 (route repair's extraction, first round)
+     - not read
+     - +9.6 (same)
+     - 0
+     - not read
+     - not read
+     - Clock tree of release 2.1
+   * - release 2.1 run 2, run 1's build from its routed partition at ``ead1ea4`` (``make signoff``, no record)
+     - rlc_window
+     - GDS, whole sign-off
+     - +18.7 (sign-off)
+     - 0 (sign-off)
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,374
+     - Clock tree of release 2.1

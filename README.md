@@ -8,9 +8,13 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 ## Release 2.1
 
-Release 2.1 is to build the partition's clock tree for its register clock gates. **It is not signed off, and release 2.0 stays the signed-off release**, which `make release-2.0` rebuilds and judges from its hand-off commit. The targets of release 2.1 stand in the configurations and the own checks: skew at most 40 ps inside a partition and 75 ps across the block, a partition clock slew at TT of at most 30 ps, at most 4,177 hold buffers in the routed partition, a partition cell area of at most 5,465 um2 and power not above release 2.0's at either level. Release 2.0's figures stand in `signoff/pending` against them, so `make signoff` at this state builds release 2.0's layout and reports those items open.
+Release 2.1 is to build the partition's clock tree for its register clock gates. **It is not signed off, and release 2.0 stays the signed-off release**, which `make release-2.0` rebuilds and judges from its hand-off commit. The targets of release 2.1 stand in the configurations and the own checks: skew at most 40 ps inside a partition and 75 ps across the block, a partition clock slew at TT of at most 30 ps, at most 4,177 hold buffers in the routed partition, a partition cell area of at most 5,465 um2 and power not above release 2.0's at either level. What is not met stands in `signoff/pending`.
 
-The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths, and that the registers behind the gates arrive about 25 ps before the others. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Trials of the tree on release 2.0's placement showed that ordering the chains by clock leaf after the tree removes a quarter of the hold buffers, and that copying each gate for every group of its registers meets the skew and slew at global routing. A routed trial of the copies met the skew (37.6 ps), the clock slew at TT (29.0 ps), the hold buffers (3,649) and the cell area (5,422.7 um2), but the partition drew 19.94 mW against the goal of 18.97 mW, all of the excess in the clock network, as the review of the plan had found, and two copies' enables missed setup by 0.3 ps. One buffer per group below each gate instead spread the registers too widely. The tree for the gates is therefore still open, and no layout run of release 2.1 itself has been made. The trial hooks stand in the flow unused by its configuration.
+The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
+
+The configuration's first layout run from a clean clone (`739794f`) stopped in the partition's route repair, whose second round put cells beside a scan input that the router could then not reach (DRT-1231). The route repair now routes such pins' and violations' nets again, and aims at 5 ps of hold, above the 4 to 6 ps that flat timing costs, which its first round met. On the same build from its routed partition (run 2, `ead1ea4`) the partition meets the clock slew at TT (22.6 ps against 47.0 ps in release 2.0), the hold buffers (3,727 against 4,679), the cell area (5,374.4 against 5,491.8 um2) and the power (18.84 against 18.97 mW, of it 2.12 against 2.27 mW in the clock), with setup at +18.7 ps and hold at +9.6 ps. Every sign-off check of the partition passed but `clocks`, `goals` and `record`, which failed on the pending rows of the targets now met and on release 2.0's recorded table. The skew inside the partition is 47.9 ps against 40 ps: the groups behind the gates, balanced on placement parasitics, spread once routed. Its top was still in its flow when this was written.
+
+What is open in release 2.1: the partition's skew, the top and the skew across the block, a release run from a clean clone with `--record`, the `--release` runs, the hand-off, and the integration notes, which keep release 2.0's tables until release 2.1 gives SIGNOFF PASS. The next step for the skew is a stage on the routed partition that moves each gate's group towards the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint.
 
 ## Release 2.0
 
