@@ -874,4 +874,12 @@ Every other check passed, ``drc``, ``routing``, ``equiv``, ``slack`` and ``elect
 
 The tree meets the clock slew, the hold buffers, the cell area and the power, and misses the skew by 7.9 ps. The ungated registers lie within 13.1 ps of each other (276.9 to 290.0 ps), but the groups behind the gates, set level on placement parasitics by ``gate_delay.tcl``, spread once routed: the hole table's entry 13 arrives from 261.9 ps, and the write buffer's entries 1, 12 and 13 reach 303.6 to 309.8 ps. Global routing had read 38.0 ps for the same tree (trial e14), with the same earliest register. The top of run 2 was still in its flow when this record was written, so the skew across the block, the top's power and its sign-off are not yet read.
 
-The next step is a scripted stage on the routed partition that reads each gate's group on the extracted parasitics and moves it towards the ungated mean by swapping the gate, its middle and leaf buffers and its delay stages between the threshold-voltage flavours of the same cell: the same footprint and pins, so no wire changes and the extraction stays valid. Then a release run from a clean clone.
+The next step is a scripted stage on the routed partition that reads each gate's group on the extracted parasitics and moves it towards the ungated mean by swapping the gate, its middle and leaf buffers and its delay stages between the threshold-voltage flavours of the same cell: the same footprint and pins, so no wire changes and the extraction stays valid. A first trial of it, ``scripts/clock_tree/vt_balance.tcl``, ran on a copy of run 2's routed partition with the sign-off's SS parasitics of that run, which the swaps leave valid:
+
+::
+
+   vt_balance: before, ungated mean 283.1 ps, registers 261.9 to 309.8 ps, skew 47.9 ps
+   vt_balance: round 0, 231 swaps in all, registers 271.4 to 294.9 ps, skew 23.5 ps
+   vt_balance: round 1, 235 swaps in all, registers 271.4 to 294.9 ps, skew 23.5 ps
+
+In a session of its own on both databases with the sign-off's parasitics at SS, FF and TT and ``scan_en`` held at 0, the worst setup went from +18.7 to +24.1 ps and the worst hold between registers stayed at +9.6 ps. Power, clock slew, the port budgets and the sign-off were not run on the swapped database, and the stage is not yet in the flow. It is to run inside the route repair, after each round's extraction and before its repair, so that the repair and the next extraction see the balanced clock. Then a release run from a clean clone.
