@@ -146,6 +146,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `tests/extra/prove_survivors.sh` | Proofs that two survivors of the partition's mutant draw change no port, each also seen to fail on a planted change (outside CI) |
 | `tests/extra/depth12.sh` | The partition's random run on a 12-entry write buffer and the bench's settling allowance (outside CI) |
 | `scripts/clock_tree/tree_trial.sh` | The partition's clock tree stage again on its placement, in a flow variant of its own, with the hooks and settings given; `scripts/clock_tree/route_probe.tcl` reads a trial at global routing (outside CI) |
+| `scripts/clock_tree/vt_balance.tcl` | A trial on a routed partition and its extracted SS parasitics: each gated group moved towards the ungated mean by swapping its cells between threshold-voltage flavours; prints the skew before and after and can write the database (outside CI, not in the flow) |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
