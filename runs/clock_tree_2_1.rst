@@ -803,9 +803,9 @@ Layout runs of release 2.1
    [ERROR DRT-1231] Pin u_update.tx_next\[11\]$_SDFFE_PN0P_/SI does not have access point
    Error: route_repair.tcl, 115 DRT-1231
 
-The round had not touched that pin's net. From ``54019ea`` the route repair gives the nets on such a pin's cell new wires and runs the router again in the same session. Run on the same build, the second run of the router routed round 2, and round 3's extraction met both aims (+18.7 and +20.1 ps), but the router left 6 violations among five nets (a short and a spacing on M3, end-of-line rules on M2), which the sign-off's ``drc`` and ``routing`` checks would fail. From ``e71c21c`` a run of the router that ends with violations in its report has those nets routed again as well, up to four runs in all, and the stage fails beyond that.
+The pin stands at (56.4, 99.9) um. From ``54019ea`` the route repair gives the nets on such a pin's cell new wires and runs the router again in the same session. Run on the same build, the second run of the router routed round 2, and round 3's extraction met both aims (+18.7 and +20.1 ps), but the router left 6 violations among five nets (a short and a spacing on M3, end-of-line rules on M2), which the sign-off's ``drc`` and ``routing`` checks would fail. From ``e71c21c`` a run of the router that ends with violations in its report has those nets routed again as well, up to four runs in all, and the stage fails beyond that.
 
-That second change did not clear them: on the same build, three more runs of the router left the same six violations on the same five nets, since the pin's access, not its wires, was at fault. The second round was the one that put cells beside that pin, and the first round had already left +9.6 ps of hold against the sign-off's 0 ps. From ``ead1ea4`` the partition's route repair aims at 5 ps of hold (``ROUTE_REPAIR_HOLD_PS`` in the configuration), which is above the 4 to 6 ps that flat timing costs a partition, and the stage stops after the first round here.
+That second change did not clear them: on the same build, three more runs of the router left the same six violations on the same five nets, within 14 um of that pin, so new wires do not mend what the router reads as the pin's access. The stop came only after the second round's changes, and the first round had already left +9.6 ps of hold against the sign-off's 0 ps. From ``ead1ea4`` the partition's route repair aims at 5 ps of hold (``ROUTE_REPAIR_HOLD_PS`` in the configuration), which is above the 4 to 6 ps that flat timing costs a partition, and the stage stops after the first round here.
 
 **Run 2, the same build from its routed partition at** ``ead1ea4``. ``make signoff`` without ``--record`` in run 1's clone, brought to ``ead1ea4``, so that the stages from synthesis to detailed routing are run 1's (their sources are the same at both commits) and the route repair and all that follows are new. The route repair met its aims before its second round (setup +18.7 ps, hold +9.6 ps on its own extraction). The partition's sign-off ran beside the top's flow:
 
@@ -872,7 +872,7 @@ Every other check passed, ``drc``, ``routing``, ``equiv``, ``slack`` and ``elect
      - 53.0%
      - 50% to 58%
 
-The tree meets the clock slew, the hold buffers, the cell area and the power, and misses the skew by 7.9 ps. The ungated registers lie within 13.1 ps of each other (276.9 to 290.0 ps), but the groups behind the gates, set level on placement parasitics by ``gate_delay.tcl``, spread once routed: the hole table's entry 13 arrives from 261.9 ps, and the write buffer's entries 1, 12 and 13 reach 303.6 to 309.8 ps. Global routing had read 38.0 ps for the same tree (trial e14), with the same earliest register. The top of run 2 was still in its flow when this record was written, so the skew across the block, the top's power and its sign-off are not yet read.
+The tree meets the clock slew, the hold buffers, the cell area and the power, and misses the skew by 7.9 ps. The ungated registers lie within 13.1 ps of each other (276.9 to 290.0 ps), but the groups behind the gates, set level on placement parasitics by ``gate_delay.tcl``, spread once routed: the hole table's entry 13 arrives from 261.9 ps, and the write buffer's entries 1, 12 and 13 reach 303.6 to 309.8 ps. Global routing had read 38.0 ps for the same tree (trial e14), with the same earliest register. The top of run 2 was stopped in its detailed routing, so the skew across the block, the top's power and its sign-off are not yet read.
 
 The next step is a scripted stage on the routed partition that reads each gate's group on the extracted parasitics and moves it towards the ungated mean by swapping the gate, its middle and leaf buffers and its delay stages between the threshold-voltage flavours of the same cell: the same footprint and pins, so no wire changes and the extraction stays valid. A first trial of it, ``scripts/clock_tree/vt_balance.tcl``, ran on a copy of run 2's routed partition with the sign-off's SS parasitics of that run, which the swaps leave valid:
 

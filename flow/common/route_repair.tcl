@@ -69,9 +69,9 @@ append_env_var detail_args OR_K -or_k 1
 append_env_var detail_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var detail_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-# The incremental router can stop with DRT-1231 (a pin without an access point) at a pin whose net
-# the round did not touch, once new cells stand beside it: the partition of release 2.1 stopped so
-# at a scan input in its second round. The nets on each named pin's cell then lose their wires as
+# The incremental router can stop with DRT-1231 (a pin without an access point) once a round has
+# changed cells near the pin: the partition of release 2.1 stopped so at a scan input in its second
+# round. The nets on each named pin's cell then lose their wires as
 # well and the router runs again, at most three times in all.
 # A run that ends with violations left in its report is treated the same way: the nets named in
 # them lose their wires and the router runs again.

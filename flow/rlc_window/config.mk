@@ -94,8 +94,8 @@ export SCAN_ORDER_TCL = $(FLOW_DIR)/common/scan_order.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The route repair's hold aim above the sign-off's 0 ps. Release 2.1's first round left +9.6 ps,
-# and a second round on it put cells beside u_update.tx_next[11] whose SI pin the router could
-# then not reach (DRT-1231), leaving six violations that four runs of the router did not clear.
+# and after a second round the router could not reach the SI pin of u_update.tx_next[11]
+# (DRT-1231) and left six violations near it that four runs of the router did not clear.
 # Flat timing costs a partition 4 to 6 ps of hold, so 5 ps stays positive across the hierarchy.
 export ROUTE_REPAIR_HOLD_PS = 5
 

@@ -12,7 +12,7 @@ Release 2.1 is to build the partition's clock tree for its register clock gates.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
-The configuration's first layout run from a clean clone (`739794f`) stopped in the partition's route repair, whose second round put cells beside a scan input that the router could then not reach (DRT-1231). The route repair now routes such pins' and violations' nets again, and aims at 5 ps of hold, above the 4 to 6 ps that flat timing costs, which its first round met. On the same build from its routed partition (run 2, `ead1ea4`) the partition meets the clock slew at TT (22.6 ps against 47.0 ps in release 2.0), the hold buffers (3,727 against 4,679), the cell area (5,374.4 against 5,491.8 um2) and the power (18.84 against 18.97 mW, of it 2.12 against 2.27 mW in the clock), with setup at +18.7 ps and hold at +9.6 ps. Every sign-off check of the partition passed but `clocks`, `goals` and `record`, which failed on the pending rows of the targets now met and on release 2.0's recorded table. The skew inside the partition is 47.9 ps against 40 ps: the groups behind the gates, balanced on placement parasitics, spread once routed. Its top was still in its flow when this was written.
+The configuration's first layout run from a clean clone (`739794f`) stopped in the partition's route repair, where after the second round the router could not reach a scan input (DRT-1231). The route repair now routes such pins' and violations' nets again, and aims at 5 ps of hold, above the 4 to 6 ps that flat timing costs, which its first round met. On the same build from its routed partition (run 2, `ead1ea4`) the partition meets the clock slew at TT (22.6 ps against 47.0 ps in release 2.0), the hold buffers (3,727 against 4,679), the cell area (5,374.4 against 5,491.8 um2) and the power (18.84 against 18.97 mW, of it 2.12 against 2.27 mW in the clock), with setup at +18.7 ps and hold at +9.6 ps. Every sign-off check of the partition passed but `clocks`, `goals` and `record`, which failed on the pending rows of the targets now met and on release 2.0's recorded table. The skew inside the partition is 47.9 ps against 40 ps: the groups behind the gates, balanced on placement parasitics, spread once routed. Its top was stopped in detailed routing, unread.
 
 What is open in release 2.1: the partition's skew, the top and the skew across the block, a release run from a clean clone with `--record`, the `--release` runs, the hand-off, and the integration notes, which keep release 2.0's tables until release 2.1 gives SIGNOFF PASS. The next step for the skew is a stage on the routed partition that moves each gate's group towards the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. A trial of it on a copy of run 2's routed partition (`scripts/clock_tree/vt_balance.tcl`, 235 swaps) read 23.5 ps of skew on the same parasitics, with setup at +24.1 ps and hold between registers unchanged; it is not yet in the flow.
 
