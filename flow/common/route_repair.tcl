@@ -22,6 +22,14 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 
+# A level with register clock gates balances their groups by cell flavour once each round's
+# extraction is read (ROUTE_REPAIR_BALANCE_TCL): the swaps change no wire, so the parasitics stay
+# valid, and the round's repair then sees the balanced tree.
+set ::balance [env_var_exists_and_non_empty ROUTE_REPAIR_BALANCE_TCL]
+if {$::balance} {
+  source $::env(ROUTE_REPAIR_BALANCE_TCL)
+}
+
 proc extract_and_report {stem} {
   set spef $::env(RESULTS_DIR)/$stem.spef
   set odb $::env(RESULTS_DIR)/$stem.odb
@@ -32,6 +40,9 @@ proc extract_and_report {stem} {
   file delete $odb
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
+  }
+  if {$::balance} {
+    gate_vt_balance::run " $stem"
   }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -99,6 +99,11 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # Flat timing costs a partition 4 to 6 ps of hold, so 5 ps stays positive across the hierarchy.
 export ROUTE_REPAIR_HOLD_PS = 5
 
+# The register gates' groups spread by about 20 ps either way once routed and extracted (release
+# 2.1's run 2: 47.9 ps of skew). The route repair moves each group to the ungated registers' mean
+# by swapping the cells below its gate between flavours of the same footprint.
+export ROUTE_REPAIR_BALANCE_TCL = $(FLOW_DIR)/rlc_window/gate_vt_balance.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
