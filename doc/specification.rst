@@ -428,7 +428,7 @@ ASAP7 has no flop with an enable, so a register that keeps its value needs a mul
 
 A gated register with more than one source takes its new value through one AND-OR level, with one term for each source in priority order, because the gate already decides whether it loads. A term can therefore be zero in cycles in which no gate opens, and the write buffer's walker term takes the walker's registered write valid rather than the late choice of its entry.
 
-Below each register gate the flow builds the gate's own small tree before the tree builder runs (``flow/rlc_window/gate_leaves.tcl``). The gate's registers are split into groups whose load, clock pins and wire along a spanning tree at 0.18 fF per um, reaches 10 fF, and each group gets a leaf ``BUFx6f_ASAP7_75t_L`` at its centroid. Where the leaves would load the gate over 10 fF, a level of ``BUFx12f_ASAP7_75t_L``, each driving up to 20 fF of leaves, stands between. The gate stands at the centre of what it drives, and the tree builder leaves the nets below it alone and balances the gates' own clock pins. After the tree the ungated registers' tree takes one delay cell at its root, the one of four that leaves the least skew foreseen, and each gate whose registers still arrive early against the ungated registers' mean gets delay buffers behind its output, one at a time, each measured (``flow/rlc_window/gate_delay.tcl``). Every buffer below a gate therefore switches only while the gate is open. A gate whose registers arrive late is left where it is, so the root cell serves them: in the tree stage of release 2.1 it moved the ungated registers' mean from 272.1 to 299.6 ps at the slow corner (placement parasitics), and 142 delay stages went behind the early gates.
+Below each register gate the flow builds the gate's own small tree before the tree builder runs (``flow/rlc_window/gate_leaves.tcl``). The gate's registers are split into groups whose load, clock pins and wire along a spanning tree at 0.18 fF per um, reaches 10 fF, and each group gets a leaf ``BUFx6f_ASAP7_75t_L`` at its centroid. Where the leaves would load the gate over 10 fF, a level of ``BUFx12f_ASAP7_75t_L``, each driving up to 20 fF of leaves, stands between. The gate stands at the centre of what it drives, and the tree builder leaves the nets below it alone and balances the gates' own clock pins. After the tree the ungated registers' tree takes one delay cell at its root, the one of four that leaves the least skew foreseen, and each gate whose registers still arrive early against the ungated registers' mean gets delay buffers behind its output, one at a time, each measured (``flow/rlc_window/gate_delay.tcl``). Every buffer below a gate therefore switches only while the gate is open. Balanced on placement parasitics, the groups spread again by about 20 ps either way once routed, so the route repair, after each round's extraction, moves each gate's group to the ungated registers' mean by swapping the gate and the cells below it between the R, L and SL flavours of the same cell, which share footprint and pins (``flow/rlc_window/gate_vt_balance.tcl``). No wire changes, and the round's repair then sees the balanced tree. A gate whose registers arrive late is left where it is, so the root cell serves them: in the tree stage of release 2.1 it moved the ungated registers' mean from 272.1 to 299.6 ps at the slow corner (placement parasitics), and 142 delay stages went behind the early gates.
 
 Each macro clock gate stands beside its macro's clock pin, outside the halo, and is hung on the register tree by its delay after the tree. The flow hangs no macro gate on a buffer below a register gate or on a delay stage, because the macro would then be clocked only while that register gate is enabled, or would load one gate's stage. After the tree the scan chains are ordered by clock leaf, from the leaf of the latest mean arrival to the earliest, so that no shift passes to a flop clocked later than the one that launched it, and each chain keeps its ports. The gated registers' data paths have lost the hold multiplexer, and hold repair adds buffers where a path is shorter than the flow's 20 ps margin.
 

@@ -883,3 +883,40 @@ The next step is a scripted stage on the routed partition that reads each gate's
    vt_balance: round 1, 235 swaps in all, registers 271.4 to 294.9 ps, skew 23.5 ps
 
 In a session of its own on both databases with the sign-off's parasitics at SS, FF and TT and ``scan_en`` held at 0, the worst setup went from +18.7 to +24.1 ps and the worst hold between registers stayed at +9.6 ps. Power, clock slew, the port budgets and the sign-off were not run on the swapped database, and the stage is not yet in the flow. It is to run inside the route repair, after each round's extraction and before its repair, so that the repair and the next extraction see the balanced clock. Then a release run from a clean clone.
+
+The sign-off's ``clocks``, ``timing`` and ``power`` groups then ran on the swapped copy, with a configuration of its own outside the repository that names that database, beside run 2's figures from the same checks:
+
+.. list-table:: Run 2's routed partition with the flavour balance, sign-off figures
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Run 2
+     - Run 2 balanced
+   * - Power on the workload, of it the clock network
+     - 18.835 mW, 2.12 mW
+     - 18.840 mW, 2.123 mW
+   * - Clock slew at TT
+     - 22.6 ps
+     - 23.5 ps
+   * - Clock skew (the sign-off's), mean register arrival at SS
+     - 
+     - 23.9 ps, 276.3 ps
+   * - Port register skew
+     - 21.6 ps
+     - 14.4 ps
+   * - Setup at SS, hold at FF
+     - +18.7 ps, +9.6 ps
+     - +24.1 ps, +9.6 ps
+
+All of the nine checks run passed, and the skew script read 23.5 ps on the same database and parasitics. The balance costs 0.005 mW and 0.9 ps of clock slew, and it halves the port register skew, since the port registers behind gates move to the mean as well.
+
+From ``34ec0c8`` the route repair runs the balance after each round's extraction (``flow/rlc_window/gate_vt_balance.tcl``, named by ``ROUTE_REPAIR_BALANCE_TCL`` in the partition's configuration; ``scripts/clock_tree/vt_balance.tcl`` runs the same procedures alone). On a copy of run 2's detailed-routed partition, with both corners and the derates loaded as the route repair has them, its first round read:
+
+::
+
+   gate_vt_balance 5_4_route_repair_1: before, ungated mean 298.2 ps, registers 276.8 to 327.8 ps, skew 51.1 ps
+   gate_vt_balance 5_4_route_repair_1: round 0, 237 swaps in all, registers 286.2 to 310.6 ps, skew 24.4 ps
+   route_repair 5_4_route_repair_1: setup -12.8 ps, hold 11.9 ps, 0 slew and 0 capacitance misses
+
+The figures are larger than the skew script's by the 5% late derate of the sign-off's constraints, which the script removes.

@@ -10,11 +10,11 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 Release 2.1 is to build the partition's clock tree for its register clock gates. **It is not signed off, and release 2.0 stays the signed-off release**, which `make release-2.0` rebuilds and judges from its hand-off commit. The targets of release 2.1 stand in the configurations and the own checks: skew at most 40 ps inside a partition and 75 ps across the block, a partition clock slew at TT of at most 30 ps, at most 4,177 hold buffers in the routed partition, a partition cell area of at most 5,465 um2 and power not above release 2.0's at either level. What is not met stands in `signoff/pending`.
 
-The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
+The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
 The configuration's first layout run from a clean clone (`739794f`) stopped in the partition's route repair, where after the second round the router could not reach a scan input (DRT-1231). The route repair now routes such pins' and violations' nets again, and aims at 5 ps of hold, above the 4 to 6 ps that flat timing costs, which its first round met. On the same build from its routed partition (run 2, `ead1ea4`) the partition meets the clock slew at TT (22.6 ps against 47.0 ps in release 2.0), the hold buffers (3,727 against 4,679), the cell area (5,374.4 against 5,491.8 um2) and the power (18.84 against 18.97 mW, of it 2.12 against 2.27 mW in the clock), with setup at +18.7 ps and hold at +9.6 ps. Every sign-off check of the partition passed but `clocks`, `goals` and `record`, which failed on the pending rows of the targets now met and on release 2.0's recorded table. The skew inside the partition is 47.9 ps against 40 ps: the groups behind the gates, balanced on placement parasitics, spread once routed. Its top was stopped in detailed routing, unread.
 
-What is open in release 2.1: the partition's skew, the top and the skew across the block, a release run from a clean clone with `--record`, the `--release` runs, the hand-off, and the integration notes, which keep release 2.0's tables until release 2.1 gives SIGNOFF PASS. The next step for the skew is a stage on the routed partition that moves each gate's group towards the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. A trial of it on a copy of run 2's routed partition (`scripts/clock_tree/vt_balance.tcl`, 235 swaps) read 23.5 ps of skew on the same parasitics, with setup at +24.1 ps and hold between registers unchanged; it is not yet in the flow.
+What is open in release 2.1: a release run from a clean clone with `--record` of the configuration with the flavour balance (from `34ec0c8`), the top and the skew across the block, the `--release` runs, the hand-off, and the integration notes, which keep release 2.0's tables until release 2.1 gives SIGNOFF PASS. On a copy of run 2's routed partition the balance (`scripts/clock_tree/vt_balance.tcl`, 235 swaps) read 23.5 ps of skew on the same parasitics, and the sign-off's `clocks`, `timing` and `power` groups passed on it (power 18.840 mW, clock slew 23.5 ps at TT, setup +24.1 ps, hold +9.6 ps).
 
 ## Release 2.0
 
@@ -146,7 +146,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `tests/extra/prove_survivors.sh` | Proofs that two survivors of the partition's mutant draw change no port, each also seen to fail on a planted change (outside CI) |
 | `tests/extra/depth12.sh` | The partition's random run on a 12-entry write buffer and the bench's settling allowance (outside CI) |
 | `scripts/clock_tree/tree_trial.sh` | The partition's clock tree stage again on its placement, in a flow variant of its own, with the hooks and settings given; `scripts/clock_tree/route_probe.tcl` reads a trial at global routing (outside CI) |
-| `scripts/clock_tree/vt_balance.tcl` | A trial on a routed partition and its extracted SS parasitics: each gated group moved towards the ungated mean by swapping its cells between threshold-voltage flavours; prints the skew before and after and can write the database (outside CI, not in the flow) |
+| `scripts/clock_tree/vt_balance.tcl` | On a routed partition and its extracted SS parasitics: each gated group moved towards the ungated mean by swapping its cells between threshold-voltage flavours; prints the skew before and after and can write the database; the same procedures as the route repair's balance (`flow/rlc_window/gate_vt_balance.tcl`), run alone (outside CI) |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bench` | The benches of both levels through the sign-off tool |
 
