@@ -920,3 +920,14 @@ From ``34ec0c8`` the route repair runs the balance after each round's extraction
    route_repair 5_4_route_repair_1: setup -12.8 ps, hold 11.9 ps, 0 slew and 0 capacitance misses
 
 The figures are larger than the skew script's by the 5% late derate of the sign-off's constraints, which the script removes.
+
+The same stage then ran on to its end (4 threads, 47 minutes): round 1 repaired setup and routed 551 nets again, and round 2's extraction met both aims after 3 more swaps:
+
+::
+
+   gate_vt_balance 5_4_route_repair_2: before, ungated mean 298.2 ps, registers 286.2 to 310.9 ps, skew 24.7 ps
+   gate_vt_balance 5_4_route_repair_2: round 0, 3 swaps in all, registers 286.2 to 310.9 ps, skew 24.7 ps
+   route_repair 5_4_route_repair_2: setup 30.1 ps, hold 9.6 ps, 0 slew and 0 capacitance misses
+   route_repair: aims met before round 2
+
+On that database and the stage's own round-2 extraction, the skew script read 23.5 ps (latest register 296.1 ps) and ``scripts/hold_buffers.tcl`` 3,737 hold buffers. The router stopped on no pin.
