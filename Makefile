@@ -49,7 +49,7 @@ rlc_window-route: $(KIT_MACROS)
 # 6_1_fill.odb, which the final stage reads.
 RLC_WINDOW_REPAIR = $(RLC_WINDOW_RESULTS)/5_4_route_repair.odb
 
-$(RLC_WINDOW_REPAIR): $(RLC_WINDOW_RESULTS)/5_route.odb flow/common/route_repair.tcl flow/rlc_window/gate_vt_balance.tcl flow/common/end_stubs.tcl flow/common/extract.tcl
+$(RLC_WINDOW_REPAIR): $(RLC_WINDOW_RESULTS)/5_route.odb flow/common/route_repair.tcl flow/rlc_window/gate_vt_balance.tcl flow/common/incremental_route.tcl flow/common/end_stubs.tcl flow/common/extract.tcl
 	$(RLC_WINDOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	cp $(RLC_WINDOW_REPAIR) $(RLC_WINDOW_RESULTS)/6_1_fill.odb
 	cp $(RLC_WINDOW_RESULTS)/5_4_route_repair.sdc $(RLC_WINDOW_RESULTS)/6_1_fill.sdc

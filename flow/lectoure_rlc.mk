@@ -64,10 +64,12 @@ lectoure_rlc-route: $(LECTOURE_RLC_VIEWS)/rlc_window.lef
 # flow's 6_1_fill.odb. The first routed top of release 2.0 left one register input 3.8 ps over the
 # slew limit, which only the extracted design shows. The route repair of the partition could not
 # serve: its incremental routing of the top stopped twice with DRT-1231 at scan inputs that it had not
-# touched. The driver is therefore swapped for its SLVT flavour, which needs no new wire.
+# touched. The driver is therefore swapped for its SLVT flavour, which needs no new wire. Where that is
+# not enough (release 2.1's top: 323.6 ps at a register input 128 um from its BUFx3 driver after the
+# swap), a buffer goes in halfway and only the nets whose pins changed are routed again.
 LECTOURE_RLC_REPAIR = $(LECTOURE_RLC_RESULTS)/5_4_slew_swap.odb
 
-$(LECTOURE_RLC_REPAIR): $(LECTOURE_RLC_RESULTS)/5_route.odb flow/common/slew_swap.tcl flow/common/extract.tcl
+$(LECTOURE_RLC_REPAIR): $(LECTOURE_RLC_RESULTS)/5_route.odb flow/common/slew_swap.tcl flow/common/incremental_route.tcl flow/common/extract.tcl
 	$(LECTOURE_RLC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/slew_swap.tcl RUN_LOG_NAME_STEM=5_4_slew_swap
 	cp $(LECTOURE_RLC_REPAIR) $(LECTOURE_RLC_RESULTS)/6_1_fill.odb
 	cp $(LECTOURE_RLC_RESULTS)/5_4_slew_swap.sdc $(LECTOURE_RLC_RESULTS)/6_1_fill.sdc
