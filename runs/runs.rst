@@ -426,3 +426,43 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 5,374
      - Clock tree of release 2.1
+   * - release 2.1 route-repair trial, the flavour balance on a copy of run 2's routed partition at ``34ec0c8`` (4 threads)
+     - rlc_window
+     - route repair
+     - +30.1 (route repair's extraction, second round)
+     - not read
+     - +9.6 (same)
+     - 0
+     - 0 (router)
+     - not read
+     - Clock tree of release 2.1
+   * - release 2.1 run 3 at ``89d94fa``, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone (8 threads)
+     - rlc_window
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +30.1 (sign-off)
+     - 0 (sign-off)
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,375
+     - Clock tree of release 2.1
+   * - the same run
+     - lectoure_rlc
+     - slew stage after routing, stopped with one slew miss left after the flavour swap
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - Clock tree of release 2.1
+   * - run 3's top, slew stage at ``1061e11`` (its scripts) and the rest of the flow and sign-off in run 3's clone (8 and 6 threads)
+     - lectoure_rlc
+     - see the record
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - Clock tree of release 2.1
