@@ -456,13 +456,13 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0 (router)
      - not read
      - Clock tree of release 2.1
-   * - run 3's top, slew stage at ``1061e11`` (its scripts) and the rest of the flow and sign-off in run 3's clone (8 and 6 threads)
+   * - run 3's top, slew stage with ``1061e11``'s script and the rest of the flow and sign-off in run 3's clone (8 and 6 threads, no record)
      - lectoure_rlc
-     - see the record
-     - 
-     - 
-     - 
+     - GDS, whole sign-off (all but ``record`` passed) and own checks (8 of 10)
+     - +59.3 (sign-off)
+     - 0 (sign-off)
+     - +6.3 (sign-off, FF)
      - 0
-     - 0 (router)
-     - 
+     - 0
+     - 3,732
      - Clock tree of release 2.1
