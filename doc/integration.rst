@@ -5,7 +5,7 @@ Integration
 
 Release 2.0 is signed off at both levels by its release run, one ``make signoff SIGNOFF_RECORD=--record`` from a clean clone at commit ``44da3fa``. The run exited 0 after 9,507 s with SIGNOFF PASS at the partition (28 checks) and at the top (29 checks, ``levels`` among them), and the project's own checks passed 9 of 9. ``signoff run --release`` on the same build passed at both levels with 29 and 30 checks, and ``make handoff`` on it wrote the 26 views. Every measured figure below is a figure of that run, the release run of release 2.0, at ``44da3fa``, and each table names it. Figures of release 1.2 appear only beside release 2.0's, in the table of the next section. The verdicts and the open items are listed at the end of this document.
 
-The tables that are written from the run's build carry a comment that names their generator, ``scripts/handoff/integration_tables.py``. ``make integration-tables`` runs it on the build folder given by ``INTEGRATION_BUILD`` (default ``build/``) and writes to ``build/integration/``. Its timing comes from ``scripts/handoff/port_slacks.tcl`` and ``scripts/handoff/clock_arrival.tcl``, which read the signed-off netlists, the sign-off's parasitics and the partition views with one corner a session, and it compares its figures with the sign-off reports, the own checks and ``runs/signoff.csv``, failing on any difference.
+The tables that are written from the run's build carry a comment that names their generator, ``scripts/handoff/integration_tables.py``. ``make integration-tables`` runs it on the build folder given by ``INTEGRATION_BUILD`` (default ``build/``) and writes to ``build/integration/``. Its timing comes from ``scripts/handoff/port_slacks.tcl`` and ``scripts/handoff/clock_arrival.tcl``, which read the signed-off netlists, the sign-off's parasitics and the partition views with one corner a session, and it compares its figures with the sign-off reports, the own checks and ``runs/signoff.csv``, failing on any difference. Since release 2.1's run at ``1061e11`` (not signed off), ``runs/signoff.csv`` on the main line holds that run's figures; release 2.0's table is the one at its hand-off commit ``6a4e03c``, which ``make release-2.0`` uses, and the tables below are release 2.0's until release 2.1 is signed off.
 
 Release 2.0
 -----------

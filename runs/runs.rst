@@ -466,3 +466,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,732
      - Clock tree of release 2.1
+   * - release 2.1 run 4 at ``1061e11``, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone (8 threads)
+     - rlc_window
+     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too)
+     - +30.1 (sign-off)
+     - 0 (sign-off)
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,375
+     - Clock tree of release 2.1
+   * - the same run
+     - lectoure_rlc
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +59.3 (sign-off)
+     - 0 (sign-off)
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 3,732
+     - Clock tree of release 2.1

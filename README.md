@@ -12,9 +12,28 @@ Release 2.1 is to build the partition's clock tree for its register clock gates.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
-The configuration's first layout run from a clean clone (`739794f`) stopped in the partition's route repair, where after the second round the router could not reach a scan input (DRT-1231). The route repair now routes such pins' and violations' nets again, and aims at 5 ps of hold, above the 4 to 6 ps that flat timing costs, which its first round met. On the same build from its routed partition (run 2, `ead1ea4`) the partition meets the clock slew at TT (22.6 ps against 47.0 ps in release 2.0), the hold buffers (3,727 against 4,679), the cell area (5,374.4 against 5,491.8 um2) and the power (18.84 against 18.97 mW, of it 2.12 against 2.27 mW in the clock), with setup at +18.7 ps and hold at +9.6 ps. Every sign-off check of the partition passed but `clocks`, `goals` and `record`, which failed on the pending rows of the targets now met and on release 2.0's recorded table. The skew inside the partition is 47.9 ps against 40 ps: the groups behind the gates, balanced on placement parasitics, spread once routed. Its top was stopped in detailed routing, unread.
+**Release 2.1's run at commit `1061e11`** (run 4, one `make signoff SIGNOFF_RECORD=--record` from a clean clone with an empty `build/`, 8 threads) gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`; the run took 12,327 s and exited 2 on the own checks. The own checks passed 8 of 10 and failed two, which stand in `signoff/pending` with their figures: the skew across the block, 87.8 ps against 75 ps, and flat hold in shift mode at FF, -6.4 ps at one input of the top. Both come from the top's own tree along its spine, which this release did not change (run record Clock tree of release 2.1, section Layout runs of release 2.1). `signoff run --release` at `rlc_window` on the same build gave SIGNOFF PASS (29 checks passed). Release 2.1 is therefore not signed off: no `--release` run of the top and no hand-off of it were made, and the integration notes keep release 2.0's tables.
 
-What is open in release 2.1: a release run from a clean clone with `--record` of the configuration with the flavour balance (from `34ec0c8`), the top and the skew across the block, the `--release` runs, the hand-off, and the integration notes, which keep release 2.0's tables until release 2.1 gives SIGNOFF PASS. On a copy of run 2's routed partition the balance (`scripts/clock_tree/vt_balance.tcl`, 235 swaps) read 23.5 ps of skew on the same parasitics, and the sign-off's `clocks`, `timing` and `power` groups passed on it (power 18.840 mW, clock slew 23.5 ps at TT, setup +24.1 ps, hold +9.6 ps).
+| Target | Run 4 (release 2.0) | Goal | Met |
+|---|---|---|---|
+| Skew inside a partition at SS (`scripts/clock_insertion.tcl`) | 23.5 ps (59.2) | 40 ps | yes |
+| Skew across the block at SS (same script, flat) | 87.8 ps (83.2) | 75 ps | no |
+| Partition clock slew at TT (sign-off) | 22.6 ps (47.0) | 30 ps | yes |
+| Hold buffers in the routed partition (`scripts/hold_buffers.tcl`) | 3,737 (4,679) | 4,177 | yes |
+| Partition cell area (sign-off) | 5,375.4 um2 (5,491.8) | 5,465 um2 | yes |
+| Partition power on the workload (sign-off) | 18.842 mW (18.9688) | 18.9688 mW | yes |
+| Top power on the workload (sign-off) | 160.909 mW (161.9004) | 161.9004 mW | yes |
+| Latest register clock in the partition at SS | 296.1 ps (286.0) | 350 ps | yes |
+| Partition setup at SS, hold at FF (sign-off) | +30.1 ps, +9.6 ps (+23.4, +12.2) | 0 ps | yes |
+| Top setup at SS, hold at FF (sign-off) | +59.3 ps, +6.3 ps (+59.5, +19.4) | 0 ps | yes |
+| Flat timing, worst hold (`scripts/flat_timing.sh`) | -6.4 ps in shift at FF (+12.6) | 0 ps | no |
+| Synthesis cells, die areas | unchanged from release 2.0 | goals | yes |
+
+The partition's route repair (`flow/common/route_repair.tcl`) balances the gates' groups by flavour after each round's extraction: in run 4 it took the extracted skew from 51.1 to 24.4 ps (with the constraints' 5% late derate) in 237 swaps, and then met setup (+30.1 ps) and hold (+9.6 ps) after one round of repair. The top's slew stage after routing (`flow/common/slew_swap.tcl`) put one buffer halfway along a 128 um net whose register input a faster driver flavour left at 323.6 ps, and routed it again incrementally with no violation.
+
+Earlier runs of release 2.1: run 1 (`739794f`) stopped in the partition's route repair at DRT-1231, after which the route repair aims at 5 ps of hold and routes again the nets at such a pin. Run 2 (run 1's build from its routed partition, `ead1ea4`) met every partition target but the skew (47.9 ps), since the gated groups, balanced on placement parasitics, spread once routed. Run 3 (`89d94fa`, clean clone) gave SIGNOFF PASS at the partition with the flavour balance and stopped at the top's slew stage, which the buffer now mends.
+
+What is open in release 2.1: the skew across the block and the flat shift hold, both of the top's spine tree, the next step being a tree along the spine balanced after routing as the partition's is; then the `--release` runs, the hand-off, the integration notes and the README's release statement at a commit that passes all of it.
 
 ## Release 2.0
 
