@@ -61,11 +61,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The ring and core domains meet only in the register bridge, through sync_2ff on the request and the
 # acknowledge, with address and data held while the handshake is busy. Paths between the clocks are
-# bounded to one core period.
+# bounded to one core period. Their hold checks are left to each mode.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# the handshake holds the data, so a crossing has no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # acknowledge and read data back to the ring, bounded as above
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# no hold relation in this direction either
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -17,6 +17,11 @@ set retransmission_budget 500
 
 source [file join [file dirname [info script]] lectoure_rlc.common.sdc]
 
+# the clocks are asynchronous and the handshake holds the data, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# no hold relation in this direction either
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # Each scan input reaches only the SI pins of its chain's first flops, which scan_en = 0 deselects in
 # this mode. Its setup is held to one shift period, eight core periods, and its hold stays on the
 # launching edge. scripts/flat_timing.tcl checks both facts on the netlists.

@@ -21,7 +21,9 @@ set spine_max 500
 # A spine register can be clocked ahead of this partition's registers, so no outside delay counts for hold.
 set spine_min 0
 
-# reset and timer base
+# rst_n is the exception to the rule above. One register of the top's reset pipeline drives rst_n of
+# all eight partitions over a buffered net across the die, so the 500 ps here only sets the
+# partition's own share. The top's sign-off times that net into this partition's timing view.
 set_input_delay {*}$outside -max $spine_max [get_ports {rst_n tick}]
 set_input_delay {*}$outside -min $spine_min [get_ports {rst_n tick}]
 

@@ -229,7 +229,7 @@ NACK intake does not wait for the walker. Every SN that a NACK names, unless it 
 
 The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the last SN already named, since a segment NACK may still repeat that SN, and after the END it lies above the window. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
 
-Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. The walker handles the SN at its pointer as follows:
+Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. A segment NACK that repeats an SN below the end of the ranges already queued offers no range. An earlier range of the STATUS ends at or above that SN, so the walker would already have passed the SN when such a range reached the head of the queue. The walker handles the SN at its pointer as follows:
 
 * An SN inside the range at the head of the queue is skipped, and the walker jumps to the end of that range in one step.
 * An acknowledged SN inside that range is passed once it lies below the front.

@@ -411,7 +411,12 @@ module update_pipe #(
   assign walk_end = d1_off[10:0];
   assign walk_base = d1_base[9:0];
   assign walk_top = occupancy;
-  assign range_push = d1_process && nack_keep;
+  // A kept NACK whose last SN lies below named_end (a segment repeat) adds no range. An earlier range
+  // of this STATUS ends at or above its SN, and the walker pops that range only once its position has
+  // passed it, so such a range would reach the head of the queue behind the walker and be dropped
+  // there. While the STATUS is open the walker waits at named_end - 1, so a range for every repeat of
+  // that SN would fill the queue and hold the next NACK, whose STATUS the walker waits for.
+  assign range_push = d1_process && nack_keep && !last_named;
   assign range_first = keep_first;
   assign range_last = keep_last;
   assign status_end = d1_process && d1_end && status_state == STATUS_OPEN;
