@@ -353,3 +353,34 @@ Release 2.0 changes the partition's RTL to take area and power back out at uncha
      - About 450 flip-flops that still held their value through a multiplexer
 
 The partition bench, coverage and mutants (26 of 30, the same four survivors) and the top bench passed at commit ``b5bd9fc``, and ``make model`` passed its nine runs with the model's credits returned at the edge. The last two rows came after the first layout run, to meet the synthesis goal. At commit ``44da3fa`` the partition bench, coverage and 27 of 30 mutants and the top bench passed, and ``make lockstep`` found no difference at the partition's ports against commit ``5c5a7e2`` in 31.7 million cycles. The run record Area recovery for release 2.0 gives each form's synthesis and placement.
+
+Segment repeats of an acknowledged SN after a late STATUS
+---------------------------------------------------------
+
+A STATUS whose NACKs name one SN that an earlier STATUS had acknowledged, once whole and then nine times as a segment, stopped the partition for good when an older STATUS had arrived late before it. The extra partition bench's ``repeats`` run (``tests/extra/README.rst``) sends that input. On the RTL of ``573a3f7`` all twelve commands were accepted, and then ``nack_ready`` stayed low:
+
+::
+
+   ERROR cycle 415: STATUS C: nack_ready still low 64 cycles after the last command was accepted
+   ERROR cycle 438: STATUS C: TX_NEXT_ACK reads 15, expected 30
+   ERROR cycle 503: STATUS D: command 1 of 2 (ACK sn 40) not accepted within 64 cycles, nack_ready low since cycle 439, 0 of 2 commands accepted
+
+The late STATUS left the walker without trust in its marks, so every range had to go into its eight-entry range queue, and every segment repeat pushed a range of the one SN. The walker stood on that SN, which was acknowledged and covered by the head range, and could pass it only below the posted front, which stays at ``named_end - 1`` while the STATUS is open. The ninth range waited in cycle 0b for room and the walker waited for the END behind it.
+
+A kept NACK whose last SN lies below ``named_end`` now offers no range (``update_pipe``, ``range_push``). Only a segment repeat can be such a NACK. An earlier range of the same STATUS ends at or above its SN, the walker pops ranges in order and only once its position has passed them, and its position never falls, so such a range always reached the head behind the walker and was popped there as stale. The walk is the same apart from that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Before (``573a3f7``)
+     - After (``39364b6``)
+   * - Partition extra bench, ``repeats``
+     - fails (7 errors, STATUS D never taken)
+     - passes, ``nack_ready`` never low in STATUS C, ``NACK_STALE`` 10, TX_Next_Ack 30
+   * - Partition extra bench, ``depth`` seeds 1 and 2
+     - pass
+     - pass, the same RUN lines
+   * - Locked benches of both levels (``signoff run --only lock,design,bench``)
+     - pass
+     - pass, 15 and 16 items, with the same figures

@@ -7,6 +7,7 @@ module rlc_window_extra_tb;
   localparam longint CYCLE_LIMIT = 200000;
   localparam int ERROR_LIMIT = 20;
   localparam int SETTLE_CYCLES = 64;
+  localparam int COMMAND_WAIT_LIMIT = 64;
 
   logic        clk = 0;
   logic        rst_n = 0;
@@ -104,6 +105,9 @@ module rlc_window_extra_tb;
   int          owed[int unsigned];
   bit          released[int unsigned];
   longint      generated = 0;
+  logic [15:0] read_seen[int unsigned];
+  bit          compare_reads = 1;
+  longint      answers = 0;
 
   // transfers at the coming edge
   bit          fire_nack = 0;
@@ -315,9 +319,13 @@ module rlc_window_extra_tb;
     if (responses.size() > 0 && responses[0].due == cycle) begin
       response_t response;
       response = responses.pop_front();
+      answers++;
       if (!cfg_rvalid) begin
         fail($sformatf("no read answer for address %h", response.address));
-      end else if (cfg_rdata !== response.expected) begin
+      end else begin
+        read_seen[response.address] = cfg_rdata;
+      end
+      if (cfg_rvalid && compare_reads && cfg_rdata !== response.expected) begin
         fail($sformatf("register %h reads %h, expected %h", response.address, cfg_rdata, response.expected));
       end
     end else if (cfg_rvalid) begin
@@ -682,6 +690,252 @@ module rlc_window_extra_tb;
                         nack_wait_cycles, queue_full_cycles);
   endtask
 
+  // repeated segment NACKs of an acknowledged SN after a late STATUS
+
+  // a register as it reads at the port; the model still checks it unless compare_reads is 0
+  task automatic read_value(int unsigned address, output logic [15:0] value);
+    longint target;
+    longint start;
+    target = answers + responses.size() + ((fire_cfg && !cfg_write) ? 1 : 0) + 1;
+    foreach (accesses[index]) begin
+      if (!accesses[index].write) begin
+        target++;
+      end
+    end
+    read_seen.delete(address);
+    read_register(address);
+    start = cycle;
+    while (answers < target) begin
+      if (cycle - start > 32 + 2 * accesses.size()) begin
+        fail($sformatf("no answer to the read of register %h", address));
+        break;
+      end
+      @(cycle_end);
+    end
+    value = read_seen.exists(address) ? read_seen[address] : 16'hxxxx;
+  endtask
+
+  task automatic read_tx_next_ack(output longint value);
+    logic [15:0] low;
+    logic [15:0] high;
+    read_value(REG_TX_NEXT_ACK_LOW, low);
+    read_value(REG_TX_NEXT_ACK_HIGH, high);
+    value = (^{low, high} === 1'bx) ? -1 : (longint'(high[1:0]) << 16) | longint'(low);
+  endtask
+
+  // The bench's own figures, with no model comparison, after a run has already failed.
+  task automatic report_state(string where);
+    longint tx_next_ack;
+    logic [15:0] stale;
+    compare_reads = 0;
+    read_tx_next_ack(tx_next_ack);
+    read_value(REG_COUNTER_FIRST + NACK_STALE, stale);
+    compare_reads = 1;
+    note($sformatf("%s: TX_NEXT_ACK reads %0d, NACK_STALE reads %0d, nack_ready %0d, nack_valid %0d, %0d commands queued",
+                   where, tx_next_ack, stale, nack_ready, nack_valid, commands.size()));
+  endtask
+
+  // Sends one STATUS, one command a cycle while nack_ready is high, and returns 1 when every command
+  // was accepted with no command waiting more than limit cycles. Counts the cycles in which a command
+  // waited at nack_ready low and the longest wait of one command.
+  task automatic send_bounded(string label, rlc_status status, int limit, output bit accepted,
+                              output int waited, output int longest);
+    logic [63:0] words[$];
+    int total;
+    int index;
+    int wait_now;
+    longint since;
+    status.commands(words);
+    total = words.size();
+    foreach (words[position]) begin
+      commands.push_back(words[position]);
+    end
+    accepted = 0;
+    waited = 0;
+    longest = 0;
+    index = 0;
+    wait_now = 0;
+    since = cycle;
+    while (index < total) begin
+      @(cycle_end);
+      if (!nack_valid) begin
+        continue;
+      end
+      if (nack_ready) begin
+        index++;
+        wait_now = 0;
+        since = cycle;
+      end else begin
+        waited++;
+        wait_now++;
+        if (wait_now > longest) begin
+          longest = wait_now;
+        end
+        if (wait_now > limit) begin
+          fail($sformatf("%s: command %0d of %0d (%s) not accepted within %0d cycles, nack_ready low since cycle %0d, %0d of %0d commands accepted",
+                         label, index + 1, total, command_text(nack_data), limit, since + 1, index, total));
+          return;
+        end
+      end
+    end
+    accepted = 1;
+  endtask
+
+  // nack_ready high again within limit cycles once no command is offered
+  task automatic wait_nack_ready(string label, int limit, output int low_cycles);
+    low_cycles = 0;
+    @(cycle_end);
+    while (!nack_ready) begin
+      if (low_cycles >= limit) begin
+        fail($sformatf("%s: nack_ready still low %0d cycles after the last command was accepted", label, limit));
+        return;
+      end
+      low_cycles++;
+      @(cycle_end);
+    end
+  endtask
+
+  task automatic check_released(string label, int unsigned first, int unsigned last);
+    for (int unsigned sn = first; sn <= last; sn++) begin
+      if (!released.exists(model.handle_of(sn))) begin
+        fail($sformatf("%s: SN %0d (handle %0d) not released", label, sn, model.handle_of(sn)));
+      end
+    end
+  endtask
+
+  task automatic check_not_released(string label, int unsigned sn);
+    if (released.exists(model.handle_of(sn))) begin
+      fail($sformatf("%s: SN %0d (handle %0d) released", label, sn, model.handle_of(sn)));
+    end
+  endtask
+
+  task automatic check_tx_next_ack(string label, longint expected);
+    longint value;
+    read_tx_next_ack(value);
+    if (value != expected) begin
+      fail($sformatf("%s: TX_NEXT_ACK reads %0d, expected %0d", label, value, expected));
+    end
+    note($sformatf("%s: TX_NEXT_ACK reads %0d", label, value));
+  endtask
+
+  task automatic settle(string label, int limit = 2000);
+    int errors_at;
+    errors_at = errors;
+    wait_settled(limit);
+    if (errors != errors_at) begin
+      fail($sformatf("%s: the partition did not finish within %0d cycles", label, limit));
+    end
+  endtask
+
+  task automatic test_repeats();
+    rlc_status status;
+    logic [15:0] value;
+    longint retx_before;
+    longint release_before;
+    longint stale;
+    bit accepted;
+    int waited;
+    int longest;
+    int low_after;
+    int waited_c;
+    int longest_c;
+
+    // every register at its reset value, which gives 18-bit SNs
+    read_value(REG_SN_LENGTH, value);
+    expect_value("SN_LENGTH", value, 1);
+    done_delay_low = 1;
+    done_delay_high = 4;
+    retx_ready_percent = 100;
+    rel_ready_percent = 100;
+
+    // 1. SNs 0 to 39, 1,000 bytes each, handle 100 + SN
+    for (int unsigned sn = 0; sn < 40; sn++) begin
+      pdus.push_back(pdu_word(sn, 100 + sn, 1000, 0, 0));
+    end
+    wait_pdus(2000);
+    settle("notifications");
+    expect_value("TX_Next after the notifications", model.tx_next, 40);
+
+    // 2. STATUS A: ACK 30, NACK 10
+    retx_before = retx_total;
+    release_before = release_total;
+    status = status_for(30);
+    status.add_whole(10, 0);
+    send_bounded("STATUS A", status, COMMAND_WAIT_LIMIT, accepted, waited, longest);
+    settle("STATUS A");
+    expect_value("STATUS A: descriptors", retx_total - retx_before, 1);
+    expect_value("STATUS A: releases", release_total - release_before, 29);
+    check_released("STATUS A", 0, 9);
+    check_released("STATUS A", 11, 29);
+    check_not_released("STATUS A", 10);
+    check_tx_next_ack("STATUS A", 10);
+
+    // 3. STATUS B, older and late: ACK 20, NACK 10
+    retx_before = retx_total;
+    release_before = release_total;
+    status = status_for(20);
+    status.add_whole(10, 0);
+    send_bounded("STATUS B", status, COMMAND_WAIT_LIMIT, accepted, waited, longest);
+    settle("STATUS B");
+    expect_value("STATUS B: descriptors", retx_total - retx_before, 1);
+    expect_value("STATUS B: releases", release_total - release_before, 0);
+    check_tx_next_ack("STATUS B", 10);
+
+    // 4. STATUS C: ACK 20, NACK 15 whole, nine segment NACKs of SN 15, END, one command a cycle
+    retx_before = retx_total;
+    release_before = release_total;
+    status = status_for(20);
+    status.add_whole(15, 1);
+    for (int segment = 0; segment < 9; segment++) begin
+      status.add_nack(15, 1, 1, 10 * segment, 10 * segment + 5);
+    end
+    send_bounded("STATUS C", status, COMMAND_WAIT_LIMIT, accepted, waited, longest);
+    if (!accepted) begin
+      report_state("STATUS C");
+      summary = $sformatf(", STATUS C not taken, nack_ready low for %0d cycles", waited);
+      return;
+    end
+    waited_c = waited;
+    longest_c = longest;
+    note($sformatf("STATUS C: 12 commands accepted, nack_ready low for %0d cycles, longest wait %0d",
+                   waited, longest));
+    wait_nack_ready("STATUS C", COMMAND_WAIT_LIMIT, low_after);
+    note($sformatf("STATUS C: nack_ready low for %0d cycles after its END was accepted", low_after));
+    settle("STATUS C");
+    expect_value("STATUS C: descriptors", retx_total - retx_before, 0);
+    expect_value("STATUS C: releases", release_total - release_before, 1);
+    check_released("STATUS C", 10, 10);
+    read_value(REG_COUNTER_FIRST + NACK_STALE, value);
+    stale = value;
+    expect_value("STATUS C: NACK_STALE", stale, 10);
+    note($sformatf("STATUS C: NACK_STALE reads %0d", stale));
+    check_tx_next_ack("STATUS C", 30);
+    if (!nack_ready) begin
+      fail("STATUS C: nack_ready low after the STATUS has settled");
+    end
+
+    // 5. a later STATUS: ACK 40
+    retx_before = retx_total;
+    release_before = release_total;
+    status = status_for(40);
+    send_bounded("STATUS D", status, COMMAND_WAIT_LIMIT, accepted, waited, longest);
+    if (!accepted) begin
+      report_state("STATUS D");
+      summary = $sformatf(", STATUS C: nack_ready low for %0d cycles after its END, STATUS D not taken",
+                          low_after);
+      return;
+    end
+    settle("STATUS D");
+    expect_value("STATUS D: descriptors", retx_total - retx_before, 0);
+    expect_value("STATUS D: releases", release_total - release_before, 10);
+    check_released("STATUS D", 30, 39);
+    check_tx_next_ack("STATUS D", 40);
+
+    check_registers();
+    summary = $sformatf(", STATUS C: nack_ready low for %0d cycles (longest %0d), low %0d cycles after its END, NACK_STALE %0d",
+                        waited_c, longest_c, low_after, stale);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -706,6 +960,7 @@ module rlc_window_extra_tb;
     steps(20);
     case (test_name)
       "depth": test_depth();
+      "repeats": test_repeats();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
