@@ -763,7 +763,7 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are active low and asynchronous at the pins, and each pin reaches only the first stages of two ``sync_2ff`` synchronizers, one in each clock domain. No other flop has an asynchronous reset, because no ASAP7 scan flop has one. The constraints bound each reset pin by a maximum delay of one core period, ignoring clock latency, and cut its hold check.
 
-To reset the block, both clocks are started, both resets are held low for at least 40 ns, and both are released. A reset takes effect only while the clocks of the domains that it clears are running, and ``rst_n`` also clears the ring side of the register crossing, so ``ring_clk`` must run during ``rst_n`` as well. Either reset can also be applied alone, with the effects given in the interface specification, section Resets. While a domain is in reset, every valid and ready output of that domain is low.
+To reset the block, both clocks are started, both resets are held low for at least 40 ns, and both are released. A reset takes effect only while the clocks of the domains that it clears are running, and ``rst_n`` also clears the ring side of the register crossing, so ``ring_clk`` must run during ``rst_n`` as well. Either reset can also be applied alone, with the effects given in the interface specification, section Resets. The valid and ready outputs of each domain are low from the fourth edge of its clock after its reset pin falls (interface specification, section Resets).
 
 .. list-table:: Resets
    :header-rows: 1

@@ -208,7 +208,7 @@ Partition ports
    * - ``retx_done``
      - in
      - 1
-     - One pulse for each descriptor of this partition accepted at the top's port
+     - One pulse for each descriptor of this partition accepted at the top's port, at least one cycle after the descriptor is accepted at this partition's ``retx_ready``
    * - ``rel_data``
      - out
      - 32
@@ -325,7 +325,7 @@ The parser handles the PDU as follows:
 
 * A PDU whose D/C is 1 or whose CPT is not 000 is dropped whole and counted in ``STATUS_FORMAT``.
 * A PDU that ends before its ACK_SN is complete is dropped whole and counted in ``STATUS_TRUNCATED``.
-* Otherwise the bearer's partition receives one ACK command, one NACK command for each complete NACK field in order, and one END command. The END command has its error bit set when the PDU ended inside a field, or while E1 called for another NACK. Such a PDU is counted in ``STATUS_TRUNCATED``. The fields before the cut take effect.
+* Otherwise the bearer's partition receives one ACK command, one NACK command for each complete NACK field in order, and one END command. The END command has its error bit set when the PDU ended inside a field, before the E1 bit that follows the ACK_SN, or while E1 called for another NACK. Such a PDU is counted in ``STATUS_TRUNCATED``. The fields before the cut take effect.
 
 The parser sends at most one command a cycle over all bearers.
 
@@ -399,7 +399,7 @@ Retransmission descriptor
    * - 70
      - Poll
    * - 71
-     - Segment, 1 unless the descriptor covers the whole PDU
+     - Segment, 0 for a whole-PDU descriptor
    * - 92:72
      - Reserved, 0
    * - 95:93
@@ -446,13 +446,13 @@ After clipping, each SN is taken in increasing order. Its byte range is:
 * byte 0 to SOend for its last SN, when the range has more than one SN,
 * SOstart to SOend for a single SN.
 
-A range whose SOstart is above its SOend, whose SOstart is not below the PDU length, or whose SOend is neither 0xFFFF nor below the length, is taken as the whole PDU and counted in ``SEGMENT_WHOLE``. A range from byte 0 to the end of the PDU is a whole-PDU range.
+A range whose SOstart is above its SOend, whose SOstart is not below the PDU length, or whose SOend is neither 0xFFFF nor below the length, is taken as the whole PDU and counted in ``SEGMENT_WHOLE``. The range of an acknowledged SN is not checked, and ``SEGMENT_WHOLE`` does not count it. A range from byte 0 to the end of the PDU is a whole-PDU range. Only an SOend of 0xFFFF marks the end of the PDU, so a range from byte 0 to the length - 1 is a segment range and gives a segment descriptor.
 
 An SN is pending while a descriptor that carries it has been written to the queue and the partition has not yet seen its ``retx_done``. For each SN:
 
 #. An acknowledged SN is left unchanged, and the NACK is counted in ``NACK_STALE``.
 #. An SN that is not pending is set to NACKed, and a descriptor for its byte range is queued. Its retransmission count is raised by one, except for a segment NACK of the SN that the previous NACK of the same STATUS ended on, so the count of an SN rises at most once in one STATUS, as TS 38.322 clause 5.3.2 requires. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
-#. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending descriptor of that SN, whole or segment, covers it, and the count is not raised.
+#. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending descriptor of that SN, whole or segment, covers it, and the count is not raised. When the hole table is full, a segment range that no pending descriptor covers queues nothing and is counted in ``HOLE_FULL``.
 
 A ``retx_done`` pulse that reaches the partition no later than the cycle after a NACK command is accepted at ``nack_ready`` is seen by every SN of that NACK. Whether a later pulse is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes. For a segment range there is a third outcome. When the pulse completes the SN's only pending descriptor, a segment one, and the hole table has no other free entry, the range can be taken as the whole PDU and counted in ``HOLE_FULL``, because the entry that the pulse frees is not yet free for it.
 
@@ -468,7 +468,7 @@ After a good ACK_SN, every SN from TX_Next_Ack to ACK_SN - 1 that this STATUS do
 Poll
 ~~~~
 
-Each accepted notification adds one to a PDU counter and its length to a byte counter. ``pdu_poll`` is set when the PDU counter reaches ``POLL_PDU`` or the byte counter reaches 1,024 times ``POLL_BYTE`` (a threshold of 0 never triggers), and when the poll timer expires. When a notification with the poll bit is accepted, both counters and ``pdu_poll`` are cleared, its SN becomes POLL_SN, and the poll timer starts with ``T_POLL_RETRANSMIT`` ticks.
+Each notification taken into the window adds one to a PDU counter and its length to a byte counter. ``pdu_poll`` is set when the PDU counter reaches ``POLL_PDU`` or the byte counter reaches 1,024 times ``POLL_BYTE`` (a threshold of 0 never triggers), and when the poll timer expires. ``pdu_poll`` follows with the same delays as ``pdu_full``, two cycles at the partition and four at the top. When a notification with the poll bit is taken into the window, both counters and ``pdu_poll`` are cleared, its SN becomes POLL_SN, and the poll timer starts with ``T_POLL_RETRANSMIT`` ticks.
 
 When the timer expires, ``POLL_EXPIRED`` is counted and ``pdu_poll`` is set. When TX_Next - 1 is in the window, sent or NACKed, and not pending, it is then handled as a whole-PDU NACK whose descriptor has the poll bit set, and the timer restarts in the cycle after that NACK is handled. The retransmitted SN is TX_Next - 1 as it stands when the NACK enters the update pipeline, and it becomes POLL_SN when the timer restarts. A notification with the poll bit accepted in or after the cycle in which the NACK enters the pipeline has a higher SN, which stays POLL_SN. When the retransmission is not handled as a NACK, the timer stays stopped until the next poll.
 
@@ -479,7 +479,7 @@ Latency and rates
 
 A NACK accepted at a partition input reaches ``retx_valid`` within seven cycles when the queue is empty and ``retx_ready`` is high. A partition handles one NACKed SN and releases one SN per cycle on the sustained workload below. NACKs whose SNs all fall in one window bank are handled at one every two cycles. The bank of an SN is SN[2:0] xor SN[5:3] xor SN[8:6], so strides of 8 and 64 spread over all eight banks.
 
-``nack_ready`` falls while the queue and the write buffer cannot take the SNs that are already accepted. ``retx_ready`` low for any time loses and duplicates no descriptor.
+``nack_ready`` falls while the queue and the write buffer cannot take the SNs that are already accepted. ``retx_ready`` low for any time loses and duplicates no descriptor. Beyond these rates, the time from an ACK to its releases and to the move of TX_Next_Ack over acknowledged SNs is free.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -491,7 +491,7 @@ At the top, the same pattern runs on all eight bearers, with the STATUS PDUs of 
 Registers
 ---------
 
-The registers are reached over the register ring. Each is 16 bits wide. Reserved addresses read 0 and ignore writes. A counter counts up, wraps at 65,536 and is cleared by a write of any value. When a write and an increment of one counter fall in the same cycle, the write wins.
+The registers are reached over the register ring. Each is 16 bits wide. Reserved addresses read 0 and ignore writes, and so do the bits that a register does not define, except bits 15:8 of the top's ``SN_LENGTH``, which are kept and read back and have no effect. A counter counts up, wraps at 65,536 and is cleared by a write of any value. When a write and an increment of one counter fall in the same cycle, the write wins.
 
 Top registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +572,7 @@ These are the registers at ``cfg_addr`` of each partition. A read answers on ``c
      - ``MAX_RETX``
      - RW
      - 8
-     - Retransmission count that is reported, bits 5:0
+     - Retransmission count that is reported, bits 5:0. The count is 1 after the first retransmission, so ``MAX_RETX`` set to maxRetxThreshold + 1 gives the report of TS 38.322 clause 5.3.2, where RETX_COUNT is 0 after the first retransmission
    * - 0x08
      - ``TX_NEXT_ACK_LOW``
      - RO
@@ -587,7 +587,7 @@ These are the registers at ``cfg_addr`` of each partition. A read answers on ``c
      - ``TX_NEXT_LOW``
      - RO
      - 0
-     - TX_Next bits 15:0
+     - TX_Next bits 15:0. A notification counts in TX_Next from the second cycle after its acceptance at ``pdu_ready``
    * - 0x0B
      - ``TX_NEXT_HIGH``
      - RO
@@ -627,7 +627,7 @@ These are the registers at ``cfg_addr`` of each partition. A read answers on ``c
      - ``HOLE_FULL``
      - counter
      - 0
-     - Segment ranges taken whole for a full hole table
+     - Segment ranges taken whole, or dropped for a pending SN, for a full hole table
    * - 0x16
      - ``PDU_DROPPED``
      - counter
@@ -695,7 +695,7 @@ The ring is a chain of nodes that passes 16-bit words. A frame is three consecut
      - 15:0
      - Write data, or 0 in a read request. Read data, or the write data, in a response
 
-Each word that is not part of a request to this node leaves on ``ring_out`` with its valid and start-of-frame bits, one ``ring_clk`` cycle after it arrives, or up to three cycles after it when a response frame was leaving as it arrived. A request to this node (header bit 15 is 0 and the node is 0x01) is taken off the ring and answered by a response frame with bit 15 set, the write bit and address copied, and the read data or the write data. The response leaves in the first cycle in which no frame is passing through, and does not break a passing frame. A request to a target above 8, or to a partition address above 0x1B, is answered with the error bit set and data 0.
+Each word that is not part of a request to this node leaves on ``ring_out`` with its valid and start-of-frame bits, one ``ring_clk`` cycle after it arrives, or up to three cycles after it when a response frame was leaving as it arrived. A request to this node (header bit 15 is 0 and the node is 0x01) is taken off the ring and answered by a response frame with bit 15 set, the node, the write bit and the address copied, and the read data or the write data. The response leaves in the first cycle in which no frame is passing through, and does not break a passing frame. A request to a target above 8, or to a partition address above 0x1B, is answered with the error bit set and data 0.
 
 The ring master keeps at most one request to this node outstanding. A request that arrives while an earlier one is still being handled is discarded, and nothing answers it.
 
@@ -712,11 +712,11 @@ Resets
    * - ``rst_n`` alone
      - Every window is emptied, TX_Next_Ack and TX_Next are 0, the queues, counters and registers return to their reset values, and partial STATUS PDUs are forgotten. A ring request in progress, or one that reaches the node until two to three ``ring_clk`` cycles after ``rst_n`` rises, is answered with the error bit set and data 0, unless the core finished it before the reset reached it, in which case it is answered normally with its own data. A write in it may or may not have taken effect.
    * - ``ring_rst_n`` alone
-     - The ring node forgets any frame in progress and sends nothing. A request already passed to the core completes there, and its response is not sent. Core registers keep their values.
+     - The ring node forgets any frame in progress and sends nothing from the fourth ``ring_clk`` edge after ``ring_rst_n`` falls. A request already passed to the core completes there, and its response is not sent. Core registers keep their values.
    * - Both
      - Both of the above.
 
-While a domain is in reset, every valid and ready output of that domain is low and no transfer is accepted. Outputs start again at most 16 cycles of their clock after the reset is released. The partition registers ``rst_n`` before use, so its outputs are low from the second edge after ``rst_n`` falls until at most 16 cycles after it rises. A partition's ``rst_n`` must be low for at least two cycles.
+The valid and ready outputs of each domain (``status_tready``, ``pdu_ready``, ``retx_valid`` and ``rel_valid`` on ``clk``, ``ring_out_valid`` on ``ring_clk``) are low from the fourth edge of its clock after its reset pin falls, and no transfer is accepted from then until the reset is released. A transfer accepted at an earlier edge is lost to the reset, and a response frame still leaving ``ring_out`` at the fourth ``ring_clk`` edge is cut short. Outputs start again at most 16 cycles of their clock after the reset is released. The partition registers ``rst_n`` before use, so its outputs are low from the second edge after ``rst_n`` falls until at most 16 cycles after it rises. A partition's ``rst_n`` must be low for at least two cycles.
 
 Order where requests meet
 -------------------------

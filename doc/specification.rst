@@ -284,7 +284,7 @@ The PDK ships no usable simulation model for either macro. Its single-port model
 Resets and crossings
 --------------------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized by ``sync_2ff`` in its own domain. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. ``reset_pipe`` carries the core reset to the partitions' ``rst_n`` through two register stages, the second at each partition column, and each partition registers it once more before use. The window banks are not cleared. A core reset sets TX_Next_Ack, TX_Next, W and D to 0, and the window checks keep the old contents from being read.
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized by ``sync_2ff`` in its own domain. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. ``reset_pipe`` carries the core reset to the partitions' ``rst_n`` through two register stages, the second a single register that drives ``rst_n`` of all eight partitions, and each partition registers it once more before use. The window banks are not cleared. A core reset sets TX_Next_Ack, TX_Next, W and D to 0, and the window checks keep the old contents from being read.
 
 A reset must stay asserted at the pin until each of its effects is in place, including the clearing of its side of the crossing in the other domain. The minimum lengths below sum the steps in series. This is pessimistic, because the synchronizer into the other domain is fed from the pin and runs in parallel with the steps before it.
 
