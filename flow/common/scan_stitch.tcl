@@ -158,7 +158,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lassign $flop clock x y inst
     if {$previous ne "" && [lindex $previous 0] ne $clock} {
       # The lockup latch is open while the launching clock is low, so the next clock captures the
-      # bit that the previous clock launched, whatever the skew between the two.
+      # bit that the previous clock launched while the two edges stay within about half a shift
+      # period of each other.
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_${index}_$position"]
       [$latch findITerm CLK] connect [[[lindex $previous 3] findITerm CLK] getNet]
       [$latch findITerm D] connect $net

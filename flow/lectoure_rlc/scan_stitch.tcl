@@ -227,7 +227,8 @@ proc stitch_segment {segment index} {
   foreach flop $segment {
     lassign $flop flop_clock x y inst
     if {$flop_clock ne $clock} {
-      # the lockup latch is open while the launching clock is low, whatever the skew between the clocks
+      # The lockup latch is open while the launching clock is low, so the capturing clock takes the
+      # right bit while the two edges stay within about half a shift period of each other.
       lassign [lockup $block $latch_master $clock_net $net "scan_lockup_${index}_$lockups"] latch net
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
