@@ -92,6 +92,11 @@ integration-tables:
 	      > $(INTEGRATION_OUT)/timing/ports_$${mode}_$$corner.log 2>&1 || { tail -5 $(INTEGRATION_OUT)/timing/ports_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
+	for corner in slow fast; do \
+	  $(INTEGRATION_SESSION) CORNER=$$corner OUT=$(abspath $(INTEGRATION_OUT))/timing/lockup_$$corner.tsv \
+	    $(OPENROAD) -no_init -no_splash -threads $(INTEGRATION_THREADS) -exit scripts/handoff/lockup_slacks.tcl \
+	    > $(INTEGRATION_OUT)/timing/lockup_$$corner.log 2>&1 || { tail -5 $(INTEGRATION_OUT)/timing/lockup_$$corner.log; exit 1; }; \
+	done
 	for corner in slow typical fast; do \
 	  for level in rlc_window lectoure_rlc flat; do \
 	    tool=$(OPENROAD); [ $$level = flat ] && tool=sta; \
@@ -204,7 +209,7 @@ ownchecks:
 	scripts/ownchecks.sh
 
 # rlc_window of the working tree against the RTL of LOCKSTEP_BASE, port by port in every cycle
-LOCKSTEP_BASE ?= 5c5a7e2
+LOCKSTEP_BASE ?= 39364b6
 
 .PHONY: lockstep lockstep-selftest
 

@@ -1154,7 +1154,8 @@ ruleset mac: boolean; done: boolean; take: boolean do
     walk_start := d1_process & d1_ack & ack_good;
     status_end := d1_process & d1_end & status = ST_OPEN;
     end_limit_valid := status_end & d1.cut;
-    range_take := d1_process & nack_keep & range_room;
+    -- a segment repeat below named_end offers no range, as in the RTL
+    range_take := d1_process & nack_keep & !last_named & range_room;
 
     undefine limit_pos;
     if end_limit_valid then

@@ -384,3 +384,5 @@ A kept NACK whose last SN lies below ``named_end`` now offers no range (``update
    * - Locked benches of both levels (``signoff run --only lock,design,bench``)
      - pass
      - pass, 15 and 16 items, with the same figures
+
+``make lockstep`` against ``5c5a7e2``, the RTL that the last comparison had used, found a first mismatch in 13 of its 33 runs, all of them ``traffic`` runs, which send segment repeats: ``retx_data``, ``rel_valid`` or ``nack_ready`` differ from cycle 251 (Verilator, seed 3) to cycle 48,010 (Icarus, seed 1). The ``uniform`` and ``steered`` runs passed. A copy of the new RTL that prints every kept NACK below ``named_end`` put the first such NACK before the first mismatch in each of the four Verilator seeds (cycle 245 against 251 in seed 3, 347 against 8,082 in seed 1), as expected from a walk that no longer spends a cycle on each stale range. The comparison stops at a first mismatch, so it does not show the two forms equal after it. The benches with the reference model pass on the new form. ``LOCKSTEP_BASE`` now defaults to ``39364b6``, so that later changes are compared against the repaired RTL.

@@ -144,6 +144,36 @@ def read_port_session(path):
     return worst, ports
 
 
+def read_lockup_session(path):
+    transfers = {}
+    for row in read_session(path)[1:-1]:
+        if row[0] == "transfer" and len(row) == 7 and row[4] in ("hold", "setup"):
+            if row[2] == row[3]:
+                raise TableError(f"{row[1]} in {path} launches and captures on {row[2]}")
+            transfers[(row[1], row[4])] = {"launch": row[2], "capture": row[3], "slack": float(row[5]), "to": row[6]}
+        else:
+            raise TableError(f"unparsed line in {path}: {row}")
+    if not transfers:
+        raise TableError(f"no lockup transfer in {path}")
+    return transfers
+
+
+def lockup_tolerance(sessions):
+    # ring_clk later than clk eats the hold of a transfer into ring_clk and the setup of one out of it
+    late = []
+    early = []
+    for transfers in sessions.values():
+        for (latch, side), entry in transfers.items():
+            into_ring = entry["capture"] == "ring_clk"
+            if (side == "hold") == into_ring:
+                late.append(entry["slack"])
+            else:
+                early.append(entry["slack"])
+    if not late or not early:
+        raise TableError("the lockup transfers do not cover both directions")
+    return min(late), min(early)
+
+
 def read_clock_session(path):
     found = {"mean_sdc": {}, "middle": {}, "late": {}, "partition_pin": {}}
     for row in read_session(path)[1:-1]:
@@ -733,6 +763,19 @@ def main():
                           ["Chain", "One partition", "Eight partitions", "Top, clk", "Top, ring_clk", "Total", "Lockup latches"],
                           scan_rows, [10, 14, 15, 14, 15, 14, 18], note))
 
+    lockups = {tag: read_lockup_session(f"{timing}/lockup_{corner}.tsv") for corner, tag in CORNERS if tag != "TT"}
+    latches = sorted({latch for transfers in lockups.values() for latch, side in transfers})
+    lockup_rows = []
+    for latch in latches:
+        entry = lockups["SS"][(latch, "hold")]
+        lockup_rows.append([literal(latch), f"{literal(entry['launch'])} to {literal(entry['capture'])}",
+                            literal(entry["to"].split("$")[0])]
+                           + [signed(lockups[tag][(latch, side)]["slack"]) for side in ("hold", "setup") for tag in ("SS", "FF")])
+    out.append(list_table(f"Lockup transfers of chain 0 in {literal('shift')} (ps), setup against the 10 ns shift period, {run}",
+                          ["Latch", "Clocks", "Capture pin", "Hold, SS", "Hold, FF", "Setup, SS", "Setup, FF"],
+                          lockup_rows, [18, 16, 22, 11, 11, 11, 11], note))
+    late, early = lockup_tolerance(lockups)
+
     def slack_item(report, name):
         slack, start, end = item_slack(report, "slack", name)
         return slack, start, end
@@ -748,6 +791,8 @@ def main():
         [f"Top, {literal('shift')} mode, worst scan input setup at SS (each port searched on its own)",
          f"{signed(input_setup[0])} ({literal(input_setup[1])})"],
         [f"Top sign-off, {literal('shift')} mode, hold at FF", f"{signed(shift_hold[0])} ({literal(shift_hold[1].split('$')[0])} to {literal(shift_hold[2].split('$')[0])})"],
+        [f"Skew between the rising edges of {literal('ring_clk')} and {literal('clk')} at the pins that chain 0 tolerates (worst lockup transfer above, SS and FF)",
+         f"{literal('ring_clk')} up to {number(late)} later or {number(early)} earlier"],
         [f"Partition sign-off, {literal('shift')} mode, setup at SS and hold at FF",
          f"{signed(figure(partition_report, 'setup_slack_shift_SS_ns') * 1000)} and {signed(figure(partition_report, 'hold_slack_shift_FF_ns') * 1000)}"],
         [f"Flat timing across the hierarchy, {literal('shift')} mode, setup (own checks, {literal('scripts/flat_timing.sh')})",

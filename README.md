@@ -157,7 +157,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make lectoure_rlc-power-sources` | Writes the top's `[power]` sources from its floorplan into `signoff/lectoure_rlc.toml`, to be committed (`make signoff` fails where they differ from the layout) |
 | `make area-report` | Cells, flip-flops, buffers and area by unit and by register, from a flat and a hierarchical synthesis of both levels, in `build/area/` |
 | `make area-power` | Power by unit from a finished sign-off run's netlist, parasitics and workload activity, in `build/area/` |
-| `make lockstep` | The partition of the working tree against the RTL of `LOCKSTEP_BASE` (default `5c5a7e2`), every output port in every cycle, in Verilator and Icarus; `make lockstep-selftest` shows it failing on an inverted select (outside CI) |
+| `make lockstep` | The partition of the working tree against the RTL of `LOCKSTEP_BASE` (default `39364b6`), every output port in every cycle, in Verilator and Icarus; `make lockstep-selftest` shows it failing on an inverted select (outside CI) |
 | `make checkers` | Checkers bound into every `window_store` in both benches' 24 Verilator runs: no write-buffer entry has two writers, the credit count balances the 14 entries in every cycle, and every NACK and walker read returns the newest value of its index (`scripts/checkers/`, in CI, not counted at a release) |
 | `make checkers-selftest` | Plants one fault for each checker in a copy of the RTL and passes only when each checker reports it (in CI) |
 | `make store-proof` | SymbiYosys proof on `window_store` under its callers' credit and index rules that no write-buffer entry has two writers in one cycle, with the credit balance and one entry per index (in CI) |
