@@ -699,7 +699,7 @@ At a window of two SNs the state space of the pipeline model passes 40 million s
 
 Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
 
-The table gives ``make model`` on the model of commit ``b5bd9fc``, whose write-buffer credits return at the edge of the write, with one thread and a limit of 300 s for each run. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
+The table gives ``make model`` on the model of commit ``41e6f59``, whose write-buffer credits return at the edge of the write and whose segment repeats below ``named_end`` offer no range, with one thread and a limit of 300 s for each run. The runs without segments reach the same states as the model of commit ``b5bd9fc``, before that range rule. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
 
 .. list-table::
    :header-rows: 1
@@ -713,27 +713,27 @@ The table gives ``make model`` on the model of commit ``b5bd9fc``, whose write-b
    * - ``arq_messages``
      - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
      - whole
-     - 7,226,496 states, 98 s
+     - 7,226,496 states, 94 s
      - pass
    * - ``update_pipe``
      - Whole-PDU NACKs and runs of two SNs, notifications at any time, COUNT_MAX 1
      - 31
-     - 3,392,601 states, 61 s
+     - 3,392,601 states, 58 s
      - pass
    * - ``update_pipe.segments``
      - Whole-PDU and segment NACKs of single SNs, hole table 1
      - 27
-     - 3,317,650 states, 69 s
+     - 3,268,741 states, 65 s
      - pass
    * - ``update_pipe.holes2``
      - As segments, hole table 2
      - 26
-     - 4,235,507 states, 88 s
+     - 4,150,963 states, 80 s
      - pass
    * - ``update_pipe.options``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, scrub, poll injection, END error bit, COUNT_MAX 1
      - 19
-     - 8,128,811 states, 102 s
+     - 8,128,811 states, 101 s
      - pass
    * - ``update_pipe.drain``
      - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
@@ -748,12 +748,12 @@ The table gives ``make model`` on the model of commit ``b5bd9fc``, whose write-b
    * - ``update_pipe.freed``
      - Whole-PDU and segment NACKs of single SNs, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 39
-     - 7,817,567 states, 168 s
+     - 7,585,813 states, 157 s
      - pass
    * - ``update_pipe.repeat``
      - As freed, with NACKs also one below the window and at ACK_SN
      - 36
-     - 7,088,988 states, 148 s
+     - 6,888,442 states, 143 s
      - pass
 
 A copy of the ``options`` run with added error statements, outside ``make model``, shows how far depth 19 reaches on the poll path. The copies are not kept in the repository. The first trace to each point has the length given below, in rules, with the clock cycle that reaches the point counted.
