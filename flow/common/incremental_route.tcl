@@ -33,7 +33,11 @@ proc incremental_detail_args {report} {
 # round. The nets on each named pin's cell then lose their wires as
 # well and the router runs again, at most three times in all.
 # A run that ends with violations left in its report is treated the same way: the nets named in
-# them lose their wires and the router runs again.
+# them lose their wires and the router runs again. The incremental router can also leave the same
+# violations on every run, against the rails and beside wires that it did not move: after the range
+# queue change the partition kept 75 of them through two runs. A second run with violations left
+# therefore routes every signal net again from its guides, as the routing stage did, and a third
+# one stops the stage.
 proc route_repair_violations {block report} {
   if {![file exists $report]} {
     error "route_repair: the router wrote no report $report"
@@ -54,6 +58,7 @@ proc route_repair_violations {block report} {
 
 proc route_repair_detailed {block detail_args} {
   set report [lindex $detail_args [expr {[lsearch $detail_args -output_drc] + 1}]]
+  set violation_runs 0
   for {set attempt 0} {1} {incr attempt} {
     file delete -force $report
     utl::teeStringBegin
@@ -64,8 +69,20 @@ proc route_repair_detailed {block detail_args} {
       if {[dict size $nets] == 0} {
         return
       }
-      if {$attempt >= 3} {
+      incr violation_runs
+      if {$violation_runs >= 3} {
         error "route_repair: [dict size $nets] nets still have routing violations after [expr {$attempt + 1}] runs of the router"
+      }
+      if {$violation_runs == 2} {
+        set all 0
+        foreach net [$block getNets] {
+          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr all
+          }
+        }
+        puts "route_repair: violations left again on [dict size $nets] nets, all $all routed signal nets routed again"
+        continue
       }
       dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
