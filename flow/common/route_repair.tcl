@@ -70,13 +70,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set extracted 0
 
-  # repair
+  # Repair only what misses its aim. A pass whose aim is already met would still change cells:
+  # after the range queue change the partition met its hold aim (8.2 ps) in the first round and
+  # missed only setup (-4.2 ps), yet the passes inserted 70 hold buffers and more for slew margin,
+  # and both the incremental and the full routing then kept the same 75 violations.
   remove_fillers
   set before [net_terminals $block]
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-  repair_timing -setup -setup_margin [expr {$setup_aim + 5}] -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if {$slew > 0 || $cap > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  }
+  if {$setup < $setup_aim} {
+    repair_timing -setup -setup_margin [expr {$setup_aim + 5}] -repair_tns 100 -verbose
+  }
+  if {$hold < $hold_aim} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
   detailed_placement
   check_placement
 
