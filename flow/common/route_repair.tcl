@@ -70,19 +70,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set extracted 0
 
-  # Repair only what misses its aim. A pass whose aim is already met would still change cells:
-  # after the range queue change the partition met its hold aim (8.2 ps) in the first round and
-  # missed only setup (-4.2 ps), yet the passes inserted 70 hold buffers and more for slew margin,
-  # and both the incremental and the full routing then kept the same 75 violations.
+  # The hold pass runs only when hold misses its aim. After the range queue change the partition met
+  # its hold aim (8.2 ps) in the first round and missed only setup (-4.2 ps), and a hold pass at the
+  # flow's margin still inserted 70 buffers, beside which the router then kept its violations. The
+  # design pass stays ahead of the setup pass, which stopped with RSZ-0074 on a global route
+  # without it.
   remove_fillers
   set before [net_terminals $block]
   global_route -start_incremental
-  if {$slew > 0 || $cap > 0} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-  }
-  if {$setup < $setup_aim} {
-    repair_timing -setup -setup_margin [expr {$setup_aim + 5}] -repair_tns 100 -verbose
-  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin [expr {$setup_aim + 5}] -repair_tns 100 -verbose
   if {$hold < $hold_aim} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
