@@ -12,19 +12,21 @@ read_db [need_file $run/layout/final.odb]
 read_timing $run/parasitics/$tag.spef $constraints/$top.shift.sdc
 
 proc capture_clock {pin} {
-  set flop [file dirname [get_full_name $pin]]
-  set clocks [get_property [get_pins $flop/CLK] clocks]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+  set clocks [get_property $clock_pin clocks]
   if {[llength $clocks] != 1} {
-    fail "$flop/CLK has [llength $clocks] clocks"
+    fail "[get_full_name $pin] is captured by [llength $clocks] clocks"
   }
   return [get_full_name $clocks]
 }
 
+# The path objects go stale at the next search, so slack and endpoint are read out at once.
 proc worst_through {pin side} {
   set worst ""
   foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 10] {
-    if {$worst eq "" || [$path slack] < [$worst slack]} {
-      set worst $path
+    set slack [$path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [$path pin]]
     }
   }
   return $worst
@@ -44,12 +46,13 @@ foreach latch $latches {
   if {[llength $clocks] != 1} {
     fail "$name/CLK has [llength $clocks] clocks"
   }
-  set path [worst_through [get_pins $name/Q] min]
-  if {$path eq ""} {
+  set worst [worst_through [get_pins $name/Q] min]
+  if {$worst eq ""} {
     fail "no hold path through $name/Q"
   }
+  lassign $worst slack endpoint
   puts $record [format "transfer\t%s\t%s\t%s\thold\t%.3f\t%s" $name [get_full_name $clocks] \
-    [capture_clock [$path pin]] [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+    [capture_clock $endpoint] [expr {$slack * 1e12}] [get_full_name $endpoint]]
 }
 
 # Setup against the shift period: the bound of one core period between the clocks is taken off, so
@@ -58,13 +61,14 @@ unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks ring_clk]
 unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks clk]
 foreach latch $latches {
   set name [get_full_name $latch]
-  set path [worst_through [get_pins $name/Q] max]
-  if {$path eq ""} {
+  set worst [worst_through [get_pins $name/Q] max]
+  if {$worst eq ""} {
     fail "no setup path through $name/Q"
   }
+  lassign $worst slack endpoint
   puts $record [format "transfer\t%s\t%s\t%s\tsetup\t%.3f\t%s" $name \
-    [get_full_name [get_property [get_pins $name/CLK] clocks]] [capture_clock [$path pin]] \
-    [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+    [get_full_name [get_property [get_pins $name/CLK] clocks]] [capture_clock $endpoint] \
+    [expr {$slack * 1e12}] [get_full_name $endpoint]]
 }
 puts $record "end\t[llength $latches]"
 close $record
