@@ -486,3 +486,53 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,732
      - Clock tree of release 2.1
+   * - release 2.1 run 5 at ``6d0443f``, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone (8 threads)
+     - rlc_window
+     - route repair, stopped with 55 nets left with violations after four router runs
+     - -4.2 (route repair, first round)
+     - not read
+     - +8.2 (route repair, FF)
+     - 0
+     - 75
+     - not read
+     - Range queue repair and shift hold of release 2.1
+   * - run 5 taken on in its build at ``8de1b6c``
+     - rlc_window
+     - route repair, stopped again after a full route of every signal net kept the same 75 violations
+     - -4.2 (route repair, first round)
+     - not read
+     - +8.2 (route repair, FF)
+     - 0
+     - 75
+     - not read
+     - Range queue repair and shift hold of release 2.1
+   * - run 5 taken on at ``ca5b9f5``
+     - rlc_window
+     - route repair, stopped with RSZ-0074 in the setup pass
+     - -4.2 (route repair, first round)
+     - not read
+     - +8.2 (route repair, FF)
+     - 0
+     - not run
+     - not read
+     - Range queue repair and shift hold of release 2.1
+   * - run 5 taken on at ``f32f870``
+     - rlc_window
+     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too)
+     - +11.1 (sign-off)
+     - 0 (sign-off)
+     - +16.5 (sign-off, FF)
+     - 0
+     - 0
+     - 5,428
+     - Range queue repair and shift hold of release 2.1
+   * - the same run
+     - lectoure_rlc
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +56.5 (sign-off)
+     - 0 (sign-off)
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 3,755
+     - Range queue repair and shift hold of release 2.1

@@ -12,28 +12,26 @@ Release 2.1 is to build the partition's clock tree for its register clock gates.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
-**Release 2.1's run at commit `1061e11`** (run 4, one `make signoff SIGNOFF_RECORD=--record` from a clean clone with an empty `build/`, 8 threads) gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`; the run took 12,327 s and exited 2 on the own checks. The own checks passed 8 of 10 and failed two, which stand in `signoff/pending` with their figures: the skew across the block, 87.8 ps against 75 ps, and flat hold in shift mode at FF, -6.4 ps at one input of the top. Both come from the top's own tree along its spine, which this release did not change (run record Clock tree of release 2.1, section Layout runs of release 2.1). `signoff run --release` at `rlc_window` on the same build gave SIGNOFF PASS (29 checks passed). Release 2.1 is therefore not signed off: no `--release` run of the top and no hand-off of it were made, and the integration notes keep release 2.0's tables.
+**Release 2.1's run 5, at commit `f32f870`,** also carries two repairs (run record Range queue repair and shift hold of release 2.1). A partition stopped for good on a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS, because each repeat took an entry of the walker's range queue. A segment repeat below the ranges already queued now offers no range, and the extra partition bench's `repeats` run fails before the change and passes after it. The hold checks between `clk` and `ring_clk` are now cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and the chain tolerates `ring_clk` up to 5.04 ns later or 4.54 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl` on run 5's build). Run 5 began as one `make signoff SIGNOFF_RECORD=--record` from a clean clone at `6d0443f` with an empty `build/`, on 8 threads. It stopped twice in the partition's route repair, and after each fix of that stage it was taken on in the same build, where `make` redid the route repair and every later stage. The sources of the earlier stages are the same at `f32f870`. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. `signoff run --release` on the same build gave SIGNOFF PASS at `rlc_window` (29 checks passed). The own checks passed 10 of 10, so `signoff/pending` is empty. The top's `--release` run, the hand-off of release 2.1 and its integration tables were not made at this commit, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables.
 
-| Target | Run 4 (release 2.0) | Goal | Met |
+| Target | Run 5 (run 4, release 2.0) | Goal | Met |
 |---|---|---|---|
-| Skew inside a partition at SS (`scripts/clock_insertion.tcl`) | 23.5 ps (59.2) | 40 ps | yes |
-| Skew across the block at SS (same script, flat) | 87.8 ps (83.2) | 75 ps | no |
-| Partition clock slew at TT (sign-off) | 22.6 ps (47.0) | 30 ps | yes |
-| Hold buffers in the routed partition (`scripts/hold_buffers.tcl`) | 3,737 (4,679) | 4,177 | yes |
-| Partition cell area (sign-off) | 5,375.4 um2 (5,491.8) | 5,465 um2 | yes |
-| Partition power on the workload (sign-off) | 18.842 mW (18.9688) | 18.9688 mW | yes |
-| Top power on the workload (sign-off) | 160.909 mW (161.9004) | 161.9004 mW | yes |
-| Latest register clock in the partition at SS | 296.1 ps (286.0) | 350 ps | yes |
-| Partition setup at SS, hold at FF (sign-off) | +30.1 ps, +9.6 ps (+23.4, +12.2) | 0 ps | yes |
-| Top setup at SS, hold at FF (sign-off) | +59.3 ps, +6.3 ps (+59.5, +19.4) | 0 ps | yes |
-| Flat timing, worst hold (`scripts/flat_timing.sh`) | -6.4 ps in shift at FF (+12.6) | 0 ps | no |
-| Synthesis cells, die areas | unchanged from release 2.0 | goals | yes |
+| Skew inside a partition at SS (`scripts/clock_insertion.tcl`) | 21.5 ps (23.5, 59.2) | 40 ps | yes |
+| Skew across the block at SS (same script, flat) | 67.2 ps (87.8, 83.2) | 75 ps | yes |
+| Partition clock slew at TT (sign-off) | 22.1 ps (22.6, 47.0) | 30 ps | yes |
+| Hold buffers in the routed partition (`scripts/hold_buffers.tcl`) | 3,743 (3,737, 4,679) | 4,177 | yes |
+| Partition cell area (sign-off) | 5,427.9 um2 (5,375.4, 5,491.8) | 5,465 um2 | yes |
+| Partition power on the workload (sign-off) | 18.92 mW (18.842, 18.9688) | 18.9688 mW | yes |
+| Top power on the workload (sign-off) | 161.510 mW (160.909, 161.9004) | 161.9004 mW | yes |
+| Latest register clock in the partition at SS | 290.7 ps (296.1, 286.0) | 350 ps | yes |
+| Partition setup at SS, hold at FF (sign-off) | +11.1 ps, +16.5 ps (+30.1, +9.6) | 0 ps | yes |
+| Top setup at SS, hold at FF (sign-off) | +56.5 ps, +8.8 ps (+59.3, +6.3) | 0 ps | yes |
+| Flat timing, worst hold (`scripts/flat_timing.sh`) | +2.6 ps in shift at FF (-6.4, +12.6) | 0 ps | yes |
+| Synthesis cells of a partition | 34,857 (34,478) | 35,000 | yes |
 
-The partition's route repair (`flow/common/route_repair.tcl`) balances the gates' groups by flavour after each round's extraction: in run 4 it took the extracted skew from 51.1 to 24.4 ps (with the constraints' 5% late derate) in 237 swaps, and then met setup (+30.1 ps) and hold (+9.6 ps) after one round of repair. The top's slew stage after routing (`flow/common/slew_swap.tcl`) put one buffer halfway along a 128 um net whose register input a faster driver flavour left at 323.6 ps, and routed it again incrementally with no violation.
+The skew across the block and the flat shift hold, which run 4 missed, are met in run 5 without a change to the top's tree. The partition of run 5 is a new layout whose registers' mean arrival is 270.9 ps at SS (277.4 ps in run 4), and the top's tree was built again against it. The flat shift hold at FF keeps only 2.6 ps, so it rests on this layout. The partition's route repair balanced the gates' groups from 52.6 to 22.0 ps of extracted skew in 494 swaps, and took three rounds: setup, then hold and setup, each routed again incrementally with no violation.
 
-Earlier runs of release 2.1: run 1 (`739794f`) stopped in the partition's route repair at DRT-1231, after which the route repair aims at 5 ps of hold and routes again the nets at such a pin. Run 2 (run 1's build from its routed partition, `ead1ea4`) met every partition target but the skew (47.9 ps), since the gated groups, balanced on placement parasitics, spread once routed. Run 3 (`89d94fa`, clean clone) gave SIGNOFF PASS at the partition with the flavour balance and stopped at the top's slew stage, which the buffer now mends.
-
-What is open in release 2.1: the skew across the block and the flat shift hold, both of the top's spine tree, the next step being a tree along the spine balanced after routing as the partition's is; then the `--release` runs, the hand-off, the integration notes and the README's release statement at a commit that passes all of it.
+Earlier runs of release 2.1: run 1 (`739794f`) stopped in the partition's route repair at DRT-1231, after which the route repair aims at 5 ps of hold and routes again the nets at such a pin. Run 2 (run 1's build from its routed partition, `ead1ea4`) met every partition target but the skew (47.9 ps), since the gated groups, balanced on placement parasitics, spread once routed. Run 3 (`89d94fa`, clean clone) gave SIGNOFF PASS at the partition with the flavour balance and stopped at the top's slew stage, which a buffer halfway along the net now mends. Run 4 (`1061e11`, clean clone) gave SIGNOFF PASS at both levels and missed the skew across the block (87.8 ps) and the flat shift hold (-6.4 ps), both in the own checks (run record Clock tree of release 2.1, section Layout runs of release 2.1).
 
 ## Release 2.0
 
@@ -112,6 +110,11 @@ Every figure is from the release run of release 2.0: `make signoff SIGNOFF_RECOR
 
 ## Open items and known weaknesses
 
+- Release 2.0, the signed-off release, carries the range-queue stall: a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS stops its partition for good, and then its half of the spine. Its shift constraints also cut hold between `clk` and `ring_clk`, so its lockup transfers were never timed for hold. Both are repaired from commits `39364b6` and `6d0443f` (run record Range queue repair and shift hold of release 2.1).
+- The protocol models did not find the stall. Only the `drain` run checks that the pipeline drains, and it has no segment NACKs, while the runs with segments are cut at a depth of rules. A stall of this kind can therefore pass `make model`.
+- `make lockstep` against the RTL before the range-queue change stops at a first mismatch in 13 of its 33 runs, as expected from a walk that saves a cycle on each stale range, so it does not show the two forms equal after that cycle. The benches with the reference model pass on the new form.
+- The partition's route repair at 8 threads kept the same 75 routing violations after a full route of every signal net, where the same full route on 6 threads, outside the flow, cleared them. Why was not found. The repair now skips the hold pass when hold meets its aim, which avoided them in run 5.
+- Run 5's flat shift hold at FF is +2.6 ps and its skew across the block 67.2 ps, both met without a change to the top's tree, so the next layout can miss them again.
 - The last area changes (one-level selects and more clock gates) were reviewed after the release run and no fault was found. With `scan_en` pulsed high during functional traffic, which the interface excludes, some gated registers load 0 where the reviewed RTL held them (design review, C-1). No capture-mode simulation exists.
 - The locked partition bench's random run fails on seeds 15 and 22, which the sign-off does not run, because its 16-cycle settling does not wait for a late walk to move TX_Next_Ack. Both pass with 200 cycles (`tests/extra/depth12.sh`, design review C-2).
 - The outline rule with its 8% growth gives 120.2 um on a side for the final RTL's placement. The outline stayed at 122 um, first on a figure that subtracted too small a macro area (121.4 um), and the release run's 12.9% growth and 54.2% routed utilization support it. The die-area goals were set from the first layout run's RTL (`runs/area_recovery.rst`).
