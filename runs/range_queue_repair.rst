@@ -75,7 +75,7 @@ The hold buffers that the first form inserted at the flow's 20 ps margin, where 
 Results
 -------
 
-The resumed run ended with ``make signoff`` exit 0 after 6,850 s of its last part. Both sign-off runs passed (28 checks at ``rlc_window`` and 29 at ``lectoure_rlc``), ``signoff run --release`` passed at ``rlc_window`` (29 checks), the own checks passed 10 of 10, and ``runs/signoff.csv`` holds the run's figures.
+The resumed run ended with ``make signoff`` exit 0 after 6,850 s of its last part. Both sign-off runs passed (28 checks at ``rlc_window`` and 29 at ``lectoure_rlc``), ``signoff run --release`` passed at ``rlc_window`` (29 checks) and at ``lectoure_rlc`` (30 checks, ``record`` among them), the own checks passed 10 of 10, and ``runs/signoff.csv`` holds the run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -122,4 +122,4 @@ The resumed run ended with ``make signoff`` exit 0 after 6,850 s of its last par
 
 The skew across the block and the flat shift hold, which run 4 missed, pass here without a change to the top's tree, so their pending rows are gone. Both rest on this layout: the flat shift hold keeps 2.6 ps, at an input whose outside delay follows the mean register arrival, and the top's tree was built against a partition whose registers arrive 6.5 ps earlier than in run 4. The flat ``func`` setup fell from +25.2 to +6.6 ps.
 
-Not done in this run: the top's ``--release`` run was started on the same build as the record was written, and the hand-off of release 2.1 and its integration tables were not made. The full route that cleared the partition's violations on 6 threads ran outside the flow on a copy of the database, and was not used.
+Not done in this run: the hand-off of release 2.1 and its integration tables. ``make ci`` from a clean clone at ``58d47ca`` passed in 14 min 17 s. The full route that cleared the partition's violations on 6 threads ran outside the flow on a copy of the database, and was not used.

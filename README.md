@@ -12,7 +12,7 @@ Release 2.1 is to build the partition's clock tree for its register clock gates.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
-**Release 2.1's run 5, at commit `f32f870`,** also carries two repairs (run record Range queue repair and shift hold of release 2.1). A partition stopped for good on a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS, because each repeat took an entry of the walker's range queue. A segment repeat below the ranges already queued now offers no range, and the extra partition bench's `repeats` run fails before the change and passes after it. The hold checks between `clk` and `ring_clk` are now cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and the chain tolerates `ring_clk` up to 5.04 ns later or 4.54 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl` on run 5's build). Run 5 began as one `make signoff SIGNOFF_RECORD=--record` from a clean clone at `6d0443f` with an empty `build/`, on 8 threads. It stopped twice in the partition's route repair, and after each fix of that stage it was taken on in the same build, where `make` redid the route repair and every later stage. The sources of the earlier stages are the same at `f32f870`. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. `signoff run --release` on the same build gave SIGNOFF PASS at `rlc_window` (29 checks passed). The own checks passed 10 of 10, so `signoff/pending` is empty. The top's `--release` run, the hand-off of release 2.1 and its integration tables were not made at this commit, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables.
+**Release 2.1's run 5, at commit `f32f870`,** also carries two repairs (run record Range queue repair and shift hold of release 2.1). A partition stopped for good on a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS, because each repeat took an entry of the walker's range queue. A segment repeat below the ranges already queued now offers no range, and the extra partition bench's `repeats` run fails before the change and passes after it. The hold checks between `clk` and `ring_clk` are now cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and the chain tolerates `ring_clk` up to 5.04 ns later or 4.54 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl` on run 5's build). Run 5 began as one `make signoff SIGNOFF_RECORD=--record` from a clean clone at `6d0443f` with an empty `build/`, on 8 threads. It stopped twice in the partition's route repair, and after each fix of that stage it was taken on in the same build, where `make` redid the route repair and every later stage. The sources of the earlier stages are the same at `f32f870`. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks passed). The own checks passed 10 of 10, so `signoff/pending` is empty. The hand-off of release 2.1 and its integration tables were not made, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables.
 
 | Target | Run 5 (run 4, release 2.0) | Goal | Met |
 |---|---|---|---|
