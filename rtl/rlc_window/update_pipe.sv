@@ -179,6 +179,7 @@ module update_pipe #(
   logic        prev_valid;
   logic signed [11:0] prev_pos;
   logic [17:0] prev_last_sn;
+  logic        prev_top;
   logic [10:0] named_end;
   logic [17:0] named_sn;
   logic        named_full;
@@ -331,8 +332,9 @@ module update_pipe #(
   assign named_cut = nack_pos < $signed({1'b0, named_end});
   assign last_named = nack_last < $signed({1'b0, named_end});
 
-  // a segment NACK of the SN that ended the previous NACK keeps that SN
-  assign segment_repeat = d1_segment && prev_valid && d1_same_last && !nack_pos[11];
+  // A segment NACK of the SN that ended the previous NACK keeps that SN only while it is the highest SN
+  // named so far. The walker waits at that SN alone, and a lower one may already have been passed.
+  assign segment_repeat = d1_segment && prev_valid && d1_same_last && prev_top && !nack_pos[11];
   assign named_clip = named_cut && !segment_repeat;
 
   assign nack_drop = nack_last[11] || nack_pos >= ack_bound || (!segment_repeat && (named_full || last_named));
@@ -411,9 +413,9 @@ module update_pipe #(
   assign walk_end = d1_off[10:0];
   assign walk_base = d1_base[9:0];
   assign walk_top = occupancy;
-  // A kept NACK whose last SN lies below named_end (a segment repeat) adds no range. An earlier range
-  // of this STATUS ends at or above its SN, and the walker pops that range only once its position has
-  // passed it, so such a range would reach the head of the queue behind the walker and be dropped
+  // A kept NACK whose last SN lies below named_end (a segment repeat of one SN) adds no range. An
+  // earlier range of this STATUS ends at its SN, and the walker pops that range only once its position
+  // has passed it, so such a range would reach the head of the queue behind the walker and be dropped
   // there. While the STATUS is open the walker waits at named_end - 1, so a range for every repeat of
   // that SN would fill the queue and hold the next NACK, whose STATUS the walker waits for.
   assign range_push = d1_process && nack_keep && !last_named;
@@ -469,6 +471,7 @@ module update_pipe #(
 
   always_ff @(posedge prev_clk) begin
     prev_last_sn <= d1_last_sn;
+    prev_top <= (nack_keep && !last_named) ? !end_cut : nack_last == $signed({1'b0, named_end}) - 12'sd1;
   end
 
   always_ff @(posedge clk) begin
