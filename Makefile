@@ -209,7 +209,7 @@ ownchecks:
 	scripts/ownchecks.sh
 
 # rlc_window of the working tree against the RTL of LOCKSTEP_BASE, port by port in every cycle
-LOCKSTEP_BASE ?= 39364b6
+LOCKSTEP_BASE ?= b31fd2a
 
 .PHONY: lockstep lockstep-selftest
 

@@ -437,7 +437,7 @@ The ACK_SN is good when it lies from TX_Next_Ack to TX_Next, both included. A ST
 NACK command
 ~~~~~~~~~~~~
 
-A NACK of SN S with range R names the SNs S to S + R - 1. It is clipped to the SNs from TX_Next_Ack to ACK_SN - 1, and the SNs that earlier NACKs of the same STATUS named are removed from it. The one exception is a segment NACK of the last SN that the previous NACK named, which keeps that SN, so several segments of one SN can follow each other. A NACK that keeps no SN is dropped and counted in ``NACK_DROPPED``, and one that loses some SNs is counted in ``NACK_CLIPPED``.
+A NACK of SN S with range R names the SNs S to S + R - 1. It is clipped to the SNs from TX_Next_Ack to ACK_SN - 1, and the SNs that earlier NACKs of the same STATUS named are removed from it. The one exception is a segment NACK of the last SN that the previous NACK named, when that SN is also the highest SN that the STATUS has named so far. It keeps that SN, so several segments of one SN can follow each other. A segment NACK of a lower SN, which can follow a NACK dropped because its SNs were named before, is clipped like any other. A NACK that keeps no SN is dropped and counted in ``NACK_DROPPED``, and one that loses some SNs is counted in ``NACK_CLIPPED``.
 
 After clipping, each SN is taken in increasing order. Its byte range is:
 
@@ -451,7 +451,7 @@ A range whose SOstart is above its SOend, whose SOstart is not below the PDU len
 An SN is pending while a descriptor that carries it has been written to the queue and the partition has not yet seen its ``retx_done``. For each SN:
 
 #. An acknowledged SN is left unchanged, and the NACK is counted in ``NACK_STALE``.
-#. An SN that is not pending is set to NACKed, and a descriptor for its byte range is queued. Its retransmission count is raised by one, except for a segment NACK of the SN that the previous NACK of the same STATUS ended on, so the count of an SN rises at most once in one STATUS, as TS 38.322 clause 5.3.2 requires. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
+#. An SN that is not pending is set to NACKed, and a descriptor for its byte range is queued. Its retransmission count is raised by one, except for a segment NACK that keeps an SN by the exception above, so the count of an SN rises at most once in one STATUS, as TS 38.322 clause 5.3.2 requires. When the count reaches ``MAX_RETX``, ``MAX_RETX_REACHED`` is counted and the sticky status bit is set. The count stops at 63.
 #. For a pending SN, a whole-PDU range queues nothing. A segment range queues a descriptor only when no pending descriptor of that SN, whole or segment, covers it, and the count is not raised. When the hole table is full, a segment range that no pending descriptor covers queues nothing and is counted in ``HOLE_FULL``.
 
 A ``retx_done`` pulse that reaches the partition no later than the cycle after a NACK command is accepted at ``nack_ready`` is seen by every SN of that NACK. Whether a later pulse is seen is free, so a bench that returns ``retx_done`` while a NACK of the same SN is on its way must accept both outcomes. For a segment range there is a third outcome. When the pulse completes the SN's only pending descriptor, a segment one, and the hole table has no other free entry, the range can be taken as the whole PDU and counted in ``HOLE_FULL``, because the entry that the pulse frees is not yet free for it.

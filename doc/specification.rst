@@ -227,9 +227,9 @@ The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STAT
 
 NACK intake does not wait for the walker. Every SN that a NACK names, unless it is acknowledged, is written back in cycle 3 with the mark of its STATUS, which is state 1 or 3 with the STATUS parity in bit 41. The parity changes with every good ACK_SN. A NACK that queues a descriptor writes the mark with the rest of the entry. A NACK of a pending SN queues nothing and posts the mark alone, unless the entry already carries it. Poll retransmissions and the scrub leave the state unchanged.
 
-The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the last SN already named, since a segment NACK may still repeat that SN, and after the END it lies above the window. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
+The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the highest SN already named, since a segment NACK may still repeat that SN, and after the END it lies above the window. A segment NACK repeats no lower SN, because the walker may already have passed it and its entry may hold a new PDU. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
 
-Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. A segment NACK that repeats an SN below the end of the ranges already queued offers no range. An earlier range of the STATUS ends at or above that SN, so the walker would already have passed the SN when such a range reached the head of the queue. The walker handles the SN at its pointer as follows:
+Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. A segment NACK that repeats the highest named SN alone offers no range. An earlier range of the STATUS ends at that SN, so the walker would already have passed the SN when such a range reached the head of the queue. The walker handles the SN at its pointer as follows:
 
 * An SN inside the range at the head of the queue is skipped, and the walker jumps to the end of that range in one step.
 * An acknowledged SN inside that range is passed once it lies below the front.
@@ -783,7 +783,7 @@ The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three
 
 * Stale mark (``update_pipe.marks``). A STATUS whose run waits in the expander for queue room still finishes its walk by jumping the range of that run, so the marks of the STATUS two before stay in the window. The next STATUS has that parity and trusts marks. Its walker skipped the SN by ``head_skip``, which checked neither the older front nor the compares against cycles 2 to 4, and the walk ended without the release that this STATUS acknowledges. In the bench's ``marks`` case the release of SN 0 never came. ``head_skip`` now also requires ``head_clear``, so a mark counts only once the runs of earlier STATUS PDUs and the operations in cycles 2 to 4 are past the SN.
 * Freed hole entry (``update_pipe.freed``). A whole-PDU NACK and a segment NACK of the same SN follow each other while a segment descriptor of that SN is outstanding. When its ``retx_done`` came after the segment NACK's cycle 1 and before the whole-PDU NACK's cycle 3, the whole-PDU NACK queued the whole PDU. The segment NACK still read the freed entry as seen and not covering, and it queued a segment that the pending whole PDU covers. In the bench's ``freed`` case both descriptors left. The lookup now keeps a seen bit and a hit bit for every entry through cycles 2 and 3, and cycle 3 counts only the entries that are still valid.
-* Passed repeat (``update_pipe.repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, and the walker passed it with the lower edge (``head_cover_pass``) before the STATUS ended. A segment NACK that repeats the last SN of that NACK was still kept, because clipping works from the lower edge at ACK time, and the pipeline read an index outside the window. With a full window that index can hold the SN 1,024 above, which would have been retransmitted and counted in its place. ``head_cover_pass`` now also requires ``head_decided``. While the STATUS is open and no run of it is in flight, the posted front is ``named_end - 1`` when ``named_end`` is not zero, because a segment NACK may still repeat the last named SN.
+* Passed repeat (``update_pipe.repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, and the walker passed it with the lower edge (``head_cover_pass``) before the STATUS ended. A segment NACK that repeats the last SN of that NACK was still kept, because clipping works from the lower edge at ACK time, and the pipeline read an index outside the window. With a full window that index can hold the SN 1,024 above, which would have been retransmitted and counted in its place. ``head_cover_pass`` now also requires ``head_decided``. While the STATUS is open and no run of it is in flight, the posted front is ``named_end - 1`` when ``named_end`` is not zero, because a segment NACK may still repeat the last named SN. A segment NACK is taken as a repeat of no other SN.
 * Poll over a released SN (``update_pipe.options``). The window held one SN, and a STATUS acknowledged it. In the cycle in which the walker released that SN by ``head_release``, a waiting poll request was injected as a run for TX_Next - 1, which is the same SN. Nothing held the release, because ``poll_busy`` rose only in the cycle after ``poll_inject`` and the poll run was still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passed the SN in the next cycle, and the poll reached cycle 3 at an index outside the window. The entry still read as sent and not pending, because the walker had released it without a write, so cycle 3 would have queued a descriptor with the released handle and raised its count. An injection in the cycle after the release took the same path, because the occupancy falls only when the lower edge moves. The earlier runs let the reference accept every read outside the window, and that hid the fault until the ``options`` run was made strict. The expiry is now claimed in its own cycle. ``poll_claim`` sets ``poll_busy``, which stops the walker from the next cycle, and ``poll_wait``. The injection then waits until ``walker_advance`` is zero, and ``poll_cancel`` drops the poll if the window has emptied. At commit ``c790aca`` the strict run failed at depth 16 after 1,797,692 states in 24 s, and at commit ``12e6fa8`` it passes at depth 19.
 
 ``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. No planted bug touches the poll, and the ``options`` run has none. The table gives each planted run at commit ``69f514d``. At commit ``0c64220`` every planted run gave the same outcome, with the three misses not caught at depth 31 after 3,388,496, 3,392,601 and 3,394,358 states.
@@ -838,10 +838,10 @@ The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three
 The models settled these rules, now stated in the interface specification:
 
 * A pending whole-PDU descriptor covers every later segment of its SN.
-* The count of an SN rises at most once in one STATUS because a segment NACK that continues the previous NACK's last SN does not raise it. A rule based on the pending state alone raised it twice when the STATUS stream paused between the two NACKs.
+* The count of an SN rises at most once in one STATUS because a segment NACK that repeats the previous NACK's last SN, the highest named so far, does not raise it. A rule based on the pending state alone raised it twice when the STATUS stream paused between the two NACKs.
 * With the error bit on END, releases stop at the first kept SN of the last NACK that kept an SN.
 
-Both models leave out the skid buffer in front of cycle 0, the poll timer and its counters, the other counters, invalid offsets, runs longer than two SNs, and the order of words inside the retransmission queue and the release FIFO, which are taken as FIFOs. They also leave out the wrap of the descriptor numbers, which the partition bench's ``wrap`` run covers, and the reuse of a window index by a new PDU. The pipeline model picks the lowest eligible index as the drain candidate where the RTL picks the lowest buffer slot.
+Both models leave out the skid buffer in front of cycle 0, the poll timer and its counters, the other counters, invalid offsets, runs longer than two SNs, STATUS PDUs with more than two NACKs (so no run has a segment NACK behind a NACK dropped as named), and the order of words inside the retransmission queue and the release FIFO, which are taken as FIFOs. They also leave out the wrap of the descriptor numbers, which the partition bench's ``wrap`` run covers, and the reuse of a window index by a new PDU. The pipeline model picks the lowest eligible index as the drain candidate where the RTL picks the lowest buffer slot.
 
 Short scripts of the project cover what the sign-off command does not measure:
 

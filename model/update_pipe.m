@@ -246,6 +246,7 @@ var
   prev_valid: boolean;
   prev_pos: -HALF..HALF-1;
   prev_last_sn: sn_t;
+  prev_top: boolean;
   named_end: pos_t;
   named_sn: sn_t;
   named_full: boolean;
@@ -346,6 +347,7 @@ var
   ref_prev_valid: boolean;
   ref_prev_first: -HALF..HALF-1;
   ref_prev_last: sn_t;
+  ref_high: -1..TOP;
 
 -- SN arithmetic
 
@@ -509,6 +511,7 @@ begin
   prev_valid := false;
   undefine prev_pos;
   undefine prev_last_sn;
+  prev_top := false;
   undefine named_end;
   undefine named_sn;
   undefine named_full;
@@ -619,6 +622,7 @@ begin
   ref_prev_valid := false;
   undefine ref_prev_first;
   undefine ref_prev_last;
+  ref_high := -1;
 end;
 
 -- STATUS source
@@ -823,6 +827,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
   var named_cut: boolean;
   var last_named: boolean;
   var segment_repeat: boolean;
+  var top_next: boolean;
   var named_clip: boolean;
   var nack_drop: boolean;
   var nack_keep: boolean;
@@ -1100,11 +1105,17 @@ ruleset mac: boolean; done: boolean; take: boolean do
       end_cut := nack_last > ack_last;
       named_cut := nack_pos < named_end;
       last_named := nack_last < named_end;
-      segment_repeat := d1.segment & prev_valid & d1.same_last & nack_pos >= 0;
+      -- a repeat only of the highest SN named so far
+      segment_repeat := d1.segment & prev_valid & d1.same_last & prev_top & nack_pos >= 0;
       named_clip := named_cut & !segment_repeat;
       nack_drop := nack_last < 0 | nack_pos >= ack_off | (!segment_repeat & (named_full | last_named));
       nack_keep := !nack_drop;
       pos_back := prev_valid & nack_pos < prev_pos;
+      if nack_keep & !last_named then
+        top_next := !end_cut;
+      else
+        top_next := nack_last = named_end - 1;
+      end;
       if nack_keep then
         keep_first := named_clip ? named_end : nack_pos;
         keep_last := end_cut ? ack_last : nack_last;
@@ -1196,11 +1207,12 @@ ruleset mac: boolean; done: boolean; take: boolean do
       ref_prev_valid := false;
       undefine ref_prev_first;
       undefine ref_prev_last;
+      ref_high := -1;
     end;
     if d1_process & d1_nack then
       ref_first := signed_pos(d1.off);
       ref_stop := signed_pos(d1.last_off);
-      ref_repeat := d1.segment & ref_prev_valid & d1.sn = ref_prev_last & ref_first >= 0;
+      ref_repeat := d1.segment & ref_prev_valid & d1.sn = ref_prev_last & ref_first >= 0 & ref_first = ref_high;
       for p: 0..WIN do
         rtl_named := nack_keep & keep_first <= p & p <= keep_last;
         if !in_window((base + p) % SN_MOD) then
@@ -1220,6 +1232,9 @@ ruleset mac: boolean; done: boolean; take: boolean do
             error "SN released before a NACK of its STATUS named it";
           end;
           ref[(base + p) % SN_MOD].nacked := true;
+          if p > ref_high then
+            ref_high := p;
+          end;
         end;
       end;
       ref_prev_valid := true;
@@ -1890,6 +1905,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
     end;
     if d1_process & d1_nack then
       prev_last_sn := d1.last_sn;
+      prev_top := top_next;
       if !pos_back then
         prev_pos := nack_pos;
       end;

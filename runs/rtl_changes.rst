@@ -386,3 +386,40 @@ A kept NACK whose last SN lies below ``named_end`` now offers no range (``update
      - pass, 15 and 16 items, with the same figures
 
 ``make lockstep`` against ``5c5a7e2``, the RTL that the last comparison had used, found a first mismatch in 13 of its 33 runs, all of them ``traffic`` runs, which send segment repeats: ``retx_data``, ``rel_valid`` or ``nack_ready`` differ from cycle 251 (Verilator, seed 3) to cycle 48,010 (Icarus, seed 1). The ``uniform`` and ``steered`` runs passed. A copy of the new RTL that prints every kept NACK below ``named_end`` put the first such NACK before the first mismatch in each of the four Verilator seeds (cycle 245 against 251 in seed 3, 347 against 8,082 in seed 1), as expected from a walk that no longer spends a cycle on each stale range. The comparison stops at a first mismatch, so it does not show the two forms equal after it. The benches with the reference model pass on the new form. ``LOCKSTEP_BASE`` now defaults to ``39364b6``, so that later changes are compared against the repaired RTL.
+
+Segment repeats below the highest named SN
+------------------------------------------
+
+A segment NACK of the last SN that the previous NACK named was kept as a repeat wherever that SN lay. A NACK dropped because earlier NACKs of its STATUS had named its SNs still loads ``prev_last_sn``, so the next segment NACK could repeat an SN below ``named_end - 1``. Two parts of ``update_pipe`` take a repeat to lie at ``named_end - 1``, and both went wrong. Clipping is off for a repeat, so the NACK kept every SN from its own up to its last SN, those that earlier NACKs had named included. The walker's front, which waits at ``named_end - 1`` while the STATUS is open, did not cover the lower SN, so the walker could pass it and TX_Next_Ack move beyond it, and the pipeline then read a window entry that a new PDU could hold. The extra partition bench's ``overlap`` and ``reuse`` runs send the two inputs (``tests/extra/README.rst``). On the RTL of ``2f8f314``:
+
+::
+
+   ERROR cycle 412: descriptor sn 10 handle 110 so 100..65535 poll 0 segment 1 bearer 0 reserved 000000, expected sn 12 handle 112 so 0..200 poll 0 segment 1 bearer 0 reserved 000000
+   ERROR cycle 533: END: MAX_RETX_REACHED reads 1, expected 0
+   ERROR cycle 3747: retx_valid with no descriptor expected: sn 10 handle 1134 so 0..5 poll 0 segment 1 bearer 0 reserved 000000
+
+A segment NACK is now a repeat only while the previous NACK's last SN is also the highest SN named so far (``prev_top``, loaded with ``prev_last_sn``). It is set when that NACK moved ``named_end`` to one above its last SN, or when its last SN already was ``named_end - 1``. Any other segment NACK is clipped to ``named_end``. The other repair, a repeat that keeps only its own SN and a front that follows the previous NACK wherever it ended, was not taken. The walker can pass an acknowledged SN before the dropped NACK that names it arrives, so the front cannot guard it, and a NACK that keeps two separate SNs would need a second run from cycle 0b. The reference model of the locked partition bench still keeps the previous NACK's last SN wherever it lies. Its tests send no NACK below an earlier one of the same STATUS, so they do not reach the difference. The two new runs therefore check values written in the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Before (``2f8f314``)
+     - After (``b31fd2a``)
+   * - Partition extra bench, ``overlap``
+     - fails (10 errors): SN 10 as a segment, SN 11 a second time, ``MAX_RETX_REACHED`` 1
+     - passes: SN 12 alone, ``NACK_CLIPPED`` 1, ``MAX_RETX_REACHED`` 0
+   * - Partition extra bench, ``reuse``
+     - fails (5 errors): a descriptor of SN 10 with the handle of SN 1,034
+     - passes: no descriptor, ``NACK_DROPPED`` 2
+   * - Partition extra bench, ``depth`` seeds 1 and 2, ``repeats``
+     - pass
+     - pass, the same RUN lines
+   * - Locked partition bench (``signoff run --only lock,design,bench``)
+     - pass
+     - pass, 15 items, with the same figures
+   * - ``make model``
+     - pass, 9 of 9
+     - pass, 9 of 9
+
+``make lockstep`` against ``39364b6`` passed 31 of its 33 runs. The two Verilator ``steered`` runs of seed 23 that start from all zeros and all ones differ in ``retx_data`` at cycle 462,088, while ``retx_valid`` is low (a copy of the bench that prints ``retx_valid`` at a mismatch showed 0). Those starts compare data ports in every cycle, and the hold register of cycle 0b still held a NACK that had just been processed, so the run that the expander loads and does not take differs. The same seed from a random start, which compares data only while its valid is asserted, passes. A copy of the RTL that printed every processed NACK that the two forms take differently found none in these runs before the mismatch. In the ``traffic`` runs it printed 25 to 2,451 segment NACKs a run that the new form no longer takes as repeats. Every one of them lay at or above ``named_end - 1`` and was dropped, and those runs pass. ``LOCKSTEP_BASE`` now defaults to ``b31fd2a``.

@@ -25,7 +25,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "rlc_window_extra_tb"
 files = ["macros/fakeram7_128x64.sv", "macros/fakeregfile_128x64.sv", "tb/model/rlc_model_pkg.sv", "tests/extra/rlc_window_extra_tb.sv"]
-plusargs = ["+test=depth +seed=1", "+test=depth +seed=2", "+test=repeats +seed=1"]
+plusargs = ["+test=depth +seed=1", "+test=depth +seed=2", "+test=repeats +seed=1", "+test=overlap +seed=1", "+test=reuse +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -146,6 +146,19 @@ module rlc_window_extra_tb;
   longint      retx_stuck = 0;
   longint      release_stuck = 0;
 
+  // explicit expectations, in place of the model
+  bit          explicit_checks = 0;
+  logic [95:0] expected_descriptors[$];
+  int unsigned expected_handles[$];
+  int unsigned handles[int unsigned];
+  longint      taken_next = 0;
+  longint      window_low = 0;
+  string       counter_names[COUNTER_COUNT] = '{"STATUS_DISCARDED", "NACK_DROPPED", "SEGMENT_WHOLE",
+                                                "NACK_STALE", "STATUS_ERROR", "HOLE_FULL", "PDU_DROPPED",
+                                                "MAX_RETX_REACHED", "RETX_SENT", "RELEASED", "POLL_EXPIRED",
+                                                "NACK_CLIPPED"};
+  logic [15:0] counters_read[COUNTER_COUNT];
+
   // reporting
 
   function automatic void finish_run();
@@ -205,17 +218,27 @@ module rlc_window_extra_tb;
     if (verbose) begin
       note($sformatf("command %s", command_text(word)));
     end
-    model.command(word);
-    sync_generated();
+    if (!explicit_checks) begin
+      model.command(word);
+      sync_generated();
+    end
     command_total++;
   endfunction
 
   function automatic void accept_pdu(logic [95:0] word);
+    pdu_total++;
+    if (explicit_checks) begin
+      if (longint'(word[17:0]) - window_low >= WINDOW_SIZE) begin
+        fail("notification accepted while the window holds 1024 SNs");
+      end
+      handles[word[17:0]] = word[37:18];
+      taken_next = longint'(word[17:0]) + 1;
+      return;
+    end
     if (model.occupancy() >= WINDOW_SIZE) begin
       fail("notification accepted while the window holds 1024 SNs");
     end
     void'(model.notification(word));
-    pdu_total++;
   endfunction
 
   function automatic void observe_retx(logic [95:0] word);
@@ -229,7 +252,16 @@ module rlc_window_extra_tb;
     end
     model.retx_sent();
     retx_total++;
-    if (model.expected_retx.size() == 0) begin
+    if (explicit_checks) begin
+      if (expected_descriptors.size() == 0) begin
+        fail($sformatf("descriptor %s with none expected", descriptor_text(word)));
+      end else begin
+        expected = expected_descriptors.pop_front();
+        if (word !== expected) begin
+          fail($sformatf("descriptor %s, expected %s", descriptor_text(word), descriptor_text(expected)));
+        end
+      end
+    end else if (model.expected_retx.size() == 0) begin
       fail($sformatf("descriptor %s with none expected", descriptor_text(word)));
     end else begin
       expected = descriptor_word(model.expected_retx[0], 0);
@@ -258,7 +290,16 @@ module rlc_window_extra_tb;
       fail($sformatf("handle %0d released twice", handle));
     end
     released[handle] = 1;
-    if (model.expected_release.size() == 0) begin
+    if (explicit_checks) begin
+      if (expected_handles.size() == 0) begin
+        fail($sformatf("release of handle %0d with none expected", handle));
+      end else begin
+        if (expected_handles[0] != handle) begin
+          fail($sformatf("release of handle %0d, expected handle %0d", handle, expected_handles[0]));
+        end
+        void'(expected_handles.pop_front());
+      end
+    end else if (model.expected_release.size() == 0) begin
       fail($sformatf("release of handle %0d with none expected", handle));
     end else begin
       if (model.expected_release[0].handle != handle) begin
@@ -287,9 +328,11 @@ module rlc_window_extra_tb;
       last_activity = cycle;
     end
     if (fire_done) begin
-      model.retx_done();
-      if (model.done > model.written) begin
-        fail("more retx_done pulses than descriptors");
+      if (!explicit_checks) begin
+        model.retx_done();
+        if (model.done > model.written) begin
+          fail("more retx_done pulses than descriptors");
+        end
       end
       if (owed.exists(done_handle)) begin
         owed[done_handle] = owed[done_handle] - 1;
@@ -310,6 +353,22 @@ module rlc_window_extra_tb;
   endfunction
 
   // checks on the outputs after the edge
+
+  function automatic int descriptors_due();
+    return explicit_checks ? expected_descriptors.size() : model.expected_retx.size();
+  endfunction
+
+  function automatic int releases_due();
+    return explicit_checks ? expected_handles.size() : model.expected_release.size();
+  endfunction
+
+  function automatic logic [95:0] next_descriptor();
+    return explicit_checks ? expected_descriptors[0] : descriptor_word(model.expected_retx[0], 0);
+  endfunction
+
+  function automatic int unsigned next_release();
+    return explicit_checks ? expected_handles[0] : model.expected_release[0].handle;
+  endfunction
 
   function automatic void check_outputs();
     if (reset_active) begin
@@ -338,10 +397,10 @@ module rlc_window_extra_tb;
     if (last_rel_valid && !fire_rel && (!rel_valid || rel_data !== last_rel_data)) begin
       fail("rel_valid or rel_data changed before the transfer");
     end
-    if (retx_valid && model.expected_retx.size() == 0 && !(last_retx_valid && !fire_retx)) begin
+    if (retx_valid && descriptors_due() == 0 && !(last_retx_valid && !fire_retx)) begin
       fail($sformatf("retx_valid with no descriptor expected: %s", descriptor_text(retx_data)));
     end
-    if (rel_valid && model.expected_release.size() == 0 && !(last_rel_valid && !fire_rel)) begin
+    if (rel_valid && releases_due() == 0 && !(last_rel_valid && !fire_rel)) begin
       fail($sformatf("rel_valid with no release expected: handle %0d", rel_data[19:0]));
     end
     if (rel_valid && owed.exists(rel_data[19:0]) && owed[rel_data[19:0]] > 0 && !(last_rel_valid && !fire_rel)) begin
@@ -349,24 +408,27 @@ module rlc_window_extra_tb;
     end
 
     // progress
-    if (model.expected_retx.size() > 0 && retx_ready && !fire_retx) begin
+    if (descriptors_due() > 0 && retx_ready && !fire_retx) begin
       retx_stuck++;
     end else begin
       retx_stuck = 0;
     end
     if (retx_stuck > 3000) begin
-      fail($sformatf("descriptor %s expected but none comes",
-                     descriptor_text(descriptor_word(model.expected_retx[0], 0))));
+      fail($sformatf("descriptor %s expected but none comes", descriptor_text(next_descriptor())));
       retx_stuck = 0;
     end
-    if (model.expected_release.size() > 0 && rel_ready && !fire_rel &&
-        !(owed.exists(model.expected_release[0].handle) && owed[model.expected_release[0].handle] > 0)) begin
+    if (releases_due() > 0 && rel_ready && !fire_rel &&
+        !(owed.exists(next_release()) && owed[next_release()] > 0)) begin
       release_stuck++;
     end else begin
       release_stuck = 0;
     end
     if (release_stuck > 3000) begin
-      fail($sformatf("release of SN %0d expected but none comes", model.expected_release[0].sn));
+      if (explicit_checks) begin
+        fail($sformatf("release of handle %0d expected but none comes", next_release()));
+      end else begin
+        fail($sformatf("release of SN %0d expected but none comes", model.expected_release[0].sn));
+      end
       release_stuck = 0;
     end
 
@@ -466,7 +528,8 @@ module rlc_window_extra_tb;
   endtask
 
   function automatic bit settled();
-    return model.idle() && commands.size() == 0 && !nack_valid && pdus.size() == 0 && !pdu_valid &&
+    return (explicit_checks ? descriptors_due() == 0 && releases_due() == 0 : model.idle()) &&
+           commands.size() == 0 && !nack_valid && pdus.size() == 0 && !pdu_valid &&
            pulses.size() == 0 && accesses.size() == 0 && responses.size() == 0 &&
            cycle >= last_activity + SETTLE_CYCLES;
   endfunction
@@ -477,7 +540,7 @@ module rlc_window_extra_tb;
     while (!settled()) begin
       if (cycle - start > limit) begin
         fail($sformatf("not settled after %0d cycles: %0d descriptors, %0d releases and %0d pulses outstanding",
-                       limit, model.expected_retx.size(), model.expected_release.size(), pulses.size()));
+                       limit, descriptors_due(), releases_due(), pulses.size()));
         return;
       end
       @(cycle_end);
@@ -936,6 +999,217 @@ module rlc_window_extra_tb;
                         waited_c, longest_c, low_after, stale);
   endtask
 
+  // NACKs that overlap a dropped NACK, checked against explicit values
+
+  // These runs compare with values written here rather than with the model, because the model
+  // keeps a segment NACK of the previous NACK's last SN wherever that SN lies. It also moves TX_Next_Ack
+  // only at END, which would cap the notifications of the reuse run 1,024 SNs above SN 5.
+
+  function automatic void send_pdus(int unsigned first, int count);
+    for (int unsigned sn = first; sn < first + count; sn++) begin
+      pdus.push_back(pdu_word(sn, 100 + sn, 1000, 0, 0));
+    end
+  endfunction
+
+  function automatic void expect_descriptor(int unsigned sn, int unsigned so_start, int unsigned so_end,
+                                            bit segment);
+    descriptor_t descriptor;
+    descriptor = '{sn: sn, handle: handles[sn], so_start: so_start, so_end: so_end, poll: 0,
+                   segment: segment, number: 0, optional: 0};
+    expected_descriptors.push_back(descriptor_word(descriptor, 0));
+    owed[descriptor.handle] = owed.exists(descriptor.handle) ? owed[descriptor.handle] + 1 : 1;
+  endfunction
+
+  function automatic void expect_releases(int unsigned first, int unsigned last);
+    for (int unsigned sn = first; sn <= last; sn++) begin
+      expected_handles.push_back(handles[sn]);
+    end
+  endfunction
+
+  task automatic expect_register(string label, string name, int unsigned address, longint expected,
+                                 output logic [15:0] value);
+    read_value(address, value);
+    if (value !== 16'(expected)) begin
+      fail($sformatf("%s: %s reads %0d, expected %0d", label, name, value, expected));
+    end
+  endtask
+
+  task automatic expect_counter(string label, int unsigned index, longint expected);
+    logic [15:0] value;
+    expect_register(label, counter_names[index], REG_COUNTER_FIRST + index, expected, value);
+  endtask
+
+  task automatic check_counters(string label, int unsigned expected[COUNTER_COUNT]);
+    logic [15:0] value;
+    for (int index = 0; index < COUNTER_COUNT; index++) begin
+      expect_register(label, counter_names[index], REG_COUNTER_FIRST + index, expected[index], value);
+      counters_read[index] = value;
+    end
+  endtask
+
+  task automatic check_tx_next(string label, longint expected);
+    logic [15:0] low;
+    logic [15:0] high;
+    longint value;
+    read_value(REG_TX_NEXT_LOW, low);
+    read_value(REG_TX_NEXT_HIGH, high);
+    value = (^{low, high} === 1'bx) ? -1 : (longint'(high[1:0]) << 16) | longint'(low);
+    if (value != expected) begin
+      fail($sformatf("%s: TX_NEXT reads %0d, expected %0d", label, value, expected));
+    end
+  endtask
+
+  task automatic start_explicit(int unsigned max_retx);
+    logic [15:0] value;
+    explicit_checks = 1;
+    compare_reads = 0;
+    done_delay_low = 1;
+    done_delay_high = 4;
+    retx_ready_percent = 100;
+    rel_ready_percent = 100;
+    expect_register("reset", "SN_LENGTH", REG_SN_LENGTH, 1, value);
+    if (max_retx != 8) begin
+      write_register(REG_MAX_RETX, max_retx);
+      wait_accesses();
+    end
+    expect_register("start", "MAX_RETX", REG_MAX_RETX, max_retx, value);
+  endtask
+
+  task automatic test_overlap();
+    int unsigned counts[COUNTER_COUNT];
+    logic [15:0] value;
+
+    start_explicit(2);
+
+    // SNs 0 to 39
+    send_pdus(0, 40);
+    wait_pdus(2000);
+    wait_settled(2000);
+    check_tx_next("notifications", 40);
+
+    // ACK 30, SNs 10 and 11 whole
+    expect_descriptor(10, 0, END_OF_PDU, 0);
+    expect_descriptor(11, 0, END_OF_PDU, 0);
+    expect_releases(0, 9);
+    expect_releases(13, 29);
+    commands.push_back(ack_word(30));
+    commands.push_back(nack_word(10, 2, 0, 0, 0));
+    wait_commands(500);
+    steps(200);
+    expect_value("NACK 10 range 2: descriptors", retx_total, 2);
+    expect_value("NACK 10 range 2: retx_done pulses outstanding", pulses.size(), 0);
+
+    // segment of SN 10, which is not the last SN of the previous NACK
+    commands.push_back(nack_word(10, 1, 1, 0, 5));
+    wait_commands(500);
+    steps(50);
+    expect_value("segment NACK of SN 10: descriptors", retx_total, 2);
+    expect_counter("segment NACK of SN 10", NACK_DROPPED, 1);
+    if (release_total > 10) begin
+      fail($sformatf("segment NACK of SN 10: %0d releases before the STATUS has named SN 12", release_total));
+    end
+
+    // SNs 10 to 12 with a byte range, where only SN 12 is new
+    expect_descriptor(12, 0, 200, 1);
+    commands.push_back(nack_word(10, 3, 1, 100, 200));
+    commands.push_back(end_word(0));
+    wait_commands(500);
+    wait_settled(2000);
+    expect_value("END: descriptors", retx_total, 3);
+    expect_value("END: releases", release_total, 27);
+    counts = '{default: 0};
+    counts[NACK_DROPPED] = 1;
+    counts[NACK_CLIPPED] = 1;
+    counts[RETX_SENT] = 3;
+    counts[RELEASED] = 27;
+    check_counters("END", counts);
+    expect_register("END", "MAX_RETX", REG_MAX_RETX, 2, value);
+    check_tx_next_ack("END", 10);
+    expect_register("END", "STATUS", REG_STATUS, 0, value);
+    check_tx_next("END", 40);
+    summary = $sformatf(", NACK_DROPPED %0d, NACK_CLIPPED %0d, MAX_RETX_REACHED %0d, STATUS %0d",
+                        counters_read[NACK_DROPPED], counters_read[NACK_CLIPPED],
+                        counters_read[MAX_RETX_REACHED], value);
+  endtask
+
+  task automatic test_reuse();
+    int unsigned counts[COUNTER_COUNT];
+    logic [15:0] value;
+    longint tx_next;
+
+    start_explicit(8);
+
+    // SNs 0 to 59
+    send_pdus(0, 60);
+    wait_pdus(2000);
+    wait_settled(2000);
+    check_tx_next("notifications", 60);
+
+    // STATUS A: ACK 50, NACK 5
+    expect_descriptor(5, 0, END_OF_PDU, 0);
+    expect_releases(0, 4);
+    expect_releases(6, 49);
+    commands.push_back(ack_word(50));
+    commands.push_back(nack_word(5, 1, 0, 0, 0));
+    commands.push_back(end_word(0));
+    wait_commands(500);
+    wait_settled(2000);
+    expect_value("STATUS A: descriptors", retx_total, 1);
+    expect_value("STATUS A: releases", release_total, 49);
+    check_tx_next_ack("STATUS A", 5);
+    window_low = 5;
+
+    // STATUS B, left open: SNs 10 to 29, all acknowledged, then a segment of SN 10
+    expect_releases(5, 5);
+    commands.push_back(ack_word(50));
+    commands.push_back(nack_word(10, 20, 0, 0, 0));
+    commands.push_back(nack_word(10, 1, 1, 0, 5));
+    wait_commands(500);
+    steps(400);
+    expect_value("STATUS B: descriptors", retx_total, 1);
+    expect_value("STATUS B: releases", release_total, 50);
+    expect_counter("STATUS B", NACK_STALE, 20);
+    expect_counter("STATUS B", NACK_DROPPED, 1);
+
+    // The window can grow past SN 1,034 only because TX_Next_Ack has moved while STATUS B is open.
+    check_tx_next_ack("STATUS B", 29);
+    window_low = 29;
+
+    // notifications from SN 60 for 3,000 cycles, as pdu_full allows
+    send_pdus(60, WINDOW_SIZE);
+    steps(3000);
+    pdus.delete();
+    wait_pdus(100);
+    steps(8);
+    tx_next = taken_next;
+    check_tx_next("notifications from SN 60", tx_next);
+    if (tx_next <= 1034) begin
+      fail($sformatf("notifications from SN 60: TX_Next is %0d, so SN 1034 does not hold the entry of SN 10", tx_next));
+    end
+    expect_register("notifications from SN 60", "STATUS", REG_STATUS, 4, value);
+    note($sformatf("notifications from SN 60: TX_Next %0d, SN 1034 has handle %0d", tx_next, handles[1034]));
+
+    // the segment of SN 10 again, now below the highest SN named, and END
+    commands.push_back(nack_word(10, 1, 1, 0, 5));
+    commands.push_back(end_word(0));
+    wait_commands(500);
+    wait_settled(2000);
+    expect_value("END: descriptors", retx_total, 1);
+    expect_value("END: releases", release_total, 50);
+    counts = '{default: 0};
+    counts[NACK_DROPPED] = 2;
+    counts[NACK_STALE] = 20;
+    counts[RETX_SENT] = 1;
+    counts[RELEASED] = 50;
+    check_counters("END", counts);
+    expect_register("END", "STATUS", REG_STATUS, 0, value);
+    expect_register("END", "MAX_RETX", REG_MAX_RETX, 8, value);
+    check_tx_next_ack("END", 50);
+    check_tx_next("END", tx_next);
+    summary = $sformatf(", TX_Next %0d before the last NACK, NACK_DROPPED %0d, NACK_STALE %0d", tx_next,
+                        counters_read[NACK_DROPPED], counters_read[NACK_STALE]);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -961,6 +1235,8 @@ module rlc_window_extra_tb;
     case (test_name)
       "depth": test_depth();
       "repeats": test_repeats();
+      "overlap": test_overlap();
+      "reuse": test_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
