@@ -699,7 +699,7 @@ At a window of two SNs the state space of the pipeline model passes 40 million s
 
 Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
 
-The table gives ``make model`` on the model of commit ``41e6f59``, whose write-buffer credits return at the edge of the write and whose segment repeats below ``named_end`` offer no range, with one thread and a limit of 300 s for each run. The runs without segments reach the same states as the model of commit ``b5bd9fc``, before that range rule. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
+The table gives ``make model`` on the model of commit ``810be85``, whose write-buffer credits return at the edge of the write, whose segment repeats below ``named_end`` offer no range and whose segment NACKs repeat only the highest named SN, with one thread and a limit of 300 s for each run. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
 
 .. list-table::
    :header-rows: 1
@@ -713,47 +713,47 @@ The table gives ``make model`` on the model of commit ``41e6f59``, whose write-b
    * - ``arq_messages``
      - SN space 4, window 2, 3 handles, queue 2, 1 descriptor in flight, hole table 1, 2 NACKs a STATUS, STATUS contents from an earlier window
      - whole
-     - 7,226,496 states, 94 s
+     - 7,226,496 states, 85 s
      - pass
    * - ``update_pipe``
      - Whole-PDU NACKs and runs of two SNs, notifications at any time, COUNT_MAX 1
      - 31
-     - 3,392,601 states, 58 s
+     - 3,437,593 states, 58 s
      - pass
    * - ``update_pipe.segments``
      - Whole-PDU and segment NACKs of single SNs, hole table 1
      - 27
-     - 3,268,741 states, 65 s
+     - 3,269,075 states, 63 s
      - pass
    * - ``update_pipe.holes2``
      - As segments, hole table 2
      - 26
-     - 4,150,963 states, 80 s
+     - 4,150,977 states, 75 s
      - pass
    * - ``update_pipe.options``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, scrub, poll injection, END error bit, COUNT_MAX 1
      - 19
-     - 8,128,811 states, 101 s
+     - 8,128,811 states, 97 s
      - pass
    * - ``update_pipe.drain``
      - Window of 1 SN, whole-PDU NACKs and runs, release-port stalls, notifications before the first STATUS, liveness
      - whole
-     - 637,468 states, 15 s
+     - 736,276 states, 15 s
      - pass
    * - ``update_pipe.marks``
      - Whole-PDU NACKs and runs, 1 NACK a STATUS, COUNT_MAX 1, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 34
-     - 197,650 states, 3 s
+     - 197,724 states, 3 s
      - pass
    * - ``update_pipe.freed``
      - Whole-PDU and segment NACKs of single SNs, notifications before the first STATUS, no ACK_SN below the window and no NACK outside the ACK range
      - 39
-     - 7,585,813 states, 157 s
+     - 7,585,813 states, 153 s
      - pass
    * - ``update_pipe.repeat``
      - As freed, with NACKs also one below the window and at ACK_SN
      - 36
-     - 6,888,442 states, 143 s
+     - 6,942,625 states, 136 s
      - pass
 
 A copy of the ``options`` run with added error statements, outside ``make model``, shows how far depth 19 reaches on the poll path. The copies are not kept in the repository. The first trace to each point has the length given below, in rules, with the clock cycle that reaches the point counted.
@@ -786,7 +786,7 @@ The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three
 * Passed repeat (``update_pipe.repeat``). An SN acknowledged by an earlier STATUS lies inside the head range of a NACK, and the walker passed it with the lower edge (``head_cover_pass``) before the STATUS ended. A segment NACK that repeats the last SN of that NACK was still kept, because clipping works from the lower edge at ACK time, and the pipeline read an index outside the window. With a full window that index can hold the SN 1,024 above, which would have been retransmitted and counted in its place. ``head_cover_pass`` now also requires ``head_decided``. While the STATUS is open and no run of it is in flight, the posted front is ``named_end - 1`` when ``named_end`` is not zero, because a segment NACK may still repeat the last named SN. A segment NACK is taken as a repeat of no other SN.
 * Poll over a released SN (``update_pipe.options``). The window held one SN, and a STATUS acknowledged it. In the cycle in which the walker released that SN by ``head_release``, a waiting poll request was injected as a run for TX_Next - 1, which is the same SN. Nothing held the release, because ``poll_busy`` rose only in the cycle after ``poll_inject`` and the poll run was still in the expander, where the compares against cycles 2 to 4 do not reach. The lower edge passed the SN in the next cycle, and the poll reached cycle 3 at an index outside the window. The entry still read as sent and not pending, because the walker had released it without a write, so cycle 3 would have queued a descriptor with the released handle and raised its count. An injection in the cycle after the release took the same path, because the occupancy falls only when the lower edge moves. The earlier runs let the reference accept every read outside the window, and that hid the fault until the ``options`` run was made strict. The expiry is now claimed in its own cycle. ``poll_claim`` sets ``poll_busy``, which stops the walker from the next cycle, and ``poll_wait``. The injection then waits until ``walker_advance`` is zero, and ``poll_cancel`` drops the poll if the window has emptied. At commit ``c790aca`` the strict run failed at depth 16 after 1,797,692 states in 24 s, and at commit ``12e6fa8`` it passes at depth 19.
 
-``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. No planted bug touches the poll, and the ``options`` run has none. The table gives each planted run at commit ``69f514d``. At commit ``0c64220`` every planted run gave the same outcome, with the three misses not caught at depth 31 after 3,388,496, 3,392,601 and 3,394,358 states.
+``model/run.sh --bug NAME`` plants one fault in each run that the table below names for it. The seven older faults give a counterexample. The three newer ones (the walker without the compares against cycles 2 and 3, without the older front, and a full range queue always left out) give none within the depth of the ``update_pipe`` run, and these three stay in as misses. The first two give the stale-mark counterexample in the ``marks`` run, and the third gives a counterexample in the ``freed`` run. No planted bug touches the poll, and the ``options`` run has none. The table gives each planted run at commit ``69f514d``. At commit ``810be85`` every planted run gave the same outcome, with the three misses not caught at depth 31 after 3,433,488, 3,437,593 and 3,439,350 states.
 
 .. list-table::
    :header-rows: 1
