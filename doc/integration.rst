@@ -5,7 +5,7 @@ Integration
 
 Release 2.0 is signed off at both levels by its release run, one ``make signoff SIGNOFF_RECORD=--record`` from a clean clone at commit ``44da3fa``. The run exited 0 after 9,507 s with SIGNOFF PASS at the partition (28 checks) and at the top (29 checks, ``levels`` among them), and the project's own checks passed 9 of 9. ``signoff run --release`` on the same build passed at both levels with 29 and 30 checks, and ``make handoff`` on it wrote the 26 views. Every measured figure below is a figure of that run, the release run of release 2.0, at ``44da3fa``, and each table names it. Figures of release 1.2 appear only beside release 2.0's, in the table of the next section. The verdicts and the open items are listed at the end of this document.
 
-The tables that are written from the run's build carry a comment that names their generator, ``scripts/handoff/integration_tables.py``. ``make integration-tables`` runs it on the build folder given by ``INTEGRATION_BUILD`` (default ``build/``) and writes to ``build/integration/``. Its timing comes from ``scripts/handoff/port_slacks.tcl`` and ``scripts/handoff/clock_arrival.tcl``, which read the signed-off netlists, the sign-off's parasitics and the partition views with one corner a session, and it compares its figures with the sign-off reports, the own checks and ``runs/signoff.csv``, failing on any difference. Since release 2.1's run 5 at ``f32f870``, ``runs/signoff.csv`` on the main line holds that run's figures. Release 2.0's table is the one at its hand-off commit ``6a4e03c``, which ``make release-2.0`` uses, and the tables below are release 2.0's until release 2.1 is handed off.
+The tables that are written from the run's build carry a comment that names their generator, ``scripts/handoff/integration_tables.py``. ``make integration-tables`` runs it on the build folder given by ``INTEGRATION_BUILD`` (default ``build/``) and writes to ``build/integration/``. Its timing comes from ``scripts/handoff/port_slacks.tcl`` and ``scripts/handoff/clock_arrival.tcl``, which read the signed-off netlists, the sign-off's parasitics and the partition views with one corner a session, and it compares its figures with the sign-off reports, the own checks and ``runs/signoff.csv``, failing on any difference. Since release 2.1's run 6 at ``b31fd2a``, ``runs/signoff.csv`` on the main line holds that run's figures. Release 2.0's table is the one at its hand-off commit ``6a4e03c``, which ``make release-2.0`` uses, and the tables below are release 2.0's until release 2.1 is handed off.
 
 Release 2.0
 -----------
@@ -888,7 +888,7 @@ Every flop of both levels is a scan flop, and every clock gate has its test enab
 
 The own checks traced the same eight chains through both final netlists, and a full load or unload takes as many shift cycles as the longest chain has flops.
 
-The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of its west segment, so that the latch ahead of them is fed by a top register and not by a partition's late output. A lockup latch is open while its launching clock is low, so the flop behind it captures the bit that the other clock launched only while the rising edges of the two clocks stay within about half a shift period of each other. In shift, ``clk`` and ``ring_clk`` must therefore be driven from one source at the same 10 ns period, with their rising edges together at the block's pins. The shift constraints time the two lockup transfers with both clocks so driven, and the skew that the chain tolerates between the two pins is the worst of their slacks. On the build of release 2.1's run 5, at ``f32f870``, ``scripts/handoff/lockup_slacks.tcl`` gave hold slacks of +5,281.2 ps (``clk`` to ``ring_clk``) and +4,722.4 ps (``ring_clk`` to ``clk``) at SS and +5,149.3 and +4,828.3 ps at FF, and setup slacks against the 10 ns shift period of +4,541.9 and +5,097.6 ps at SS and +4,727.3 and +5,043.8 ps at FF. The chain therefore tolerates ``ring_clk`` up to 5.04 ns later or 4.54 ns earlier than ``clk`` at the pins.
+The ``ring_clk`` flops all sit on chain 0, as one run after the first flop of its west segment, so that the latch ahead of them is fed by a top register and not by a partition's late output. A lockup latch is open while its launching clock is low, so the flop behind it captures the bit that the other clock launched only while the rising edges of the two clocks stay within about half a shift period of each other. In shift, ``clk`` and ``ring_clk`` must therefore be driven from one source at the same 10 ns period, with their rising edges together at the block's pins. The shift constraints time the two lockup transfers with both clocks so driven, and the skew that the chain tolerates between the two pins is the worst of their slacks. On the build of release 2.1's run 6, at ``b31fd2a``, ``scripts/handoff/lockup_slacks.tcl`` gave hold slacks of +5,267.3 ps (``clk`` to ``ring_clk``) and +4,782.6 ps (``ring_clk`` to ``clk``) at SS and +5,147.4 and +4,871.2 ps at FF, and setup slacks against the 10 ns shift period of +4,558.6 and +5,044.7 ps at SS and +4,730.4 and +5,006.1 ps at FF. The chain therefore tolerates ``ring_clk`` up to 5.01 ns later or 4.56 ns earlier than ``clk`` at the pins.
 
 .. list-table:: Lockup latches
    :header-rows: 1

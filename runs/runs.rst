@@ -536,3 +536,23 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - 0
      - 3,755
      - Range queue repair and shift hold of release 2.1
+   * - release 2.1 run 6 at ``b31fd2a``, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone (8 threads)
+     - rlc_window
+     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too, at ``b5122e1``)
+     - +18.4 (sign-off)
+     - 0 (sign-off)
+     - +13.5 (sign-off, FF)
+     - 0
+     - 0
+     - 5,362
+     - Segment repeat repair of release 2.1
+   * - the same run
+     - lectoure_rlc
+     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too, at ``b5122e1``)
+     - +29.0 (sign-off)
+     - 0 (sign-off)
+     - +13.4 (sign-off, FF)
+     - 0
+     - 0
+     - 3,752
+     - Segment repeat repair of release 2.1

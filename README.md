@@ -12,26 +12,30 @@ Release 2.1 is to build the partition's clock tree for its register clock gates.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
-**Release 2.1's run 5, at commit `f32f870`,** also carries two repairs (run record Range queue repair and shift hold of release 2.1). A partition stopped for good on a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS, because each repeat took an entry of the walker's range queue. A segment repeat below the ranges already queued now offers no range, and the extra partition bench's `repeats` run fails before the change and passes after it. The hold checks between `clk` and `ring_clk` are now cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and the chain tolerates `ring_clk` up to 5.04 ns later or 4.54 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl` on run 5's build). Run 5 began as one `make signoff SIGNOFF_RECORD=--record` from a clean clone at `6d0443f` with an empty `build/`, on 8 threads. It stopped twice in the partition's route repair, and after each fix of that stage it was taken on in the same build, where `make` redid the route repair and every later stage. The sources of the earlier stages are the same at `f32f870`. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. `signoff run --release` on the same build gave SIGNOFF PASS at both levels (29 and 30 checks passed). The own checks passed 10 of 10, so `signoff/pending` is empty. The hand-off of release 2.1 and its integration tables were not made, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables.
+**Release 2.1 is laid out by run 6, at commit `b31fd2a`** (run record Segment repeat repair of release 2.1), one `make signoff SIGNOFF_RECORD=--record` from a clean clone with an empty `build/`, on 8 threads, which exited 0 after 7,870 s. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. The own checks passed 10 of 10, so `signoff/pending` is empty. On the same build at commit `b5122e1`, whose partition sign-off also runs the extra bench's `overlap` and `reuse` runs, the partition's sign-off gave SIGNOFF PASS again with the same record, and `signoff run --release` gave SIGNOFF PASS at `rlc_window` (29 checks passed) and at `lectoure_rlc` (30 checks passed). The hand-off of release 2.1 and its integration tables were not made, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables. The routed top and partition of run 6 are in `doc/images/lectoure_rlc_routed_2_1.png` and `doc/images/rlc_window_routed_2_1.png`.
 
-| Target | Run 5 (run 4, release 2.0) | Goal | Met |
+Besides the clock tree, release 2.1 changes the partition's function in two corner cases of the NACK rules and the top's shift constraints. A segment NACK that repeats the highest named SN alone offers no range to the walker's range queue. A segment NACK keeps the last SN of the previous NACK only while that SN is the highest SN named so far in the STATUS, and any other is clipped like every NACK (interface specification, NACK command). The extra partition bench's `repeats`, `overlap` and `reuse` runs send the inputs that release 2.0 mishandles. The hold checks between `clk` and `ring_clk` are cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and on run 6's build the chain tolerates `ring_clk` up to 5.01 ns later or 4.56 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl`).
+
+Run 5 (commit `f32f870`) stays the reference for latency, throughput and the layout targets. Run 6 gives the same bench rates and latency.
+
+| Target | Run 6 (run 5, release 2.0) | Goal | Met |
 |---|---|---|---|
-| Skew inside a partition at SS (`scripts/clock_insertion.tcl`) | 21.5 ps (23.5, 59.2) | 40 ps | yes |
-| Skew across the block at SS (same script, flat) | 67.2 ps (87.8, 83.2) | 75 ps | yes |
-| Partition clock slew at TT (sign-off) | 22.1 ps (22.6, 47.0) | 30 ps | yes |
-| Hold buffers in the routed partition (`scripts/hold_buffers.tcl`) | 3,743 (3,737, 4,679) | 4,177 | yes |
-| Partition cell area (sign-off) | 5,427.9 um2 (5,375.4, 5,491.8) | 5,465 um2 | yes |
-| Partition power on the workload (sign-off) | 18.92 mW (18.842, 18.9688) | 18.9688 mW | yes |
-| Top power on the workload (sign-off) | 161.510 mW (160.909, 161.9004) | 161.9004 mW | yes |
-| Latest register clock in the partition at SS | 290.7 ps (296.1, 286.0) | 350 ps | yes |
-| Partition setup at SS, hold at FF (sign-off) | +11.1 ps, +16.5 ps (+30.1, +9.6) | 0 ps | yes |
-| Top setup at SS, hold at FF (sign-off) | +56.5 ps, +8.8 ps (+59.3, +6.3) | 0 ps | yes |
-| Flat timing, worst hold (`scripts/flat_timing.sh`) | +2.6 ps in shift at FF (-6.4, +12.6) | 0 ps | yes |
-| Synthesis cells of a partition | 34,857 (34,478) | 35,000 | yes |
+| Skew inside a partition at SS (`scripts/clock_insertion.tcl`) | 23.8 ps (21.5, 59.2) | 40 ps | yes |
+| Skew across the block at SS (same script, flat) | 72.6 ps (67.2, 83.2) | 75 ps | yes |
+| Partition clock slew at TT (sign-off) | 20.6 ps (22.1, 47.0) | 30 ps | yes |
+| Hold buffers in the routed partition (`scripts/hold_buffers.tcl`) | 3,709 (3,743, 4,679) | 4,177 | yes |
+| Partition cell area (sign-off) | 5,362.1 um2 (5,427.9, 5,491.8) | 5,465 um2 | yes |
+| Partition power on the workload (sign-off) | 18.891 mW (18.92, 18.9688) | 18.9688 mW | yes |
+| Top power on the workload (sign-off) | 161.302 mW (161.510, 161.9004) | 161.9004 mW | yes |
+| Latest register clock in the partition at SS | 262.2 ps (290.7, 286.0) | 350 ps | yes |
+| Partition setup at SS, hold at FF (sign-off) | +18.4 ps, +13.5 ps (+11.1, +16.5) | 0 ps | yes |
+| Top setup at SS, hold at FF (sign-off) | +29.0 ps, +13.4 ps (+56.5, +8.8) | 0 ps | yes |
+| Flat timing, worst hold (`scripts/flat_timing.sh`) | +9.1 ps in func at FF, +10.3 ps in shift at FF (+13.9, +2.6) | 0 ps | yes |
+| Synthesis cells of a partition (sign-off) | 34,603 (34,857) | 35,000 | yes |
 
-The skew across the block and the flat shift hold, which run 4 missed, are met in run 5 without a change to the top's tree. The partition of run 5 is a new layout whose registers' mean arrival is 270.9 ps at SS (277.4 ps in run 4), and the top's tree was built again against it. The flat shift hold at FF keeps only 2.6 ps, so it rests on this layout. The partition's route repair balanced the gates' groups from 52.6 to 22.0 ps of extracted skew in 494 swaps, and took three rounds: setup, then hold and setup, each routed again incrementally with no violation.
+The skew across the block keeps 2.4 ps of its target. It is met without a change to the top's tree, which the flow builds again against each partition layout, so it rests on this layout.
 
-Earlier runs of release 2.1: run 1 (`739794f`) stopped in the partition's route repair at DRT-1231, after which the route repair aims at 5 ps of hold and routes again the nets at such a pin. Run 2 (run 1's build from its routed partition, `ead1ea4`) met every partition target but the skew (47.9 ps), since the gated groups, balanced on placement parasitics, spread once routed. Run 3 (`89d94fa`, clean clone) gave SIGNOFF PASS at the partition with the flavour balance and stopped at the top's slew stage, which a buffer halfway along the net now mends. Run 4 (`1061e11`, clean clone) gave SIGNOFF PASS at both levels and missed the skew across the block (87.8 ps) and the flat shift hold (-6.4 ps), both in the own checks (run record Clock tree of release 2.1, section Layout runs of release 2.1).
+Earlier runs of release 2.1: run 1 (`739794f`) stopped in the partition's route repair at DRT-1231, after which the route repair aims at 5 ps of hold and routes again the nets at such a pin. Run 2 (run 1's build from its routed partition, `ead1ea4`) met every partition target but the skew (47.9 ps), since the gated groups, balanced on placement parasitics, spread once routed. Run 3 (`89d94fa`, clean clone) gave SIGNOFF PASS at the partition with the flavour balance and stopped at the top's slew stage, which a buffer halfway along the net now mends. Run 4 (`1061e11`, clean clone) gave SIGNOFF PASS at both levels and missed the skew across the block (87.8 ps) and the flat shift hold (-6.4 ps), both in the own checks (run record Clock tree of release 2.1, section Layout runs of release 2.1). Run 5 (a clean clone at `6d0443f`, taken on in its build at `f32f870` after two fixes of the partition's route repair) gave SIGNOFF PASS at both levels, also with `--release`, and met every target on the RTL before the segment repeat repair (run record Range queue repair and shift hold of release 2.1).
 
 ## Release 2.0
 
@@ -111,10 +115,12 @@ Every figure is from the release run of release 2.0: `make signoff SIGNOFF_RECOR
 ## Open items and known weaknesses
 
 - Release 2.0, the signed-off release, carries the range-queue stall: a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS stops its partition for good, and then its half of the spine. Its shift constraints also cut hold between `clk` and `ring_clk`, so its lockup transfers were never timed for hold. Both are repaired from commits `39364b6` and `6d0443f` (run record Range queue repair and shift hold of release 2.1).
-- The protocol models did not find the stall. Only the `drain` run checks that the pipeline drains, and it has no segment NACKs, while the runs with segments are cut at a depth of rules. A stall of this kind can therefore pass `make model`.
-- `make lockstep` against the RTL before the range-queue change stops at a first mismatch in 13 of its 33 runs, as expected from a walk that saves a cycle on each stale range, so it does not show the two forms equal after that cycle. The benches with the reference model pass on the new form.
+- Release 2.0 and release 2.1's run 5 also take a segment NACK of the previous NACK's last SN as a repeat wherever that SN lies. After a NACK dropped because its SNs were named before, such a NACK can send an SN a second time and raise its count twice in one STATUS, or send a descriptor with the handle of the PDU that has taken the entry of an acknowledged SN. This is repaired from commit `b31fd2a` (run record Segment repeat repair of release 2.1).
+- The locked partition bench's reference model keeps the earlier exception for a segment NACK of the previous NACK's last SN wherever it lies, and moves TX_Next_Ack only at END. Its tests send no NACK below an earlier one of the same STATUS, so they do not reach the difference. The extra bench's `overlap` and `reuse` runs therefore check values written in the bench, not the model.
+- The protocol models did not find the stall. Only the `drain` run checks that the pipeline drains, and it has no segment NACKs, while the runs with segments are cut at a depth of rules. A stall of this kind can therefore pass `make model`. The models hold at most two NACKs a STATUS, so no run has a segment NACK behind a NACK dropped as named, and they could not show the repeat fault either.
+- `make lockstep` against the RTL before the range-queue change stops at a first mismatch in 13 of its 33 runs, as expected from a walk that saves a cycle on each stale range, so it does not show the two forms equal after that cycle. The benches with the reference model pass on the new form. Against the RTL before the repeat repair it passes 31 of 33 runs. The two `steered` runs of seed 23 from all-zero and all-one starts stop at a difference in `retx_data` while `retx_valid` is low, so they compare nothing after that cycle.
 - The partition's route repair at 8 threads kept the same 75 routing violations after a full route of every signal net, where the same full route on 6 threads, outside the flow, cleared them. Why was not found. The repair now skips the hold pass when hold meets its aim, which avoided them in run 5.
-- Run 5's flat shift hold at FF is +2.6 ps and its skew across the block 67.2 ps, both met without a change to the top's tree, so the next layout can miss them again.
+- Run 6's skew across the block is 72.6 ps against its 75 ps target, and run 5's flat shift hold at FF was +2.6 ps (+10.3 ps in run 6). Both are met without a change to the top's tree, so a later layout can miss them again.
 - The last area changes (one-level selects and more clock gates) were reviewed after the release run and no fault was found. With `scan_en` pulsed high during functional traffic, which the interface excludes, some gated registers load 0 where the reviewed RTL held them (design review, C-1). No capture-mode simulation exists.
 - The locked partition bench's random run fails on seeds 15 and 22, which the sign-off does not run, because its 16-cycle settling does not wait for a late walk to move TX_Next_Ack. Both pass with 200 cycles (`tests/extra/depth12.sh`, design review C-2).
 - The outline rule with its 8% growth gives 120.2 um on a side for the final RTL's placement. The outline stayed at 122 um, first on a figure that subtracted too small a macro area (121.4 um), and the release run's 12.9% growth and 54.2% routed utilization support it. The die-area goals were set from the first layout run's RTL (`runs/area_recovery.rst`).
