@@ -105,4 +105,6 @@ On run 6's build ``scripts/handoff/lockup_slacks.tcl`` (one corner a session, 3 
 
 The chain tolerates ``ring_clk`` up to 5.01 ns later or 4.56 ns earlier than ``clk`` at the pins (5.04 and 4.54 ns in run 5), and the integration notes give these figures.
 
+``make ci`` from a clean clone at ``8c9aa3f`` passed in 12 min 11 s.
+
 Not done in this run: the hand-off of release 2.1 and its integration tables.
