@@ -8,7 +8,7 @@ The routed partition is in `doc/images/rlc_window_routed.png`. Both pictures com
 
 ## Release 2.1
 
-Release 2.1 is to build the partition's clock tree for its register clock gates. **It is not signed off, and release 2.0 stays the signed-off release**, which `make release-2.0` rebuilds and judges from its hand-off commit. The targets of release 2.1 stand in the configurations and the own checks: skew at most 40 ps inside a partition and 75 ps across the block, a partition clock slew at TT of at most 30 ps, at most 4,177 hold buffers in the routed partition, a partition cell area of at most 5,465 um2 and power not above release 2.0's at either level. What is not met stands in `signoff/pending`.
+Release 2.1 is to build the partition's clock tree for its register clock gates. **Its layout passes sign-off at both levels, but it is not handed off, so release 2.0 stays the signed-off and delivered release**, which `make release-2.0` rebuilds and judges from its hand-off commit. The targets of release 2.1 stand in the configurations and the own checks: skew at most 40 ps inside a partition and 75 ps across the block, a partition clock slew at TT of at most 30 ps, at most 4,177 hold buffers in the routed partition, a partition cell area of at most 5,465 um2 and power not above release 2.0's at either level. What is not met stands in `signoff/pending`.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
