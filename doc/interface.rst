@@ -437,7 +437,7 @@ The ACK_SN is good when it lies from TX_Next_Ack to TX_Next, both included. A ST
 NACK command
 ~~~~~~~~~~~~
 
-A NACK of SN S with range R names the SNs S to S + R - 1. It is clipped to the SNs from TX_Next_Ack to ACK_SN - 1, and the SNs that earlier NACKs of the same STATUS named are removed from it. The one exception is a segment NACK of the last SN that the previous NACK named, when that SN is also the highest SN that the STATUS has named so far. It keeps that SN, so several segments of one SN can follow each other. A segment NACK of a lower SN, which can follow a NACK dropped because its SNs were named before, is clipped like any other. A NACK that keeps no SN is dropped and counted in ``NACK_DROPPED``, and one that loses some SNs is counted in ``NACK_CLIPPED``.
+A NACK of SN S with range R names the SNs S to S + R - 1. It is clipped to the SNs from TX_Next_Ack to ACK_SN - 1, and the SNs that earlier NACKs of the same STATUS named are removed from it. The one exception is a segment NACK of the last SN that the previous NACK named, when that SN is also the highest SN that the STATUS has kept so far, after clipping. It keeps that SN, so several segments of one SN can follow each other. A segment NACK of a lower SN, which can follow a NACK dropped because its SNs were named before, is clipped like any other. A NACK that keeps no SN is dropped and counted in ``NACK_DROPPED``, and one that loses some SNs is counted in ``NACK_CLIPPED``.
 
 After clipping, each SN is taken in increasing order. Its byte range is:
 

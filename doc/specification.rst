@@ -227,9 +227,9 @@ The walker releases the SNs from TX_Next_Ack to ACK_SN - 1 that the current STAT
 
 NACK intake does not wait for the walker. Every SN that a NACK names, unless it is acknowledged, is written back in cycle 3 with the mark of its STATUS, which is state 1 or 3 with the STATUS parity in bit 41. The parity changes with every good ACK_SN. A NACK that queues a descriptor writes the mark with the rest of the entry. A NACK of a pending SN queues nothing and posts the mark alone, unless the entry already carries it. Poll retransmissions and the scrub leave the state unchanged.
 
-The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the highest SN already named, since a segment NACK may still repeat that SN, and after the END it lies above the window. A segment NACK repeats no lower SN, because the walker may already have passed it and its entry may hold a new PDU. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
+The update pipeline also gives the walker a front, the lowest window position that a NACK of the STATUS in flight still has to mark. It is the position of the oldest SN of the STATUS in the hold register, the expander or cycles 2 and 3. With no run in flight it is the highest SN already kept, since a segment NACK may still repeat that SN (interface specification, NACK command), and after the END it lies above the window. A segment NACK repeats no lower SN, because the walker may already have passed it and its entry may hold a new PDU. Runs leave in order and their positions never fall, so below the front every mark of the STATUS is in the walker's buffer and no later NACK can name the SN.
 
-Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. A segment NACK that repeats the highest named SN alone offers no range. An earlier range of the STATUS ends at that SN, so the walker would already have passed the SN when such a range reached the head of the queue. The walker handles the SN at its pointer as follows:
+Each NACK also offers its clipped range (first and last SN) to an eight-entry range queue in cycle 0. The queue saves the walker the reads of long ranges. A segment NACK that repeats the highest kept SN alone offers no range. An earlier range of the STATUS ends at that SN, so the walker would already have passed the SN when such a range reached the head of the queue. The walker handles the SN at its pointer as follows:
 
 * An SN inside the range at the head of the queue is skipped, and the walker jumps to the end of that range in one step.
 * An acknowledged SN inside that range is passed once it lies below the front.
@@ -699,7 +699,7 @@ At a window of two SNs the state space of the pipeline model passes 40 million s
 
 Every run keeps the reference strict. The constants ``STALE_MARK``, ``FREED_ENTRY`` and ``PASSED_REPEAT`` let the reference accept what the RTL did before the three fixes described below, and no run sets them. The ``marks``, ``freed`` and ``repeat`` runs keep the inputs under which the model found those faults. At commit ``1779ca4``, where the model still followed the unfixed RTL, the same inputs gave counterexamples of 33, 24 and 32 rules (at 165,898, 205,412 and 2,753,445 states), and the depths of the three runs lie beyond those lengths.
 
-The table gives ``make model`` on the model of commit ``810be85``, whose write-buffer credits return at the edge of the write, whose segment repeats below ``named_end`` offer no range and whose segment NACKs repeat only the highest named SN, with one thread and a limit of 300 s for each run. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
+The table gives ``make model`` on the model of commit ``810be85``, whose write-buffer credits return at the edge of the write, whose segment repeats below ``named_end`` offer no range and whose segment NACKs repeat only the highest kept SN, with one thread and a limit of 300 s for each run. The other runs do not enable the poll. The ``options`` run is cut to depth 19, which holds about one STATUS PDU with its NACK and walk beside a poll or a scrub pass. At commit ``c790aca`` it failed at depth 16 on the poll fault described below, and it now passes.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +838,7 @@ The model found four faults in the RTL. Commit ``1779ca4`` fixes the first three
 The models settled these rules, now stated in the interface specification:
 
 * A pending whole-PDU descriptor covers every later segment of its SN.
-* The count of an SN rises at most once in one STATUS because a segment NACK that repeats the previous NACK's last SN, the highest named so far, does not raise it. A rule based on the pending state alone raised it twice when the STATUS stream paused between the two NACKs.
+* The count of an SN rises at most once in one STATUS because a segment NACK that repeats the previous NACK's last SN, the highest kept so far, does not raise it. A rule based on the pending state alone raised it twice when the STATUS stream paused between the two NACKs.
 * With the error bit on END, releases stop at the first kept SN of the last NACK that kept an SN.
 
 Both models leave out the skid buffer in front of cycle 0, the poll timer and its counters, the other counters, invalid offsets, runs longer than two SNs, STATUS PDUs with more than two NACKs (so no run has a segment NACK behind a NACK dropped as named), and the order of words inside the retransmission queue and the release FIFO, which are taken as FIFOs. They also leave out the wrap of the descriptor numbers, which the partition bench's ``wrap`` run covers, and the reuse of a window index by a new PDU. The pipeline model picks the lowest eligible index as the drain candidate where the RTL picks the lowest buffer slot.

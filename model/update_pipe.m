@@ -1105,7 +1105,7 @@ ruleset mac: boolean; done: boolean; take: boolean do
       end_cut := nack_last > ack_last;
       named_cut := nack_pos < named_end;
       last_named := nack_last < named_end;
-      -- a repeat only of the highest SN named so far
+      -- a repeat only of the highest SN kept so far, after clipping
       segment_repeat := d1.segment & prev_valid & d1.same_last & prev_top & nack_pos >= 0;
       named_clip := named_cut & !segment_repeat;
       nack_drop := nack_last < 0 | nack_pos >= ack_off | (!segment_repeat & (named_full | last_named));

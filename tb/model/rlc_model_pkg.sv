@@ -276,6 +276,7 @@ package rlc_model_pkg;
     bit          have_nack;
     bit          count_held;
     int unsigned previous_last_sn;
+    int          highest_kept;
     bit          nacked[WINDOW_SIZE];
 
     int unsigned     pdu_count;
@@ -329,6 +330,7 @@ package rlc_model_pkg;
       release_offset = 0;
       have_nack = 0;
       previous_last_sn = 0;
+      highest_kept = -1;
       pdu_count = 0;
       byte_count = 0;
       poll_wanted = 0;
@@ -480,6 +482,7 @@ package rlc_model_pkg;
       sn = word[17:0];
       status_open = 1;
       have_nack = 0;
+      highest_kept = -1;
       release_offset = 0;
       foreach (nacked[index]) begin
         nacked[index] = 0;
@@ -532,7 +535,8 @@ package rlc_model_pkg;
     endfunction
 
     // offsets that a NACK keeps: clipped to the window and ACK_SN, less the SNs that earlier NACKs of
-    // this STATUS named, except the last SN of the previous NACK for a segment NACK of that SN
+    // this STATUS named, except the last SN of the previous NACK for a segment NACK of that SN while
+    // it is also the highest SN kept so far
     function void kept_offsets(logic [63:0] word, ref int offsets[$], output int first, output int last);
       int keep_first;
       int keep_last;
@@ -541,7 +545,8 @@ package rlc_model_pkg;
       clip(word, first, last, keep_first, keep_last);
       for (int offset = keep_first; offset <= keep_last; offset++) begin
         sn = sn_at(offset);
-        if (!nacked[sn % WINDOW_SIZE] || (word[26] && have_nack && offset == first && sn == previous_last_sn)) begin
+        if (!nacked[sn % WINDOW_SIZE] ||
+            (word[26] && have_nack && offset == first && offset == highest_kept && sn == previous_last_sn)) begin
           offsets.push_back(offset);
         end
       end
@@ -556,7 +561,10 @@ package rlc_model_pkg;
         return;
       end
       kept_offsets(word, offsets, first, last);
-      continues = word[26] && have_nack && first >= 0 && sn_at(first) == previous_last_sn;
+      continues = word[26] && have_nack && first >= 0 && first == highest_kept && sn_at(first) == previous_last_sn;
+      if (offsets.size() != 0 && offsets[$] > highest_kept) begin
+        highest_kept = offsets[$];
+      end
       have_nack = 1;
       previous_last_sn = wrap(longint'(word[17:0]) + longint'(last - first));
       advance_releases(first < 0 ? 0 : (first > int'(ack_offset) ? ack_offset : first));

@@ -1001,9 +1001,8 @@ module rlc_window_extra_tb;
 
   // NACKs that overlap a dropped NACK, checked against explicit values
 
-  // These runs compare with values written here rather than with the model, because the model
-  // keeps a segment NACK of the previous NACK's last SN wherever that SN lies. It also moves TX_Next_Ack
-  // only at END, which would cap the notifications of the reuse run 1,024 SNs above SN 5.
+  // These runs compare with values written here rather than with the model. The reuse run needs this,
+  // because the model moves TX_Next_Ack only at END, which would cap its notifications 1,024 SNs above SN 5.
 
   function automatic void send_pdus(int unsigned first, int count);
     for (int unsigned sn = first; sn < first + count; sn++) begin
@@ -1189,7 +1188,7 @@ module rlc_window_extra_tb;
     expect_register("notifications from SN 60", "STATUS", REG_STATUS, 4, value);
     note($sformatf("notifications from SN 60: TX_Next %0d, SN 1034 has handle %0d", tx_next, handles[1034]));
 
-    // the segment of SN 10 again, now below the highest SN named, and END
+    // the segment of SN 10 again, now below the highest SN kept, and END
     commands.push_back(nack_word(10, 1, 1, 0, 5));
     commands.push_back(end_word(0));
     wait_commands(500);

@@ -14,7 +14,7 @@ The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) fo
 
 **Release 2.1 is laid out by run 6, at commit `b31fd2a`** (run record Segment repeat repair of release 2.1), one `make signoff SIGNOFF_RECORD=--record` from a clean clone with an empty `build/`, on 8 threads, which exited 0 after 7,870 s. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. The own checks passed 10 of 10, so `signoff/pending` is empty. On the same build at commit `b5122e1`, whose partition sign-off also runs the extra bench's `overlap` and `reuse` runs, the partition's sign-off gave SIGNOFF PASS again with the same record, and `signoff run --release` gave SIGNOFF PASS at `rlc_window` (29 checks passed) and at `lectoure_rlc` (30 checks passed). The hand-off of release 2.1 and its integration tables were not made, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables. The routed top and partition of run 6 are in `doc/images/lectoure_rlc_routed_2_1.png` and `doc/images/rlc_window_routed_2_1.png`.
 
-Besides the clock tree, release 2.1 changes the partition's function in two corner cases of the NACK rules and the top's shift constraints. A segment NACK that repeats the highest named SN alone offers no range to the walker's range queue. A segment NACK keeps the last SN of the previous NACK only while that SN is the highest SN named so far in the STATUS, and any other is clipped like every NACK (interface specification, NACK command). The extra partition bench's `repeats`, `overlap` and `reuse` runs send the inputs that release 2.0 mishandles. The hold checks between `clk` and `ring_clk` are cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and on run 6's build the chain tolerates `ring_clk` up to 5.01 ns later or 4.56 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl`).
+Besides the clock tree, release 2.1 changes the partition's function in two corner cases of the NACK rules and the top's shift constraints. A segment NACK that repeats the highest kept SN alone offers no range to the walker's range queue. A segment NACK keeps the last SN of the previous NACK only while that SN is the highest SN that the STATUS has kept so far, after clipping, and any other is clipped like every NACK (interface specification, NACK command). The extra partition bench's `repeats`, `overlap` and `reuse` runs send the inputs that release 2.0 mishandles. The hold checks between `clk` and `ring_clk` are cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and on run 6's build the chain tolerates `ring_clk` up to 5.01 ns later or 4.56 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl`).
 
 Run 5 (commit `f32f870`) stays the reference for latency, throughput and the layout targets. Run 6 gives the same bench rates and latency.
 
@@ -116,7 +116,7 @@ Every figure is from the release run of release 2.0: `make signoff SIGNOFF_RECOR
 
 - Release 2.0, the signed-off release, carries the range-queue stall: a STATUS whose NACKs repeat one acknowledged SN as segments more than seven times after a late STATUS stops its partition for good, and then its half of the spine. Its shift constraints also cut hold between `clk` and `ring_clk`, so its lockup transfers were never timed for hold. Both are repaired from commits `39364b6` and `6d0443f` (run record Range queue repair and shift hold of release 2.1).
 - Release 2.0 and release 2.1's run 5 also take a segment NACK of the previous NACK's last SN as a repeat wherever that SN lies. After a NACK dropped because its SNs were named before, such a NACK can send an SN a second time and raise its count twice in one STATUS, or send a descriptor with the handle of the PDU that has taken the entry of an acknowledged SN. This is repaired from commit `b31fd2a` (run record Segment repeat repair of release 2.1).
-- The locked partition bench's reference model keeps the earlier exception for a segment NACK of the previous NACK's last SN wherever it lies, and moves TX_Next_Ack only at END. Its tests send no NACK below an earlier one of the same STATUS, so they do not reach the difference. The extra bench's `overlap` and `reuse` runs therefore check values written in the bench, not the model.
+- The locked partition bench's reference model moves TX_Next_Ack only at END, while the design moves it during an open STATUS. The extra bench's `reuse` run needs the design's form to fill the window past the entry of an acknowledged SN, so it checks values written in the bench, not the model.
 - The protocol models did not find the stall. Only the `drain` run checks that the pipeline drains, and it has no segment NACKs, while the runs with segments are cut at a depth of rules. A stall of this kind can therefore pass `make model`. The models hold at most two NACKs a STATUS, so no run has a segment NACK behind a NACK dropped as named, and they could not show the repeat fault either.
 - `make lockstep` against the RTL before the range-queue change stops at a first mismatch in 13 of its 33 runs, as expected from a walk that saves a cycle on each stale range, so it does not show the two forms equal after that cycle. The benches with the reference model pass on the new form. Against the RTL before the repeat repair it passes 31 of 33 runs. The two `steered` runs of seed 23 from all-zero and all-one starts stop at a difference in `retx_data` while `retx_valid` is low, so they compare nothing after that cycle.
 - The partition's route repair at 8 threads kept the same 75 routing violations after a full route of every signal net, where the same full route on 6 threads, outside the flow, cleared them. Why was not found. The repair now skips the hold pass when hold meets its aim, which avoided them in run 5.
@@ -166,7 +166,7 @@ It takes the partition from RTL to GDS on 8 threads. The partition's `signoff ru
 | `make lectoure_rlc-power-sources` | Writes the top's `[power]` sources from its floorplan into `signoff/lectoure_rlc.toml`, to be committed (`make signoff` fails where they differ from the layout) |
 | `make area-report` | Cells, flip-flops, buffers and area by unit and by register, from a flat and a hierarchical synthesis of both levels, in `build/area/` |
 | `make area-power` | Power by unit from a finished sign-off run's netlist, parasitics and workload activity, in `build/area/` |
-| `make lockstep` | The partition of the working tree against the RTL of `LOCKSTEP_BASE` (default `39364b6`), every output port in every cycle, in Verilator and Icarus; `make lockstep-selftest` shows it failing on an inverted select (outside CI) |
+| `make lockstep` | The partition of the working tree against the RTL of `LOCKSTEP_BASE` (default `b31fd2a`), every output port in every cycle, in Verilator and Icarus; `make lockstep-selftest` shows it failing on an inverted select (outside CI) |
 | `make checkers` | Checkers bound into every `window_store` in both benches' 24 Verilator runs: no write-buffer entry has two writers, the credit count balances the 14 entries in every cycle, and every NACK and walker read returns the newest value of its index (`scripts/checkers/`, in CI, not counted at a release) |
 | `make checkers-selftest` | Plants one fault for each checker in a copy of the RTL and passes only when each checker reports it (in CI) |
 | `make store-proof` | SymbiYosys proof on `window_store` under its callers' credit and index rules that no write-buffer entry has two writers in one cycle, with the credit balance and one entry per index (in CI) |
