@@ -423,3 +423,29 @@ A segment NACK is now a repeat only while the previous NACK's last SN is also th
      - pass, 9 of 9
 
 ``make lockstep`` against ``39364b6`` passed 31 of its 33 runs. The two Verilator ``steered`` runs of seed 23 that start from all zeros and all ones differ in ``retx_data`` at cycle 462,088, while ``retx_valid`` is low (a copy of the bench that prints ``retx_valid`` at a mismatch showed 0). Those starts compare data ports in every cycle, and the hold register of cycle 0b still held a NACK that had just been processed, so the run that the expander loads and does not take differs. The same seed from a random start, which compares data only while its valid is asserted, passes. A copy of the RTL that printed every processed NACK that the two forms take differently found none in these runs before the mismatch. In the ``traffic`` runs it printed 25 to 2,451 segment NACKs a run that the new form no longer takes as repeats. Every one of them lay at or above ``named_end - 1`` and was dropped, and those runs pass. ``LOCKSTEP_BASE`` now defaults to ``b31fd2a``.
+
+The interface first stated the exception for the highest SN that the STATUS had named so far. The design takes the highest SN kept after clipping to ACK_SN - 1: ``prev_top`` compares the previous NACK's last SN with ``named_end - 1``, and ``named_end`` follows the kept range. The two differ when a NACK is clipped at ACK_SN - 1 and a segment NACK of its highest kept SN follows, for example ACK 30 and NACK 25 with range 7 (SNs 25 to 31 named, 25 to 29 kept), NACK 29 (dropped) and a segment NACK of SN 29. The design sends the segment of SN 29 without raising its count, which is safe because the walker's front waits at that SN. From commit ``9b77f6d`` the interface, the specification, the README and the extra bench's notes state the rule for the highest SN kept. The RTL comment in ``update_pipe.sv`` uses "named" in the sense of ``named_end`` and was left, so that the RTL stays that of run 6.
+
+From the same commit the repository's copy of the locked reference model follows the narrowed rule too: it keeps the offset of the highest SN kept in the STATUS (``highest_kept``, -1 after each ACK), and the exception and the held count need the NACK's first offset to equal it. It still moves TX_Next_Ack only at END, so the ``reuse`` run keeps its values written in the bench. A scratch copy of the extra bench, not kept, ran two inputs against the model as well as with values written in it, on Verilator, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - RTL of ``b31fd2a``, model of ``9b77f6d``
+     - RTL of ``b31fd2a``, model of ``a4029bc``
+     - RTL of ``2f8f314``, model of ``9b77f6d``
+   * - ``overlap``, checked against the model
+     - passes: 3 descriptors, 27 releases
+     - fails (2 errors): the model expects a segment of SN 10, the design sends SN 12
+     - fails (13 errors)
+   * - The clipped input above, with values written in the bench (segment of SN 29, bytes 100 to 200, ``NACK_DROPPED`` 1, ``NACK_CLIPPED`` 1, ``MAX_RETX_REACHED`` 0 with ``MAX_RETX`` 2)
+     - passes
+     - passes
+     - passes
+   * - The clipped input, checked against the model
+     - passes
+     - passes
+     - passes
+
+On run 6's build at ``9b77f6d``, ``signoff run signoff/rlc_window.toml -j 4 --release`` and ``signoff run signoff/lectoure_rlc.toml -j 8 --release``, side by side, gave SIGNOFF PASS with 29 and 30 checks passed in 821 s and 1,879 s. Every item's text and note equals that of the ``--release`` runs at ``b5122e1`` but for the paths of the output folders, the locked benches (``bench``, 15 and 16 items), the coverage (99.8% of lines and 98.4% of branches at the partition) and the mutant draws (27 of 30 and 26 of 30) among them.

@@ -538,7 +538,7 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - Range queue repair and shift hold of release 2.1
    * - release 2.1 run 6 at ``b31fd2a``, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone (8 threads)
      - rlc_window
-     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too, at ``b5122e1``)
+     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too, at ``b5122e1`` and ``9b77f6d``)
      - +18.4 (sign-off)
      - 0 (sign-off)
      - +13.5 (sign-off, FF)
@@ -548,7 +548,7 @@ Each row is one flow run of a level. Slack is the worst setup slack at SS (WNS a
      - Segment repeat repair of release 2.1
    * - the same run
      - lectoure_rlc
-     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too, at ``b5122e1``)
+     - GDS, whole sign-off, SIGNOFF PASS (``--release`` too, at ``b5122e1`` and ``9b77f6d``)
      - +29.0 (sign-off)
      - 0 (sign-off)
      - +13.4 (sign-off, FF)

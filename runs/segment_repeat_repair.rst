@@ -17,7 +17,7 @@ Run 6 is ``make signoff SIGNOFF_RECORD=--record`` from a clean clone at ``b31fd2
 
 The top's slew stage swapped one driver (``BUFx3_ASAP7_75t_L`` to its SLVT flavour) and left no miss.
 
-The sign-off of both levels passed inside the run: 28 checks at ``rlc_window`` and 29 at ``lectoure_rlc``, ``levels`` and ``goals`` among them. The own checks passed 10 of 10. The sources at ``b5122e1`` differ from ``b31fd2a`` in the sign-off configuration of the partition, which runs the extra bench's two new runs, and in documents, the model and the extra bench. On the same build at ``b5122e1``, ``signoff run signoff/rlc_window.toml --record`` gave SIGNOFF PASS with 28 checks and wrote the same partition rows to ``runs/signoff.csv``, and ``signoff run --release`` gave SIGNOFF PASS at ``rlc_window`` (29 checks) and at ``lectoure_rlc`` (30 checks, ``record`` among them). The partition's coverage is 99.8% of lines and 98.4% of branches, and its mutant draw catches 27 of 30 with the same three survivors as before.
+The sign-off of both levels passed inside the run: 28 checks at ``rlc_window`` and 29 at ``lectoure_rlc``, ``levels`` and ``goals`` among them. The own checks passed 10 of 10. The sources at ``b5122e1`` differ from ``b31fd2a`` in the sign-off configuration of the partition, which runs the extra bench's two new runs, and in documents, the model and the extra bench. On the same build at ``b5122e1``, ``signoff run signoff/rlc_window.toml --record`` gave SIGNOFF PASS with 28 checks and wrote the same partition rows to ``runs/signoff.csv``, and ``signoff run --release`` gave SIGNOFF PASS at ``rlc_window`` (29 checks) and at ``lectoure_rlc`` (30 checks, ``record`` among them). The partition's coverage is 99.8% of lines and 98.4% of branches, and its mutant draw catches 27 of 30 with the same three survivors as before. At ``9b77f6d``, whose repository copy of the locked reference model follows the narrowed rule, ``signoff run --release`` on the same build gave SIGNOFF PASS at ``rlc_window`` (29 checks) and at ``lectoure_rlc`` (30 checks) again, with every item's text and note as at ``b5122e1`` but for the paths of the output folders (run record Last RTL changes before freeze, section Segment repeats below the highest named SN).
 
 Results
 -------

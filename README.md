@@ -12,7 +12,7 @@ Release 2.1 is to build the partition's clock tree for its register clock gates.
 
 The measurement of release 2.0's routed partition (`runs/clock_tree_2_1.rst`) found that 4,052 of its 4,679 hold buffers serve only scan shift paths. Even at zero skew 3,797 endpoints stay under the flow's 20 ps hold margin, so the hold-buffer goal is that count plus 10% rather than the 2,500 first asked. Copying each gate for every group of its registers met the skew and slew in a routed trial, but cost about 1 mW of clock power on the free-running clock, as the review of the plan found (design review, section Review of the clock tree of release 2.1). The tree of the configuration instead keeps one gate per entry and builds below it: a leaf buffer for each group of up to 10 fF of registers, a middle level where the leaves are many, one delay cell at the ungated registers' root and delay stages behind the early gates, so that every buffer below a gate switches only while it is open. Once the partition is routed and extracted, the route repair moves each gate's group to the ungated mean by swapping its cells between threshold-voltage flavours of the same footprint. The macro gates stand beside their pins, and the scan chains are ordered by clock leaf after the tree.
 
-**Release 2.1 is laid out by run 6, at commit `b31fd2a`** (run record Segment repeat repair of release 2.1), one `make signoff SIGNOFF_RECORD=--record` from a clean clone with an empty `build/`, on 8 threads, which exited 0 after 7,870 s. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. The own checks passed 10 of 10, so `signoff/pending` is empty. On the same build at commit `b5122e1`, whose partition sign-off also runs the extra bench's `overlap` and `reuse` runs, the partition's sign-off gave SIGNOFF PASS again with the same record, and `signoff run --release` gave SIGNOFF PASS at `rlc_window` (29 checks passed) and at `lectoure_rlc` (30 checks passed). The hand-off of release 2.1 and its integration tables were not made, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables. The routed top and partition of run 6 are in `doc/images/lectoure_rlc_routed_2_1.png` and `doc/images/rlc_window_routed_2_1.png`.
+**Release 2.1 is laid out by run 6, at commit `b31fd2a`** (run record Segment repeat repair of release 2.1), one `make signoff SIGNOFF_RECORD=--record` from a clean clone with an empty `build/`, on 8 threads, which exited 0 after 7,870 s. It gave SIGNOFF PASS at `rlc_window` (28 checks passed) and at `lectoure_rlc` (29 checks passed, `levels` and `goals` among them), with the locked testbench unchanged, and wrote `runs/signoff.csv`. The own checks passed 10 of 10, so `signoff/pending` is empty. On the same build at commit `b5122e1`, whose partition sign-off also runs the extra bench's `overlap` and `reuse` runs, the partition's sign-off gave SIGNOFF PASS again with the same record, and `signoff run --release` gave SIGNOFF PASS at `rlc_window` (29 checks passed) and at `lectoure_rlc` (30 checks passed). At commit `9b77f6d`, whose testbench holds the locked reference model as it now stands, `signoff run --release` on the same build gave SIGNOFF PASS at both levels again (29 and 30 checks passed), every item as at `b5122e1`. The hand-off of release 2.1 and its integration tables were not made, so release 2.0 stays the signed-off and delivered release, and the integration notes keep its tables. The routed top and partition of run 6 are in `doc/images/lectoure_rlc_routed_2_1.png` and `doc/images/rlc_window_routed_2_1.png`.
 
 Besides the clock tree, release 2.1 changes the partition's function in two corner cases of the NACK rules and the top's shift constraints. A segment NACK that repeats the highest kept SN alone offers no range to the walker's range queue. A segment NACK keeps the last SN of the previous NACK only while that SN is the highest SN that the STATUS has kept so far, after clipping, and any other is clipped like every NACK (interface specification, NACK command). The extra partition bench's `repeats`, `overlap` and `reuse` runs send the inputs that release 2.0 mishandles. The hold checks between `clk` and `ring_clk` are cut in `func` only. In `shift` the lockup transfers of scan chain 0 are timed for hold with both clocks driven together, and on run 6's build the chain tolerates `ring_clk` up to 5.01 ns later or 4.56 ns earlier than `clk` at the pins (SS and FF, `scripts/handoff/lockup_slacks.tcl`).
 
